@@ -1,0 +1,586 @@
+.. ============================================================================
+.. specification.rst -- trigger specification and plan
+.. ============================================================================
+
+==========================================================
+Runt and Metastable-Level Trigger: Specification
+==========================================================
+
+1. Design
+=========
+
+The trigger is the runt and metastable-level trigger of an eight-channel
+serial-data oscilloscope. Each channel delivers ten 12-bit samples per cycle of
+the 1.0 GHz sample clock ``clk`` (10 GS/s). Every sample is classified against
+three thresholds (low, mid and high) with hysteresis, which follow the signal's
+top and base levels as found by two histograms. Full swings, runts and dwells
+at the metastable level are marked, tested against width and run-length limits
+in unit intervals, and combined across channels into one 64-bit trigger record
+(channel, lane, type and timestamp) for the timebase block.
+
+The design has two levels. ``channel_tile`` processes one channel and is
+hardened once and placed eight times. ``trigger_top`` holds the tiles, the event
+alignment, cross-channel logic, holdoff and timestamp, the register bridge, and
+the clock, reset, scan and power structure. The kit is ASAP7. There are no
+memories: every histogram bin is a flip-flop counter.
+
+The names below are fixed for the project, and the sign-off limits use them.
+
+================== ================ ===============================================
+Item               Name             Value
+================== ================ ===============================================
+Tile level         ``channel_tile`` 25,000 cells planned, 8 instances
+Top level          ``trigger_top``  13,000 cells of its own planned
+Sample clock       ``clk``          1.0 ns in mode ``func``, 10 ns in ``shift``
+Register clock     ``reg_clk``      10 ns, asynchronous to ``clk``, top only
+Modes              ``func``,        ``shift`` holds ``scan_en`` and ``test_mode``
+                   ``shift``        at 1 by case analysis
+Corners            SS, TT, FF       setup at SS 0.63 V 100 C, hold at SS and FF
+Histogram bins     ``BINS``         32 planned, 24 to 40 accepted
+================== ================ ===============================================
+
+The ports and registers are defined in the companion document *Trigger
+Interface: Ports and Registers*. This document refers to it as the interface
+definition.
+
+2. Performance targets
+======================
+
+The design is built to the targets in the following table.
+
+=============================== ===============================================
+Target                          Value
+=============================== ===============================================
+Sample clock                    1.0 GHz at SS, 0.63 V, 100 C
+Register clock                  100 MHz, asynchronous
+Scan shift                      100 MHz on both clocks
+Clock uncertainty               30 ps setup, 8 ps hold
+On-chip variation               5% derate, early and late, cells and nets
+Throughput                      10 samples per cycle per channel, no stall
+Trigger latency                 11 cycles, fixed (12 allowed)
+Sample input delay              400 ps
+Record output delay             500 ps
+Register port delays            4.5 ns, input and output
+SLVT share                      at most 28% of the cells of each level
+Static IR drop                  3% per rail at 1.25 times the workload power:
+                                0.6% in the tile, 1.8% in the top
+=============================== ===============================================
+
+3. Data flow and latency
+========================
+
+3.1 Pipeline
+------------
+
+A sample passes seven tile stages and four top stages. Stage Tk registers the
+sample of input cycle n at the end of cycle n + k - 1, so the tile's outputs for
+input cycle n are valid in cycle n + 7, and the record in cycle n + 11.
+
+======= ======= ===========================================================
+Stage   Level   Work
+======= ======= ===========================================================
+T1      tile    sample capture at the pins, code conversion, valid bit
+T2      tile    six threshold comparisons per lane, bin index, above-mid bit
+T3      tile    lane transition maps and their prefix composition
+T4      tile    zone and mid-side loops, states after each lane
+T5      tile    event type per lane, in-band and run counters
+T6      tile    width and run tests
+T7      tile    event registers at the pins
+S1      top     event capture in the spine beside each tile
+S2      top     cross-channel logic per lane
+S3      top     holdoff loop, first lane, lowest channel, timestamp
+S4      top     ``trig_valid`` and ``trig_record`` registers at the pins
+======= ======= ===========================================================
+
+The trigger latency is therefore exactly 11 cycles from a sample at the top's
+input to its record at the output. The requirements allow 12, and the twelfth
+cycle is held in reserve for a stage that placed timing shows to be needed.
+
+The histogram and tracker path runs beside stages T3 to T7. Its hits of input
+cycle n are in the bins at the end of cycle n + 3, and thresholds that follow
+from them reach the comparisons within 16 further cycles. This path is outside
+the trigger latency.
+
+3.2 Cycle numbering
+-------------------
+
+Edge n is the rising edge of ``clk`` that ends cycle n. An input held in cycle n
+is sampled at edge n, and a register loaded at edge n shows its new value in
+cycle n + 1. Every statement of timing in this document uses this numbering.
+
+4. Channel tile
+===============
+
+4.1 Input stage
+---------------
+
+The input stage registers the ten samples at the pins (T1) and converts each
+from two's complement to an unsigned code x from 0 to 4095 by inverting bit 11.
+Each lane carries a valid bit. The valid bit of input cycle n is the value of
+the tile's ``rst_n`` in cycle n, so samples that arrive while the ``clk`` domain
+is in reset are never counted or classified.
+
+In T2 each lane makes the six comparisons of the classifier, against the
+thresholds with their hysteresis:
+
+================ ===================================
+Signal           Condition
+================ ===================================
+``above_high``   x > high + hysteresis_high
+``below_high``   x < high - hysteresis_high
+``above_low``    x > low + hysteresis_low
+``below_low``    x < low - hysteresis_low
+``above_mid``    x > mid + hysteresis_mid
+``below_mid``    x < mid - hysteresis_mid
+================ ===================================
+
+The sums and differences are formed once, as signed 14-bit values, so no
+threshold wraps. T2 also forms the lane's bin index and histogram side:
+
+* bin = 0 when x < offset, else min((x - offset) >> shift, ``BINS`` - 1);
+* side = above when x >= mid, else below (plain comparison, no hysteresis).
+
+The index has $clog2(``BINS``) bits, and no multiplier is needed for any
+accepted ``BINS``. Offset and shift come from register ``WINDOW``, so the bins
+can span a small signal. With shift s each bin is 2\ :sup:`s` codes wide, and a
+level is reported at its bin's centre, so the level error is at most
+2\ :sup:`s-1` codes. With ``BINS`` 32 and shift 4 the window spans 512 codes and
+the level error is at most 8 codes. The smallest supported swing is 4 bins
+(64 codes at shift 4), the least at which the fractions of section 4.3 place
+low, mid and high in distinct bins.
+
+4.2 Histograms
+--------------
+
+The tile has two histograms of ``BINS`` 16-bit bins. The *above* histogram
+counts valid samples with side above, the *below* histogram those with side
+below. Each bin can gain up to ten hits a cycle.
+
+Counting is pipelined. The hits of input cycle n are decoded and counted per bin
+into 4-bit hit counts registered at edge n + 2 (H3), and added to the bins at
+edge n + 3 (H4).
+
+The bins change as follows at each edge, in this priority:
+
+1. ``rst_n`` low, or a clear (``COMMAND.clear``, or a re-centring of mid): every
+   bin of both histograms becomes 0, and so does the halving count.
+2. Freeze (``CONTROL.freeze``): every bin holds. Halving is suppressed.
+3. Halving: every bin of both histograms becomes (bin >> 1) + hits, and the
+   halving count increments, wrapping at 16 bits.
+4. Otherwise every bin becomes bin + hits.
+
+A halving happens in the cycle after any bin of either histogram reaches 32768
+(bit 15 set), so the two histograms always halve together and no bin
+overflows. A halving also happens at each decay tick (4.3). A bin that stops
+receiving hits thus fades and reaches 0 after at most 16 halvings. A bin read
+returns its count with the halving count in bits 31 to 16, so software can tell
+a readback that straddles a halving and rescale the counts read before it by
+two per halving.
+
+A pipelined compare tree finds each histogram's largest bin, its *mode*. Ties
+go to the lower bin. The histogram *gives a level* in a cycle when the mode's
+count is at least ``MIN_COUNT``, and the level is the centre code of the mode
+bin, offset + mode · 2\ :sup:`shift` + 2\ :sup:`shift-1`, limited to 4095. The
+above histogram gives the top level and the below histogram the base level.
+
+4.3 Level tracker
+-----------------
+
+The tracker filters the two levels, keeps them valid, re-centres mid when one
+side stays empty, and sets the three thresholds.
+
+**Filter.** Each level has a filter register f of 16 bits holding the level
+times 16. In a cycle in which its histogram gives a level L, f becomes 16 · L if
+the level is not yet valid, and f + ((16 · L - f) >>> k) otherwise, where k is
+``FILTER`` and >>> is an arithmetic shift. The level is then valid. In a cycle
+in which the histogram gives no level, f and the valid flag hold, so the tracker
+holds the last level. The filtered level is f >> 4. The valid flags are cleared
+only by reset, ``COMMAND.clear`` and a re-centring.
+
+**Decay tick.** A timer counts ``clk`` cycles while the histograms are not frozen.
+When the count reaches ``DECAY`` it raises a decay tick and restarts from 0, so
+ticks come every ``DECAY`` cycles. ``DECAY`` = 0 gives no tick. At each tick both
+histograms halve, unless the same tick re-centres mid.
+
+**Re-centring of mid.** For each histogram the tracker counts the hits it has
+received since the last tick, saturating at ``MIN_COUNT``. A histogram that
+received fewer than ``MIN_COUNT`` hits in the whole interval is *starved*. At a
+tick in automatic mode, if exactly one histogram is starved, the other
+histogram's occupied bins are examined. A bin is occupied when its count is at
+least ``MIN_COUNT`` and at least a quarter of that histogram's mode count, so the
+bins that only the edges of a signal cross are not occupied. If the centres of the lowest and the highest occupied bin
+lie at least ``MIN_SWING`` codes apart, mid moves to the mean of those two
+centres (rounded down), both histograms are cleared, and both level-valid flags
+are cleared. Otherwise nothing moves: the levels and all three thresholds hold.
+
+Starvation is judged by hits, not by the level a histogram gives, for two
+reasons. A few stray samples per interval must not stop the re-centring, and a
+histogram that stops receiving hits after a step of the levels keeps a stale
+mode for many halvings, which must not hold mid. Clearing on re-centring stops
+counts sorted by the old mid from collapsing the swing, and the minimum span
+stops an idle line from pulling mid onto its base level.
+
+After a step of the levels, mid is re-centred at the second tick after the step
+at the latest, and the levels are valid again once both histograms give a level.
+Until then events follow the thresholds in use, which can mark false events.
+
+**Thresholds in automatic mode.** With both levels valid, let B be the base
+level, T the top level and S = max(T - B, 0) the swing. Then
+
+* low = B + ((S · fraction_low) >> 8),
+* mid = B + ((S · fraction_mid) >> 8),
+* high = B + ((S · fraction_high) >> 8).
+
+Until both levels have been valid, low, mid and high all equal the starting mid,
+which is 2048 after reset and the re-centred value after a re-centring.
+
+**Manual mode.** With ``CONTROL.manual`` set, low, mid and high are the applied
+values of ``MANUAL_LOW``, ``MANUAL_MID`` and ``MANUAL_HIGH``. The histograms and
+the tracker run on, sorting by the manual mid.
+
+**Event enable.** Events are enabled in automatic mode while both levels are
+valid and the swing T - B is at least ``MIN_SWING``. The swing condition holds
+events off while a fresh histogram still carries samples sorted by the starting
+mid, which happens when a level lies near that mid. In manual mode events are
+enabled once an apply has been made with manual mode set
+(``STATUS.manual_applied``), whatever the histograms show. That flag is set by
+an apply made while ``CONTROL.manual`` is 1, and cleared by reset and whenever
+``CONTROL.manual`` is 0. While events are
+disabled, the zone state is held unknown (4.4), so no event is marked and the
+first sample outside the band after enabling sets the zone without an event.
+
+**Shadow registers and apply.** ``FRACTION``, ``HYSTERESIS``, ``MANUAL_*``,
+``UNIT_INTERVAL``, ``WIDTH_LIMIT`` and ``RUN_LIMIT`` are written to shadow
+registers. ``COMMAND.apply`` copies them all to the active set in one cycle, so
+thresholds, hysteresis and limits change together. The thresholds that follow
+from an apply in cycle m are used for every sample of input cycle m + 8 and
+later, and none of them for a sample of input cycle m + 1 or earlier.
+
+4.4 Transition classifier
+-------------------------
+
+**Zone state.** The classifier carries a zone state from lane to lane and from
+lane 9 of one cycle to lane 0 of the next. The states are unknown, low, rise
+(inside the band, coming from low), high and fall (inside the band, coming from
+high). Each valid sample moves the state as the following table gives, the
+first condition that holds deciding.
+
+=========== ================================ ================================ ==========
+State       First condition                  Second condition                 Otherwise
+=========== ================================ ================================ ==========
+unknown     ``above_high``: high             ``below_low``: low               unknown
+low         ``above_high``: high             ``above_low``: rise              low
+rise        ``above_high``: high             ``below_low``: low               rise
+high        ``below_low``: low               ``below_high``: fall             high
+fall        ``below_low``: low               ``above_high``: high             fall
+=========== ================================ ================================ ==========
+
+The state is unknown after reset and while events are disabled, and the first
+valid sample outside the band sets it without an event.
+
+**Mid-side bit.** A second state, the mid-side bit, is set by ``above_mid``,
+cleared by ``below_mid`` and held otherwise. It is 0 after reset and gives the
+logic level of each sample. It is carried across lanes and cycles like the zone,
+and is driven on ``event_level`` for every lane.
+
+**Events.** An event is marked at a sample by the state change that it causes:
+
+=============================== ========= ======================================
+State change                    Type      Width
+=============================== ========= ======================================
+low to high, rise to high       rise      in-band count before the sample
+high to low, fall to low        fall      in-band count before the sample
+rise to low                     runt_high in-band count before the sample
+fall to high                    runt_low  in-band count before the sample
+in-band count reaches ``DWELL`` dwell     ``DWELL``
+=============================== ========= ======================================
+
+The *in-band count* is the number of consecutive samples up to and including the
+current one whose state is rise or fall, saturating at 4095. It is 0 at a
+sample in any other state. A dwell is marked at the sample at which the in-band
+count equals ``DWELL``, so once per stay in the band. ``DWELL`` = 0 marks none.
+
+**Runs.** The *run count* is the number of consecutive samples up to and
+including the current one with the same mid-side bit, saturating at 4095. It is
+1 at a sample where the bit changes, and 0 after reset. The *preceding run* of a
+sample is the run count at the last sample whose state was low or high before a
+sample at which the state left low or high. It is latched at each such change,
+including a direct jump from low to high, and is 0 after reset. Every event
+carries the preceding run latched at or before it. For a runt this is the run of
+like bits before the signal left its level, whether or not the runt crosses mid.
+
+**Loop closure.** The zone and mid-side loops must close in one cycle. Every
+comparison is made for every lane in T2, which gives each lane a map from the
+five zone states to the next state and a set, clear or hold action for the
+mid-side bit. A parallel-prefix network composes the maps of lanes 0 to i for
+every i (T3), independently of the state. In T4 the state carried from the last
+cycle selects one entry of each composed map: a 5:1 multiplexer of 3 bits for
+the zone and a 2:1 multiplexer for the mid-side bit. The in-band count, run count
+and preceding run are closed the same way in T5, with the per-lane values formed
+ahead and one adder and multiplexer in each loop.
+
+4.5 Width and pattern qualifier
+-------------------------------
+
+Each event is tested in T6 and registered at the pins in T7. It is reported on
+``event_valid`` when its type is enabled in ``QUALIFY[4:0]``, its width passes
+the width limits if ``QUALIFY[12:8]`` enables that test for its type, and its
+preceding run passes the run limits if ``QUALIFY[20:16]`` enables that test.
+
+Limits are set in unit intervals (UI). A run of n samples counts as round(n /
+u) UI, where u is the number of samples per UI from ``UNIT_INTERVAL``. So a
+minimum of N UI passes n >= (N - 1/2) · u, and a maximum of N UI passes
+n < (N + 1/2) · u. The limits are converted to samples once, when they are
+applied, with u held as an unsigned 4.8 value q (u = q / 256):
+
+* minimum in samples = ceil((2N - 1) · q / 512), for N >= 1;
+* maximum in samples = ceil((2N + 1) · q / 512) - 1, for N >= 1;
+* N = 0 disables that bound: the minimum becomes 0 and the maximum 4095;
+* every converted limit is limited to the range 0 to 4095.
+
+At 4 samples per UI a limit of exactly 5 UI passes runs of 18 to 21 samples. At
+3.2 samples per UI (q = 819) a limit of exactly 3 UI passes 8 to 11 samples, so
+every sampling phase of a true 3-UI run passes.
+
+4.6 Register block
+------------------
+
+The register block decodes the one-cycle requests of the tile's register port,
+holds the configuration and shadow registers, and returns read data with a
+fixed latency of three cycles (interface definition, section 2.2). The clock
+gates of the configuration registers open only on a write or during reset.
+
+5. Trigger top
+==============
+
+5.1 Register bridge
+-------------------
+
+The bridge crosses each register access from ``reg_clk`` to ``clk`` and back. In
+the ``reg_clk`` domain it registers ``reg_req`` and, on a new request, holds
+address, direction and write data and raises a request flag. The flag crosses
+to ``clk`` through a two-flop synchronizer. The ``clk`` side then takes the held
+address and data, which have been stable for at least two ``clk`` cycles,
+performs the access, holds the read data and raises an acknowledge flag, which
+crosses back through a two-flop synchronizer and raises ``reg_ack``. The request
+flag falls after the host drops ``reg_req``, and the acknowledge flag falls
+after the ``clk`` side sees the request flag low.
+
+The ``clk`` side takes no request while the ``clk`` domain is in reset, so a
+request then waits with no acknowledge. After a reset of ``reg_clk`` alone, the
+bridge accepts no new request until its synchronized acknowledge is low, so a
+stale acknowledge from before the reset cannot complete a new request.
+
+5.2 Tile register bus
+---------------------
+
+The ``clk`` side of the bridge drives a registered broadcast of address, direction
+and write data along the spine, with one request line per tile. Tile k answers
+addresses 0x0100·(k+1) to 0x0100·(k+1) + 0xFF. The tiles' read data are
+combined by a registered OR, which is correct because a tile drives 0 when it
+does not acknowledge. Top registers are decoded in the bridge's ``clk`` side.
+
+5.3 Alignment
+-------------
+
+Each tile's events for input cycle n leave the tile in cycle n + 7, and every
+tile has the same latency. Stage S1 registers the 10 valid bits, 30 type bits
+and 10 level bits of each tile in the spine beside that tile, so that the eight
+channels' events for one input cycle enter S2 together.
+
+5.4 Cross-channel logic
+-----------------------
+
+In S2 an event of channel c in lane l *qualifies* when channel c is set in
+``SOURCE_MASK`` and every channel j meets its level condition in the same lane l:
+if bit 2j of ``LEVEL_QUALIFY`` is set, ``event_level`` of channel j in lane l must
+be 1, and if bit 2j+1 is set it must be 0. A channel with both bits set blocks
+every trigger.
+
+5.5 Holdoff, first lane and lowest channel
+------------------------------------------
+
+In S3 the first lane of the cycle with a qualifying event that is not held off,
+and the lowest qualifying channel in that lane, give the record. Samples are
+numbered 10·n + l for input cycle n and lane l. After a record for sample s, no
+record is made for a sample before s + ``HOLDOFF``. ``HOLDOFF`` of 0 or 1 holds off
+nothing. A cycle gives at most one record. No record is made while
+``CONTROL.arm`` is 0. The holdoff count is a loop that closes in one cycle.
+
+5.6 Timestamp and record
+------------------------
+
+The timestamp of input cycle n is n - n\ :sub:`0`, where n\ :sub:`0` is the first
+input cycle whose samples are accepted after the ``clk`` domain leaves reset
+(section 6.1), taken modulo 2\ :sup:`54`. S4 registers ``trig_valid`` and
+``trig_record`` near the output pins, and ``TRIGGER_COUNT`` counts the records.
+
+6. Reset
+========
+
+6.1 Reset of the ``clk`` domain alone
+-------------------------------------
+
+``rst_n`` passes a two-flop synchronizer in the ``clk`` domain and one
+distribution register, which drives the tiles' ``rst_n`` pins and resets the top's
+``clk`` logic. If edge e is the first at which ``rst_n`` is sampled high, the
+tiles leave reset in cycle e + 3, and n\ :sub:`0` = e + 3. Assertion is delayed
+the same way: if ``rst_n`` is first sampled low at edge a, samples of input
+cycle a + 3 and later are not accepted, and records of samples that are in
+flight then are discarded.
+
+A reset of ``clk`` alone clears every ``clk`` register that holds state: the
+histograms, tracker, zone and mid-side states, counters, valid bits, the
+configuration registers of tiles and top, the timestamp and the bridge's ``clk``
+side. Datapath pipeline registers are not reset, because their valid bits are.
+``trig_valid`` is 0 from cycle a + 3 until the first record after the reset. A
+register request from the host waits while the ``clk`` domain is in reset and is
+served afterwards, and the registers then read their reset values.
+
+6.2 Reset of the ``reg_clk`` domain alone
+-----------------------------------------
+
+``reg_rst_n`` passes a two-flop synchronizer in the ``reg_clk`` domain and resets
+the bridge's ``reg_clk`` side. ``reg_ack`` is 0 during that reset. Trigger records
+and configuration are unaffected. An access in flight is abandoned, and a write
+that already reached the ``clk`` side completes there. After the reset the bridge
+serves a new request once its synchronized acknowledge is low.
+
+6.3 Test mode
+-------------
+
+``test_mode`` bypasses both reset synchronizers, so in test the resets act
+directly from their pins. It is held at 0 in ``func`` and at 1 in ``shift`` by case
+analysis.
+
+7. Clocking and test
+====================
+
+7.1 Clocks
+----------
+
+``clk`` enters in the central channel of the south edge and is buffered to a
+balanced trunk along the spine, with the eight tile clock pins at equal trunk
+distance. The top's own registers are balanced to the tile's internal insertion
+delay at each corner, taken from the routed tile's own clock report, because
+the tile's timing model folds that insertion into its arcs. The tile's views
+are written one corner per session from a constraint file without
+``set_driving_cell``. ``reg_clk`` has its own small tree at the west end.
+
+7.2 Clock gates
+---------------
+
+Clock gates are ICG cells behind the wrapper module ``clock_gate``. Its enable is
+the functional enable or the domain's reset, since a synchronous reset acts
+only on a clock edge, and its test enable is ``scan_en``. Gates serve each
+histogram bin counter, the configuration registers and the level tracker.
+
+7.3 Scan
+--------
+
+Every flip-flop is a scan flip-flop with a synchronous reset or none, because
+the ASAP7 scan flip-flops have no asynchronous reset. The tile has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``). The top has ten chains. Chain k, for k from 0
+to 7, runs through the four chains of tile k in series. Chain 8 holds the top's
+own ``clk`` registers and chain 9 the ``reg_clk`` registers. Until the chains are
+stitched in layout, the scan outputs of the RTL are tied to 0. No chain ends on a
+synchronizer's first stage.
+
+8. Floorplan
+============
+
+8.1 Tile
+--------
+
+The tile core is a 1.5:1 rectangle at 54% starting utilization. At the planned
+size of about 3,300 um² of cells this gives about 96 um by 64 um. The outline
+is recomputed from each synthesis, and the figures of the current build are in
+the run records. All 256 pins lie on the south (long) edge on M5, in lane-major
+order. Lanes 0 to 4 are at the west end, the register port, clock, reset and
+scan pins at the centre, and lanes 5 to 9 at the east end. Each lane's event
+pins sit beside its sample pins, so each lane group holds 17 pins.
+
+The lane logic (input stage, comparisons, classifier lanes, qualifier and event
+registers) lies in a band along the pin edge in the same lane order. Each lane
+sends only its bin index, side and valid bit north to the histograms. The two
+histograms, with their hit counters and mode trees, fill the northern half. The
+tracker and register block sit at the centre.
+
+Signals are routed on M2 to M6. The grid has rails on M1 and M2 and straps on M5
+and M6, and the M6 straps are the tile's power pins. The M5 straps run between
+the lane pin groups, not through them, and the M6 straps start above a pin band
+about 3 um deep, so the pin fan-in keeps its tracks.
+
+8.2 Top
+-------
+
+The tiles stand in two rows of four with a horizontal spine between them. The
+upper row (channels 0 to 3, west to east) is in orientation R0 with its pins on
+the south edge, facing the spine. The lower row (channels 4 to 7) is mirrored
+top to bottom (MX), so its pins face north onto the spine in the same west to
+east order. Channels between tiles are 8 um wide, within the 10 um allowed. The
+spine is about 24 um high and holds the top's cells. Its height is set by its
+routing demand.
+
+The eight sample buses enter on the south edge on M7, within the span of their
+tile column and in lane-major order, and run north on M7 over the lower row.
+Channels 4 to 7 land on their tiles' pins at the spine's south side, and
+channels 0 to 3 cross the spine straight to their tiles' pins on its north
+side. Each input port drives one buffer in the spine. The register and scan
+ports are on the west edge at the spine, the trigger record on the east edge
+at the spine, and ``clk`` and ``rst_n`` on the south edge in the central channel.
+The top routes signals on M2 to M7, and M8 and M9 carry power only.
+
+8.3 Power grid and bumps
+------------------------
+
+VDD and VSS bumps each lie on a 50 um square grid over the whole die, with the
+VSS grid offset by 25 um in x and in y. Each bump has a 16 um pad and feeds
+its rail where that rail's M9 straps lie under the pad. M9 (vertical) and M8
+(horizontal) carry wide straps of both rails. M7 straps connect M8 to the
+tiles' M6 pins and to the spine's own M5 and M6 straps, in tracks that the
+sample buses leave free.
+
+The IR-drop limit is 3% per rail at 1.25 times the workload power. Static drop
+scales with current, so at the workload's own power the two levels share
+3% / 1.25 = 2.4%. The tile takes 0.6% at 1.25 times (0.48% at 1.0), because it
+is fed over its M6 pins, and the top takes 1.8% at 1.25 times (1.44% at 1.0)
+from the bumps to the tile pins. The workload is all eight channels at full
+scale on a 2.5 Gb/s PRBS with noise, so thresholds chatter and every histogram
+updates each cycle.
+
+9. Size and margins
+===================
+
+9.1 Cell counts
+---------------
+
+The planned counts per unit are in the table below. They are estimates until the
+first synthesis replaces them.
+
+=================================== =========
+Unit                                Cells
+=================================== =========
+Input stage                         1,500
+Histograms (2 × 32 bins)            12,000
+Level tracker                       2,500
+Transition classifier               3,500
+Width and pattern qualifier         3,500
+Tile registers                      2,000
+Tile total                          25,000
+Top of its own                      13,000
+=================================== =========
+
+9.2 Timing margins
+------------------
+
+The clock period at SS is 1000 ps. Setup uncertainty takes 30 ps, and the 5%
+late derate on a path of about 800 ps takes about 40 ps more, which leaves
+about 930 ps for clock-to-output, logic and setup. The zone loop in T4 is one
+5:1 multiplexer of 3 bits and one 2:1 multiplexer behind a flip-flop, far inside
+that budget. The histogram update path is split at the registered hit counts,
+so the accumulate stage holds a 4-bit to 16-bit add, the halving multiplexer
+and the clock gate enable. The sample input path has 1000 - 400 - 30 ps, less
+derate, for the buffer in the spine, the wire to the tile pin and the capture
+flop's setup. The record output path has 500 ps less uncertainty for clock-to-
+output and the wire to the east edge.

@@ -1,0 +1,263 @@
+# =============================================================================
+# tile.py -- cycle model of the channel tile
+# =============================================================================
+
+from collections import deque
+
+from .classifier import Classifier, Comparison
+from .histogram import Histograms, NEAR_FULL, bin_index
+from .qualifier import Limits, qualifies
+from .registers import TILE_RESET, TILE_SHADOW, TILE_WRITE_MASK, TileAddress, byte_field
+from .tracker import LevelTracker, reset_threshold_set
+
+LANES = 10
+
+# Thresholds formed from the tracker and the active registers in cycle c are
+# first compared against the sample of input cycle c + THRESHOLD_DELAY. The
+# specification bounds this path only, so an apply in cycle m reaches the
+# sample of input cycle m + 2 + THRESHOLD_DELAY, inside m + 2 to m + 8.
+THRESHOLD_DELAY = 4
+
+BINS_ACCEPTED = range(24, 41)
+
+
+class Request:
+    __slots__ = ("write", "address", "data")
+
+    def __init__(self, write, address, data=0):
+        self.write = write
+        self.address = address & 0xFF
+        self.data = data & 0xFFFFFFFF
+
+
+class Settings:
+    __slots__ = ("manual", "freeze", "offset", "shift", "min_count", "decay",
+                 "min_swing", "filter_shift", "dwell", "qualify")
+
+    def __init__(self, registers):
+        control = registers[TileAddress.CONTROL]
+        window = registers[TileAddress.WINDOW]
+        self.manual       = bool(control & 1)
+        self.freeze       = bool(control & 2)
+        self.offset       = window & 0xFFF
+        self.shift        = (window >> 16) & 0xF
+        self.min_count    = registers[TileAddress.MIN_COUNT]
+        self.decay        = registers[TileAddress.DECAY]
+        self.min_swing    = registers[TileAddress.MIN_SWING]
+        self.filter_shift = registers[TileAddress.FILTER]
+        self.dwell        = registers[TileAddress.DWELL]
+        self.qualify      = registers[TileAddress.QUALIFY]
+
+
+class ActiveSet:
+    __slots__ = ("fractions", "hysteresis", "manual_levels", "limits")
+
+    def __init__(self, values):
+        fraction = values[TileAddress.FRACTION]
+        hysteresis = values[TileAddress.HYSTERESIS]
+        self.fractions = (byte_field(fraction, 0), byte_field(fraction, 1), byte_field(fraction, 2))
+        self.hysteresis = (byte_field(hysteresis, 0), byte_field(hysteresis, 1), byte_field(hysteresis, 2))
+        self.manual_levels = (values[TileAddress.MANUAL_LOW],
+                              values[TileAddress.MANUAL_MID],
+                              values[TileAddress.MANUAL_HIGH])
+        self.limits = Limits(values[TileAddress.UNIT_INTERVAL],
+                             values[TileAddress.WIDTH_LIMIT],
+                             values[TileAddress.RUN_LIMIT])
+
+
+class CompareStage:
+    __slots__ = ("comparisons", "enabled", "above_hits", "below_hits")
+
+    def __init__(self, codes, thresholds, settings, bins):
+        self.comparisons = [Comparison(code, thresholds) for code in codes]
+        self.enabled = thresholds.enabled
+        self.above_hits = {}
+        self.below_hits = {}
+        for code in codes:
+            index = bin_index(code, settings.offset, settings.shift, bins)
+            hits = self.above_hits if code >= thresholds.mid else self.below_hits
+            hits[index] = hits.get(index, 0) + 1
+
+
+class TileOutput:
+    __slots__ = ("event_valid", "event_type", "event_level", "cfg_ack", "cfg_rdata", "marks")
+
+    def __init__(self, event_valid, event_type, event_level, cfg_ack, cfg_rdata, marks):
+        self.event_valid = event_valid
+        self.event_type = event_type
+        self.event_level = event_level
+        self.cfg_ack = cfg_ack
+        self.cfg_rdata = cfg_rdata
+        self.marks = marks
+
+
+IDLE_LANES = (0,) * LANES
+NO_MARKS = (None,) * LANES
+
+
+class ChannelTile:
+    def __init__(self, bins=32):
+        if bins not in BINS_ACCEPTED:
+            raise ValueError("BINS must lie in 24 to 40")
+        self.bins = bins
+        self.reset()
+
+    def reset(self):
+        self.registers = dict(TILE_RESET)
+        self.settings = Settings(self.registers)
+        self.active = ActiveSet({address: TILE_RESET[address] for address in TILE_SHADOW})
+        self.histograms = Histograms(self.bins)
+        self.tracker = LevelTracker()
+        self.classifier = Classifier()
+        self.threshold_line = deque([reset_threshold_set()] * (THRESHOLD_DELAY + 2), THRESHOLD_DELAY + 2)
+
+        # Pipeline stages, None when not valid
+        self.input_stage = None
+        self.compare_stage = None
+        self.compose_stage = None
+        self.hit_stage = None
+        self.state_stage = None
+        self.mark_stage = None
+        self.test_stage = None
+
+        # Register block
+        self.request_stage = None
+        self.response_stage = None
+        self.output = TileOutput(IDLE_LANES, IDLE_LANES, IDLE_LANES, 0, 0, NO_MARKS)
+
+    # ------------------------------------------------------------------------
+    # One clk cycle: returns the outputs seen in it, then takes its edge
+    # ------------------------------------------------------------------------
+    def step(self, samples, rst_n=1, request=None):
+        output = self.output
+        if not rst_n:
+            self.reset()
+            return output
+
+        settings = self.settings
+
+        # Thresholds of this cycle
+        current = self.tracker.threshold_set(settings.manual,
+                                             self.active.fractions,
+                                             self.active.hysteresis,
+                                             self.active.manual_levels,
+                                             settings.min_swing)
+        self.threshold_line.append(current)
+        thresholds = self.threshold_line[0]
+
+        # Register access of the request seen in this cycle
+        write = None
+        read_data = None
+        if self.request_stage is not None:
+            if self.request_stage.write:
+                write = self.request_stage
+                read_data = 0
+            else:
+                read_data = self.read(self.request_stage.address, thresholds)
+        clear = False
+        apply = False
+        if write is not None and write.address == TileAddress.COMMAND:
+            clear = bool(write.data & 1)
+            apply = bool(write.data & 2)
+
+        # Histograms and tracker. The mode tree is not pipelined here: its
+        # latency is folded into THRESHOLD_DELAY, so the tracker sees the bins
+        # of the same cycle.
+        above_mode, below_mode = self.histograms.modes()
+        near_full = max(above_mode.count, below_mode.count) >= NEAR_FULL
+        if self.hit_stage is None:
+            above_hits, below_hits = {}, {}
+        else:
+            above_hits, below_hits = self.hit_stage
+        tick_halve, recentre = self.tracker.edge(self.histograms, above_mode, below_mode, settings, clear, apply,
+                                                 sum(above_hits.values()), sum(below_hits.values()))
+        self.histograms.edge(above_hits, below_hits, clear or recentre, settings.freeze, near_full or tick_halve)
+
+        # Event pipeline, last stage first
+        self.output = self.event_output(self.test_stage, self.response_stage)
+        self.test_stage = self.tested(self.mark_stage, settings)
+        if self.state_stage is None:
+            self.mark_stage = None
+        else:
+            self.mark_stage = self.classifier.lane_marks(self.state_stage, settings.dwell)
+        if self.compose_stage is None:
+            self.state_stage = None
+        else:
+            self.state_stage = self.classifier.lane_states(self.compose_stage.comparisons, self.compose_stage.enabled)
+        self.compose_stage = self.compare_stage
+        if self.compare_stage is None:
+            self.hit_stage = None
+        else:
+            self.hit_stage = (self.compare_stage.above_hits, self.compare_stage.below_hits)
+        if self.input_stage is None:
+            self.compare_stage = None
+        else:
+            self.compare_stage = CompareStage(self.input_stage, thresholds, settings, self.bins)
+        self.input_stage = [(raw & 0xFFF) ^ 0x800 for raw in samples]
+
+        # Register block pipeline
+        self.response_stage = read_data
+        self.request_stage = request
+        if write is not None:
+            self.commit(write, apply)
+        return output
+
+    # ------------------------------------------------------------------------
+    # Stages
+    # ------------------------------------------------------------------------
+    def tested(self, marks, settings):
+        if marks is None:
+            return None
+        limits = self.active.limits
+        return [(qualifies(mark, settings.qualify, limits), mark) for mark in marks]
+
+    @staticmethod
+    def event_output(tests, response):
+        ack = 0 if response is None else 1
+        data = 0 if response is None else response
+        if tests is None:
+            return TileOutput(IDLE_LANES, IDLE_LANES, IDLE_LANES, ack, data, NO_MARKS)
+        valid = tuple(int(passed) for passed, mark in tests)
+        types = tuple(mark.type if passed else 0 for passed, mark in tests)
+        levels = tuple(mark.level for passed, mark in tests)
+        marks = tuple(mark for passed, mark in tests)
+        return TileOutput(valid, types, levels, ack, data, marks)
+
+    # ------------------------------------------------------------------------
+    # Registers
+    # ------------------------------------------------------------------------
+    def read(self, address, thresholds):
+        if address in self.registers:
+            return self.registers[address]
+        if address == TileAddress.STATUS:
+            tracker = self.tracker
+            return (int(tracker.top_valid)
+                    | int(tracker.base_valid) << 1
+                    | int(tracker.events_enabled(self.settings.manual, self.settings.min_swing)) << 2
+                    | int(tracker.manual_applied) << 3)
+        if address == TileAddress.TOP_LEVEL:
+            return self.tracker.top_level()
+        if address == TileAddress.BASE_LEVEL:
+            return self.tracker.base_level()
+        if address == TileAddress.THRESHOLD_LOW:
+            return thresholds.low
+        if address == TileAddress.THRESHOLD_MID:
+            return thresholds.mid
+        if address == TileAddress.THRESHOLD_HIGH:
+            return thresholds.high
+        if address == TileAddress.HALVINGS:
+            return self.histograms.halvings
+        halvings = self.histograms.halvings << 16
+        if TileAddress.ABOVE_BIN <= address < TileAddress.ABOVE_BIN + self.bins:
+            return self.histograms.above[address - TileAddress.ABOVE_BIN] | halvings
+        if TileAddress.BELOW_BIN <= address < TileAddress.BELOW_BIN + self.bins:
+            return self.histograms.below[address - TileAddress.BELOW_BIN] | halvings
+        return 0
+
+    def commit(self, write, apply):
+        mask = TILE_WRITE_MASK.get(write.address)
+        if mask is not None:
+            self.registers[write.address] = write.data & mask
+            self.settings = Settings(self.registers)
+        if apply:
+            self.active = ActiveSet({address: self.registers[address] for address in TILE_SHADOW})
