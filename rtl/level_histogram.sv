@@ -1,0 +1,280 @@
+// ============================================================================
+// level_histogram.sv -- one side's bin counters, mode and span
+// ============================================================================
+
+module level_histogram #(
+    parameter  int BINS        = 24,
+    parameter  bit SIDE        = 1'b1,
+    localparam int INDEX_WIDTH = $clog2(BINS)
+) (
+    input  logic                      clk,
+    input  logic                      rst_n,
+    input  logic                      test_enable,
+
+    // T2 word
+    input  logic                      t2_valid,
+    input  logic [9:0]                t2_side,
+    input  logic [10*INDEX_WIDTH-1:0] t2_bin,
+
+    // Bin control
+    input  logic                      clear,
+    input  logic                      freeze,
+    input  logic                      halve,
+    input  logic [15:0]               min_count,
+
+    // Mode, span and fill
+    output logic                      level_given,
+    output logic [INDEX_WIDTH-1:0]    mode_bin,
+    output logic                      span_occupied,
+    output logic [INDEX_WIDTH-1:0]    span_lowest,
+    output logic [INDEX_WIDTH-1:0]    span_highest,
+    output logic                      near_full,
+
+    // Read port
+    input  logic [5:0]                read_bin,
+    output logic [15:0]               read_count
+);
+
+    localparam int STAGE1_NODES = (BINS + 3) / 4;
+    localparam int STAGE2_NODES = (STAGE1_NODES + 3) / 4;
+
+    logic [15:0] bin_count [BINS];
+
+    // ------------------------------------------------------------------------
+    // Hit counts (H3)
+    // ------------------------------------------------------------------------
+
+    // Reset also empties this stage, so hits in flight at a short reset are
+    // never added after it.
+    logic [9:0] lane_hit;
+    logic [3:0] hit_count [BINS];
+
+    assign lane_hit = (SIDE ? t2_side : ~t2_side) & {10{t2_valid & rst_n}};
+
+    for (genvar bin = 0; bin < BINS; bin++) begin : g_hits
+
+        logic [9:0] match;
+        logic [1:0] pair_sum [5];
+        logic [2:0] quad_sum [2];
+        logic [3:0] eight_sum;
+
+        for (genvar lane = 0; lane < 10; lane++) begin : g_match
+            assign match[lane] = lane_hit[lane]
+                               & (t2_bin[INDEX_WIDTH*lane +: INDEX_WIDTH] == INDEX_WIDTH'(bin));
+        end
+
+        // Population count as a balanced adder tree
+        for (genvar pair = 0; pair < 5; pair++) begin : g_pair
+            assign pair_sum[pair] = {1'b0, match[2*pair]} + {1'b0, match[2*pair+1]};
+        end
+
+        assign quad_sum[0] = {1'b0, pair_sum[0]} + {1'b0, pair_sum[1]};
+        assign quad_sum[1] = {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
+        assign eight_sum   = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
+
+        always_ff @(posedge clk) begin
+            hit_count[bin] <= eight_sum + {2'b00, pair_sum[4]};
+        end
+
+    end
+
+    // ------------------------------------------------------------------------
+    // Bin counters (H4)
+    // ------------------------------------------------------------------------
+
+    logic reset;
+
+    assign reset = ~rst_n;
+
+    for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
+
+        logic        update;
+        logic        bin_clk;
+        logic [15:0] count;
+        logic [15:0] kept_count;
+
+        // Halve already excludes freeze and clear
+        assign update = clear | halve | (~freeze & (|hit_count[bin]));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (update),
+            .test_enable (test_enable),
+            .reset       (reset),
+            .gated_clk   (bin_clk)
+        );
+
+        assign kept_count = halve ? {1'b0, count[15:1]} : count;
+
+        always_ff @(posedge bin_clk) begin
+            if (!rst_n || clear) begin
+                count <= '0;
+            end else begin
+                count <= kept_count + {12'd0, hit_count[bin]};
+            end
+        end
+
+        assign bin_count[bin] = count;
+
+    end
+
+    // Near full
+    always_comb begin
+        near_full = 1'b0;
+        for (int bin = 0; bin < BINS; bin++) begin
+            near_full = near_full | bin_count[bin][15];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Mode tree (M1 to M3)
+    // ------------------------------------------------------------------------
+
+    logic [INDEX_WIDTH-1:0] bin_index    [BINS];
+    logic [15:0]            stage1_count [STAGE1_NODES];
+    logic [INDEX_WIDTH-1:0] stage1_index [STAGE1_NODES];
+    logic [15:0]            stage2_count [STAGE2_NODES];
+    logic [INDEX_WIDTH-1:0] stage2_index [STAGE2_NODES];
+    logic [15:0]            stage3_count [1];
+    logic [INDEX_WIDTH-1:0] stage3_index [1];
+
+    for (genvar bin = 0; bin < BINS; bin++) begin : g_index
+        assign bin_index[bin] = INDEX_WIDTH'(bin);
+    end
+
+    histogram_mode_stage #(
+        .INPUTS      (BINS),
+        .INDEX_WIDTH (INDEX_WIDTH)
+    ) u_mode_stage1 (
+        .clk       (clk),
+        .in_count  (bin_count),
+        .in_index  (bin_index),
+        .out_count (stage1_count),
+        .out_index (stage1_index)
+    );
+
+    histogram_mode_stage #(
+        .INPUTS      (STAGE1_NODES),
+        .INDEX_WIDTH (INDEX_WIDTH)
+    ) u_mode_stage2 (
+        .clk       (clk),
+        .in_count  (stage1_count),
+        .in_index  (stage1_index),
+        .out_count (stage2_count),
+        .out_index (stage2_index)
+    );
+
+    histogram_mode_stage #(
+        .INPUTS      (STAGE2_NODES),
+        .INDEX_WIDTH (INDEX_WIDTH)
+    ) u_mode_stage3 (
+        .clk       (clk),
+        .in_count  (stage2_count),
+        .in_index  (stage2_index),
+        .out_count (stage3_count),
+        .out_index (stage3_index)
+    );
+
+    assign mode_bin = stage3_index[0];
+
+    // ------------------------------------------------------------------------
+    // Occupied bins and span
+    // ------------------------------------------------------------------------
+
+    // A bin is occupied at min_count and a quarter of the mode count, so bins
+    // that only edges cross stay out of the span. The mode's count reaches
+    // the floor exactly when it reaches min_count, so the level flag still
+    // comes from the occupied map, aligned with the mode tree. A clear also
+    // flushes these flags, because the tree still holds counts from before it.
+    logic                   restart;
+    logic [15:0]            quarter_mode;
+    logic [15:0]            occupied_floor;
+    logic [BINS-1:0]        occupied;
+    logic                   occupied_valid;
+    logic                   any_occupied;
+    logic [INDEX_WIDTH-1:0] lowest;
+    logic [INDEX_WIDTH-1:0] highest;
+
+    assign restart = ~rst_n | clear;
+
+    assign quarter_mode = stage3_count[0] >> 2;
+
+    always_ff @(posedge clk) begin
+        occupied_floor <= (quarter_mode > min_count) ? quarter_mode : min_count;
+    end
+
+    // M1
+    always_ff @(posedge clk) begin
+        for (int bin = 0; bin < BINS; bin++) begin
+            occupied[bin] <= bin_count[bin] >= occupied_floor;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (restart) begin
+            occupied_valid <= 1'b0;
+        end else begin
+            occupied_valid <= 1'b1;
+        end
+    end
+
+    // M2
+    always_comb begin
+        lowest  = '0;
+        highest = '0;
+        for (int bin = BINS - 1; bin >= 0; bin--) begin
+            if (occupied[bin]) begin
+                lowest = INDEX_WIDTH'(bin);
+            end
+        end
+        for (int bin = 0; bin < BINS; bin++) begin
+            if (occupied[bin]) begin
+                highest = INDEX_WIDTH'(bin);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (restart) begin
+            any_occupied <= 1'b0;
+        end else begin
+            any_occupied <= occupied_valid & (|occupied);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        span_lowest  <= lowest;
+        span_highest <= highest;
+    end
+
+    assign span_occupied = any_occupied;
+
+    // M3
+    always_ff @(posedge clk) begin
+        if (restart) begin
+            level_given <= 1'b0;
+        end else begin
+            level_given <= any_occupied;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read port
+    // ------------------------------------------------------------------------
+
+    logic [15:0] selected_count;
+
+    always_comb begin
+        selected_count = '0;
+        for (int bin = 0; bin < BINS; bin++) begin
+            if (read_bin == 6'(bin)) begin
+                selected_count = bin_count[bin];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_count <= selected_count;
+    end
+
+endmodule

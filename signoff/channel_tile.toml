@@ -1,0 +1,69 @@
+# ============================================================================
+# channel_tile.toml -- sign-off configuration of the channel tile
+# ============================================================================
+
+include = "signoff/channel_tile.limits.toml"
+design  = "designs/channel_tile.json"
+
+[files]
+synth = "build/channel_tile/1_synth.v"
+odb   = "build/channel_tile/6_final.odb"
+gds   = "build/channel_tile/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/channel_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/channel_tile/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the tile, from the top's floorplan
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["sample_data*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3]
+
+[[timing.port]]
+name      = ["event_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["cfg_ack", "cfg_rdata*"]
+modes     = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func", "shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
