@@ -214,7 +214,9 @@ Addr    Name             Access Fields                                   Reset
 0x80+b  BELOW_BIN        RO     [15:0] count of bin b, [31:16] halvings  0
 ======= ================ ====== ======================================== =============
 
-Bins exist for b from 0 to ``BINS`` - 1. Addresses 0x40 + ``BINS`` to 0x7F and
+Bins exist for b from 0 to ``BINS`` - 1, and ``BINS`` is 24 (specification,
+section 9.1). At the reset value of ``WINDOW`` the bins are 128 codes wide and
+span codes 0 to 3071, and the last bin also counts every higher code. Addresses 0x40 + ``BINS`` to 0x7F and
 0x80 + ``BINS`` to 0xFF read 0. A limit of 0 UI in ``WIDTH_LIMIT`` or
 ``RUN_LIMIT`` means that bound is not tested.
 
@@ -267,8 +269,10 @@ freeze set by a write in cycle m             bins hold the samples of input cycl
                                              no halving or clear by decay while frozen
 clear while frozen                           clears; the histograms stay frozen and empty
 clear requested in cycle m                   bins count only samples of input cycles m - 1 and later
-apply in cycle m                             all shadow values become active together from cycle m + 2;
-                                             thresholds follow as the specification's section 4.3 gives
+apply in cycle m                             all shadow values become active together from cycle m + 2,
+                                             the unit-interval limits converted from them from cycle
+                                             m + 7; thresholds follow as the specification's section
+                                             4.3 gives
 shadow write and apply in the same access    impossible: they are different addresses
 write to a shadow register after apply       changes only the shadow; the active set holds
 top register write while a record is sent    the record in flight is unchanged; the write applies to

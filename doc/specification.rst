@@ -36,7 +36,7 @@ Register clock     ``reg_clk``      10 ns, asynchronous to ``clk``, top only
 Modes              ``func``,        ``shift`` holds ``scan_en`` and ``test_mode``
                    ``shift``        at 1 by case analysis
 Corners            SS, TT, FF       setup at SS 0.63 V 100 C, hold at SS and FF
-Histogram bins     ``BINS``         32 planned, 24 to 40 accepted
+Histogram bins     ``BINS``         24, chosen from 24 to 40 by trial synthesis
 ================== ================ ===============================================
 
 The ports and registers are defined in the companion document *Trigger
@@ -366,10 +366,23 @@ crosses back through a two-flop synchronizer and raises ``reg_ack``. The request
 flag falls after the host drops ``reg_req``, and the acknowledge flag falls
 after the ``clk`` side sees the request flag low.
 
-The ``clk`` side takes no request while the ``clk`` domain is in reset, so a
-request then waits with no acknowledge. After a reset of ``reg_clk`` alone, the
-bridge accepts no new request until its synchronized acknowledge is low, so a
-stale acknowledge from before the reset cannot complete a new request.
+The ``clk`` side takes no request while the ``clk`` domain is in reset, nor for
+64 cycles after it, so a request then waits with no acknowledge. The settling
+time keeps a reset that falls while an acknowledge is crossing from serving the
+still-raised request again while the ``reg_clk`` side captures its read data.
+The ``clk`` side raises its acknowledge flag only if the request flag is still
+high when the access completes. After a reset of ``reg_clk`` alone, the bridge
+accepts no new request until its synchronized acknowledge is low, so a stale
+acknowledge from before the reset cannot complete a new request, and ``reg_ack``
+and ``reg_rdata`` are held at 0 while the synchronized ``reg_clk`` reset is
+asserted.
+
+With ``reg_req`` raised in ``reg_clk`` cycle r, ``reg_ack`` rises in cycle r + 4
+and falls in cycle r + 9 after the host drops the request in r + 5, so one
+access takes 10 ``reg_clk`` cycles, about 100 ns. These figures, and the reset
+cases above, assume that ``clk`` runs at least five times as fast as
+``reg_clk``, as the two specified clocks do. An access cut by a ``clk`` reset is
+served again after it, so a write in flight then can take effect twice.
 
 5.2 Tile register bus
 ---------------------
@@ -400,8 +413,10 @@ every trigger.
 5.5 Holdoff, first lane and lowest channel
 ------------------------------------------
 
-In S3 the first lane of the cycle with a qualifying event that is not held off,
-and the lowest qualifying channel in that lane, give the record. Samples are
+The lowest qualifying channel of each lane is chosen in S2, since it does not
+depend on the holdoff. In S3 the first lane of the cycle with a qualifying event
+that is not held off, with that lane's lowest qualifying channel, gives the
+record. Samples are
 numbered 10·n + l for input cycle n and lane l. After a record for sample s, no
 record is made for a sample before s + ``HOLDOFF``. ``HOLDOFF`` of 0 or 1 holds off
 nothing. A cycle gives at most one record. No record is made while
@@ -412,7 +427,8 @@ nothing. A cycle gives at most one record. No record is made while
 
 The timestamp of input cycle n is n - n\ :sub:`0`, where n\ :sub:`0` is the first
 input cycle whose samples are accepted after the ``clk`` domain leaves reset
-(section 6.1), taken modulo 2\ :sup:`54`. S4 registers ``trig_valid`` and
+(section 6.1), taken modulo 2\ :sup:`54`. The timestamp counter sits at S4 and
+is attached to the record there. S4 registers ``trig_valid`` and
 ``trig_record`` near the output pins, and ``TRIGGER_COUNT`` counts the records.
 
 6. Reset
@@ -433,7 +449,9 @@ A reset of ``clk`` alone clears every ``clk`` register that holds state: the
 histograms, tracker, zone and mid-side states, counters, valid bits, the
 configuration registers of tiles and top, the timestamp and the bridge's ``clk``
 side. Datapath pipeline registers are not reset, because their valid bits are.
-``trig_valid`` is 0 from cycle a + 3 until the first record after the reset. A
+``trig_valid`` is 0 from cycle a + 3 until the first record after the reset,
+because the S4 registers are cleared from the synchronizer's output, one cycle
+ahead of the distribution register. A
 register request from the host waits while the ``clk`` domain is in reset and is
 served afterwards, and the registers then read their reset values.
 

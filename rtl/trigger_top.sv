@@ -99,7 +99,7 @@ module trigger_top (
     .reset_out_n (reset_synchronized_n)
   );
 
-  // Distribution register
+  // Distribution register, bypassed in test so that the resets act from the pin
   always_ff @(posedge clk) begin
     reset_distribution_n <= reset_synchronized_n;
   end

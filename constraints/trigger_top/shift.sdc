@@ -1,0 +1,57 @@
+# ============================================================================
+# shift.sdc -- trigger_top scan shift, both clocks at 100 MHz
+# ============================================================================
+
+# Times in ps, capacitance in fF
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan flops shift, every clock gate is open, and the resets bypass their
+# synchronizers
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/trigger_top/common.sdc
+
+# ----------------------------------------------------------------------------
+# Port budgets against the mean clock arrival
+# ----------------------------------------------------------------------------
+
+# Every port at 40% of the period, on the clock of its domain
+source /opt/signoff/sdc.tcl
+set sample   [at_mean_arrival clk]
+set register [at_mean_arrival reg_clk]
+
+set register_inputs  [get_ports {reg_rst_n reg_req reg_we reg_addr* reg_wdata* scan_in[9]}]
+set register_outputs [get_ports {reg_ack reg_rdata* scan_out[9]}]
+set sample_inputs    [remove_from_collection [all_inputs -no_clocks] $register_inputs]
+set sample_outputs   [remove_from_collection [all_outputs] $register_outputs]
+
+set_input_delay  {*}$sample   -max 4000 $sample_inputs
+set_input_delay  {*}$sample   -min 0    $sample_inputs
+set_output_delay {*}$sample   -max 4000 $sample_outputs
+set_output_delay {*}$sample   -min 0    $sample_outputs
+set_input_delay  {*}$register -max 4000 $register_inputs
+set_input_delay  {*}$register -min 0    $register_inputs
+set_output_delay {*}$register -max 4000 $register_outputs
+set_output_delay {*}$register -min 0    $register_outputs
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# The register bridge's crossings stay bounded in shift, as in functional
+# mode: one sample clock period, no hold check.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,0 +1,203 @@
+# ============================================================================
+# scan.tcl -- scan flop swap and chain stitching by location
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# Each DFFHQNxN becomes SDFHxN of the same flavour. Both give QN = D with
+# SE low, so the function is unchanged. SE goes to the scan enable port and
+# SI to the flop's own output until the chains are stitched.
+proc swap_scan_flops {enable_port} {
+    set block  [ord::get_db_block]
+    set db     [ord::get_db]
+    set enable [scan_port_net $enable_port]
+    set count  0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size tag]} {
+            continue
+        }
+        set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$tag]
+        if {$scan_master eq "NULL"} {
+            utl::error FLW 201 "no scan flop for [$master getName]"
+        }
+        set name   [$inst getName]
+        set module [$inst getModule]
+        set nets   {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $scan_master $name]
+        foreach pin {D CLK QN} {
+            [$scan findITerm $pin] connect [dict get $nets $pin]
+        }
+        [$scan findITerm SE] connect $enable
+        [$scan findITerm SI] connect [dict get $nets QN]
+        incr count
+    }
+    utl::info FLW 202 "$count flops swapped to scan flops"
+    return $count
+}
+
+proc scan_port_net {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 203 "no port $port"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+
+# Orders flops in a serpentine over rows of the given height, west to east on
+# even rows and back on odd ones
+proc serpentine_order {flops row_height} {
+    set scale [[ord::get_db_block] getDbUnitsPerMicron]
+    set step  [expr {int($row_height * $scale)}]
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set row [expr {$y / $step}]
+        set key [expr {$row % 2 == 0 ? $x : -$x}]
+        lappend keyed [list $row $key $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Splits flops into vertical strips of equal count, west to east
+proc split_by_x {flops parts} {
+    set keyed {}
+    foreach inst $flops {
+        lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+    }
+    set sorted {}
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend sorted [lindex $item 1]
+    }
+    set total [llength $sorted]
+    set strips {}
+    for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * $total / $parts}]
+        set last  [expr {($part + 1) * $total / $parts - 1}]
+        lappend strips [lrange $sorted $first $last]
+    }
+    return $strips
+}
+
+# A first synchronizer stage takes its D from a port or from a flop of
+# another clock domain; no chain may end on one
+proc is_first_stage {inst domain_of} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    set own [dict get $domain_of [$inst getName]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [[$iterm getInst] getName]
+        if {[dict exists $domain_of $driver] && [dict get $domain_of $driver] ne $own} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc reconnect {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# The net that a scan input port drives, past its port buffer
+proc chain_start_net {port} {
+    set net [scan_port_net $port]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# The RTL ties each scan output low. Walks back from the port through its
+# buffers to the tie cell, cuts the tie off and returns the load it drove.
+proc chain_end_load {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net   [$bterm getNet]
+    set load  $bterm
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            utl::error FLW 204 "$port has no driver to replace"
+        }
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match TIE* $name]} {
+            $load disconnect
+            if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+            }
+            return $load
+        }
+        if {![string match BUF* $name]} {
+            utl::error FLW 205 "$port is driven by $name, not by a tied buffer chain"
+        }
+        set load [$inst findITerm A]
+        set net  [$load getNet]
+    }
+}
+
+# Links an ordered list of scan flops between two ports. Returns the length.
+proc stitch_chain {flops scan_in scan_out} {
+    set previous [chain_start_net $scan_in]
+    foreach inst $flops {
+        reconnect [$inst findITerm SI] $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set load [chain_end_load $scan_out]
+    $load connect $previous
+    return [llength $flops]
+}

@@ -1,0 +1,97 @@
+# ============================================================================
+# place.tcl -- scan chains, repair and legal placement
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/$::env(DESIGN)/setup.tcl
+
+set out     $::env(BUILD_DIR)
+set reports $out/reports
+file mkdir $reports
+
+read_db $out/3_1_global.odb
+read_kit_liberty $flavours SS
+read_macro_views SS
+read_constraints constraints/$design/func.sdc
+set_parasitic_model
+set_routing_model
+set_flow_dont_use
+
+# ----------------------------------------------------------------------------
+# Scan chains by location
+# ----------------------------------------------------------------------------
+
+foreach {clock chains} $scan_domains {
+    set flops {}
+    foreach inst [all_registers -clock $clock -cells] {
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[string match SDFH* [[$db_inst getMaster] getName]]} {
+            lappend flops $db_inst
+        }
+    }
+    set strips [split_by_x $flops [llength $chains]]
+    foreach chain $chains strip $strips {
+        set ordered [serpentine_order $strip $scan_row_height]
+        set length  [stitch_chain $ordered "scan_in\[$chain\]" "scan_out\[$chain\]"]
+        add_stage_metric scan_chain_$chain $length
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legal placement
+# ----------------------------------------------------------------------------
+
+# The scan enable is held by case analysis in both modes, so repair_design
+# would leave its net of several thousand loads alone. Its buffer tree is
+# built with the case analysis lifted.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup repair at SS; SLVT swaps are allowed here only
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+report_stage place
+
+# SLVT is allowed on at most 28% of the cells of each level
+set slvt_limit 28.0
+set counts [flavour_counts]
+set share  [expr {100.0 * [dict get $counts SL] / max(1, [tcl::mathop::+ {*}[dict values $counts]])}]
+if {$share > $slvt_limit} {
+    utl::error FLW 504 [format "SLVT on %.1f%% of the cells, above %.0f%%" $share $slvt_limit]
+}
+
+write_db $out/3_place.odb
+write_verilog $out/3_place.v
+
+# ----------------------------------------------------------------------------
+# Congestion estimate
+# ----------------------------------------------------------------------------
+
+utl::teeStringBegin
+set failed [catch {global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+    utl::error FLW 502 "global route: $message"
+}
+if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $log -> overflow]} {
+    utl::error FLW 503 "no congestion report from global route"
+}
+utl::info FLW 501 "global route overflow after placement: $overflow"
+set file [open $reports/place_overflow.txt w]
+puts $file $overflow
+close $file

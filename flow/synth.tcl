@@ -1,0 +1,125 @@
+# ============================================================================
+# synth.tcl -- Yosys synthesis of one level
+# ============================================================================
+
+yosys -import
+
+source flow/lib/kit.tcl
+source flow/$::env(DESIGN)/setup.tcl
+
+set out      $::env(BUILD_DIR)
+set reports  $out/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Cell libraries at SS, primary flavour
+# ----------------------------------------------------------------------------
+
+set primary     [lindex $flavours 0]
+set tag         [kit_tag $primary]
+set liberty     [kit_liberty $primary SS]
+
+foreach file $liberty {
+    read_liberty -lib -overwrite $file
+}
+
+set liberty_args {}
+foreach file $liberty {
+    lappend liberty_args -liberty $file
+}
+
+set dont_use_args {}
+foreach pattern [concat $kit_dont_use $kit_synthesis_dont_use] {
+    lappend dont_use_args -dont_use $pattern
+}
+
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+
+set blackbox_args {}
+foreach module $synthesis_blackboxes {
+    lappend blackbox_args --blackboxed-module $module
+}
+
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design \
+    {*}$blackbox_args {*}[lsort [glob rtl/*.sv]]
+setattr -unset init
+hierarchy -check -top $design
+
+# Sources of the modules in use, so that make reruns this level only when
+# one of them changes
+set sources {}
+foreach module [tee -q -s result.string select -list-mod =*] {
+    if {[rtlil::has_attr -mod $module src]} {
+        regexp {^([^:]+)} [rtlil::get_attr -mod -string $module src] -> file
+        lappend sources $file
+    }
+}
+set listing [open $out/synth_sources.txt w]
+puts $listing [join [lsort -unique $sources] "\n"]
+close $listing
+
+# ----------------------------------------------------------------------------
+# Generic synthesis with the hierarchy kept
+# ----------------------------------------------------------------------------
+
+# Kogge-Stone carry chains; no full-adder cells, which are slow at SS
+synth -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Flops are named after the register they hold
+splitnets
+yosys rename -wire {t:$_*DFF*}
+opt -purge
+
+# ----------------------------------------------------------------------------
+# Technology mapping
+# ----------------------------------------------------------------------------
+
+# Every flop becomes a plain rising-edge flop with its reset and enable in
+# logic, then DFFHQN with the inversion on D
+dfflegalize -cell {$_DFF_P_} 01
+techmap -map flow/flop_map.v
+opt
+
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_$tag"
+puts $constraints "set_load 3.9"
+close $constraints
+
+abc -script flow/abc.script {*}$liberty_args {*}$dont_use_args \
+    -constr $out/abc.constr -D $abc_delay_target
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
+insbuf -buf BUFx2_ASAP7_75t_$tag A Y
+
+# ----------------------------------------------------------------------------
+# Reports by unit, then the flat netlist
+# ----------------------------------------------------------------------------
+
+# Hardened blocks are instantiated without parameters in the netlist; slang
+# leaves their defaults on the black box instances
+foreach module $synthesis_blackboxes {
+    set text [tee -q -s result.string dump t:$module]
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $text] {
+        setparam -unset $name t:$module
+    }
+}
+
+tee -q -o $reports/synth_hierarchy.txt stat {*}$liberty_args -top $design
+tee -q -o $reports/synth_hierarchy.json stat -json {*}$liberty_args -top $design
+
+# Cells and nets are numbered within their module, so that after flattening
+# each one carries its instance path (u_above.cell_12) for placement queries
+yosys rename -enumerate -pattern n_% w:*
+yosys rename -enumerate -pattern cell_% c:*
+flatten
+opt_clean -purge
+check -assert -mapped
+tee -q -o $reports/synth_check.txt check
+tee -q -o $reports/synth_stat.txt stat {*}$liberty_args
+
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v

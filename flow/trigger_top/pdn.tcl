@@ -1,0 +1,113 @@
+# ============================================================================
+# pdn.tcl -- trigger_top power grid, M1 to M9
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE
+
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($scale)}]
+set core_y0 [expr {[$core yMin] / double($scale)}]
+set core_x1 [expr {[$core xMax] / double($scale)}]
+
+# ----------------------------------------------------------------------------
+# Rails and spine straps
+# ----------------------------------------------------------------------------
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+
+# ----------------------------------------------------------------------------
+# M5 and M7 straps in the gaps between sample buses
+# ----------------------------------------------------------------------------
+
+# The sample ports' lane groups are found on the south edge. One VDD and VSS
+# pair of M7 goes in each gap between them and in each channel, with an M5
+# pair under it in the spine, clear of the tile pins and of the buses.
+set m7_width 0.544
+set m7_space 0.096
+set m7_pair  [expr {2 * $m7_width + $m7_space}]
+set m5_width 0.12
+set m5_space 0.072
+set bus_clear 0.4
+set group_gap 1.0
+
+set bus_x {}
+foreach bterm [$block getBTerms] {
+    if {[string match adc* [$bterm getName]]} {
+        set box [$bterm getBBox]
+        lappend bus_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+    }
+}
+set bus_x [lsort -real $bus_x]
+
+set centres  {}
+set previous [lindex $bus_x 0]
+foreach x [lrange $bus_x 1 end] {
+    if {$x - $previous > $group_gap} {
+        set west [expr {$previous + $bus_clear}]
+        set east [expr {$x - $bus_clear}]
+        if {$east - $west > $m7_pair} {
+            lappend centres [expr {($west + $east) / 2.0}]
+        }
+    }
+    set previous $x
+}
+lappend centres [expr {($core_x0 + [lindex $bus_x 0]) / 2.0}]
+lappend centres [expr {([lindex $bus_x end] + $core_x1) / 2.0}]
+
+foreach x $centres {
+    add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_space \
+        -pitch [expr {2 * $m7_pair}] -number_of_straps 1 \
+        -offset [format %.3f [expr {$x - $m7_pair / 2.0 - $core_x0}]]
+    add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_space \
+        -pitch 1.0 -number_of_straps 1 \
+        -offset [format %.3f [expr {$x - $m5_width - $m5_space / 2.0 - $core_x0}]]
+}
+utl::info FLW 402 "[llength $centres] M7 strap pairs between the sample buses"
+
+# ----------------------------------------------------------------------------
+# M8 and M9 under the bumps
+# ----------------------------------------------------------------------------
+
+# The bump map gives each rail's straps: two under every 16 um pad of that
+# rail, on M9 across the die and on M8 along it.
+set bump_plan [exec python3 scripts/bumps.py tcl]
+set bump_pitch  [dict get $bump_plan pitch]
+set strap_width [dict get $bump_plan width]
+
+dict for {net centres} [dict get $bump_plan straps] {
+    foreach centre $centres {
+        add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
+            -offset [format %.3f [expr {$centre - $strap_width / 2.0 - $core_x0}]]
+        add_pdn_stripe -grid top -layer M8 -nets $net -width $strap_width -pitch $bump_pitch \
+            -offset [format %.3f [expr {$centre - $strap_width / 2.0 - $core_y0}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Vias
+# ----------------------------------------------------------------------------
+
+# Cut pitches keep the M6-M7 and M8-M9 via arrays at the deck's spacing
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Tile power pins
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name tiles -macro -cells $tile -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
