@@ -38,7 +38,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=classify",
-      "+test=random",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=qualify",
       "+test=histogram",
       "+test=track_step",

@@ -144,8 +144,11 @@ The index has $clog2(``BINS``) bits, and no multiplier is needed for any
 accepted ``BINS``. Offset and shift come from register ``WINDOW``, so the bins
 can span a small signal. With shift s each bin is 2\ :sup:`s` codes wide, and a
 level is reported at its bin's centre, so the level error is at most
-2\ :sup:`s-1` codes. With ``BINS`` 32 and shift 4 the window spans 512 codes and
-the level error is at most 8 codes. The smallest supported swing is 4 bins
+2\ :sup:`s-1` codes. With ``BINS`` 24 and shift 5 the window spans 768 codes and
+the level error is at most 16 codes, which suits a swing of 386 codes between
+2047 and 2433. At the reset value of ``WINDOW`` (offset 0,
+shift 7) the bins span codes 0 to 3071, so a signal whose top lies above 3071
+needs a wider or shifted window before its top level is exact. The smallest supported swing is 4 bins
 (64 codes at shift 4), the least at which the fractions of section 4.3 place
 low, mid and high in distinct bins.
 
@@ -169,8 +172,8 @@ The bins change as follows at each edge, in this priority:
    halving count increments, wrapping at 16 bits.
 4. Otherwise every bin becomes bin + hits.
 
-A halving happens in the cycle after any bin of either histogram reaches 32768
-(bit 15 set), so the two histograms always halve together and no bin
+A halving happens at the edge that ends the first cycle in which any bin of
+either histogram shows bit 15 set (32768 or more), so the two histograms always halve together and no bin
 overflows. A halving also happens at each decay tick (4.3). A bin that stops
 receiving hits thus fades and reaches 0 after at most 16 halvings. A bin read
 returns its count with the halving count in bits 31 to 16, so software can tell
@@ -199,7 +202,9 @@ only by reset, ``COMMAND.clear`` and a re-centring.
 
 **Decay tick.** A timer counts ``clk`` cycles while the histograms are not frozen.
 When the count reaches ``DECAY`` it raises a decay tick and restarts from 0, so
-ticks come every ``DECAY`` cycles. ``DECAY`` = 0 gives no tick. At each tick both
+ticks come every ``DECAY`` cycles. ``DECAY`` = 0 gives no tick. A write to
+``DECAY`` does not restart the count, so a value below the count gives a tick in
+the next cycle, and neither a clear nor a re-centring restarts it. At each tick both
 histograms halve, unless the same tick re-centres mid.
 
 **Re-centring of mid.** For each histogram the tracker counts the hits it has
@@ -232,7 +237,8 @@ level, T the top level and S = max(T - B, 0) the swing. Then
 * high = B + ((S · fraction_high) >> 8).
 
 Until both levels have been valid, low, mid and high all equal the starting mid,
-which is 2048 after reset and the re-centred value after a re-centring.
+which is 2048 after reset and the re-centred value after a re-centring. A
+clear leaves the starting mid as it is.
 
 **Manual mode.** With ``CONTROL.manual`` set, low, mid and high are the applied
 values of ``MANUAL_LOW``, ``MANUAL_MID`` and ``MANUAL_HIGH``. The histograms and
@@ -251,8 +257,10 @@ first sample outside the band after enabling sets the zone without an event.
 
 **Shadow registers and apply.** ``FRACTION``, ``HYSTERESIS``, ``MANUAL_*``,
 ``UNIT_INTERVAL``, ``WIDTH_LIMIT`` and ``RUN_LIMIT`` are written to shadow
-registers. ``COMMAND.apply`` copies them all to the active set in one cycle, so
-thresholds, hysteresis and limits change together. The thresholds that follow
+registers. ``COMMAND.apply`` copies them all to the active set in one cycle.
+The hysteresis travels with the thresholds through the threshold pipeline, so
+each comparison uses either the old thresholds and hysteresis or the new ones.
+The limits converted to samples follow from cycle m + 7. The thresholds that follow
 from an apply in cycle m are used for every sample of input cycle m + 8 and
 later, and none of them for a sample of input cycle m + 1 or earlier.
 
@@ -298,7 +306,8 @@ in-band count reaches ``DWELL`` dwell     ``DWELL``
 The *in-band count* is the number of consecutive samples up to and including the
 current one whose state is rise or fall, saturating at 4095. It is 0 at a
 sample in any other state. A dwell is marked at the sample at which the in-band
-count equals ``DWELL``, so once per stay in the band. ``DWELL`` = 0 marks none.
+count reaches ``DWELL``, so once per stay in the band, also at ``DWELL`` = 4095
+where the count saturates. ``DWELL`` = 0 marks none.
 
 **Runs.** The *run count* is the number of consecutive samples up to and
 including the current one with the same mid-side bit, saturating at 4095. It is

@@ -427,6 +427,16 @@ module level_tracker #(
     logic [11:0] swing;
     logic        swing_ready;
 
+    // Hysteresis travels with the fractions, so that an apply changes both
+    // in the same cycle in either mode
+    logic [23:0] swing_hysteresis;
+    logic [23:0] product_hysteresis;
+    logic [23:0] threshold_hysteresis;
+
+    always_ff @(posedge clk) begin
+        swing_hysteresis <= {hysteresis_high, hysteresis_mid, hysteresis_low};
+    end
+
     always_ff @(posedge clk) begin
         swing_base <= base_level;
         swing      <= (top_level > base_level) ? top_level - base_level : 12'd0;
@@ -454,6 +464,10 @@ module level_tracker #(
 
     always_ff @(posedge clk) begin
         swing_enough <= swing >= min_swing;
+    end
+
+    always_ff @(posedge clk) begin
+        product_hysteresis <= swing_hysteresis;
     end
 
     always_ff @(posedge clk) begin
@@ -507,6 +521,14 @@ module level_tracker #(
     end
 
     always_ff @(posedge clk) begin
+        if (manual) begin
+            threshold_hysteresis <= {hysteresis_high, hysteresis_mid, hysteresis_low};
+        end else begin
+            threshold_hysteresis <= product_hysteresis;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             thresholds_ready <= 1'b0;
         end else begin
@@ -526,12 +548,12 @@ module level_tracker #(
     endfunction
 
     always_ff @(posedge clk) begin
-        above_high_bound <= upper_bound(high_threshold, hysteresis_high);
-        below_high_bound <= lower_bound(high_threshold, hysteresis_high);
-        above_low_bound  <= upper_bound(low_threshold,  hysteresis_low);
-        below_low_bound  <= lower_bound(low_threshold,  hysteresis_low);
-        above_mid_bound  <= upper_bound(mid_threshold,  hysteresis_mid);
-        below_mid_bound  <= lower_bound(mid_threshold,  hysteresis_mid);
+        above_high_bound <= upper_bound(high_threshold, threshold_hysteresis[23:16]);
+        below_high_bound <= lower_bound(high_threshold, threshold_hysteresis[23:16]);
+        above_low_bound  <= upper_bound(low_threshold,  threshold_hysteresis[7:0]);
+        below_low_bound  <= lower_bound(low_threshold,  threshold_hysteresis[7:0]);
+        above_mid_bound  <= upper_bound(mid_threshold,  threshold_hysteresis[15:8]);
+        below_mid_bound  <= lower_bound(mid_threshold,  threshold_hysteresis[15:8]);
     end
 
     // Events follow the bounds they are classified with

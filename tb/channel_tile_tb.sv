@@ -16,7 +16,7 @@ module channel_tile_tb;
 `ifdef TB_BINS
   localparam int BINS = `TB_BINS;
 `else
-  localparam int BINS = 32;
+  localparam int BINS = 24;
 `endif
 
   localparam int MAX_BINS    = 64;
@@ -625,7 +625,7 @@ module channel_tile_tb;
             manual_applied = 1;
           limits = convert_limits(image[ADDR_WIDTH_LIMIT], image[ADDR_RUN_LIMIT],
                                   image[ADDR_UNIT_INTERVAL]);
-          record_change(FIELD_LIMITS, request_cycle_number - 6, request_cycle_number + 8, limits);
+          record_change(FIELD_LIMITS, request_cycle_number + 2, request_cycle_number + 8, limits);
           classification_change(request_cycle_number);
         end
       end
@@ -1365,9 +1365,11 @@ module channel_tile_tb;
         index = push(500, 20);
         expect_event(index, (zeros == 5) ? TYPE_RUNT_HIGH : TYPE_NONE);
       end
-    index = push(3600, 12);
+
+    // Three zeros, five ones, a one-UI runt, back high
+    void'(push(3600, 12));
     void'(push(500, 12));
-    index = push(3600, 20);
+    void'(push(3600, 20));
     void'(push(2500, 4));
     index = push(3600, 20);
     expect_event(index, TYPE_RUNT_LOW);
@@ -1666,26 +1668,29 @@ module channel_tile_tb;
     read_histograms(above_total, below_total, halving_fields);
     if (above_total + below_total != 0)
       fail("histogram: not empty after a clear while frozen");
-    reg_write(ADDR_WINDOW, 'h70000);
+    reg_write(ADDR_WINDOW, 2900 | (2 << 16));
     reg_write(ADDR_CONTROL, 1);
     tick(4);
     reg_write(ADDR_COMMAND, COMMAND_CLEAR);
     wait_drained();
 
-    // Reads in consecutive cycles across a clear
+    // Narrow window, reads in consecutive cycles across a clear
     repeat (1000)
-      void'(push(random_range(0, 4095)));
+      void'(push(random_range(2800, 3100)));
     tick(30);
     for (int item = 0; item < 12; item++)
       if (item == 5)
         reg_issue(1, ADDR_COMMAND, COMMAND_CLEAR, ids[item]);
       else
-        reg_issue(0, (item % 2) ? ADDR_BELOW_BIN + 3 : ADDR_ABOVE_BIN + 20, 0, ids[item]);
+        reg_issue(0, (item % 2) ? ADDR_ABOVE_BIN : ADDR_ABOVE_BIN + 20, 0, ids[item]);
     for (int item = 0; item < 12; item++)
       reg_wait(ids[item], data);
     wait_drained();
+    read_all_bins();
 
     // Halving near full: a few hits below, then every sample in one bin above
+    reg_write(ADDR_WINDOW, 'h70000);
+    tick(4);
     reg_write(ADDR_COMMAND, COMMAND_CLEAR);
     for (int item = 0; item < 100; item++) begin
       void'(push(900, 5));
@@ -1826,7 +1831,8 @@ module channel_tile_tb;
     idle_code = 2047;
     reset_dut(8);
     model_exact = 0;
-    reg_write(ADDR_WINDOW, 1991 | (4 << 16));
+    // 24 bins of 16 codes cannot span 386 codes, so the bins are 32 codes wide
+    reg_write(ADDR_WINDOW, 2031 | (5 << 16));
     tick(4);
     reg_write(ADDR_COMMAND, COMMAND_CLEAR);
     tick(4);
@@ -1853,7 +1859,7 @@ module channel_tile_tb;
         mark_edge(index, index, TYPE_FALL);
       end
     end
-    wait_settled(2433, 2047, 8, start_cycle + 64, settled);
+    wait_settled(2433, 2047, 16, start_cycle + 64, settled);
     read_tracker(top, base, low, mid, high);
     $display("small swing: top %0d base %0d thresholds %0d %0d %0d", top, base, low, mid, high);
     wait_drained();
@@ -1899,10 +1905,13 @@ module channel_tile_tb;
 
     // Signal wholly above the starting mid, then with stray low samples
     for (int strays = 0; strays < 2; strays++) begin
+      // Window from 1024 so that the top level at 3500 is exact
       idle_code = 2500;
       reset_dut(8);
       model_exact = 0;
       reg_write(ADDR_DECAY, DECAY);
+      reg_write(ADDR_WINDOW, 1024 | (7 << 16));
+      reg_write(ADDR_COMMAND, COMMAND_CLEAR);
       start_cycle = cycle + 1;
       push_above_mid(200, strays);
       wait_settled(3500, 2500, 64, start_cycle + 2 * DECAY + 64, settled);
@@ -2029,6 +2038,8 @@ module channel_tile_tb;
 
   task automatic run_manual();
     int data;
+    int first;
+    int id;
 
     // Idle-low line in automatic mode: one level, no events
     idle_code = 600;
@@ -2084,6 +2095,28 @@ module channel_tile_tb;
     expect_register(ADDR_THRESHOLD_LOW, 'hFFF, 2200, "shadow write in traffic");
     apply_watched(2200, 2500, 3300, 1000, 1500, 2000);
     wait_drained();
+
+    // Hysteresis changes with its threshold. A pulse to 1050 stays low under
+    // low 1000 with hysteresis 100 and under low 1400 with hysteresis 8, and is
+    // a runt only under the mixed set.
+    void'(push(600, 40));
+    wait_drained();
+    set_manual(1000, 1500, 2000, 100, 8, 8);
+    reg_write(ADDR_MANUAL_LOW, 1400);
+    reg_write(ADDR_HYSTERESIS, 'h080808);
+    first = stimulus_index();
+    repeat (40) begin
+      void'(push(1050, 3));
+      void'(push(600, 7));
+    end
+    tick(12);
+    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
+    reg_wait(id, data);
+    wait_drained();
+    for (int index = first; index < LANES * cycle; index++)
+      if (dut_types[index] == TYPE_RUNT_HIGH)
+        fail($sformatf("runt at input cycle %0d lane %0d after the apply of cycle %0d: old threshold with new hysteresis",
+                       index / LANES, index % LANES, request_cycle[id]));
   endtask
 
   // ==========================================================================
@@ -2256,8 +2289,8 @@ module channel_tile_tb;
   endfunction
 
   task automatic run_workload();
-    localparam int BASE  = 384;
-    localparam int TOP   = 3712;
+    localparam int BASE  = 256;
+    localparam int TOP   = 3840;
     localparam int NOISE = 48;
     int     settled;
     int     clear_cycle;
@@ -2274,8 +2307,11 @@ module channel_tile_tb;
     idle_code = BASE;
     reset_dut(8);
     model_exact = 0;
+    // Bins of 256 codes over the full range, both levels on bin edges
     reg_write(ADDR_DECAY, 0);
     reg_write(ADDR_FILTER, 2);
+    reg_write(ADDR_WINDOW, 8 << 16);
+    reg_write(ADDR_COMMAND, COMMAND_CLEAR);
     push_prbs(600, BASE, TOP, NOISE);
 
     // Thresholds chatter, so settling is taken from the event enable

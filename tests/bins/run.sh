@@ -23,7 +23,6 @@ for bins in 24 32 40; do
   mkdir -p "$folder"
 
   # Build with the bench define that sets the tile's BINS
-  # shellcheck disable=SC2086
   if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
          +define+TB_BINS=$bins --top-module channel_tile_tb -Mdir "$folder/obj" \
          -o channel_tile_tb $sources >"$folder/build.log" 2>&1; then

@@ -107,7 +107,9 @@ def main():
     compiled = subprocess.run(command, capture_output=True, text=True)
     (build / "compile.log").write_text(compiled.stdout + compiled.stderr)
     if compiled.returncode != 0 or not image.exists():
-        print(compiled.stdout + compiled.stderr)
+        lines = (compiled.stdout + compiled.stderr).splitlines()
+        for line in [line for line in lines if "error" in line.lower()][:20]:
+            print(line)
         fail(f"compilation failed, see {build / 'compile.log'}")
 
     try:

@@ -72,9 +72,9 @@ module trigger_top_four_state;
   endfunction
 
   int cycle          = 0;
-  int released       = 0;
   int control_errors = 0;
   int data_unknown   = 0;
+  int acknowledged   = 0;
 
   initial begin
     for (int channel = 0; channel < 8; channel++)
@@ -122,7 +122,6 @@ module trigger_top_four_state;
   // ==========================================================================
 
   int reg_cycle    = 0;
-  int acknowledged = 0;
 
   always @(negedge reg_clk) begin
     reg_cycle++;

@@ -1,0 +1,55 @@
+# ============================================================================
+# verify.mk -- model, bench, four-state and early sign-off targets
+# ============================================================================
+
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test model bench bench-tile bench-top four-state four-state-tile four-state-top bins early early-tile early-top
+
+# ----------------------------------------------------------------------------
+# Test command
+# ----------------------------------------------------------------------------
+
+test: model bench four-state
+
+model:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+
+# ----------------------------------------------------------------------------
+# Benches, through the sign-off command
+# ----------------------------------------------------------------------------
+
+bench: bench-tile bench-top
+
+bench-tile:
+	signoff run signoff/$(TILE).toml --only $(SIGNOFF_CHECKS) --out build/signoff_bench/$(TILE)
+
+bench-top:
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CHECKS) --out build/signoff_bench/$(TOP)
+
+# ----------------------------------------------------------------------------
+# Project's own simulations
+# ----------------------------------------------------------------------------
+
+four-state: four-state-tile four-state-top
+
+four-state-tile:
+	python3 tests/four_state/run.py tile
+
+four-state-top:
+	python3 tests/four_state/run.py top
+
+bins:
+	sh tests/bins/run.sh
+
+# ----------------------------------------------------------------------------
+# Early sign-off on the placed tile and the top's synthesized netlist
+# ----------------------------------------------------------------------------
+
+early: early-tile early-top
+
+early-tile: build/$(TILE)/3_1_global.odb
+	signoff run signoff/$(TILE).toml --early build/$(TILE)/3_1_global.odb
+
+early-top: build/$(TOP)/1_synth.v
+	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v
