@@ -16,6 +16,7 @@ file mkdir $views
 # every arc.
 read_db $out/3_place.odb
 read_kit_liberty $flavours $corner
+set ::views_without_driver 1
 read_constraints constraints/$design/func.sdc
 set_parasitic_model
 estimate_parasitics -placement

@@ -58,6 +58,13 @@ modes      = ["shift"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# The spine's buffers and registers drive the pins, and a spine register's
+# input and about 20 um of wire load them
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -42,3 +42,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the top's own chains low"
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+# The tile is a hardened block with its own bench, whose mutants are drawn and
+# caught at its own level. The top's mutants are drawn from the top's logic.
+[[mutants.keep]]
+module = "channel_tile"
+reason = "hardened block; its mutants are judged by the tile's own bench"

@@ -24,10 +24,14 @@ set_timing_derate -late  1.05 -net_delay
 # Electrical environment
 # ----------------------------------------------------------------------------
 
-# The pins are driven by the spine's registers and buffers. The drive is given
-# as a slew, not a driving cell, so that the timing model written from this
-# file holds no outside cell delay in its arcs.
-set_input_transition 25 [all_inputs]
+# The pins are driven by the spine's registers and buffers. The timing views
+# take the drive as a slew, since write_timing_model would fold a driving
+# cell's delay into every arc. Sign-off and the flow take the spine's buffer.
+if {[info exists ::views_without_driver]} {
+    set_input_transition 25 [all_inputs]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # Spine register input and about 20 um of wire
 set_load 4 [all_outputs]
