@@ -53,11 +53,14 @@ runs/%_place.png: build/%/3_place.odb flow/picture.tcl
 # or every file before the first one
 level_rtl        = $(or $(strip $(file < build/$*/synth_sources.txt)),$(RTL))
 synth_inputs     = flow/synth.tcl flow/abc.script flow/flop_map.v flow/lib/kit.tcl flow/$*/setup.tcl $(level_rtl)
+# The flow times mode func, so shift.sdc is not among the inputs
 floorplan_inputs = flow/floorplan.tcl $(LIBRARY) flow/$*/setup.tcl flow/$*/floorplan.tcl \
-                   flow/$*/pdn.tcl $(wildcard constraints/$*/*.sdc)
-global_inputs    = flow/global_place.tcl $(LIBRARY) flow/$*/setup.tcl $(wildcard constraints/$*/*.sdc)
-place_inputs     = flow/place.tcl $(LIBRARY) flow/$*/setup.tcl $(wildcard constraints/$*/*.sdc)
-views_inputs     = flow/views.tcl $(LIBRARY) flow/$(TILE)/setup.tcl $(wildcard constraints/$(TILE)/*.sdc)
+                   flow/$*/pdn.tcl $(func_sdc)
+global_inputs    = flow/global_place.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc)
+place_inputs     = flow/place.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc)
+views_inputs     = flow/views.tcl $(LIBRARY) flow/$(TILE)/setup.tcl \
+                   constraints/$(TILE)/func.sdc constraints/$(TILE)/common.sdc
+func_sdc         = constraints/$*/func.sdc constraints/$*/common.sdc
 
 stamp = @mkdir -p $(@D)/logs && scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
@@ -129,3 +132,5 @@ $(VIEWS)/$(TILE)_%.lib: build/$(TILE)/views.stamp
 
 clean:
 	rm -rf build/$(TILE) build/$(TOP)
+
+include mk/verify.mk
