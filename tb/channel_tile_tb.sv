@@ -304,6 +304,13 @@ module channel_tile_tb;
     return (bin > BINS - 1) ? BINS - 1 : bin;
   endfunction
 
+  // Level at the centre of a bin, limited to full scale
+  function automatic int centre_of(int bin, int offset, int shift);
+    int centre;
+    centre = offset + (bin << shift) + ((1 << shift) >> 1);
+    return (centre > 4095) ? 4095 : centre;
+  endfunction
+
   task automatic tick(int count = 1);
     repeat (count) @(cycle_done);
   endtask
@@ -1248,7 +1255,18 @@ module channel_tile_tb;
     int shelf_rise [10] = '{900, 1500, 2010, 2090, 2000, 2110, 2150, 2700, 3300, 3850};
     int shelf_fall [10] = '{3200, 2600, 2090, 2010, 2100, 1990, 1950, 1400, 800, 250};
 
-    start_manual(500, 1024, 2048, 3072, 8);
+    start_manual(2000, 1024, 2048, 3072, 8);
+
+    // Line inside the band at enable: the first sample above high sets the
+    // zone without an event. It falls in lane 1, after an in-band lane 0.
+    first = push(2000, 40);
+    void'(push(2000, LANES + 1 - stimulus_index() % LANES));
+    expect_quiet(first, stimulus_index() - first);
+    index = push(3600, 16);
+    expect_quiet(index, 16);
+    index = push(500, 16);
+    expect_event(index, TYPE_FALL);
+    expect_quiet(index + 1, 15);
 
     // Full swings
     void'(push(500, 40));
@@ -1613,6 +1631,22 @@ module channel_tile_tb;
       reg_wait(ids[item], data);
   endtask
 
+  // Reads of the filling bin, a partner bin and HALVINGS in every cycle across a halving
+  task automatic halving_watched(int full_address, int partner_address);
+    int id;
+    int data;
+    while (stimulus.size() > 10 * 130)
+      tick(10);
+    for (int item = 0; item < 150; item++)
+      case (item % 3)
+        0:       reg_issue(0, full_address, 0, id);
+        1:       reg_issue(0, partner_address, 0, id);
+        default: reg_issue(0, ADDR_HALVINGS, 0, id);
+      endcase
+    reg_wait(id, data);
+    wait_drained();
+  endtask
+
   task automatic run_histogram();
     longint above_total;
     longint below_total;
@@ -1688,31 +1722,48 @@ module channel_tile_tb;
     wait_drained();
     read_all_bins();
 
-    // Halving near full: a few hits below, then every sample in one bin above
-    reg_write(ADDR_WINDOW, 'h70000);
+    // Window wider than full scale, so the level is limited to 4095
+    reg_write(ADDR_WINDOW, 1000 | (14 << 16));
+    tick(4);
+    reg_write(ADDR_COMMAND, COMMAND_CLEAR);
+    void'(push(3000, 10 * 20));
+    wait_drained();
+    tick(20);
+    expect_register(ADDR_TOP_LEVEL, 'hFFF, centre_of(bin_of(3000, 1000, 14), 1000, 14),
+                    "top level from a window of shift 14");
+
+    // Halving near full: a few hits below, then every sample in one bin above.
+    // The neighbour bin holds the runner-up when the full bin reaches bit 15,
+    // so a mode that ignored bit 15 would move the top level.
+    reg_write(ADDR_WINDOW, 1784 | (7 << 16));
     tick(4);
     reg_write(ADDR_COMMAND, COMMAND_CLEAR);
     for (int item = 0; item < 100; item++) begin
       void'(push(900, 5));
       void'(push(3000, 5));
     end
+    void'(push(2872, 100));
     void'(push(3000, 10 * 3300));
-    while (stimulus.size() > 10 * 130)
-      tick(10);
-
-    // Reads of the full bin, the partner bin and HALVINGS in every cycle
-    for (int item = 0; item < 150; item++)
-      case (item % 3)
-        0: reg_issue(0, ADDR_ABOVE_BIN + bin_of(3000, 0, 7), 0, id);
-        1: reg_issue(0, ADDR_BELOW_BIN + bin_of(900, 0, 7), 0, id);
-        default: reg_issue(0, ADDR_HALVINGS, 0, id);
-      endcase
-    reg_wait(id, data);
-    wait_drained();
+    halving_watched(ADDR_ABOVE_BIN + bin_of(3000, 1784, 7), ADDR_BELOW_BIN + bin_of(900, 1784, 7));
     expect_register(ADDR_HALVINGS, 'hFFFFFFFF, 1, "one halving near full");
-    reg_read(ADDR_ABOVE_BIN + bin_of(3000, 0, 7), data);
+    reg_read(ADDR_ABOVE_BIN + bin_of(3000, 1784, 7), data);
     if (((data >> 16) & 'hFFFF) != 1)
       fail($sformatf("bin read after a halving carries halving count %0d", (data >> 16) & 'hFFFF));
+    expect_register(ADDR_TOP_LEVEL, 'hFFF, centre_of(bin_of(3000, 1784, 7), 1784, 7),
+                    "top level across a halving near full");
+    reg_write(ADDR_CONTROL, 3);
+    tick(4);
+    read_all_bins();
+
+    // Halving near full from a below bin
+    reg_write(ADDR_CONTROL, 1);
+    reg_write(ADDR_WINDOW, 'h70000);
+    tick(4);
+    reg_write(ADDR_COMMAND, COMMAND_CLEAR);
+    void'(push(3000, 10 * 20));
+    void'(push(1728, 10 * 3300));
+    halving_watched(ADDR_BELOW_BIN + bin_of(1728, 0, 7), ADDR_ABOVE_BIN + bin_of(3000, 0, 7));
+    expect_register(ADDR_HALVINGS, 'hFFFFFFFF, 1, "one halving near full below mid");
     reg_write(ADDR_CONTROL, 3);
     tick(4);
     read_all_bins();
@@ -1888,6 +1939,35 @@ module channel_tile_tb;
     end
   endfunction
 
+  // THRESHOLD_LOW in nearly every cycle: the starting mid, then the
+  // re-centred mid, then the low threshold from the levels
+  task automatic watch_recentring(int starting, int recentred, int settled_low, int deadline);
+    int ids    [16];
+    int values [16];
+    bit seen;
+    bit done;
+    seen = 0;
+    done = 0;
+    while (!done && cycle < deadline) begin
+      for (int item = 0; item < 16; item++)
+        reg_issue(0, ADDR_THRESHOLD_LOW, 0, ids[item]);
+      for (int item = 0; item < 16; item++)
+        reg_wait(ids[item], values[item]);
+      foreach (values[item])
+        if (values[item] == recentred)
+          seen = 1;
+        else if (values[item] == settled_low)
+          done = 1;
+        else if (values[item] != starting)
+          fail($sformatf("re-centring: THRESHOLD_LOW reads %0d, expected %0d, %0d or %0d",
+                         values[item], starting, recentred, settled_low));
+    end
+    if (!seen)
+      fail($sformatf("re-centring: mid %0d never in use", recentred));
+    else
+      $display("cycle %0d: re-centred mid %0d seen", cycle, recentred);
+  endtask
+
   task automatic run_recentre();
     localparam int DECAY = 256;
     int settled;
@@ -1902,20 +1982,36 @@ module channel_tile_tb;
     int idle_start;
     int maximum;
     int ids [9];
+    int offset;
+    int low_centre;
+    int high_centre;
 
     // Signal wholly above the starting mid, then with stray low samples
     for (int strays = 0; strays < 2; strays++) begin
-      // Window from 1024 so that the top level at 3500 is exact
-      idle_code = 2500;
+      // Windows from 1024 and 896 put both levels at bin centres, the top in
+      // an odd and then in an even bin
+      offset      = strays ? 896 : 1024;
+      low_centre  = centre_of(bin_of(2500, offset, 7), offset, 7);
+      high_centre = centre_of(bin_of(3500, offset, 7), offset, 7);
+      idle_code   = 2500;
       reset_dut(8);
       model_exact = 0;
       reg_write(ADDR_DECAY, DECAY);
-      reg_write(ADDR_WINDOW, 1024 | (7 << 16));
+      reg_write(ADDR_WINDOW, offset | (7 << 16));
       reg_write(ADDR_COMMAND, COMMAND_CLEAR);
       start_cycle = cycle + 1;
       push_above_mid(200, strays);
+
+      // No level below mid before the first tick
+      tick(100);
+      expect_register(ADDR_STATUS, STATUS_BASE_VALID, 0, "no base level before the first tick");
+      expect_register(ADDR_BASE_LEVEL, 'hFFF, 0, "base level held at reset value");
+
+      watch_recentring(2048, (low_centre + high_centre) / 2, fraction_of(low_centre, high_centre, 26),
+                       start_cycle + 2 * DECAY + 64);
       wait_settled(3500, 2500, 64, start_cycle + 2 * DECAY + 64, settled);
-      expect_register(ADDR_THRESHOLD_MID, 'hFFF, 3008, "re-centred mid");
+      expect_register(ADDR_THRESHOLD_MID, 'hFFF, fraction_of(low_centre, high_centre, 128),
+                      "mid from the levels after re-centring");
       tick(200);
       if (settled >= 0) begin
         $display("FIGURE recentre_settle_cycles_%0d %0d", strays, settled - start_cycle);
