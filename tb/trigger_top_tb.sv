@@ -757,11 +757,32 @@ module trigger_top_tb;
       fail($sformatf("reg_ack stays high after the request for %h", address));
   endtask
 
+  // Rising edges of reg_clk that found reg_rst_n low. The two-flop
+  // synchronizer asserts the bridge reset at the second of them, so reg_ack
+  // and reg_rdata must be 0 from the falling edge after it.
+  int reset_low_edges   = 0;
+  bit request_at_rising = 1'b0;
+  bit ack_previous      = 1'b0;
+
+  always @(posedge reg_clk) begin : register_reset_count
+    request_at_rising <= reg_req;
+    if (reg_rst_n)
+      reset_low_edges <= 0;
+    else if (reset_low_edges < 2)
+      reset_low_edges <= reset_low_edges + 1;
+  end
+
   always @(negedge reg_clk) begin : register_monitor
     if (register_monitor_on && !reg_ack && reg_rdata !== 32'h0)
       fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
     if (ack_forbidden && reg_ack)
       fail("reg_ack during a reset");
+    if (reset_low_edges >= 2 && (reg_ack !== 1'b0 || reg_rdata !== 32'h0))
+      fail($sformatf("reg_ack %b, reg_rdata %h while the reg_clk reset is synchronized",
+                     reg_ack, reg_rdata));
+    if (reg_rst_n && reg_ack === 1'b1 && !ack_previous && !request_at_rising)
+      fail("reg_ack rises with no request raised");
+    ack_previous = reg_ack === 1'b1;
   end
 
   task automatic register_write(logic [15:0] address, logic [31:0] data);
@@ -1499,11 +1520,98 @@ module trigger_top_tb;
   // Run: regrst
   // ==========================================================================
 
+  // Reset while reg_ack is high
+  task automatic reset_during_acknowledge(int reset_cycles);
+    int waited;
+
+    @(negedge reg_clk);
+    reg_req   = 1'b1;
+    reg_we    = 1'b0;
+    reg_addr  = TOP_IDENT;
+    reg_wdata = 32'h0;
+    access_count++;
+
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < ACCESS_TIMEOUT);
+    if (!reg_ack || reg_rdata !== IDENT_VALUE)
+      fail($sformatf("IDENT before the reg_clk reset: reg_ack %b, reg_rdata %h", reg_ack,
+                     reg_rdata));
+
+    reg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    repeat (reset_cycles) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // A write to HOLDOFF waits out a clk reset and is then abandoned by a
+  // reg_clk reset. The host changes address and data once it has dropped the
+  // request, raises a write to LEVEL_QUALIFY after the reg_clk reset is
+  // synchronized and drops it before the reset ends. The clk side settles
+  // settle_offset cycles after the third reg_clk rising edge of the reset.
+  // HOLDOFF may take the abandoned write only if the clk side settles while
+  // the request can still be in flight, and LEVEL_QUALIFY is never written.
+  localparam logic [31:0] ABANDONED_DATA = 32'h0000_0321;
+  localparam logic [31:0] STRAY_DATA     = 32'h0000_1234;
+
+  task automatic abandoned_write(int settle_offset);
+    logic [31:0] data;
+    longint      start;
+    longint      settle;
+    bit          may_complete;
+
+    @(negedge reg_clk);
+    start        = cycle;
+    settle       = start + 125 + settle_offset;
+    may_complete = settle < start + 180;
+    fork
+      begin
+        assert_clk_reset_at(start + 5);
+        release_clk_reset_at(settle - RESET_DELAY - BRIDGE_SETTLE);
+      end
+      begin
+        repeat (2) @(negedge reg_clk);
+        reg_req   = 1'b1;
+        reg_we    = 1'b1;
+        reg_addr  = TOP_HOLDOFF;
+        reg_wdata = ABANDONED_DATA;
+        access_count++;
+        repeat (8) @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        reg_req   = 1'b0;
+        @(negedge reg_clk);
+        reg_addr  = TOP_LEVEL_QUALIFY;
+        reg_wdata = STRAY_DATA;
+        @(negedge reg_clk);
+        reg_req = 1'b1;
+        access_count++;
+        repeat (3) @(negedge reg_clk);
+        reg_req = 1'b0;
+        repeat (3) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+
+    wait_until_cycle(settle + 10);
+    ack_timed = 1'b0;
+    register_read(TOP_HOLDOFF, data);
+    ack_timed = 1'b1;
+    if (data !== 32'h0 && !(may_complete && data === ABANDONED_DATA))
+      fail($sformatf("HOLDOFF reads %h after an abandoned write, clk side settled at %0d",
+                     data, settle_offset));
+    register_read(TOP_LEVEL_QUALIFY, data);
+    if (data !== 32'h0)
+      fail($sformatf("LEVEL_QUALIFY reads %h after a write dropped in the reset, %0d", data,
+                     settle_offset));
+  endtask
+
   task automatic test_regrst();
     logic [31:0] data;
     longint      records_before;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 45000;
     start_run();
     setup_manual(0, 1024, 2048, 3072, 32'h0008_0808);
     setup_manual(1, 1024, 2048, 3072, 32'h0008_0808);
@@ -1558,6 +1666,30 @@ module trigger_top_tb;
     if (records_seen - records_before < 50)
       fail($sformatf("only %0d records across the reg_clk resets", records_seen - records_before));
     check_read(TOP_TRIGGER_COUNT, records_since_reset, "TRIGGER_COUNT");
+
+    // Resets while the acknowledge is high, the short ones followed by an
+    // access in the first cycle after them
+    reset_during_acknowledge(8);
+    @(negedge reg_clk);
+    ack_timed = 1'b0;
+    check_read(TOP_IDENT, IDENT_VALUE, "IDENT after a reset during the acknowledge");
+    ack_timed = 1'b1;
+    check_read(TOP_HOLDOFF, 0, "HOLDOFF after a reset during the acknowledge");
+    reset_during_acknowledge(1);
+    repeat (10) @(negedge reg_clk);
+    for (int length = 1; length <= 3; length++) begin
+      reset_during_acknowledge(length);
+      ack_timed = 1'b0;
+      check_read(TOP_IDENT, IDENT_VALUE, "IDENT raised after a short reset during the acknowledge");
+      ack_timed = 1'b1;
+    end
+
+    // Abandoned writes, the clk side settling across the reg_clk reset
+    for (int offset = -24; offset <= 12; offset++)
+      abandoned_write(offset);
+    abandoned_write(200);
+    top_write(TOP_HOLDOFF, 32'h55);
+    check_read(TOP_HOLDOFF, 32'h55, "HOLDOFF after the abandoned writes");
   endtask
 
   // ==========================================================================
