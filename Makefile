@@ -49,10 +49,10 @@ runs/%_place.png: build/%/3_place.odb flow/picture.tcl
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
 # hash of its inputs and is rewritten only when that hash changes.
-# The RTL of a level is the set of files that its last synthesis read,
-# or every file before the first one
-level_rtl        = $(or $(strip $(file < build/$*/synth_sources.txt)),$(RTL))
-synth_inputs     = flow/synth.tcl flow/abc.script flow/flop_map.v flow/lib/kit.tcl flow/$*/setup.tcl $(level_rtl)
+# Every RTL file counts for both levels, so that a stamp does not change when
+# synthesis first lists the files that it read. A change that does not alter
+# a level's netlist stops at its floorplan stamp.
+synth_inputs     = flow/synth.tcl flow/abc.script flow/flop_map.v flow/lib/kit.tcl flow/$*/setup.tcl $(RTL)
 # The flow times mode func, so shift.sdc is not among the inputs
 floorplan_inputs = flow/floorplan.tcl $(LIBRARY) flow/$*/setup.tcl flow/$*/floorplan.tcl \
                    flow/$*/pdn.tcl $(func_sdc)

@@ -519,10 +519,9 @@ synchronizer's first stage.
 8.1 Tile
 --------
 
-The tile core is a 1.5:1 rectangle at 54% starting utilization. At the planned
-size of about 3,300 um² of cells this gives about 96 um by 64 um. The outline
-is recomputed from each synthesis, and the figures of the current build are in
-the run records. All 256 pins lie on the south (long) edge on M5, in lane-major
+The tile core is a 1.5:1 rectangle at 54% starting utilization, computed from
+each synthesis. At the synthesized size it is 123.1 um by 82.6 um (section
+9.2), where the plan's 3,300 um² of cells would have given about 96 um by 64 um. All 256 pins lie on the south (long) edge on M5, in lane-major
 order. Lanes 0 to 4 are at the west end, the register port, clock, reset and
 scan pins at the centre, and lanes 5 to 9 at the east end. Each lane's event
 pins sit beside its sample pins, so each lane group holds 17 pins.
@@ -582,23 +581,45 @@ updates each cycle.
 9.1 Cell counts
 ---------------
 
-The planned counts per unit are in the table below. They are estimates until the
-first synthesis replaces them.
+The planned counts per unit were estimates. The table below sets them against
+the synthesized netlist of the tile at ``BINS`` 24 (the netlist of run 10 in the
+run table) and of the top. The synthesis maps for delay, with about one
+inverter in seven cells.
 
-=================================== =========
-Unit                                Cells
-=================================== =========
-Input stage                         1,500
-Histograms (2 × 32 bins)            12,000
-Level tracker                       2,500
-Transition classifier               3,500
-Width and pattern qualifier         3,500
-Tile registers                      2,000
-Tile total                          25,000
-Top of its own                      13,000
-=================================== =========
+=================================== ========= ================
+Unit                                Planned   Synthesized
+=================================== ========= ================
+Input stage                         1,500     5,750
+Histograms (2 × ``BINS`` bins)      12,000    21,247
+Level tracker                       2,500     6,146
+Transition classifier               3,500     3,875
+Width and pattern qualifier         3,500     2,729
+Tile registers                      2,000     3,439
+Tile total                          25,000    43,191
+Top of its own                      13,000    5,806
+=================================== ========= ================
 
-9.2 Timing margins
+At ``BINS`` 32 the tile synthesized to 48,548 cells and at 24 to 43,191, so no
+accepted value comes near the planned 25,000. ``BINS`` is set to 24, the value
+nearest the plan, and the tile's planned size is corrected to about 43,000
+cells, under the ceiling of 50,000. The histograms cost about 440 cells a bin
+with their hit counters, comparators and mode tree, against about 190
+planned, and the input stage's six comparisons and bin index per lane about
+575 cells a lane. The top needs about 5,800 cells, less than half of its
+plan, because its input buffers are added by the flow and its spine logic is
+registers and small decoders. The whole design is then about
+8 × 43,700 + 7,500 = 357,000 placed cells, against about 213,000 planned.
+
+9.2 Outlines
+------------
+
+The tile's cells and scan flops take 5,196 um² after placement repair. At 54%
+starting utilization the core is 123.1 um by 82.6 um (1.49:1), and the placed
+utilization is 54.5%. The top's die is then 4 × 123.1 + 3 × 8.0 plus the
+margins, 525.2 um wide, and 2 × 82.6 + 23.8 plus the margins, 197.6 um high.
+The spine is 23.8 um high and the channels between tiles 8.0 um wide.
+
+9.3 Timing margins
 ------------------
 
 The clock period at SS is 1000 ps. Setup uncertainty takes 30 ps, and the 5%

@@ -10,24 +10,26 @@ gui::clear_highlights -1
 gui::clear_selections
 gui::fit
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/M6" visible true
 gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
 
-# One highlight group per unit, in the order of the setup's list
+# Only the units' cells are drawn, one highlight group each, with the M6
+# straps
 set group 0
 foreach pattern $picture_units {
     select -name $pattern -type Inst -highlight $group
     incr group
 }
 
-set die [[ord::get_db_block] getDieArea]
-set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 900 $::env(PICTURE)
+# About 3.5 pixels a micron, at most 1000, keeps the file small
+set die    [[ord::get_db_block] getDieArea]
+set width  [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+set pixels [expr {min(1000, int(3.5 * $width))}]
+save_image -area [list 0 0 $width $height] -width $pixels $::env(PICTURE)

@@ -8,6 +8,7 @@ Run under OpenROAD's Python:  openroad -python check_floorplan.py [--tile ODB] [
 
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -289,6 +290,30 @@ def check_top(path):
     spine = spine_y1 - spine_y0
     check(abs(spine - SPINE_PLANNED) <= SPINE_TOLERANCE, f"spine {spine:.2f} um high (planned about {SPINE_PLANNED})")
 
+    halo = float(setting("trigger_top", "macro_halo")) * scale
+    intruders = 0
+    captured = {channel: [0, 0] for channel in range(8)}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        cell = inst.getBBox()
+        for tile in box.values():
+            if (cell.xMin() < tile.xMax() + halo and tile.xMin() - halo < cell.xMax()
+                    and cell.yMin() < tile.yMax() + halo and tile.yMin() - halo < cell.yMax()):
+                intruders += 1
+        match = re.match(r"u_capture(\d)\.", inst.getName())
+        if match:
+            channel = int(match.group(1))
+            tile = box[channel % 4]
+            x = (cell.xMin() + cell.xMax()) / 2
+            y = (cell.yMin() + cell.yMax()) / 2 / scale
+            beside = tile.xMin() <= x <= tile.xMax() and spine_y0 <= y <= spine_y1
+            captured[channel][0 if beside else 1] += 1
+    check(intruders == 0, f"no cell inside the {halo / scale:.1f} um keep-out around the tiles "
+          f"({intruders} found)")
+    check(all(away == 0 and near > 0 for near, away in captured.values()),
+          "every S1 capture cell in the spine under its own tile's column")
+
     ports = {b.getName(): b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")}
     for channel in range(8):
         column = channel % 4
@@ -346,7 +371,10 @@ def main():
             continue
         checker(path)
     print(f"{len(failures)} failed")
-    sys.exit(1 if failures else 0)
+    # OpenROAD's Python reports any SystemExit as a failure, so the process
+    # ends here with the verdict as its status
+    sys.stdout.flush()
+    os._exit(1 if failures else 0)
 
 
 main()

@@ -31,10 +31,10 @@ source /opt/signoff/sdc.tcl
 set sample   [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
 
+set sample_inputs    [get_ports {adc* rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set sample_outputs   [get_ports {trig_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set register_inputs  [get_ports {reg_rst_n reg_req reg_we reg_addr* reg_wdata* scan_in[9]}]
 set register_outputs [get_ports {reg_ack reg_rdata* scan_out[9]}]
-set sample_inputs    [remove_from_collection [all_inputs -no_clocks] $register_inputs]
-set sample_outputs   [remove_from_collection [all_outputs] $register_outputs]
 
 set_input_delay  {*}$sample   -max 4000 $sample_inputs
 set_input_delay  {*}$sample   -min 0    $sample_inputs

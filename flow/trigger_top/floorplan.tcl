@@ -184,3 +184,37 @@ set placed [expr {8 * 120 + 2 + [llength $west_pins] + [llength $east_pins]}]
 if {$placed != [llength [$block getBTerms]]} {
     utl::error FLW 313 "$placed pins placed of [llength [$block getBTerms]] ports"
 }
+
+# ----------------------------------------------------------------------------
+# Event capture beside each tile
+# ----------------------------------------------------------------------------
+
+# Each tile's S1 capture registers are fenced into a strip of the spine at
+# the middle of the tile's column, so that the tile's event outputs reach
+# them over a short wire as the tile's output budget assumes.
+set fence_width 16.0
+set spine_y0 [expr {int($spine_y * $scale)}]
+set spine_y1 [expr {int($upper_y * $scale)}]
+dict for {channel inst} $tiles {
+    set box    [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set half   [expr {int($fence_width * $scale / 2)}]
+    set region [odb::dbRegion_create $block "capture$channel"]
+    $region setRegionType EXCLUSIVE
+    if {$channel < 4} {
+        odb::dbBox_create $region [expr {$middle - $half}] [expr {($spine_y0 + $spine_y1) / 2}] [expr {$middle + $half}] $spine_y1
+    } else {
+        odb::dbBox_create $region [expr {$middle - $half}] $spine_y0 [expr {$middle + $half}] [expr {($spine_y0 + $spine_y1) / 2}]
+    }
+    set group [odb::dbGroup_create $region "capture$channel"]
+    set members 0
+    foreach cell [$block getInsts] {
+        if {[string match "u_capture$channel.*" [$cell getName]]} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    if {$members == 0} {
+        utl::error FLW 314 "no cells of u_capture$channel found"
+    }
+}

@@ -1,0 +1,80 @@
+.. ============================================================================
+.. tile_place_worst_paths.rst -- run record, worst paths of the placed tile
+.. ============================================================================
+
+=========================================
+Run record: worst paths of the placed tile
+=========================================
+
+1. Result
+=========
+
+The placed ``channel_tile`` (run 10 of the table, 43,723 cells, 1.2% SLVT)
+meets setup at SS in mode ``func`` with ideal clocks, OCV and uncertainty:
+
+.. code-block:: text
+
+   setup_wns_ps     0.4
+   setup_tns_ps     0.0
+   [INFO FLW-0501] global route overflow after placement: 0
+
+Repair brings the worst paths to about zero slack, so the figure hides how
+far they were from the period. Both groups below are set by the RTL's
+structure, and both are worth fixing before the clock tree adds its skew.
+
+2. Reset into the hit counts
+============================
+
+Every one of the 20 worst endpoints is a hit count register of a histogram,
+started by the ``rst_n`` port with its 500 ps input budget:
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_above.hit_count[2][21]$_DFF_P_
+     500.0  input external delay
+     522.3  input282/Y (BUFx12f_ASAP7_75t_SL)
+     579.5  _39577_/Y (AND3x4_ASAP7_75t_SL)
+     ...    twelve levels of XOR, AO21 and NAND (the popcount)
+     941.6  u_above.hit_count[2][21]$_DFF_P_/D
+       0.4  slack (MET)
+
+In ``level_histogram.sv`` the reset gates every lane's hit ahead of the
+ten-lane population count of each bin::
+
+   assign lane_hit = (SIDE ? t2_side : ~t2_side) & {10{t2_valid & rst_n}};
+
+The late port signal therefore runs through the whole adder tree of all 48
+bins of both histograms. Clearing ``hit_count`` with a synchronous reset on
+the register itself keeps the behaviour, since hits in flight are still
+dropped, and leaves only the reset's buffer tree and one gate between the
+port and D.
+
+3. Halving decision
+===================
+
+The worst path between registers (+13.6 ps) runs from the top bits of one
+bin counter to every bin counter of both histograms:
+
+.. code-block:: text
+
+   Startpoint: u_below.g_bin[1].count[15]$_SDFF_PP0_
+   Endpoint:   u_below.g_bin[16].count[12]$_SDFF_PP0_
+      74.9  count[15]/QN
+     275.8  OR4, OR5, OR3 in u_below        near-full over the bins
+     376.1  AO21, OA211 in u_tracker        halve decision
+     662.1  BUFx3, BUFx24, BUFx5, BUFx2     fanout to 768 count bits
+     933.0  AND2, AO21, AND2, NAND, NOR, NAND, NOR, OR3 in u_below
+            (halving multiplexer and update)
+
+The near-full detection, the tracker's decision and its broadcast share one
+cycle. Registering the near-full flag of each histogram (or the halve
+decision) adds one cycle of latency to halving, which is far inside the
+margin of a near-full threshold, and leaves the broadcast and the update
+mux alone in the cycle.
+
+4. Not checked
+==============
+
+Paths are timed with ideal clocks and placement parasitics. Hold, the clock
+tree and mode ``shift`` come with the next stage.
