@@ -9,45 +9,97 @@ Implementation runs
 1. Runs
 =======
 
-Every run below was made at full size on the RTL of the day, with ``make``
-from the repository's root on 8 threads. Timing is at SS (0.63 V, 100 C) in
-mode ``func`` with ideal clocks, 5% OCV derates early and late on cells and
-nets, and 30 ps setup and 8 ps hold uncertainty. Hold is shown before the
-clock tree and hold repair. Overflow is the global router's total after
-placement on the level's signal layers. DRC counts ``check_placement``
-violations, since no level is routed yet. Area is the standard cell area and
-cells exclude taps and end caps. The table lists every run that decided
-something, failed ones too.
-
-==== ============ ============================= ========= ========= ======== ======== ===== ======== ========
-Run  Level        Stage reached                 WNS (ps)  TNS (ps)  Hold     Overflow DRC   Area     Cells
-                                                                    (ps)                      (um2)
-==== ============ ============================= ========= ========= ======== ======== ===== ======== ========
-1    channel_tile synthesis, ``dfflibmap``      --        --        --       --       --    5,630.9  50,312
-2    channel_tile synthesis, ``flop_map.v``     --        --        --       --       --    5,552.9  48,416
-3    channel_tile global placement, failed in   --        --        --       --       --    --       --
-                  scan stitching (name lookup)
-4    channel_tile global placement, failed in   --        --        --       --       --    --       --
-                  the supply check
-5    channel_tile global placement, failed in   --        --        --       --       --    --       --
-                  the grid check
-6    channel_tile placement, plain global       -9.0      -51.7     -9.0     0        0     5,223.9  43,540
-                  placement
-7    channel_tile placement, timing-driven      +0.4      0.0       -9.0     0        0     5,209.2  43,867
-8    trigger_top  global placement, failed in   --        --        --       --       --    --       --
-                  the unconstrained endpoint
-                  check
-9    trigger_top  placement                     +103.9    0.0       +1.8     0        0     946.4    7,518
-10   channel_tile placement, cells named by     +0.4      0.0       -9.0     0        0     5,195.9  43,723
-                  unit
-11   trigger_top  placement                     +113.8    0.0       +2.8     0        0     946.0    7,494
-==== ============ ============================= ========= ========= ======== ======== ===== ======== ========
-
-Runs 1 and 2 are of the first RTL (``BINS`` = 32), runs 3 to 11 of the
-second (``BINS`` = 24), which is 43,191 cells at synthesis. The top's area
+Every run is at full size on the RTL of its day, on 8 threads. Timing is at
+SS (0.63 V, 100 C) in mode ``func`` with ideal clocks, 5% OCV derates early
+and late on cells and nets, and 30 ps setup and 8 ps hold uncertainty. Hold
+is before the clock tree and hold repair. Overflow is the global router's
+total after placement on the level's signal layers. DRC counts the
+violations of ``check_placement``, since no level is routed yet. Area is the
+standard cell area, and cells leave out taps and end caps. The top's area
 and cells are its own, without the eight tiles.
 
-2. Records
+The table lists every run that decided something, failed ones too. Runs 6
+and 9 ran the stage scripts directly in a scratch folder (run 6 with plain
+global placement); all others ran through ``make``.
+
+==== ============ ============================== ======== ======== ======= ======== === ======= ======
+Run  Level        Stage reached                  WNS      TNS      Hold    Overflow DRC Area    Cells
+                                                 (ps)     (ps)     (ps)                 (um2)
+==== ============ ============================== ======== ======== ======= ======== === ======= ======
+1    channel_tile synthesis, ``dfflibmap``       --       --       --      --       --  5,630.9 50,312
+2    channel_tile synthesis, ``flop_map.v``      --       --       --      --       --  5,552.9 48,416
+3    channel_tile global placement; stopped in   --       --       --      --       --  --      --
+                  scan stitching (name lookup)
+4    channel_tile global placement; stopped in   --       --       --      --       --  --      --
+                  the supply check
+5    channel_tile global placement; stopped in   --       --       --      --       --  --      --
+                  the grid check
+6    channel_tile placement, plain global        -9.0     -51.7    -9.0    0        0   5,223.9 43,540
+                  placement
+7    channel_tile placement, timing-driven       +0.4     0.0      -9.0    0        0   5,209.2 43,867
+8    trigger_top  global placement; stopped in   --       --       --      --       --  --      --
+                  the unconstrained endpoint
+                  check
+9    trigger_top  placement                      +103.9   0.0      +1.8    0        0   946.4   7,518
+10   channel_tile placement, cells named by unit +0.4     0.0      -9.0    0        0   5,195.9 43,723
+11   trigger_top  placement                      +113.8   0.0      +2.8    0        0   946.0   7,494
+12   trigger_top  global placement; diverged     --       --       --      --       --  --      --
+                  with inclusive capture regions
+13   trigger_top  placement, capture fences      +125.2   0.0      +11.4   0        0   964.0   7,664
+14   channel_tile placement, spine buffer as     -0.1     -0.1     -9.8    0        0   --      44,447
+                  the inputs' driver
+15   trigger_top  placement                      +120.9   0.0      +8.6    0        0   --      7,668
+16   channel_tile placement                      +0.7     0.0      -9.7    0        0   5,333.6 44,569
+17   trigger_top  placement                      +114.9   0.0      +8.2    0        0   961.0   7,664
+==== ============ ============================== ======== ======== ======= ======== === ======= ======
+
+Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
+second (``BINS`` = 24, 43,191 cells at synthesis), runs 14 and 15 of the
+third, and runs 16 and 17 of the fourth, which is the current one. Its
+figures are given in section 2.
+
+2. Current build
+================
+
+The current build of both levels is summarized in the following table.
+
+=============================== ======================= =======================
+Figure                          ``channel_tile``        ``trigger_top``
+=============================== ======================= =======================
+Cells at synthesis              43,846                  5,806
+Cell area at synthesis (um2)    5,011.9                 725.6
+Cell area with scan flops (um2) 5,256.6                 795.2
+Die (um)                        123.120 x 82.620        525.150 x 197.640
+Core (um)                       120.96 x 80.46 (1.503)  522.99 x 195.48
+Starting utilization            54.0%                   --
+Placed cells                    44,569                  7,664
+Placed cell area (um2)          5,333.6                 961.0
+SLVT share                      1.8%                    0.0%
+Setup WNS / TNS (ps)            +0.7 / 0.0              +114.9 / 0.0
+Hold WNS (ps), before the tree  -9.7                    +8.2
+Global route overflow           0                       0
+Scan chains (flops)             821, 821, 821, 822      868 (8), 87 (9)
+=============================== ======================= =======================
+
+The top's spine is 23.76 um high, and its channels are 7.97 to 8.02 um wide
+(``place_macro`` puts the mirrored tiles on the routing tracks). Cells per
+unit come from ``scripts/unit_cells.py`` on the hierarchical statistics of
+the synthesis:
+
+=================== ======= ====== =========
+Tile unit           Cells   Flops  Area (um2)
+=================== ======= ====== =========
+``u_below``         10,667  738    1,181.2
+``u_above``         10,580  738    1,178.5
+``u_tracker``       6,290   509    754.9
+``u_input``         6,261   242    669.3
+``u_classifier``    3,875   485    458.2
+``u_registers``     3,439   549    468.4
+``u_qualifier``     2,729   100    304.2
+Total               43,846  3,361  5,014.9
+=================== ======= ====== =========
+
+3. Records
 ==========
 
 The runs that decided something have their own records:
@@ -60,11 +112,32 @@ The runs that decided something have their own records:
   (runs 6 and 7).
 - ``top_reset_endpoints.rst``: reset synchronizer endpoints bounded by
   ``set_max_delay`` alone (runs 8 and 9).
-- ``top_capture_regions.rst``: S1 capture registers held beside their tiles
-  (runs 11 and 12).
+- ``top_capture_regions.rst``: S1 capture registers fenced beside their tiles
+  (runs 11 to 13).
+- ``tile_place_worst_paths.rst``: the tile's worst paths and the RTL changes
+  they call for (runs 10 and 16).
 
-3. Pictures
+4. Floorplan check
+==================
+
+``make check-floorplan`` passes on runs 16 and 17 (67 items, none failed). It
+was shown to fail on a scratch copy of the placed tile in which
+``event_valid[3]`` had been moved to the north edge:
+
+.. code-block:: text
+
+   FAIL  all 256 pins on the south edge (found ['north', 'south'])
+   1 failed
+
+and the command's status was 1.
+
+5. Pictures
 ===========
 
 ``channel_tile_place.png`` and ``trigger_top_place.png`` show the placed
-levels with each unit's cells in its own colour and the M6 straps.
+levels with each unit's cells in its own colour and the M6 straps. In the
+tile the two histograms fill the northern half and the lane units the
+southern half, but by unit (tracker and registers to the west, input stage
+at the centre, classifier and qualifier to the east) rather than lane by
+lane. In the top the register bridge sits at the west end, the record at the
+east end, and each tile's capture fence in the spine under its column.

@@ -9,14 +9,16 @@ Run record: worst paths of the placed tile
 1. Result
 =========
 
-The placed ``channel_tile`` (run 10 of the table, 43,723 cells, 1.2% SLVT)
+The placed ``channel_tile`` (run 16 of the table, 44,569 cells, 1.8% SLVT)
 meets setup at SS in mode ``func`` with ideal clocks, OCV and uncertainty:
 
 .. code-block:: text
 
-   setup_wns_ps     0.4
+   setup_wns_ps     0.7
    setup_tns_ps     0.0
    [INFO FLW-0501] global route overflow after placement: 0
+
+The same two groups of paths were the worst in runs 7, 10 and 14.
 
 Repair brings the worst paths to about zero slack, so the figure hides how
 far they were from the period. Both groups below are set by the RTL's
@@ -31,13 +33,15 @@ started by the ``rst_n`` port with its 500 ps input budget:
 .. code-block:: text
 
    Startpoint: rst_n (input port clocked by clk)
-   Endpoint: u_above.hit_count[2][21]$_DFF_P_
+   Endpoint: u_above.hit_count[2][21]$_DFF_P_       (run 10)
      500.0  input external delay
      522.3  input282/Y (BUFx12f_ASAP7_75t_SL)
      579.5  _39577_/Y (AND3x4_ASAP7_75t_SL)
      ...    twelve levels of XOR, AO21 and NAND (the popcount)
      941.6  u_above.hit_count[2][21]$_DFF_P_/D
        0.4  slack (MET)
+
+In run 16 the worst is ``rst_n`` to ``u_above.hit_count[2][30]`` at +0.7 ps.
 
 In ``level_histogram.sv`` the reset gates every lane's hit ahead of the
 ten-lane population count of each bin::
@@ -53,19 +57,20 @@ port and D.
 3. Halving decision
 ===================
 
-The worst path between registers (+13.6 ps) runs from the top bits of one
-bin counter to every bin counter of both histograms:
+The worst path between registers (+5.8 ps in run 16) runs from the top bits
+of one histogram's bin counter to every bin counter of both histograms:
 
 .. code-block:: text
 
-   Startpoint: u_below.g_bin[1].count[15]$_SDFF_PP0_
+   Startpoint: u_above.g_bin[4].count[15]$_SDFF_PP0_
    Endpoint:   u_below.g_bin[16].count[12]$_SDFF_PP0_
-      74.9  count[15]/QN
-     275.8  OR4, OR5, OR3 in u_below        near-full over the bins
-     376.1  AO21, OA211 in u_tracker        halve decision
-     662.1  BUFx3, BUFx24, BUFx5, BUFx2     fanout to 768 count bits
-     933.0  AND2, AO21, AND2, NAND, NOR, NAND, NOR, OR3 in u_below
-            (halving multiplexer and update)
+      64.3  count[15]/QN
+     264.2  INV, AND4, AND5, NAND3 in u_above    near-full over the bins
+     391.5  BUFx3, OA211 in u_tracker            halve decision
+     518.4  BUFx10, BUFx3                        fanout to 768 count bits
+     940.6  NAND2, OA21, NOR2, MAJ, AO21, MAJ, NAND2, NOR2, AND3, AND2,
+            NAND2, NOR2, NAND2, NOR2, BUFx3, OR3 in u_below
+            (halving multiplexer, bin plus hits, saturation)
 
 The near-full detection, the tracker's decision and its broadcast share one
 cycle. Registering the near-full flag of each histogram (or the halve

@@ -1,0 +1,60 @@
+.. ============================================================================
+.. ci_clean_clone.rst -- run record, CI script from a clean clone
+.. ============================================================================
+
+=========================================
+Run record: CI script from a clean clone
+=========================================
+
+1. Run
+======
+
+``.ci/run`` was run on a fresh clone of commit be2f335, with an empty home
+folder, ``CI=true`` and ``THREADS=4``, while other work shared the machine. It
+ran the model's tests, ``signoff run --only lock,design,bench,mutants`` at both
+levels, the four-state simulations, the tile flow through global placement,
+and the tile's placement, views and the top's placement for the floorplan
+check.
+
+.. code-block:: text
+
+   53 passed, 1 xfailed in 5.84s
+   PASS  bench        14 of 14 items passed, 90 s      (channel_tile)
+   PASS  mutants      2 of 2 items passed, 185 s       (channel_tile)
+   PASS  bench        13 of 13 items passed, 119 s     (trigger_top)
+   PASS  mutants      3 of 3 items passed, 170 s       (trigger_top)
+   FOUR_STATE PASS channel_tile, 400 cycles after reset
+   FOUR_STATE PASS trigger_top, 1000 clk cycles after reset
+   [INFO FLW-0501] global route overflow after placement: 0
+
+The placed figures are runs 13 and 14 of the run table. The tile's setup WNS
+at SS is -0.3 ps, inside the placement target of -50 ps.
+
+2. Faults found
+===============
+
+The tile was synthesized and placed twice. The synthesis stamp hashed the
+list of RTL files that the last synthesis had read, which a first build does
+not have, so the stamp changed once synthesis wrote the list, and the second
+netlist was not identical to the first. The stamp now hashes every RTL file.
+
+The floorplan check passed every item, then failed the make step, because
+OpenROAD's Python reports ``sys.exit(0)`` as an error:
+
+.. code-block:: text
+
+   0 failed
+   SystemExit: 0
+   make: *** [Makefile:37: check-floorplan] Error 1
+
+The script now ends the process with its verdict as the status (commit
+e74bd25). ``make check-floorplan`` and ``make early`` were then run in the
+same clone at e74bd25.
+
+3. Time
+=======
+
+The tests took 12 minutes and the flow 48, of which the repeated synthesis
+and global placement took about 15. Without the repeat, the script takes
+about 50 minutes on 4 threads, over the 20-minute aim, because the floorplan
+check needs the top placed, and the top needs the placed tile's views.

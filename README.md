@@ -21,21 +21,22 @@ models, IR analysis and a whole `signoff run` are the next phase, and every
 check that needs them stands open in `signoff/pending`.
 
 The table gives the targets against the measured results. Placement figures
-come from runs 10 and 12 of `runs/runs.rst` (RTL of commit a00f186 with the
-flow of commit 16cb9f9); bench and mutant figures come from `signoff run
+come from runs 13 and 14 of `runs/runs.rst`, made by `.ci/run` from a clean
+clone of commit be2f335, and from run 12 for the top with its S1 capture
+fences (commit e74bd25). Bench and mutant figures come from `signoff run
 --only lock,design,bench,mutants` at commit d3568ef.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Sample clock at SS, 0.63 V, 100 C | 1.0 GHz | tile setup WNS +0.4 ps placed, top +125.2 ps placed, ideal clocks | met at placement; no tree or routing yet |
-| Hold at SS and FF | 0 ps | tile -9.0 ps before the tree and hold repair | open |
+| Sample clock at SS, 0.63 V, 100 C | 1.0 GHz | placed setup WNS with ideal clocks: tile -0.3 ps, top +112.0 ps (+125.2 ps with fences) | within the -50 ps placement target; no tree or routing yet |
+| Hold at SS and FF | 0 ps | tile -9.5 ps at SS before the tree and hold repair; FF not timed yet | open |
 | Throughput | 10 samples per cycle per channel | `bench_channel_samples_per_cycle` 10 at both levels | met (bench) |
 | Trigger latency | at most 12 cycles, fixed | `bench_trigger_latency_cycles` 11 for every record | met (bench) |
-| Tile cells | 50,000 ceiling (25,000 planned) | 43,191 synthesized, 43,723 placed, `BINS` 24 | planned size corrected |
-| Top cells of its own | 26,000 ceiling (13,000 planned) | 5,806 synthesized, 7,664 placed | met |
-| Tile outline | 1.5:1 at 54% | 123.1 x 82.6 um (1.49:1), 54.5% placed | met |
+| Tile cells | 50,000 ceiling (25,000 planned) | 43,846 synthesized, 44,631 placed, `BINS` 24 | planned size corrected to about 43,000 |
+| Top cells of its own | 26,000 ceiling (13,000 planned) | 5,806 synthesized, 7,501 placed (7,664 with fences) | met |
+| Tile outline | 1.5:1 at 54% | 123.1 x 82.6 um (1.49:1), 54.0% at floorplan, 54.9% placed | met |
 | Channels between tiles | at most 10 um | 8.0 um | met |
-| SLVT share | at most 28% per level | tile 1.2%, top 0% after placement | met at placement |
+| SLVT share | at most 28% per level | tile 1.7%, top 0% after placement | met at placement |
 | Top routing layers | signals to M7, M8 and M9 power only | set in the flow, not routed yet | open |
 | IR drop | 0.6% tile, 1.8% top at 1.25x load | not analysed yet | open |
 | Mutants | 85% of 30, 70% of 20 | tile 49 of 50 caught; top 29 of 30 and 19 of 20 | met |
