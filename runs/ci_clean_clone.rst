@@ -27,7 +27,7 @@ check.
    FOUR_STATE PASS trigger_top, 1000 clk cycles after reset
    [INFO FLW-0501] global route overflow after placement: 0
 
-The placed figures are runs 13 and 14 of the run table. The tile's setup WNS
+The placed figures are runs 18 and 19 of the run table. The tile's setup WNS
 at SS is -0.3 ps, inside the placement target of -50 ps.
 
 2. Faults found

@@ -51,11 +51,17 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
 15   trigger_top  placement                      +120.9   0.0      +8.6    0        0   --      7,668
 16   channel_tile placement                      +0.7     0.0      -9.7    0        0   5,333.6 44,569
 17   trigger_top  placement                      +114.9   0.0      +8.2    0        0   961.0   7,664
+18   channel_tile placement, ``.ci/run`` from a  -0.3     -0.3     -9.5    0        0   5,338.8 44,631
+                  clean clone of be2f335
+19   trigger_top  placement, ``.ci/run`` from a  +112.0   0.0      +3.0    0        0   945.9   7,501
+                  clean clone of be2f335
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
 second (``BINS`` = 24, 43,191 cells at synthesis), runs 14 and 15 of the
-third, and runs 16 and 17 of the fourth, which is the current one. Its
+third, and runs 16 to 19 of the fourth, which is the current one. Runs 18
+and 19 were made by ``.ci/run`` on 4 threads from a clean clone, with the flow
+of be2f335, which had no capture fences yet. Its
 figures are given in section 2.
 
 2. Current build
@@ -116,6 +122,7 @@ The runs that decided something have their own records:
   (runs 11 to 13).
 - ``tile_place_worst_paths.rst``: the tile's worst paths and the RTL changes
   they call for (runs 10 and 16).
+- ``ci_clean_clone.rst``: the CI script from a clean clone (runs 18 and 19).
 
 4. Floorplan check
 ==================

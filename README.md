@@ -21,14 +21,14 @@ models, IR analysis and a whole `signoff run` are the next phase, and every
 check that needs them stands open in `signoff/pending`.
 
 The table gives the targets against the measured results. Placement figures
-come from runs 13 and 14 of `runs/runs.rst`, made by `.ci/run` from a clean
-clone of commit be2f335, and from run 12 for the top with its S1 capture
-fences (commit e74bd25). Bench and mutant figures come from `signoff run
+come from runs 18 and 19 of `runs/runs.rst`, made by `.ci/run` from a clean
+clone of commit be2f335, and from run 17 for the top with its S1 capture
+fences (the flow of commit e74bd25). Bench and mutant figures come from `signoff run
 --only lock,design,bench,mutants` at commit d3568ef.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Sample clock at SS, 0.63 V, 100 C | 1.0 GHz | placed setup WNS with ideal clocks: tile -0.3 ps, top +112.0 ps (+125.2 ps with fences) | within the -50 ps placement target; no tree or routing yet |
+| Sample clock at SS, 0.63 V, 100 C | 1.0 GHz | placed setup WNS with ideal clocks: tile -0.3 ps, top +112.0 ps (+114.9 ps with fences) | within the -50 ps placement target; no tree or routing yet |
 | Hold at SS and FF | 0 ps | tile -9.5 ps at SS before the tree and hold repair; FF not timed yet | open |
 | Throughput | 10 samples per cycle per channel | `bench_channel_samples_per_cycle` 10 at both levels | met (bench) |
 | Trigger latency | at most 12 cycles, fixed | `bench_trigger_latency_cycles` 11 for every record | met (bench) |
