@@ -51,5 +51,6 @@ early: early-tile early-top
 early-tile: build/$(TILE)/3_1_global.odb
 	signoff run signoff/$(TILE).toml --early build/$(TILE)/3_1_global.odb
 
-early-top: build/$(TOP)/1_synth.v
+# The top's configuration names the tile's views at all three corners
+early-top: views-tile build/$(TOP)/1_synth.v
 	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v
