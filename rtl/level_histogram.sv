@@ -38,18 +38,17 @@ module level_histogram #(
     localparam int STAGE1_NODES = (BINS + 3) / 4;
     localparam int STAGE2_NODES = (STAGE1_NODES + 3) / 4;
 
-    logic [15:0] bin_count [BINS];
+    logic [15:0]     bin_count [BINS];
+    logic [BINS-1:0] next_top_bit;
 
     // ------------------------------------------------------------------------
     // Hit counts (H3)
     // ------------------------------------------------------------------------
 
-    // Reset also empties this stage, so hits in flight at a short reset are
-    // never added after it.
     logic [9:0] lane_hit;
     logic [3:0] hit_count [BINS];
 
-    assign lane_hit = (SIDE ? t2_side : ~t2_side) & {10{t2_valid & rst_n}};
+    assign lane_hit = (SIDE ? t2_side : ~t2_side) & {10{t2_valid}};
 
     for (genvar bin = 0; bin < BINS; bin++) begin : g_hits
 
@@ -72,8 +71,15 @@ module level_histogram #(
         assign quad_sum[1] = {1'b0, pair_sum[2]} + {1'b0, pair_sum[3]};
         assign eight_sum   = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
 
+        // Reset also empties this stage, so hits in flight at a short reset
+        // are never added after it. The reset acts on the register and not
+        // on the lane hits, to keep the late reset input out of the adders.
         always_ff @(posedge clk) begin
-            hit_count[bin] <= eight_sum + {2'b00, pair_sum[4]};
+            if (!rst_n) begin
+                hit_count[bin] <= '0;
+            end else begin
+                hit_count[bin] <= eight_sum + {2'b00, pair_sum[4]};
+            end
         end
 
     end
@@ -92,6 +98,7 @@ module level_histogram #(
         logic        bin_clk;
         logic [15:0] count;
         logic [15:0] kept_count;
+        logic [15:0] next_count;
 
         // Halve already excludes freeze and clear
         assign update = clear | halve | (~freeze & (|hit_count[bin]));
@@ -105,25 +112,27 @@ module level_histogram #(
         );
 
         assign kept_count = halve ? {1'b0, count[15:1]} : count;
+        assign next_count = kept_count + {12'd0, hit_count[bin]};
 
         always_ff @(posedge bin_clk) begin
             if (!rst_n || clear) begin
                 count <= '0;
             end else begin
-                count <= kept_count + {12'd0, hit_count[bin]};
+                count <= next_count;
             end
         end
 
-        assign bin_count[bin] = count;
+        assign bin_count[bin]    = count;
+        assign next_top_bit[bin] = (rst_n & ~clear) & (update ? next_count[15] : count[15]);
 
     end
 
     // Near full
-    always_comb begin
-        near_full = 1'b0;
-        for (int bin = 0; bin < BINS; bin++) begin
-            near_full = near_full | bin_count[bin][15];
-        end
+    // The flag is registered from the counters' next values, so it equals the
+    // OR of their bit 15 in every cycle while the halving decision and its
+    // fan-out to every bin start at a register.
+    always_ff @(posedge clk) begin
+        near_full <= |next_top_bit;
     end
 
     // ------------------------------------------------------------------------
