@@ -23,17 +23,28 @@ set_flow_dont_use
 # Scan chains by location
 # ----------------------------------------------------------------------------
 
+# Asynchronous inputs are listed in the level's setup; the tile has none
+if {![info exists asynchronous_ports]} {
+    set asynchronous_ports {}
+}
+
+set domain_of [dict create]
+set domains   [dict create]
 foreach {clock chains} $scan_domains {
-    set flops {}
     foreach inst [all_registers -clock $clock -cells] {
         set db_inst [sta::sta_to_db_inst $inst]
         if {[string match SDFH* [[$db_inst getMaster] getName]]} {
-            lappend flops $db_inst
+            dict set domain_of [$db_inst getName] $clock
+            dict lappend domains $clock $db_inst
         }
     }
-    set strips [split_by_x $flops [llength $chains]]
+}
+
+foreach {clock chains} $scan_domains {
+    set strips [split_by_x [dict get $domains $clock] [llength $chains]]
     foreach chain $chains strip $strips {
         set ordered [serpentine_order $strip $scan_row_height]
+        set ordered [end_off_synchronizers $ordered $domain_of $asynchronous_ports]
         set length  [stitch_chain $ordered "scan_in\[$chain\]" "scan_out\[$chain\]"]
         add_stage_metric scan_chain_$chain $length
     }

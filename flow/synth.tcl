@@ -47,19 +47,6 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design \
 setattr -unset init
 hierarchy -check -top $design
 
-# Sources of the modules in use, so that make reruns this level only when
-# one of them changes
-set sources {}
-foreach module [tee -q -s result.string select -list-mod =*] {
-    if {[rtlil::has_attr -mod $module src]} {
-        regexp {^([^:]+)} [rtlil::get_attr -mod -string $module src] -> file
-        lappend sources $file
-    }
-}
-set listing [open $out/synth_sources.txt w]
-puts $listing [join [lsort -unique $sources] "\n"]
-close $listing
-
 # ----------------------------------------------------------------------------
 # Generic synthesis with the hierarchy kept
 # ----------------------------------------------------------------------------

@@ -32,6 +32,8 @@ SPINE_TOLERANCE = 1.0
 TOP_SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
 TOP_POWER_ONLY = {"M8", "M9"}
 ROUTING_TOP = {"channel_tile": "M6", "trigger_top": "M7"}
+SLVT_MAX = 0.28
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 
 failures = []
 
@@ -160,7 +162,49 @@ def reaches_port(net, port):
     return False
 
 
-def check_scan(block, chains, enable):
+def source(iterm):
+    """What drives a pin past buffers and inverters: a port name or an instance."""
+    net = iterm.getNet()
+    while net is not None:
+        ports = list(net.getBTerms())
+        if ports:
+            return ports[0].getName()
+        drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if not inst.getMaster().getName().startswith(("BUF", "INV")):
+            return inst
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def clock_of(inst):
+    """The clock port behind a flop's CLK pin, through buffers and clock gates."""
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        ports = list(net.getBTerms())
+        if ports:
+            return ports[0].getName()
+        drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+        if not drivers:
+            return None
+        cell = drivers[0].getInst()
+        pin = "CLK" if cell.getMaster().getName().startswith("ICG") else "A"
+        net = cell.findITerm(pin).getNet()
+    return None
+
+
+def is_first_stage(inst, asynchronous):
+    driver = source(inst.findITerm("D"))
+    if isinstance(driver, str):
+        return driver in asynchronous
+    if driver is not None and driver.getMaster().getName().startswith("SDFH"):
+        return clock_of(driver) != clock_of(inst)
+    return False
+
+
+def check_scan(block, chains, enable, asynchronous=()):
     flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
     plain = [i for i in block.getInsts() if i.getMaster().getName().startswith("DFF")]
     check(not plain, f"every flop is a scan flop ({len(plain)} plain flops)")
@@ -187,12 +231,23 @@ def check_scan(block, chains, enable):
             net = inst.findITerm("QN").getNet()
         ended = reaches_port(net, f"scan_out[{chain}]")
         check(ended and length > 0, f"chain {chain} runs from scan_in to scan_out through {length} flops")
+        if length > 0:
+            check(not is_first_stage(inst, asynchronous),
+                  f"chain {chain} ends on {inst.getName()}, no first synchronizer stage")
     check(len(seen) == len(flops), f"the chains hold all {len(flops)} scan flops ({len(seen)} found)")
 
 
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
+
+def check_slvt(block):
+    cells = [i.getMaster().getName() for i in block.getInsts()
+             if i.getMaster().getType() == "CORE" and not i.getMaster().getName().startswith(PHYSICAL_ONLY)]
+    slvt = sum(1 for name in cells if name.endswith("_ASAP7_75t_SL"))
+    share = slvt / max(1, len(cells))
+    check(share <= SLVT_MAX, f"SLVT on {slvt} of {len(cells)} cells, {100 * share:.1f}% (at most {100 * SLVT_MAX:.0f}%)")
+
 
 def check_tile(path):
     print(f"channel_tile: {path}")
@@ -211,7 +266,8 @@ def check_tile(path):
     check(abs(aspect - TILE_ASPECT) <= ASPECT_TOLERANCE,
           f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} (target {TILE_ASPECT})")
     placed = sum(i.getMaster().getWidth() * i.getMaster().getHeight()
-                 for i in block.getInsts() if i.getMaster().getType() == "CORE") / scale / scale
+                 for i in block.getInsts() if i.getMaster().getType() == "CORE"
+                 and not i.getMaster().getName().startswith(("FILLER", "DECAP"))) / scale / scale
     check(placed / core_area <= PLACED_UTILIZATION_MAX,
           f"placed utilization {placed / core_area:.3f} (at most {PLACED_UTILIZATION_MAX})")
 
@@ -251,6 +307,7 @@ def check_tile(path):
           "flow routes the tile on M2 to M6")
 
     check_scan(block, range(TILE_CHAINS), "scan_en")
+    check_slvt(block)
 
 
 # ----------------------------------------------------------------------------
@@ -354,7 +411,8 @@ def check_top(path):
     check(setting("trigger_top", "max_routing_layer") == ROUTING_TOP["trigger_top"],
           "flow routes top signals on M2 to M7")
 
-    check_scan(block, [8, 9], "scan_en")
+    check_scan(block, [8, 9], "scan_en", ("rst_n", "reg_rst_n"))
+    check_slvt(block)
 
 
 def main():

@@ -43,11 +43,6 @@ proc kit_cell_lef {flavour} {
     return $::kit_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-proc kit_gds {flavour} {
-    set tag [kit_tag $flavour]
-    return $::kit_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
-}
-
 proc kit_sequential_liberty {flavour corner} {
     return $::kit_lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
 }

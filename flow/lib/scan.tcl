@@ -56,16 +56,6 @@ proc scan_port_net {port} {
     return $net
 }
 
-proc scan_flops {} {
-    set flops {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend flops $inst
-        }
-    }
-    return $flops
-}
-
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
@@ -107,29 +97,6 @@ proc split_by_x {flops parts} {
         lappend strips [lrange $sorted $first $last]
     }
     return $strips
-}
-
-# A first synchronizer stage takes its D from a port or from a flop of
-# another clock domain; no chain may end on one
-proc is_first_stage {inst domain_of} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    if {[llength [$net getBTerms]] > 0} {
-        return 1
-    }
-    set own [dict get $domain_of [$inst getName]]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set driver [[$iterm getInst] getName]
-        if {[dict exists $domain_of $driver] && [dict get $domain_of $driver] ne $own} {
-            return 1
-        }
-    }
-    return 0
 }
 
 proc reconnect {iterm net} {
@@ -188,6 +155,53 @@ proc chain_end_load {port} {
         set load [$inst findITerm A]
         set net  [$load getNet]
     }
+}
+
+# What drives a pin, looked up past buffers and inverters: {port NAME},
+# {cell INSTANCE} or nothing
+proc pin_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [list port [[lindex $ports 0] getName]]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return [list cell $inst]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+
+# A first synchronizer stage takes its D from an asynchronous input port or
+# from a flop of another clock domain
+proc is_first_stage {inst domain_of asynchronous_ports} {
+    lassign [pin_source [$inst findITerm D]] kind source
+    if {$kind eq "port"} {
+        return [expr {$source in $asynchronous_ports}]
+    }
+    if {$kind eq "cell" && [dict exists $domain_of [$source getName]]} {
+        return [expr {[dict get $domain_of [$source getName]] ne [dict get $domain_of [$inst getName]]}]
+    }
+    return 0
+}
+
+# No chain may end on a first synchronizer stage: the last flop that is not
+# one is moved to the chain's end
+proc end_off_synchronizers {ordered domain_of asynchronous_ports} {
+    for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $ordered $index]
+        if {![is_first_stage $inst $domain_of $asynchronous_ports]} {
+            return [concat [lreplace $ordered $index $index] [list $inst]]
+        }
+    }
+    utl::error FLW 206 "every flop of the chain is a first synchronizer stage"
 }
 
 # Links an ordered list of scan flops between two ports. Returns the length.
