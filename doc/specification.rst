@@ -161,7 +161,9 @@ below. Each bin can gain up to ten hits a cycle.
 
 Counting is pipelined. The hits of input cycle n are decoded and counted per bin
 into 4-bit hit counts registered at edge n + 2 (H3), and added to the bins at
-edge n + 3 (H4).
+edge n + 3 (H4). The hit counts become 0 at an edge where ``rst_n`` is low, so
+hits in flight at a reset are never added after it, even after a reset of one
+cycle.
 
 The bins change as follows at each edge, in this priority:
 

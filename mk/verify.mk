@@ -2,7 +2,7 @@
 # verify.mk -- model, bench, four-state and early sign-off targets
 # ============================================================================
 
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: test model bench bench-tile bench-top four-state four-state-tile four-state-top bins early early-tile early-top
 

@@ -1605,6 +1605,20 @@ module channel_tile_tb;
       wait_drained();
     end
 
+    // Zero samples per UI: the maximum of 1 UI converts to 0 samples, so
+    // only a swing with no sample in the band passes the width test
+    reg_write(ADDR_QUALIFY, 'h1F | ('h03 << 8));
+    apply_limits(0, 1 | (1 << 8), 0);
+    for (int band = 0; band <= 2; band++) begin
+      void'(push(2000, band));
+      index = push(3600, 16);
+      expect_event(index, (band == 0) ? TYPE_RISE : TYPE_NONE);
+      void'(push(2000, band));
+      index = push(500, 16);
+      expect_event(index, (band == 0) ? TYPE_FALL : TYPE_NONE);
+    end
+    wait_drained();
+
     // Dwell under a width test
     reg_write(ADDR_DWELL, 10);
     reg_write(ADDR_QUALIFY, 'h1F | ('h10 << 8));

@@ -70,10 +70,13 @@ package channel_tile_tb_pkg;
     return ((2 * ui - 1) * q + 511) / 512;
   endfunction
 
+  // A maximum is limited to 0, which q = 0 reaches
   function automatic int limit_max_samples(int ui, int q);
+    int samples;
     if (ui == 0)
       return -1;
-    return ((2 * ui + 1) * q + 511) / 512 - 1;
+    samples = ((2 * ui + 1) * q + 511) / 512 - 1;
+    return (samples < 0) ? 0 : samples;
   endfunction
 
   function automatic limit_set_t convert_limits(int width_limit, int run_limit, int unit_interval);

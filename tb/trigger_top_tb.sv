@@ -32,6 +32,7 @@ module trigger_top_tb;
   localparam int KIND_RANDOM = 2;
   localparam int KIND_SHADOW = 3;
   localparam int KIND_TRAIN  = 4;
+  localparam int KIND_SQUARE = 5;
 
   // ==========================================================================
   // Timing constants
@@ -76,6 +77,7 @@ module trigger_top_tb;
   wire          reg_ack;
   wire  [31:0]  reg_rdata;
   wire  [9:0]   scan_out;
+  logic         test_mode = 1'b0;
 
   trigger_top dut (
     .adc0_data   (adc_data[0]),
@@ -99,7 +101,7 @@ module trigger_top_tb;
     .rst_n       (rst_n),
     .reg_rst_n   (reg_rst_n),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (10'b0),
     .scan_out    (scan_out)
   );
@@ -128,14 +130,19 @@ module trigger_top_tb;
   longint reset_release_cycle = NEVER;
   longint timestamp_base      = NEVER;
 
+  // Test mode bypasses the synchronizer and the distribution register, so the
+  // tiles follow the pin at once and the record registers clear one edge later
+  int     accept_delay        = RESET_DELAY;
+  int     discard_delay       = RESET_DELAY;
+
   function automatic bit sample_accepted(longint input_cycle);
-    return !(input_cycle >= reset_assert_cycle + RESET_DELAY &&
-             input_cycle <  reset_release_cycle + RESET_DELAY);
+    return !(input_cycle >= reset_assert_cycle + accept_delay &&
+             input_cycle <  reset_release_cycle + accept_delay);
   endfunction
 
   function automatic bit record_blocked(longint input_cycle);
-    return input_cycle >= reset_assert_cycle + RESET_DELAY - LATENCY &&
-           input_cycle <  reset_release_cycle + RESET_DELAY;
+    return input_cycle >= reset_assert_cycle + discard_delay - LATENCY &&
+           input_cycle <  reset_release_cycle + accept_delay;
   endfunction
 
   // ==========================================================================
@@ -328,9 +335,10 @@ module trigger_top_tb;
     end
 
     case (source_kind[channel])
-      KIND_PRBS:  return prbs_code(channel, sample);
-      KIND_TRAIN: return (sample % 10 == 2 || sample % 10 == 3) ? BAND_LOW : LOW_REST;
-      default:    ;
+      KIND_PRBS:   return prbs_code(channel, sample);
+      KIND_TRAIN:  return (sample % 10 == 2 || sample % 10 == 3) ? BAND_LOW : LOW_REST;
+      KIND_SQUARE: return (sample / 10) % 2 ? BAND_LOW : LOW_REST;
+      default:     ;
     endcase
 
     if (pending[channel].size() == 0) begin
@@ -910,18 +918,21 @@ module trigger_top_tb;
         source_kind[channel] = kind;
   endtask
 
+  // The model learns of the reset at once, because in test mode it judges the
+  // first discarded record one cycle before the reset
   task automatic assert_clk_reset_at(longint target);
+    reset_assert_cycle  = target;
+    reset_release_cycle = NEVER;
     wait_until_cycle(target);
     rst_n               = 1'b0;
     reset_assert_cycle  = cycle;
-    reset_release_cycle = NEVER;
   endtask
 
   task automatic release_clk_reset_at(longint target);
     wait_until_cycle(target);
     rst_n               = 1'b1;
     reset_release_cycle = cycle;
-    timestamp_base      = cycle + RESET_DELAY;
+    timestamp_base      = cycle + accept_delay;
     records_since_reset = 0;
     reset_top_model();
   endtask
@@ -1150,6 +1161,13 @@ module trigger_top_tb;
       end else if (tile == 4) begin
         tile_write(4, TILE_DWELL, 6);
         setup_manual(4, 1024, 2048, 3072, 32'h0008_0808);
+      end else if (tile == 0) begin
+        // Zero samples per UI: a maximum of 1 UI is 0 samples, so only
+        // swings with no sample in the band pass
+        tile_write(0, TILE_UNIT_INTERVAL, 0);
+        tile_write(0, TILE_WIDTH_LIMIT, 32'h0101);
+        tile_write(0, TILE_QUALIFY, 32'h0000_031F);
+        setup_manual(0, 1024, 2048, 3072, 32'h0008_0808);
       end else begin
         setup_manual(tile, 1024, 2048, 3072, 32'h0008_0808);
       end
@@ -1425,10 +1443,10 @@ module trigger_top_tb;
     access_timeout = ACCESS_TIMEOUT;
     ack_timed      = 1'b1;
     // Served once the bridge settles, and no slower than a plain access
-    settled = reset_release_cycle + RESET_DELAY + BRIDGE_SETTLE;
+    settled = reset_release_cycle + accept_delay + BRIDGE_SETTLE;
     if (acknowledge_cycle < settled || acknowledge_cycle > settled + 10 * ACK_DELAY)
       fail($sformatf("%s acknowledged at cycle %0d, %0d cycles after the clk reset", what,
-                     acknowledge_cycle, acknowledge_cycle - reset_release_cycle - RESET_DELAY));
+                     acknowledge_cycle, acknowledge_cycle - reset_release_cycle - accept_delay));
     if (data !== expected)
       fail($sformatf("%s reads %h after the reset, expected %h", what, data, expected));
   endtask
@@ -1514,6 +1532,64 @@ module trigger_top_tb;
                       "tile 3 MANUAL_LOW raised after the reset");
     check_read(TOP_TRIGGER_COUNT, 0, "TRIGGER_COUNT after the second reset");
     wait_cycles(50);
+
+    // Test mode: a clk reset in traffic acts from the pin, so the record
+    // monitor checks the discarded records and the new timestamps without
+    // the synchronizer's three cycles
+    setup_manual(0, 1024, 2048, 3072, 32'h0008_0808);
+    top_write(TOP_CONTROL, 32'h1);
+    tile_write(3, TILE_MANUAL_LOW, 32'h0CD);
+    wait_cycles(20);
+    test_mode     = 1'b1;
+    accept_delay  = 0;
+    discard_delay = 1;
+    wait_cycles(20);
+    records_before = records_since_reset;
+    assert_at      = cycle + 10;
+    release_at     = assert_at + 40;
+    fork
+      begin
+        assert_clk_reset_at(assert_at);
+        release_clk_reset_at(release_at);
+      end
+      begin
+        wait_until_cycle(assert_at + 5);
+        read_during_reset(tile_address(3, TILE_MANUAL_LOW), 1024,
+                          "tile 3 MANUAL_LOW raised during a test-mode reset");
+      end
+    join
+    if (records_before < 10)
+      fail($sformatf("only %0d records before the test-mode reset", records_before));
+    check_read(TOP_CONTROL, 0, "CONTROL after a test-mode reset");
+    setup_manual(0, 1024, 2048, 3072, 32'h0008_0808);
+    top_write(TOP_CONTROL, 32'h1);
+    records_before = records_since_reset;
+    wait_cycles(60);
+    if (records_since_reset - records_before < 50)
+      fail($sformatf("only %0d records after the test-mode reset",
+                     records_since_reset - records_before));
+
+    // Test mode: reg_ack and reg_rdata fall with reg_rst_n, not two edges later
+    @(negedge reg_clk);
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = TOP_IDENT;
+    access_count++;
+    wait (reg_ack === 1'b1);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    #0.5;
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0)
+      fail($sformatf("test mode: reg_ack %b, reg_rdata %h as reg_rst_n falls", reg_ack,
+                     reg_rdata));
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge reg_clk);
+    ack_timed = 1'b0;
+    check_read(TOP_IDENT, IDENT_VALUE, "IDENT after a test-mode reg_clk reset");
+    ack_timed = 1'b1;
+    check_read(tile_address(3, TILE_MANUAL_LOW), 1024, "tile 3 MANUAL_LOW in test mode");
   endtask
 
   // ==========================================================================
@@ -1724,6 +1800,44 @@ module trigger_top_tb;
     '{TILE_RUN_LIMIT,     32'h0000_0000, 32'h0000_FFFF}
   };
 
+  // A host that holds reg_req after reg_ack. The acknowledge and the read data
+  // stay until the request falls, and reg_ack falls four cycles after it.
+  task automatic held_access(bit write, logic [15:0] address, logic [31:0] data,
+                             logic [31:0] expected, int hold);
+    int waited;
+
+    @(negedge reg_clk);
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = write ? data : 32'h0;
+    access_count++;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < ACCESS_TIMEOUT);
+    if (waited != ACK_DELAY)
+      fail($sformatf("held request for %h: reg_ack in reg_clk cycle r + %0d", address, waited));
+
+    repeat (hold) begin
+      if (reg_ack !== 1'b1 || reg_rdata !== expected)
+        fail($sformatf("held request for %h: reg_ack %b, reg_rdata %h, expected %h", address,
+                       reg_ack, reg_rdata, expected));
+      @(negedge reg_clk);
+    end
+
+    reg_req = 1'b0;
+    waited  = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack && waited < ACCESS_TIMEOUT);
+    if (waited != ACK_DELAY)
+      fail($sformatf("held request for %h: reg_ack falls %0d cycles after the request",
+                     address, waited));
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     longint      first;
@@ -1734,6 +1848,7 @@ module trigger_top_tb;
     watchdog_cycles = 40000;
     start_run();
     rest_code[1] = 4000;
+    set_sources(KIND_SQUARE, 8'h04);
 
     // Tile 0 with a constant input: base level only, in bin 2
     check_read(tile_address(0, TILE_STATUS),         32'h2,  "tile 0 STATUS");
@@ -1779,6 +1894,18 @@ module trigger_top_tb;
     top_write(TOP_CONTROL, 32'h0);
     check_read(TOP_CONTROL, 32'h0, "CONTROL");
 
+    // Requests held past the acknowledge, then accesses at normal pace
+    held_access(1'b0, TOP_IDENT, 32'h0, IDENT_VALUE, 6);
+    held_access(1'b1, TOP_HOLDOFF, 32'h42, 32'h0, 3);
+    check_read(TOP_HOLDOFF, 32'h42, "HOLDOFF after a held write");
+    top_write(TOP_HOLDOFF, 32'h0);
+
+    // Tile 2 sees levels 300 and 1500, both below the starting mid, so only
+    // its below histogram fills. The first decay tick comes at once, because
+    // the timer has long passed 256, and re-centres mid at 896, the mean of
+    // the centres 320 and 1472 of the occupied bins.
+    tile_write(2, TILE_DECAY, 256);
+
     // Unused addresses
     foreach (unused_top[i]) begin
       register_write(unused_top[i], 32'hFFFF_FFFF);
@@ -1819,6 +1946,14 @@ module trigger_top_tb;
     tile_write(7, TILE_WINDOW, 32'h0005_0123);
     check_read(tile_address(7, TILE_WINDOW), 32'h0005_0123, "tile 7 WINDOW");
     check_read(tile_address(6, TILE_WINDOW), 32'h0007_0000, "tile 6 WINDOW");
+
+    // Tile 2 after re-centring, with thresholds from levels 320 and 1472
+    check_read(tile_address(2, TILE_STATUS),         32'h7, "tile 2 STATUS after re-centring");
+    check_read(tile_address(2, TILE_TOP_LEVEL),      1472,  "tile 2 TOP_LEVEL");
+    check_read(tile_address(2, TILE_BASE_LEVEL),     320,   "tile 2 BASE_LEVEL");
+    check_read(tile_address(2, TILE_THRESHOLD_LOW),  437,   "tile 2 THRESHOLD_LOW");
+    check_read(tile_address(2, TILE_THRESHOLD_MID),  896,   "tile 2 THRESHOLD_MID");
+    check_read(tile_address(2, TILE_THRESHOLD_HIGH), 1355,  "tile 2 THRESHOLD_HIGH");
   endtask
 
   // ==========================================================================

@@ -152,10 +152,14 @@ package trigger_top_tb_pkg;
     return saturate(((2 * limit_ui - 1) * unit_interval + 511) / 512);
   endfunction
 
+  // A maximum is limited to 0, which a unit interval of 0 reaches
   function automatic int limit_maximum(int limit_ui, int unit_interval);
+    int samples;
+
     if (limit_ui == 0)
       return COUNT_LIMIT;
-    return saturate(((2 * limit_ui + 1) * unit_interval + 511) / 512 - 1);
+    samples = saturate(((2 * limit_ui + 1) * unit_interval + 511) / 512 - 1);
+    return samples < 0 ? 0 : samples;
   endfunction
 
   function automatic bit within_limits(int samples, int limit_register, int unit_interval);
