@@ -571,9 +571,9 @@ sample buses leave free.
 
 The IR-drop limit is 3% per rail at 1.25 times the workload power. Static drop
 scales with current, so at the workload's own power the two levels share
-3% / 1.25 = 2.4%. The tile takes 0.6% at 1.25 times (0.48% at 1.0), because it
-is fed over its M6 pins, and the top takes 1.8% at 1.25 times (1.44% at 1.0)
-from the bumps to the tile pins. The workload is all eight channels at full
+3% / 1.25 = 2.4%. The tile takes 0.6% of that (0.75% at 1.25 times), because it
+is fed over its M6 pins, and the top takes 1.8% (2.25% at 1.25 times) from the
+bumps to the tile pins. The drops of the two levels add. The workload is all eight channels at full
 scale on a 2.5 Gb/s PRBS with noise, so thresholds chatter and every histogram
 updates each cycle.
 

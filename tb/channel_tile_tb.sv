@@ -668,6 +668,7 @@ module channel_tile_tb;
 
   function automatic void histogram_edge(int edge_number);
     int  hits_cycle;
+    bit  counted;
     bit  any_full;
     bit  halve;
     bit  frozen;
@@ -678,6 +679,10 @@ module channel_tile_tb;
     end
     frozen     = freeze_register;
     hits_cycle = edge_number - 3;
+
+    // Hits still in flight at a reset edge are dropped, even after one reset cycle
+    counted = hits_cycle >= 1 && input_valid[ring(hits_cycle)] &&
+              input_valid[ring(hits_cycle + 1)] && input_valid[ring(hits_cycle + 2)];
 
     for (int rule = 0; rule < 2; rule++) begin
       if (!input_valid[ring(edge_number)] || clear_edge.exists(edge_number)) begin
@@ -717,7 +722,7 @@ module channel_tile_tb;
         histogram_halvings[rule] = (histogram_halvings[rule] + 1) & 'hFFFF;
       end
 
-      if (hits_cycle >= 1 && input_valid[ring(hits_cycle)])
+      if (counted)
         for (int lane = 0; lane < LANES; lane++)
           if (input_above[ring(hits_cycle)][lane])
             histogram_above[rule][input_bin[ring(hits_cycle)][lane]]++;
@@ -2252,12 +2257,16 @@ module channel_tile_tb;
     int     dr3 [4] = '{3900, 2900, 1200, 200};
     int     ids [24];
     int     reset_ids [3];
+    int     sweep_ids [2 * MAX_BINS];
+    bit     above;
     int     data;
     int     release_cycle;
     int     freeze_cycle;
     int     id;
     int     counted;
     int     expected;
+    int     pattern_cycle;
+    int     pulse_cycle;
 
     start_manual(700, 1024, 2048, 3072, 8);
     write_nondefault();
@@ -2364,6 +2373,75 @@ module channel_tile_tb;
     if (data != 1)
       fail($sformatf("write in the second cycle after reset: CONTROL reads %h", data));
     wait_drained();
+
+    // One reset cycle in traffic, bins read back. Each of eight input cycles
+    // puts five hits in its own below bin and five in its own above bin, so
+    // a bin shows whether its cycle was counted. The reset falls in the
+    // fifth, and the three before it are still in the histogram pipeline.
+    pattern_cycle = stimulus_index() / LANES;
+    for (int step = 0; step < 8; step++)
+      for (int lane = 0; lane < LANES; lane++)
+        void'(push((lane % 2) ? 2112 + 128 * step : 64 + 128 * step));
+    void'(push(1600));
+    pulse_cycle = pattern_cycle + 4;
+    while (cycle < pulse_cycle - 1)
+      tick();
+    reset_request = 1;
+    tick(1);
+    reset_request = 0;
+    if (cycle != pulse_cycle || rst_n)
+      fail("bench: one-cycle reset not in the fifth pattern cycle");
+    histogram_exact = 1;
+    wait_drained();
+    tick(4);
+    for (int bin = 0; bin < MAX_BINS; bin++) begin
+      reg_read(ADDR_BELOW_BIN + bin, data);
+      expected = (bin > 4 && bin < 8) ? 5 : 0;
+      if (bin != bin_of(1600, 0, 7) && data != expected)
+        fail($sformatf("one-cycle reset in cycle %0d: below bin %0d reads %h, expected %0d",
+                       pulse_cycle, bin, data, expected));
+      reg_read(ADDR_ABOVE_BIN + bin, data);
+      expected = (bin > 20 && bin < 24) ? 5 : 0;
+      if (data != expected)
+        fail($sformatf("one-cycle reset in cycle %0d: above bin %0d reads %h, expected %0d",
+                       pulse_cycle, bin, data, expected));
+    end
+    expect_register(ADDR_HALVINGS, 'hFFFFFFFF, 0, "no halving after a one-cycle reset");
+
+    // One-cycle resets with every bin in flight. Each pulse puts ten bins of
+    // one side in the four input cycles before it, under a window of 64-code
+    // bins, so six pulses reach every bin of both histograms. A freeze
+    // written in the first cycle after the reset keeps the later samples
+    // out, so every bin must then read 0.
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      above = pulse >= 3;
+      reg_write(ADDR_WINDOW, (above ? 2048 : 0) | (6 << 16));
+      tick(4);
+      pattern_cycle = stimulus_index() / LANES;
+      for (int step = 0; step < 6; step++)
+        for (int lane = 0; lane < LANES; lane++)
+          void'(push((above ? 2080 : 32) + 64 * ((10 * (pulse % 3) + lane) % BINS)));
+      pulse_cycle = pattern_cycle + 4;
+      while (cycle < pulse_cycle - 1)
+        tick();
+      reset_request = 1;
+      tick(1);
+      reset_request = 0;
+      histogram_exact = 1;
+      reg_issue(1, ADDR_CONTROL, 2, id);
+      for (int bin = 0; bin < BINS; bin++) begin
+        reg_issue(0, ADDR_BELOW_BIN + bin, 0, sweep_ids[bin]);
+        reg_issue(0, ADDR_ABOVE_BIN + bin, 0, sweep_ids[BINS + bin]);
+      end
+      reg_wait(sweep_ids[2 * BINS - 1], data);
+      if (request_cycle[id] != pulse_cycle + 1 || !request_acked[id])
+        fail("bench: freeze not served in the first cycle after a one-cycle reset");
+      for (int item = 0; item < 2 * BINS; item++)
+        if (request_data[sweep_ids[item]] != 0)
+          fail($sformatf("one-cycle reset in cycle %0d: %s bin %0d reads %h, expected 0",
+                         pulse_cycle, (item < BINS) ? "below" : "above", item % BINS,
+                         request_data[sweep_ids[item]]));
+    end
   endtask
 
   // ==========================================================================
