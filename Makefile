@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile -- synthesis, floorplan, placement and views of both levels
+# Makefile -- both levels from RTL to GDS and hand-off views
 # ============================================================================
 
 TILE    := channel_tile
@@ -7,17 +7,23 @@ TOP     := trigger_top
 THREADS ?= 8
 CORNERS := SS TT FF
 
+PYTHON_EXE ?= python3
+
 YOSYS    := yosys -c
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 ODB_PY   := openroad -python -no_splash
 
 RTL     := $(sort $(wildcard rtl/*.sv))
 LIBRARY := flow/lib/kit.tcl flow/lib/common.tcl flow/lib/scan.tcl
-VIEWS   := build/$(TILE)/views
+FINAL_VIEWS  := build/$(TILE)/views
+PLACED_VIEWS := build/$(TILE)/views_placed
+TILE_VIEWS   ?= $(FINAL_VIEWS)
+VIEWS        := $(TILE_VIEWS)
+export TILE_VIEWS
 
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: synth-tile place-tile views-tile synth-top place-top ci-flow check-floorplan pictures clean FORCE
+.PHONY: synth-tile place-tile views-tile synth-top place-top route-tile route-top final-tile final-top ci-flow check-floorplan pictures clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -29,6 +35,10 @@ place-tile: build/$(TILE)/3_place.odb
 views-tile: $(foreach corner,$(CORNERS),$(VIEWS)/$(TILE)_$(corner).lib) $(VIEWS)/$(TILE).lef
 synth-top:  build/$(TOP)/1_synth.v
 place-top:  build/$(TOP)/3_place.odb
+route-tile: build/$(TILE)/5_2_route.odb
+route-top:  build/$(TOP)/5_2_route.odb
+final-tile: build/$(TILE)/6_final.gds
+final-top:  build/$(TOP)/6_final.gds
 
 # The tile through global placement, with every hard check of the flow
 ci-flow: build/$(TILE)/3_1_global.odb
@@ -60,6 +70,13 @@ global_inputs    = flow/global_place.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc
 place_inputs     = flow/place.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc)
 views_inputs     = flow/views.tcl $(LIBRARY) flow/$(TILE)/setup.tcl \
                    constraints/$(TILE)/func.sdc constraints/$(TILE)/common.sdc
+cts_inputs       = flow/cts.tcl $(LIBRARY) flow/$*/setup.tcl flow/$*/clock.tcl $(func_sdc)
+cts_repair_inputs = flow/cts_repair.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc)
+route_inputs     = flow/global_route.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc)
+detail_inputs    = flow/detail_route.tcl $(LIBRARY) flow/$*/setup.tcl
+eco_inputs       = flow/eco.tcl $(LIBRARY) flow/$*/setup.tcl flow/$*/eco.tcl $(func_sdc)
+finish_inputs    = flow/finish.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc)
+gds_inputs       = flow/gds.py
 func_sdc         = constraints/$*/func.sdc constraints/$*/common.sdc
 
 stamp = @mkdir -p $(@D)/logs && scripts/stamp.sh $@ $(filter-out FORCE,$^)
@@ -118,19 +135,147 @@ build/%/3_place.odb: build/%/place.stamp
 	$(call run,place,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/place.tcl)
 
 # ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+
+build/%/cts.stamp: build/%/3_place.odb FORCE
+	$(stamp) $(cts_inputs)
+
+build/$(TOP)/cts.stamp: $(VIEWS)/$(TILE).lef $(VIEWS)/$(TILE)_SS.lib
+
+build/%/4_1_tree.odb: build/%/cts.stamp
+	$(call run,cts,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/cts.tcl)
+
+build/%/cts_repair.stamp: build/%/4_1_tree.odb FORCE
+	$(stamp) $(cts_repair_inputs)
+
+build/$(TOP)/cts_repair.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
+
+build/%/4_cts.odb: build/%/cts_repair.stamp
+	$(call run,cts_repair,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/cts_repair.tcl)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+build/%/route.stamp: build/%/4_cts.odb FORCE
+	$(stamp) $(route_inputs)
+
+build/$(TOP)/route.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
+
+build/%/5_1_global_route.odb: build/%/route.stamp
+	$(call run,global_route,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/global_route.tcl)
+
+build/%/detail.stamp: build/%/5_1_global_route.odb FORCE
+	$(stamp) $(detail_inputs)
+
+build/$(TOP)/detail.stamp: $(VIEWS)/$(TILE).lef
+
+build/%/5_2_route.odb: build/%/detail.stamp
+	$(call run,detail_route,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/detail_route.tcl)
+
+# ----------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+build/%/eco.stamp: build/%/5_2_route.odb FORCE
+	$(stamp) $(eco_inputs)
+
+build/$(TOP)/eco.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
+
+build/%/5_3_eco.odb: build/%/eco.stamp
+	$(call run,eco,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/eco.tcl)
+
+# ----------------------------------------------------------------------------
+# Fill, final database, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+build/%/finish.stamp: build/%/5_3_eco.odb FORCE
+	$(stamp) $(finish_inputs)
+
+build/$(TOP)/finish.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
+
+build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final.sdc &: build/%/finish.stamp
+	$(call run,finish,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/finish.tcl)
+
+# ----------------------------------------------------------------------------
+# GDS, kit cells merged by KLayout; the top merges the tile's GDS too
+# ----------------------------------------------------------------------------
+
+build/%/gds.stamp: build/%/6_final.def FORCE
+	$(stamp) $(gds_inputs)
+
+build/$(TOP)/gds.stamp: build/$(TILE)/6_final.gds $(VIEWS)/$(TILE).lef
+
+build/%/6_final.gds: build/%/gds.stamp
+	$(call run,gds,$*,DESIGN=$* BUILD_DIR=build/$* $(PYTHON_EXE) flow/gds.py)
+
+# ----------------------------------------------------------------------------
 # Tile views, one corner a session
 # ----------------------------------------------------------------------------
 
-build/$(TILE)/views.stamp: build/$(TILE)/3_place.odb FORCE
+# The routed tile's views are the hand-off. The placed tile's views let the
+# top's flow and CI run without a routed tile: TILE_VIEWS=$(PLACED_VIEWS).
+
+build/$(TILE)/views.stamp: build/$(TILE)/6_final.odb build/$(TILE)/6_final.spef FORCE
 	$(stamp) $(views_inputs)
 
-$(VIEWS)/$(TILE)_SS.lib $(VIEWS)/$(TILE).lef &: build/$(TILE)/views.stamp
-	$(call run,views_SS,$(TILE),DESIGN=$(TILE) BUILD_DIR=build/$(TILE) CORNER=SS $(OPENROAD) flow/views.tcl)
+build/$(TILE)/views_placed.stamp: build/$(TILE)/3_place.odb FORCE
+	$(stamp) $(views_inputs)
 
-$(VIEWS)/$(TILE)_%.lib: build/$(TILE)/views.stamp
-	$(call run,views_$*,$(TILE),DESIGN=$(TILE) BUILD_DIR=build/$(TILE) CORNER=$* $(OPENROAD) flow/views.tcl)
+views_run = DESIGN=$(TILE) BUILD_DIR=build/$(TILE) CORNER=$(1) VIEWS_DIR=$(2) VIEWS_SOURCE=$(3) $(OPENROAD) flow/views.tcl
+
+$(FINAL_VIEWS)/$(TILE)_SS.lib $(FINAL_VIEWS)/$(TILE).lef &: build/$(TILE)/views.stamp
+	$(call run,views_SS,$(TILE),$(call views_run,SS,$(FINAL_VIEWS),final))
+
+$(FINAL_VIEWS)/$(TILE)_%.lib: build/$(TILE)/views.stamp
+	$(call run,views_$*,$(TILE),$(call views_run,$*,$(FINAL_VIEWS),final))
+
+$(PLACED_VIEWS)/$(TILE)_SS.lib $(PLACED_VIEWS)/$(TILE).lef &: build/$(TILE)/views_placed.stamp
+	$(call run,views_placed_SS,$(TILE),$(call views_run,SS,$(PLACED_VIEWS),placed))
+
+$(PLACED_VIEWS)/$(TILE)_%.lib: build/$(TILE)/views_placed.stamp
+	$(call run,views_placed_$*,$(TILE),$(call views_run,$*,$(PLACED_VIEWS),placed))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The tile's abstract, timing models, GDS, netlist, parasitics and constraints,
+# and the top's GDS with the tiles merged
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: views-tile final-tile final-top
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL_VIEWS)/$(TILE).lef $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/$(TILE)_$(corner).lib) $(HANDOFF)/
+	cp build/$(TILE)/6_final.gds  $(HANDOFF)/$(TILE).gds
+	cp build/$(TILE)/6_final.v    $(HANDOFF)/$(TILE).v
+	cp build/$(TILE)/6_final.spef $(HANDOFF)/$(TILE).spef
+	cp build/$(TILE)/6_final.sdc  $(HANDOFF)/$(TILE).sdc
+	cp build/$(TOP)/6_final.gds   $(HANDOFF)/$(TOP).gds
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels and the project's own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-tile signoff-top check-final
+
+signoff: signoff-tile signoff-top check-final own-checks
+
+signoff-tile: final-tile views-tile
+	signoff run signoff/$(TILE).toml -j $(THREADS)
+
+# The top's check of levels reads the tile's whole run
+signoff-top: signoff-tile final-top
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+check-final: build/$(TILE)/6_final.odb build/$(TOP)/6_final.odb
+	$(ODB_PY) scripts/check_floorplan.py --tile build/$(TILE)/6_final.odb --top build/$(TOP)/6_final.odb
 
 clean:
 	rm -rf build/$(TILE) build/$(TOP)
 
 include mk/verify.mk
+include mk/power.mk
+include mk/signoff_own.mk

@@ -53,4 +53,4 @@ early-tile: build/$(TILE)/3_1_global.odb
 
 # The top's configuration names the tile's views at all three corners
 early-top: views-tile build/$(TOP)/1_synth.v
-	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v
+	signoff run signoff/$(TOP).toml -D tile_views=$(TILE_VIEWS) --early build/$(TOP)/1_synth.v

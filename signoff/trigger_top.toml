@@ -2,7 +2,7 @@
 # trigger_top.toml -- sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/trigger_top.limits.toml"
+include  = ["signoff/trigger_top.limits.toml", "signoff/trigger_top.power.toml"]
 design   = "designs/trigger_top.json"
 patience = 4
 
@@ -15,11 +15,16 @@ gds   = "build/trigger_top/6_final.gds"
 # Hardened tile
 # ----------------------------------------------------------------------------
 
+# The routed tile's views; early runs in CI take the placed tile's with
+# -D tile_views=build/channel_tile/views_placed
+[vars]
+tile_views = "build/channel_tile/views"
+
 [[macro]]
 name = "channel_tile"
-lef  = "build/channel_tile/views/channel_tile.lef"
+lef  = "$tile_views/channel_tile.lef"
 gds  = "build/channel_tile/6_final.gds"
-lib  = { slow = "build/channel_tile/views/channel_tile_SS.lib", typical = "build/channel_tile/views/channel_tile_TT.lib", fast = "build/channel_tile/views/channel_tile_FF.lib" }
+lib  = { slow = "$tile_views/channel_tile_SS.lib", typical = "$tile_views/channel_tile_TT.lib", fast = "$tile_views/channel_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -42,6 +47,44 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the top's own chains low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Each reset input passes a two-flop synchronizer in its own domain, which
+# test_mode bypasses in shift. signoff searches crossings in func alone, since
+# shift only shifts the chains, and an entry for shift matches nothing there.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_synchronizer.u_synchronizer.first_stage"]
+modes  = ["func"]
+reason = "asynchronous reset input of the clk domain, synchronized there"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_register_reset_synchronizer.u_synchronizer.first_stage"]
+modes  = ["func"]
+reason = "asynchronous reset input of the reg_clk domain, synchronized there"
+
+# The register bridge's request and acknowledge flags each cross through a
+# two-flop synchronizer; address, direction and data are held while they do
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_bridge.request_flag", "u_register_bridge.acknowledge_flag"]
+reason = "four-phase handshake flags of the register bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_bridge.held_write_enable", "u_register_bridge.held_write_data", "u_register_bridge.held_address"]
+reason = "held in reg_clk from the request until the acknowledge; the clk side loads them after the synchronized request flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_bridge.held_read_data"]
+reason = "held in clk while the acknowledge flag is high; the reg_clk side loads it after the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
 # Mutants

@@ -15,9 +15,4 @@ clock_tree_synthesis \
     -buf_list                     $clock_buffers \
     -sink_clustering_enable \
     -sink_clustering_size         20 \
-    -sink_clustering_max_diameter 40 \
-    -balance_levels
-
-# Port budgets follow the built tree
-set ::clock_tree_built 1
-read_constraints constraints/channel_tile/func.sdc
+    -sink_clustering_max_diameter 40

@@ -1,22 +1,10 @@
 # ============================================================================
-# eco.tcl -- channel_tile timing ECO on a placed or routed database
+# eco.tcl -- channel_tile timing edits on the routed database
 # ============================================================================
 
-# Unchanged cells are locked, so that only new and resized cells move
-set cells_before [sta::network_leaf_instance_count]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+repair_timing -setup -repair_tns 100 -verbose
 
-estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 10 -repair_tns 100
-detailed_placement
-
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-utl::info FLW 601 "ECO added [expr {[sta::network_leaf_instance_count] - $cells_before}] cells"
+# The scan enable is free for hold, as at the clock tree stage
+unset_case_analysis [get_ports $scan_enable_port]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports $scan_enable_port]

@@ -6,6 +6,10 @@
 # Kit and design
 # ----------------------------------------------------------------------------
 
+# Hold is repaired 10 ps beyond zero, since flat timing reads hold inside a
+# block a few ps worse than the block alone
+set hold_margin 10
+
 proc read_kit_lefs {flavours} {
     read_lef $::kit_tech_lef
     foreach flavour $flavours {
@@ -13,24 +17,41 @@ proc read_kit_lefs {flavours} {
     }
 }
 
-proc read_kit_liberty {flavours corner} {
+proc read_kit_liberty {flavours corner {scene ""}} {
     suppress_message STA 1212
+    set options {}
+    if {$scene ne ""} {
+        set options [list -corner $scene]
+    }
     foreach flavour $flavours {
         foreach file [kit_liberty $flavour $corner] {
-            read_liberty $file
+            read_liberty {*}$options $file
         }
     }
 }
 
 # Abstract and timing model of a hardened block, one corner
-proc read_macro_views {corner} {
+proc read_macro_views {corner {scene ""}} {
     if {![info exists ::tile]} {
         return
     }
     if {[[ord::get_db] findMaster $::tile] eq "NULL"} {
         read_lef $::tile_views/$::tile.lef
     }
-    read_liberty $::tile_views/${::tile}_$corner.lib
+    set options {}
+    if {$scene ne ""} {
+        set options [list -corner $scene]
+    }
+    read_liberty {*}$options $::tile_views/${::tile}_$corner.lib
+}
+
+# Slow corner for setup and fast corner for hold, in one session
+proc read_timing_corners {flavours} {
+    define_corners SS FF
+    foreach corner {SS FF} {
+        read_kit_liberty $flavours $corner $corner
+        read_macro_views $corner $corner
+    }
 }
 
 # A constraint whose object query matches nothing stops the stage

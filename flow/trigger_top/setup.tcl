@@ -16,6 +16,9 @@ set flavours {LVT SLVT}
 # Hardened tile and its views
 set tile         channel_tile
 set tile_views   build/channel_tile/views
+if {[info exists ::env(TILE_VIEWS)]} {
+    set tile_views $::env(TILE_VIEWS)
+}
 
 # Scan enable of every scan flop
 set scan_enable_port scan_en
@@ -32,6 +35,9 @@ set cell_padding    1
 
 # Scan chains by clock domain; chains 0 to 7 run through the tiles in RTL
 set scan_domains    {clk {8} reg_clk {9}}
+
+# Inputs that enter synchronizers; no chain ends on their first stage
+set asynchronous_ports {rst_n reg_rst_n}
 set scan_row_height 12.0
 
 # Units highlighted in the layout picture

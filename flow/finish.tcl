@@ -1,0 +1,51 @@
+# ============================================================================
+# finish.tcl -- fill, final database, netlist, parasitics and reports
+# ============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/common.tcl
+source flow/$::env(DESIGN)/setup.tcl
+
+set out     $::env(BUILD_DIR)
+set reports $out/reports
+file mkdir $reports
+
+read_db $out/5_3_eco.odb
+read_timing_corners $flavours
+set ::clock_tree_built 1
+read_constraints constraints/$design/func.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set fill_cells {}
+foreach flavour $flavours {
+    set tag [kit_tag $flavour]
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db  $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells [get_lib_cells {DECAP* FILLER* TAPCELL*}] $out/6_final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics and final timing
+# ----------------------------------------------------------------------------
+
+# The database is written before extraction, which drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/6_final.spef
+read_spef -corner SS $out/6_final.spef
+read_spef -corner FF $out/6_final.spef
+
+report_stage final
+write_sdc -no_timestamp $out/6_final.sdc
