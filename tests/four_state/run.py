@@ -12,11 +12,16 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import asap7_models                                          # noqa: E402
 
 LEVELS = {
     "tile": ("channel_tile", "channel_tile_four_state"),
     "top":  ("trigger_top", "trigger_top_four_state"),
 }
+
+TILE = "channel_tile"
 
 DECLARATION = re.compile(r"^\s*(module|package)\s+(\w+)", re.MULTILINE)
 COMMENT     = re.compile(r"//[^\n]*|/\*.*?\*/", re.DOTALL)
@@ -76,6 +81,32 @@ def sources(level, rtl_dir):
     return packages + others + [HERE / f"{harness}.sv"], harness
 
 
+def netlist_sources(level, netlist, tile_netlist, build):
+    """Cell models, the level's netlist and, for the top, the tile's netlist
+    unless the top's own file holds the tile."""
+    design, harness = LEVELS[level]
+    files = [netlist]
+    if level == "top":
+        files.append(tile_netlist)
+    for path in files:
+        if not path.is_file():
+            fail(f"netlist {path} not found")
+    declared = [set(name for _, name in DECLARATION.findall(COMMENT.sub(" ", path.read_text())))
+                for path in files]
+    if design not in declared[0]:
+        fail(f"module {design} not found in {netlist}")
+    if level == "top" and TILE in declared[0]:
+        files = files[:1]
+    elif level == "top" and TILE not in declared[1]:
+        fail(f"module {TILE} not found in {tile_netlist}")
+    library = build / "asap7_cells.v"
+    try:
+        asap7_models.write_library(library)
+    except RuntimeError as error:
+        fail(str(error))
+    return [library] + files + [HERE / f"{harness}.sv"], harness
+
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
@@ -84,6 +115,9 @@ def main():
     parser = argparse.ArgumentParser(description="four-state reset simulation")
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="RTL folder")
+    parser.add_argument("--netlist", help="gate netlist of the level, simulated instead of the RTL")
+    parser.add_argument("--tile-netlist", default=str(ROOT / "build" / TILE / "6_final.v"),
+                        help="netlist of the tile macros of the top's netlist")
     parser.add_argument("--build", default=str(ROOT / "build" / "four_state"))
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
@@ -93,9 +127,13 @@ def main():
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
 
-    files, harness = sources(arguments.level, pathlib.Path(arguments.rtl).resolve())
-    build = pathlib.Path(arguments.build).resolve() / arguments.level
+    build = pathlib.Path(arguments.build).resolve() / (arguments.level + ("_netlist" if arguments.netlist else ""))
     build.mkdir(parents=True, exist_ok=True)
+    if arguments.netlist:
+        files, harness = netlist_sources(arguments.level, pathlib.Path(arguments.netlist).absolute(),
+                                         pathlib.Path(arguments.tile_netlist).absolute(), build)
+    else:
+        files, harness = sources(arguments.level, pathlib.Path(arguments.rtl).resolve())
     image = build / f"{harness}.vvp"
     if image.exists():
         image.unlink()
