@@ -46,12 +46,17 @@ ci-flow: build/$(TILE)/3_1_global.odb
 check-floorplan: build/$(TILE)/3_place.odb build/$(TOP)/3_place.odb
 	$(ODB_PY) scripts/check_floorplan.py
 
-# Placed layouts with their units highlighted
-pictures: runs/$(TILE)_place.png runs/$(TOP)_place.png
+# Placed and routed layouts with their units highlighted
+pictures: runs/$(TILE)_place.png runs/$(TOP)_place.png runs/$(TILE)_route.png runs/$(TOP)_route.png
+
+picture_run = DESIGN=$(1) BUILD_DIR=build/$(1) PICTURE=$(2) PICTURE_DB=$(3) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -gui -exit flow/picture.tcl > build/$(1)/logs/picture.log 2>&1
 
 runs/%_place.png: build/%/3_place.odb flow/picture.tcl
-	DESIGN=$* BUILD_DIR=build/$* PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -gui -exit flow/picture.tcl > build/$*/logs/picture.log 2>&1
+	$(call picture_run,$*,$@,3_place.odb)
+
+runs/%_route.png: build/%/6_final.odb flow/picture.tcl
+	$(call picture_run,$*,$@,6_final.odb)
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -178,7 +183,13 @@ build/%/5_2_route.odb: build/%/detail.stamp
 # Timing ECO on the routed database
 # ----------------------------------------------------------------------------
 
-build/%/eco.stamp: build/%/5_2_route.odb FORCE
+build/%/extract.stamp: build/%/5_2_route.odb FORCE
+	$(stamp) flow/extract.tcl flow/lib/kit.tcl
+
+build/%/5_2_route.spef: build/%/extract.stamp
+	$(call run,extract,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/extract.tcl)
+
+build/%/eco.stamp: build/%/5_2_route.odb build/%/5_2_route.spef FORCE
 	$(stamp) $(eco_inputs)
 
 build/$(TOP)/eco.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
@@ -195,8 +206,11 @@ build/%/finish.stamp: build/%/5_3_eco.odb FORCE
 
 build/$(TOP)/finish.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
 
-build/%/6_final.odb build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final.sdc &: build/%/finish.stamp
+build/%/6_final.odb: build/%/finish.stamp
 	$(call run,finish,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/finish.tcl)
+
+# Written by the same stage after the database
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef build/%/6_final.sdc: build/%/6_final.odb ;
 
 # ----------------------------------------------------------------------------
 # GDS, kit cells merged by KLayout; the top merges the tile's GDS too
@@ -263,6 +277,10 @@ handoff: views-tile final-tile final-top
 
 signoff: signoff-tile signoff-top check-final own-checks
 
+# The project's own checks of the final netlists and the whole runs
+.PHONY: own-checks
+own-checks: scan-shift four-state-final flat-timing clock-skew ir-maps
+
 signoff-tile: final-tile views-tile
 	signoff run signoff/$(TILE).toml -j $(THREADS)
 
@@ -279,3 +297,4 @@ clean:
 include mk/verify.mk
 include mk/power.mk
 include mk/signoff_own.mk
+include mk/scan.mk

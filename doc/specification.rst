@@ -522,7 +522,7 @@ synchronizer's first stage.
 --------
 
 The tile core is a 1.5:1 rectangle at 54% starting utilization, computed from
-each synthesis. At the synthesized size it is 123.1 um by 82.6 um (section
+each synthesis. At the synthesized size the die is 123.6 um by 82.6 um (section
 9.2), where the plan's 3,300 um² of cells would have given about 96 um by 64 um. All 256 pins lie on the south (long) edge on M5, in lane-major
 order. Lanes 0 to 4 are at the west end, the register port, clock, reset and
 scan pins at the centre, and lanes 5 to 9 at the east end. Each lane's event
@@ -615,11 +615,12 @@ registers and small decoders. The whole design is then about
 9.2 Outlines
 ------------
 
-The tile's cells and scan flops take 5,196 um² after placement repair. At 54%
-starting utilization the core is 123.1 um by 82.6 um (1.49:1), and the placed
-utilization is 54.5%. The top's die is then 4 × 123.1 + 3 × 8.0 plus the
-margins, 525.2 um wide, and 2 × 82.6 + 23.8 plus the margins, 197.6 um high.
-The spine is 23.8 um high and the channels between tiles 8.0 um wide.
+The tile's cells with their scan flops take 5,268 um² at the floorplan. At
+54% starting utilization the core is 121.4 um by 80.5 um (1.51:1) inside a die
+of 123.6 um by 82.6 um. The top's die is then 4 × 123.6 + 3 × 8.0 plus the
+margins, 526.9 um wide, and 2 × 82.6 + 23.8 plus the margins, 197.6 um high.
+The spine is 23.8 um high and the channels between tiles 8.0 um wide. These
+figures are from the floorplans of the frozen RTL (section 10).
 
 9.3 Timing margins
 ------------------
@@ -634,3 +635,12 @@ and the clock gate enable. The sample input path has 1000 - 400 - 30 ps, less
 derate, for the buffer in the spine, the wire to the tile pin and the capture
 flop's setup. The record output path has 500 ps less uncertainty for clock-to-
 output and the wire to the east edge.
+
+10. RTL freeze
+==============
+
+The RTL is frozen at commit 859460f, the last RTL change, which registered the
+histograms' near-full flag and moved the reset of the hit counts onto their
+registers. From then on an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason. The open review
+findings of the level tracker (design review, section 3) are such reasons.

@@ -19,24 +19,34 @@ set_parasitic_model
 set_routing_model
 set_flow_dont_use
 
-proc extract_routed {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef -corner SS $spef
-    read_spef -corner FF $spef
-}
-
 # ----------------------------------------------------------------------------
 # Slack on the routed wires
 # ----------------------------------------------------------------------------
 
-extract_routed $out/eco_before.spef
+# The parasitics come from a session of their own, which keeps the router's
+# patches in this database
+read_spef -corner SS $out/5_2_route.spef
+read_spef -corner FF $out/5_2_route.spef
 report_stage eco_before
+
+# The level's ECO file sets eco_hold_margin (ps) and eco_reroute_nets, and
+# holds the edits. Without a violation, a slack under that margin or a net to
+# reroute, the database passes unchanged.
+set eco_hold_margin  0
+set eco_reroute_nets {}
+source flow/$design/eco.tcl
+
+# A level's ECO file may also hold its edits back, with the reason
+if {[info exists eco_held_back]} {
+    utl::warn FLW 805 "ECO held back: $eco_held_back"
+    write_db $out/5_3_eco.odb
+    exit
+}
 
 set setup_before [sta::worst_slack_cmd max]
 set hold_before  [sta::worst_slack_cmd min]
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= 0 && $hold_before >= [sta::time_ui_sta $eco_hold_margin]
+    && [llength $eco_reroute_nets] == 0} {
     utl::info FLW 801 "no timing violation on the routed database; nothing to change"
     write_db $out/5_3_eco.odb
     exit
@@ -56,7 +66,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-source flow/$design/eco.tcl
+eco_edits
 detailed_placement
 
 foreach inst [$block getInsts] {
@@ -79,6 +89,13 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach name $eco_reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 803 "ECO net $name not found"
+    }
+    dict set touched $name $net
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 dict for {name net} $touched {
@@ -107,6 +124,6 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 add_stage_metric router_violations $violations
 write_db $out/5_3_eco.odb
-
-extract_routed $out/eco_after.spef
-report_stage eco
+if {$violations > 0} {
+    utl::error FLW 804 "$violations violations after the ECO's detailed routing"
+}

@@ -1,10 +1,10 @@
 # ============================================================================
-# picture.tcl -- placed layout picture with units highlighted
+# picture.tcl -- layout picture with units highlighted
 # ============================================================================
 
 source flow/$::env(DESIGN)/setup.tcl
 
-read_db $::env(BUILD_DIR)/3_place.odb
+read_db $::env(BUILD_DIR)/$::env(PICTURE_DB)
 
 gui::clear_highlights -1
 gui::clear_selections
@@ -18,6 +18,14 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# The routed picture shows the signal wires of every routing layer too
+if {$::env(PICTURE_DB) eq "6_final.odb"} {
+    foreach layer {M2 M3 M4 M5 M7} {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+}
 
 # Only the units' cells are drawn, one highlight group each, with the M6
 # straps

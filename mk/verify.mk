@@ -39,6 +39,12 @@ four-state-tile:
 four-state-top:
 	python3 tests/four_state/run.py top
 
+# The same on the final netlists, the top with the tile's netlist in its macros
+.PHONY: four-state-final
+four-state-final:
+	python3 tests/four_state/run.py tile --netlist build/$(TILE)/6_final.v
+	python3 tests/four_state/run.py top --netlist build/$(TOP)/6_final.v --tile-netlist build/$(TILE)/6_final.v
+
 bins:
 	sh tests/bins/run.sh
 

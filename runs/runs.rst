@@ -9,18 +9,24 @@ Implementation runs
 1. Runs
 =======
 
-Every run is at full size on the RTL of its day, on 8 threads. Timing is at
-SS (0.63 V, 100 C) in mode ``func`` with ideal clocks, 5% OCV derates early
-and late on cells and nets, and 30 ps setup and 8 ps hold uncertainty. Hold
-is before the clock tree and hold repair. Overflow is the global router's
-total after placement on the level's signal layers. DRC counts the
-violations of ``check_placement``, since no level is routed yet. Area is the
-standard cell area, and cells leave out taps and end caps. The top's area
-and cells are its own, without the eight tiles.
+Every run is at full size on the RTL of its day, on 6 to 8 threads. Setup
+is at SS (0.63 V, 100 C) in mode ``func``, with 5% OCV derates early and late
+on cells and nets, and 30 ps setup and 8 ps hold uncertainty. Up to placement
+the clocks are ideal and hold is at SS before the clock tree and hold repair.
+From the clock tree on, clocks are propagated and hold is the worse of SS
+and FF, on estimated wires at the clock tree, on global-route parasitics at
+global route, and on OpenRCX's extraction after detailed routing. Overflow is
+the global router's total on the level's signal layers. DRC counts the
+violations of ``check_placement`` up to the clock tree and the detailed
+router's violations after routing. Area is the standard cell area, and cells
+leave out taps, end caps and fill. The top's area and cells are its own,
+without the eight tiles.
 
 The table lists every run that decided something, failed ones too. Runs 6
 and 9 ran the stage scripts directly in a scratch folder (run 6 with plain
-global placement); all others ran through ``make``.
+global placement); all others ran through ``make``. Runs 24 to 35 are of the
+frozen RTL (commit 859460f) and are described in the records *the tile from
+placement to GDS* and *the top from placement to GDS*.
 
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 Run  Level        Stage reached                  WNS      TNS      Hold    Overflow DRC Area    Cells
@@ -55,14 +61,39 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   clean clone of be2f335
 19   trigger_top  placement, ``.ci/run`` from a  +112.0   0.0      +3.0    0        0   945.9   7,501
                   clean clone of be2f335
+20   channel_tile placement, chains kept off     -2.6     -2.9     -10.2   0        0   5,337.8 44,615
+                  first synchronizer stages
+21   trigger_top  placement, chains kept off     +117.4   0.0      +9.4    0        0   962.0   7,670
+                  first synchronizer stages
+22   channel_tile placement                      +0.4     0.0      -10.0   0        0   5,315.4 44,327
+23   trigger_top  placement                      +145.4   0.0      +7.9    0        0   961.2   7,669
+24   channel_tile placement, RTL of 859460f      +3.5     0.0      -7.3    0        0   5,239.3 43,477
+25   channel_tile placement, synthesis repeated  +12.9    0.0      -9.8    0        0   5,237.3 43,461
+26   channel_tile clock tree; stopped with       --       --       --      --       --  --      --
+                  CTS-0118 (two corners loaded)
+27   channel_tile clock tree and repair          +1.9     0.0      +8.7    --       0   5,420.7 45,010
+28   channel_tile global route and repair        -2.3     -4.0     +8.5    0        --  5,424.3 45,050
+29   channel_tile detailed route; stopped with   --       --       --      --       --  --      --
+                  DRT-0509
+30   channel_tile detailed route, extracted      +10.7    0.0      +2.1    0        0   5,424.3 45,050
+31   trigger_top  clock tree on the placed       -743.2   -16992.0 -712.1  --       --  985.3   7,821
+                  tile's views (trial)
+32   trigger_top  placement, routed tile views   +3.0     0.0      +8.7    0        0   959.1   7,661
+33   trigger_top  clock tree and repair          +3.1     0.0      +8.5    --       0   1,016.0 8,283
+34   trigger_top  global route and repair        -34.6    -34.6    -3.6    0        --  1,043.1 8,636
+35   trigger_top  detailed route                 see 2.   --       --      0        0   --      --
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
 second (``BINS`` = 24, 43,191 cells at synthesis), runs 14 and 15 of the
-third, and runs 16 to 19 of the fourth, which is the current one. Runs 18
+third, and runs 16 to 23 of the fourth, which is the current one. Runs 18
 and 19 were made by ``.ci/run`` on 4 threads from a clean clone, with the flow
-of be2f335, which had no capture fences yet. Its
-figures are given in section 2.
+of be2f335, which had no capture fences yet. Runs 20 and 21 differ from 16
+and 17 in the flow's scan stitching, and runs 22 and 23 only in a listing
+that the synthesis no longer writes. The tile's synthesis kept its cells but
+numbered its nets differently, so its placement was made again, and the
+3 ps between runs 16, 20 and 22 is the spread of repeated placement. The
+figures of runs 22 and 23 are given in section 2.
 
 2. Current build
 ================
@@ -72,25 +103,25 @@ The current build of both levels is summarized in the following table.
 =============================== ======================= =======================
 Figure                          ``channel_tile``        ``trigger_top``
 =============================== ======================= =======================
-Cells at synthesis              43,846                  5,806
-Cell area at synthesis (um2)    5,011.9                 725.6
+Cells at synthesis              43,826                  5,806
+Cell area at synthesis (um2)    5,012.2                 725.6
 Cell area with scan flops (um2) 5,256.6                 795.2
 Die (um)                        123.120 x 82.620        525.150 x 197.640
 Core (um)                       120.96 x 80.46 (1.503)  522.99 x 195.48
 Starting utilization            54.0%                   --
-Placed cells                    44,569                  7,664
-Placed cell area (um2)          5,333.6                 961.0
-SLVT share                      1.8%                    0.0%
-Setup WNS / TNS (ps)            +0.7 / 0.0              +114.9 / 0.0
-Hold WNS (ps), before the tree  -9.7                    +8.2
+Placed cells                    44,327                  7,669
+Placed cell area (um2)          5,315.4                 961.2
+SLVT share                      1.9%                    0.0%
+Setup WNS / TNS (ps)            +0.4 / 0.0              +145.4 / 0.0
+Hold WNS (ps), before the tree  -10.0                   +7.9
 Global route overflow           0                       0
-Scan chains (flops)             821, 821, 821, 822      868 (8), 87 (9)
+Scan chains (flops)             839, 839, 839, 840      868 (8), 87 (9)
 =============================== ======================= =======================
 
 The top's spine is 23.76 um high, and its channels are 7.97 to 8.02 um wide
 (``place_macro`` puts the mirrored tiles on the routing tracks). Cells per
 unit come from ``scripts/unit_cells.py`` on the hierarchical statistics of
-the synthesis:
+the synthesis, taken before flattening, which removes 20 buffers:
 
 =================== ======= ====== =========
 Tile unit           Cells   Flops  Area (um2)
@@ -121,13 +152,13 @@ The runs that decided something have their own records:
 - ``top_capture_regions.rst``: S1 capture registers fenced beside their tiles
   (runs 11 to 13).
 - ``tile_place_worst_paths.rst``: the tile's worst paths and the RTL changes
-  they call for (runs 10 and 16).
+  they call for (runs 10, 16, 20 and 22).
 - ``ci_clean_clone.rst``: the CI script from a clean clone (runs 18 and 19).
 
 4. Floorplan check
 ==================
 
-``make check-floorplan`` passes on runs 16 and 17 (67 items, none failed). It
+``make check-floorplan`` passes on runs 22 and 23 (75 items, none failed). It
 was shown to fail on a scratch copy of the placed tile in which
 ``event_valid[3]`` had been moved to the north edge:
 

@@ -66,6 +66,17 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The widest tile register field ends at bit 23 (DECAY, FRACTION), so the
+# port's top byte of write data is read by no register
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no tile register has a field above bit 23; the port keeps the bus's 32 bits"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
