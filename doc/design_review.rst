@@ -109,13 +109,16 @@ top-level bench. Model tests are the pytest cases of the reference model.
      - minor
      - Balance the top to the routed tile's clock report per corner, and write
        views one corner per session without ``set_driving_cell``.
-     - flat timing across the hierarchy (next phase); views written per corner
-       by ``make views-tile``
+     - ``make flat-timing`` (flat setup and hold of the top with every tile,
+       both modes, SS and FF, with extracted parasitics) and ``make
+       clock-skew``; the top's register tree is balanced to the routed tile's
+       clock report (run record *the top from placement to GDS*); views written
+       per corner by ``make views-tile``
    * - DR12
      - The histogram update path reaches about 911 ps of 1,000 ps at SS.
      - minor
      - Per-bin hit counts registered before the accumulators.
-     - placed timing of the tile at SS: setup WNS +0.4 ps; the worst register paths are the halving decision (run record *worst paths of the placed tile*)
+     - placed timing of the tile at SS: setup WNS +0.4 ps, the worst register paths the halving decision (run record *worst paths of the placed tile*); with the near-full flag registered, +12.9 ps placed and +10.7 ps routed and extracted (runs 25 and 30). Only ``BINS`` 24 was placed.
    * - R2-1
      - After mid is re-centred, old counts sorted by the old mid collapse the
        swing to 0 and the levels never lock.

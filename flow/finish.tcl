@@ -34,7 +34,17 @@ check_supplies
 
 write_db  $out/6_final.odb
 write_def $out/6_final.def
-write_verilog -remove_cells [get_lib_cells {DECAP* FILLER* TAPCELL*}] $out/6_final.v
+# Fill, decap and tap cells have no Liberty view, so they are left out of
+# the netlist by their master names
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $out/6_final.v
 
 # ----------------------------------------------------------------------------
 # Parasitics and final timing

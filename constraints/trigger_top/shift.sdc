@@ -55,3 +55,9 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks reg_clk] -to [get_clo
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# In shift every scan flop loads its SI, so no flop captures its D pin. The
+# reset inputs reach the D pins of their synchronizers' first stages
+# directly, so that hold check is void in this mode.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}] \
+    -to [get_pins {u_reset_synchronizer.u_synchronizer.first_stage*/D u_register_reset_synchronizer.u_synchronizer.first_stage*/D}]

@@ -14,7 +14,9 @@ proc centre_x {box} {
     return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# A buffer centred on a point in database units, legalized later
+# A buffer centred on a point in database units, legalized later. Buffer
+# names end in _buffer, since a Verilog netlist can't give a net and an
+# instance the same name.
 proc place_buffer {name master x y} {
     set inst [odb::dbInst_create $::block $master $name]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
@@ -80,13 +82,13 @@ $trunk_net setSigType CLOCK
 drive $root $trunk_net
 
 foreach side {west east} x [list $west_x $east_x] first {0 2} {
-    set branch [place_buffer clk_trunk_$side $trunk_master $x $spine_y]
+    set branch [place_buffer clk_trunk_${side}_buffer $trunk_master $x $spine_y]
     feed $branch $trunk_net
     set branch_net [odb::dbNet_create $block clk_trunk_$side]
     $branch_net setSigType CLOCK
     drive $branch $branch_net
     foreach column [list $first [expr {$first + 1}]] {
-        set tap [place_buffer clk_column$column $trunk_master [lindex $columns $column] $spine_y]
+        set tap [place_buffer clk_column${column}_buffer $trunk_master [lindex $columns $column] $spine_y]
         feed $tap $branch_net
         set tap_net [odb::dbNet_create $block clk_column$column]
         $tap_net setSigType CLOCK
@@ -176,7 +178,7 @@ while {1} {
     if {$target - $arrival < $step / 2.0 || $chain >= 40} {
         break
     }
-    set delay [place_buffer clk_regs_delay$chain $delay_master $root_x $spine_y]
+    set delay [place_buffer clk_regs_delay${chain}_buffer $delay_master $root_x $spine_y]
     [$register_root findITerm A] disconnect
     feed $delay $feed_net
     set feed_net [odb::dbNet_create $block clk_regs_delay$chain]
