@@ -41,7 +41,8 @@ started by the ``rst_n`` port with its 500 ps input budget:
      941.6  u_above.hit_count[2][21]$_DFF_P_/D
        0.4  slack (MET)
 
-In run 16 the worst is ``rst_n`` to ``u_above.hit_count[2][30]`` at +0.7 ps.
+In runs 16, 20 and 22 the worst is ``rst_n`` to a hit count register at
++0.7, -2.6 and +0.4 ps.
 
 In ``level_histogram.sv`` the reset gates every lane's hit ahead of the
 ten-lane population count of each bin::
@@ -83,3 +84,13 @@ mux alone in the cycle.
 
 Paths are timed with ideal clocks and placement parasitics. Hold, the clock
 tree and mode ``shift`` come with the next stage.
+
+4. After the change
+===================
+
+Commit 859460f made both changes: ``hit_count`` takes the reset on its own
+register, and ``near_full`` is registered from the counters' next values, so
+that it still equals the OR of their bit 15 in every cycle. The tile's bench
+passes unchanged. The placed tile (run 25) meets setup at SS by +12.9 ps,
+against +0.4 ps in run 22, and neither path group is among its worst paths
+any more.
