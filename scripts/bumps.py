@@ -6,7 +6,6 @@
 
   bumps.py tcl                   strap plan for the top's power grid script
   bumps.py table   [--die W H]   one row per bump
-  bumps.py sources [--die W H]   feed points for the sign-off [power] table
 
 The die size is read from the top's floorplan metrics unless given.
 """
@@ -74,28 +73,15 @@ def print_table(width, height):
         print(f"{name:<16} {net:<4} {x:8.2f} {y:8.2f}")
 
 
-def print_sources(width, height):
-    """Three points on each strap of the bump's rail under its pad."""
-    points = {net: [] for net in ORIGIN}
-    for _, net, x, y in bumps(width, height):
-        for strap in strap_centres(x):
-            for along in (-PAD / 2 + 1, 0.0, PAD / 2 - 1):
-                points[net].append(f'["{FEED_LAYER}", {strap:.3f}, {y + along:.3f}]')
-    for net, entries in points.items():
-        print(f"sources.{net} = [{', '.join(entries)}]")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("view", choices=["tcl", "table", "sources"])
+    parser.add_argument("view", choices=["tcl", "table"])
     parser.add_argument("--die", nargs=2, type=float, metavar=("W", "H"))
     arguments = parser.parse_args()
     if arguments.view == "tcl":
         print_tcl()
-    elif arguments.view == "table":
-        print_table(*die_size(arguments))
     else:
-        print_sources(*die_size(arguments))
+        print_table(*die_size(arguments))
 
 
 if __name__ == "__main__":

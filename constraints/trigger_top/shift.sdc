@@ -57,7 +57,8 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # In shift every scan flop loads its SI, so no flop captures its D pin. The
-# reset inputs reach the D pins of their synchronizers' first stages
-# directly, so that hold check is void in this mode.
+# reset inputs reach the D pins of their synchronizers' first stages, and
+# through the test_mode bypass the reset distribution register's, over short
+# paths whose hold checks are thus void in this mode.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}] \
-    -to [get_pins {u_reset_synchronizer.u_synchronizer.first_stage*/D u_register_reset_synchronizer.u_synchronizer.first_stage*/D}]
+    -to [get_pins {u_reset_synchronizer.u_synchronizer.first_stage*/D u_register_reset_synchronizer.u_synchronizer.first_stage*/D reset_distribution_n*/D}]
