@@ -24,9 +24,13 @@ without the eight tiles.
 
 The table lists every run that decided something, failed ones too. Runs 6
 and 9 ran the stage scripts directly in a scratch folder (run 6 with plain
-global placement); all others ran through ``make``. Runs 24 to 35 are of the
+global placement); all others ran through ``make``. Runs 24 to 39 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
-placement to GDS* and *the top from placement to GDS*.
+placement to GDS*, *the top from placement to GDS* and *whole sign-off runs
+of the tile* and *of the top*. The sign-off runs' figures are sign-off's own,
+on its extraction, with hold the worst over SS, TT and FF in both modes, and
+DRC the markers outside the kit's stock classes. Cells in the tile's sign-off
+rows include taps.
 
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 Run  Level        Stage reached                  WNS      TNS      Hold    Overflow DRC Area    Cells
@@ -81,7 +85,13 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
 32   trigger_top  placement, routed tile views   +3.0     0.0      +8.7    0        0   959.1   7,661
 33   trigger_top  clock tree and repair          +3.1     0.0      +8.5    --       0   1,016.0 8,283
 34   trigger_top  global route and repair        -34.6    -34.6    -3.6    0        --  1,043.1 8,636
-35   trigger_top  detailed route                 see 2.   --       --      0        0   --      --
+35   trigger_top  detailed route, extracted      +30.5    0.0      -2.2    0        0   1,043.1 8,636
+36   channel_tile whole sign-off run; patches     +14.2    0.0      -0.8    --       --  5,434.9 45,293
+                  dropped by the ECO stage
+37   channel_tile whole sign-off run              +14.2    0.0      -0.8    --       0   5,434.9 45,293
+38   trigger_top  whole sign-off run; stopped,    --       --       --      --       --  --      --
+                  netlist unreadable
+39   trigger_top  whole sign-off run              -5.7     -5.7     +1.7    --       --  --      --
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the

@@ -1,0 +1,81 @@
+.. ============================================================================
+.. signoff_tile.rst -- run record, whole sign-off runs of the tile
+.. ============================================================================
+
+===========================================
+Run record: whole sign-off runs of the tile
+===========================================
+
+1. Verdict
+==========
+
+Two whole ``signoff run`` of ``channel_tile`` were made on the routed tile of
+the frozen RTL (runs 36 and 37 of the run table). The second ended in
+SIGNOFF FAIL, with every failed check but three failing only because its
+``signoff/pending`` row from before routing had to go. With the pending list
+now in the repository, it leaves three checks open:
+
+.. code-block:: text
+
+   OPEN  slack   fail hold/func/FF: -0.000792 ns (at least 0), sample_data[6]
+                 to u_input.t1_sample[6]$_DFF_P_/D; 1 of 6792 endpoints miss
+   OPEN  rtl     fail outputs: 83 of 83 outputs differ from the RTL
+                 fail registers: 2967 of 3078 registers' next states differ
+   OPEN  record  runs/signoff.csv has no row for channel_tile
+
+2. Figures
+==========
+
+The table gives the figures of run 37.
+
+================================ ==============================================
+Figure                           Value
+================================ ==============================================
+Die and core                     123.552 x 82.620 um, core 121.392 x 80.460 um
+Utilization                      56.0% (cells and taps over the core)
+Placed cells                     45,293 (taps included), 5,434.9 um2
+Setup slack at SS                +14.2 ps (func), +5,514 ps (shift)
+Hold slack                       +10.4 ps at SS, +4.9 ps at TT, -0.8 ps at FF
+Clock latency, skew, port skew   212.1 ps, 55.3 ps, 30.8 ps
+Clock slew at the pins (TT)      35.5 ps
+Wire                             185,273 um, no router violation
+Power on the workload            8.886 mW
+IR drop, worst rail              0.26% (1.8 mV), against 0.6%
+DRC                              no marker outside the stock classes
+                                 (15,980 markers in 13 stock classes)
+Mutants                          30 of 30 and 19 of 20
+Coverage                         100% of lines and branches
+================================ ==============================================
+
+3. What changed between the two runs
+====================================
+
+Run 36 found the routed database without the router's patches: the ECO
+stage had extracted parasitics in the session that wrote its database, and
+``extract_parasitics`` drops the patches. The routing check then read 15,896
+M2 minimum-area markers, and the DRC deck 12,324 V1 enclosure markers
+(V1.M2.EN.2), 1,008 M3 and 127 M2 corner spacings (M3.S.6, M2.S.6) and 10 V1
+spacings (V1.S.3), none of them in the stock classes. The LVS check found one
+wire of the database missing from the GDS. With extraction in a session of
+its own (run record *the tile from placement to GDS*), run 37 passes routing,
+DRC and LVS.
+
+4. Open checks
+==============
+
+The hold miss is one sample input at FF. The ECO stage that repairs it to a
+5 ps margin added one buffer, but its incremental detailed routing did not
+converge (195 violations through four passes), so the edit is held back.
+
+The ``rtl`` check compares the final netlist with the RTL in random runs,
+since its proof is incomplete, and finds every output different. ``equiv``
+proves the final netlist equal to the synthesized one, and ``gatesim`` passes
+every bench run on the final netlist from three random starts and from all
+ones, so the netlist behaves as the RTL on the bench. Two causes are
+likely and neither is confirmed: the flops are mapped with the inversion on
+D (each stores its register's complement, run record *flop inversion in the
+tile's synthesis*), and the hit-count arrays come out of synthesis named per
+32-bit word, so that 196 RTL registers have no partner. Both are synthesis
+changes, planned for the next pass.
+
+The record check needs a run made with ``--record``, which was not made.

@@ -10,39 +10,42 @@ unit intervals. `trigger_top` aligns the eight channels' events, applies the
 cross-channel logic and holdoff, and sends a 64-bit trigger record (channel,
 lane, type, timestamp) 11 cycles after the triggering sample.
 
-![Placed channel tile](runs/channel_tile_place.png)
+![Routed channel tile](runs/channel_tile_route.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size on
-their designed floorplans and meet setup at SS after placement. Clock trees,
-routing, GDS, the hand-off views beyond the placed tile's abstract and timing
-models, IR analysis and a whole `signoff run` are the next phase, and every
-check that needs them stands open in `signoff/pending`.
+The design is **not signed off**. Both levels are routed at full size on their
+designed floorplans, with GDS and hand-off views built by `make`, and a whole
+`signoff run` of each level has been made and recorded (runs/signoff_tile.rst,
+runs/signoff_top.rst). The RTL is frozen at commit 859460f. Every check that
+still fails stands in `signoff/pending` with its figure and cause.
 
-The table gives the targets against the measured results. Placement figures
-come from runs 18 and 19 of `runs/runs.rst`, made by `.ci/run` from a clean
-clone of commit be2f335, and from run 17 for the top with its S1 capture
-fences (the flow of commit e74bd25). Bench and mutant figures come from `signoff run
---only lock,design,bench,mutants` at commit d3568ef.
+The figures below come from the runs of commits fe11e44 to b2b7510 on the
+frozen RTL: the flow's runs 24 to 35 of `runs/runs.rst` and the whole sign-off
+runs of both levels made on them. Bench, mutant and coverage figures come
+from `signoff run --only lock,design,bench,mutants,coverage` at commit
+9bd9392. Timing is sign-off's, on its own extraction, at SS with 5% OCV and
+the specification's uncertainty.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Sample clock at SS, 0.63 V, 100 C | 1.0 GHz | placed setup WNS with ideal clocks: tile -0.3 ps, top +112.0 ps (+114.9 ps with fences) | within the -50 ps placement target; no tree or routing yet |
-| Hold at SS and FF | 0 ps | tile -9.5 ps at SS before the tree and hold repair; FF not timed yet | open |
+| Sample clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack: tile +14.2 ps, top +30.5 ps (flow), sign-off top -5.7 ps on `scan_out[7]` in `func` | tile met; top open by 5.7 ps on one scan output |
+| Hold at SS and FF | 0 ps | tile -0.8 ps at FF on one sample input; top met in both modes | tile open |
 | Throughput | 10 samples per cycle per channel | `bench_channel_samples_per_cycle` 10 at both levels | met (bench) |
 | Trigger latency | at most 12 cycles, fixed | `bench_trigger_latency_cycles` 11 for every record | met (bench) |
-| Tile cells | 50,000 ceiling (25,000 planned) | 43,846 synthesized, 44,631 placed, `BINS` 24 | planned size corrected to about 43,000 |
-| Top cells of its own | 26,000 ceiling (13,000 planned) | 5,806 synthesized, 7,501 placed (7,664 with fences) | met |
-| Tile outline | 1.5:1 at 54% | 123.1 x 82.6 um (1.49:1), 54.0% at floorplan, 54.9% placed | met |
-| Channels between tiles | at most 10 um | 8.0 um | met |
-| SLVT share | at most 28% per level | tile 1.7%, top 0% after placement | met at placement |
-| Top routing layers | signals to M7, M8 and M9 power only | set in the flow, not routed yet | open |
-| IR drop | 0.6% tile, 1.8% top at 1.25x load | not analysed yet | open |
-| Mutants | 85% of 30, 70% of 20 | tile 49 of 50 caught; top 29 of 30 and 19 of 20 | met |
-| Coverage | 90% lines and branches | not measured yet (from RTL freeze) | open |
+| Tile cells | 50,000 ceiling (25,000 planned) | 44,032 synthesized, 45,050 routed, `BINS` 24 | planned size corrected to about 43,000 |
+| Top cells of its own | 26,000 ceiling (13,000 planned) | 5,797 at the floorplan, 8,636 routed | met |
+| Tile outline | 1.5:1 at 54% | die 123.55 x 82.62 um, core 121.39 x 80.46 um (1.509:1), 53.9% at the floorplan, 55.5% routed | met |
+| Top outline | two rows of four, spine | die 526.88 x 197.64 um, spine 23.76 um | met |
+| Channels between tiles | at most 10 um | 7.97 to 8.02 um | met |
+| SLVT share | at most 28% per level | tile 0.1%, top 0.3% routed | met |
+| Routing layers | tile M2 to M6; top signals to M7, M8 and M9 power only | as specified; the router ends with no violation at both levels | met |
+| IR drop | 0.6% tile, 1.8% top at the workload (3% together at 1.25x) | tile 0.26% (1.8 mV); top: see runs/signoff_top.rst | tile met |
+| Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | met |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | met |
+| Scan | full scan, chains by location | tile 4 chains (839, 840, 840, 840); top 10 chains, 27,827 cells; shift simulation passes on the final netlists | met |
 
-Open items beyond the sign-off checks:
+Open items beyond the sign-off checks (each also in `signoff/pending`):
 
 - Five faults of the changed level-tracker rules, found by the second review
   (`doc/design_review.rst`, section 3), are not fixed: events enabled while
@@ -52,17 +55,19 @@ Open items beyond the sign-off checks:
 - Between a step of the levels and the re-centring of mid, runts are marked
   falsely (466 in 1,005 cycles at `DECAY` 1024 in the model). The model test
   stays in as a strict expected failure.
-- The bridge's 64-cycle settling time after a `clk` reset has no test that
-  fails without it, and two top mutants cannot be reached by any bench (a
-  broadcast register enable that only reloads the same value, timestamp bit
-  37); one tile mutant is a clock enable whose extra edges load the same
-  count.
-- The placed tile's worst paths are the histograms' halving decision and the
-  reset into the hit counts (run record *worst paths of the placed tile*);
-  both are RTL restructurings planned before the clock tree.
-- CI takes well over its 20-minute aim, since the floorplan check needs the
-  top placed, and the top needs the placed tile's views.
-
+- The ECO stage's incremental detailed routing did not converge, so the
+  tile's 0.8 ps hold miss and the top's slew and capacitance misses stay.
+- sign-off's `rtl` check finds every output different from the RTL at both
+  levels, while `equiv` proves the final netlists equal to the synthesized
+  ones and `gatesim` passes every bench run on them. The likely cause, not
+  yet confirmed, is the flop mapping, which stores each register's
+  complement.
+- The bridge's 64-cycle settling time after a `clk` reset is bounded only
+  loosely by the bench; two top mutants (a broadcast register enable that
+  only reloads the same value, timestamp bit 37) and one tile mutant (a
+  clock enable whose extra edges load the same count) cannot be reached.
+- CI takes about 40 minutes, over its 20-minute aim, since the floorplan
+  check needs the top placed.
 
 ## Documents
 
@@ -76,24 +81,41 @@ Open items beyond the sign-off checks:
 ## Building and testing
 
 The project needs the installed tools of its machine: Yosys (with `read_slang`),
-OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with pytest,
-and the sign-off command `signoff`, which is the project's sign-off. Only a run
-of `signoff` that ends in SIGNOFF PASS counts as signed off.
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python
+module, Python 3 with pytest, and the sign-off command `signoff`, which is the
+project's sign-off. Only a run of `signoff` that ends in SIGNOFF PASS counts as
+signed off.
 
 The test command is
 
     make test
 
-which runs the reference model's tests, `signoff run --only lock,design,bench`
-at both levels and the four-state reset simulation of both levels.
-`.ci/run` runs it, then the tile flow through global placement, the floorplan
-check and `signoff run --early` at both levels.
+which runs the reference model's tests, `signoff run --only
+lock,design,bench,mutants,coverage` at both levels and the four-state reset
+simulation of both levels. `.ci/run` runs it, then the tile flow through
+global placement, the floorplan check of both placed levels (the top on the
+placed tile's views) and `signoff run --early` at both levels.
 
 | Target | Result |
 |---|---|
-| `make synth-tile`, `make place-tile` | tile netlist and placed database under `build/channel_tile/` |
-| `make views-tile` | tile abstract and timing models, one corner per session |
-| `make synth-top`, `make place-top` | top netlist and placed database under `build/trigger_top/` |
-| `make check-floorplan` | floorplan and scan targets of both placed levels |
+| `make synth-tile`, `make place-tile`, `make route-tile` | tile netlist, placed and routed databases under `build/channel_tile/` |
+| `make final-tile` | tile after the ECO stage, fill and extraction, and its GDS |
+| `make views-tile` | tile abstract and timing models from the routed tile, one corner per session, with its clock reports |
+| `make synth-top`, `make place-top`, `make route-top`, `make final-top` | the same for the top, on the tile's views, with the tile's GDS merged |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of the tile, and the top's GDS, in `build/handoff/` |
+| `make signoff` | every stage of both levels, `signoff run` at both levels, the final floorplan check and the project's own checks |
+| `make check-floorplan`, `make check-final` | floorplan, pin, channel, scan and SLVT targets of the placed or final databases |
+| `make scan-shift` | the scan shift simulation through every chain of both final netlists |
+| `make four-state-final` | the four-state reset simulation on both final netlists |
+| `make flat-timing`, `make clock-skew` | flat timing of the top with every tile, and clock arrival at the port registers, from the whole sign-off runs |
+| `make ir-maps` | IR maps per rail at 1.25 times the workload power, from the whole sign-off runs |
+| `make power-sources` | the top's bump feed points for sign-off, `signoff/trigger_top.power.toml` |
 | `make early` | `signoff run --early` at both levels |
-| `make model` | the reference model's tests |
+| `make pictures` | the layout pictures in `runs/` |
+
+Each stage saves its database and reruns only when the content of its inputs
+changes. The flow's stages are `flow/*.tcl` with each level's settings in
+`flow/<level>/` (setup, floorplan, power grid, clock and ECO files).
+`make THREADS=8` sets the thread count, which repeats a run exactly. The
+placed tile's views (`TILE_VIEWS=build/channel_tile/views_placed`) let the
+top's flow run before the tile is routed; CI uses them.
