@@ -40,7 +40,7 @@ the specification's uncertainty.
 | Channels between tiles | at most 10 um | 7.97 to 8.02 um | met |
 | SLVT share | at most 28% per level | tile 0.1%, top 0.3% routed | met |
 | Routing layers | tile M2 to M6; top signals to M7, M8 and M9 power only | as specified; the router ends with no violation at both levels | met |
-| IR drop | 0.6% tile, 1.8% top at the workload (3% together at 1.25x) | tile 0.26% (1.8 mV); top: see runs/signoff_top.rst | tile met |
+| IR drop | 0.6% tile, 1.8% top at the workload (3% together at 1.25x) | tile 0.26% (1.8 mV); top 3.08% (VDD) and 3.73% (VSS) with the tiles' power; together at 1.25x 4.12% and 4.98% | tile met, top open |
 | Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | met |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | met |
 | Scan | full scan, chains by location | tile 4 chains (839, 840, 840, 840); top 10 chains, 27,827 cells; shift simulation passes on the final netlists | met |
@@ -57,6 +57,11 @@ Open items beyond the sign-off checks (each also in `signoff/pending`):
   stays in as a strict expected failure.
 - The ECO stage's incremental detailed routing did not converge, so the
   tile's 0.8 ps hold miss and the top's slew and capacitance misses stay.
+- The top's IR drop is worst along its south edge, where the flow placed the
+  sample input buffers at their ports instead of in the spine, below the
+  lowest M8 straps. The same buffers give the top's 36 slew misses. One
+  scan output (chain 7) misses its budget by 5.7 ps, and 33 clock pins of
+  the top exceed the 60 ps clock slew at TT.
 - sign-off's `rtl` check finds every output different from the RTL at both
   levels, while `equiv` proves the final netlists equal to the synthesized
   ones and `gatesim` passes every bench run on them. The likely cause, not
