@@ -37,6 +37,9 @@ fixes below) give the verdict below. Open checks:
                      u_capture2.captured_level[0]$_DFF_P_/CLK; 33 of 955 pins
    OPEN  ir          drop/VDD: 3.084 % (at most 1.8), 21.6 mV at input685
                      drop/VSS: 3.7283 % (at most 1.8), 26.1 mV at input796
+   OPEN  drc         rule/V7.AUX.1: 8 of 'V7 must be inside M7 and M8' at
+                     (524.77, 94.39) and near it; rule/V7.M7.EN.1: 1 at
+                     (1.36, 94.40)
    OPEN  rtl         98 of 98 outputs differ from the RTL
    OPEN  levels      the tile's whole run is not PASS
    OPEN  record      no row in runs/signoff.csv
@@ -82,6 +85,10 @@ row to the west edge, 5.7 ps over its 400 ps budget in ``func``.
 
 The ``rtl`` check fails as at the tile, and for the same likely causes.
 
+The nine DRC markers outside the stock classes lie on grid vias between M7
+and M8 at the two ends of the spine, at the die's east and west edges. The
+deck ran on 212 of the die's windows.
+
 4. Figures
 ==========
 
@@ -91,6 +98,7 @@ The figures come from run 39 and its single-check runs.
 Figure                           Value
 ================================ ==============================================
 Die                              526.878 x 197.640 um, spine 23.76 um
+Own cells and wire               8,636 cells routed, 319,500 um of wire
 Setup slack, func                -5.7 ps at SS (scan_out[7]), +109.1 ps at TT
 Hold slack, func                 +27.3 ps at SS, +16.3 ps at TT, +2.9 ps at FF
 Hold slack, shift                +27.3 ps at SS, +14.2 ps at TT, +1.7 ps at FF
@@ -122,3 +130,13 @@ These ran on the final netlists of both levels after the whole runs:
   8.02 um, spine, capture fences, scan chains, SLVT 0.1% and 0.3%).
 - ``make ir-maps``: FAIL, tile plus top at 1.25 times the workload reach
   4.12% (VDD) and 4.98% (VSS) against 3%.
+- ``make clock-skew`` (mean clock arrival, midway between early and late, at
+  the port registers of both levels): inside the tile 212.2 ps at SS and
+  128.5 ps at FF for the event registers, with 10.1 ps of spread. At the
+  top, the tiles' boundary registers arrive at 378.0 ps at SS, and the top's
+  own boundary registers at 366.3 ps, 11.7 ps earlier (10.6 ps at FF). The
+  tiles themselves are not balanced with each other: their boundary
+  registers arrive at 351.5 ps (``u_tile0``, ``u_tile4``), 366.7 ps, 398.7 ps
+  and 395.1 ps (``u_tile3``, ``u_tile7``), a spread of 47.3 ps at SS and
+  40.8 ps at FF, though their clock pins stand at equal trunk distance. Its
+  cause was not examined.
