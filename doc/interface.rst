@@ -269,6 +269,9 @@ freeze set by a write in cycle m             bins hold the samples of input cycl
                                              no halving or clear by decay while frozen
 clear while frozen                           clears; the histograms stay frozen and empty
 clear requested in cycle m                   bins count only samples of input cycles m - 1 and later
+bin read after a reset of one cycle          returns only the samples of input cycles after the reset:
+                                             the hits in flight at the reset are dropped (section 4.2
+                                             of the specification)
 apply in cycle m                             all shadow values become active together from cycle m + 2,
                                              the unit-interval limits converted from them from cycle
                                              m + 7; thresholds follow as the specification's section

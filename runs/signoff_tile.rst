@@ -79,3 +79,17 @@ tile's synthesis*), and the hit-count arrays come out of synthesis named per
 changes, planned for the next pass.
 
 The record check needs a run made with ``--record``, which was not made.
+
+5. The project's own checks
+===========================
+
+- ``tests/scan_shift/run.py tile`` on the routed tile's netlist, with the
+  placed tile's as the reference chain order: SCAN_SHIFT PASS, 4 chains of
+  839, 840, 840 and 840 cells, three patterns, 3,360 shifts (Icarus,
+  175 s), chain order unchanged since placement.
+- The four-state reset simulation on the routed tile's netlist: FOUR_STATE
+  PASS, no control output unknown 400 cycles after reset.
+- ``check_floorplan.py`` on the final database: every tile item passes
+  (starting utilization 53.9%, aspect 1.509, routed utilization 55.5% of
+  cells, all 256 pins on the south edge on M5 in lane-major order, straps,
+  chains, SLVT 0.1%).

@@ -20,9 +20,13 @@ designed floorplans, with GDS and hand-off views built by `make`, and a whole
 runs/signoff_top.rst). The RTL is frozen at commit 859460f. Every check that
 still fails stands in `signoff/pending` with its figure and cause.
 
-The figures below come from the runs of commits fe11e44 to b2b7510 on the
+The figures below come from the runs of commits fe11e44 to ab685de on the
 frozen RTL: the flow's runs 24 to 35 of `runs/runs.rst` and the whole sign-off
-runs of both levels made on them. Bench, mutant and coverage figures come
+runs of both levels made on them (runs 37 and 39). The tile was built by
+`make`. The top's last stages (extraction, ECO, fill and GDS) were started by
+hand with the same stage scripts, and its trunk buffers were renamed in place
+(run record *whole sign-off runs of the top*), so the top has not yet been
+rebuilt by one `make` run from a clean checkout. Bench, mutant and coverage figures come
 from `signoff run --only lock,design,bench,mutants,coverage` at commit
 9bd9392. Timing is sign-off's, on its own extraction, at SS with 5% OCV and
 the specification's uncertainty.
@@ -43,6 +47,7 @@ the specification's uncertainty.
 | IR drop | 0.6% tile, 1.8% top at the workload (3% together at 1.25x) | tile 0.26% (1.8 mV); top 3.08% (VDD) and 3.73% (VSS) with the tiles' power; together at 1.25x 4.12% and 4.98% | tile met, top open |
 | Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | met |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | met |
+| Flat timing | setup and hold met across the hierarchy | `make flat-timing`: setup +5.8 ps at SS, hold +1.1 ps at FF, both modes | met |
 | Scan | full scan, chains by location | tile 4 chains (839, 840, 840, 840); top 10 chains, 27,827 cells; shift simulation passes on the final netlists | met |
 
 Open items beyond the sign-off checks (each also in `signoff/pending`):
