@@ -89,8 +89,10 @@ top-level bench. Model tests are the pytest cases of the reference model.
      - minor
      - No ``test_mode`` on the tile, case analysis on it at the top in both
        modes.
-     - tile port list (``signoff`` design check); crossings per mode at the
-       top (next phase)
+     - tile port list (``signoff`` design check); the top's reset crossings
+       listed for ``func`` and passing sign-off's crossings check there
+       (sign-off searches no crossing in ``shift``, whose resets the tester
+       drives); the top bench's resets in traffic with ``test_mode`` set
    * - DR9
      - A 5-bit index cannot address 40 bins.
      - minor
@@ -110,8 +112,8 @@ top-level bench. Model tests are the pytest cases of the reference model.
      - Balance the top to the routed tile's clock report per corner, and write
        views one corner per session without ``set_driving_cell``.
      - ``make flat-timing`` (flat setup and hold of the top with every tile,
-       both modes, SS and FF, with extracted parasitics) and ``make
-       clock-skew``; the top's register tree is balanced to the routed tile's
+       both modes, SS and FF, with extracted parasitics: setup +5.8 ps, hold
+       +1.1 ps, event and read-back paths met) and ``make clock-skew``; the top's register tree is balanced to the routed tile's
        clock report (run record *the top from placement to GDS*); views written
        per corner by ``make views-tile``
    * - DR12

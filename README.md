@@ -15,7 +15,7 @@ lane, type, timestamp) 11 cycles after the triggering sample.
 ## Status
 
 The design is **not signed off**. Both levels are routed at full size on their
-designed floorplans, with GDS and hand-off views built by `make`, and a whole
+designed floorplans, with GDS and the tile's hand-off views, and a whole
 `signoff run` of each level has been made and recorded (runs/signoff_tile.rst,
 runs/signoff_top.rst). The RTL is frozen at commit 859460f. Every check that
 still fails stands in `signoff/pending` with its figure and cause.
@@ -26,9 +26,9 @@ runs of both levels made on them (runs 37 and 39). The tile was built by
 `make`. The top's last stages (extraction, ECO, fill and GDS) were started by
 hand with the same stage scripts, and its trunk buffers were renamed in place
 (run record *whole sign-off runs of the top*), so the top has not yet been
-rebuilt by one `make` run from a clean checkout. Bench, mutant and coverage figures come
-from `signoff run --only lock,design,bench,mutants,coverage` at commit
-9bd9392. Timing is sign-off's, on its own extraction, at SS with 5% OCV and
+rebuilt by one `make` run from a clean checkout. Bench, mutant and coverage
+figures come from the same whole runs and from `signoff run --only
+lock,design,bench,mutants,coverage` at commit 9bd9392. Timing is sign-off's, on its own extraction, at SS with 5% OCV and
 the specification's uncertainty.
 
 | Target | Limit | Measured | Status |
@@ -69,9 +69,12 @@ Open items beyond the sign-off checks (each also in `signoff/pending`):
   the top exceed the 60 ps clock slew at TT.
 - sign-off's `rtl` check finds every output different from the RTL at both
   levels, while `equiv` proves the final netlists equal to the synthesized
-  ones and `gatesim` passes every bench run on them. The likely cause, not
-  yet confirmed, is the flop mapping, which stores each register's
-  complement.
+  ones and `gatesim` passes every bench run on them. The likely causes, not
+  yet confirmed, are the flop mapping, which stores each register's
+  complement, and the hit-count arrays, which synthesis names per 32-bit
+  word.
+- The eight tile clock pins stand at equal trunk distance, but the tiles'
+  registers' mean arrival spreads over 47.3 ps at SS (`make clock-skew`).
 - The bridge's 64-cycle settling time after a `clk` reset is bounded only
   loosely by the bench; two top mutants (a broadcast register enable that
   only reloads the same value, timestamp bit 37) and one tile mutant (a
