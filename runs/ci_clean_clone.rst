@@ -58,3 +58,14 @@ The tests took 12 minutes and the flow 48, of which the repeated synthesis
 and global placement took about 15. Without the repeat, the script takes
 about 50 minutes on 4 threads, over the 20-minute aim, because the floorplan
 check needs the top placed, and the top needs the placed tile's views.
+
+4. Runs of the frozen RTL
+=========================
+
+``.ci/run`` was run twice more from clean clones, with an empty home folder
+and the machine's tools on the path, on the default 8 threads. At commit
+67a55e4 it passed in 39.6 minutes, and at commit 3eeee4a in 33.1 minutes,
+while other runs shared the machine. The second run covers coverage in the
+test command, the placed tile's views for the top (``TILE_VIEWS``) and the
+top's configuration with its bump feed points and tile power. The commits
+after 3eeee4a change documents and the pending list only.

@@ -79,8 +79,8 @@ Open items beyond the sign-off checks (each also in `signoff/pending`):
   loosely by the bench; two top mutants (a broadcast register enable that
   only reloads the same value, timestamp bit 37) and one tile mutant (a
   clock enable whose extra edges load the same count) cannot be reached.
-- CI takes about 40 minutes, over its 20-minute aim, since the floorplan
-  check needs the top placed.
+- CI takes about 35 minutes (33.1 minutes from a clean clone of 3eeee4a),
+  over its 20-minute aim, since the floorplan check needs the top placed.
 
 ## Documents
 
