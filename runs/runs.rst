@@ -24,7 +24,9 @@ without the eight tiles.
 
 The table lists every run that decided something, failed ones too. Runs 6
 and 9 ran the stage scripts directly in a scratch folder (run 6 with plain
-global placement); all others ran through ``make``. Runs 24 to 39 are of the
+global placement); all others ran through ``make``. Run 40 wrote the tile's
+figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
+``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
 placement to GDS*, *the top from placement to GDS* and *whole sign-off runs
 of the tile* and *of the top*. The sign-off runs' figures are sign-off's own,
@@ -92,6 +94,7 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
 38   trigger_top  whole sign-off run; stopped,    --       --       --      --       --  --      --
                   netlist unreadable
 39   trigger_top  whole sign-off run              -5.7     -5.7     +1.7    --       --  --      --
+40   channel_tile whole sign-off run, recorded    +14.2    0.0      -0.8    --       0   5,434.9 45,293
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the

@@ -26,7 +26,7 @@ now in the repository, it leaves three checks open:
 2. Figures
 ==========
 
-The table gives the figures of run 37.
+The table gives the figures of run 37, which run 40 repeated.
 
 ================================ ==============================================
 Figure                           Value
@@ -78,7 +78,10 @@ tile's synthesis*), and the hit-count arrays come out of synthesis named per
 32-bit word, so that 196 RTL registers have no partner. Both are synthesis
 changes, planned for the next pass.
 
-The record check needs a run made with ``--record``, which was not made.
+Run 40, a third whole run made with ``--record``, wrote the tile's figures
+to ``runs/signoff.csv``. It passes 25 checks and leaves only ``slack`` and
+``rtl`` open, with the figures above; its verdict was SIGNOFF FAIL only
+because the pending row of ``record`` was still listed.
 
 5. The project's own checks
 ===========================
