@@ -17,12 +17,15 @@ lane, type, timestamp) 11 cycles after the triggering sample.
 The design is **not signed off**. Both levels are routed at full size on their
 designed floorplans, with GDS and the tile's hand-off views, and a whole
 `signoff run` of each level has been made and recorded (runs/signoff_tile.rst,
-runs/signoff_top.rst). The RTL is frozen at commit 859460f. Every check that
-still fails stands in `signoff/pending` with its figure and cause.
+runs/signoff_top.rst). The tile's recorded run passes 25 checks and leaves
+`slack` (0.8 ps of hold at FF) and `rtl` open; the top leaves `slack`,
+`electrical`, `clocks`, `ir`, `drc`, `rtl`, `levels` and `record` open. The
+RTL is frozen at commit 859460f. Every check that still fails stands in
+`signoff/pending` with its figure and cause.
 
 The figures below come from the runs of commits fe11e44 to ab685de on the
 frozen RTL: the flow's runs 24 to 35 of `runs/runs.rst` and the whole sign-off
-runs of both levels made on them (runs 37 and 39). The tile was built by
+runs of both levels made on them (runs 37, 39 and 40). The tile was built by
 `make`. The top's last stages (extraction, ECO, fill and GDS) were started by
 hand with the same stage scripts, and its trunk buffers were renamed in place
 (run record *whole sign-off runs of the top*), so the top has not yet been
