@@ -883,7 +883,7 @@ module trigger_top_tb;
   endtask
 
   // ==========================================================================
-  // Sequencing helpers
+  // Sequencing tasks
   // ==========================================================================
 
   task automatic wait_cycles(int count);
