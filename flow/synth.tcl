@@ -51,8 +51,18 @@ hierarchy -check -top $design
 # Generic synthesis with the hierarchy kept
 # ----------------------------------------------------------------------------
 
+# Arrays become registers first, one per element, as sign-off's reading of
+# the RTL makes them; synthesis otherwise packed eight 4-bit hit counts into
+# each 32-bit word and named them so (check rtl: 196 registers without a
+# partner). State machines keep their RTL encoding, for the same reason.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # Kogge-Stone carry chains; no full-adder cells, which are slow at SS
-synth -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # Flops are named after the register they hold
 splitnets
@@ -64,7 +74,7 @@ opt -purge
 # ----------------------------------------------------------------------------
 
 # Every flop becomes a plain rising-edge flop with its reset and enable in
-# logic, then DFFHQN with the inversion on D
+# logic, then DFFHQN with an inverter after QN
 dfflegalize -cell {$_DFF_P_} 01
 techmap -map flow/flop_map.v
 opt

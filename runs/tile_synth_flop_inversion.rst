@@ -51,3 +51,51 @@ Inverters, all sizes        8,601      6,202
 The remaining inverters come from ABC's own mapping and from registers that
 capture a module input directly, such as the sample capture at the pins.
 Timing was not compared on the first netlist, which was never placed.
+
+4. Inversion after QN, for the comparison with the RTL
+======================================================
+
+With the inversion on D, the flops hold the complement of their registers
+as the flop's D sees them. Sign-off's check ``rtl`` compared the final
+netlists of both levels with the RTL and found every output and nearly
+every register different in its random runs (runs 36 to 40), while
+``equiv`` proved the final netlist equal to the synthesized one.
+
+Scratch runs of ``signoff run --only rtl`` on synthesized netlists (no
+layout) then showed the cause:
+
+======================================= =================================
+Design and mapping                      check ``rtl``
+======================================= =================================
+10 registers, inversion on D            pass (proved)
+642 registers (a 40-stage pipeline),    fail: 17 of 17 outputs and 642 of
+inversion on D                          642 registers differ
+the same, inverter after QN             pass
+``channel_tile``, inversion on D,       fail: 83 of 87 outputs differ
+arrays mapped per element
+``channel_tile``, the same without its  fail: the same
+clock gates (RTL changed in the scratch
+copy only)
+``channel_tile``, inverter after QN,    pass: 87 outputs and 3,479
+arrays mapped per element               registers proved equal (91 s)
+======================================= =================================
+
+``flow/flop_map.v`` now puts the register's next value on D and an
+inverter after QN, which ABC folds into the logic that the register drives
+where it can. Synthesis also maps arrays to one register per element
+before its generic passes (``memory_collect``, ``memory_map``), as
+sign-off's reading of the RTL does; before, the tile's hit counts were
+packed eight to a 32-bit word and named so, which left 196 RTL registers
+without a partner. State machines keep their RTL encoding (``synth
+-nofsm``).
+
+========================= ================ ================
+Figure (channel_tile, SS) inversion on D    inverter after QN
+========================= ================ ================
+Cells                     44,054           45,534
+Cell area (um2)           5,040            5,080
+INVx1                     5,622            7,426
+========================= ================ ================
+
+Both columns are of the frozen RTL with arrays mapped per element. The
+placed and routed figures of the new mapping are in the run table.

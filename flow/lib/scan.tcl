@@ -6,7 +6,7 @@
 # Swap
 # ----------------------------------------------------------------------------
 
-# Each DFFHQNxN becomes SDFHxN of the same flavour. Both give QN = D with
+# Each DFFHQNxN becomes SDFHxN of the same flavour. Both give QN = !D with
 # SE low, so the function is unchanged. SE goes to the scan enable port and
 # SI to the flop's own output until the chains are stitched.
 proc swap_scan_flops {enable_port} {
