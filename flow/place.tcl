@@ -43,7 +43,16 @@ foreach {clock chains} $scan_domains {
 foreach {clock chains} $scan_domains {
     set strips [split_by_x [dict get $domains $clock] [llength $chains]]
     foreach chain $chains strip $strips {
-        set ordered [serpentine_order $strip $scan_row_height]
+        # A chain whose scan pins are on the south edge (the tile's) runs
+        # in a U and ends there. With serpentine rows from south to north,
+        # the tile's chain 3 ended at its north edge, its scan output took
+        # 446 ps from the tile's clock pin, and the top's scan_out[7] missed
+        # its budget by 5.7 ps (run 39).
+        if {[port_on_south_edge "scan_out\[$chain\]"]} {
+            set ordered [u_order $strip $scan_row_height [port_x "scan_out\[$chain\]"]]
+        } else {
+            set ordered [serpentine_order $strip $scan_row_height]
+        }
         set ordered [end_off_synchronizers $ordered $domain_of $asynchronous_ports]
         set length  [stitch_chain $ordered "scan_in\[$chain\]" "scan_out\[$chain\]"]
         add_stage_metric scan_chain_$chain $length

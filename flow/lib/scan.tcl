@@ -79,6 +79,44 @@ proc serpentine_order {flops row_height} {
     return $ordered
 }
 
+# Orders flops in a U: up the rows of one half of the strip and down the
+# rows of the other, serpentine in each, so that the chain starts and ends
+# at the south edge where the scan pins are. The half nearer end_x (the scan
+# output's x, database units) comes last.
+proc u_order {flops row_height end_x} {
+    set halves [split_by_x $flops 2]
+    set centres {}
+    foreach half $halves {
+        set sum 0
+        foreach inst $half {
+            incr sum [lindex [$inst getLocation] 0]
+        }
+        lappend centres [expr {double($sum) / max(1, [llength $half])}]
+    }
+    lassign $halves west east
+    lassign $centres west_x east_x
+    if {abs($west_x - $end_x) < abs($east_x - $end_x)} {
+        set first $east
+        set last  $west
+    } else {
+        set first $west
+        set last  $east
+    }
+    return [concat [serpentine_order $first $row_height] \
+                   [lreverse [serpentine_order $last $row_height]]]
+}
+
+proc port_on_south_edge {port} {
+    set block [ord::get_db_block]
+    set box   [[$block findBTerm $port] getBBox]
+    return [expr {[$box yMin] == [[$block getDieArea] yMin]}]
+}
+
+proc port_x {port} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 # Splits flops into vertical strips of equal count, west to east
 proc split_by_x {flops parts} {
     set keyed {}
