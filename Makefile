@@ -71,7 +71,8 @@ synth_inputs     = flow/synth.tcl flow/abc.script flow/flop_map.v flow/lib/kit.t
 # The flow times mode func, so shift.sdc is not among the inputs
 floorplan_inputs = flow/floorplan.tcl $(LIBRARY) flow/$*/setup.tcl flow/$*/floorplan.tcl \
                    flow/$*/pdn.tcl $(func_sdc)
-global_inputs    = flow/global_place.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc)
+global_inputs    = flow/global_place.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc) \
+                   $(wildcard flow/$*/port_buffers.tcl)
 place_inputs     = flow/place.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc)
 views_inputs     = flow/views.tcl $(LIBRARY) flow/$(TILE)/setup.tcl \
                    constraints/$(TILE)/func.sdc constraints/$(TILE)/common.sdc
@@ -284,8 +285,9 @@ own-checks: scan-shift four-state-final flat-timing clock-skew ir-maps
 signoff-tile: final-tile views-tile
 	signoff run signoff/$(TILE).toml -j $(THREADS)
 
-# The top's check of levels reads the tile's whole run
-signoff-top: signoff-tile final-top
+# The top's check of levels reads the tile's whole run, and its IR drop the
+# bump feed points, which must match the routed top's straps
+signoff-top: signoff-tile final-top power-sources-check
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 
 check-final: build/$(TILE)/6_final.odb build/$(TOP)/6_final.odb

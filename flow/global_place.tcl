@@ -33,6 +33,11 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $cell_padding -pad_right $cell_padding
 
+# A level may place some port buffers by its floorplan's plan
+if {[file exists flow/$design/port_buffers.tcl]} {
+    source flow/$design/port_buffers.tcl
+}
+
 write_db $out/3_1_global_unchecked.odb
 
 # Hard checks of the CI run; new buffers join the supplies first

@@ -111,18 +111,68 @@ feed $register_root $trunk_net
 set register_net [odb::dbNet_create $block clk_regs]
 $register_net setSigType CLOCK
 drive $register_root $register_net
-foreach iterm $registers {
-    $iterm connect $register_net
+
+# The registers are clustered here by place, each cluster behind a buffer of
+# its own, and the tree is built to the cluster buffers. The tree builder's
+# own clustering made leaf nets up to 200 um long in the 24 um spine, with
+# 33 register clock pins over 60 ps of slew at TT (up to 122.7 ps). Sinks
+# are taken west to east, and a cluster closes at 16 sinks or 24 um.
+set cluster_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set cluster_sinks  16
+set cluster_span   [expr {int(24.0 * $scale)}]
+
+proc register_x {iterm} {
+    return [lindex [[$iterm getInst] getLocation] 0]
 }
+
+proc close_cluster {members} {
+    global block register_net cluster_master
+    set xs 0
+    set ys 0
+    foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        incr xs $x
+        incr ys $y
+    }
+    set count [llength $members]
+    set name  clk_regs_cluster$::clusters
+    set inst  [place_buffer ${name}_buffer $cluster_master [expr {$xs / $count}] [expr {$ys / $count}]]
+    feed $inst $register_net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    drive $inst $net
+    foreach iterm $members {
+        $iterm connect $net
+    }
+    incr ::clusters
+}
+
+set clusters 0
+set members  {}
+set first_x  0
+foreach iterm [lsort -command {apply {{a b} {expr {[register_x $a] - [register_x $b]}}}} $registers] {
+    set x [register_x $iterm]
+    if {[llength $members] > 0 &&
+        ([llength $members] >= $cluster_sinks || $x - $first_x > $cluster_span)} {
+        close_cluster $members
+        set members {}
+    }
+    if {[llength $members] == 0} {
+        set first_x $x
+    }
+    lappend members $iterm
+}
+if {[llength $members] > 0} {
+    close_cluster $members
+}
+utl::info FLW 324 "$clusters register clusters on clk"
+add_stage_metric clock_register_clusters $clusters
 
 set reg_clock_net [[$block findBTerm reg_clk] getNet]
 clock_tree_synthesis \
-    -clk_nets                     [list clk_regs [$reg_clock_net getName]] \
-    -root_buf                     BUFx12f_ASAP7_75t_L \
-    -buf_list                     $clock_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_size         20 \
-    -sink_clustering_max_diameter 40
+    -clk_nets [list clk_regs [$reg_clock_net getName]] \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list $clock_buffers
 
 # ----------------------------------------------------------------------------
 # Balance to the tile's insertion delay

@@ -60,16 +60,16 @@ foreach x [lrange $bus_x 1 end] {
     }
     set previous $x
 }
-lappend centres [expr {($core_x0 + [lindex $bus_x 0]) / 2.0}]
-lappend centres [expr {([lindex $bus_x end] + $core_x1) / 2.0}]
 
+# pdngen puts a strap's centre at its offset from the core's edge, so each
+# pair's first strap is offset to half a strap west of the gap's centre
 foreach x $centres {
     add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_space \
         -pitch [expr {2 * $m7_pair}] -number_of_straps 1 \
-        -offset [format %.3f [expr {$x - $m7_pair / 2.0 - $core_x0}]]
+        -offset [format %.3f [expr {$x - ($m7_width + $m7_space) / 2.0 - $core_x0}]]
     add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_space \
         -pitch 1.0 -number_of_straps 1 \
-        -offset [format %.3f [expr {$x - $m5_width - $m5_space / 2.0 - $core_x0}]]
+        -offset [format %.3f [expr {$x - ($m5_width + $m5_space) / 2.0 - $core_x0}]]
 }
 utl::info FLW 402 "[llength $centres] M7 strap pairs between the sample buses"
 
@@ -83,12 +83,14 @@ set bump_plan [exec python3 scripts/bumps.py tcl]
 set bump_pitch  [dict get $bump_plan pitch]
 set strap_width [dict get $bump_plan width]
 
+# pdngen centres each strap on its offset; before this was known, the straps
+# stood half a strap (0.8 um) west of the plan
 dict for {net centres} [dict get $bump_plan straps] {
     foreach centre $centres {
         add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
-            -offset [format %.3f [expr {$centre - $strap_width / 2.0 - $core_x0}]]
+            -offset [format %.3f [expr {$centre - $core_x0}]]
         add_pdn_stripe -grid top -layer M8 -nets $net -width $strap_width -pitch $bump_pitch \
-            -offset [format %.3f [expr {$centre - $strap_width / 2.0 - $core_y0}]]
+            -offset [format %.3f [expr {$centre - $core_y0}]]
     }
 }
 

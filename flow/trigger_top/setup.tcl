@@ -42,3 +42,23 @@ set scan_row_height 12.0
 
 # Units highlighted in the layout picture
 set picture_units {u_capture* u_cross_channel_logic.* u_trigger_select.* u_trigger_record.* u_register_bridge.* u_tile_register_bus.* u_top_registers.*}
+
+# The global router blocks every routing layer over a block, M7 too, although
+# the tile's abstract obstructs M1 to M6 only. The sample buses then went
+# round the tiles through the channels, on M2 to M5 (up to 365 ps of slew at
+# SS), where the floorplan runs them north on M7 over the lower row. In the
+# top's stages, global_route therefore sees the tile as a core cell, whose
+# obstructions block M1 to M6 and leave M7 free; the tile is a block again
+# before anything else runs. The detailed router reads the obstructions as
+# they are.
+if {[info commands global_route] ne "" && [info commands global_route_over_blocks] eq ""} {
+    rename global_route global_route_over_blocks
+    proc global_route {args} {
+        set master [[ord::get_db] findMaster $::tile]
+        set block_type [$master getType]
+        $master setType CORE
+        set failed [catch {global_route_over_blocks {*}$args} message options]
+        $master setType $block_type
+        return -options $options $message
+    }
+}
