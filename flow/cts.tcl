@@ -34,5 +34,8 @@ global_connect
 estimate_parasitics -placement
 report_clock_skew   > $reports/cts_skew.rpt
 report_clock_latency > $reports/cts_latency.rpt
+lassign [widest_clock_net] widest_net widest_span
+utl::info FLW 601 [format "widest clock net %s, %.1f um" $widest_net $widest_span]
+add_stage_metric widest_clock_net_um [format %.1f $widest_span]
 report_stage cts_tree
 write_db $out/4_1_tree.odb

@@ -33,8 +33,11 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
+# Slew and capacitance are repaired with a margin, since the extracted wires
+# of the top's first routing gave two cross-channel gates 25.6 fF against
+# 23.04 fF where global route read them within the limit
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 15
 repair_timing -setup -repair_tns 100 -verbose
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin -verbose

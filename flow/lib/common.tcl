@@ -6,9 +6,12 @@
 # Kit and design
 # ----------------------------------------------------------------------------
 
-# Hold is repaired 10 ps beyond zero, since flat timing reads hold inside a
-# block a few ps worse than the block alone
-set hold_margin 10
+# Hold is repaired 20 ps beyond zero. With 10 ps, the tile read +8.5 ps of
+# hold at global route (run 28), +2.1 ps after detailed route and extraction
+# (run 30) and -0.8 ps in sign-off (runs 36 to 40): 9.3 ps lost after global
+# route. Flat timing also reads hold inside a block a few ps worse than the
+# block alone.
+set hold_margin 20
 
 proc read_kit_lefs {flavours} {
     read_lef $::kit_tech_lef
@@ -311,6 +314,41 @@ proc report_stage {stage} {
     foreach {key value} $metrics {
         puts [format "%-16s %s" $key $value]
     }
+}
+
+# Widest clock net: the larger side of the box around its pins, in um. A
+# leaf net that strays along the top's spine slows its clock edges.
+proc widest_clock_net {} {
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set widest 0.0
+    set name   ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {![[$iterm getInst] isPlaced]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0]) / double($scale)}]
+        if {$span > $widest} {
+            set widest $span
+            set name   [$net getName]
+        }
+    }
+    return [list $name $widest]
 }
 
 set stage_metrics {}
