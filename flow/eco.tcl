@@ -65,12 +65,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Every net gets back its guide from global route, so that the detailed
-# router may also move the wires of nets beside the changed ones. The first
-# ECO runs of both levels, without them, kept 195 and 382 violations; their
-# missing guides are the likely cause, not confirmed.
-read_guides $out/5_1_global_route.guide
-
 global_route -start_incremental
 eco_edits
 detailed_placement
