@@ -67,6 +67,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 eco_edits
+
+# A resized cell keeps its instance and so its lock: it is freed, so that
+# legal placement moves it off the neighbours that a larger size overlaps.
+# Locked resized cells left 350 violations, metal spacing and shorts on M1
+# and M2 most of them, after the tile's first ECO routing pass (run 44).
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 
 foreach inst [$block getInsts] {
