@@ -87,13 +87,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nets on a new, resized or moved cell lose their wires and are routed again
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+# A cell that only changed its threshold flavour in place keeps its
+# footprint and pins, and its nets keep their wires.
+proc footprint_name {master_name} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
+    return $base
+}
+
 set touched [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master_before location_before
+        set master_now [[$inst getMaster] getName]
+        if {$location_before eq [$inst getLocation]} {
+            if {$master_before eq $master_now} {
+                continue
+            }
+            if {[footprint_name $master_before] eq [footprint_name $master_now]} {
+                incr swapped
+                continue
+            }
+        }
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -109,6 +126,18 @@ foreach name $eco_reroute_nets {
     }
     dict set touched $name $net
 }
+utl::info FLW 806 "ECO swapped the threshold flavour of $swapped cells in place"
+add_stage_metric eco_flavour_swaps $swapped
+
+# With no net to route again, the routed wires and their parasitics stand
+if {[dict size $touched] == 0} {
+    utl::info FLW 807 "ECO changed no net; no routing"
+    add_stage_metric eco_nets 0
+    report_stage eco
+    write_db $out/5_3_eco.odb
+    exit
+}
+
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 dict for {name net} $touched {
     set wire [$net getWire]
