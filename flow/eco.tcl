@@ -65,8 +65,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-global_route -start_incremental
-eco_edits
+# Swaps of threshold flavour in place come first, outside the incremental
+# global route: inside it, each swap took the wires of the cell's nets (the
+# tile's first flavour ECO left 88 nets without wires, sign-off lvs).
+if {[info procs eco_swaps] ne ""} {
+    eco_swaps
+}
+
+# Edits that move, add or resize cells run inside the incremental global
+# route, and only where a violation or a net to reroute is left
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < [sta::time_ui_sta $eco_hold_margin]
+    || [llength $eco_reroute_nets] > 0} {
+    global_route -start_incremental
+    eco_edits
+} else {
+    utl::info FLW 808 "no violation left after the flavour swaps; no further edits"
+}
 
 # A resized cell keeps its instance and so its lock: it is freed, so that
 # legal placement moves it off the neighbours that a larger size overlaps.

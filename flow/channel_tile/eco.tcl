@@ -6,14 +6,14 @@
 # read hold a few ps worse than the flow's on the tile's sample inputs
 set eco_hold_margin 5
 
-# Setup is mended by threshold flavour alone: each LVT cell on a failing
+# Setup is mended by threshold flavour first: each LVT cell on a failing
 # path takes its SLVT twin, which has the same footprint and pins, so the
-# routing stands. The routed tile of run 44 missed setup by 18.2 ps on the
+# routing stands. Larger cells and buffers, which need routing, come only
+# where the swaps leave a violation. The routed tile of run 44 missed setup by 18.2 ps on the
 # reset's paths to seven clock gate enables; repair_timing mended them with
 # five larger cells among its twelve changes, and the incremental routing
 # after it did not converge (350 violations after its first pass).
-proc eco_edits {} {
-    global eco_hold_margin scan_enable_port
+proc eco_swaps {} {
     set db [ord::get_db]
     for {set round 0} {$round < 20} {incr round} {
         set ends [find_timing_paths -path_delay max -group_path_count 100 \
@@ -44,6 +44,11 @@ proc eco_edits {} {
             break
         }
     }
+}
+
+proc eco_edits {} {
+    global eco_hold_margin scan_enable_port
+    repair_timing -setup -repair_tns 100 -verbose
 
     # The scan enable is free for hold, as at the clock tree stage
     unset_case_analysis [get_ports $scan_enable_port]
