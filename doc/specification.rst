@@ -603,8 +603,10 @@ Top of its own                      13,000    5,806
 
 At ``BINS`` 32 the tile synthesized to 48,548 cells and at 24 to 43,191, so no
 accepted value comes near the planned 25,000. ``BINS`` is set to 24, the value
-nearest the plan, and the tile's planned size is corrected to about 43,000
-cells, under the ceiling of 50,000. The histograms cost about 440 cells a bin
+nearest the plan. Since the flops hold their registers' own values (an
+inverter after each flop's inverting output, run 41 of the run table), the
+tile synthesizes to 45,534 cells, and its planned size is corrected to about
+45,500 cells, under the ceiling of 50,000. The histograms cost about 440 cells a bin
 with their hit counters, comparators and mode tree, against about 190
 planned, and the input stage's six comparisons and bin index per lane about
 575 cells a lane. The top needs about 5,800 cells, less than half of its

@@ -95,6 +95,24 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   netlist unreadable
 39   trigger_top  whole sign-off run              -5.7     -5.7     +1.7    --       --  --      --
 40   channel_tile whole sign-off run, recorded    +14.2    0.0      -0.8    --       0   5,434.9 45,293
+41   channel_tile synthesis, inverter after QN;   --       --       --      --       --  5,081.3 45,534
+                  ``rtl`` proved on its netlist
+42   trigger_top  scratch, placement to global    -41.1    --       +12.9   0        --  --      9,035
+                  route on run 35's tile views
+43   channel_tile placement                       +30.2    0.0      -4.5    0        0   5,275.1 44,769
+44   channel_tile clock tree to detailed route,   -18.2    -51.2    +17.9   0        0   5,670.9 49,200
+                  extracted; ECO by
+                  repair_timing stopped, 350
+                  violations after one pass
+45   channel_tile ECO with resized cells freed;   --       --       --      --       220 --      --
+                  stopped in its first pass
+46   channel_tile ECO by flavour swaps inside the +11.7    0.0      +17.9   --       --  5,670.9 49,200
+                  incremental route; 88 nets
+                  lost their wires
+47   channel_tile ECO by flavour swaps (43        +11.7    0.0      +17.9   --       0   5,670.9 49,200
+                  cells), fill, GDS, views
+48   channel_tile whole sign-off run, recorded:   +12.8    0.0      +17.9   --       0   5,681.5 --
+                  SIGNOFF PASS
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the

@@ -27,10 +27,10 @@ gds  = "build/channel_tile/6_final.gds"
 lib  = { slow = "$tile_views/channel_tile_SS.lib", typical = "$tile_views/channel_tile_TT.lib", fast = "$tile_views/channel_tile_FF.lib" }
 
 # Each tile's power on the top's workload, from the tile's own whole run
-# (8.886 mW on its workload run), so that the top's IR drop carries the
-# tiles' current
+# (9.165 mW on its workload run, run 48), so that the top's IR drop carries
+# the tiles' current
 [power]
-macro_mw.channel_tile = 8.886
+macro_mw.channel_tile = 9.165
 
 # ----------------------------------------------------------------------------
 # Modes
