@@ -611,18 +611,20 @@ with their hit counters, comparators and mode tree, against about 190
 planned, and the input stage's six comparisons and bin index per lane about
 575 cells a lane. The top needs about 5,800 cells, less than half of its
 plan, because its input buffers are added by the flow and its spine logic is
-registers and small decoders. The whole design is then about
-8 × 43,700 + 7,500 = 357,000 placed cells, against about 213,000 planned.
+registers and small decoders (6,124 cells since run 41). The whole design
+is then about 8 × 49,400 + 8,900 = 404,000 placed cells with taps and hold
+buffers (runs 48 and 51), against about 213,000 planned.
 
 9.2 Outlines
 ------------
 
-The tile's cells with their scan flops take 5,268 um² at the floorplan. At
-54% starting utilization the core is 121.4 um by 80.5 um (1.51:1) inside a die
-of 123.6 um by 82.6 um. The top's die is then 4 × 123.6 + 3 × 8.0 plus the
-margins, 526.9 um wide, and 2 × 82.6 + 23.8 plus the margins, 197.6 um high.
+The tile's cells with their scan flops take 5,326 um² at the floorplan. At
+54% starting utilization the core is 121.8 um by 81.0 um (1.50:1) inside a die
+of 124.0 um by 83.2 um. The top's die is then 4 × 124.0 + 3 × 8.0 plus the
+margins, 528.6 um wide, and 2 × 83.2 + 23.8 plus the margins, 198.7 um high.
 The spine is 23.8 um high and the channels between tiles 8.0 um wide. These
-figures are from the floorplans of the frozen RTL (section 10).
+figures are from the floorplans of the frozen RTL (section 10) with the
+flop mapping of run 41 in the run table.
 
 9.3 Timing margins
 ------------------

@@ -69,3 +69,14 @@ while other runs shared the machine. The second run covers coverage in the
 test command, the placed tile's views for the top (``TILE_VIEWS``) and the
 top's configuration with its bump feed points and tile power. The commits
 after 3eeee4a change documents and the pending list only.
+
+5. Second pass
+==============
+
+At commit f99aba5 (the second pass's flow, with the sample buffers moved
+into the spine, the top's global route over the tiles, the register clock
+clusters and the U-shaped tile chains), ``.ci/run`` passed from a clean
+clone with an empty home folder in 31.2 minutes (1,869 s) on
+``THREADS=5``, while the top's detailed routing and sign-off shared the
+machine. The commits after f99aba5 change run records, documents, the
+pending list and the generated bump feed points only.

@@ -113,6 +113,13 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   cells), fill, GDS, views
 48   channel_tile whole sign-off run, recorded:   +12.8    0.0      +17.9   --       0   5,681.5 --
                   SIGNOFF PASS
+49   trigger_top  placement                       +18.3    0.0      +30.2   0        0   965.9   7,962
+50   trigger_top  clock trees to detailed route,  +21.8    0.0      +15.0   0        0   1,051.4 8,940
+                  extracted; ECO with nothing
+                  to mend; fill, GDS
+51   trigger_top  whole sign-off run, recorded:   +4.4     0.0      +14.9   --       0   1,051.4 8,940
+                  SIGNOFF FAIL (electrical,
+                  and a stale drc row)
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -129,43 +136,30 @@ figures of runs 22 and 23 are given in section 2.
 2. Current build
 ================
 
-The current build of both levels is summarized in the following table.
+The current build is that of runs 43 to 51, made with the flow of commit
+f99aba5 on the frozen RTL. Figures are sign-off's
+(runs 48 and 51) unless marked as the flow's.
 
 =============================== ======================= =======================
 Figure                          ``channel_tile``        ``trigger_top``
 =============================== ======================= =======================
-Cells at synthesis              43,826                  5,806
-Cell area at synthesis (um2)    5,012.2                 725.6
-Cell area with scan flops (um2) 5,256.6                 795.2
-Die (um)                        123.120 x 82.620        525.150 x 197.640
-Core (um)                       120.96 x 80.46 (1.503)  522.99 x 195.48
+Cells at synthesis              45,534                  6,124
+Die (um)                        123.984 x 83.160        528.606 x 198.720
+Core (um)                       121.824 x 81.000        526.446 x 196.560
+                                (1.504)
 Starting utilization            54.0%                   --
-Placed cells                    44,327                  7,669
-Placed cell area (um2)          5,315.4                 961.2
-SLVT share                      1.9%                    0.0%
-Setup WNS / TNS (ps)            +0.4 / 0.0              +145.4 / 0.0
-Hold WNS (ps), before the tree  -10.0                   +7.9
-Global route overflow           0                       0
-Scan chains (flops)             839, 839, 839, 840      868 (8), 87 (9)
+Routed cells (own)              49,443 with taps        8,940 (flow)
+Cell area (um2)                 5,681.5                 1,051.4
+Utilization, routed             57.9%                   80.9% with the tiles
+SLVT share (flow)               0.2%                    0.2%
+Setup WNS at SS, func           +12.8 ps                +4.4 ps
+Hold WNS, worst corner          +17.9 ps (FF)           +14.9 ps (FF)
+IR drop at the workload         0.38%                   VDD 1.49%, VSS 1.79%
+Power on the workload           9.165 mW                77.0 mW with the tiles
+Verdict                         SIGNOFF PASS            SIGNOFF FAIL
 =============================== ======================= =======================
 
-The top's spine is 23.76 um high, and its channels are 7.97 to 8.02 um wide
-(``place_macro`` puts the mirrored tiles on the routing tracks). Cells per
-unit come from ``scripts/unit_cells.py`` on the hierarchical statistics of
-the synthesis, taken before flattening, which removes 20 buffers:
-
-=================== ======= ====== =========
-Tile unit           Cells   Flops  Area (um2)
-=================== ======= ====== =========
-``u_below``         10,667  738    1,181.2
-``u_above``         10,580  738    1,178.5
-``u_tracker``       6,290   509    754.9
-``u_input``         6,261   242    669.3
-``u_classifier``    3,875   485    458.2
-``u_registers``     3,439   549    468.4
-``u_qualifier``     2,729   100    304.2
-Total               43,846  3,361  5,014.9
-=================== ======= ====== =========
+The earlier table of runs 22 and 23 is in the history of this file.
 
 3. Records
 ==========
@@ -185,6 +179,7 @@ The runs that decided something have their own records:
 - ``tile_place_worst_paths.rst``: the tile's worst paths and the RTL changes
   they call for (runs 10, 16, 20 and 22).
 - ``ci_clean_clone.rst``: the CI script from a clean clone (runs 18 and 19).
+- ``second_pass.rst``: the second pass of both levels (runs 41 to 51).
 
 4. Floorplan check
 ==================

@@ -154,3 +154,93 @@ the routed database:
   nets: sign-off's ``lvs`` found 88 opens. The run was stopped.
 - Run 47: the same swaps before the incremental global route. Every signal
   net keeps its wire; no net is routed again.
+
+3. The top by make (runs 49 and 50)
+===================================
+
+``make final-top THREADS=10`` rebuilt the top on the views of the tile of
+run 47. The die follows the larger tile: 528.606 um by 198.720 um, spine
+23.76 um (y 87.48 to 111.24 um), channels 7.99 um. The 960 sample buffers
+were moved into the spine, and the clock tree stage made 58 register
+clusters and four delay buffers (register arrival 433.1 ps against 426.3 ps
+targeted, at the tile's insertion of 211.2 ps at SS).
+
+================================ ========= ========= ========= ===========
+Stage                            WNS (ps)  TNS (ps)  Hold (ps) Cells
+================================ ========= ========= ========= ===========
+Global placement                 +15.9     0.0       +34.1     7,909
+Placement, scan chains           +18.3     0.0       +30.2     7,962
+Clock trees, before repair       -11.9     -13.7     +7.7      8,069
+Clock trees, after repair        +6.7      0.0       +18.6     8,864
+Global route, before repair      -23.2     -39.2     +8.7      8,864
+Global route, after repair       +12.2     0.0       +19.8     8,940
+Detailed route, extracted        +21.8     0.0       +15.0     8,940
+================================ ========= ========= ========= ===========
+
+Cells are the top's own. Detailed routing took 43 minutes on 10 threads
+(2,276 violations after the first pass, none after the seventh). The ECO
+stage found nothing to mend. The flow's slew report after routing lists
+only the ``test_mode`` net and the reset bypass gates behind it (up to
+523 ps), an unbuffered port held constant in both modes; ``buffer_ports``
+leaves ports under case analysis alone. The layout picture
+``trigger_top_route.png`` shows the sample buses running north on M7 over
+the lower row.
+
+4. Sign-off runs and the project's own checks (runs 48 and 51)
+==============================================================
+
+The tile's whole run with ``--record`` (run 48) ended in SIGNOFF PASS with
+27 checks passed (record *whole sign-off runs of the tile*, section 6). The
+top's whole run with ``--record`` (run 51, 8 jobs, 67 minutes, 40 of them
+in ``drc``) ended in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 6 pins over; worst cell_4/A2 0.5231 ns (at most 0.32)
+   FAIL  drc          3 of 4 items passed
+         fail pending/*: nothing fails under the pending row trigger_top:drc: remove the row
+   PASS  levels, slack, clocks, ir, rtl, lvs, routing and 20 more
+   SIGNOFF FAIL trigger_top (not signed off): 27 passed; failed: drc, electrical
+
+The DRC deck found no marker outside the stock classes on 212 of the 1,060
+windows, so the pending row from run 39 had to go; the six slew misses are
+the ``test_mode`` net's, which had no row. Both rows are now as the run
+found them (``trigger_top:electrical`` open, ``trigger_top:drc`` gone); no
+whole run of the top has been made since.
+
+================================ ==============================================
+Figure (run 51, sign-off's)      Value
+================================ ==============================================
+Die and core                     528.606 x 198.720 um, core 526.446 x 196.560 um
+Own cells                        8,940 placed, 1,051.4 um2; 6,124 synthesized
+Setup slack, func                +4.4 ps SS (scan_out[7]), +105.0 ps TT,
+                                 +167.6 ps FF
+Setup slack, shift               +571.9 ps SS
+Hold slack, both modes           +42.5 ps SS, +25.2 ps TT, +14.9 ps FF
+Clock latency, skew, port skew   373.3 ps, 49.1 ps, 29.0 ps (SS)
+Clock slew at the pins (TT)      26.7 ps
+IR drop at the workload          VDD 10.4 mV (1.49%), VSS 12.6 mV (1.79%),
+                                 limit 1.8%, with the tiles at 9.165 mW each
+Power on the workload            77.0 mW, 73.3 mW of it in the tiles
+DRC                              0 markers outside the stock classes
+================================ ==============================================
+
+The project's own checks on the final netlists and the two whole runs:
+
+========================= =====================================================
+Check                     Result
+========================= =====================================================
+``make scan-shift``       PASS: tile 4 chains, 3,359 cells; top 10 chains,
+                          27,827 cells (13,436 shifts)
+``make four-state-final`` PASS at both levels
+``make flat-timing``      PASS: setup +5.76 ps at SS, hold +14.94 ps at FF,
+                          both modes
+``make clock-skew``       tiles' boundary registers' mean arrival 367.8 to
+                          379.6 ps at SS (11.8 ps, against 47.3 ps in run
+                          39), 232.9 to 242.6 ps at FF; the top's boundary
+                          registers 0.4 ps before the tiles' at SS, 13.4 ps
+                          at FF
+``make ir-maps``          PASS: VDD 2.34%, VSS 2.69% at 1.25 times the
+                          workload, tile and top together, against 3%
+========================= =====================================================

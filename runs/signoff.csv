@@ -18,3 +18,19 @@ channel_tile,setup_slack_ns,0.01277
 channel_tile,synth_cells,45534
 channel_tile,timed_endpoints,13714
 channel_tile,wire_length_um,185659
+trigger_top,bench_channel_samples_per_cycle,10
+trigger_top,bench_cycles,7271
+trigger_top,bench_trigger_latency_cycles,11
+trigger_top,cell_area_um2,1051.39
+trigger_top,core_area_um2,103478
+trigger_top,die_area_um2,105045
+trigger_top,excepted_endpoints,353
+trigger_top,exceptions,15
+trigger_top,hold_slack_ns,0.014941
+trigger_top,max_delays_ns,1
+trigger_top,period_ns,1
+trigger_top,power_mw,77.0078
+trigger_top,setup_slack_ns,0.004408
+trigger_top,synth_cells,6124
+trigger_top,timed_endpoints,6583
+trigger_top,wire_length_um,274120

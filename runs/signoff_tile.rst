@@ -96,3 +96,40 @@ because the pending row of ``record`` was still listed.
   (starting utilization 53.9%, aspect 1.509, routed utilization 55.5% of
   cells, all 256 pins on the south edge on M5 in lane-major order, straps,
   chains, SLVT 0.1%).
+
+6. Run 48: SIGNOFF PASS
+=======================
+
+The tile rebuilt by ``make`` in the second pass (runs 43 to 47, record *the
+second pass of both levels*) was signed off by a whole run with
+``--record`` on 5 jobs (28 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS channel_tile: 27 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults, record
+
+================================ ==============================================
+Figure (run 48, sign-off's)      Value
+================================ ==============================================
+Die and core                     123.984 x 83.160 um, core 121.824 x 81.000 um
+Utilization                      57.9% (cells and taps over the core)
+Placed cells                     49,443 (taps included), 5,681.5 um2
+Synthesized cells                45,534 (43,451 logic cells)
+Setup slack, func                +12.8 ps SS, +109.7 ps TT, +160.0 ps FF
+Setup slack, shift               +5,512.8 ps SS
+Hold slack, both modes           +33.0 ps SS, +22.5 ps TT, +17.9 ps FF
+Clock latency, skew, port skew   211.5 ps, 34.8 ps, 23.3 ps (SS)
+Clock slew at the pins (TT)      33.9 ps
+Power on the workload            9.165 mW (clock 1.94 mW, leakage 0.06 mW)
+IR drop                          2.69 mV, 0.38% (limit 0.6%)
+Wire                             185,659 um on M2 to M6, 449,317 vias
+DRC                              0 markers outside the stock classes (36 of
+                                 117 windows; 16,253 stock markers)
+Coverage, mutants                100% lines and branches; 100% and 95%
+================================ ==============================================
+
+The surviving control mutant is ``'|hit_count[bin]' stuck at 1`` in the
+update enable of one bin (``rtl/level_histogram.sv`` line 104): the bin's
+clock gate then opens on cycles without hits, and the extra edges load the
+same count, so no bench can see it. The README lists it as unreachable.

@@ -140,3 +140,14 @@ These ran on the final netlists of both levels after the whole runs:
   and 395.1 ps (``u_tile3``, ``u_tile7``), a spread of 47.3 ps at SS and
   40.8 ps at FF, though their clock pins stand at equal trunk distance. Its
   cause was not examined.
+
+6. Run 51
+=========
+
+The top rebuilt by ``make`` in the second pass (runs 49 and 50) had a whole
+run with ``--record`` on the routed tile of run 47 (SIGNOFF PASS in run 48).
+It passed 27 checks, ``levels``, ``slack``, ``clocks``, ``ir`` and ``rtl``
+among them, and ended in SIGNOFF FAIL on ``electrical`` (the unbuffered
+``test_mode`` net: 523 ps of slew against 320 ps at six gates) and on a
+pending row for ``drc`` that nothing failed under any more. Its figures are
+in the record *the second pass of both levels*, section 4.

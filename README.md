@@ -14,47 +14,50 @@ lane, type, timestamp) 11 cycles after the triggering sample.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed at full size on their
-designed floorplans, with GDS and the tile's hand-off views, and a whole
-`signoff run` of each level has been made and recorded (runs/signoff_tile.rst,
-runs/signoff_top.rst). The tile's recorded run passes 25 checks and leaves
-`slack` (0.8 ps of hold at FF) and `rtl` open; the top leaves `slack`,
-`electrical`, `clocks`, `ir`, `drc`, `rtl`, `levels` and `record` open. The
-RTL is frozen at commit 859460f. Every check that still fails stands in
-`signoff/pending` with its figure and cause.
+The design is **not signed off**. The tile is: its whole `signoff run`
+ended in **SIGNOFF PASS** (run 48, 27 checks). The top's whole run ended in
+SIGNOFF FAIL (run 51): it passed 27 checks, `levels`, `slack`, `clocks`,
+`ir`, `rtl`, `lvs` and `drc` among them, and failed `electrical` on the
+unbuffered `test_mode` net (six gates at 523 ps of slew against 320 ps) and
+`drc` on a pending row from the first pass that nothing failed under any
+more. The pending list now holds `trigger_top:electrical` and no `drc` row;
+no whole run of the top has been made since. The RTL is frozen at commit
+859460f.
 
-The figures below come from the runs of commits fe11e44 to ab685de on the
-frozen RTL: the flow's runs 24 to 35 of `runs/runs.rst` and the whole sign-off
-runs of both levels made on them (runs 37, 39 and 40). The tile was built by
-`make`. The top's last stages (extraction, ECO, fill and GDS) were started by
-hand with the same stage scripts, and its trunk buffers were renamed in place
-(run record *whole sign-off runs of the top*), so the top has not yet been
-rebuilt by one `make` run from a clean checkout. Bench, mutant and coverage
-figures come from the same whole runs and from `signoff run --only
-lock,design,bench,mutants,coverage` at commit 9bd9392. Timing is sign-off's, on its own extraction, at SS with 5% OCV and
-the specification's uncertainty.
+The figures below come from the second pass, made by `make` with the flow of
+commit f99aba5 on the frozen RTL: the flow's runs 43 to 50 of
+`runs/runs.rst` and the whole sign-off runs 48 (tile) and 51 (top), record
+*the second pass of both levels* (`runs/second_pass.rst`). The project's own
+checks ran on the final netlists and on those two runs. Timing is
+sign-off's, on its own extraction, at SS with 5% OCV and the specification's
+uncertainty. `.ci/run` passed from a clean clone of f99aba5 in 31.2 minutes
+on 5 threads.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Sample clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack: tile +14.2 ps, top +30.5 ps (flow), sign-off top -5.7 ps on `scan_out[7]` in `func` | tile met; top open by 5.7 ps on one scan output |
-| Hold at SS and FF | 0 ps | tile -0.8 ps at FF on one sample input; top met in both modes | tile open |
+| Sample clock at SS, 0.63 V, 100 C | 1.0 GHz | setup slack in `func`: tile +12.8 ps, top +4.4 ps (`scan_out[7]`); flat timing +5.76 ps | met |
+| Hold at SS, TT and FF | 0 ps | tile +33.0 / +22.5 / +17.9 ps, top +42.5 / +25.2 / +14.9 ps, both modes; flat timing +14.94 ps at FF | met |
 | Throughput | 10 samples per cycle per channel | `bench_channel_samples_per_cycle` 10 at both levels | met (bench) |
 | Trigger latency | at most 12 cycles, fixed | `bench_trigger_latency_cycles` 11 for every record | met (bench) |
-| Tile cells | 50,000 ceiling (25,000 planned) | 44,032 synthesized, 45,050 routed, `BINS` 24 | planned size corrected to about 43,000 |
-| Top cells of its own | 26,000 ceiling (13,000 planned) | 5,797 at the floorplan, 8,636 routed | met |
-| Tile outline | 1.5:1 at 54% | die 123.55 x 82.62 um, core 121.39 x 80.46 um (1.509:1), 53.9% at the floorplan, 55.5% routed | met |
-| Top outline | two rows of four, spine | die 526.88 x 197.64 um, spine 23.76 um | met |
-| Channels between tiles | at most 10 um | 7.97 to 8.02 um | met |
-| SLVT share | at most 28% per level | tile 0.1%, top 0.3% routed | met |
-| Routing layers | tile M2 to M6; top signals to M7, M8 and M9 power only | as specified; the router ends with no violation at both levels | met |
-| IR drop | 0.6% tile, 1.8% top at the workload (3% together at 1.25x) | tile 0.26% (1.8 mV); top 3.08% (VDD) and 3.73% (VSS) with the tiles' power; together at 1.25x 4.12% and 4.98% | tile met, top open |
-| Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | met |
+| Tile cells | 50,000 ceiling (25,000 planned) | 45,534 synthesized, 49,443 placed with taps, `BINS` 24 | planned size corrected to about 45,500 |
+| Top cells of its own | 26,000 ceiling (13,000 planned) | 6,124 synthesized, 8,940 routed | met |
+| Tile outline | 1.5:1 at 54% | die 123.984 x 83.160 um, core 121.824 x 81.000 um (1.504:1), 54.0% at the floorplan, 57.9% routed | met |
+| Top outline | two rows of four, spine | die 528.606 x 198.720 um, core 526.446 x 196.560 um, spine 23.76 um, 80.9% routed with the tiles | met |
+| Channels between tiles | at most 10 um | 7.99 um | met |
+| SLVT share | at most 28% per level | tile 0.2%, top 0.2% (flow, routed) | met |
+| Routing layers | tile M2 to M6; top signals to M7, M8 and M9 power only | as specified; the sample buses run north on M7 over the lower row; no router violation at either level | met |
+| IR drop | 0.6% tile, 1.8% top at the workload (3% together at 1.25x) | tile 0.38%; top VDD 1.49%, VSS 1.79% with the tiles' 9.165 mW each; together at 1.25x VDD 2.34%, VSS 2.69% | met |
+| Electrical | Liberty and SDC limits | tile met; top: `test_mode` drives six reset bypass gates with no buffer, 523 ps of slew against 320 ps | top open |
+| Mutants | 85% of 30, 70% of 20 | tile 100% and 95%; top 29 of 30 and 19 of 20 | met |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | met |
-| Flat timing | setup and hold met across the hierarchy | `make flat-timing`: setup +5.8 ps at SS, hold +1.1 ps at FF, both modes | met |
-| Scan | full scan, chains by location | tile 4 chains (839, 840, 840, 840); top 10 chains, 27,827 cells; shift simulation passes on the final netlists | met |
+| Scan | full scan, chains by location | tile 4 chains (839, 840, 840, 840), U-shaped to the pin edge; top 10 chains, 27,827 cells; shift simulation passes on the final netlists | met |
 
-Open items beyond the sign-off checks (each also in `signoff/pending`):
+Open items (each also in `signoff/pending` where it is a check or a known
+weakness):
 
+- The top's `test_mode` port has no buffer: `buffer_ports` leaves ports
+  under case analysis alone, and repair skips the constant net. A buffer
+  put on the port by `insert_buffer` is the planned fix; it is not made.
 - Five faults of the changed level-tracker rules, found by the second review
   (`doc/design_review.rst`, section 3), are not fixed: events enabled while
   the level error exceeds the threshold margins, a stale base level held by
@@ -63,27 +66,22 @@ Open items beyond the sign-off checks (each also in `signoff/pending`):
 - Between a step of the levels and the re-centring of mid, runts are marked
   falsely (466 in 1,005 cycles at `DECAY` 1024 in the model). The model test
   stays in as a strict expected failure.
-- The ECO stage's incremental detailed routing did not converge, so the
-  tile's 0.8 ps hold miss and the top's slew and capacitance misses stay.
-- The top's IR drop is worst along its south edge, where the flow placed the
-  sample input buffers at their ports instead of in the spine, below the
-  lowest M8 straps. The same buffers give the top's 36 slew misses. One
-  scan output (chain 7) misses its budget by 5.7 ps, and 33 clock pins of
-  the top exceed the 60 ps clock slew at TT.
-- sign-off's `rtl` check finds every output different from the RTL at both
-  levels, while `equiv` proves the final netlists equal to the synthesized
-  ones and `gatesim` passes every bench run on them. The likely causes, not
-  yet confirmed, are the flop mapping, which stores each register's
-  complement, and the hit-count arrays, which synthesis names per 32-bit
-  word.
-- The eight tile clock pins stand at equal trunk distance, but the tiles'
-  registers' mean arrival spreads over 47.3 ps at SS (`make clock-skew`).
+- An ECO that moves, resizes or adds cells did not converge in incremental
+  detailed routing (350 violations after one pass, run 44; 220 at 70% of
+  the first pass with the resized cells freed, run 45); the cause is not
+  found. The tile's last 18.2 ps of setup were mended by swapping 43 cells
+  to their SLVT twins, which needs no routing.
+- The top's global router blocks every layer over a block, M7 too; the
+  top's stages hand it the tile as a core cell for the call (see
+  `flow/trigger_top/setup.tcl`). The detailed router reads the tile's
+  obstructions as they are, and sign-off's `routing`, `lvs` and `drc` pass.
 - The bridge's 64-cycle settling time after a `clk` reset is bounded only
   loosely by the bench; two top mutants (a broadcast register enable that
   only reloads the same value, timestamp bit 37) and one tile mutant (a
-  clock enable whose extra edges load the same count) cannot be reached.
-- CI takes about 35 minutes (33.1 minutes from a clean clone of 3eeee4a),
-  over its 20-minute aim, since the floorplan check needs the top placed.
+  bin's update enable stuck at 1, whose extra edges load the same count)
+  cannot be reached.
+- CI takes about 31 minutes, over its 20-minute aim, since the floorplan
+  check needs the top placed.
 
 ## Documents
 
