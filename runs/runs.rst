@@ -88,36 +88,36 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
 33   trigger_top  clock tree and repair          +3.1     0.0      +8.5    --       0   1,016.0 8,283
 34   trigger_top  global route and repair        -34.6    -34.6    -3.6    0        --  1,043.1 8,636
 35   trigger_top  detailed route, extracted      +30.5    0.0      -2.2    0        0   1,043.1 8,636
-36   channel_tile whole sign-off run; patches     +14.2    0.0      -0.8    --       --  5,434.9 45,293
+36   channel_tile whole sign-off run; patches    +14.2    0.0      -0.8    --       --  5,434.9 45,293
                   dropped by the ECO stage
-37   channel_tile whole sign-off run              +14.2    0.0      -0.8    --       0   5,434.9 45,293
-38   trigger_top  whole sign-off run; stopped,    --       --       --      --       --  --      --
+37   channel_tile whole sign-off run             +14.2    0.0      -0.8    --       0   5,434.9 45,293
+38   trigger_top  whole sign-off run; stopped,   --       --       --      --       --  --      --
                   netlist unreadable
-39   trigger_top  whole sign-off run              -5.7     -5.7     +1.7    --       --  --      --
-40   channel_tile whole sign-off run, recorded    +14.2    0.0      -0.8    --       0   5,434.9 45,293
-41   channel_tile synthesis, inverter after QN;   --       --       --      --       --  5,081.3 45,534
+39   trigger_top  whole sign-off run             -5.7     -5.7     +1.7    --       --  --      --
+40   channel_tile whole sign-off run, recorded   +14.2    0.0      -0.8    --       0   5,434.9 45,293
+41   channel_tile synthesis, inverter after QN;  --       --       --      --       --  5,081.3 45,534
                   ``rtl`` proved on its netlist
-42   trigger_top  scratch, placement to global    -41.1    --       +12.9   0        --  --      9,035
+42   trigger_top  scratch, placement to global   -41.1    --       +12.9   0        --  --      9,035
                   route on run 35's tile views
-43   channel_tile placement                       +30.2    0.0      -4.5    0        0   5,275.1 44,769
-44   channel_tile clock tree to detailed route,   -18.2    -51.2    +17.9   0        0   5,670.9 49,200
+43   channel_tile placement                      +30.2    0.0      -4.5    0        0   5,275.1 44,769
+44   channel_tile clock tree to detailed route,  -18.2    -51.2    +17.9   0        0   5,670.9 49,200
                   extracted; ECO by
                   repair_timing stopped, 350
                   violations after one pass
-45   channel_tile ECO with resized cells freed;   --       --       --      --       220 --      --
+45   channel_tile ECO with resized cells freed;  --       --       --      --       220 --      --
                   stopped in its first pass
-46   channel_tile ECO by flavour swaps inside the +11.7    0.0      +17.9   --       --  5,670.9 49,200
+46   channel_tile ECO by flavour swaps in the    +11.7    0.0      +17.9   --       --  5,670.9 49,200
                   incremental route; 88 nets
                   lost their wires
-47   channel_tile ECO by flavour swaps (43        +11.7    0.0      +17.9   --       0   5,670.9 49,200
+47   channel_tile ECO by flavour swaps (43       +11.7    0.0      +17.9   --       0   5,670.9 49,200
                   cells), fill, GDS, views
-48   channel_tile whole sign-off run, recorded:   +12.8    0.0      +17.9   --       0   5,681.5 --
+48   channel_tile whole sign-off run, recorded:  +12.8    0.0      +17.9   --       0   5,681.5 --
                   SIGNOFF PASS
-49   trigger_top  placement                       +18.3    0.0      +30.2   0        0   965.9   7,962
-50   trigger_top  clock trees to detailed route,  +21.8    0.0      +15.0   0        0   1,051.4 8,940
+49   trigger_top  placement                      +18.3    0.0      +30.2   0        0   965.9   7,962
+50   trigger_top  clock trees to detailed route, +21.8    0.0      +15.0   0        0   1,051.4 8,940
                   extracted; ECO with nothing
                   to mend; fill, GDS
-51   trigger_top  whole sign-off run, recorded:   +4.4     0.0      +14.9   --       0   1,051.4 8,940
+51   trigger_top  whole sign-off run, recorded:  +4.4     0.0      +14.9   --       0   1,051.4 8,940
                   SIGNOFF FAIL (electrical,
                   and a stale drc row)
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
