@@ -243,4 +243,8 @@ Check                     Result
                           at FF
 ``make ir-maps``          PASS: VDD 2.34%, VSS 2.69% at 1.25 times the
                           workload, tile and top together, against 3%
+``make check-final``      77 items, none failed: tile 54.0% at the
+                          floorplan, 57.5% placed, 1.504:1, pins, chains;
+                          top tiles, channels, pins, layers, chains; SLVT
+                          0.2% at both levels
 ========================= =====================================================
