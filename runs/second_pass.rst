@@ -160,7 +160,7 @@ the routed database:
 
 ``make final-top THREADS=10`` rebuilt the top on the views of the tile of
 run 47. The die follows the larger tile: 528.606 um by 198.720 um, spine
-23.76 um (y 87.48 to 111.24 um), channels 7.99 um. The 960 sample buffers
+23.76 um (y 87.48 to 111.24 um), channels 7.97 to 8.02 um. The 960 sample buffers
 were moved into the spine, and the clock tree stage made 58 register
 clusters and four delay buffers (register arrival 433.1 ps against 426.3 ps
 targeted, at the tile's insertion of 211.2 ps at SS).

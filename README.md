@@ -43,7 +43,7 @@ on 5 threads.
 | Top cells of its own | 26,000 ceiling (13,000 planned) | 6,124 synthesized, 8,940 routed | met |
 | Tile outline | 1.5:1 at 54% | die 123.984 x 83.160 um, core 121.824 x 81.000 um (1.504:1), 54.0% at the floorplan, 57.9% routed | met |
 | Top outline | two rows of four, spine | die 528.606 x 198.720 um, core 526.446 x 196.560 um, spine 23.76 um, 80.9% routed with the tiles | met |
-| Channels between tiles | at most 10 um | 7.99 um | met |
+| Channels between tiles | at most 10 um | 7.97 to 8.02 um (`make check-final`) | met |
 | SLVT share | at most 28% per level | tile 0.2%, top 0.2% (flow, routed) | met |
 | Routing layers | tile M2 to M6; top signals to M7, M8 and M9 power only | as specified; the sample buses run north on M7 over the lower row; no router violation at either level | met |
 | IR drop | 0.6% tile, 1.8% top at the workload (3% together at 1.25x) | tile 0.38%; top VDD 1.49%, VSS 1.79% with the tiles' 9.165 mW each; together at 1.25x VDD 2.34%, VSS 2.69% | met |
