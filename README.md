@@ -17,12 +17,16 @@ lane, type, timestamp) 11 cycles after the triggering sample.
 The design is **not signed off**. The tile is: its whole `signoff run`
 ended in **SIGNOFF PASS** (run 48, 27 checks). The top's whole run ended in
 SIGNOFF FAIL (run 51): it passed 27 checks, `levels`, `slack`, `clocks`,
-`ir`, `rtl`, `lvs` and `drc` among them, and failed `electrical` on the
-unbuffered `test_mode` net (six gates at 523 ps of slew against 320 ps) and
-`drc` on a pending row from the first pass that nothing failed under any
-more. The pending list now holds `trigger_top:electrical` and no `drc` row;
-no whole run of the top has been made since. The RTL is frozen at commit
-859460f.
+`ir`, `rtl` and `lvs` among them, and failed `electrical` on the unbuffered
+`test_mode` net (six gates at 523 ps of slew against 320 ps) and `drc`,
+whose deck found no marker outside the stock classes but which failed on a
+pending row from the first pass that nothing failed under any more. The
+pending list now holds `trigger_top:electrical` and no `drc` row; no whole
+run of the top has been made since. The RTL is frozen at commit 859460f.
+
+Both levels were rebuilt by `make` in this pass, the tile from synthesis and
+the top from synthesis on the tile's views; `make signoff` has not been run
+end to end from a clean checkout.
 
 The figures below come from the second pass, made by `make` with the flow of
 commit f99aba5 on the frozen RTL: the flow's runs 43 to 50 of
