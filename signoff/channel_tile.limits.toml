@@ -28,3 +28,7 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_channel_samples_per_cycle"
 min = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10600.0                      # outline at 54% of the frozen netlist (10,310.5 um2), with room for the level tracker's corrections

@@ -71,3 +71,7 @@ min = 10.0
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 12.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 107800.0                     # two rows of four tiles, 8 um channels, spine (105,045 um2 at freeze), with room for the tile's growth
