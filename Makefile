@@ -283,12 +283,12 @@ signoff: signoff-tile signoff-top check-final own-checks
 own-checks: scan-shift four-state-final flat-timing clock-skew ir-maps
 
 signoff-tile: final-tile views-tile
-	signoff run signoff/$(TILE).toml -j $(THREADS)
+	signoff run signoff/$(TILE).toml -j $(THREADS) --record
 
 # The top's check of levels reads the tile's whole run, and its IR drop the
 # bump feed points, which must match the routed top's straps
 signoff-top: signoff-tile final-top power-sources-check
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record
 
 check-final: build/$(TILE)/6_final.odb build/$(TOP)/6_final.odb
 	$(ODB_PY) scripts/check_floorplan.py --tile build/$(TILE)/6_final.odb --top build/$(TOP)/6_final.odb

@@ -30,6 +30,38 @@ check_macros
 
 buffer_ports -inputs -outputs
 
+# Inputs under case analysis
+# buffer_ports skips them, and repair skips their nets as constants in both
+# modes, so test_mode drove the top's reset bypass gates straight from the
+# pin (523 ps of slew at SS). Every input still driving more than one pin,
+# other than a clock and the scan enable (whose tree place.tcl builds), gets
+# a buffer of its own here, and the placer puts it by its loads.
+set port_buffer_cell BUFx4f_ASAP7_75t_L
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $port in $clock_ports
+        || $port eq $scan_enable_port} {
+        continue
+    }
+    set loads [llength [[$bterm getNet] getITerms]]
+    if {$loads < 2} {
+        continue
+    }
+    if {$loads > 16} {
+        utl::error FLW 336 "input $port drives $loads pins unbuffered, more than one buffer can serve"
+    }
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell \
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    utl::info FLW 337 "input $port: buffer ${port}_port_buffer for its $loads loads"
+}
+
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left $cell_padding -pad_right $cell_padding
 
