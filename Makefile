@@ -276,7 +276,10 @@ handoff: views-tile final-tile final-top
 
 .PHONY: signoff signoff-tile signoff-top check-final
 
-signoff: signoff-tile signoff-top check-final own-checks
+# The project's checks read the final netlists and both levels' sign-off
+# reports, so they start once both runs have ended
+signoff: signoff-tile signoff-top
+	$(MAKE) check-final own-checks
 
 # The project's own checks of the final netlists and the whole runs
 .PHONY: own-checks
