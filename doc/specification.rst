@@ -29,8 +29,8 @@ The names below are fixed for the project, and the sign-off limits use them.
 ================== ================ ===============================================
 Item               Name             Value
 ================== ================ ===============================================
-Tile level         ``channel_tile`` 25,000 cells planned, 8 instances
-Top level          ``trigger_top``  13,000 cells of its own planned
+Tile level         ``channel_tile`` 45,500 cells at synthesis, 8 instances
+Top level          ``trigger_top``  6,100 cells of its own at synthesis
 Sample clock       ``clk``          1.0 ns in mode ``func``, 10 ns in ``shift``
 Register clock     ``reg_clk``      10 ns, asynchronous to ``clk``, top only
 Modes              ``func``,        ``shift`` holds ``scan_en`` and ``test_mode``
@@ -62,8 +62,9 @@ Sample input delay              400 ps
 Record output delay             500 ps
 Register port delays            4.5 ns, input and output
 SLVT share                      at most 28% of the cells of each level
-Static IR drop                  3% per rail at 1.25 times the workload power:
-                                0.6% in the tile, 1.8% in the top
+Static IR drop                  3% per rail at 1.25 times the workload power,
+                                shared as 0.6% in the tile and 1.8% in the top
+                                at the workload power (section 9.5)
 =============================== ===============================================
 
 3. Data flow and latency
@@ -490,11 +491,13 @@ analysis.
 
 ``clk`` enters in the central channel of the south edge and is buffered to a
 balanced trunk along the spine, with the eight tile clock pins at equal trunk
-distance. The top's own registers are balanced to the tile's internal insertion
-delay at each corner, taken from the routed tile's own clock report, because
-the tile's timing model folds that insertion into its arcs. The tile's views
-are written one corner per session from a constraint file without
-``set_driving_cell``. ``reg_clk`` has its own small tree at the west end.
+distance. The top's own registers are balanced at SS to the tile's internal
+insertion delay, taken from the routed tile's own clock report, because the
+tile's timing model folds that insertion into its arcs. At the other corners
+the balance follows from the same tree, and at FF it is measured (section
+9.4). The tile's views are written one corner per session from a constraint
+file without ``set_driving_cell``. ``reg_clk`` has its own small tree at the
+west end.
 
 7.2 Clock gates
 ---------------
@@ -522,8 +525,9 @@ synchronizer's first stage.
 --------
 
 The tile core is a 1.5:1 rectangle at 54% starting utilization, computed from
-each synthesis. At the synthesized size the die is 123.6 um by 82.6 um (section
-9.2), where the plan's 3,300 um² of cells would have given about 96 um by 64 um. All 256 pins lie on the south (long) edge on M5, in lane-major
+each synthesis. At the synthesized size the die is 124.0 um by 83.2 um (section
+9.2), where the plan's 3,300 um² of cells would have given about 96 um by 64 um.
+All 256 pins lie on the south (long) edge on M5, in lane-major
 order. Lanes 0 to 4 are at the west end, the register port, clock, reset and
 scan pins at the centre, and lanes 5 to 9 at the east end. Each lane's event
 pins sit beside its sample pins, so each lane group holds 17 pins.
@@ -547,8 +551,8 @@ upper row (channels 0 to 3, west to east) is in orientation R0 with its pins on
 the south edge, facing the spine. The lower row (channels 4 to 7) is mirrored
 top to bottom (MX), so its pins face north onto the spine in the same west to
 east order. Channels between tiles are 8 um wide, within the 10 um allowed. The
-spine is about 24 um high and holds the top's cells. Its height is set by its
-routing demand.
+spine is about 24 um high and holds the top's cells. The channel width and
+the spine height are derived in section 9.2.
 
 The eight sample buses enter on the south edge on M7, within the span of their
 tile column and in lane-major order, and run north on M7 over the lower row.
@@ -569,13 +573,8 @@ its rail where that rail's M9 straps lie under the pad. M9 (vertical) and M8
 tiles' M6 pins and to the spine's own M5 and M6 straps, in tracks that the
 sample buses leave free.
 
-The IR-drop limit is 3% per rail at 1.25 times the workload power. Static drop
-scales with current, so at the workload's own power the two levels share
-3% / 1.25 = 2.4%. The tile takes 0.6% of that (0.75% at 1.25 times), because it
-is fed over its M6 pins, and the top takes 1.8% (2.25% at 1.25 times) from the
-bumps to the tile pins. The drops of the two levels add. The workload is all eight channels at full
-scale on a 2.5 Gb/s PRBS with noise, so thresholds chatter and every histogram
-updates each cycle.
+The IR-drop limit is shared out between the two levels, because their drops
+add. The strap sizes and pitches and the shares are derived in section 9.5.
 
 9. Size and margins
 ===================
@@ -583,48 +582,100 @@ updates each cycle.
 9.1 Cell counts
 ---------------
 
-The planned counts per unit were estimates. The table below sets them against
-the synthesized netlist of the tile at ``BINS`` 24 (the netlist of run 10 in the
-run table) and of the top. The synthesis maps for delay, with about one
-inverter in seven cells.
+The requirements estimated 25,000 cells for a tile and 13,000 for the top's own
+logic. The planned sizes are now the counts measured on the frozen RTL at
+``BINS`` 24, given in the following table. Placed counts include taps and the
+buffers of the clock trees and hold repair, and the top's counts are its own,
+without the tiles.
+
+============== ========= =============== =============== =====================
+Level          Estimate  Synthesized     Placed          Planned
+============== ========= =============== =============== =====================
+Tile           25,000    45,534 (run 48) 49,443 (run 48) 45,500 at synthesis
+Top, own       13,000    6,124 (run 51)  8,940 (run 51)  6,100 at synthesis
+Whole design   213,000   370,396         404,484         404,000 placed
+============== ========= =============== =============== =====================
+
+The tile's cells fall to its units as the next table gives, from the
+hierarchical statistics of the current build's synthesis, rounded to
+hundreds. The synthesis maps for delay, and about one cell in six is an
+INVx1 inverter (7,426, run 41).
 
 =================================== ========= ================
-Unit                                Planned   Synthesized
+Unit                                Estimate  Synthesized
 =================================== ========= ================
-Input stage                         1,500     5,750
-Histograms (2 × ``BINS`` bins)      12,000    21,247
-Level tracker                       2,500     6,146
-Transition classifier               3,500     3,875
-Width and pattern qualifier         3,500     2,729
-Tile registers                      2,000     3,439
-Tile total                          25,000    43,191
-Top of its own                      13,000    5,806
+Input stage                         1,500     6,000
+Histograms (2 × ``BINS`` bins)      12,000    22,200
+Level tracker                       2,500     6,400
+Transition classifier               3,500     4,200
+Width and pattern qualifier         3,500     2,800
+Tile registers                      2,000     4,000
+Tile total                          25,000    45,534
 =================================== ========= ================
 
-At ``BINS`` 32 the tile synthesized to 48,548 cells and at 24 to 43,191, so no
-accepted value comes near the planned 25,000. ``BINS`` is set to 24, the value
-nearest the plan. Since the flops hold their registers' own values (an
-inverter after each flop's inverting output, run 41 of the run table), the
-tile synthesizes to 45,534 cells, and its planned size is corrected to about
-45,500 cells, under the ceiling of 50,000. The histograms cost about 440 cells a bin
-with their hit counters, comparators and mode tree, against about 190
-planned, and the input stage's six comparisons and bin index per lane about
-575 cells a lane. The top needs about 5,800 cells, less than half of its
-plan, because its input buffers are added by the flow and its spine logic is
-registers and small decoders (6,124 cells since run 41). The whole design
-is then about 8 × 49,400 + 8,900 = 404,000 placed cells with taps and hold
-buffers (runs 48 and 51), against about 213,000 planned.
+No accepted ``BINS`` comes near the estimate. The first RTL synthesized to
+48,416 cells at ``BINS`` 32 (run 2) and the second to 43,191 at 24 (runs 3 to
+13), so ``BINS`` is 24, the value nearest it. The flops now hold their
+registers' own values, with an inverter after each flop's inverting output
+(run 41), which brought the tile to 45,534 cells. The histograms cost about
+460 cells a bin with their hit counters, comparators and mode tree, against
+about 190 estimated, and the input stage about 600 cells a lane for its six
+comparisons and bin index. The clock tree and hold repair add about 3,900
+cells to the tile, most of them hold buffers for the 20 ps hold margin (runs
+43 to 47).
+
+The top needs less than half of its estimate, because its spine logic is
+registers and small decoders. The flow adds about 2,800 cells to it: the 960
+sample buffers, the clock trees and the hold buffers. The whole design is
+then 8 × 49,443 + 8,940 = 404,484 placed cells, against about 213,000
+estimated. The open corrections of the level tracker (design review, section
+3) will change the tile's count, and the outlines are computed again from each
+synthesis (section 9.2). Both levels stay under the specification's cell
+figures for sign-off, 50,000 for the tile and 26,000 for the top.
 
 9.2 Outlines
 ------------
 
-The tile's cells with their scan flops take 5,326 um² at the floorplan. At
-54% starting utilization the core is 121.8 um by 81.0 um (1.50:1) inside a die
-of 124.0 um by 83.2 um. The top's die is then 4 × 124.0 + 3 × 8.0 plus the
-margins, 528.6 um wide, and 2 × 83.2 + 23.8 plus the margins, 198.7 um high.
-The spine is 23.8 um high and the channels between tiles 8.0 um wide. These
-figures are from the floorplans of the frozen RTL (section 10) with the
-flop mapping of run 41 in the run table.
+**Tile.** The tile's cells with their scan flops take 5,326.2 um² at the
+floorplan (run 43). At 54% starting utilization the core needs 9,863 um², and
+a 1.5:1 rectangle of that area is 81.1 um high. The height is rounded to whole
+row pairs of 0.54 um and the width to steps of 0.432 um, which lie on both the
+site and the M5 track grid, so the core is 121.824 um by 81.000 um (1.504:1,
+54.0%). With a margin of 1.08 um on each side the die is 123.984 um by
+83.160 um.
+
+The long edge then holds the 256 pins with room to spare. The centre group's
+86 pins at two M5 tracks (0.096 um) and 1.5 um of strap clearance on each side
+take 11.26 um. Each of the ten lane slots gets a tenth of the rest, 11.27 um,
+of which its 17 pins at four tracks take 3.07 um, so 8.2 um of every slot is
+left for the M5 strap pairs. The pins fill 39 um of the 124 um edge.
+
+**Top.** The column pitch is the tile's width plus an 8 um channel, snapped to
+the 0.054 um site, 131.976 um. The die is four tiles and three channels wide,
+with the core margin of 1.08 um and an edge ring of 3.24 um (six row pairs)
+for the core's rows outside the tiles on each side, so 528.606 um after
+rounding up to the site. It is two tiles and the spine high, with the same
+margins, so 198.720 um. These are the figures of the top's floorplan in run
+49.
+
+**Channels.** A channel holds the 2 um halo that keeps rows, taps and straps
+off each tile on either side, and between the halos rows for the top's cells
+and one M7 strap pair of the top's grid (1.18 um). 8 um leaves 4 um of rows
+between the halos and stays 2 um under the limit of 10 um. The tiles are
+placed with channels of 7.97 to 8.02 um (``make check-final`` after runs 48 and
+51).
+
+**Spine.** The spine is 44 row pairs high, 23.76 um, the whole number of row
+pairs nearest the planned 24 um. Along its middle, where the eight tiles'
+events meet, run at most about 300 wires: the 200 event bits of four tiles, the
+register broadcast of address, write data, direction and request lines, and
+the registered read-back. M2 and M4 alone give 1,155 tracks across 23.76 um,
+so about a quarter of them is needed there. The rest of the height serves the
+cells that stand beside the tiles' 256 pins: the 960 sample buffers two rows
+in from each edge, the S1 capture fences of 16 um by half the spine, the
+clock trunk and the cross-channel logic. The top's 1,051 um² of cells (run 51)
+would fill 8% of the spine's 12,500 um². The global route of run 50 used at
+most 17.6% of any layer (M2), with no overflow.
 
 9.3 Timing margins
 ------------------
@@ -638,7 +689,87 @@ so the accumulate stage holds a 4-bit to 16-bit add, the halving multiplexer
 and the clock gate enable. The sample input path has 1000 - 400 - 30 ps, less
 derate, for the buffer in the spine, the wire to the tile pin and the capture
 flop's setup. The record output path has 500 ps less uncertainty for clock-to-
-output and the wire to the east edge.
+output and the wire to the east edge. The routed tile meets setup at SS by
+12.8 ps (run 48), and the top by 4.4 ps on ``scan_out[7]`` (run 51).
+
+9.4 Port budgets
+----------------
+
+The top's port budgets on the sample buses (400 ps of input delay), the
+trigger record (500 ps of output delay) and the register port (4.5 ns each way)
+are the requirements'. The scan ports get 40% of the period, and so does every
+port in ``shift``. Every budget counts from the clock pin of the register nearest
+its level's mean clock arrival, so the clock insertion lies outside the
+budgets. The tile's budgets in mode ``func`` follow from the top's floorplan, as
+the following table gives.
+
+================ ======== ======================================================
+Tile ports       Budget   Made up of
+================ ======== ======================================================
+``sample_data``  500 in   400 ps at the top's port, 40 ps for the port's driver
+                          and M7 wire over the lower row, 30 ps for the buffer
+                          in the spine, 30 ps for the wire to the pin
+``cfg_*``        300 in   70 ps clock to output of the spine register beside
+                          the tile, 30 ps of wire, 200 ps of skew between the
+                          top's tree and the tile's
+``rst_n``        500 in   the last register of the top's reset pipeline and
+                          the wire along the spine to the farthest tile
+``event_*``      600 out  30 ps of wire and 30 ps of setup at the S1 register
+                          beside the tile, 200 ps of skew, and the rest for the
+                          top
+``cfg_*``        300 out  the registered read-data OR beside the tile
+``scan_*``       400      40% of the period
+================ ======== ======================================================
+
+Inside the tile, a sample thus has 1000 - 500 - 30 = 470 ps from its pin to
+the capture flop, and an event 1000 - 600 - 30 = 370 ps from the clock to its
+pin, both less derate. Flat timing of the top with every tile (``make
+flat-timing`` after runs 48 and 51) leaves these worst setup slacks through the
+tile pins at SS: 227.1 ps on the samples, 166.7 ps on the register requests,
+160.8 ps on the reset, 293.0 ps on the read-back, 646.6 ps on the events and
+5.8 ps on the scan pins (``u_tile7``, whose chain ends across the die from the
+scan ports). The skew terms are generous. The top's boundary registers arrive
+0.4 ps before the tiles' at SS and 13.4 ps before them at FF, and the tiles'
+boundary registers spread over 11.8 ps at SS (``make clock-skew`` after runs 48
+and 51).
+
+9.5 Power grid and IR shares
+----------------------------
+
+The workload is all eight channels at full scale on a 2.5 Gb/s PRBS with
+noise, so thresholds chatter and every histogram updates each cycle. On it the
+die takes 77.0 mW at TT (run 51), 9.165 mW of it in each tile (run 48), which
+is about 110 mA at 0.70 V.
+
+**Straps.** The bump pitch of 50 um per rail is the requirements'. Each 16 um
+pad lands on two straps of its rail, 1.6 um wide with centres 8 um apart, on
+M9 and on M8, so each rail has a strap pair every 50 um on both layers,
+interleaved with the other rail's at 25 um. The pads that fit wholly on the die
+give 40 VDD and 30 VSS bumps, so a VDD bump carries about 2.8 mA and a VSS
+bump about 3.7 mA. M7 carries a VDD and VSS pair of 0.544 um straps in each gap
+between the sample buses' lane groups, 36 over the tiles and 3 in the
+channels, about every 11 um. These feed the tiles' M6 pins and the spine's M6
+straps (0.288 um every 5.4 um) and M5 pairs. In the tile, M6 pairs of 0.288 um
+repeat every 5.4 um (ten row pairs) above the 3 um pin band, 15 per rail, and
+M5 pairs of 0.12 um repeat every 2.7 um or closer in the gaps between pin
+groups. No cell of the tile is then more than 2.7 um from an M6 strap. The
+rails on M1 and M2 follow the rows.
+
+**Shares.** The IR-drop limit is 3% per rail at 1.25 times the workload power.
+Static drop scales with current, so at the workload power the two levels
+share 3% / 1.25 = 2.4%, which is 16.8 mV of the 0.70 V at TT. The drops add at
+a tile's cells: the top's from the bumps to the tile's M6 pins, and the tile's
+from those pins to its cells. The tile takes 0.6% (4.2 mV), because its 13 mA
+enter over 15 M6 pins per rail and travel only a few microns in its grid. The
+top takes the other 1.8% (12.6 mV), because it carries the whole die's 110 mA
+from the bumps over M9, M8 and M7. At 1.25 times the power the shares are
+0.75% and 2.25%.
+
+**Margins.** The tile drops 0.38% on VDD and 0.35% on VSS (run 48), over a
+third below its share. The top drops 1.49% on VDD and 1.79% on VSS (run 51),
+so VSS, with a quarter fewer bumps, stands at the top's share. Together at
+1.25 times the power, VDD reaches 2.34% and VSS 2.69% of the 3% (``make
+ir-maps`` after runs 48 and 51).
 
 10. RTL freeze
 ==============
