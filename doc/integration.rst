@@ -1,0 +1,424 @@
+.. ============================================================================
+.. integration.rst -- integration notes for trigger_top
+.. ============================================================================
+
+================================================================
+Runt and Metastable-Level Trigger: Integration Notes
+================================================================
+
+1. Design
+=========
+
+``trigger_top`` is the runt and metastable-level trigger of an eight-channel
+serial-data oscilloscope ASIC, hardened in ASAP7 for a 1.0 GHz sample clock.
+It takes ten 12-bit samples per cycle from each of eight ADC channels and
+sends a 64-bit trigger record to the timebase block 11 cycles after the
+triggering sample. It is delivered as one hard block. Inside it, eight
+instances of the hardened ``channel_tile`` stand in two rows of four around a
+horizontal spine, which holds the top's own logic, its clock trunk and the
+register bridge.
+
+The block has two clocks (``clk`` at 1.0 GHz and the asynchronous register
+clock ``reg_clk`` at 100 MHz), one supply pair (VDD and VSS), and two timed
+modes, ``func`` and ``shift``. Its function, ports and registers are defined in
+the specification (*Runt and Metastable-Level Trigger: Specification*) and the
+interface definition (*Trigger Interface: Ports and Registers*). These notes
+give what the chip needs to place, feed, clock, reset, access and test the
+block.
+
+The block is not signed off. The tile's last whole sign-off run ended in
+SIGNOFF PASS (run 48), and the top's in SIGNOFF FAIL on ``electrical`` and on a
+stale pending row for ``drc`` (run 51). Section 9 lists what is open. Runs are
+numbered as in the run table (*Implementation runs*).
+
+The main figures of the routed block are given in the following table.
+
+=============================== ===============================================
+Figure                          Value
+=============================== ===============================================
+Die                             528.606 um by 198.720 um (run 51)
+Cells of the top's own          8,940 placed, 1,051.4 um² (run 51)
+Cells of each tile              49,443 placed with taps, 5,681.5 um² (run 48)
+Power on the workload           77.0 mW at TT, 73.3 mW of it in the tiles
+                                (run 51)
+Setup slack at SS, ``func``     +4.4 ps (``scan_out[7]``, run 51)
+Hold slack, worst corner        +14.9 ps at FF (run 51)
+Routing layers                  signals on M2 to M7, M8 and M9 power only
+=============================== ===============================================
+
+2. Placement and pins
+=====================
+
+2.1 Outline and orientation
+---------------------------
+
+The die is a rectangle with its core 1.08 um inside each edge. It must be
+placed in orientation R0, because its top-level power straps are drawn under
+a fixed bump plan (section 3.2). The chip's VDD bump array must then have a
+bump at 25 um, 25 um from the block's origin, and its VSS array one at 50 um,
+50 um. The block uses every layer from M1 to M9, so the chip routes nothing
+over it.
+
+The sample buses leave the south edge straight into the ADC interface, which
+must be adjacent to that edge, since the top budgets only 400 ps outside the
+block for them. The trigger record leaves the east edge, whose 500 ps output
+budget allows the timebase to lie across the die. The register and test
+ports are on the west edge.
+
+2.2 Pins by side
+----------------
+
+Every port is on the die boundary. The pins are listed by side in the
+following table, with positions from the routed top (run 50).
+
+========= ===== ===================================== ==========================
+Side      Layer Ports, in order                       Position
+========= ===== ===================================== ==========================
+South     M7    ``adc0_data`` to ``adc7_data``, 960   under the tile columns, x
+                pins                                  8.0 to 123.7, 140.0 to
+                                                      255.6, 272.0 to 387.6 and
+                                                      403.9 to 519.6 um
+South     M5    ``clk``, ``rst_n``                    central channel, x 263.8
+                                                      and 264.8 um
+West      M4    ``reg_clk``, ``reg_rst_n``,           at the spine, y 91.7
+                ``reg_req``, ``reg_we``,              (``reg_clk``) to 107.0 um
+                ``reg_addr``, ``reg_wdata``,          (``scan_out[9]``), 0.144 um
+                ``reg_ack``, ``reg_rdata``,           apart
+                ``scan_en``, ``test_mode``,
+                ``scan_in``, ``scan_out``, 107 pins
+East      M4    ``trig_valid``, ``trig_record``,      at the spine, y 94.8 to
+                65 pins                               104.0 um, 0.144 um apart
+North     --    none                                  --
+========= ===== ===================================== ==========================
+
+The sample pins follow the ADC interface's lane-major order. Each tile column
+takes 24 pins per lane, 0.128 um apart (two M7 tracks), directly under that
+lane's sample pins of the lower tile: first the twelve bits of the lower
+tile's channel (4 to 7), then the twelve of the upper tile's (0 to 3). Lane 0
+is at the west end of each column. Each sample port drives a single M7 wire of
+90 to 109 um north to one ``BUFx2_ASAP7_75t_L`` in the spine, and nothing else
+(run 50).
+
+The top is timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and every
+output loaded with 5 fF. The Liberty limits hold inside the block at 320 ps of
+slew and 23.04 fF of load, and the chip's drivers must keep to them at the
+pins.
+
+3. Power
+========
+
+3.1 Hookup
+----------
+
+The block has one voltage domain with the nets VDD and VSS, and no power
+switch, level shifter or second supply. Bumps are its only feed: it has no
+supply pins on its edges, and the chip must not connect to its grid except
+through the bumps of section 3.2. Inside, M9 (vertical) and M8 (horizontal)
+straps under the bumps feed M7 straps in the gaps between the sample buses,
+which feed the tiles' M6 power pins and the spine's M6 and M5 straps. The
+timing corners run the supply from 0.63 V (SS) to 0.77 V (FF).
+
+On the workload (all eight channels at full scale on a 2.5 Gb/s PRBS with
+noise) the block takes 77.0 mW at TT, of which each tile takes 9.165 mW and
+the top's own logic 3.7 mW (runs 48 and 51). That is about 110 mA at 0.70 V.
+
+3.2 Bump plan
+-------------
+
+Each rail has its own square bump grid of 50 um pitch over the whole die,
+with 16 um pads, and the VSS grid is offset by 25 um in x and in y. A bump is
+placed wherever its whole pad lies on the die, which gives the counts in the
+following table (``make power-sources`` on the routed top).
+
+====== ================ ============= ====== ================================
+Rail   First bump (um)  Pitch (um)    Bumps  Straps under each pad
+====== ================ ============= ====== ================================
+VDD    25, 25           50 by 50      40     M9 and M8, 1.6 um wide, 4 um
+                                             each side of the pad centre
+VSS    50, 50           50 by 50      30     the same
+====== ================ ============= ====== ================================
+
+VDD bumps stand in ten columns (x 25 to 475 um) and four rows (y 25 to
+175 um), VSS bumps in ten columns (x 50 to 500 um) and three rows (y 50 to
+150 um). The sign-off IR analysis feeds each rail at the points of its M9
+straps under the pads (200 VDD and 160 VSS points), so a bump that moves or is
+missing invalidates the IR figures of section 3.3. The lowest M8 straps lie at
+y 21 um (VDD) and 46 um (VSS), so the strip along the south edge, where the
+sample ports enter, is fed through the lower layers.
+
+3.3 IR drop
+-----------
+
+The limit is a static drop of 3% per rail at 1.25 times the workload power,
+for the tile and the top together. Static drop scales with current, so the
+levels share 2.4% at the workload's own power. The shares, and how they are
+derived, are in the specification, section 9.5. The tile takes 0.6% from its
+M6 pins to its cells, and the top 1.8% from the bumps to the tile pins.
+
+The drops of the two levels add, because a tile's cells see the top's drop at
+the tile's M6 pins plus the tile's own drop behind them. The sign-off run of
+each level gives its worst drop: the tile's from ideal supplies at its M6
+pins, the top's from the bump feed points with each tile drawing its
+9.165 mW. ``make ir-maps`` adds the two worst drops at 1.25 times the load.
+Since the two worst points do not lie at the same place, the sum is an upper
+bound.
+
+The drops of the last whole runs are given below, as a share of the 0.70 V
+supply of the TT power corner.
+
+============ ===== =============== ============ ============ ==============
+Level        Rail  At the workload  Share        At 1.25x     Run
+============ ===== =============== ============ ============ ==============
+Tile         VDD   2.69 mV, 0.38%  0.6%         0.48%        48
+Tile         VSS   2.48 mV, 0.35%  0.6%         0.44%        48
+Top          VDD   10.4 mV, 1.49%  1.8%         1.86%        51
+Top          VSS   12.6 mV, 1.79%  1.8%         2.24%        51
+Both         VDD   --              --           2.34% of 3%  48 and 51
+Both         VSS   --              --           2.69% of 3%  48 and 51
+============ ===== =============== ============ ============ ==============
+
+The top's VSS drop stands at its share, with 0.005% to spare, at a tile pin
+of ``u_tile4`` (66.3 um, 46.5 um). Its worst VDD drop is at the east end of the
+spine (525.4 um, 97.5 um). The closing run of the top will give new
+figures.
+
+4. Clocks
+=========
+
+4.1 Clock insertion
+-------------------
+
+``clk`` enters on the south edge in the central channel and drives one root
+buffer in the middle of the spine. A balanced trunk takes it from there to the
+eight tile clock pins, all at the same trunk distance, and a second branch
+with delay buffers takes it to the top's own registers. The top's registers
+are balanced at SS to the tile pins' arrival plus the tile's internal
+insertion, from the routed tile's clock report (211.3 ps at SS, run 47), so
+that the tiles' timing models and the top's registers agree. ``reg_clk`` has
+its own small tree at the west end. Both clock ports are ideal inputs to the
+block: the chip's clock tree ends at them.
+
+The mean clock arrival at the registers, from the clock port, is given in the
+following table (sign-off runs 48 and 51).
+
+========================================= ========= ========= =========
+Clock and registers                       SS (ps)   TT (ps)   FF (ps)
+========================================= ========= ========= =========
+``clk``, the top's registers              373.3     278.1     224.2
+``reg_clk``, the top's registers          101.7     77.4      63.9
+``clk`` from a tile pin, the tile's own   211.5     156.7     126.0
+========================================= ========= ========= =========
+
+The top's port budgets count from its own registers' clock, not from the clock
+port: every input and output delay refers to the clock pin of the register
+nearest the mean arrival. A source or sink outside the block must therefore
+be clocked as late as the table gives for the top's registers, at each
+corner, to see the budgets of the interface definition, section 1.1. The
+ADC interface registers that launch the samples are the critical case.
+
+4.2 Skew at the ports
+---------------------
+
+Skew at the ports is the largest distance of a port register's clock arrival
+from the mean over those registers. It is given per corner in the following
+table, against the sign-off limit (runs 48 and 51).
+
+===================== ========= ========= ========= ========= ============
+Clock                 Port      SS (ps)   TT (ps)   FF (ps)   Limit (ps)
+                      registers
+===================== ========= ========= ========= ========= ============
+Top, ``clk``          66        29.0      23.5      20.7      50
+Top, ``reg_clk``      84        3.1       3.0       3.1       500
+Tile, ``clk``         1,918     23.3      17.2      14.2      50
+===================== ========= ========= ========= ========= ============
+
+``make clock-skew`` on the same runs measured the balance between the levels.
+The eight tiles' boundary registers arrive at 367.8 to 379.6 ps at SS and
+232.9 to 242.6 ps at FF. The top's own boundary registers arrive 0.4 ps before
+the tiles' at SS and 13.4 ps before them at FF, since the balance is made at
+SS only. Flat timing of the top with every tile (``make flat-timing``) meets
+setup by 5.76 ps at SS and hold by 14.94 ps at FF in both modes.
+
+5. Reset
+========
+
+5.1 Reset of the ``clk`` domain
+-------------------------------
+
+Every register has a synchronous reset or none, because the kit's scan
+flip-flops have no asynchronous reset. Both clocks must therefore run while
+their reset is asserted. ``rst_n`` is asynchronous at the pin and passes a
+two-flop synchronizer and a distribution register, which drives the tiles'
+resets. Assertion and release both take effect a fixed number of ``clk``
+cycles after the pin. At present the tiles leave reset three cycles after the
+first edge at which ``rst_n`` is sampled high, and samples are accepted from
+that cycle on. The specification, section 6.1, gives the latency that holds.
+
+A reset must span at least one rising edge of its clock to be seen. The
+specification states no longer minimum, and the tile bench applies resets of
+one cycle in traffic. A reset of ``clk`` alone clears the histograms,
+levels, configuration registers of the tiles and the top, the timestamp and
+the bridge's ``clk`` side. The behaviour of the ports during and after it is
+given in the following table.
+
+================================ ============================ ============================
+Port                             During the reset             After the reset
+================================ ============================ ============================
+``adc0_data`` to ``adc7_data``   samples are not accepted,    samples are accepted from
+                                 and samples in flight are    the first cycle after the
+                                 discarded                    release latency
+``trig_valid``, ``trig_record``  0 from the cycle in which    records resume with the
+                                 the assertion reaches the    first qualifying event, and
+                                 record stage                 timestamps count from 0 at
+                                                              the first accepted cycle
+``reg_req`` and its data         a request waits without      the request is served once
+                                 ``reg_ack``                  the bridge has settled for
+                                                              64 ``clk`` cycles, and
+                                                              registers read their reset
+                                                              values
+``reg_ack``, ``reg_rdata``       0 for the waiting request    as for any access
+================================ ============================ ============================
+
+No record is made after a reset until ``CONTROL.arm`` of the top is set
+(interface definition, section 3.3), so the chip must configure and arm the
+block after every ``clk`` reset.
+
+5.2 Reset of the ``reg_clk`` domain
+-----------------------------------
+
+``reg_rst_n`` passes its own two-flop synchronizer in the ``reg_clk`` domain
+and resets only the bridge's ``reg_clk`` side. While it is asserted,
+``reg_ack`` and ``reg_rdata`` are 0. An access in flight is abandoned, and a
+write that has already reached the ``clk`` side completes there. Trigger
+records and configuration are unaffected. After the release, the bridge serves
+a new request once its synchronized acknowledge is low (specification,
+section 6.2).
+
+The two resets are independent and may be applied in any order. At power-up
+both are held low with both clocks running, ``scan_en`` and ``test_mode`` at 0.
+
+5.3 Test mode
+-------------
+
+With ``test_mode`` at 1, both resets bypass their synchronizers and act
+directly from their pins (specification, section 6.3). ``test_mode`` must be
+0 in functional operation and 1 during scan shift.
+
+6. Register access
+==================
+
+The chip reaches every register through the register port on ``reg_clk``,
+with a 16-bit address and 32-bit data. The port uses a four-phase request and
+acknowledge handshake, defined in the interface definition, section 1.4. The
+host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from raising
+``reg_req`` until it sees ``reg_ack``, and raises no new request until
+``reg_ack`` has fallen. Each access crosses to ``clk`` and back in the block,
+and takes 10 ``reg_clk`` cycles, about 100 ns (specification, section 5.1).
+These figures need ``clk`` to run at least five times as fast as ``reg_clk``.
+
+The top's registers lie at 0x0000 to 0x00FF, and those of the tile of channel
+k at 0x0100·(k+1) to 0x0100·(k+1) + 0xFF. Every address answers, and an
+address without a register reads 0. The register tables are in the interface
+definition, sections 3.2 (tile) and 3.3 (top), and the outcome where two
+requests meet on one register is in its section 4. The port is timed at 4.5 ns
+of input and output delay on ``reg_clk`` in mode ``func``.
+
+7. Scan
+=======
+
+Every flip-flop is a scan flip-flop, and the block has ten chains, one per
+``scan_in`` and ``scan_out`` bit. Chains 0 to 8 shift on ``clk`` and chain 9 on
+``reg_clk``. The chains are given in the following table, with their lengths
+from the chain list of ``make scan-shift`` on the final netlists of runs 47
+and 50.
+
+======= ============ ================================================ ========
+Chain   Clock        Contents                                         Cells
+======= ============ ================================================ ========
+0 to 7  ``clk``      chain k runs through the four chains of tile k   3,359
+                     in series (839, 840, 840 and 840 cells)          each
+8       ``clk``      the top's own ``clk`` registers                  868
+9       ``reg_clk``  the top's own ``reg_clk`` registers              87
+======= ============ ================================================ ========
+
+The 27,827 cells shift at 100 MHz on both clocks (mode ``shift``), with
+``scan_en`` and ``test_mode`` held at 1 and both resets held high. Every scan
+port has 40% of the shift period (4 ns) as its input or output delay. In mode
+``func`` the scan ports keep 400 ps on ``clk`` and 4 ns on ``reg_clk``, and
+``scan_en`` and ``test_mode`` are held at 0. No chain ends on a synchronizer's
+first stage. ``scan_out`` is not defined in functional operation.
+
+``make scan-shift`` shifted three patterns through every chain of the final
+netlists (13,436 shifts) without a miscompare (record *the second pass of both
+levels*, section 4). Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is
+timed in neither mode, and no test patterns beyond the shift patterns have
+been made.
+
+8. Views and corners
+====================
+
+The hand-off is built by ``make handoff`` from the routed databases. The views
+that exist now are given in the following table.
+
+============== ================================ ================================
+View           ``channel_tile``                 ``trigger_top``
+============== ================================ ================================
+GDS            final layout                     final layout, the tile merged
+LEF            abstract of the routed tile      not made
+Liberty        SS, TT and FF timing models      not made
+Netlist        final netlist                    built, not part of the hand-off
+SPEF           one extraction                   built, not part of the hand-off
+SDC            mode ``func``                    not part of the hand-off
+============== ================================ ================================
+
+The tile's timing models are written from the routed tile with its extracted
+parasitics, one corner per session, from the ``func`` constraints with a
+25 ps input transition and no driving cell, so that no driver's delay is
+folded into the arcs. The models fold the tile's clock insertion into their
+arcs. The top's abstract, timing models and constraints per mode are being
+added to the hand-off, with a check of the top's timing model against the
+block's own timing.
+
+The corners are given in the following table. Every corner uses the kit's
+NLDM libraries, LVT with SLVT at 0.2% of the cells (flow reports of runs 47
+and 50), and one set of extraction rules serves every corner.
+
+======= ========= ============= ===============================================
+Corner  Supply    Temperature   Used for
+======= ========= ============= ===============================================
+SS      0.63 V    100 C         setup and hold, tile model
+TT      0.70 V    25 C          setup and hold, power, static IR drop, clock
+                                slew, tile model
+FF      0.77 V    0 C           setup and hold, tile model
+======= ========= ============= ===============================================
+
+9. Open and unchecked items
+===========================
+
+The following items are not signed off or were not checked:
+
+* The top's last whole run (run 51) failed ``electrical``: the ``test_mode``
+  port drove six reset bypass gates without a buffer, at 523 ps of slew
+  against 320 ps. The flow now buffers that port at global placement, but no
+  whole run of the top has been made since.
+* ``make signoff`` has not been run end to end from a clean checkout.
+* The DRC deck ran on a sample of windows: 212 of 1,060 at the top and 36 of
+  117 in the tile. The kit has no antenna rules, so antennas are not checked.
+* IR drop is static only, at TT, with activity from a simulation without cell
+  delays, so glitch power is left out. Dynamic drop and electromigration are
+  not analysed. The top carries each tile as 9.165 mW at its pins, which is an
+  estimate.
+* One set of extraction rules serves all corners, so wire capacitance is the
+  same at SS and FF.
+* Clock-domain crossings are searched in mode ``func`` only.
+* Capture in test mode is not timed, and no test patterns are made.
+* The specification gives no minimum reset length.
+* Five findings of the second design review on the level tracker are open
+  (design review, section 3). Between a step of the signal levels and the
+  re-centring of mid, runts are marked falsely. The level tracker is being
+  changed, and with it possibly the tile's register table and the reset
+  latency, by one register stage.
+* The bench bounds the bridge's 64-cycle settling time after a ``clk`` reset
+  only loosely.
+* Incremental detailed routing after an ECO that moves or adds cells did not
+  converge, so ECOs are limited to swaps of threshold flavour.
