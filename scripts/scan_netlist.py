@@ -1,7 +1,8 @@
 # ============================================================================
-# netlist.py -- structural Verilog reader and scan chain tracer
+# scan_netlist.py -- structural Verilog reader and scan chain tracer
 # ============================================================================
 
+import csv
 import re
 
 TOKEN = re.compile(r"""
@@ -461,3 +462,117 @@ def hierarchical(path):
 
 def readable(path):
     return "/".join(part[1:] if part.startswith("\\") else part for part in path)
+
+
+# ----------------------------------------------------------------------------
+# Designs and chains
+# ----------------------------------------------------------------------------
+
+class DesignError(Exception):
+    pass
+
+
+def load_design(top, netlists, cell_pins, linked=None):
+    """Reads the netlists in turn into one design. A file after the first
+    is read only while the linked module is still missing, so that a top
+    netlist holding its blocks is used alone. Returns the design and the
+    files read."""
+    modules = {}
+    files = []
+    for path in netlists:
+        if files and linked in modules:
+            break
+        if not path.is_file():
+            raise DesignError(f"netlist {path} not found")
+        try:
+            read_netlist(path.read_text(), modules)
+        except ParseError as error:
+            raise DesignError(f"{path}: {error}") from None
+        files.append(path)
+    if top not in modules:
+        raise DesignError(f"module {top} not found in {netlists[0]}")
+    if linked and linked not in modules:
+        raise DesignError(f"module {linked} not found in {', '.join(str(path) for path in netlists[1:])}")
+    design = Design(modules, cell_pins)
+    missing = design.missing_masters(top)
+    if missing:
+        raise DesignError(f"no cell model for {', '.join(missing[:10])}")
+    return design, files
+
+
+def trace_chains(design, top):
+    """Chains of the design by index, from scan-out to scan-in, and the
+    faults found on the way."""
+    module = design.modules[top]
+    outputs = module.port_bits("scan_out") if "scan_out" in module.directions else []
+    if not outputs:
+        return {}, [f"{top} has no scan_out port"]
+    flops = design.scan_flops(top)
+    chains = {}
+    faults = []
+    for port in outputs:
+        index = port[1]
+        try:
+            cells, inversions, start = design.trace(module, port, len(flops))
+        except TraceError as error:
+            position = len(error.cells)
+            if position == 0:
+                faults.append(f"chain {index}: scan_out[{index}] is {error.reason}")
+            else:
+                above = readable(error.cells[-1][0])
+                faults.append(f"chain {index} position {position - 1} instance {above}: "
+                              f"scan input is {error.reason}")
+            continue
+        if start != ("scan_in", index):
+            faults.append(f"chain {index} starts at port {format_net(start)}, not at scan_in[{index}]")
+            continue
+        if not cells:
+            faults.append(f"chain {index} holds no scan cell")
+            continue
+        chains[index] = {"cells": cells, "input_inversions": inversions}
+
+    seen = {}
+    for index, chain in chains.items():
+        for position, (path, _, _) in enumerate(chain["cells"]):
+            key = tuple(path)
+            if key in seen:
+                faults.append(f"{readable(path)} is on chain {seen[key][0]} position {seen[key][1]} "
+                              f"and on chain {index} position {position}")
+            seen[key] = (index, position)
+    if len(faults) == 0:
+        outside = [flop for flop in flops if flop not in seen]
+        if outside:
+            listed = ", ".join(readable(flop) for flop in outside[:5])
+            faults.append(f"{len(outside)} of {len(flops)} scan flops are on no chain ({listed} ...)")
+    return chains, faults
+
+
+def stored_phases(chain):
+    """A bit b entering at scan-in is stored as b ^ phase[p] at position p,
+    where the stored value is the inverse of the cell's QN."""
+    cells = chain["cells"]
+    phase = [0] * len(cells)
+    phase[-1] = chain["input_inversions"]
+    for position in range(len(cells) - 2, -1, -1):
+        phase[position] = phase[position + 1] ^ 1 ^ cells[position + 1][2]
+    return phase
+
+
+def unload_phases(chain):
+    """The value stored at position p leaves at scan-out as itself ^ phase[p]."""
+    phase = stored_phases(chain)
+    output_inversions = chain["cells"][0][2]
+    return [1 ^ stored ^ phase[0] ^ output_inversions for stored in phase]
+
+
+def write_listing(path, chains):
+    """Every cell of every chain, from scan-out, with the inversion between
+    each port and the value the cell stores."""
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream, lineterminator="\n")
+        writer.writerow(["chain", "position", "instance", "cell", "inverted_from_scan_in", "inverted_to_scan_out"])
+        for index in sorted(chains):
+            loads = stored_phases(chains[index])
+            unloads = unload_phases(chains[index])
+            for position, (cell_path, master, _) in enumerate(chains[index]["cells"]):
+                writer.writerow([index, position, readable(cell_path), master, loads[position], unloads[position]])

@@ -5,6 +5,7 @@
 
 import argparse
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
@@ -14,8 +15,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
 
 import asap7_models                                          # noqa: E402
-from netlist import (Design, ParseError, TraceError, format_net,  # noqa: E402
-                     hierarchical, read_netlist, readable)
+import scan_netlist                                          # noqa: E402
+from scan_netlist import hierarchical, readable, trace_chains  # noqa: E402
 
 # Icarus shifts the tile in about 3 minutes. At that rate the top, with eight
 # times the cells and four times the shifts, would take about two hours, so
@@ -27,7 +28,6 @@ LEVELS = {
              "held": {"scan_en": 1, "test_mode": 1, "rst_n": 1, "reg_rst_n": 1},
              "break_chain": 8, "simulator": "verilator"},
 }
-JOBS = 3
 TILE = "channel_tile"
 
 # Shift clock of 100 MHz; inputs change and outputs are strobed before the rising edge
@@ -56,86 +56,14 @@ def fail(message):
 # ----------------------------------------------------------------------------
 
 def load_design(level, netlist, tile_netlist, cell_pins):
-    """Reads the level's netlist and, for the top, the tile's netlist unless
-    the top's own file already holds the tile. Returns the design and the
-    files read."""
-    modules = {}
-    files = []
-    for path in [netlist] + ([tile_netlist] if level == "top" else []):
-        if path != netlist and TILE in modules:
-            break
-        if not path.is_file():
-            fail(f"netlist {path} not found")
-        try:
-            read_netlist(path.read_text(), modules)
-        except ParseError as error:
-            fail(f"{path}: {error}")
-        files.append(path)
-    design_name = LEVELS[level]["design"]
-    if design_name not in modules:
-        fail(f"module {design_name} not found in {netlist}")
-    if level == "top" and TILE not in modules:
-        fail(f"module {TILE} not found in {tile_netlist}")
-    design = Design(modules, cell_pins)
-    missing = design.missing_masters(design_name)
-    if missing:
-        fail(f"no cell model for {', '.join(missing[:10])}")
-    return design, files
-
-
-def trace_chains(design, top):
-    """Chains of the level by index, from scan-out to scan-in, and the
-    faults found on the way."""
-    module = design.modules[top]
-    outputs = module.port_bits("scan_out") if "scan_out" in module.directions else []
-    if not outputs:
-        return {}, [f"{top} has no scan_out port"]
-    flops = design.scan_flops(top)
-    chains = {}
-    faults = []
-    for port in outputs:
-        index = port[1]
-        try:
-            cells, inversions, start = design.trace(module, port, len(flops))
-        except TraceError as error:
-            position = len(error.cells)
-            if position == 0:
-                faults.append(f"chain {index}: scan_out[{index}] is {error.reason}")
-            else:
-                above = readable(error.cells[-1][0])
-                faults.append(f"chain {index} position {position - 1} instance {above}: "
-                              f"scan input is {error.reason}")
-            continue
-        if start != ("scan_in", index):
-            faults.append(f"chain {index} starts at port {format_net(start)}, not at scan_in[{index}]")
-            continue
-        if not cells:
-            faults.append(f"chain {index} holds no scan cell")
-            continue
-        chains[index] = {"cells": cells, "input_inversions": inversions}
-
-    seen = {}
-    for index, chain in chains.items():
-        for position, (path, _, _) in enumerate(chain["cells"]):
-            key = tuple(path)
-            if key in seen:
-                faults.append(f"{readable(path)} is on chain {seen[key][0]} position {seen[key][1]} "
-                              f"and on chain {index} position {position}")
-            seen[key] = (index, position)
-    if len(faults) == 0:
-        outside = [flop for flop in flops if flop not in seen]
-        if outside:
-            listed = ", ".join(readable(flop) for flop in outside[:5])
-            faults.append(f"{len(outside)} of {len(flops)} scan flops are on no chain ({listed} ...)")
-    return chains, faults
-
-
-def write_report(path, chains):
-    lines = ["chain position instance master"]
-    for index in sorted(chains):
-        for position, (cell_path, master, _) in enumerate(chains[index]["cells"]):
-            lines.append(f"{index} {position} {readable(cell_path)} {master}")
-    path.write_text("\n".join(lines) + "\n")
+    """The level's netlist and, for the top, the tile's netlist unless the
+    top's own file already holds the tile."""
+    paths = [netlist] + ([tile_netlist] if level == "top" else [])
+    try:
+        return scan_netlist.load_design(LEVELS[level]["design"], paths, cell_pins,
+                                        TILE if level == "top" else None)
+    except scan_netlist.DesignError as error:
+        fail(str(error))
 
 
 def compare_order(reference, simulated):
@@ -161,9 +89,17 @@ def compare_order(reference, simulated):
 # ----------------------------------------------------------------------------
 
 def make_break(kind, location, level, design, chains, netlist_path, output):
+    """Writes a copy of the netlist with one break, at CHAIN:POSITION or at
+    a named instance of the level's own netlist."""
     settings = LEVELS[level]
-    if location:
+    if location and re.fullmatch(r"\d+:\d+", location):
         index, position = (int(part) for part in location.split(":"))
+    elif location:
+        found = [(index, position) for index, chain in chains.items()
+                 for position, (path, _, _) in enumerate(chain["cells"]) if readable(path) == location]
+        if not found:
+            fail(f"instance {location} is on no traced chain")
+        index, position = found[0]
     else:
         index = settings["break_chain"]
         position = len(chains.get(index, {"cells": []})["cells"]) // 2
@@ -199,13 +135,13 @@ def make_break(kind, location, level, design, chains, netlist_path, output):
 # Testbench
 # ----------------------------------------------------------------------------
 
-def expectations(chains):
+def expectations(chains, patterns):
     """Scan-in bits per shift, expected scan-out per shift and expected QN
     of every cell after each load. Shorter chains are loaded with zeros
     first, which are not compared when they come out."""
     order = sorted(chains)
     shifts = max(len(chains[index]["cells"]) for index in order)
-    loads = len(PATTERNS) + 1
+    loads = len(patterns) + 1
     stimulus = [[0] * len(order) for _ in range(loads * shifts)]
     expected = [["x"] * len(order) for _ in range(loads * shifts)]
     strobes = {}
@@ -214,18 +150,14 @@ def expectations(chains):
         cells = chains[index]["cells"]
         length = len(cells)
 
-        # A bit b entering at scan-in is stored as b ^ phase[p] at position p
-        phase = [0] * length
-        phase[length - 1] = chains[index]["input_inversions"]
-        for position in range(length - 2, -1, -1):
-            phase[position] = phase[position + 1] ^ 1 ^ cells[position + 1][2]
-        output_inversions = cells[0][2]
+        phase = scan_netlist.stored_phases(chains[index])
+        unload = scan_netlist.unload_phases(chains[index])
 
         previous = None
         for load in range(loads):
             state = None
-            if load < len(PATTERNS):
-                rule = list(PATTERNS.values())[load]
+            if load < len(patterns):
+                rule = PATTERNS[patterns[load]]
                 state = [rule(position) for position in range(length)]
             for shift in range(shifts):
                 position = shift - (shifts - length)
@@ -233,8 +165,7 @@ def expectations(chains):
                 if position >= 0 and state is not None:
                     stimulus[row][column] = state[position] ^ phase[position]
                 if previous is not None and shift < length:
-                    carried = previous[shift] ^ phase[shift] ^ phase[0]
-                    expected[row][column] = str(1 ^ carried ^ output_inversions)
+                    expected[row][column] = str(previous[shift] ^ unload[shift])
             if state is not None:
                 strobes[(load, index)] = [1 ^ bit for bit in state]
             previous = state
@@ -261,10 +192,10 @@ def port_connections(module, settings):
     return ",\n".join(connections)
 
 
-def write_bench(build, level, design, chains):
+def write_bench(build, level, design, chains, patterns):
     settings = LEVELS[level]
     module = design.modules[settings["design"]]
-    order, shifts, loads, stimulus, expected, strobes = expectations(chains)
+    order, shifts, loads, stimulus, expected, strobes = expectations(chains, patterns)
     width = len(module.port_bits("scan_out"))
     columns = {index: column for column, index in enumerate(order)}
 
@@ -283,7 +214,7 @@ def write_bench(build, level, design, chains):
 
     cells = [(index, position, path) for index in order
              for position, (path, _, _) in enumerate(chains[index]["cells"])]
-    strobe_bits = [str(bit) for pattern in range(len(PATTERNS)) for index in order
+    strobe_bits = [str(bit) for pattern in range(len(patterns)) for index in order
                    for bit in strobes[(pattern, index)]]
     (build / "strobe.mem").write_text("\n".join(strobe_bits) + "\n")
     (build / "cells.txt").write_text(
@@ -303,7 +234,7 @@ module scan_shift_bench;
   localparam int WIDTH    = {width};
   localparam int SHIFTS   = {shifts};
   localparam int LOADS    = {loads};
-  localparam int PATTERNS = {len(PATTERNS)};
+  localparam int PATTERNS = {len(patterns)};
   localparam int CELLS    = {len(cells)};
 
   logic             clk = 1'b0;
@@ -371,7 +302,7 @@ endmodule
 # Simulation and report
 # ----------------------------------------------------------------------------
 
-def simulate(build, files, simulator, timeout):
+def simulate(build, files, simulator, jobs, timeout):
     sources = [str(path) for path in files]
     if simulator == "icarus":
         image = build / "scan_shift.vvp"
@@ -384,7 +315,7 @@ def simulate(build, files, simulator, timeout):
         image = objects / "scan_shift_bench"
         shutil.rmtree(objects, ignore_errors=True)
         # Optimization is cut down, since the compiler's time outweighs the run
-        command = ["verilator", "--binary", "--timing", "--threads", "1", "-j", str(JOBS),
+        command = ["verilator", "--binary", "--timing", "--threads", "1", "-j", str(jobs),
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_bench",
                    "--Mdir", str(objects), "-o", image.name,
                    "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"] + sources
@@ -415,15 +346,17 @@ def simulate(build, files, simulator, timeout):
     return output, compile_seconds, time.time() - started
 
 
-def report(output, chains, cells, pattern_names, listing):
+def report(output, chains, cells, patterns, listing):
     """Miscompares by chain, position and instance, all of them in the
     listing file and the first of each chain on the console. Returns the
     fault lines and the number of shifts made.
 
     Position 0 is the cell next to scan-out, so a position is also the
-    number of shifts that bring the cell's bit out, as in "Reducing Debug
-    time for Scan pattern using Parallel Strobe Data (PSD) Flow", section
-    "Practical examples"."""
+    number of shifts that bring the cell's bit out. A scan-out miscompare
+    names its pattern, port and shift as well, and a parallel strobe
+    miscompare its pattern. This follows "Reducing Debug time for Scan
+    pattern using Parallel Strobe Data (PSD) Flow", sections "Debugging
+    Parallel Mismatches with PSD FLOW" and "Practical examples"."""
     ending = [line for line in output.splitlines() if line.startswith("SHIFT END ")]
     if len(ending) != 1:
         fail("simulation ended without its summary line")
@@ -442,20 +375,25 @@ def report(output, chains, cells, pattern_names, listing):
         else:
             pattern, number, want, have = int(fields[1]), int(fields[2]), fields[3], fields[4]
             index, position, path = cells[number]
-            where = "QN strobe"
-        by_chain.setdefault(index, []).append((position, readable(path), pattern_names[pattern], where, want, have))
+            where = "parallel strobe"
+        name = patterns[pattern]
+        label = f"{list(PATTERNS).index(name)} ({name})"
+        by_chain.setdefault(index, []).append((position, readable(path), label, where, want, have))
 
     # Strobed cells are listed from scan-in down, since the failing cell
-    # nearest scan-in is where a break lies; scan-out bits in shift order
+    # nearest scan-in is where a break lies and where the trace back to the
+    # source of an X starts, as in "Reduce ATPG Simulation Failure Debug
+    # Time by Understanding and Editing SPF", section "Simulation Failure
+    # debug and its solution". Scan-out bits follow in shift order.
     faults = []
     lines = []
     for index in sorted(by_chain):
-        strobed = sorted((entry for entry in by_chain[index] if entry[3] == "QN strobe"), reverse=True)
-        shifted = sorted(entry for entry in by_chain[index] if entry[3] != "QN strobe")
+        strobed = sorted((entry for entry in by_chain[index] if entry[3] == "parallel strobe"), reverse=True)
+        shifted = sorted(entry for entry in by_chain[index] if entry[3] != "parallel strobe")
         for entries in (strobed, shifted):
             for number, (position, instance, pattern, where, want, have) in enumerate(entries):
                 line = (f"MISCOMPARE chain {index} position {position} instance {instance} "
-                        f"pattern '{pattern}' {where}: expected {want}, observed {have}")
+                        f"pattern {pattern} {where}: expected {want}, observed {have}")
                 lines.append(line)
                 if number < LISTED_PER_CHAIN:
                     print(line)
@@ -478,16 +416,23 @@ def main():
     parser.add_argument("--reference", help="netlist whose chain order is expected (default: the netlist)")
     parser.add_argument("--break", dest="break_kind", choices=("cut", "swap"),
                         help="simulate a copy with one chain connection cut or two cells swapped")
-    parser.add_argument("--at", help="chain and position of the break, CHAIN:POSITION")
+    parser.add_argument("--at", help="place of the break, CHAIN:POSITION or an instance of the level")
+    parser.add_argument("--patterns", default=",".join(PATTERNS),
+                        help=f"patterns to load, from {', '.join(PATTERNS)} (default: all)")
     parser.add_argument("--build", default=str(ROOT / "build" / "scan_shift"))
     parser.add_argument("--simulator", choices=("icarus", "verilator"),
                         help="default: Icarus for the tile, Verilator for the top")
+    parser.add_argument("--jobs", type=int, default=3, help="compiler jobs for Verilator")
     parser.add_argument("--timeout", type=int, default=4 * 3600, help="seconds")
     arguments = parser.parse_args()
 
     settings = LEVELS[arguments.level]
     design_name = settings["design"]
     simulator = arguments.simulator or settings["simulator"]
+    patterns = [name.strip() for name in arguments.patterns.split(",")]
+    unknown = [name for name in patterns if name not in PATTERNS]
+    if unknown or not patterns:
+        fail(f"unknown pattern {', '.join(unknown)}; known: {', '.join(PATTERNS)}")
     for tool in ("iverilog", "vvp") if simulator == "icarus" else ("verilator",):
         if shutil.which(tool) is None:
             fail(f"{tool} not found")
@@ -537,21 +482,21 @@ def main():
         print(f"SCAN_SHIFT FAIL: {fault}")
     if not reference:
         fail("no chain could be traced")
-    write_report(build / "chains.txt", reference)
+    scan_netlist.write_listing(build / "chains.csv", reference)
     for index in sorted(reference):
         print(f"chain {index}: {len(reference[index]['cells'])} cells")
     trace_seconds = time.time() - started
 
     # Simulation
-    bench, cells, shifts, loads = write_bench(build, arguments.level, design, reference)
+    bench, cells, shifts, loads = write_bench(build, arguments.level, design, reference, patterns)
     output, compile_seconds, simulation_seconds = simulate(
-        build, [cell_library] + files + [bench], simulator, arguments.timeout)
-    miscompares, simulated_shifts = report(output, reference, cells, list(PATTERNS), build / "miscompares.txt")
+        build, [cell_library] + files + [bench], simulator, arguments.jobs, arguments.timeout)
+    miscompares, simulated_shifts = report(output, reference, cells, patterns, build / "miscompares.txt")
     if simulated_shifts != shifts * loads:
         miscompares.append(f"the testbench shifted {simulated_shifts} times, not {shifts * loads}")
     for fault in miscompares:
         print(f"SCAN_SHIFT FAIL: {fault}")
-    print(f"{len(reference)} chains, {len(cells)} cells, {len(PATTERNS)} patterns, {shifts * loads} shifts, {simulator}; "
+    print(f"{len(reference)} chains, {len(cells)} cells, {len(patterns)} patterns, {shifts * loads} shifts, {simulator}; "
           f"trace {trace_seconds:.0f} s, compile {compile_seconds:.0f} s, simulation {simulation_seconds:.0f} s")
 
     faults += miscompares
