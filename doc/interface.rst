@@ -2,9 +2,9 @@
 .. interface.rst -- ports and registers of both levels
 .. ============================================================================
 
-=====================================
+======================================
 Trigger Interface: Ports and Registers
-=====================================
+======================================
 
 The trigger is seen from outside through the ports of ``trigger_top``: eight
 sample buses, the trigger record, the register port, clocks, resets and scan.
@@ -20,27 +20,27 @@ here or in the specification's sections on the units.
 
 The table below lists every port of ``trigger_top``. Times are for mode ``func``.
 
-=========================== ===== ====== ========= ===============================
-Port                        Dir   Width  Clock     Budget and notes
-=========================== ===== ====== ========= ===============================
-``adc0_data`` … ``adc7_data`` in  120    ``clk``   400 ps input delay
-``trig_valid``              out   1      ``clk``   500 ps output delay
-``trig_record``             out   64     ``clk``   500 ps output delay
-``reg_req``                 in    1      ``reg_clk`` 4.5 ns input delay
-``reg_we``                  in    1      ``reg_clk`` 4.5 ns input delay
-``reg_addr``                in    16     ``reg_clk`` 4.5 ns input delay
-``reg_wdata``               in    32     ``reg_clk`` 4.5 ns input delay
-``reg_ack``                 out   1      ``reg_clk`` 4.5 ns output delay
-``reg_rdata``               out   32     ``reg_clk`` 4.5 ns output delay
-``clk``                     in    1      --        sample clock, 1.0 GHz
-``reg_clk``                 in    1      --        register clock, 100 MHz
-``rst_n``                   in    1      async     reset of the ``clk`` domain, low active
-``reg_rst_n``               in    1      async     reset of the ``reg_clk`` domain, low active
-``scan_en``                 in    1      --        0 in ``func``, 1 in ``shift``
-``test_mode``               in    1      --        0 in ``func``, 1 in ``shift``
-``scan_in``                 in    10     ``clk``, ``reg_clk`` chain inputs
-``scan_out``                out   10     ``clk``, ``reg_clk`` chain outputs
-=========================== ===== ====== ========= ===============================
+============================= === ===== ==================== ===========================================
+Port                          Dir Width Clock                Budget and notes
+============================= === ===== ==================== ===========================================
+``adc0_data`` … ``adc7_data`` in  120   ``clk``              400 ps input delay
+``trig_valid``                out 1     ``clk``              500 ps output delay
+``trig_record``               out 64    ``clk``              500 ps output delay
+``reg_req``                   in  1     ``reg_clk``          4.5 ns input delay
+``reg_we``                    in  1     ``reg_clk``          4.5 ns input delay
+``reg_addr``                  in  16    ``reg_clk``          4.5 ns input delay
+``reg_wdata``                 in  32    ``reg_clk``          4.5 ns input delay
+``reg_ack``                   out 1     ``reg_clk``          4.5 ns output delay
+``reg_rdata``                 out 32    ``reg_clk``          4.5 ns output delay
+``clk``                       in  1     --                   sample clock, 1.0 GHz
+``reg_clk``                   in  1     --                   register clock, 100 MHz
+``rst_n``                     in  1     async                reset of the ``clk`` domain, low active
+``reg_rst_n``                 in  1     async                reset of the ``reg_clk`` domain, low active
+``scan_en``                   in  1     --                   0 in ``func``, 1 in ``shift``
+``test_mode``                 in  1     --                   0 in ``func``, 1 in ``shift``
+``scan_in``                   in  10    ``clk``, ``reg_clk`` chain inputs
+``scan_out``                  out 10    ``clk``, ``reg_clk`` chain outputs
+============================= === ===== ==================== ===========================================
 
 1.2 Sample buses
 ----------------
@@ -64,7 +64,7 @@ Bits      Field         Meaning
 ========= ============= ==========================================================
 63:61     channel       lowest qualifying channel in the reported lane
 60:57     lane          first qualifying lane of the cycle, 0 to 9
-56:54     type          event type of that channel and lane (section 2.3)
+56:54     type          event type of that channel and lane (section 2.4)
 53:0      timestamp     ``clk`` cycle of the triggering sample at the top's input
 ========= ============= ==========================================================
 
@@ -133,10 +133,39 @@ driven in every cycle.
 A request with ``cfg_req`` high in cycle m is acknowledged by ``cfg_ack`` high in
 cycle m + 3, with ``cfg_rdata`` valid for a read and 0 for a write. A write
 takes effect from cycle m + 2. A read returns the register as it is in cycle
-m + 1. A request in a cycle in which ``rst_n`` is low is dropped and never
-acknowledged. Requests may be issued in consecutive cycles.
+m + 1. Requests may be issued in consecutive cycles.
 
-2.3 Event types
+2.3 Reset
+---------
+
+The tile's ``rst_n`` is sampled at every edge. With ``rst_n`` low in cycles a to
+r - 1 and high from cycle r, the tile's units are in reset in cycles a + 1 to r,
+one cycle after the pin, while the valid bit of the samples follows the pin
+itself (specification, section 4.1). The reset lasts at least one cycle. The
+ports behave as the following table gives.
+
+=============================== =========================================================
+Port                            Behaviour
+=============================== =========================================================
+``sample_data``                 samples of input cycles a to r - 1 are ignored, and those
+                                of input cycle r are the first counted and classified
+``event_valid``, ``event_type`` 0 in cycles a + 2 to r + 6. Events of input cycle a - 6
+                                and earlier appear as usual, those of input cycles a - 5
+                                to a - 1 never
+``event_level``                 0 in cycle a + 2, and carries no level until cycle r + 7
+``cfg_req``                     a request in cycles a - 1 to r is dropped and never
+                                acknowledged
+``cfg_ack``, ``cfg_rdata``      0 in cycles a + 2 to r + 3. A request in cycle a - 2 or
+                                earlier is acknowledged as usual, in cycle a + 1 at the
+                                latest
+=============================== =========================================================
+
+Every register holds its reset value from cycle a + 2, so a write acknowledged
+just before the reset is undone by it. The first request taken after a reset is
+one in cycle r + 1, the second cycle with ``rst_n`` high. It is acknowledged in
+cycle r + 4, and a read then returns the register's reset value.
+
+2.4 Event types
 ---------------
 
 Event types are coded as in the following table. Section 4.4 of the
@@ -185,7 +214,8 @@ Addr    Name             Access Fields                                   Reset
 0x00    CONTROL          RW     [0] manual, [1] freeze                   0
 0x01    COMMAND          W      [0] clear, [1] apply; reads 0            0
 0x02    STATUS           RO     [0] top_valid, [1] base_valid,           0
-                                [2] events_enabled, [3] manual_applied
+                                [2] events_enabled, [3] manual_applied,
+                                [5:4] lock state (specification 4.3)
 0x03    WINDOW           RW     [11:0] offset, [19:16] shift             offset 0, shift 7
 0x04    MIN_COUNT        RW     [15:0] minimum count for a level         64
 0x05    DECAY            RW     [23:0] decay interval in cycles, 0 off   65536
@@ -194,6 +224,8 @@ Addr    Name             Access Fields                                   Reset
 0x08    DWELL            RW     [11:0] dwell limit in samples, 0 off     0
 0x09    QUALIFY          RW     [4:0] type enable, [12:8] width test,    0x1F
                                 [20:16] run test; bit t-1 for type t
+0x0A    LOCK_WINDOW      RW     [11:0] lock window in cycles, 0 acts     32
+                                as 1
 0x10    FRACTION         shadow [7:0] low, [15:8] mid, [23:16] high,     26, 128, 230
                                 in 1/256 of the swing
 0x11    HYSTERESIS       shadow [7:0] low, [15:8] mid, [23:16] high,     8, 8, 8
@@ -245,7 +277,7 @@ rises.
 ------------
 
 ``COMMAND.clear`` empties both histograms of the tile, sets the halving count to
-0 and clears both level-valid flags. ``COMMAND.apply`` copies every shadow
+0, clears both level-valid flags and returns the lock state to acquiring. ``COMMAND.apply`` copies every shadow
 register to the active set at once. Both may be written in one access, and both
 read as 0.
 
@@ -286,9 +318,12 @@ request while the ``reg_clk`` domain resets  the request is abandoned: ``reg_ack
                                              completed there, and a new request is served once the
                                              bridge leaves reset and its synchronized acknowledge is
                                              low
-access in the first cycle after ``rst_n``    waits until the bridge's ``clk`` side leaves reset, then
-ends                                         is served; registers read their reset values
-access in the first cycle after              waits until the bridge's ``reg_clk`` side leaves reset,
-``reg_rst_n`` ends                           then is served
+access when ``rst_n`` rises                  waits until the bridge's ``clk`` side leaves reset, then
+                                             is served; registers read their reset values
+access when ``reg_rst_n`` rises              waits until the bridge's ``reg_clk`` side leaves reset,
+                                             then is served
+tile request when its ``rst_n`` rises        dropped without ``cfg_ack``, because the register block
+                                             is still in reset; a request one cycle later is served
+                                             (section 2.3)
 read of a tile while its channel triggers    the read and the record do not interact
 ============================================ =========================================================

@@ -121,6 +121,30 @@ Each lane carries a valid bit. The valid bit of input cycle n is the value of
 the tile's ``rst_n`` in cycle n, so samples that arrive while the ``clk`` domain
 is in reset are never counted or classified.
 
+The ``rst_n`` pin drives the T1 valid bit directly and one reset register per
+unit, which is placed beside its unit, resets it and opens its clock gates.
+With ``rst_n`` low in cycles a to r - 1, each unit is in reset in the cycles
+that the next table gives and acts on it at the edges that end them.
+
+===================== ================ ================ =================
+Unit                  Reset taken from Latency (cycles) In reset
+===================== ================ ================ =================
+Input stage, T1 valid ``rst_n`` pin    0                cycles a to r - 1
+Input stage, T2       unit register    1                cycles a + 1 to r
+Histograms            unit register    1                cycles a + 1 to r
+Level tracker         unit register    1                cycles a + 1 to r
+Transition classifier unit register    1                cycles a + 1 to r
+Qualifier (T6, T7)    unit register    1                cycles a + 1 to r
+Register block        unit register    1                cycles a + 1 to r
+===================== ================ ================ =================
+
+Every word still in the pipeline at edge a + 1, from input cycle a - 5 on, loses
+its valid bit there, and every hit of input cycle a - 1 or earlier that is not
+yet in the bins is dropped. Nothing from before a reset is therefore counted or
+marked after it, even after a reset of one cycle, and the samples of input
+cycle r are the first that are counted and classified. What the ports show
+meanwhile is given in the interface definition, section 2.3.
+
 In T2 each lane makes the six comparisons of the classifier, against the
 thresholds with their hysteresis:
 
@@ -149,9 +173,8 @@ level is reported at its bin's centre, so the level error is at most
 the level error is at most 16 codes, which suits a swing of 386 codes between
 2047 and 2433. At the reset value of ``WINDOW`` (offset 0,
 shift 7) the bins span codes 0 to 3071, so a signal whose top lies above 3071
-needs a wider or shifted window before its top level is exact. The smallest supported swing is 4 bins
-(64 codes at shift 4), the least at which the fractions of section 4.3 place
-low, mid and high in distinct bins.
+needs a wider or shifted window before its top level is exact. The smallest
+swing at which events can be enabled grows with the bin width (section 4.3).
 
 4.2 Histograms
 --------------
@@ -162,14 +185,15 @@ below. Each bin can gain up to ten hits a cycle.
 
 Counting is pipelined. The hits of input cycle n are decoded and counted per bin
 into 4-bit hit counts registered at edge n + 2 (H3), and added to the bins at
-edge n + 3 (H4). The hit counts become 0 at an edge where ``rst_n`` is low, so
-hits in flight at a reset are never added after it, even after a reset of one
-cycle.
+edge n + 3 (H4). The hit counts become 0 at an edge at which the histograms are
+in reset (4.1), so hits in flight at a reset are never added after it, even
+after a reset of one cycle.
 
 The bins change as follows at each edge, in this priority:
 
-1. ``rst_n`` low, or a clear (``COMMAND.clear``, or a re-centring of mid): every
-   bin of both histograms becomes 0, and so does the halving count.
+1. Reset (4.1), or a clear (``COMMAND.clear``, or an edge of a re-centring of
+   mid, 4.3): every bin of both histograms becomes 0, and so does the halving
+   count.
 2. Freeze (``CONTROL.freeze``): every bin holds. Halving is suppressed.
 3. Halving: every bin of both histograms becomes (bin >> 1) + hits, and the
    halving count increments, wrapping at 16 bits.
@@ -192,8 +216,9 @@ above histogram gives the top level and the below histogram the base level.
 4.3 Level tracker
 -----------------
 
-The tracker filters the two levels, keeps them valid, re-centres mid when one
-side stays empty, and sets the three thresholds.
+The tracker filters the two levels, sets the three thresholds from them and
+decides, with a state machine of four states, when events are enabled. It also
+re-centres mid when one side stays empty.
 
 **Filter.** Each level has a filter register f of 16 bits holding the level
 times 16. In a cycle in which its histogram gives a level L, f becomes 16 · L if
@@ -202,35 +227,6 @@ the level is not yet valid, and f + ((16 · L - f) >>> k) otherwise, where k is
 in which the histogram gives no level, f and the valid flag hold, so the tracker
 holds the last level. The filtered level is f >> 4. The valid flags are cleared
 only by reset, ``COMMAND.clear`` and a re-centring.
-
-**Decay tick.** A timer counts ``clk`` cycles while the histograms are not frozen.
-When the count reaches ``DECAY`` it raises a decay tick and restarts from 0, so
-ticks come every ``DECAY`` cycles. ``DECAY`` = 0 gives no tick. A write to
-``DECAY`` does not restart the count, so a value below the count gives a tick in
-the next cycle, and neither a clear nor a re-centring restarts it. At each tick both
-histograms halve, unless the same tick re-centres mid.
-
-**Re-centring of mid.** For each histogram the tracker counts the hits it has
-received since the last tick, saturating at ``MIN_COUNT``. A histogram that
-received fewer than ``MIN_COUNT`` hits in the whole interval is *starved*. At a
-tick in automatic mode, if exactly one histogram is starved, the other
-histogram's occupied bins are examined. A bin is occupied when its count is at
-least ``MIN_COUNT`` and at least a quarter of that histogram's mode count, so the
-bins that only the edges of a signal cross are not occupied. If the centres of the lowest and the highest occupied bin
-lie at least ``MIN_SWING`` codes apart, mid moves to the mean of those two
-centres (rounded down), both histograms are cleared, and both level-valid flags
-are cleared. Otherwise nothing moves: the levels and all three thresholds hold.
-
-Starvation is judged by hits, not by the level a histogram gives, for two
-reasons. A few stray samples per interval must not stop the re-centring, and a
-histogram that stops receiving hits after a step of the levels keeps a stale
-mode for many halvings, which must not hold mid. Clearing on re-centring stops
-counts sorted by the old mid from collapsing the swing, and the minimum span
-stops an idle line from pulling mid onto its base level.
-
-After a step of the levels, mid is re-centred at the second tick after the step
-at the latest, and the levels are valid again once both histograms give a level.
-Until then events follow the thresholds in use, which can mark false events.
 
 **Thresholds in automatic mode.** With both levels valid, let B be the base
 level, T the top level and S = max(T - B, 0) the swing. Then
@@ -243,29 +239,164 @@ Until both levels have been valid, low, mid and high all equal the starting mid,
 which is 2048 after reset and the re-centred value after a re-centring. A
 clear leaves the starting mid as it is.
 
-**Manual mode.** With ``CONTROL.manual`` set, low, mid and high are the applied
-values of ``MANUAL_LOW``, ``MANUAL_MID`` and ``MANUAL_HIGH``. The histograms and
-the tracker run on, sorting by the manual mid.
+**Lock condition.** In every cycle the tracker evaluates the lock condition.
+With s the shift of ``WINDOW``, it holds when all of the following hold:
 
-**Event enable.** Events are enabled in automatic mode while both levels are
-valid and the swing T - B is at least ``MIN_SWING``. The swing condition holds
-events off while a fresh histogram still carries samples sorted by the starting
-mid, which happens when a level lies near that mid. In manual mode events are
-enabled once an apply has been made with manual mode set
-(``STATUS.manual_applied``), whatever the histograms show. That flag is set by
-an apply made while ``CONTROL.manual`` is 1, and cleared by reset and whenever
-``CONTROL.manual`` is 0. While events are
-disabled, the zone state is held unknown (4.4), so no event is marked and the
-first sample outside the band after enabling sets the zone without an event.
+* both levels are valid, and both histograms give a level;
+* the centre of each histogram's mode bin lies within 2\ :sup:`s` codes (one
+  bin) of that histogram's filtered level;
+* neither histogram is quiet;
+* low - B > 2\ :sup:`s-1` + hysteresis_low and T - high > 2\ :sup:`s-1` +
+  hysteresis_high, with low and high formed as above from the active
+  fractions, and 2\ :sup:`s-1` taken as 0 at s = 0.
+
+A histogram is *quiet* in cycle c when none of the W edges before cycle c
+brought a hit to its mode bin or to a bin next to it, where W is
+``LOCK_WINDOW``, or 1 when ``LOCK_WINDOW`` is 0. The hits of input cycle n
+arrive at edge n + 3 and are compared with the mode of cycle n + 3. They count
+during freeze as well, although the bins do not add them then.
+
+The margin condition keeps low and high further from the levels than half a bin
+plus their hysteresis, because a true level can lie half a bin from the bin
+centre that the tracker reads. It also holds events off while a fresh histogram still carries
+samples sorted by the starting mid, because the two halves of a level that lies
+near that mid read as a swing of about one bin. It sets the smallest swing T - B
+at which events can be enabled, which the next table gives for the reset
+fractions and hysteresis. A signal is sure to meet it when its true swing
+exceeds the figure by one bin.
+
+===== ========= ==============
+Shift Bin width Smallest swing
+===== ========= ==============
+3     8         128
+4     16        168
+5     32        247
+6     64        404
+7     128       719
+8     256       1349
+===== ========= ==============
+
+**States.** The state is shown in ``STATUS[5:4]``, with the codes of the
+following table.
+
+=========== ==== ====== =======================================================
+State       Code Events Entered
+=========== ==== ====== =======================================================
+acquiring   0    off    at reset, on a clear, in manual mode, after re-centring
+locked      1    on     after a full window of the lock condition
+holding     2    off    from locked, when the lock condition fails
+re-centring 3    off    at a tick that re-centres mid, for seven cycles
+=========== ==== ====== =======================================================
+
+In every state but re-centring the filters run and the thresholds follow the
+levels as described above. Holding differs from acquiring only in how it is
+entered, so ``STATUS`` tells a lost lock from one not yet found.
+The state changes at the edge that ends cycle c by the first of these rules
+that applies:
+
+1. Reset gives acquiring.
+2. A tick that re-centres mid (below) gives re-centring. The state stays
+   re-centring for the next seven cycles, whatever else happens, and then
+   becomes acquiring.
+3. ``COMMAND.clear``, or ``CONTROL.manual`` set, gives acquiring.
+4. In acquiring or holding, if the lock condition has held in cycle c and in
+   each of the W - 1 cycles before it, all since the state was last set by
+   rules 1 to 3, the state becomes locked.
+5. In locked, if the lock condition fails in cycle c, the state becomes
+   holding.
+
+**Event enable.** In automatic mode events are enabled exactly while the state
+is locked. In manual mode events are enabled once an apply has been made with
+manual mode set (``STATUS.manual_applied``), whatever the histograms show. That
+flag is set by an apply made while ``CONTROL.manual`` is 1, and cleared by reset
+and whenever ``CONTROL.manual`` is 0. While events are disabled, the zone state
+is held unknown (4.4), so no event is marked and the first sample outside the
+band after enabling sets the zone without an event.
+
+**Threshold set.** The thresholds, their hysteresis and the event enable that
+the tracker forms from its state and the active registers of cycle c make up one
+threshold set. The set passes through the threshold pipeline as one word and is
+used for the samples of input cycle c + 4 and for no others. The T2
+comparisons of those samples use its bounds, and its enable is registered with
+them in T2 and T3 and acts on the zone loop in T4. A change of state at edge e therefore acts
+from input cycle e + 5, and no sample is classified with the enable of one set
+and the thresholds or hysteresis of another.
 
 **Shadow registers and apply.** ``FRACTION``, ``HYSTERESIS``, ``MANUAL_*``,
 ``UNIT_INTERVAL``, ``WIDTH_LIMIT`` and ``RUN_LIMIT`` are written to shadow
-registers. ``COMMAND.apply`` copies them all to the active set in one cycle.
-The hysteresis travels with the thresholds through the threshold pipeline, so
-each comparison uses either the old thresholds and hysteresis or the new ones.
-The limits converted to samples follow from cycle m + 7. The thresholds that follow
-from an apply in cycle m are used for every sample of input cycle m + 8 and
-later, and none of them for a sample of input cycle m + 1 or earlier.
+registers. ``COMMAND.apply`` in cycle m copies them all to the active set, which
+holds them from cycle m + 2. The thresholds, hysteresis and enable that follow
+act from input cycle m + 6 in both modes, and the limits converted to samples
+from cycle m + 7.
+
+**Manual mode.** With ``CONTROL.manual`` set, low, mid and high are the applied
+values of ``MANUAL_LOW``, ``MANUAL_MID`` and ``MANUAL_HIGH``. The histograms and
+the tracker run on, sorting by the manual mid, and the state stays acquiring.
+
+**Decay tick.** A timer counts ``clk`` cycles while the histograms are not frozen.
+When the count reaches ``DECAY`` it raises a decay tick and restarts from 0, so
+ticks come every ``DECAY`` cycles. ``DECAY`` = 0 gives no tick. A write to
+``DECAY`` does not restart the count, so a value below the count gives a tick in
+the next cycle, and neither a clear nor a re-centring restarts it. At each tick both
+histograms halve, unless the same tick re-centres mid.
+
+**Re-centring of mid.** For each histogram the tracker counts the hits it has
+received since the last tick, saturating at ``MIN_COUNT``. At a tick a
+histogram is *starved* when it received fewer than ``MIN_COUNT`` hits in the
+whole interval, or when it gives no level in the cycle of the tick. At a tick in
+automatic mode, outside re-centring, if exactly one histogram is starved, the
+other histogram's occupied bins are examined. A bin is occupied when its count
+is at least ``MIN_COUNT`` and at least 1/16 of that histogram's mode count. If
+the centres of the lowest and the highest occupied bin lie at least
+``MIN_SWING`` codes apart, mid moves to the mean of those two centres (rounded
+down), both level-valid flags are cleared and the state becomes re-centring.
+Otherwise nothing moves: the levels and all three thresholds hold. The
+histograms are cleared at the edge e that re-centres and at the seven edges
+after it, so the first hits kept are those of input cycle e + 5, the first that
+the new mid sorts.
+
+Starvation is judged by hits and by the level, for three reasons. A few stray
+samples per interval must not stop the re-centring, a histogram that stops
+receiving hits after a step of the levels keeps a stale mode for many halvings,
+which must not hold mid, and stray hits that never build a level must not hold
+it either. Clearing on re-centring stops counts sorted by the old mid from
+collapsing the swing, and the minimum span stops an idle line from pulling mid
+onto its base level. The floor of 1/16 of the mode lets a level that the signal
+holds for a tenth of the time count as occupied. Bins that only the edges of a
+signal cross lie between its two levels, so they never widen the span.
+
+**Loss of lock.** Lock is judged over the lock window rather than at a decay
+tick, because a tick comes only every ``DECAY`` cycles and would leave that long
+for false events after a step. The window has a register of its own because it
+is set by the longest run of like bits on the line, not by how fast the levels
+drift. A line must bring a hit near each level in every window, so the reset
+value of 32 cycles accepts runs of like bits up to about 300 samples long
+(PRBS31 at up to 9 samples per UI).
+
+After a step of the levels the histogram whose level has gone becomes quiet. If
+n is the last input cycle with a sample in or next to that level's mode bin,
+the state leaves locked at edge n + W + 4 at the latest, and events are off
+from input cycle n + W + 9. Samples before that are classified against the old
+thresholds, and dips towards the new levels that stay inside the band are
+marked as runts. After the step of the levels from (1000, 3000) to (2200, 2800)
+at ``DECAY`` 1024 the state is holding from 36 cycles after the step, and 11
+runts are marked before (model test ``test_dr2_level_step_gives_no_false_runt``,
+a listed miss).
+
+The levels lock again once the lock condition has held for a window. When the
+new levels lie on one side of mid, mid is re-centred at the second tick after
+the step at the latest, and lock follows after the eight clears, the
+``MIN_COUNT`` hits that each histogram needs to give a level and one window.
+The new swing must also meet the smallest swing above. The step above, with a
+swing of 600 codes, stays in acquiring at the reset fractions. With fractions
+of 64, 128 and 192 it locks again 1,165 cycles after the step (model test
+``test_dr2_level_step_locks_again_after_recentring``).
+
+On an idle line one histogram becomes quiet, so the state goes to holding and
+events are off. The thresholds stay as they were, because a re-centring needs
+occupied bins that span ``MIN_SWING``. When the line resumes at its levels the
+tracker locks again after one window. Rare pulses on an idle line are caught in
+manual mode only.
 
 4.4 Transition classifier
 -------------------------

@@ -14,6 +14,7 @@ class TileAddress:
     FILTER         = 0x07
     DWELL          = 0x08
     QUALIFY        = 0x09
+    LOCK_WINDOW    = 0x0A
     FRACTION       = 0x10
     HYSTERESIS     = 0x11
     MANUAL_LOW     = 0x12
@@ -51,6 +52,7 @@ TILE_RESET = {
     TileAddress.FILTER:        4,
     TileAddress.DWELL:         0,
     TileAddress.QUALIFY:       0x1F,
+    TileAddress.LOCK_WINDOW:   32,
     TileAddress.FRACTION:      26 | (128 << 8) | (230 << 16),
     TileAddress.HYSTERESIS:    8 | (8 << 8) | (8 << 16),
     TileAddress.MANUAL_LOW:    1024,
@@ -70,6 +72,7 @@ TILE_WRITE_MASK = {
     TileAddress.FILTER:        0x0000000F,
     TileAddress.DWELL:         0x00000FFF,
     TileAddress.QUALIFY:       0x001F1F1F,
+    TileAddress.LOCK_WINDOW:   0x00000FFF,
     TileAddress.FRACTION:      0x00FFFFFF,
     TileAddress.HYSTERESIS:    0x00FFFFFF,
     TileAddress.MANUAL_LOW:    0x00000FFF,

@@ -12,11 +12,13 @@ from .tracker import LevelTracker, reset_threshold_set
 
 LANES = 10
 
-# Thresholds formed from the tracker and the active registers in cycle c are
-# first compared against the sample of input cycle c + THRESHOLD_DELAY. The
-# specification bounds this path only, so an apply in cycle m reaches the
-# sample of input cycle m + 2 + THRESHOLD_DELAY, inside m + 2 to m + 8.
+# The threshold set formed from the tracker and the active registers in cycle
+# c (thresholds, hysteresis and event enable) is used for the samples of input
+# cycle c + THRESHOLD_DELAY exactly, as the specification fixes it. An apply
+# in cycle m therefore acts from input cycle m + 6. A re-centring clears the
+# histograms at RECENTRE_CYCLES edges, until hits sorted by the new mid arrive.
 THRESHOLD_DELAY = 4
+RECENTRE_CYCLES = THRESHOLD_DELAY + 4
 
 BINS_ACCEPTED = range(24, 41)
 
@@ -32,7 +34,7 @@ class Request:
 
 class Settings:
     __slots__ = ("manual", "freeze", "offset", "shift", "min_count", "decay",
-                 "min_swing", "filter_shift", "dwell", "qualify")
+                 "min_swing", "filter_shift", "dwell", "qualify", "lock_window")
 
     def __init__(self, registers):
         control = registers[TileAddress.CONTROL]
@@ -47,6 +49,7 @@ class Settings:
         self.filter_shift = registers[TileAddress.FILTER]
         self.dwell        = registers[TileAddress.DWELL]
         self.qualify      = registers[TileAddress.QUALIFY]
+        self.lock_window  = registers[TileAddress.LOCK_WINDOW]
 
 
 class ActiveSet:
@@ -100,6 +103,7 @@ class ChannelTile:
         if bins not in BINS_ACCEPTED:
             raise ValueError("BINS must lie in 24 to 40")
         self.bins = bins
+        self.unit_reset_n = 1
         self.reset()
 
     def reset(self):
@@ -107,7 +111,7 @@ class ChannelTile:
         self.settings = Settings(self.registers)
         self.active = ActiveSet({address: TILE_RESET[address] for address in TILE_SHADOW})
         self.histograms = Histograms(self.bins)
-        self.tracker = LevelTracker()
+        self.tracker = LevelTracker(RECENTRE_CYCLES)
         self.classifier = Classifier()
         self.threshold_line = deque([reset_threshold_set()] * (THRESHOLD_DELAY + 2), THRESHOLD_DELAY + 2)
 
@@ -130,8 +134,14 @@ class ChannelTile:
     # ------------------------------------------------------------------------
     def step(self, samples, rst_n=1, request=None):
         output = self.output
-        if not rst_n:
+
+        # Units take rst_n through their reset registers, a cycle late, while
+        # the valid bit of T1 takes the pin itself
+        unit_reset_n = self.unit_reset_n
+        self.unit_reset_n = rst_n
+        if not unit_reset_n:
             self.reset()
+            self.input_stage = self.captured(samples, rst_n)
             return output
 
         settings = self.settings
@@ -140,8 +150,7 @@ class ChannelTile:
         current = self.tracker.threshold_set(settings.manual,
                                              self.active.fractions,
                                              self.active.hysteresis,
-                                             self.active.manual_levels,
-                                             settings.min_swing)
+                                             self.active.manual_levels)
         self.threshold_line.append(current)
         thresholds = self.threshold_line[0]
 
@@ -160,18 +169,18 @@ class ChannelTile:
             clear = bool(write.data & 1)
             apply = bool(write.data & 2)
 
-        # Histograms and tracker. The mode tree is not pipelined here: its
-        # latency is folded into THRESHOLD_DELAY, so the tracker sees the bins
-        # of the same cycle.
+        # Histograms and tracker. The mode tree is not pipelined here, so the
+        # tracker sees the bins of the same cycle. The specification bounds the
+        # path from the bins to the thresholds only, and this is its short end.
         above_mode, below_mode = self.histograms.modes()
         near_full = max(above_mode.count, below_mode.count) >= NEAR_FULL
         if self.hit_stage is None:
             above_hits, below_hits = {}, {}
         else:
             above_hits, below_hits = self.hit_stage
-        tick_halve, recentre = self.tracker.edge(self.histograms, above_mode, below_mode, settings, clear, apply,
-                                                 sum(above_hits.values()), sum(below_hits.values()))
-        self.histograms.edge(above_hits, below_hits, clear or recentre, settings.freeze, near_full or tick_halve)
+        tick_halve, recentring = self.tracker.edge(self.histograms, above_mode, below_mode, settings, self.active,
+                                                   clear, apply, above_hits, below_hits)
+        self.histograms.edge(above_hits, below_hits, clear or recentring, settings.freeze, near_full or tick_halve)
 
         # Event pipeline, last stage first
         self.output = self.event_output(self.test_stage, self.response_stage)
@@ -193,7 +202,7 @@ class ChannelTile:
             self.compare_stage = None
         else:
             self.compare_stage = CompareStage(self.input_stage, thresholds, settings, self.bins)
-        self.input_stage = [(raw & 0xFFF) ^ 0x800 for raw in samples]
+        self.input_stage = self.captured(samples, rst_n)
 
         # Register block pipeline
         self.response_stage = read_data
@@ -205,6 +214,12 @@ class ChannelTile:
     # ------------------------------------------------------------------------
     # Stages
     # ------------------------------------------------------------------------
+    @staticmethod
+    def captured(samples, valid):
+        if not valid:
+            return None
+        return [(raw & 0xFFF) ^ 0x800 for raw in samples]
+
     def tested(self, marks, settings):
         if marks is None:
             return None
@@ -233,8 +248,9 @@ class ChannelTile:
             tracker = self.tracker
             return (int(tracker.top_valid)
                     | int(tracker.base_valid) << 1
-                    | int(tracker.events_enabled(self.settings.manual, self.settings.min_swing)) << 2
-                    | int(tracker.manual_applied) << 3)
+                    | int(tracker.events_enabled(self.settings.manual)) << 2
+                    | int(tracker.manual_applied) << 3
+                    | tracker.state << 4)
         if address == TileAddress.TOP_LEVEL:
             return self.tracker.top_level()
         if address == TileAddress.BASE_LEVEL:

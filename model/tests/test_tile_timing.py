@@ -211,6 +211,7 @@ def test_register_reset_values_and_masks():
         TileAddress.FILTER:         4,
         TileAddress.DWELL:          0,
         TileAddress.QUALIFY:        0x1F,
+        TileAddress.LOCK_WINDOW:    32,
         TileAddress.FRACTION:       0xE6801A,
         TileAddress.HYSTERESIS:     0x080808,
         TileAddress.MANUAL_LOW:     1024,
@@ -220,7 +221,7 @@ def test_register_reset_values_and_masks():
         TileAddress.THRESHOLD_LOW:  2048,
         TileAddress.THRESHOLD_MID:  2048,
         TileAddress.THRESHOLD_HIGH: 2048,
-        0x0A:                       0,
+        0x0B:                       0,
         0x7F:                       0,
         0xFF:                       0,
     }
@@ -229,10 +230,12 @@ def test_register_reset_values_and_masks():
 
     driver.write(TileAddress.WINDOW, 0xFFFFFFFF)
     driver.write(TileAddress.COMMAND, 0xFFFFFFFC)
-    driver.write(0x0A, 5)
+    driver.write(TileAddress.LOCK_WINDOW, 0xFFFFFFFF)
+    driver.write(0x0B, 5)
     assert driver.read(TileAddress.WINDOW) == 0x000F0FFF
     assert driver.read(TileAddress.COMMAND) == 0
-    assert driver.read(0x0A) == 0
+    assert driver.read(TileAddress.LOCK_WINDOW) == 0x00000FFF
+    assert driver.read(0x0B) == 0
 
 
 def test_hits_reach_comparisons_within_bound():

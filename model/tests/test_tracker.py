@@ -1,33 +1,61 @@
 # =============================================================================
-# test_tracker.py -- histogram levels, re-centring and thresholds
+# test_tracker.py -- levels, lock states, re-centring and thresholds
 # =============================================================================
 
 import pytest
 
-from model import TileAddress, TileDriver
+from model import Request, TileAddress, TileDriver
 from model.classifier import FALL_EDGE, RISE_EDGE, RUNT_HIGH, RUNT_LOW
-from model.histogram import bin_centre
+from model.histogram import Mode, bin_centre, bin_index
+from model.registers import TILE_RESET
 from model.stimulus import prbs_samples, pulse, sample_nrz
+from model.tile import ActiveSet, Settings
 from model.tracker import LevelTracker
 
 RUNT_TYPES = (RUNT_HIGH, RUNT_LOW)
 
-# Status bits
+# Status bits and lock states
 TOP_VALID      = 1
 BASE_VALID     = 2
 EVENTS_ENABLED = 4
 MANUAL_APPLIED = 8
 
+ACQUIRING  = 0
+LOCKED     = 1
+HOLDING    = 2
+RECENTRING = 3
 
-def thresholds_of(base, top):
-    # Reset fractions 26, 128 and 230 of 256
+LOCK_WINDOW = 32
+
+# Clears of one re-centring, and the first input cycle kept after it
+RECENTRE_CLEARS = 8
+RECENTRE_FIRST_KEPT = 5
+
+# Input cycles from the last hit near a quiet mode to the first sample with events off
+QUIET_DELAY = 9
+
+
+def thresholds_of(base, top, fractions=(26, 128, 230)):
     swing = max(top - base, 0)
-    return (base + (swing * 26 >> 8), base + (swing * 128 >> 8), base + (swing * 230 >> 8))
+    return tuple(base + (swing * fraction >> 8) for fraction in fractions)
 
 
 def thresholds_in_use(driver):
     thresholds = driver.tile.threshold_line[0]
     return (thresholds.low, thresholds.mid, thresholds.high)
+
+
+def status(driver):
+    """STATUS as the tile holds it in the current cycle."""
+    return driver.tile.read(TileAddress.STATUS, None)
+
+
+def lock_state(driver):
+    return status(driver) >> 4 & 3
+
+
+def enabled(driver):
+    return bool(status(driver) & EVENTS_ENABLED)
 
 
 def run_until(driver, condition, limit):
@@ -36,6 +64,24 @@ def run_until(driver, condition, limit):
             return driver.cycle
         driver.step()
     return None
+
+
+def state_changes(driver, cycles):
+    changes = []
+    for _ in range(cycles):
+        state = lock_state(driver)
+        if not changes or changes[-1][1] != state:
+            changes.append((driver.cycle, state))
+        driver.step()
+    return changes
+
+
+def runts(driver, first_cycle=0):
+    return [event for event in driver.events if event.sample >= 10 * first_cycle and event.type in RUNT_TYPES]
+
+
+def types_from(driver, first_cycle):
+    return {event.type for event in driver.events if event.sample >= 10 * first_cycle}
 
 
 def test_filter_uses_arithmetic_shift():
@@ -80,23 +126,28 @@ def test_dr2_start_from_reset_settles_without_runt():
 
     driver.drain()
     assert thresholds_in_use(driver) == expected
-    assert not [event for event in driver.events if event.type in RUNT_TYPES]
+    assert not runts(driver)
     assert len(driver.qualified()) > 1000
 
 
 # After a step, the starved histogram re-centres mid at the second tick at the
-# latest, and both levels lock again within a few hundred cycles.
+# latest, and both levels are found again within a few hundred cycles.
 STEP_DECAY = 1024
 STEP_SETTLE_CYCLES = 2 * STEP_DECAY + 300
 
 
-def level_step(driver):
+def level_step(driver, fractions=None):
     driver.write(TileAddress.DECAY, STEP_DECAY)
+    if fractions:
+        driver.write(TileAddress.FRACTION, fractions[0] | fractions[1] << 8 | fractions[2] << 16)
+        driver.apply()
     codes, _ = prbs_samples(40000, 1000, 2000, noise_rms=8)
     driver.feed(codes)
     while driver.pending:
         driver.step()
-    assert thresholds_in_use(driver) == thresholds_of(960, 3008)
+    tracker = driver.tile.tracker
+    assert abs(tracker.base_level() - 960) <= 1 and abs(tracker.top_level() - 3008) <= 1
+    assert enabled(driver)
 
     step = driver.cycle
     codes, _ = prbs_samples(10 * (STEP_SETTLE_CYCLES + 1000), 2200, 600, noise_rms=8, seed=5)
@@ -114,26 +165,62 @@ def test_dr2_level_step_thresholds_settle():
 
     driver.drain()
     assert thresholds_in_use(driver) == expected == (2292, 2496, 2700)
-    assert not [event for event in driver.events if event.sample >= 10 * settled and event.type in RUNT_TYPES]
+    assert not runts(driver, settled)
 
 
-# Listed miss: until mid is re-centred, the top level follows the new signal
-# while the base level is stale, so runts are marked for up to two decay
-# intervals after the step (466 runts in 1,005 cycles at DECAY 1024).
-@pytest.mark.xfail(strict=True, reason="listed miss: false runts between a level step and the re-centring")
+# Listed miss: the first dips after the step are runts against the locked
+# levels, and the tracker cannot tell them from a step until the base
+# histogram has been quiet for a lock window (11 runts in input cycles 7 to 37
+# after the step at the reset LOCK_WINDOW of 32).
+@pytest.mark.xfail(strict=True, reason="listed miss: runts in the lock window after a level step")
 def test_dr2_level_step_gives_no_false_runt():
     driver = TileDriver()
     step = level_step(driver)
     driver.drain()
-    runts = [event for event in driver.events if event.sample >= 10 * step and event.type in RUNT_TYPES]
-    assert not runts, "%d runts from input cycle %d to %d after a step in cycle %d" % (
-        len(runts), runts[0].sample // 10, runts[-1].sample // 10, step)
+    found = runts(driver, step)
+    assert not found, "%d runts from input cycle %d to %d after a step in cycle %d" % (
+        len(found), found[0].sample // 10, found[-1].sample // 10, step)
+
+
+def test_dr2_level_step_holds_events_off_within_a_lock_window():
+    driver = TileDriver()
+    step = level_step(driver)
+    off = run_until(driver, lambda: not enabled(driver), 200)
+    assert off is not None, "events still enabled 200 cycles after the step"
+    assert lock_state(driver) == HOLDING
+    driver.drain()
+
+    # The last base sample is in input cycle step - 1 at the latest
+    assert off <= step - 1 + LOCK_WINDOW + 5
+    assert all(event.sample < 10 * (step - 1 + LOCK_WINDOW + QUIET_DELAY) for event in runts(driver, step))
+    assert len(runts(driver, step)) <= 15
+
+
+def test_dr2_level_step_locks_again_after_recentring():
+    # Fractions of 1/4 and 3/4 support the new swing of 600 at the reset window
+    fractions = (64, 128, 192)
+    driver = TileDriver()
+    step = level_step(driver, fractions)
+    changes = state_changes(driver, STEP_SETTLE_CYCLES)
+    states = [state for _, state in changes]
+    assert states == [LOCKED, HOLDING, RECENTRING, ACQUIRING, LOCKED]
+    locked = changes[-1][0]
+    assert locked - step <= 2 * STEP_DECAY + RECENTRE_CLEARS + 100 + LOCK_WINDOW
+
+    driver.drain()
+    assert thresholds_in_use(driver) == thresholds_of(2240, 2752, fractions)
+    assert not runts(driver, locked)
+    assert len([event for event in driver.events if event.sample >= 10 * locked]) > 1000
 
 
 # ---------------------------------------------------------------------------
-# Small swing with a narrow window
+# Small swings and the enable margin
 # ---------------------------------------------------------------------------
 FILTER_SETTLE_CYCLES = 200
+
+# Smallest swing between the levels by window shift, at the reset fractions
+# and hysteresis
+SMALLEST_SWING = {3: 128, 4: 168, 5: 247, 6: 404, 7: 719, 8: 1349}
 
 
 def small_swing_events(window):
@@ -147,10 +234,11 @@ def small_swing_events(window):
     first = 10 * driver.cycle
     codes, centres = prbs_samples(30000, 2047, 386, noise_rms=2, runt_spacing=40, runt_height=0.9)
     driver.feed(codes)
-    enabled = run_until(driver, lambda: driver.tile.threshold_line[0].enabled, 2000)
+    start = run_until(driver, lambda: driver.tile.threshold_line[0].enabled, 2000)
+    assert start is not None
     driver.drain()
-    events = [event for event in driver.events if event.sample >= 10 * enabled]
-    return driver, enabled, events, [first + centre for centre in centres]
+    events = [event for event in driver.events if event.sample >= 10 * start]
+    return driver, start, events, [first + centre for centre in centres]
 
 
 def test_dr5_narrow_window_flags_runts_only():
@@ -167,14 +255,14 @@ def test_dr5_narrow_window_flags_runts_only():
     start = 10 * (enabled + FILTER_SETTLE_CYCLES)
     centres = [centre for centre in centres if centre >= start]
     events = [event for event in events if event.sample >= start]
-    runts = [event for event in events if event.type in RUNT_TYPES]
+    found = [event for event in events if event.type in RUNT_TYPES]
     edges = [event for event in events if event.type in (RISE_EDGE, FALL_EDGE)]
     assert len(centres) > 100
-    assert len(runts) == len(centres)
-    for event, centre in zip(runts, centres):
+    assert len(found) == len(centres)
+    for event, centre in zip(found, centres):
         assert centre <= event.sample <= centre + 6
         assert event.qualified
-    assert len(edges) > 10 * len(runts)
+    assert len(edges) > 10 * len(found)
 
 
 def test_dr5_start_gives_no_false_runt():
@@ -186,15 +274,108 @@ def test_dr5_start_gives_no_false_runt():
 
 
 def test_dr5_default_window_cannot_classify_small_swing():
-    driver, enabled, events, centres = small_swing_events(7 << 16)
+    driver = TileDriver()
+    codes, _ = prbs_samples(30000, 2047, 386, noise_rms=2, runt_spacing=40, runt_height=0.9)
+    driver.feed(codes)
+    driver.drain()
     assert abs(driver.tile.tracker.base_level() - 1984) <= 1
     assert abs(driver.tile.tracker.top_level() - 2496) <= 1
 
-    # Low lands below the base and high above the top, so the zone never leaves the band
-    low, _, high = thresholds_in_use(driver)
-    assert low - 8 < 2047 and high + 8 > 2433
-    start = 10 * (enabled + FILTER_SETTLE_CYCLES)
-    assert not [event for event in events if event.sample >= start]
+    # A swing of 512 between the levels is below the smallest at shift 7
+    assert 512 < SMALLEST_SWING[7]
+    assert not enabled(driver)
+    assert not driver.events
+
+
+def test_r3_1_small_prbs_at_reset_window_marks_no_runt():
+    driver = TileDriver()
+    driver.write(TileAddress.DECAY, 1024)
+    codes, _ = prbs_samples(40000, 1000, 400, noise_rms=8)
+    driver.feed(codes)
+    driver.drain()
+    assert driver.tile.tracker.start_mid != 2048
+    assert (driver.tile.tracker.base_level(), driver.tile.tracker.top_level()) == (960, 1344)
+    found = runts(driver)
+    assert not found, "%d runts, thresholds %s" % (len(found), thresholds_in_use(driver))
+    assert lock_state(driver) == ACQUIRING
+
+
+def test_r3_1_small_prbs_locks_in_narrow_window():
+    driver = TileDriver()
+    driver.write(TileAddress.DECAY, 1024)
+    driver.write(TileAddress.WINDOW, 896 | 4 << 16)
+    codes, _ = prbs_samples(40000, 1000, 400, noise_rms=8)
+    driver.feed(codes)
+    driver.drain()
+    assert (driver.tile.tracker.base_level(), driver.tile.tracker.top_level()) == (1000, 1400)
+    assert lock_state(driver) == LOCKED
+    assert types_from(driver, 0) == {RISE_EDGE, FALL_EDGE}
+    assert len(driver.qualified()) > 1000
+
+
+@pytest.mark.parametrize("top, expected", [(2368, False), (2496, True)])
+def test_r3_1_swing_below_smallest_holds_events_off(top, expected):
+    # Levels on bin centres at shift 7, with swings of 640 and 768
+    driver = TileDriver()
+    codes, _ = prbs_samples(20000, 1728, top - 1728, noise_rms=8)
+    driver.feed(codes)
+    driver.drain()
+    assert (driver.tile.tracker.base_level(), driver.tile.tracker.top_level()) == (1728, top)
+    assert enabled(driver) == expected
+    assert not runts(driver)
+
+
+def locked_tracker(base, top, shift):
+    offset = base - (4 << shift) - ((1 << shift) >> 1)
+    registers = dict(TILE_RESET)
+    registers[TileAddress.WINDOW] = offset | shift << 16
+    settings = Settings(registers)
+    active = ActiveSet(registers)
+    tracker = LevelTracker(RECENTRE_CLEARS)
+    tracker.base_filter = 16 * base
+    tracker.top_filter = 16 * top
+    tracker.base_valid = True
+    tracker.top_valid = True
+    below = Mode(bin_index(base, offset, shift, 40), 1000)
+    above = Mode(bin_index(top, offset, shift, 40), 1000)
+    return tracker, settings, active, above, below
+
+
+def lock_condition(tracker, settings, active, above, below):
+    return tracker.lock_condition(above, below, settings, active.fractions, active.hysteresis)
+
+
+def test_r3_1_smallest_swing_by_shift():
+    for shift, swing in SMALLEST_SWING.items():
+        for trial, expected in ((swing - 1, False), (swing, True)):
+            tracker, settings, active, above, below = locked_tracker(2048, 2048 + trial, shift)
+            assert lock_condition(tracker, settings, active, above, below) == expected, (shift, trial)
+
+
+def test_lock_condition_needs_modes_at_levels_and_recent_hits():
+    tracker, settings, active, above, below = locked_tracker(960, 3008, 7)
+    assert lock_condition(tracker, settings, active, above, below)
+
+    # Mode one bin from its level, then two
+    assert lock_condition(tracker, settings, active, Mode(above.index - 1, 1000), below)
+    assert lock_condition(tracker, settings, active, above, Mode(below.index + 1, 1000))
+    assert not lock_condition(tracker, settings, active, Mode(above.index - 2, 1000), below)
+    assert not lock_condition(tracker, settings, active, above, Mode(below.index + 2, 1000))
+
+    # No level from one histogram
+    assert not lock_condition(tracker, settings, active, above, Mode(below.index, 63))
+
+    # One histogram quiet for a lock window
+    tracker.base_quiet = LOCK_WINDOW
+    assert not lock_condition(tracker, settings, active, above, below)
+    tracker.base_quiet = LOCK_WINDOW - 1
+    assert lock_condition(tracker, settings, active, above, below)
+
+    # A window of 0 acts as 1
+    settings.lock_window = 0
+    assert not lock_condition(tracker, settings, active, above, below)
+    tracker.base_quiet = 0
+    assert lock_condition(tracker, settings, active, above, below)
 
 
 # ---------------------------------------------------------------------------
@@ -233,7 +414,7 @@ def test_recentre_clears_histograms():
     driver.run(2 * RECENTRE_DECAY)
     assert (driver.read(TileAddress.BASE_LEVEL), driver.read(TileAddress.TOP_LEVEL)) == (1984, 3008)
     assert thresholds_in_use(driver) == expected
-    assert driver.read(TileAddress.STATUS) == TOP_VALID | BASE_VALID | EVENTS_ENABLED
+    assert driver.read(TileAddress.STATUS) == TOP_VALID | BASE_VALID | EVENTS_ENABLED | LOCKED << 4
 
 
 def test_stray_samples_do_not_stop_recentring():
@@ -253,10 +434,11 @@ def test_stray_samples_do_not_stop_recentring():
 
     expected = thresholds_of(2496, 3520)
     assert run_until(driver, lambda: thresholds_in_use(driver) == expected, 200) is not None
-    assert driver.read(TileAddress.STATUS) == TOP_VALID | BASE_VALID | EVENTS_ENABLED
+    assert run_until(driver, lambda: lock_state(driver) == LOCKED, LOCK_WINDOW + 1) is not None
+    assert driver.read(TileAddress.STATUS) == TOP_VALID | BASE_VALID | EVENTS_ENABLED | LOCKED << 4
 
 
-def test_idle_line_keeps_thresholds_and_flags_runt():
+def test_idle_line_keeps_thresholds_and_holds_events_off():
     driver = TileDriver(idle=960)
     driver.write(TileAddress.DECAY, RECENTRE_DECAY)
     tracker = driver.tile.tracker
@@ -272,14 +454,26 @@ def test_idle_line_keeps_thresholds_and_flags_runt():
     assert [index for index, count in enumerate(driver.tile.histograms.below) if count >= 64] == [7]
     assert tracker.start_mid == 2048
     assert thresholds_in_use(driver) == expected
-    assert driver.read(TileAddress.STATUS) == TOP_VALID | BASE_VALID | EVENTS_ENABLED
+    assert driver.read(TileAddress.STATUS) == TOP_VALID | BASE_VALID | HOLDING << 4
 
+    # A runt on the idle line is not marked
     start = 10 * driver.cycle
     targets = [0.0] * 4 + [(2000 - 960) / 2040] + [0.0] * 4
     driver.feed(sample_nrz(targets, 960, 2040, edge_ui=0.3))
     driver.drain()
-    events = [event for event in driver.events if event.sample >= start]
-    assert [(event.type, event.qualified) for event in events] == [(RUNT_HIGH, 1)]
+    assert not [event for event in driver.events if event.sample >= start]
+
+    # The line comes back at its levels and locks again with the same thresholds
+    resumed = driver.cycle
+    codes, _ = prbs_samples(10000, 960, 2040, noise_rms=4, seed=9)
+    driver.feed(codes)
+    locked = run_until(driver, lambda: lock_state(driver) == LOCKED, 200)
+    assert locked is not None
+    assert locked - resumed <= LOCK_WINDOW + 20
+    assert tracker.start_mid == 2048
+    driver.drain()
+    assert thresholds_in_use(driver) == expected
+    assert types_from(driver, resumed) == {RISE_EDGE, FALL_EDGE}
 
 
 def test_manual_mode_enables_events_without_levels():
@@ -328,3 +522,235 @@ def test_shadow_writes_wait_for_apply():
         driver.run(10)
         assert driver.read(TileAddress.THRESHOLD_LOW) == 2200
         assert driver.read(TileAddress.THRESHOLD_HIGH) == 2500
+
+
+def base_step_with_strays(driver):
+    """Levels 1000 and 3008, then the base steps to 2050.
+
+    Strays below mid, 75 in each decay interval over three bins far from the
+    old base, keep the below histogram above MIN_COUNT hits while it gives no
+    level. Each stray replaces a base sample inside a run of base samples.
+    """
+    driver.write(TileAddress.DECAY, STEP_DECAY)
+    codes, _ = prbs_samples(30000, 1000, 2008, noise_rms=8)
+    driver.feed(codes)
+    while driver.pending:
+        driver.step()
+    assert enabled(driver)
+
+    cycles = 14 * STEP_DECAY
+    codes, _ = prbs_samples(10 * cycles, 2050, 958, noise_rms=8, seed=7)
+    strays = []
+    for interval in range(0, len(codes), 10 * STEP_DECAY):
+        position = interval
+        for index in range(75):
+            while max(codes[position - 3:position + 4] or [4095]) > 2200 or position < 3:
+                position += 1
+            codes[position] = (1300, 1500, 1700)[index % 3]
+            strays.append(position)
+            position += 100
+    step = driver.cycle
+    driver.feed(codes)
+    return step, [10 * step + position for position in strays]
+
+
+def test_r3_2_stray_hits_without_a_level_still_recentre():
+    driver = TileDriver()
+    tracker = driver.tile.tracker
+    step, strays = base_step_with_strays(driver)
+
+    # Events stop within a lock window, and mid moves once the old base fades
+    off = run_until(driver, lambda: not enabled(driver), 200)
+    assert off is not None, "events still enabled 200 cycles after the step"
+    assert off - step <= LOCK_WINDOW + 5
+    recentred = run_until(driver, lambda: tracker.start_mid != 2048, 12 * STEP_DECAY)
+    assert recentred is not None
+    assert 2400 <= tracker.start_mid <= 2600
+    locked = run_until(driver, lambda: enabled(driver), 300)
+    assert locked is not None
+
+    driver.drain()
+    found = runts(driver, locked)
+    assert not found, "%d runts after the lock in cycle %d" % (len(found), locked)
+    assert len(driver.qualified(10 * locked)) > 1000
+
+
+def test_r3_3_walking_top_level_marks_no_runt():
+    # A base at the starting mid idles, then a PRBS to 3008 starts
+    driver = TileDriver(idle=2050)
+    driver.feed(sample_nrz([0.0] * 1300, 2050, 958, count=5000, noise_rms=8, seed=3))
+    driver.run(500)
+    start = driver.cycle
+    codes, _ = prbs_samples(60000, 2050, 958, noise_rms=8)
+    driver.feed(codes)
+    locked = run_until(driver, lambda: enabled(driver), 6000)
+    assert locked is not None
+    driver.drain()
+
+    base = driver.tile.tracker.base_level()
+    top = driver.tile.tracker.top_level()
+    low, _, high = thresholds_in_use(driver)
+    assert low - base > 64 + 8 and top - high > 64 + 8
+    found = runts(driver, start)
+    assert not found, "%d runts from input cycle %d, locked in cycle %d" % (
+        len(found), found[0].sample // 10, locked)
+    assert len(driver.qualified(10 * locked)) > 1000
+
+
+def test_r3_4_level_held_a_tenth_of_the_time_recentres():
+    # Levels 200 and 1400, with four UI high in every forty
+    driver = TileDriver()
+    driver.write(TileAddress.DECAY, STEP_DECAY)
+    targets = [1.0 if index % 40 < 4 else 0.0 for index in range(12000)]
+    driver.feed(sample_nrz(targets, 200, 1200, count=10 * 4000, noise_rms=8))
+    locked = run_until(driver, lambda: enabled(driver), 4000)
+    assert locked is not None, "events never enabled, mid %d" % driver.tile.tracker.start_mid
+    assert driver.tile.tracker.start_mid == 768
+
+    driver.drain()
+    assert (driver.tile.tracker.base_level(), driver.tile.tracker.top_level()) == (192, 1344)
+    assert types_from(driver, locked) == {RISE_EDGE, FALL_EDGE}
+
+
+def test_recentring_clears_until_the_new_mid_reaches_the_bins():
+    driver = TileDriver()
+    driver.write(TileAddress.DECAY, RECENTRE_DECAY)
+    codes, _ = prbs_samples(30000, 448, 1152, noise_rms=4)
+    driver.feed(codes)
+    first = run_until(driver, lambda: lock_state(driver) == RECENTRING, 2 * RECENTRE_DECAY)
+    assert first is not None
+    edge = first - 1
+    assert driver.tile.tracker.start_mid == 1024
+    changes = state_changes(driver, 20)
+    assert changes[:2] == [(first, RECENTRING), (edge + RECENTRE_CLEARS, ACQUIRING)]
+
+    # Bins in cycle c hold the input cycles up to c - 4
+    driver.run(10)
+    histograms = driver.tile.histograms
+    kept = sum(histograms.above) + sum(histograms.below)
+    assert kept == 10 * ((driver.cycle - 4) - (edge + RECENTRE_FIRST_KEPT) + 1)
+    assert sum(histograms.above[:8]) == 0
+    assert sum(histograms.below[8:]) == 0
+
+
+# ---------------------------------------------------------------------------
+# Lock states
+# ---------------------------------------------------------------------------
+@pytest.mark.parametrize("window", [None, 100])
+def test_lock_follows_a_full_window_of_the_lock_condition(window):
+    driver = TileDriver()
+    if window is not None:
+        driver.write(TileAddress.LOCK_WINDOW, window)
+    codes, _ = prbs_samples(10000, 1000, 2000, noise_rms=8)
+    driver.feed(codes)
+    valid = run_until(driver, lambda: status(driver) & 3 == 3, 200)
+    locked = run_until(driver, lambda: lock_state(driver) == LOCKED, 200)
+    assert valid is not None and locked is not None
+    assert locked - valid == (window or LOCK_WINDOW)
+    assert driver.read(TileAddress.STATUS) == TOP_VALID | BASE_VALID | EVENTS_ENABLED | LOCKED << 4
+
+
+def test_clear_and_manual_mode_restart_acquisition():
+    driver = TileDriver()
+    codes, _ = prbs_samples(30000, 1000, 2000, noise_rms=8)
+    driver.feed(codes)
+    assert run_until(driver, lambda: lock_state(driver) == LOCKED, 200) is not None
+
+    # A clear drops both levels and the lock
+    driver.write(TileAddress.COMMAND, 1)
+    assert run_until(driver, lambda: lock_state(driver) == LOCKED, LOCK_WINDOW + 50) is not None
+
+    # Manual mode holds the state in acquiring, automatic mode locks again
+    driver.write(TileAddress.CONTROL, 1)
+    assert lock_state(driver) == ACQUIRING
+    assert not enabled(driver)
+    driver.write(TileAddress.CONTROL, 0)
+    back = driver.cycle
+    locked = run_until(driver, lambda: lock_state(driver) == LOCKED, 200)
+    assert locked is not None and locked - back <= LOCK_WINDOW + 2
+
+
+def test_r3_5_apply_enables_events_with_its_thresholds():
+    # Against the reset manual thresholds 2700 lies in the band, against the
+    # applied ones above high
+    driver = TileDriver(idle=1000)
+    driver.write(TileAddress.CONTROL, 1)
+    driver.write(TileAddress.MANUAL_LOW, 1500)
+    driver.write(TileAddress.MANUAL_MID, 2000)
+    driver.write(TileAddress.MANUAL_HIGH, 2500)
+    driver.feed(([1000] * 5 + [2700] * 3 + [1000] * 2) * 40)
+    driver.run(5)
+    apply = driver.cycle
+    driver.apply()
+    driver.drain()
+    events = [(event.sample // 10 - apply, event.sample % 10, event.type) for event in driver.events]
+    assert events[:2] == [(6, 5, RISE_EDGE), (6, 8, FALL_EDGE)]
+    assert {event_type for _, _, event_type in events} == {RISE_EDGE, FALL_EDGE}
+
+
+def test_r3_5_lock_enables_events_with_its_thresholds():
+    driver = TileDriver()
+    driver.feed(([1000] * 5 + [3000] * 5) * 400)
+    on = run_until(driver, lambda: enabled(driver), 200)
+    assert on is not None
+    driver.drain()
+
+    # The enable of cycle c travels with its thresholds to input cycle c + 4
+    first = driver.events[0]
+    assert (first.sample // 10, first.sample % 10, first.type) == (on + 4, 5, RISE_EDGE)
+
+
+def test_workload_locks_without_runt_or_dwell():
+    # Eight channels at full scale on a 2.5 Gb/s PRBS with noise
+    for channel in range(8):
+        driver = TileDriver(idle=256)
+        driver.write(TileAddress.DWELL, 4)
+        codes, _ = prbs_samples(20000, 256, 3584, noise_rms=16, seed=channel + 1, phase=channel / 8,
+                                prbs_seed=0x7F - channel)
+        driver.feed(codes)
+        locked = run_until(driver, lambda: lock_state(driver) == LOCKED, 200)
+        assert locked is not None and locked <= 100
+        assert [state for _, state in state_changes(driver, 1700)] == [LOCKED]
+        driver.drain()
+        assert types_from(driver, 0) == {RISE_EDGE, FALL_EDGE}
+        assert len(driver.qualified()) > 2000
+
+
+# ---------------------------------------------------------------------------
+# Tile reset
+# ---------------------------------------------------------------------------
+def test_tile_reset_reaches_units_one_cycle_after_the_pin():
+    driver = TileDriver(idle=1000)
+    driver.manual(1200, 2000, 2800)
+    driver.run(10)
+
+    # rst_n low in cycles a to r - 1, a runt in every cycle from a - 8
+    reset_low = driver.cycle + 8
+    driver.feed(pulse(1000, 2500, 2, 4) * 30)
+    outputs = {}
+    while driver.cycle < reset_low + 20:
+        driver.reset_n = 0 if reset_low <= driver.cycle < reset_low + 3 else 1
+        cycle = driver.cycle
+        outputs[cycle] = driver.step()
+    reset_high = reset_low + 3
+    marked = sorted({event.sample // 10 for event in driver.events})
+    assert reset_low - 6 in marked
+    assert not [cycle for cycle in marked if reset_low - 5 <= cycle < reset_high]
+    assert all(output.event_valid == (0,) * 10 for cycle, output in outputs.items()
+               if reset_low + 2 <= cycle <= reset_high + 6)
+
+
+def test_first_request_after_reset_is_taken_in_the_second_cycle():
+    driver = TileDriver()
+    driver.run(5)
+    reset_low = driver.cycle + 2
+    reset_high = reset_low + 4
+    acks = []
+    requests = {reset_low - 2, reset_low - 1, reset_high, reset_high + 1}
+    while driver.cycle < reset_high + 10:
+        driver.reset_n = 0 if reset_low <= driver.cycle < reset_high else 1
+        cycle = driver.cycle
+        request = Request(False, TileAddress.WINDOW) if cycle in requests else None
+        if driver.step(request).cfg_ack:
+            acks.append(cycle)
+    assert acks == [reset_low + 1, reset_high + 4]
