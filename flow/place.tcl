@@ -77,7 +77,7 @@ estimate_parasitics -placement
 # Setup repair at SS; SLVT swaps are allowed here only
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

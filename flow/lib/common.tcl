@@ -13,6 +13,12 @@
 # block alone.
 set hold_margin 20
 
+# Setup is repaired 20 ps beyond zero. The tile's second pass read -6.7 ps
+# after repair at global route and -18.2 ps after detailed route and
+# extraction (run 44), and the top's worst path ended at +4.4 ps in sign-off
+# (run 51), inside the run-to-run spread of about 3 ps.
+set setup_margin 20
+
 proc read_kit_lefs {flavours} {
     read_lef $::kit_tech_lef
     foreach flavour $flavours {
