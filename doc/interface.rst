@@ -90,8 +90,9 @@ The register port is a four-phase handshake on ``reg_clk``:
 ``reg_rdata`` is 0 whenever ``reg_ack`` is low. Every address answers. An
 address that holds no register reads 0 and ignores writes. A request raised
 while the ``clk`` domain is in reset waits without an acknowledge and is served
-after that reset ends. A request raised while the ``reg_clk`` domain is in reset
-is served after that reset ends (section 4).
+after that reset ends. A request that is still raised when a reset of the
+``reg_clk`` domain ends, whether raised before or during it, is served after
+that reset, and a request dropped during it is not (section 4).
 
 2. Tile ports
 =============
@@ -165,6 +166,11 @@ just before the reset is undone by it. The first request taken after a reset is
 one in cycle r + 1, the second cycle with ``rst_n`` high. It is acknowledged in
 cycle r + 4, and a read then returns the register's reset value.
 
+The threshold sets in flight are reset too, so the samples of input cycles r to
+r + 4 are classified with events disabled and sorted into the histograms by mid
+2048. After a reset the tile is in automatic mode, and no event is marked until
+the tracker locks, or until an apply with ``CONTROL.manual`` set.
+
 2.4 Event types
 ---------------
 
@@ -216,9 +222,12 @@ Addr    Name             Access Fields                                   Reset
 0x02    STATUS           RO     [0] top_valid, [1] base_valid,           0
                                 [2] events_enabled, [3] manual_applied,
                                 [5:4] lock state (specification 4.3)
-0x03    WINDOW           RW     [11:0] offset, [19:16] shift             offset 0, shift 7
-0x04    MIN_COUNT        RW     [15:0] minimum count for a level         64
-0x05    DECAY            RW     [23:0] decay interval in cycles, 0 off   65536
+0x03    WINDOW           RW     [11:0] offset, [19:16] shift. A write    offset 0, shift 7
+                                clears the histograms (3.4)
+0x04    MIN_COUNT        RW     [15:0] minimum count for a level, at     64
+                                least 1
+0x05    DECAY            RW     [23:0] decay interval in cycles, 0 off,  65536
+                                else at least 7 (specification 4.3)
 0x06    MIN_SWING        RW     [11:0] minimum span to re-centre mid     256
 0x07    FILTER           RW     [3:0] level filter shift k               4
 0x08    DWELL            RW     [11:0] dwell limit in samples, 0 off     0
@@ -238,9 +247,9 @@ Addr    Name             Access Fields                                   Reset
 0x17    RUN_LIMIT        shadow [7:0] minimum UI, [15:8] maximum UI      0, 0
 0x20    TOP_LEVEL        RO     [11:0] filtered top level                0
 0x21    BASE_LEVEL       RO     [11:0] filtered base level               0
-0x22    THRESHOLD_LOW    RO     [11:0] low threshold in use              see 4.3
+0x22    THRESHOLD_LOW    RO     [11:0] low threshold in use              2048
 0x23    THRESHOLD_MID    RO     [11:0] mid threshold in use              2048
-0x24    THRESHOLD_HIGH   RO     [11:0] high threshold in use             see 4.3
+0x24    THRESHOLD_HIGH   RO     [11:0] high threshold in use             2048
 0x25    HALVINGS         RO     [15:0] halving count                     0
 0x40+b  ABOVE_BIN        RO     [15:0] count of bin b, [31:16] halvings  0
 0x80+b  BELOW_BIN        RO     [15:0] count of bin b, [31:16] halvings  0
@@ -248,7 +257,11 @@ Addr    Name             Access Fields                                   Reset
 
 Bins exist for b from 0 to ``BINS`` - 1, and ``BINS`` is 24 (specification,
 section 9.1). At the reset value of ``WINDOW`` the bins are 128 codes wide and
-span codes 0 to 3071, and the last bin also counts every higher code. Addresses 0x40 + ``BINS`` to 0x7F and
+span codes 0 to 3071, and the last bin also counts every higher code. Shifts 3
+to 9 are usable (specification, section 4.3). ``STATUS.events_enabled`` is the
+event enable of the threshold set formed in the cycle that the read returns,
+and ``THRESHOLD_LOW`` to ``THRESHOLD_HIGH`` return the set that the comparisons
+use in that cycle. Addresses 0x40 + ``BINS`` to 0x7F and
 0x80 + ``BINS`` to 0xFF read 0. A limit of 0 UI in ``WIDTH_LIMIT`` or
 ``RUN_LIMIT`` means that bound is not tested.
 
@@ -276,10 +289,15 @@ rises.
 3.4 Commands
 ------------
 
-``COMMAND.clear`` empties both histograms of the tile, sets the halving count to
-0, clears both level-valid flags and returns the lock state to acquiring. ``COMMAND.apply`` copies every shadow
-register to the active set at once. Both may be written in one access, and both
-read as 0.
+``COMMAND.clear`` in cycle m starts a clear of eight edges, m + 1 to m + 8, at
+each of which both histograms of the tile are emptied, the halving count is set
+to 0 and both level-valid flags are cleared. In automatic mode it loads the
+starting mid with the mid in use, so the levels form again from samples sorted
+as before. It returns the lock state to acquiring, except during a re-centring,
+which lasts until the restarted clear ends (specification 4.3). A write to
+``WINDOW`` acts as ``COMMAND.clear`` in the same cycle. ``COMMAND.apply`` copies
+every shadow register to the active set at once. Both may be written in one
+access, and both read as 0.
 
 4. Where requests meet
 ======================
@@ -300,24 +318,31 @@ bin read during a clear                      returns 0 and halving count 0 if th
 freeze set by a write in cycle m             bins hold the samples of input cycles up to m - 2;
                                              no halving or clear by decay while frozen
 clear while frozen                           clears; the histograms stay frozen and empty
-clear requested in cycle m                   bins count only samples of input cycles m - 1 and later
+clear requested in cycle m                   bins count only samples of input cycles m + 6 and later
+``WINDOW`` written in cycle m                acts as a clear in cycle m. Samples of input cycles up
+                                             to m are binned with the old window, and every one of
+                                             them is dropped
+clear during a re-centring                   the clear restarts, and the state stays re-centring
+                                             until its eighth edge, then becomes acquiring
 bin read after a reset of one cycle          returns only the samples of input cycles after the reset:
                                              the hits in flight at the reset are dropped (section 4.2
                                              of the specification)
 apply in cycle m                             all shadow values become active together from cycle m + 2,
-                                             the unit-interval limits converted from them from cycle
-                                             m + 7; thresholds follow as the specification's section
-                                             4.3 gives
+                                             and the unit-interval limits converted from them test
+                                             events from cycle m + 7, those of input cycle m + 2 on.
+                                             Thresholds follow as the specification's section 4.3
+                                             gives
 shadow write and apply in the same access    impossible: they are different addresses
 write to a shadow register after apply       changes only the shadow; the active set holds
 top register write while a record is sent    the record in flight is unchanged; the write applies to
                                              samples at S2 or S3 from the cycle after it takes effect
 request while the ``clk`` domain is in reset waits without ``reg_ack``; served after the reset ends
-request while the ``reg_clk`` domain resets  the request is abandoned: ``reg_ack`` is 0 during the
-                                             reset, a write already passed to the ``clk`` side is
-                                             completed there, and a new request is served once the
-                                             bridge leaves reset and its synchronized acknowledge is
-                                             low
+request while the ``reg_clk`` domain resets  ``reg_ack`` is 0 during the reset, and a write already
+                                             passed to the ``clk`` side is completed there. A request
+                                             still raised when the reset ends is taken again once the
+                                             synchronized acknowledge is low and served, so such a
+                                             write takes effect twice. A request dropped during the
+                                             reset is not served
 access when ``rst_n`` rises                  waits until the bridge's ``clk`` side leaves reset, then
                                              is served; registers read their reset values
 access when ``reg_rst_n`` rises              waits until the bridge's ``reg_clk`` side leaves reset,

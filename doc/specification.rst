@@ -140,10 +140,14 @@ Register block        unit register    1                cycles a + 1 to r
 
 Every word still in the pipeline at edge a + 1, from input cycle a - 5 on, loses
 its valid bit there, and every hit of input cycle a - 1 or earlier that is not
-yet in the bins is dropped. Nothing from before a reset is therefore counted or
-marked after it, even after a reset of one cycle, and the samples of input
-cycle r are the first that are counted and classified. What the ports show
-meanwhile is given in the interface definition, section 2.3.
+yet in the bins is dropped. The threshold pipeline and the mode tree are reset
+with the tracker and the histograms (4.2, 4.3), so the samples of input cycles
+r to r + 4 are sorted by mid 2048 and classified with events disabled. Nothing
+from before a reset is therefore counted or marked after it, even after a
+reset of one cycle, and the samples of input cycle r are the first that are
+counted and classified. No event is marked after a reset until the tracker
+locks, or until an apply in manual mode. What the ports show meanwhile is given
+in the interface definition, section 2.3.
 
 In T2 each lane makes the six comparisons of the classifier, against the
 thresholds with their hysteresis:
@@ -169,12 +173,30 @@ The index has $clog2(``BINS``) bits, and no multiplier is needed for any
 accepted ``BINS``. Offset and shift come from register ``WINDOW``, so the bins
 can span a small signal. With shift s each bin is 2\ :sup:`s` codes wide, and a
 level is reported at its bin's centre, so the level error is at most
-2\ :sup:`s-1` codes. With ``BINS`` 24 and shift 5 the window spans 768 codes and
-the level error is at most 16 codes, which suits a swing of 386 codes between
-2047 and 2433. At the reset value of ``WINDOW`` (offset 0,
-shift 7) the bins span codes 0 to 3071, so a signal whose top lies above 3071
-needs a wider or shifted window before its top level is exact. The smallest
-swing at which events can be enabled grows with the bin width (section 4.3).
+2\ :sup:`s-1` codes. At the reset value of ``WINDOW`` (offset 0, shift 7) the
+bins span codes 0 to 3071, so a signal whose top lies above 3071 needs a wider
+or shifted window before its top level is exact. The smallest swing at which
+events can be enabled grows with the bin width, and shifts 3 to 9 are usable
+(section 4.3). A write to ``WINDOW`` clears both histograms, because counts
+binned with one window read as wrong levels in another (4.3).
+
+With ``BINS`` 24 and shift 5 the window spans 768 codes and the level error is
+at most 16 codes, which suits a swing of 386 codes between 2047 and 2433. The
+level error moves the thresholds, and with them the smallest runt that is
+marked. A runt_high is marked when its peak passes low + hysteresis_low, so
+from a true base L\ :sub:`B` it must rise at least
+(B - L\ :sub:`B`) + ((S · fraction_low) >> 8) + hysteresis_low + 1 codes, where
+B - L\ :sub:`B` is the level error. A runt_low must fall
+(T\ :sub:`true` - T) + (S - ((S · fraction_high) >> 8)) + hysteresis_high + 1
+codes below the true top, by the same reasoning. For these two levels at the
+reset fractions the smallest marked runt_high is 35 to 64 codes high (9% to
+17% of the swing) and the smallest runt_low 34 to 63 codes deep, depending on
+the offset (model test ``test_t12_smallest_marked_runt_by_offset``). The
+offset should place the level that matters at a bin centre, at
+an offset equal to L - 2\ :sup:`s-1` modulo 2\ :sup:`s`. Offset 1999 places both levels
+within two codes of a centre, and the smallest marked runts are then 48 and
+50 codes. Where the offset cannot be chosen, fraction_low and fraction_high are
+set for the wanted runt depth with a level error of half a bin.
 
 4.2 Histograms
 --------------
@@ -191,9 +213,8 @@ after a reset of one cycle.
 
 The bins change as follows at each edge, in this priority:
 
-1. Reset (4.1), or a clear (``COMMAND.clear``, or an edge of a re-centring of
-   mid, 4.3): every bin of both histograms becomes 0, and so does the halving
-   count.
+1. Reset (4.1), or an edge of a clear (4.3): every bin of both histograms
+   becomes 0, and so does the halving count.
 2. Freeze (``CONTROL.freeze``): every bin holds. Halving is suppressed.
 3. Halving: every bin of both histograms becomes (bin >> 1) + hits, and the
    halving count increments, wrapping at 16 bits.
@@ -208,25 +229,41 @@ a readback that straddles a halving and rescale the counts read before it by
 two per halving.
 
 A pipelined compare tree finds each histogram's largest bin, its *mode*. Ties
-go to the lower bin. The histogram *gives a level* in a cycle when the mode's
-count is at least ``MIN_COUNT``, and the level is the centre code of the mode
-bin, offset + mode · 2\ :sup:`shift` + 2\ :sup:`shift-1`, limited to 4095. The
-above histogram gives the top level and the below histogram the base level.
+go to the lower bin. Each stage of the tree takes four entries and is
+registered, so at every accepted ``BINS`` the tree has three stages, and the
+mode that the tracker sees in cycle c is that of the bins in cycle c - 3.
+Every rule of section 4.3 uses the mode seen in its cycle. The tree is reset
+with the histograms, so it shows no mode from before a reset. Its latency must
+stay at or below seven cycles, so that the tracker sees no mode from before a
+clear of eight edges once the clear has ended. The histogram *gives a level*
+in a cycle when the mode's count is at least ``MIN_COUNT``, and the level is
+the centre code of the mode bin, offset + mode · 2\ :sup:`shift` +
+2\ :sup:`shift-1`, with 2\ :sup:`shift-1` taken as 0 at shift 0, limited to
+4095. The above histogram gives the top level and the below histogram the base
+level.
 
 4.3 Level tracker
 -----------------
 
 The tracker filters the two levels, sets the three thresholds from them and
 decides, with a state machine of four states, when events are enabled. It also
-re-centres mid when one side stays empty.
+re-centres mid when one side stays empty, and sorts the samples again when the
+mid formed from the levels has moved away from the mid that sorted them.
 
 **Filter.** Each level has a filter register f of 16 bits holding the level
 times 16. In a cycle in which its histogram gives a level L, f becomes 16 · L if
-the level is not yet valid, and f + ((16 · L - f) >>> k) otherwise, where k is
-``FILTER`` and >>> is an arithmetic shift. The level is then valid. In a cycle
-in which the histogram gives no level, f and the valid flag hold, so the tracker
-holds the last level. The filtered level is f >> 4. The valid flags are cleared
-only by reset, ``COMMAND.clear`` and a re-centring.
+the level is not yet valid, and otherwise moves towards 16 · L by
+(16 · L - f) / 2\ :sup:`k` rounded away from zero, where k is ``FILTER``:
+
+* f + ((16 · L - f) >>> k) when 16 · L < f, with >>> an arithmetic shift;
+* f + ((16 · L - f + 2\ :sup:`k` - 1) >> k) when 16 · L > f.
+
+The level is then valid. Because every step is at least one unit, f reaches
+16 · L exactly from either side, and the filtered level f >> 4 settles on L
+(at most 4095). A plain shift would stop 15 units short of a level approached
+from below at k = 4, one code low. In a cycle in which the histogram gives no
+level, f and the valid flag hold, so the tracker holds the last level. The
+valid flags are cleared by reset and at every edge of a clear.
 
 **Thresholds in automatic mode.** With both levels valid, let B be the base
 level, T the top level and S = max(T - B, 0) the swing. Then
@@ -235,9 +272,30 @@ level, T the top level and S = max(T - B, 0) the swing. Then
 * mid = B + ((S · fraction_mid) >> 8),
 * high = B + ((S · fraction_high) >> 8).
 
-Until both levels have been valid, low, mid and high all equal the starting mid,
-which is 2048 after reset and the re-centred value after a re-centring. A
-clear leaves the starting mid as it is.
+Until both levels are valid, low, mid and high all equal the starting mid. The
+starting mid is 2048 after reset. A re-centring loads it with the re-centred
+value. ``COMMAND.clear`` and a write to ``WINDOW`` in automatic mode, a loss of
+lock and a sorting load it with the mid of the threshold set formed in the
+cycle whose edge starts their clear (the *mid in use*), which is the starting
+mid itself unless both levels are valid. Samples therefore go on being sorted
+by the mid in use when the levels are cleared.
+
+**Clears.** A clear lasts eight edges. A clear that starts at edge e empties
+both histograms and sets the halving count to 0 at edges e to e + 7 (4.2),
+clears both level-valid flags at the same edges, and lets no filter take a
+level there. The first hits kept are those of input cycle e + 5. The eight
+edges outlast the mode tree (three cycles, 4.2), so the tracker sees no mode
+from before the clear, and they outlast the threshold pipeline, so every hit
+kept was sorted by a mid formed after the clear started. A clear starts at the
+following edges:
+
+* edge m + 1, for ``COMMAND.clear`` or a write to ``WINDOW`` in cycle m. The
+  hits of input cycles up to m are binned with the old window and arrive at
+  edges up to m + 3, inside the clear;
+* the edge of a loss of lock, a sorting or a re-centring (rules 2, 4 and 5
+  below).
+
+A clear that starts while another runs restarts the count of eight edges.
 
 **Lock condition.** In every cycle the tracker evaluates the lock condition.
 With s the shift of ``WINDOW``, it holds when all of the following hold:
@@ -251,19 +309,21 @@ With s the shift of ``WINDOW``, it holds when all of the following hold:
   fractions, and 2\ :sup:`s-1` taken as 0 at s = 0.
 
 A histogram is *quiet* in cycle c when none of the W edges before cycle c
-brought a hit to its mode bin or to a bin next to it, where W is
-``LOCK_WINDOW``, or 1 when ``LOCK_WINDOW`` is 0. The hits of input cycle n
-arrive at edge n + 3 and are compared with the mode of cycle n + 3. They count
-during freeze as well, although the bins do not add them then.
+brought a hit to its mode bin, where W is ``LOCK_WINDOW``, or 1 when
+``LOCK_WINDOW`` is 0. The hits of input cycle n arrive at edge n + 3 and are
+compared with the mode that the tracker sees in cycle n + 3. They count during
+freeze as well, although the bins do not add them then. Hits in a bin next to
+the mode do not count, because a level that moves into the next bin keeps its
+old mode for many halvings while the new bin fills, and lock must be lost then.
 
 The margin condition keeps low and high further from the levels than half a bin
 plus their hysteresis, because a true level can lie half a bin from the bin
-centre that the tracker reads. It also holds events off while a fresh histogram still carries
-samples sorted by the starting mid, because the two halves of a level that lies
-near that mid read as a swing of about one bin. It sets the smallest swing T - B
-at which events can be enabled, which the next table gives for the reset
-fractions and hysteresis. A signal is sure to meet it when its true swing
-exceeds the figure by one bin.
+centre that the tracker reads. It also holds events off while a fresh histogram
+still carries samples sorted by the starting mid, because the two halves of a
+level that lies near that mid read as a swing of about one bin. It sets the
+smallest swing T - B at which events can be enabled, which the next table
+gives for the reset fractions and hysteresis. A signal is sure to meet it when
+its true swing exceeds the figure by one bin.
 
 ===== ========= ==============
 Shift Bin width Smallest swing
@@ -274,129 +334,210 @@ Shift Bin width Smallest swing
 6     64        404
 7     128       719
 8     256       1349
+9     512       2610
 ===== ========= ==============
 
 **States.** The state is shown in ``STATUS[5:4]``, with the codes of the
 following table.
 
-=========== ==== ====== =======================================================
-State       Code Events Entered
-=========== ==== ====== =======================================================
-acquiring   0    off    at reset, on a clear, in manual mode, after re-centring
-locked      1    on     after a full window of the lock condition
-holding     2    off    from locked, when the lock condition fails
-re-centring 3    off    at a tick that re-centres mid, for seven cycles
-=========== ==== ====== =======================================================
+=========== ==== ========================= =========================================
+State       Code Events                    Entered
+=========== ==== ========================= =========================================
+acquiring   0    off                       at reset, on ``COMMAND.clear`` or a write
+                                           to ``WINDOW``, in manual mode, after a
+                                           re-centring
+locked      1    on while the lock         after a full window of the lock condition
+                 condition holds
+holding     2    off                       from locked, when the lock condition fails
+re-centring 3    off                       from a tick that re-centres mid until its
+                                           clear ends
+=========== ==== ========================= =========================================
 
-In every state but re-centring the filters run and the thresholds follow the
-levels as described above. Holding differs from acquiring only in how it is
-entered, so ``STATUS`` tells a lost lock from one not yet found.
-The state changes at the edge that ends cycle c by the first of these rules
-that applies:
+In acquiring, locked and holding the filters run and the thresholds follow the
+levels as described above, except at the edges of a clear. Holding differs
+from acquiring only in how it is entered, so ``STATUS`` tells a lost lock from
+one not yet found. The state changes at the edge that ends cycle c by the first
+of these rules that applies:
 
-1. Reset gives acquiring.
-2. A tick that re-centres mid (below) gives re-centring. The state stays
-   re-centring for the next seven cycles, whatever else happens, and then
-   becomes acquiring.
-3. ``COMMAND.clear``, or ``CONTROL.manual`` set, gives acquiring.
-4. In acquiring or holding, if the lock condition has held in cycle c and in
-   each of the W - 1 cycles before it, all since the state was last set by
-   rules 1 to 3, the state becomes locked.
-5. In locked, if the lock condition fails in cycle c, the state becomes
-   holding.
+1. Reset gives acquiring. It also ends a re-centring and a clear.
+2. A tick that re-centres mid (below) gives re-centring and starts a clear. The
+   state stays re-centring until that clear has run its eight edges, also when
+   rule 3 restarts it, and becomes acquiring at the last of them.
+3. ``COMMAND.clear`` or a write to ``WINDOW`` starts a clear and gives
+   acquiring, except in re-centring, which continues. ``CONTROL.manual`` set
+   gives acquiring.
+4. In locked, if the lock condition fails in cycle c, the state becomes holding
+   and a clear starts (loss of lock). The starting mid is loaded with the mid
+   in use.
+5. In acquiring or holding, if both levels are valid and the mid in use
+   differs from the starting mid by more than 2\ :sup:`s` codes (one bin), the
+   starting mid is loaded with the mid in use and a clear starts (a sorting).
+   The state does not change, so a sorting in holding still shows a lost lock.
+   A sorting follows at most one other sorting: after two, the next waits for a
+   tick, for lock, or for a clear by rules 2 to 4.
+6. In acquiring or holding, if the lock condition has held in cycle c and in
+   each of the W - 1 cycles before it, all after the last clear started and
+   after the last cycle in manual mode, the state becomes locked.
 
-**Event enable.** In automatic mode events are enabled exactly while the state
-is locked. In manual mode events are enabled once an apply has been made with
-manual mode set (``STATUS.manual_applied``), whatever the histograms show. That
-flag is set by an apply made while ``CONTROL.manual`` is 1, and cleared by reset
-and whenever ``CONTROL.manual`` is 0. While events are disabled, the zone state
-is held unknown (4.4), so no event is marked and the first sample outside the
-band after enabling sets the zone without an event.
+A sorting stops counts sorted by an old mid from leaving a tail of one level
+as a mode. A base idling at the starting mid (2050 at 2048) splits into bins 15
+and 16, and when a line to 3008 starts, bin 15 stays the base mode while the
+top moves, so lock would follow at a base of 1984 with the true base 66 codes
+above it. Sorting moves the starting mid to 2191 while the top level walks up,
+and again to 2560 once the top is found, after which the levels read 2112 and
+3008 (model test ``test_t2_idle_base_at_start_mid_sorts_again_before_lock``).
+On a line of two levels a sorting lands between them once the levels formed
+before it lie on both sides, and the levels formed next give the same mid
+within a bin, so no third sorting follows. On a line of more levels held
+equally long, the modes tie between levels and each sorting can form a new
+mid. The limit of two sortings in a row stops that from repeating at the rate
+of the clears (model test
+``test_t2_lines_of_four_levels_sort_at_most_twice_in_a_row``).
+
+**Event enable.** In automatic mode the threshold set formed in cycle c enables
+events when the state is locked and the lock condition holds in cycle c, so a
+condition that fails disables events from the same set, a cycle before the
+state leaves locked. In manual mode events are enabled once an apply has been
+made with manual mode set (``STATUS.manual_applied``), whatever the histograms
+show. That flag is set by an apply made while ``CONTROL.manual`` is 1, and
+cleared by reset and whenever ``CONTROL.manual`` is 0. ``STATUS.events_enabled``
+shows the enable of the set formed in the cycle that a read returns. While
+events are disabled, the zone state is held unknown (4.4), so no event is
+marked and the first sample outside the band after enabling sets the zone
+without an event.
 
 **Threshold set.** The thresholds, their hysteresis and the event enable that
 the tracker forms from its state and the active registers of cycle c make up one
 threshold set. The set passes through the threshold pipeline as one word and is
 used for the samples of input cycle c + 4 and for no others. The T2
 comparisons of those samples use its bounds, and its enable is registered with
-them in T2 and T3 and acts on the zone loop in T4. A change of state at edge e therefore acts
-from input cycle e + 5, and no sample is classified with the enable of one set
-and the thresholds or hysteresis of another.
+them in T2 and T3 and acts on the zone loop in T4. A lock entered at edge e
+therefore enables events from input cycle e + 5, a lock condition that fails in
+cycle c disables them from input cycle c + 4, and no sample is classified with
+the enable of one set and the thresholds or hysteresis of another. The
+threshold pipeline is reset with the tracker, every word in it becoming the
+reset set: enable 0, low, mid and high 2048, and hysteresis 8, 8 and 8.
 
 **Shadow registers and apply.** ``FRACTION``, ``HYSTERESIS``, ``MANUAL_*``,
 ``UNIT_INTERVAL``, ``WIDTH_LIMIT`` and ``RUN_LIMIT`` are written to shadow
 registers. ``COMMAND.apply`` in cycle m copies them all to the active set, which
 holds them from cycle m + 2. The thresholds, hysteresis and enable that follow
-act from input cycle m + 6 in both modes, and the limits converted to samples
-from cycle m + 7.
+act from input cycle m + 6 in both modes. The limits converted to samples are
+used by the T6 tests from cycle m + 7, which test the events of input cycle
+m + 2, so the events of input cycles m + 2 to m + 5 are classified with the old
+thresholds and tested against the new limits. An apply whose fractions or
+hysteresis break the margin condition disables events from input cycle m + 6,
+because the condition fails in cycle m + 2.
 
 **Manual mode.** With ``CONTROL.manual`` set, low, mid and high are the applied
 values of ``MANUAL_LOW``, ``MANUAL_MID`` and ``MANUAL_HIGH``. The histograms and
 the tracker run on, sorting by the manual mid, and the state stays acquiring.
+No sorting or re-centring is made, and a clear leaves the starting mid as it
+is.
 
 **Decay tick.** A timer counts ``clk`` cycles while the histograms are not frozen.
 When the count reaches ``DECAY`` it raises a decay tick and restarts from 0, so
 ticks come every ``DECAY`` cycles. ``DECAY`` = 0 gives no tick. A write to
 ``DECAY`` does not restart the count, so a value below the count gives a tick in
 the next cycle, and neither a clear nor a re-centring restarts it. At each tick both
-histograms halve, unless the same tick re-centres mid.
+histograms halve, unless a clear is running or starts at the same edge.
 
 **Re-centring of mid.** For each histogram the tracker counts the hits it has
-received since the last tick, saturating at ``MIN_COUNT``. At a tick a
-histogram is *starved* when it received fewer than ``MIN_COUNT`` hits in the
-whole interval, or when it gives no level in the cycle of the tick. At a tick in
-automatic mode, outside re-centring, if exactly one histogram is starved, the
-other histogram's occupied bins are examined. A bin is occupied when its count
-is at least ``MIN_COUNT`` and at least 1/16 of that histogram's mode count. If
-the centres of the lowest and the highest occupied bin lie at least
-``MIN_SWING`` codes apart, mid moves to the mean of those two centres (rounded
-down), both level-valid flags are cleared and the state becomes re-centring.
-Otherwise nothing moves: the levels and all three thresholds hold. The
-histograms are cleared at the edge e that re-centres and at the seven edges
-after it, so the first hits kept are those of input cycle e + 5, the first that
-the new mid sorts.
+received since the last tick, saturating at ``MIN_COUNT``. The counts go on
+during freeze, while the timer stops. At a tick a histogram is *starved* when
+it received fewer than ``MIN_COUNT`` hits in the whole interval, or when it
+gives no level in the cycle of the tick. At a tick in automatic mode, outside a
+clear, if exactly one histogram is starved, the other histogram's occupied bins
+are examined. A bin is occupied when its count is at least ``MIN_COUNT`` and at
+least 1/16 of that histogram's mode count as the tracker sees it in the cycle
+of the tick. Mid is re-centred when both of the following hold:
+
+* the occupied bins form at least two groups, with at least one bin that is
+  not occupied between two of them;
+* the centres of the lowest and the highest occupied bin lie at least
+  ``MIN_SWING`` codes apart.
+
+Mid then moves to the mean of those two centres (rounded down), and rule 2
+applies. Otherwise nothing moves. The first hits kept after the clear of a
+re-centring at edge e are those of input cycle e + 5, the first that the new
+mid sorts.
 
 Starvation is judged by hits and by the level, for three reasons. A few stray
 samples per interval must not stop the re-centring, a histogram that stops
 receiving hits after a step of the levels keeps a stale mode for many halvings,
 which must not hold mid, and stray hits that never build a level must not hold
 it either. Clearing on re-centring stops counts sorted by the old mid from
-collapsing the swing, and the minimum span stops an idle line from pulling mid
-onto its base level. The floor of 1/16 of the mode lets a level that the signal
-holds for a tenth of the time count as occupied. Bins that only the edges of a
-signal cross lie between its two levels, so they never widen the span.
+collapsing the swing. The minimum span and the gap stop an idle line from
+pulling mid onto its level: a noisy idle level (960 with noise of 50 codes
+rms) occupies bins 6, 7 and 8, which span 256 codes but form one group. The
+floor of 1/16 of the mode lets a level that the signal holds for a tenth of the
+time count as occupied. Bins that only the edges of a signal cross lie between
+its two levels, so they never widen the span.
 
 **Loss of lock.** Lock is judged over the lock window rather than at a decay
 tick, because a tick comes only every ``DECAY`` cycles and would leave that long
 for false events after a step. The window has a register of its own because it
 is set by the longest run of like bits on the line, not by how fast the levels
-drift. A line must bring a hit near each level in every window, so the reset
-value of 32 cycles accepts runs of like bits up to about 300 samples long
+drift. A line must bring a hit to each level's mode bin in every window, so the
+reset value of 32 cycles accepts runs of like bits up to about 300 samples long
 (PRBS31 at up to 9 samples per UI).
 
 After a step of the levels the histogram whose level has gone becomes quiet. If
-n is the last input cycle with a sample in or next to that level's mode bin,
-the state leaves locked at edge n + W + 4 at the latest, and events are off
-from input cycle n + W + 9. Samples before that are classified against the old
-thresholds, and dips towards the new levels that stay inside the band are
-marked as runts. After the step of the levels from (1000, 3000) to (2200, 2800)
-at ``DECAY`` 1024 the state is holding from 36 cycles after the step, and 11
-runts are marked before (model test ``test_dr2_level_step_gives_no_false_runt``,
-a listed miss).
+n is the last input cycle with a sample in that level's mode bin, the lock
+condition fails in cycle n + W + 4 at the latest, events are off from input
+cycle n + W + 8, and the state is holding from cycle n + W + 5. Samples before
+that are classified against the old thresholds, and dips towards the new
+levels that stay inside the band are marked as runts. After the step of the
+levels from (1000, 3000) to (2200, 2800) at ``DECAY`` 1024, on a PRBS7 line at
+4 samples per UI with edges of 0.3 UI and noise of 8 codes rms, the state is
+holding from 36 cycles after the step and 11 runt_low are marked before, in
+input cycles 7 to 37 after it (model test
+``test_dr2_level_step_gives_no_false_runt``, a listed miss). Each of them is a
+dip from a top that noise has carried above high + hysteresis_high (2808), so
+the same step without noise marks none.
 
-The levels lock again once the lock condition has held for a window. When the
-new levels lie on one side of mid, mid is re-centred at the second tick after
-the step at the latest, and lock follows after the eight clears, the
-``MIN_COUNT`` hits that each histogram needs to give a level and one window.
-The new swing must also meet the smallest swing above. The step above, with a
-swing of 600 codes, stays in acquiring at the reset fractions. With fractions
-of 64, 128 and 192 it locks again 1,165 cycles after the step (model test
-``test_dr2_level_step_locks_again_after_recentring``).
+The loss of lock clears the histograms, so the levels form again from fresh
+counts sorted by the mid in use. When both new levels lie on one side of it,
+the first tick after the new level has formed re-centres mid, and lock follows
+after the eight clears, the ``MIN_COUNT`` hits that each histogram needs to
+give a level and one window. The new swing must also meet the smallest swing
+above. The step above, with a swing of 600 codes, stays in acquiring at the
+reset fractions. With fractions of 64, 128 and 192 and the same line it is
+re-centring from 84 cycles after the step and locks again at 144 (model test
+``test_dr2_level_step_locks_again_after_recentring``). The tick can come up to
+``DECAY`` cycles later than it did there.
 
-On an idle line one histogram becomes quiet, so the state goes to holding and
-events are off. The thresholds stay as they were, because a re-centring needs
-occupied bins that span ``MIN_SWING``. When the line resumes at its levels the
-tracker locks again after one window. Rare pulses on an idle line are caught in
-manual mode only.
+A level that moves into the next bin leaves its old mode bin quiet, so lock is
+lost even while the old mode still holds the larger count. With the top at 2600
+and the base stepping from 1700 to 1830 (bin 13 to bin 14), lock is lost 36
+cycles after the step and found again at 94, with the base read at 1856. As
+after any step, the dips before events are off are marked, 24 runt_low in
+input cycles 2 to 38 after the step on a PRBS7 line with noise of 4 codes rms
+(model test ``test_t1_base_into_next_bin_loses_lock_and_relocks``). A base that drifts
+from 1000 to 2150 in 10,000 cycles under a top at 3008 loses lock at each bin
+it enters, for 58 to 62 cycles each time, and no runt is marked (model test
+``test_t1_slow_drift_marks_no_runt``).
+
+**Idle line.** On an idle line one histogram becomes quiet, so lock is lost,
+events are off and the histograms are cleared. Only the idle level forms
+again, and the thresholds equal the mid in use, because a re-centring needs two
+groups of occupied bins spanning ``MIN_SWING``. When a line idling at its base
+(960, with its top at 3008) resumes, the top forms and lock follows 60 cycles
+later (model test ``test_idle_line_keeps_mid_and_holds_events_off``). A line
+that idles at a level between its own (2000) has that level formed in place of
+the top. When it resumes, the base forms, a sorting moves the starting mid to
+1472, the top forms in the fresh counts, a second sorting moves the starting
+mid back to 1984, and lock follows 110 cycles after the line resumes (model
+test ``test_t3_idle_at_a_third_level_locks_again_after_sorting``). Rare pulses
+on an idle line are caught in manual mode only.
+
+**Usable settings.** With ``BINS`` 24 and the reset fractions and hysteresis,
+shifts 3 to 9 can lock. Below shift 3 the smallest swing exceeds the span of
+the 24 bins, and above shift 9 it exceeds the code range. A level that gives h
+hits a cycle keeps h · ``DECAY`` counts just after a halving, so ``DECAY`` must
+be 0 or at least ``MIN_COUNT`` / h: at least 7 at the reset ``MIN_COUNT`` for an
+idle level, and 13 for a level held half the time. ``MIN_COUNT`` must be at
+least 1, because at 0 an empty histogram gives a level.
 
 4.4 Transition classifier
 -------------------------
@@ -591,7 +732,8 @@ flight then are discarded.
 A reset of ``clk`` alone clears every ``clk`` register that holds state: the
 histograms, tracker, zone and mid-side states, counters, valid bits, the
 configuration registers of tiles and top, the timestamp and the bridge's ``clk``
-side. Datapath pipeline registers are not reset, because their valid bits are.
+side. Datapath pipeline registers are not reset, because their valid bits are,
+except the tile's threshold pipeline and mode tree (section 4.1).
 ``trig_valid`` is 0 from cycle a + 3 until the first record after the reset,
 because the S4 registers are cleared from the synchronizer's output, one cycle
 ahead of the distribution register. A
@@ -603,9 +745,14 @@ served afterwards, and the registers then read their reset values.
 
 ``reg_rst_n`` passes a two-flop synchronizer in the ``reg_clk`` domain and resets
 the bridge's ``reg_clk`` side. ``reg_ack`` is 0 during that reset. Trigger records
-and configuration are unaffected. An access in flight is abandoned, and a write
-that already reached the ``clk`` side completes there. After the reset the bridge
-serves a new request once its synchronized acknowledge is low.
+and configuration are unaffected. An access in flight when the reset begins is
+dropped by the ``reg_clk`` side, and a write that already reached the ``clk``
+side completes there. After the reset the bridge takes ``reg_req`` as a new
+request once its synchronized acknowledge is low. A request that the host
+still holds when the reset ends, whether raised before or during it, is
+therefore served then, and a write that had reached the ``clk`` side before the
+reset takes effect a second time. A request dropped before the reset ends is
+not served.
 
 6.3 Test mode
 -------------

@@ -5,7 +5,7 @@
 from collections import deque
 
 from .classifier import Classifier, Comparison
-from .histogram import Histograms, NEAR_FULL, bin_index
+from .histogram import Histograms, Mode, NEAR_FULL, bin_index
 from .qualifier import Limits, qualifies
 from .registers import TILE_RESET, TILE_SHADOW, TILE_WRITE_MASK, TileAddress, byte_field
 from .tracker import LevelTracker, reset_threshold_set
@@ -14,11 +14,15 @@ LANES = 10
 
 # The threshold set formed from the tracker and the active registers in cycle
 # c (thresholds, hysteresis and event enable) is used for the samples of input
-# cycle c + THRESHOLD_DELAY exactly, as the specification fixes it. An apply
-# in cycle m therefore acts from input cycle m + 6. A re-centring clears the
-# histograms at RECENTRE_CYCLES edges, until hits sorted by the new mid arrive.
+# cycle c + THRESHOLD_DELAY exactly, so an apply in cycle m acts from input
+# cycle m + 6. The tracker sees in cycle c the modes of the bins of cycle
+# c - MODE_DELAY. Every clear lasts CLEAR_EDGES edges, which outlasts the mode
+# tree and the sorting of samples by an old mid. Limits converted from an
+# apply are used from LIMIT_DELAY cycles after the active set.
 THRESHOLD_DELAY = 4
-RECENTRE_CYCLES = THRESHOLD_DELAY + 4
+MODE_DELAY = 3
+CLEAR_EDGES = THRESHOLD_DELAY + 4
+LIMIT_DELAY = 5
 
 BINS_ACCEPTED = range(24, 41)
 
@@ -111,9 +115,11 @@ class ChannelTile:
         self.settings = Settings(self.registers)
         self.active = ActiveSet({address: TILE_RESET[address] for address in TILE_SHADOW})
         self.histograms = Histograms(self.bins)
-        self.tracker = LevelTracker(RECENTRE_CYCLES)
+        self.tracker = LevelTracker(CLEAR_EDGES)
         self.classifier = Classifier()
         self.threshold_line = deque([reset_threshold_set()] * (THRESHOLD_DELAY + 2), THRESHOLD_DELAY + 2)
+        self.mode_line = deque([(Mode(0, 0), Mode(0, 0))] * (MODE_DELAY + 1), MODE_DELAY + 1)
+        self.limit_line = deque([self.active.limits] * (LIMIT_DELAY + 1), LIMIT_DELAY + 1)
 
         # Pipeline stages, None when not valid
         self.input_stage = None
@@ -146,11 +152,10 @@ class ChannelTile:
 
         settings = self.settings
 
-        # Thresholds of this cycle
-        current = self.tracker.threshold_set(settings.manual,
-                                             self.active.fractions,
-                                             self.active.hysteresis,
-                                             self.active.manual_levels)
+        # Lock condition and threshold set of this cycle
+        above_mode, below_mode = self.mode_line[0]
+        condition = self.tracker.lock_condition(above_mode, below_mode, settings, self.active)
+        current = self.tracker.threshold_set(settings, self.active, condition)
         self.threshold_line.append(current)
         thresholds = self.threshold_line[0]
 
@@ -169,18 +174,20 @@ class ChannelTile:
             clear = bool(write.data & 1)
             apply = bool(write.data & 2)
 
-        # Histograms and tracker. The mode tree is not pipelined here, so the
-        # tracker sees the bins of the same cycle. The specification bounds the
-        # path from the bins to the thresholds only, and this is its short end.
-        above_mode, below_mode = self.histograms.modes()
-        near_full = max(above_mode.count, below_mode.count) >= NEAR_FULL
+        # A new window clears the counts binned by the old one
+        if write is not None and write.address == TileAddress.WINDOW:
+            clear = True
+
+        # Histograms and tracker
+        near_full = max(max(self.histograms.above), max(self.histograms.below)) >= NEAR_FULL
         if self.hit_stage is None:
             above_hits, below_hits = {}, {}
         else:
             above_hits, below_hits = self.hit_stage
-        tick_halve, recentring = self.tracker.edge(self.histograms, above_mode, below_mode, settings, self.active,
-                                                   clear, apply, above_hits, below_hits)
-        self.histograms.edge(above_hits, below_hits, clear or recentring, settings.freeze, near_full or tick_halve)
+        tick, clearing = self.tracker.edge(self.histograms, above_mode, below_mode, settings, condition,
+                                           current.mid, clear, apply, above_hits, below_hits)
+        self.histograms.edge(above_hits, below_hits, clearing, settings.freeze, near_full or tick)
+        self.mode_line.append(self.histograms.modes())
 
         # Event pipeline, last stage first
         self.output = self.event_output(self.test_stage, self.response_stage)
@@ -209,6 +216,7 @@ class ChannelTile:
         self.request_stage = request
         if write is not None:
             self.commit(write, apply)
+        self.limit_line.append(self.active.limits)
         return output
 
     # ------------------------------------------------------------------------
@@ -223,7 +231,7 @@ class ChannelTile:
     def tested(self, marks, settings):
         if marks is None:
             return None
-        limits = self.active.limits
+        limits = self.limit_line[0]
         return [(qualifies(mark, settings.qualify, limits), mark) for mark in marks]
 
     @staticmethod
@@ -248,7 +256,7 @@ class ChannelTile:
             tracker = self.tracker
             return (int(tracker.top_valid)
                     | int(tracker.base_valid) << 1
-                    | int(tracker.events_enabled(self.settings.manual)) << 2
+                    | int(self.formed_set().enabled) << 2
                     | int(tracker.manual_applied) << 3
                     | tracker.state << 4)
         if address == TileAddress.TOP_LEVEL:
@@ -269,6 +277,11 @@ class ChannelTile:
         if TileAddress.BELOW_BIN <= address < TileAddress.BELOW_BIN + self.bins:
             return self.histograms.below[address - TileAddress.BELOW_BIN] | halvings
         return 0
+
+    def formed_set(self):
+        above_mode, below_mode = self.mode_line[0]
+        condition = self.tracker.lock_condition(above_mode, below_mode, self.settings, self.active)
+        return self.tracker.threshold_set(self.settings, self.active, condition)
 
     def commit(self, write, apply):
         mask = TILE_WRITE_MASK.get(write.address)

@@ -12,6 +12,9 @@ LOCKED     = 1
 HOLDING    = 2
 RECENTRING = 3
 
+# Sortings by the mid formed from the levels between two ticks
+MAX_SORTINGS = 2
+
 
 class ThresholdSet:
     __slots__ = ("low", "mid", "high",
@@ -43,13 +46,9 @@ def fraction_points(base, top, fractions):
     return tuple(base + ((swing * fraction) >> 8) for fraction in fractions)
 
 
-def near_mode(hits, mode_index):
-    return any(hits.get(index) for index in (mode_index - 1, mode_index, mode_index + 1))
-
-
 class LevelTracker:
-    def __init__(self, recentre_cycles):
-        self.recentre_cycles = recentre_cycles
+    def __init__(self, clear_edges):
+        self.clear_edges = clear_edges
         self.top_filter = 0
         self.base_filter = 0
         self.top_valid = False
@@ -63,7 +62,8 @@ class LevelTracker:
         self.lock_count = 0
         self.top_quiet = 0
         self.base_quiet = 0
-        self.recentre_left = 0
+        self.clear_left = 0
+        self.sortings = 0
 
     # Levels and thresholds
     def top_level(self):
@@ -72,24 +72,22 @@ class LevelTracker:
     def base_level(self):
         return self.base_filter >> 4
 
-    def events_enabled(self, manual):
-        if manual:
-            return self.manual_applied
-        return self.state == LOCKED
+    def clearing(self):
+        return self.clear_left > 0
 
-    def threshold_set(self, manual, fractions, hysteresis, manual_levels):
-        if manual:
-            low, mid, high = manual_levels
-            return ThresholdSet(low, mid, high, hysteresis, self.manual_applied)
+    def threshold_set(self, settings, active, condition):
+        if settings.manual:
+            low, mid, high = active.manual_levels
+            return ThresholdSet(low, mid, high, active.hysteresis, self.manual_applied)
 
         if not (self.top_valid and self.base_valid):
             mid = self.start_mid
-            return ThresholdSet(mid, mid, mid, hysteresis, False)
+            return ThresholdSet(mid, mid, mid, active.hysteresis, False)
 
-        low, mid, high = fraction_points(self.base_level(), self.top_level(), fractions)
-        return ThresholdSet(low, mid, high, hysteresis, self.state == LOCKED)
+        low, mid, high = fraction_points(self.base_level(), self.top_level(), active.fractions)
+        return ThresholdSet(low, mid, high, active.hysteresis, self.state == LOCKED and condition)
 
-    def lock_condition(self, above_mode, below_mode, settings, fractions, hysteresis):
+    def lock_condition(self, above_mode, below_mode, settings, active):
         if not (self.top_valid and self.base_valid):
             return False
         if above_mode.count < settings.min_count or below_mode.count < settings.min_count:
@@ -108,15 +106,18 @@ class LevelTracker:
 
         # Low and high clear of the levels by half a bin and their hysteresis
         half_bin = bin_width >> 1
-        low, _, high = fraction_points(base, top, fractions)
-        hysteresis_low, _, hysteresis_high = hysteresis
+        low, _, high = fraction_points(base, top, active.fractions)
+        hysteresis_low, _, hysteresis_high = active.hysteresis
         return low - base > half_bin + hysteresis_low and top - high > half_bin + hysteresis_high
 
-    # One clock edge
-    def edge(self, histograms, above_mode, below_mode, settings, active, clear, apply, above_hits, below_hits):
+    # One clock edge. The modes, lock condition and mid are those of the cycle
+    # that the edge ends.
+    def edge(self, histograms, above_mode, below_mode, settings, condition, mid, clear, apply,
+             above_hits, below_hits):
         top_gives  = above_mode.count >= settings.min_count
         base_gives = below_mode.count >= settings.min_count
         window = max(settings.lock_window, 1)
+        was_clearing = self.clearing()
 
         # Decay timer
         tick = False
@@ -131,53 +132,78 @@ class LevelTracker:
         top_hits  = min(self.top_hits + sum(above_hits.values()), settings.min_count)
         base_hits = min(self.base_hits + sum(below_hits.values()), settings.min_count)
 
-        # Lock condition of this cycle, before the edge
-        locked = self.lock_condition(above_mode, below_mode, settings, active.fractions, active.hysteresis)
-
-        # Cycles without a hit in or next to the mode bin
-        self.top_quiet  = 0 if near_mode(above_hits, above_mode.index) else min(self.top_quiet + 1, window)
-        self.base_quiet = 0 if near_mode(below_hits, below_mode.index) else min(self.base_quiet + 1, window)
+        # Cycles without a hit in the mode bin
+        self.top_quiet  = 0 if above_hits.get(above_mode.index) else min(self.top_quiet + 1, window)
+        self.base_quiet = 0 if below_hits.get(below_mode.index) else min(self.base_quiet + 1, window)
 
         # Re-centring at a tick
-        recentre = False
+        recentred_mid = None
         if tick:
             top_starved  = top_hits < settings.min_count or not top_gives
             base_starved = base_hits < settings.min_count or not base_gives
-            if not settings.manual and self.state != RECENTRING and top_starved != base_starved:
-                source = histograms.below if top_starved else histograms.above
-                mid = self.recentred_mid(source, settings)
-                if mid is not None:
-                    self.start_mid = mid
-                    recentre = True
+            if not settings.manual and not was_clearing and top_starved != base_starved:
+                if top_starved:
+                    recentred_mid = self.recentred_mid(histograms.below, below_mode.count, settings)
+                else:
+                    recentred_mid = self.recentred_mid(histograms.above, above_mode.count, settings)
             self.top_hits = 0
             self.base_hits = 0
         else:
             self.top_hits  = top_hits
             self.base_hits = base_hits
 
-        # Lock state
-        recentring = recentre or self.state == RECENTRING
-        if recentre:
+        # Lock state, first rule that applies
+        start_clear = False
+        sorting = False
+        if recentred_mid is not None:
             self.state = RECENTRING
-            self.recentre_left = self.recentre_cycles - 1
-            self.lock_count = 0
-        elif self.state == RECENTRING:
-            self.recentre_left -= 1
-            if self.recentre_left == 0:
-                self.state = ACQUIRING
+            self.start_mid = recentred_mid
+            start_clear = True
         elif clear or settings.manual:
-            self.state = ACQUIRING
-            self.lock_count = 0
-        else:
-            self.lock_count = min(self.lock_count + 1, window) if locked else 0
-            if self.state == LOCKED:
-                if not locked:
-                    self.state = HOLDING
-            elif self.lock_count == window:
+            if clear:
+                start_clear = True
+                if not settings.manual:
+                    self.start_mid = mid
+            if self.state != RECENTRING:
+                self.state = ACQUIRING
+        elif self.state == RECENTRING:
+            pass
+        elif self.state == LOCKED and not condition:
+            self.state = HOLDING
+            self.start_mid = mid
+            start_clear = True
+        elif (self.state != LOCKED and not was_clearing and self.sortings < MAX_SORTINGS
+              and self.top_valid and self.base_valid and abs(mid - self.start_mid) > 1 << settings.shift):
+            self.start_mid = mid
+            sorting = True
+            start_clear = True
+        elif self.state != LOCKED:
+            self.lock_count = min(self.lock_count + 1, window) if condition else 0
+            if self.lock_count == window:
                 self.state = LOCKED
+        if start_clear or settings.manual or self.state == RECENTRING:
+            self.lock_count = 0
+
+        # Sortings allowed again after a tick, a lock or any other clear
+        if sorting:
+            self.sortings += 1
+        elif tick or start_clear or self.state == LOCKED:
+            self.sortings = 0
+
+        # Clear of eight edges
+        if start_clear:
+            self.clear_left = self.clear_edges - 1
+            clearing = True
+        elif was_clearing:
+            self.clear_left -= 1
+            clearing = True
+            if not self.clear_left and self.state == RECENTRING:
+                self.state = ACQUIRING
+        else:
+            clearing = False
 
         # Level filters
-        if clear or recentring:
+        if clearing:
             self.top_valid = False
             self.base_valid = False
         else:
@@ -196,21 +222,29 @@ class LevelTracker:
         else:
             self.manual_applied = False
 
-        halve = tick and not recentring
-        return halve, recentring
+        return tick, clearing
 
     @staticmethod
     def filtered(value, valid, level, filter_shift):
+        # A step towards the level is rounded away from zero, so the filter
+        # reaches the level exactly from either side.
         target = 16 * level
         if not valid:
             return target
-        return value + ((target - value) >> filter_shift)
+        difference = target - value
+        if difference > 0:
+            return value - ((-difference) >> filter_shift)
+        return value + (difference >> filter_shift)
 
     @staticmethod
-    def recentred_mid(counts, settings):
-        floor = max(settings.min_count, max(counts) >> 4)
+    def recentred_mid(counts, mode_count, settings):
+        floor = max(settings.min_count, mode_count >> 4)
         occupied = [index for index, count in enumerate(counts) if count >= floor]
         if not occupied:
+            return None
+
+        # Two groups of occupied bins, with an empty bin between them
+        if occupied[-1] - occupied[0] + 1 == len(occupied):
             return None
         lowest = bin_centre(occupied[0], settings.offset, settings.shift)
         highest = bin_centre(occupied[-1], settings.offset, settings.shift)

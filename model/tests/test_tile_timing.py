@@ -3,6 +3,7 @@
 # =============================================================================
 
 from model import THRESHOLD_DELAY, ChannelTile, Request, TileAddress, TileDriver
+from model.tile import CLEAR_EDGES, MODE_DELAY
 from model.histogram import bin_index
 from model.stimulus import pulse
 
@@ -71,7 +72,7 @@ def test_hits_reach_bins_at_edge_n_plus_3():
     assert driver.read(TileAddress.ABOVE_BIN + 7) == 0
 
 
-def test_clear_keeps_samples_from_m_minus_1():
+def test_clear_keeps_samples_from_m_plus_6():
     driver = TileDriver(idle=1000)
     driver.reset(3)
     driver.run(20)
@@ -79,9 +80,10 @@ def test_clear_keeps_samples_from_m_minus_1():
     driver.write(TileAddress.COMMAND, 1)
     driver.run(6)
 
+    # Edges m + 1 to m + 8 clear, and the hits of input cycle n arrive at edge n + 3
     request = driver.cycle
     value = driver.read(TileAddress.BELOW_BIN + 7)
-    assert value == 10 * ((request - 3) - (clear - 1) + 1)
+    assert value == 10 * ((request - 3) - (clear + CLEAR_EDGES - 2) + 1)
 
 
 def test_freeze_keeps_samples_up_to_m_minus_2():
@@ -252,6 +254,6 @@ def test_hits_reach_comparisons_within_bound():
 
     # Input cycle 15 brings the top bin to MIN_COUNT 64, in the bins at its edge n + 3
     complete = 15
-    assert flips[0] == complete + 3 + 2 + THRESHOLD_DELAY
+    assert flips[0] == complete + 3 + MODE_DELAY + 2 + THRESHOLD_DELAY
     assert flips[0] + 1 <= complete + 3 + 16
     assert flips == list(range(flips[0], 40))

@@ -8,7 +8,7 @@ from model import Request, TileAddress, TileDriver
 from model.classifier import FALL_EDGE, RISE_EDGE, RUNT_HIGH, RUNT_LOW
 from model.histogram import Mode, bin_centre, bin_index
 from model.registers import TILE_RESET
-from model.stimulus import prbs_samples, pulse, sample_nrz
+from model.stimulus import NoiseGenerator, prbs7, prbs_samples, pulse, sample_nrz
 from model.tile import ActiveSet, Settings
 from model.tracker import LevelTracker
 
@@ -27,12 +27,21 @@ RECENTRING = 3
 
 LOCK_WINDOW = 32
 
-# Clears of one re-centring, and the first input cycle kept after it
-RECENTRE_CLEARS = 8
-RECENTRE_FIRST_KEPT = 5
+# Edges of a clear, and the first input cycle kept after a clear whose first
+# edge is e (e + 5)
+CLEAR_EDGES = 8
+CLEAR_FIRST_KEPT = 5
 
-# Input cycles from the last hit near a quiet mode to the first sample with events off
-QUIET_DELAY = 9
+# Input cycles from the last hit in a quiet mode bin to the first sample with events off
+QUIET_DELAY = 8
+
+# Cycles from a line resuming to lock, after an idle base and after an idle
+# level between its levels
+IDLE_BASE_RELOCK_CYCLES = 60
+IDLE_RELOCK_CYCLES = 110
+
+# Cycles from a clear to lock on a clean line
+CLEAR_RELOCK_CYCLES = 80
 
 
 def thresholds_of(base, top, fractions=(26, 128, 230)):
@@ -130,10 +139,11 @@ def test_dr2_start_from_reset_settles_without_runt():
     assert len(driver.qualified()) > 1000
 
 
-# After a step, the starved histogram re-centres mid at the second tick at the
-# latest, and both levels are found again within a few hundred cycles.
+# After a step, lock is lost and the histograms are cleared. The starved
+# histogram re-centres mid at the first tick after the other level forms again,
+# and both levels are found within a few hundred cycles of that tick.
 STEP_DECAY = 1024
-STEP_SETTLE_CYCLES = 2 * STEP_DECAY + 300
+STEP_SETTLE_CYCLES = STEP_DECAY + 300
 
 
 def level_step(driver, fractions=None):
@@ -170,8 +180,9 @@ def test_dr2_level_step_thresholds_settle():
 
 # Listed miss: the first dips after the step are runts against the locked
 # levels, and the tracker cannot tell them from a step until the base
-# histogram has been quiet for a lock window (11 runts in input cycles 7 to 37
-# after the step at the reset LOCK_WINDOW of 32).
+# histogram has been quiet for a lock window. On this PRBS7 line with noise of
+# 8 codes rms, 11 runt_low are marked in input cycles 7 to 37 after the step.
+# Without noise the top never passes high + hysteresis, so none is.
 @pytest.mark.xfail(strict=True, reason="listed miss: runts in the lock window after a level step")
 def test_dr2_level_step_gives_no_false_runt():
     driver = TileDriver()
@@ -187,11 +198,13 @@ def test_dr2_level_step_holds_events_off_within_a_lock_window():
     step = level_step(driver)
     off = run_until(driver, lambda: not enabled(driver), 200)
     assert off is not None, "events still enabled 200 cycles after the step"
+    assert lock_state(driver) == LOCKED
+    driver.step()
     assert lock_state(driver) == HOLDING
     driver.drain()
 
     # The last base sample is in input cycle step - 1 at the latest
-    assert off <= step - 1 + LOCK_WINDOW + 5
+    assert off <= step - 1 + LOCK_WINDOW + 4
     assert all(event.sample < 10 * (step - 1 + LOCK_WINDOW + QUIET_DELAY) for event in runts(driver, step))
     assert len(runts(driver, step)) <= 15
 
@@ -202,10 +215,9 @@ def test_dr2_level_step_locks_again_after_recentring():
     driver = TileDriver()
     step = level_step(driver, fractions)
     changes = state_changes(driver, STEP_SETTLE_CYCLES)
-    states = [state for _, state in changes]
-    assert states == [LOCKED, HOLDING, RECENTRING, ACQUIRING, LOCKED]
+    assert [(cycle - step, state) for cycle, state in changes] == [
+        (0, LOCKED), (36, HOLDING), (84, RECENTRING), (84 + CLEAR_EDGES - 1, ACQUIRING), (144, LOCKED)]
     locked = changes[-1][0]
-    assert locked - step <= 2 * STEP_DECAY + RECENTRE_CLEARS + 100 + LOCK_WINDOW
 
     driver.drain()
     assert thresholds_in_use(driver) == thresholds_of(2240, 2752, fractions)
@@ -220,7 +232,7 @@ FILTER_SETTLE_CYCLES = 200
 
 # Smallest swing between the levels by window shift, at the reset fractions
 # and hysteresis
-SMALLEST_SWING = {3: 128, 4: 168, 5: 247, 6: 404, 7: 719, 8: 1349}
+SMALLEST_SWING = {3: 128, 4: 168, 5: 247, 6: 404, 7: 719, 8: 1349, 9: 2610}
 
 
 def small_swing_events(window):
@@ -326,12 +338,12 @@ def test_r3_1_swing_below_smallest_holds_events_off(top, expected):
 
 
 def locked_tracker(base, top, shift):
-    offset = base - (4 << shift) - ((1 << shift) >> 1)
+    offset = max(base - (4 << shift) - ((1 << shift) >> 1), 0)
     registers = dict(TILE_RESET)
     registers[TileAddress.WINDOW] = offset | shift << 16
     settings = Settings(registers)
     active = ActiveSet(registers)
-    tracker = LevelTracker(RECENTRE_CLEARS)
+    tracker = LevelTracker(CLEAR_EDGES)
     tracker.base_filter = 16 * base
     tracker.top_filter = 16 * top
     tracker.base_valid = True
@@ -342,14 +354,27 @@ def locked_tracker(base, top, shift):
 
 
 def lock_condition(tracker, settings, active, above, below):
-    return tracker.lock_condition(above, below, settings, active.fractions, active.hysteresis)
+    return tracker.lock_condition(above, below, settings, active)
 
 
 def test_r3_1_smallest_swing_by_shift():
     for shift, swing in SMALLEST_SWING.items():
         for trial, expected in ((swing - 1, False), (swing, True)):
-            tracker, settings, active, above, below = locked_tracker(2048, 2048 + trial, shift)
+            tracker, settings, active, above, below = locked_tracker(1024, 1024 + trial, shift)
             assert lock_condition(tracker, settings, active, above, below) == expected, (shift, trial)
+
+
+def test_t9_usable_shifts_at_24_bins():
+    # Below shift 3 the smallest swing exceeds the 24 bins, above shift 9 the codes
+    for shift in (0, 1, 2):
+        tracker, settings, active, above, below = locked_tracker(0, 24 << shift, shift)
+        assert not lock_condition(tracker, settings, active, above, below)
+    tracker, settings, active, above, below = locked_tracker(0, 4095, 10)
+    assert not lock_condition(tracker, settings, active, above, below)
+    assert SMALLEST_SWING[3] < 24 << 3 and SMALLEST_SWING[9] < 4096
+
+    # At shift 0 a bin is one code, read as its own value
+    assert bin_centre(5, 100, 0) == 105
 
 
 def test_lock_condition_needs_modes_at_levels_and_recent_hits():
@@ -438,7 +463,7 @@ def test_stray_samples_do_not_stop_recentring():
     assert driver.read(TileAddress.STATUS) == TOP_VALID | BASE_VALID | EVENTS_ENABLED | LOCKED << 4
 
 
-def test_idle_line_keeps_thresholds_and_holds_events_off():
+def test_idle_line_keeps_mid_and_holds_events_off():
     driver = TileDriver(idle=960)
     driver.write(TileAddress.DECAY, RECENTRE_DECAY)
     tracker = driver.tile.tracker
@@ -448,13 +473,14 @@ def test_idle_line_keeps_thresholds_and_holds_events_off():
     expected = thresholds_of(960, 3008)
     assert thresholds_in_use(driver) == expected == (1168, 1984, 2800)
 
-    # Idle for six decay intervals, with only bin 7 occupied
+    # Idle for six decay intervals: lock is lost, the histograms are cleared
+    # and only the base forms again, in bin 7
     driver.run(6 * RECENTRE_DECAY)
-    assert max(driver.tile.histograms.above) < 64
+    assert max(driver.tile.histograms.above) == 0
     assert [index for index, count in enumerate(driver.tile.histograms.below) if count >= 64] == [7]
-    assert tracker.start_mid == 2048
-    assert thresholds_in_use(driver) == expected
-    assert driver.read(TileAddress.STATUS) == TOP_VALID | BASE_VALID | HOLDING << 4
+    assert tracker.start_mid == 1984
+    assert thresholds_in_use(driver) == (1984, 1984, 1984)
+    assert driver.read(TileAddress.STATUS) == BASE_VALID | HOLDING << 4
 
     # A runt on the idle line is not marked
     start = 10 * driver.cycle
@@ -469,8 +495,8 @@ def test_idle_line_keeps_thresholds_and_holds_events_off():
     driver.feed(codes)
     locked = run_until(driver, lambda: lock_state(driver) == LOCKED, 200)
     assert locked is not None
-    assert locked - resumed <= LOCK_WINDOW + 20
-    assert tracker.start_mid == 2048
+    assert locked - resumed == IDLE_BASE_RELOCK_CYCLES
+    assert tracker.start_mid == 1984
     driver.drain()
     assert thresholds_in_use(driver) == expected
     assert types_from(driver, resumed) == {RISE_EDGE, FALL_EDGE}
@@ -563,7 +589,7 @@ def test_r3_2_stray_hits_without_a_level_still_recentre():
     off = run_until(driver, lambda: not enabled(driver), 200)
     assert off is not None, "events still enabled 200 cycles after the step"
     assert off - step <= LOCK_WINDOW + 5
-    recentred = run_until(driver, lambda: tracker.start_mid != 2048, 12 * STEP_DECAY)
+    recentred = run_until(driver, lambda: lock_state(driver) == RECENTRING, 12 * STEP_DECAY)
     assert recentred is not None
     assert 2400 <= tracker.start_mid <= 2600
     locked = run_until(driver, lambda: enabled(driver), 300)
@@ -622,13 +648,13 @@ def test_recentring_clears_until_the_new_mid_reaches_the_bins():
     edge = first - 1
     assert driver.tile.tracker.start_mid == 1024
     changes = state_changes(driver, 20)
-    assert changes[:2] == [(first, RECENTRING), (edge + RECENTRE_CLEARS, ACQUIRING)]
+    assert changes[:2] == [(first, RECENTRING), (edge + CLEAR_EDGES, ACQUIRING)]
 
     # Bins in cycle c hold the input cycles up to c - 4
     driver.run(10)
     histograms = driver.tile.histograms
     kept = sum(histograms.above) + sum(histograms.below)
-    assert kept == 10 * ((driver.cycle - 4) - (edge + RECENTRE_FIRST_KEPT) + 1)
+    assert kept == 10 * ((driver.cycle - 4) - (edge + CLEAR_FIRST_KEPT) + 1)
     assert sum(histograms.above[:8]) == 0
     assert sum(histograms.below[8:]) == 0
 
@@ -754,3 +780,328 @@ def test_first_request_after_reset_is_taken_in_the_second_cycle():
         if driver.step(request).cfg_ack:
             acks.append(cycle)
     assert acks == [reset_low + 1, reset_high + 4]
+
+
+# ---------------------------------------------------------------------------
+# Lock state machine cases
+# ---------------------------------------------------------------------------
+def locked_line(driver, base, swing, cycles=3000, noise=4):
+    codes, _ = prbs_samples(10 * cycles, base, swing, noise_rms=noise)
+    driver.feed(codes)
+    while driver.pending:
+        driver.step()
+    assert lock_state(driver) == LOCKED
+
+
+def drifting_line(cycles, start, end, top, noise=4):
+    """PRBS7 with the base moving linearly from start to end."""
+    count = 10 * cycles
+    unit = sample_nrz([float(bit) for bit in prbs7(count // 4 + 3, 0x55)], 0, 4000, count)
+    noise_source = NoiseGenerator(11)
+    codes = []
+    for index, value in enumerate(unit):
+        base = start + (end - start) * index / count
+        codes.append(round(base + (top - base) * value / 4000) + noise_source.gaussian(noise))
+    return codes
+
+
+def test_t1_base_into_next_bin_loses_lock_and_relocks():
+    # The base moves from bin 13 into bin 14 under a top at 2600
+    driver = TileDriver()
+    tracker = driver.tile.tracker
+    locked_line(driver, 1700, 900)
+    assert (tracker.base_level(), tracker.top_level()) == (1728, 2624)
+
+    step = driver.cycle
+    codes, _ = prbs_samples(20000, 1830, 770, noise_rms=4, seed=5)
+    driver.feed(codes)
+    changes = state_changes(driver, 300)
+    driver.drain()
+    found = runts(driver, step - 1 + LOCK_WINDOW + QUIET_DELAY)
+    assert not found, "%d runts from input cycle %d after a step in cycle %d" % (
+        len(found), found[0].sample // 10, step)
+    assert [state for _, state in changes] == [LOCKED, HOLDING, LOCKED]
+    assert (tracker.base_level(), tracker.top_level()) == (1856, 2624)
+
+
+def test_t1_slow_drift_marks_no_runt():
+    # The base drifts from 1000 to 2150 under a top at 3008
+    driver = TileDriver()
+    locked_line(driver, 1000, 2008, cycles=400)
+    start = driver.cycle
+    driver.feed(drifting_line(10000, 1000, 2150, 3008))
+    changes = state_changes(driver, 10000)
+    driver.drain()
+    found = runts(driver, start)
+    assert not found, "%d runts during the drift" % len(found)
+    relocks = [cycle for cycle, state in changes if state == LOCKED][1:]
+    assert len(relocks) >= 8
+    assert lock_state(driver) == LOCKED
+    assert abs(driver.tile.tracker.base_level() - 2150) <= 64
+
+
+def start_mid_changes(driver, condition, limit):
+    """Steps until condition holds, and returns every starting mid on the way."""
+    tracker = driver.tile.tracker
+    mids = [tracker.start_mid]
+    for _ in range(limit):
+        if condition():
+            return mids
+        driver.step()
+        if tracker.start_mid != mids[-1]:
+            mids.append(tracker.start_mid)
+    return None
+
+
+def test_t2_idle_base_at_start_mid_sorts_again_before_lock():
+    # An idle base at 2050 splits at the starting mid into bins 15 and 16,
+    # then a PRBS to 3008 starts
+    driver = TileDriver(idle=2050)
+    tracker = driver.tile.tracker
+    driver.feed(sample_nrz([0.0] * 1300, 2050, 958, count=5000, noise_rms=16, seed=3))
+    driver.run(500)
+    start = driver.cycle
+    codes, _ = prbs_samples(30000, 2050, 958, noise_rms=16)
+    driver.feed(codes)
+    mids = start_mid_changes(driver, lambda: lock_state(driver) == LOCKED, 3000)
+    assert mids is not None
+    locked = driver.cycle
+    driver.run(1000)
+    assert tracker.start_mid == mids[-1]
+    driver.drain()
+    found = runts(driver, start)
+    assert not found, "%d runts from input cycle %d, base %d, locked in cycle %d" % (
+        len(found), found[0].sample // 10, tracker.base_level(), locked)
+    assert (tracker.base_level(), tracker.top_level()) == (2112, 3008)
+
+    # Two sortings, after which the mid formed from the levels stays within a bin
+    assert mids == [2048, 2191, 2560]
+    assert driver.read(TileAddress.THRESHOLD_MID) == 2560
+
+
+def test_t3_noisy_idle_on_the_base_keeps_mid():
+    # Idle at 960 with noise of 50 codes occupies bins 6, 7 and 8 as one group
+    driver = TileDriver()
+    driver.write(TileAddress.DECAY, RECENTRE_DECAY)
+    tracker = driver.tile.tracker
+    locked_line(driver, 960, 2048, cycles=1500)
+    mid = driver.read(TileAddress.THRESHOLD_MID)
+    assert mid == 1984
+
+    driver.feed(sample_nrz([0.0] * 1600, 960, 2048, count=10 * 6 * RECENTRE_DECAY, noise_rms=50, seed=4))
+    while driver.pending:
+        driver.step()
+    assert tracker.start_mid == mid, "mid moved to %d" % tracker.start_mid
+    floor = max(64, max(driver.tile.histograms.below) >> 4)
+    assert [index for index, count in enumerate(driver.tile.histograms.below) if count >= floor] == [6, 7, 8]
+    assert lock_state(driver) == HOLDING
+
+    # The line resumes and locks again with the same thresholds
+    resumed = driver.cycle
+    codes, _ = prbs_samples(10000, 960, 2048, noise_rms=4, seed=9)
+    driver.feed(codes)
+    locked = run_until(driver, lambda: lock_state(driver) == LOCKED, 300)
+    assert locked is not None
+    driver.drain()
+    assert thresholds_in_use(driver) == (1168, 1984, 2800)
+    assert types_from(driver, resumed) == {RISE_EDGE, FALL_EDGE}
+
+
+def test_t3_idle_at_a_third_level_locks_again_after_sorting():
+    # The line idles at 2000, between its levels, for six decay intervals
+    driver = TileDriver()
+    driver.write(TileAddress.DECAY, RECENTRE_DECAY)
+    tracker = driver.tile.tracker
+    locked_line(driver, 960, 2048, cycles=1500)
+    driver.feed(sample_nrz([0.0] * 1600, 2000, 1000, count=10 * 6 * RECENTRE_DECAY, noise_rms=4, seed=4))
+    while driver.pending:
+        driver.step()
+    assert not enabled(driver)
+
+    resumed = driver.cycle
+    codes, _ = prbs_samples(20000, 960, 2048, noise_rms=4, seed=9)
+    driver.feed(codes)
+    locked = run_until(driver, lambda: lock_state(driver) == LOCKED, 2000)
+    assert locked is not None, "no lock 2000 cycles after the line resumed"
+    base, top = tracker.base_level(), tracker.top_level()
+    assert (base, top) == (960, 3008), "locked at levels %d and %d" % (base, top)
+    driver.drain()
+    assert thresholds_in_use(driver) == (1168, 1984, 2800)
+    assert locked - resumed == IDLE_RELOCK_CYCLES
+    assert types_from(driver, resumed) == {RISE_EDGE, FALL_EDGE}
+
+
+def test_t4_apply_that_breaks_the_margin_marks_no_event():
+    # Against low 1168 each cycle holds a full fall and rise, against low 960 a runt
+    driver = TileDriver()
+    locked_line(driver, 1000, 2008, cycles=400)
+    driver.feed(([3008] * 3 + [1000] * 4 + [3008] * 3) * 200)
+    driver.write(TileAddress.FRACTION, 0 | 128 << 8 | 230 << 16)
+    driver.run(10)
+    apply = driver.cycle
+    driver.apply()
+    driver.drain()
+    events = [(event.sample // 10 - apply, event.type) for event in driver.events if event.sample >= 10 * apply]
+    found = [offset for offset, event_type in events if event_type in RUNT_TYPES]
+    assert not found, "runts at input cycles m + %s after an apply in cycle m" % found
+    assert events[-2:] == [(5, FALL_EDGE), (5, RISE_EDGE)]
+
+
+def test_t5_sets_from_before_a_short_reset_are_not_used_after_it():
+    # Manual mid 1500 sorts 2000 above, the reset mid 2048 below
+    driver = TileDriver(idle=1000)
+    driver.manual(1200, 1500, 2800)
+    driver.feed(pulse(1000, 2000, 2, 4) * 100)
+    driver.run(20)
+    assert driver.events
+
+    # rst_n low for one cycle
+    driver.reset(1)
+    first = driver.cycle
+    driver.drain()
+    assert not [event for event in driver.events if event.sample >= 10 * first]
+    assert driver.read(TileAddress.ABOVE_BIN + 15) == 0
+    assert driver.read(TileAddress.BELOW_BIN + 15) > 0
+
+
+def test_t6_window_write_clears_counts_of_the_old_window():
+    driver = TileDriver(idle=1000)
+    driver.reset(3)
+    driver.run(20)
+
+    # Code 1000 lies in bin 7 of the old window and bin 6 of the new
+    write = driver.cycle
+    driver.write(TileAddress.WINDOW, 896 | 4 << 16)
+    driver.run(6)
+    assert driver.read(TileAddress.BELOW_BIN + 7) == 0
+    request = driver.cycle
+    assert driver.read(TileAddress.BELOW_BIN + 6) == 10 * ((request - 3) - (write + 1 + CLEAR_FIRST_KEPT) + 1)
+
+
+def test_t6_window_write_marks_no_false_runt():
+    # Levels 2047 and 2433 read 512 apart at the reset window, then a window of
+    # 32-code bins from 1856
+    driver = TileDriver()
+    codes, _ = prbs_samples(40000, 2047, 386, noise_rms=2)
+    driver.feed(codes)
+    driver.run(1000)
+    assert lock_state(driver) == ACQUIRING
+    write = driver.cycle
+    driver.write(TileAddress.WINDOW, 1856 | 5 << 16)
+    locked = run_until(driver, lambda: lock_state(driver) == LOCKED, 500)
+    assert locked is not None, "no lock 500 cycles after the window write, base level %d" % (
+        driver.tile.tracker.base_level())
+    driver.drain()
+    found = runts(driver, write)
+    assert not found, "%d runts from input cycle %d after a window write in cycle %d" % (
+        len(found), found[0].sample // 10, write)
+    assert (driver.read(TileAddress.BASE_LEVEL), driver.read(TileAddress.TOP_LEVEL)) == (2032, 2448)
+    assert len(driver.qualified(10 * locked)) > 1000
+
+
+def test_t7_clear_keeps_the_mid_in_use():
+    # Levels 960 and 3008 form mid 1984, while the starting mid is 2048
+    driver = TileDriver()
+    locked_line(driver, 1000, 2008, cycles=400)
+    assert driver.tile.tracker.start_mid == 2048
+    codes, _ = prbs_samples(10000, 1000, 2008, noise_rms=4, seed=3)
+    driver.feed(codes)
+    clear = driver.cycle
+    driver.write(TileAddress.COMMAND, 1)
+    driver.run(10)
+    assert driver.read(TileAddress.THRESHOLD_MID) == 1984
+    assert not status(driver) & (TOP_VALID | BASE_VALID)
+    locked = run_until(driver, lambda: lock_state(driver) == LOCKED, 200)
+    assert locked is not None and locked - clear <= CLEAR_RELOCK_CYCLES
+
+
+def test_t7_clear_after_the_levels_moved_locks_again():
+    # Levels found in manual mode at 400 and 1400, wholly below the starting mid
+    driver = TileDriver()
+    driver.manual(600, 900, 1200)
+    codes, _ = prbs_samples(20000, 400, 1000, noise_rms=4)
+    driver.feed(codes)
+    driver.run(200)
+    driver.write(TileAddress.CONTROL, 0)
+    assert run_until(driver, lambda: lock_state(driver) == LOCKED, 300) is not None
+
+    clear = driver.cycle
+    driver.write(TileAddress.COMMAND, 1)
+    locked = run_until(driver, lambda: lock_state(driver) == LOCKED, 500)
+    assert locked is not None, "no lock 500 cycles after the clear, mid %d" % driver.tile.tracker.start_mid
+    assert locked - clear <= CLEAR_RELOCK_CYCLES
+    driver.drain()
+    assert types_from(driver, locked) == {RISE_EDGE, FALL_EDGE}
+
+
+def test_t10_filter_reaches_a_level_from_either_side():
+    for shift in range(0, 9):
+        for start, level in ((1000, 1128), (1128, 1000), (3000, 3001), (3001, 3000)):
+            value = LevelTracker.filtered(0, False, start, shift)
+            for _ in range(2000):
+                value = LevelTracker.filtered(value, True, level, shift)
+            assert value == 16 * level, (shift, start, level, value)
+
+
+def test_t11_short_reset_leaves_no_mode_from_before_it():
+    driver = TileDriver(idle=2500)
+    codes, _ = prbs_samples(4000, 1000, 2008, noise_rms=4)
+    driver.feed(codes)
+    driver.run(400)
+    assert status(driver) & 3 == 3
+
+    # A reset of one cycle, then an idle line at 2500
+    driver.pending.clear()
+    driver.reset(1)
+    driver.step()
+    valid = run_until(driver, lambda: status(driver) & 3, 40)
+    assert valid is not None
+    assert status(driver) & 3 == TOP_VALID
+    assert driver.tile.tracker.top_level() == 2496
+
+
+def test_t11_clear_during_recentring_restarts_its_clears():
+    driver = TileDriver()
+    driver.write(TileAddress.DECAY, RECENTRE_DECAY)
+    codes, _ = prbs_samples(30000, 448, 1152, noise_rms=4)
+    driver.feed(codes)
+    assert run_until(driver, lambda: lock_state(driver) == RECENTRING, 2 * RECENTRE_DECAY) is not None
+    driver.run(2)
+    clear = driver.cycle
+    driver.step(Request(True, TileAddress.COMMAND, 1))
+    changes = state_changes(driver, 20)
+    assert changes[:2] == [(clear + 1, RECENTRING), (clear + 1 + CLEAR_EDGES, ACQUIRING)]
+
+
+def test_t2_lines_of_four_levels_sort_at_most_twice_in_a_row():
+    # Four levels held equally long, so each histogram's mode ties between two
+    driver = TileDriver(bins=24)
+    driver.write(TileAddress.DECAY, RECENTRE_DECAY)
+    tracker = driver.tile.tracker
+    bits = prbs7(2 * 6000, 0x3B)
+    targets = [(500 + 1000 * (2 * bits[2 * index] + bits[2 * index + 1])) / 4000 for index in range(6000)]
+    driver.feed(sample_nrz(targets, 0, 4000, count=10 * 5000, noise_rms=8))
+    in_a_row = 0
+    most = 0
+    while driver.pending:
+        state = lock_state(driver)
+        driver.step()
+        started = tracker.clear_left == CLEAR_EDGES - 1
+        if started and state in (ACQUIRING, HOLDING) and lock_state(driver) == state:
+            in_a_row += 1
+            most = max(most, in_a_row)
+        elif started or tracker.timer == 0 or lock_state(driver) == LOCKED:
+            in_a_row = 0
+    assert most == 2
+
+
+def test_t12_smallest_marked_runt_by_offset():
+    # Levels 2047 and 2433 at shift 5, over every offset that places both in the window
+    heights = []
+    for offset in range(1696, 2048):
+        base = bin_centre(bin_index(2047, offset, 5, 24), offset, 5)
+        top = bin_centre(bin_index(2433, offset, 5, 24), offset, 5)
+        low, _, high = thresholds_of(base, top)
+        heights.append((low + 8 + 1 - 2047, 2433 - (high - 8 - 1)))
+    assert min(height for height, _ in heights) == 35 and max(height for height, _ in heights) == 64
+    assert min(depth for _, depth in heights) == 34 and max(depth for _, depth in heights) == 63
