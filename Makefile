@@ -253,24 +253,6 @@ $(PLACED_VIEWS)/$(TILE)_%.lib: build/$(TILE)/views_placed.stamp
 	$(call run,views_placed_$*,$(TILE),$(call views_run,$*,$(PLACED_VIEWS),placed))
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# The tile's abstract, timing models, GDS, netlist, parasitics and constraints,
-# and the top's GDS with the tiles merged
-HANDOFF := build/handoff
-
-.PHONY: handoff
-handoff: views-tile final-tile final-top
-	@mkdir -p $(HANDOFF)
-	cp $(FINAL_VIEWS)/$(TILE).lef $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/$(TILE)_$(corner).lib) $(HANDOFF)/
-	cp build/$(TILE)/6_final.gds  $(HANDOFF)/$(TILE).gds
-	cp build/$(TILE)/6_final.v    $(HANDOFF)/$(TILE).v
-	cp build/$(TILE)/6_final.spef $(HANDOFF)/$(TILE).spef
-	cp build/$(TILE)/6_final.sdc  $(HANDOFF)/$(TILE).sdc
-	cp build/$(TOP)/6_final.gds   $(HANDOFF)/$(TOP).gds
-
-# ----------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks
 # ----------------------------------------------------------------------------
 
@@ -303,3 +285,4 @@ include mk/verify.mk
 include mk/power.mk
 include mk/signoff_own.mk
 include mk/scan.mk
+include mk/handoff.mk
