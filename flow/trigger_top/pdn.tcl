@@ -83,14 +83,24 @@ set bump_plan [exec python3 scripts/bumps.py tcl]
 set bump_pitch  [dict get $bump_plan pitch]
 set strap_width [dict get $bump_plan width]
 
-# pdngen centres each strap on its offset; before this was known, the straps
-# stood half a strap (0.8 um) west of the plan
+# Each planned strap is laid as two straps 4 um apart, so that a pad has four
+# on each layer. The tiles' current reaches the bumps over M8 and M9, and with
+# two straps a pad the top's VSS drop stood at its share.
+set strap_split 4.0
+
+# M9 runs to the die edge. pdngen otherwise ends it at the last M8 strap of
+# its rail, which can lie inside the pad of an outer bump, and such a bump
+# then fed the grid at two of its three points. pdngen centres each strap on
+# its offset; before this was known, the straps stood half a strap (0.8 um)
+# west of the plan.
 dict for {net centres} [dict get $bump_plan straps] {
-    foreach centre $centres {
-        add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
-            -offset [format %.3f [expr {$centre - $core_x0}]]
-        add_pdn_stripe -grid top -layer M8 -nets $net -width $strap_width -pitch $bump_pitch \
-            -offset [format %.3f [expr {$centre - $core_y0}]]
+    foreach planned $centres {
+        foreach centre [list [expr {$planned - $strap_split / 2}] [expr {$planned + $strap_split / 2}]] {
+            add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
+                -offset [format %.3f [expr {$centre - $core_x0}]] -extend_to_boundary
+            add_pdn_stripe -grid top -layer M8 -nets $net -width $strap_width -pitch $bump_pitch \
+                -offset [format %.3f [expr {$centre - $core_y0}]]
+        }
     }
 }
 
