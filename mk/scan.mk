@@ -14,7 +14,7 @@ SCAN_CASE_BUILD := build/scan_shift/cases
 SCAN_CHAINS_DIR := build/handoff
 SCAN_LISTING    := scripts/scan_chains.py scripts/scan_netlist.py scripts/asap7_models.py
 
-.PHONY: scan-shift scan-shift-tile scan-shift-top scan-cases scan-chains
+.PHONY: scan-shift scan-shift-tile scan-shift-top scan-cases scan-case-top scan-chains
 
 # ----------------------------------------------------------------------------
 # Shift simulation of both final netlists and the tile's planted fault
@@ -36,6 +36,12 @@ scan-cases:
 	    > $(SCAN_CASE_BUILD)/tile_wrong_position.log; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "FAIL tile_wrong_position ended with status $$status, not 1"; exit 1; fi; \
 	    echo "PASS tile_wrong_position fails on the tile case's log, see $(SCAN_CASE_BUILD)/tile_wrong_position.log"
+
+# The top's case builds the whole top in Verilator again (about an hour), so
+# it is kept out of scan-shift
+scan-case-top:
+	python3 tests/scan_shift/case.py $(SCAN_CASES)/top.txt --netlist $(SCAN_TOP_NETLIST) \
+	    --tile-netlist $(SCAN_TILE_NETLIST) --build $(SCAN_CASE_BUILD) --jobs $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Scan cell listing of both final netlists, a hand-off view
