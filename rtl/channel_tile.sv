@@ -37,12 +37,14 @@ module channel_tile #(
     logic                      freeze;
     logic                      command_clear;
     logic                      manual_applied;
+    logic                      threshold_apply;
     logic [11:0]               window_offset;
     logic [3:0]                window_shift;
     logic [15:0]               min_count;
     logic [23:0]               decay_interval;
     logic [11:0]               min_swing;
     logic [3:0]                filter_shift;
+    logic [11:0]               lock_window;
     logic [11:0]               dwell_limit;
     logic [4:0]                type_enable;
     logic [4:0]                width_test;
@@ -61,7 +63,8 @@ module channel_tile #(
     logic [11:0]               run_min;
     logic [11:0]               run_max;
 
-    // Thresholds
+    // Threshold set in use
+    logic                      threshold_enable;
     logic [11:0]               low_threshold;
     logic [11:0]               mid_threshold;
     logic [11:0]               high_threshold;
@@ -71,10 +74,10 @@ module channel_tile #(
     logic signed [13:0]        below_low_bound;
     logic signed [13:0]        above_mid_bound;
     logic signed [13:0]        below_mid_bound;
-    logic                      events_enabled;
 
     // T2 word
     logic                      t2_valid;
+    logic                      t2_enable;
     logic [9:0]                t2_above_high;
     logic [9:0]                t2_below_high;
     logic [9:0]                t2_above_low;
@@ -89,12 +92,14 @@ module channel_tile #(
     logic                      histogram_halve;
     logic                      above_level_given;
     logic [INDEX_WIDTH-1:0]    above_mode_bin;
+    logic                      above_mode_hit;
     logic                      above_span_occupied;
     logic [INDEX_WIDTH-1:0]    above_span_lowest;
     logic [INDEX_WIDTH-1:0]    above_span_highest;
     logic                      above_near_full;
     logic                      below_level_given;
     logic [INDEX_WIDTH-1:0]    below_mode_bin;
+    logic                      below_mode_hit;
     logic                      below_span_occupied;
     logic [INDEX_WIDTH-1:0]    below_span_lowest;
     logic [INDEX_WIDTH-1:0]    below_span_highest;
@@ -104,6 +109,8 @@ module channel_tile #(
     logic [15:0]               below_read_count;
 
     // Status
+    logic                      events_enabled;
+    logic [1:0]                lock_state;
     logic                      top_valid;
     logic                      base_valid;
     logic [11:0]               top_level;
@@ -130,6 +137,7 @@ module channel_tile #(
         .sample_data      (sample_data),
         .window_offset    (window_offset),
         .window_shift     (window_shift),
+        .threshold_enable (threshold_enable),
         .mid_threshold    (mid_threshold),
         .above_high_bound (above_high_bound),
         .below_high_bound (below_high_bound),
@@ -138,6 +146,7 @@ module channel_tile #(
         .above_mid_bound  (above_mid_bound),
         .below_mid_bound  (below_mid_bound),
         .t2_valid         (t2_valid),
+        .t2_enable        (t2_enable),
         .t2_above_high    (t2_above_high),
         .t2_below_high    (t2_below_high),
         .t2_above_low     (t2_above_low),
@@ -168,6 +177,7 @@ module channel_tile #(
         .min_count     (min_count),
         .level_given   (above_level_given),
         .mode_bin      (above_mode_bin),
+        .mode_hit      (above_mode_hit),
         .span_occupied (above_span_occupied),
         .span_lowest   (above_span_lowest),
         .span_highest  (above_span_highest),
@@ -192,6 +202,7 @@ module channel_tile #(
         .min_count     (min_count),
         .level_given   (below_level_given),
         .mode_bin      (below_mode_bin),
+        .mode_hit      (below_mode_hit),
         .span_occupied (below_span_occupied),
         .span_lowest   (below_span_lowest),
         .span_highest  (below_span_highest),
@@ -214,12 +225,14 @@ module channel_tile #(
         .freeze              (freeze),
         .command_clear       (command_clear),
         .manual_applied      (manual_applied),
+        .threshold_apply     (threshold_apply),
         .window_offset       (window_offset),
         .window_shift        (window_shift),
         .min_swing           (min_swing),
         .min_count           (min_count),
         .filter_shift        (filter_shift),
         .decay_interval      (decay_interval),
+        .lock_window         (lock_window),
         .fraction_low        (fraction_low),
         .fraction_mid        (fraction_mid),
         .fraction_high       (fraction_high),
@@ -233,18 +246,21 @@ module channel_tile #(
         .t2_side             (t2_side),
         .above_level_given   (above_level_given),
         .above_mode_bin      (above_mode_bin),
+        .above_mode_hit      (above_mode_hit),
         .above_span_occupied (above_span_occupied),
         .above_span_lowest   (above_span_lowest),
         .above_span_highest  (above_span_highest),
         .above_near_full     (above_near_full),
         .below_level_given   (below_level_given),
         .below_mode_bin      (below_mode_bin),
+        .below_mode_hit      (below_mode_hit),
         .below_span_occupied (below_span_occupied),
         .below_span_lowest   (below_span_lowest),
         .below_span_highest  (below_span_highest),
         .below_near_full     (below_near_full),
         .histogram_clear     (histogram_clear),
         .histogram_halve     (histogram_halve),
+        .threshold_enable    (threshold_enable),
         .low_threshold       (low_threshold),
         .mid_threshold       (mid_threshold),
         .high_threshold      (high_threshold),
@@ -255,6 +271,7 @@ module channel_tile #(
         .above_mid_bound     (above_mid_bound),
         .below_mid_bound     (below_mid_bound),
         .events_enabled      (events_enabled),
+        .lock_state          (lock_state),
         .top_valid           (top_valid),
         .base_valid          (base_valid),
         .top_level           (top_level),
@@ -269,9 +286,9 @@ module channel_tile #(
     transition_classifier u_classifier (
         .clk            (clk),
         .rst_n          (rst_n),
-        .events_enabled (events_enabled),
         .dwell_limit    (dwell_limit),
         .t2_valid       (t2_valid),
+        .t2_enable      (t2_enable),
         .t2_above_high  (t2_above_high),
         .t2_below_high  (t2_below_high),
         .t2_above_low   (t2_above_low),
@@ -331,12 +348,14 @@ module channel_tile #(
         .freeze           (freeze),
         .command_clear    (command_clear),
         .manual_applied   (manual_applied),
+        .threshold_apply  (threshold_apply),
         .window_offset    (window_offset),
         .window_shift     (window_shift),
         .min_count        (min_count),
         .decay_interval   (decay_interval),
         .min_swing        (min_swing),
         .filter_shift     (filter_shift),
+        .lock_window      (lock_window),
         .dwell_limit      (dwell_limit),
         .type_enable      (type_enable),
         .width_test       (width_test),
@@ -357,6 +376,7 @@ module channel_tile #(
         .top_valid        (top_valid),
         .base_valid       (base_valid),
         .events_enabled   (events_enabled),
+        .lock_state       (lock_state),
         .top_level        (top_level),
         .base_level       (base_level),
         .low_threshold    (low_threshold),

@@ -25,6 +25,16 @@ module event_qualifier (
 
     localparam int LANES = 10;
 
+    // ------------------------------------------------------------------------
+    // Unit reset
+    // ------------------------------------------------------------------------
+
+    logic reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
     // Bit t-1 of a QUALIFY field for type t, 0 for other codes
     function automatic logic type_selected(logic [4:0] field, logic [2:0] event_type_code);
         logic [7:0] padded;
@@ -63,7 +73,7 @@ module event_qualifier (
     logic [9:0]  t6_level;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             t6_valid <= 10'd0;
             t6_type  <= 30'd0;
             t6_level <= 10'd0;
@@ -81,7 +91,7 @@ module event_qualifier (
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             event_valid <= 10'd0;
             event_type  <= 30'd0;
             event_level <= 10'd0;

@@ -16,7 +16,8 @@ module input_stage #(
     input  logic [11:0]                   window_offset,
     input  logic [3:0]                    window_shift,
 
-    // Thresholds with hysteresis
+    // Threshold set
+    input  logic                          threshold_enable,
     input  logic [11:0]                   mid_threshold,
     input  logic signed [13:0]            above_high_bound,
     input  logic signed [13:0]            below_high_bound,
@@ -27,6 +28,7 @@ module input_stage #(
 
     // T2 word
     output logic                          t2_valid,
+    output logic                          t2_enable,
     output logic [9:0]                    t2_above_high,
     output logic [9:0]                    t2_below_high,
     output logic [9:0]                    t2_above_low,
@@ -57,15 +59,33 @@ module input_stage #(
     end
 
     // ------------------------------------------------------------------------
+    // Unit reset
+    // ------------------------------------------------------------------------
+
+    // The pin reaches only the T1 valid bit and one such register in each
+    // unit. The register resets its unit and opens its clock gates a cycle
+    // later, so the pin's input delay stays off the gate enables.
+    logic reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    // ------------------------------------------------------------------------
     // T2: comparisons, bin index and side per lane
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             t2_valid <= 1'b0;
         end else begin
             t2_valid <= t1_valid;
         end
+    end
+
+    // The event enable of the threshold set, registered with its comparisons
+    always_ff @(posedge clk) begin
+        t2_enable <= threshold_enable;
     end
 
     for (genvar lane = 0; lane < 10; lane++) begin : g_lane

@@ -25,6 +25,7 @@ module level_histogram #(
     // Mode, span and fill
     output logic                      level_given,
     output logic [INDEX_WIDTH-1:0]    mode_bin,
+    output logic                      mode_hit,
     output logic                      span_occupied,
     output logic [INDEX_WIDTH-1:0]    span_lowest,
     output logic [INDEX_WIDTH-1:0]    span_highest,
@@ -40,6 +41,20 @@ module level_histogram #(
 
     logic [15:0]     bin_count [BINS];
     logic [BINS-1:0] next_top_bit;
+    logic [BINS-1:0] bin_hit;
+
+    // ------------------------------------------------------------------------
+    // Unit reset
+    // ------------------------------------------------------------------------
+
+    logic reset_n;
+    logic reset;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    assign reset = ~reset_n;
 
     // ------------------------------------------------------------------------
     // Hit counts (H3)
@@ -72,25 +87,23 @@ module level_histogram #(
         assign eight_sum   = {1'b0, quad_sum[0]} + {1'b0, quad_sum[1]};
 
         // Reset also empties this stage, so hits in flight at a short reset
-        // are never added after it. The reset acts on the register and not
-        // on the lane hits, to keep the late reset input out of the adders.
+        // are never added after it. It acts on the register rather than on
+        // the lane hits, which keeps it out of the adders.
         always_ff @(posedge clk) begin
-            if (!rst_n) begin
+            if (!reset_n) begin
                 hit_count[bin] <= '0;
             end else begin
                 hit_count[bin] <= eight_sum + {2'b00, pair_sum[4]};
             end
         end
 
+        assign bin_hit[bin] = |hit_count[bin];
+
     end
 
     // ------------------------------------------------------------------------
     // Bin counters (H4)
     // ------------------------------------------------------------------------
-
-    logic reset;
-
-    assign reset = ~rst_n;
 
     for (genvar bin = 0; bin < BINS; bin++) begin : g_bin
 
@@ -101,7 +114,7 @@ module level_histogram #(
         logic [15:0] next_count;
 
         // Halve already excludes freeze and clear
-        assign update = clear | halve | (~freeze & (|hit_count[bin]));
+        assign update = clear | halve | (~freeze & bin_hit[bin]);
 
         clock_gate u_gate (
             .clk         (clk),
@@ -115,7 +128,7 @@ module level_histogram #(
         assign next_count = kept_count + {12'd0, hit_count[bin]};
 
         always_ff @(posedge bin_clk) begin
-            if (!rst_n || clear) begin
+            if (!reset_n || clear) begin
                 count <= '0;
             end else begin
                 count <= next_count;
@@ -123,7 +136,7 @@ module level_histogram #(
         end
 
         assign bin_count[bin]    = count;
-        assign next_top_bit[bin] = (rst_n & ~clear) & (update ? next_count[15] : count[15]);
+        assign next_top_bit[bin] = (reset_n & ~clear) & (update ? next_count[15] : count[15]);
 
     end
 
@@ -187,16 +200,43 @@ module level_histogram #(
     assign mode_bin = stage3_index[0];
 
     // ------------------------------------------------------------------------
+    // Hits at the mode
+    // ------------------------------------------------------------------------
+
+    // The hit counts of this cycle against the mode that the tree shows now,
+    // which is that of the bins three cycles before. The select is an AND-OR
+    // so that no hit gives 0 even while the tree still holds no mode.
+    logic [BINS-1:0] near_hit;
+
+    for (genvar bin = 0; bin < BINS; bin++) begin : g_near
+        if (bin == 0) begin : g_first
+            assign near_hit[bin] = bin_hit[bin] | bin_hit[bin + 1];
+        end else if (bin == BINS - 1) begin : g_last
+            assign near_hit[bin] = bin_hit[bin - 1] | bin_hit[bin];
+        end else begin : g_inner
+            assign near_hit[bin] = bin_hit[bin - 1] | bin_hit[bin] | bin_hit[bin + 1];
+        end
+    end
+
+    always_comb begin
+        mode_hit = 1'b0;
+        for (int bin = 0; bin < BINS; bin++) begin
+            mode_hit = mode_hit | (near_hit[bin] & (mode_bin == INDEX_WIDTH'(bin)));
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Occupied bins and span
     // ------------------------------------------------------------------------
 
-    // A bin is occupied at min_count and a quarter of the mode count, so bins
-    // that only edges cross stay out of the span. The mode's count reaches
-    // the floor exactly when it reaches min_count, so the level flag still
-    // comes from the occupied map, aligned with the mode tree. A clear also
-    // flushes these flags, because the tree still holds counts from before it.
+    // A bin is occupied at min_count and at a sixteenth of the mode count,
+    // rounded up, so bins that only edges cross stay out of the span. The
+    // mode's count reaches the floor exactly when it reaches min_count, so the
+    // level flag still comes from the occupied map, aligned with the mode tree.
+    // A clear also flushes these flags, because the tree still holds counts
+    // from before it.
     logic                   restart;
-    logic [15:0]            quarter_mode;
+    logic [15:0]            sixteenth_mode;
     logic [15:0]            occupied_floor;
     logic [BINS-1:0]        occupied;
     logic                   occupied_valid;
@@ -204,12 +244,12 @@ module level_histogram #(
     logic [INDEX_WIDTH-1:0] lowest;
     logic [INDEX_WIDTH-1:0] highest;
 
-    assign restart = ~rst_n | clear;
+    assign restart = reset | clear;
 
-    assign quarter_mode = stage3_count[0] >> 2;
+    assign sixteenth_mode = {4'd0, stage3_count[0][15:4]} + {15'd0, |stage3_count[0][3:0]};
 
     always_ff @(posedge clk) begin
-        occupied_floor <= (quarter_mode > min_count) ? quarter_mode : min_count;
+        occupied_floor <= (sixteenth_mode > min_count) ? sixteenth_mode : min_count;
     end
 
     // M1

@@ -1,5 +1,5 @@
 // ============================================================================
-// level_tracker.sv -- level filters, decay, re-centring and thresholds
+// level_tracker.sv -- level filters, lock state, re-centring and thresholds
 // ============================================================================
 
 module level_tracker #(
@@ -15,6 +15,7 @@ module level_tracker #(
     input  logic                   freeze,
     input  logic                   command_clear,
     input  logic                   manual_applied,
+    input  logic                   threshold_apply,
 
     // Configuration
     input  logic [11:0]            window_offset,
@@ -23,6 +24,9 @@ module level_tracker #(
     input  logic [15:0]            min_count,
     input  logic [3:0]             filter_shift,
     input  logic [23:0]            decay_interval,
+    input  logic [11:0]            lock_window,
+
+    // Active threshold set
     input  logic [7:0]             fraction_low,
     input  logic [7:0]             fraction_mid,
     input  logic [7:0]             fraction_high,
@@ -40,6 +44,7 @@ module level_tracker #(
     // Above histogram
     input  logic                   above_level_given,
     input  logic [INDEX_WIDTH-1:0] above_mode_bin,
+    input  logic                   above_mode_hit,
     input  logic                   above_span_occupied,
     input  logic [INDEX_WIDTH-1:0] above_span_lowest,
     input  logic [INDEX_WIDTH-1:0] above_span_highest,
@@ -48,6 +53,7 @@ module level_tracker #(
     // Below histogram
     input  logic                   below_level_given,
     input  logic [INDEX_WIDTH-1:0] below_mode_bin,
+    input  logic                   below_mode_hit,
     input  logic                   below_span_occupied,
     input  logic [INDEX_WIDTH-1:0] below_span_lowest,
     input  logic [INDEX_WIDTH-1:0] below_span_highest,
@@ -57,7 +63,8 @@ module level_tracker #(
     output logic                   histogram_clear,
     output logic                   histogram_halve,
 
-    // Thresholds in use
+    // Threshold set in use
+    output logic                   threshold_enable,
     output logic [11:0]            low_threshold,
     output logic [11:0]            mid_threshold,
     output logic [11:0]            high_threshold,
@@ -67,9 +74,10 @@ module level_tracker #(
     output logic signed [13:0]     below_low_bound,
     output logic signed [13:0]     above_mid_bound,
     output logic signed [13:0]     below_mid_bound,
-    output logic                   events_enabled,
 
     // Status
+    output logic                   events_enabled,
+    output logic [1:0]             lock_state,
     output logic                   top_valid,
     output logic                   base_valid,
     output logic [11:0]            top_level,
@@ -77,17 +85,77 @@ module level_tracker #(
     output logic [15:0]            halving_count
 );
 
-    localparam logic [11:0] RESET_MID = 12'd2048;
+    localparam logic [11:0] RESET_MID            = 12'd2048;
+    localparam logic [23:0] HYSTERESIS_RESET     = {8'd8, 8'd8, 8'd8};
+    localparam logic [7:0]  HYSTERESIS_MID_RESET = 8'd8;
 
+    // Lock states, as STATUS[5:4] shows them
+    localparam logic [1:0] ACQUIRING  = 2'd0;
+    localparam logic [1:0] LOCKED     = 2'd1;
+    localparam logic [1:0] HOLDING    = 2'd2;
+    localparam logic [1:0] RECENTRING = 2'd3;
+
+    // The re-centring state lasts this many cycles after its edge
+    localparam logic [2:0] RECENTRE_LAST = 3'd6;
+
+    // ------------------------------------------------------------------------
+    // Unit reset
+    // ------------------------------------------------------------------------
+
+    logic reset_n;
     logic reset;
-    logic restart;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    assign reset = ~reset_n;
+
+    // ------------------------------------------------------------------------
+    // Clears
+    // ------------------------------------------------------------------------
+
+    // A re-centring clears the histograms at its edge and through the seven
+    // cycles of its state, until hits sorted by the new mid reach the bins
     logic recentre;
+    logic recentring;
+    logic restart;
 
-    logic [2:0] recentre_flush;
-
-    assign reset           = ~rst_n;
-    assign histogram_clear = command_clear | recentre | (|recentre_flush);
+    assign recentring      = lock_state == RECENTRING;
+    assign histogram_clear = command_clear | recentre | recentring;
     assign restart         = reset | histogram_clear;
+
+    // ------------------------------------------------------------------------
+    // Ripple arithmetic
+    // ------------------------------------------------------------------------
+
+    // The lock counters and tests have a cycle to spare, so they are written
+    // as ripple chains. The adder map would give each one a Kogge-Stone tree.
+    function automatic logic [12:0] incremented(input logic [11:0] value,
+                                                input logic        carry_in);
+        logic [12:0] result;
+        logic        carry;
+
+        carry = carry_in;
+        for (int bit_index = 0; bit_index < 12; bit_index++) begin
+            result[bit_index] = value[bit_index] ^ carry;
+            carry             = value[bit_index] & carry;
+        end
+        result[12] = carry;
+        return result;
+    endfunction
+
+    function automatic logic at_least(input logic [12:0] value,
+                                      input logic [12:0] limit);
+        logic result;
+
+        result = 1'b1;
+        for (int bit_index = 0; bit_index < 13; bit_index++) begin
+            result = (value[bit_index] & ~limit[bit_index])
+                   | (~(value[bit_index] ^ limit[bit_index]) & result);
+        end
+        return result;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Levels from the modes
@@ -168,7 +236,7 @@ module level_tracker #(
     );
 
     always_ff @(posedge top_filter_clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             top_filter <= '0;
         end else if (top_valid) begin
             top_filter <= filter_step(top_filter, top_sample, filter_shift);
@@ -178,7 +246,7 @@ module level_tracker #(
     end
 
     always_ff @(posedge base_filter_clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             base_filter <= '0;
         end else if (base_valid) begin
             base_filter <= filter_step(base_filter, base_sample, filter_shift);
@@ -199,6 +267,139 @@ module level_tracker #(
 
     assign top_level  = top_filter[15:4];
     assign base_level = base_filter[15:4];
+
+    // ------------------------------------------------------------------------
+    // Lock condition
+    // ------------------------------------------------------------------------
+
+    // Masks of the bin width 2^s: the bit of 2^s, the bits from s up and the
+    // bits below s
+    logic [11:0] width_bit;
+    logic [11:0] width_and_above;
+    logic [12:0] below_width;
+
+    assign width_bit       = 12'd1 << window_shift;
+    assign width_and_above = 12'hFFF << window_shift;
+    assign below_width     = ~(13'h1FFF << window_shift);
+
+    // A difference d lies in [-2^s, 2^s] when, for d >= 0, it has no bit from
+    // s up or equals 2^s, and, for d < 0, all its bits from s up are set
+    function automatic logic within_width(input logic [12:0] difference,
+                                          input logic [11:0] one_bit,
+                                          input logic [11:0] upper_bits,
+                                          input logic [12:0] lower_bits);
+        if (difference[12]) begin
+            return &(difference | lower_bits);
+        end
+        return ~|(difference[11:0] & upper_bits) | (difference[11:0] == one_bit);
+    endfunction
+
+    // Mode centres within one bin of their levels
+    logic [12:0] top_error;
+    logic [12:0] base_error;
+    logic        top_near;
+    logic        base_near;
+
+    assign top_error  = {1'b0, top_sample} - {1'b0, top_level};
+    assign base_error = {1'b0, base_sample} - {1'b0, base_level};
+    assign top_near   = within_width(top_error, width_bit, width_and_above, below_width);
+    assign base_near  = within_width(base_error, width_bit, width_and_above, below_width);
+
+    // Edges since the last hit in or next to the mode bin, saturating
+    logic [11:0] top_silence;
+    logic [11:0] base_silence;
+    logic [12:0] top_silence_next;
+    logic [12:0] base_silence_next;
+    logic        top_quiet;
+    logic        base_quiet;
+
+    assign top_silence_next  = incremented(top_silence, 1'b1);
+    assign base_silence_next = incremented(base_silence, 1'b1);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n || above_mode_hit) begin
+            top_silence <= '0;
+        end else if (!top_silence_next[12]) begin
+            top_silence <= top_silence_next[11:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n || below_mode_hit) begin
+            base_silence <= '0;
+        end else if (!base_silence_next[12]) begin
+            base_silence <= base_silence_next[11:0];
+        end
+    end
+
+    // A window of 0 acts as 1
+    assign top_quiet  = (|top_silence) & at_least({1'b0, top_silence}, {1'b0, lock_window});
+    assign base_quiet = (|base_silence) & at_least({1'b0, base_silence}, {1'b0, lock_window});
+
+    // The margin flag comes from stage 3 of the threshold pipeline, so it
+    // belongs to the set formed three cycles earlier, whose offsets it needs
+    logic margins_clear;
+    logic lock_condition;
+
+    assign lock_condition = top_valid & base_valid
+                          & top_sample_valid & base_sample_valid
+                          & top_near & base_near
+                          & ~top_quiet & ~base_quiet
+                          & margins_clear;
+
+    // ------------------------------------------------------------------------
+    // Lock state
+    // ------------------------------------------------------------------------
+
+    logic [11:0] lock_run;
+    logic [12:0] lock_run_next;
+    logic        window_full;
+    logic        restarting;
+    logic [2:0]  recentre_count;
+
+    assign lock_run_next = incremented(lock_run, 1'b1);
+    assign window_full   = at_least(lock_run_next, {1'b0, lock_window});
+    assign restarting    = command_clear | manual;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            lock_state <= ACQUIRING;
+        end else if (recentre) begin
+            lock_state <= RECENTRING;
+        end else if (recentring) begin
+            if (recentre_count == RECENTRE_LAST) begin
+                lock_state <= ACQUIRING;
+            end
+        end else if (restarting) begin
+            lock_state <= ACQUIRING;
+        end else if (lock_state == LOCKED) begin
+            if (!lock_condition) begin
+                lock_state <= HOLDING;
+            end
+        end else if (lock_condition && window_full) begin
+            lock_state <= LOCKED;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (recentring) begin
+            recentre_count <= recentre_count + 3'd1;
+        end else begin
+            recentre_count <= 3'd0;
+        end
+    end
+
+    // Cycles of the lock condition in a row while acquiring or holding. The
+    // reset needs no term here: the valid flags it clears fail the condition.
+    always_ff @(posedge clk) begin
+        if (recentre || recentring || restarting || lock_state == LOCKED || !lock_condition) begin
+            lock_run <= '0;
+        end else begin
+            lock_run <= lock_run_next[11:0];
+        end
+    end
+
+    assign events_enabled = manual ? manual_applied : lock_state == LOCKED;
 
     // ------------------------------------------------------------------------
     // Decay timer
@@ -223,7 +424,7 @@ module level_tracker #(
     );
 
     always_ff @(posedge timer_clk) begin
-        if (!rst_n || decay_due) begin
+        if (!reset_n || decay_due) begin
             decay_elapsed <= '0;
         end else begin
             decay_elapsed <= elapsed_next[23:0];
@@ -256,7 +457,7 @@ module level_tracker #(
     assign below_fed   = below_total >= {1'b0, min_count};
 
     always_ff @(posedge clk) begin
-        if (!rst_n || decay_due) begin
+        if (!reset_n || decay_due) begin
             above_interval <= '0;
             below_interval <= '0;
         end else begin
@@ -270,25 +471,32 @@ module level_tracker #(
     // ------------------------------------------------------------------------
 
     // The span test takes three cycles, so every tick acts three cycles after
-    // the timer raises it. Freeze is checked again when it acts.
+    // the timer raises it. Freeze, manual mode and the state are checked when
+    // it acts.
 
     // R1: interval end
     logic tick_captured;
     logic captured_wanted;
     logic captured_from_above;
+    logic above_starved;
+    logic below_starved;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             tick_captured <= 1'b0;
         end else begin
             tick_captured <= decay_due;
         end
     end
 
-    // Exactly one histogram starved: the other one's span is examined
+    // Starved by too few hits or by no level. Exactly one histogram starved:
+    // the other one's span is examined.
+    assign above_starved = ~above_fed | ~above_level_given;
+    assign below_starved = ~below_fed | ~below_level_given;
+
     always_ff @(posedge clk) begin
-        captured_wanted     <= above_fed ^ below_fed;
-        captured_from_above <= above_fed;
+        captured_wanted     <= above_starved ^ below_starved;
+        captured_from_above <= below_starved;
     end
 
     // R2: centres of the lowest and highest occupied bins
@@ -325,7 +533,7 @@ module level_tracker #(
     );
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             tick_centred <= 1'b0;
         end else begin
             tick_centred <= tick_captured;
@@ -347,7 +555,7 @@ module level_tracker #(
     assign span_sum = {1'b0, span_low} + {1'b0, span_high};
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             tick_decided <= 1'b0;
         end else begin
             tick_decided <= tick_centred;
@@ -362,22 +570,11 @@ module level_tracker #(
     // Tick action
     logic decay_halving;
 
-    assign recentre        = tick_decided & recentre_ready & ~freeze & ~manual;
+    assign recentre        = tick_decided & recentre_ready & ~freeze & ~manual & ~recentring;
     assign decay_halving   = tick_decided & ~recentre;
     assign histogram_halve = ~freeze
                            & ~histogram_clear
                            & (above_near_full | below_near_full | decay_halving);
-
-    // Hits already in the pipeline at a re-centring were sorted by the old
-    // mid, so the clear is held for three more cycles, until samples sorted
-    // by the new mid reach the bins.
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            recentre_flush <= 3'd0;
-        end else begin
-            recentre_flush <= {recentre_flush[1:0], recentre};
-        end
-    end
 
     // Starting mid
     logic        start_clk;
@@ -392,7 +589,7 @@ module level_tracker #(
     );
 
     always_ff @(posedge start_clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             starting_mid <= RESET_MID;
         end else begin
             starting_mid <= recentre_mid;
@@ -411,7 +608,7 @@ module level_tracker #(
     );
 
     always_ff @(posedge halving_clk) begin
-        if (!rst_n || histogram_clear) begin
+        if (!reset_n || histogram_clear) begin
             halving_count <= '0;
         end else begin
             halving_count <= halving_count + 16'd1;
@@ -419,122 +616,197 @@ module level_tracker #(
     end
 
     // ------------------------------------------------------------------------
-    // Thresholds (S, P, threshold and bound stages)
+    // Threshold set (stages 1 to 5)
     // ------------------------------------------------------------------------
 
-    // S: swing
+    // The set formed from the state of cycle c reaches the comparisons in
+    // cycle c + 5, which classify the samples of input cycle c + 4. Its
+    // enable goes on with those comparisons through T2 and T3.
+
+    // Hysteresis of the set
+    //
+    // The active hysteresis is copied twice more, by the apply delayed one and
+    // three cycles, so that each copy shows the set of the stage that reads
+    // it. Two applies with different values are at least two cycles apart,
+    // since a shadow write lies between them, so each copy holds long enough.
+    logic [2:0]  apply_delay;
+    logic [23:0] margin_hysteresis;
+    logic [23:0] bound_hysteresis;
+
+    always_ff @(posedge clk) begin
+        apply_delay <= {apply_delay[1:0], threshold_apply};
+    end
+
+    config_register #(
+        .WIDTH       (24),
+        .RESET_VALUE (HYSTERESIS_RESET)
+    ) u_margin_hysteresis (
+        .clk         (clk),
+        .rst_n       (reset_n),
+        .test_enable (test_enable),
+        .write       (apply_delay[0]),
+        .write_data  ({hysteresis_high, hysteresis_mid, hysteresis_low}),
+        .value       (margin_hysteresis)
+    );
+
+    config_register #(
+        .WIDTH       (24),
+        .RESET_VALUE (HYSTERESIS_RESET)
+    ) u_bound_hysteresis (
+        .clk         (clk),
+        .rst_n       (reset_n),
+        .test_enable (test_enable),
+        .write       (apply_delay[2]),
+        .write_data  (margin_hysteresis),
+        .value       (bound_hysteresis)
+    );
+
+    // Stage 1: base and swing, the starting mid until both levels are valid
+    logic        levels_valid;
     logic [11:0] swing_base;
     logic [11:0] swing;
-    logic        swing_ready;
+    logic        swing_manual;
+    logic        swing_enable;
 
-    // Hysteresis travels with the fractions, so that an apply changes both
-    // in the same cycle in either mode
-    logic [23:0] swing_hysteresis;
-    logic [23:0] product_hysteresis;
-    logic [23:0] threshold_hysteresis;
+    assign levels_valid = top_valid & base_valid;
 
     always_ff @(posedge clk) begin
-        swing_hysteresis <= {hysteresis_high, hysteresis_mid, hysteresis_low};
+        swing_base   <= levels_valid ? base_level : starting_mid;
+        swing        <= (levels_valid && top_level > base_level) ? top_level - base_level : 12'd0;
+        swing_manual <= manual;
+        swing_enable <= events_enabled;
     end
 
-    always_ff @(posedge clk) begin
-        swing_base <= base_level;
-        swing      <= (top_level > base_level) ? top_level - base_level : 12'd0;
-    end
-
-    always_ff @(posedge clk) begin
-        if (restart) begin
-            swing_ready <= 1'b0;
-        end else begin
-            swing_ready <= top_valid & base_valid;
-        end
-    end
-
-    // P: partial products, fraction split into two nibbles
-    logic [11:0] product_base;
-    logic [15:0] low_lower;
-    logic [15:0] low_upper;
-    logic [15:0] mid_lower;
-    logic [15:0] mid_upper;
-    logic [15:0] high_lower;
-    logic [15:0] high_upper;
-    logic        product_ready;
-
-    logic swing_enough;
-
-    always_ff @(posedge clk) begin
-        swing_enough <= swing >= min_swing;
-    end
-
-    always_ff @(posedge clk) begin
-        product_hysteresis <= swing_hysteresis;
-    end
-
-    always_ff @(posedge clk) begin
-        product_base <= swing_base;
-        low_lower    <= swing * fraction_low[3:0];
-        low_upper    <= swing * fraction_low[7:4];
-        mid_lower    <= swing * fraction_mid[3:0];
-        mid_upper    <= swing * fraction_mid[7:4];
-        high_lower   <= swing * fraction_high[3:0];
-        high_upper   <= swing * fraction_high[7:4];
-    end
-
-    always_ff @(posedge clk) begin
-        if (restart) begin
-            product_ready <= 1'b0;
-        end else begin
-            product_ready <= swing_ready;
-        end
-    end
-
-    // Threshold: base + ((swing * fraction) >> 8)
-    function automatic logic [11:0] fraction_point(input logic [11:0] base,
-                                                   input logic [15:0] lower_product,
-                                                   input logic [15:0] upper_product);
-        logic [19:0] sum;
-
-        sum = {base, 8'd0} + {4'd0, lower_product} + {upper_product, 4'd0};
-        return 12'(sum >> 8);
+    // Stage 2: offsets above the base, manual values above a base of 0
+    // Each product takes its fraction two bits at a time, as 0, 1, 2 or 3
+    // times the swing, and the three products share the triple
+    function automatic logic [13:0] swing_multiple(input logic [1:0]  digit,
+                                                   input logic [11:0] value,
+                                                   input logic [13:0] triple);
+        case (digit)
+            2'd0:    return 14'd0;
+            2'd1:    return {2'b00, value};
+            2'd2:    return {1'b0, value, 1'b0};
+            default: return triple;
+        endcase
     endfunction
 
-    logic thresholds_ready;
+    function automatic logic [11:0] fraction_of(input logic [11:0] value,
+                                                input logic [13:0] triple,
+                                                input logic [7:0]  fraction);
+        return 12'(({6'd0, swing_multiple(fraction[1:0], value, triple)}
+                  + {4'd0, swing_multiple(fraction[3:2], value, triple), 2'd0}
+                  + {2'd0, swing_multiple(fraction[5:4], value, triple), 4'd0}
+                  + {swing_multiple(fraction[7:6], value, triple), 6'd0}) >> 8);
+    endfunction
+
+    logic [13:0] swing_triple;
+
+    assign swing_triple = {2'b00, swing} + {1'b0, swing, 1'b0};
+
+    logic [11:0] offset_base;
+    logic [11:0] low_offset;
+    logic [11:0] mid_offset;
+    logic [11:0] high_offset;
+    logic [11:0] offset_swing;
+    logic        offset_enable;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            low_threshold  <= RESET_MID;
-            mid_threshold  <= RESET_MID;
-            high_threshold <= RESET_MID;
-        end else if (manual) begin
-            low_threshold  <= manual_low;
-            mid_threshold  <= manual_mid;
-            high_threshold <= manual_high;
-        end else if (product_ready) begin
-            low_threshold  <= fraction_point(product_base, low_lower,  low_upper);
-            mid_threshold  <= fraction_point(product_base, mid_lower,  mid_upper);
-            high_threshold <= fraction_point(product_base, high_lower, high_upper);
+        if (swing_manual) begin
+            offset_base  <= 12'd0;
+            low_offset   <= manual_low;
+            mid_offset   <= manual_mid;
+            high_offset  <= manual_high;
+            offset_swing <= 12'd0;
         end else begin
-            low_threshold  <= starting_mid;
-            mid_threshold  <= starting_mid;
-            high_threshold <= starting_mid;
+            offset_base  <= swing_base;
+            low_offset   <= fraction_of(swing, swing_triple, fraction_low);
+            mid_offset   <= fraction_of(swing, swing_triple, fraction_mid);
+            high_offset  <= fraction_of(swing, swing_triple, fraction_high);
+            offset_swing <= swing;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (manual) begin
-            threshold_hysteresis <= {hysteresis_high, hysteresis_mid, hysteresis_low};
+        offset_enable <= swing_enable;
+    end
+
+    // Stage 3: thresholds, and low and high clear of the levels by half a bin
+    // plus their hysteresis
+    //
+    // The room left after the hysteresis must exceed half a bin, 2^(s-1), or
+    // 0 at s = 0: it has a bit from s up, or bit s - 1 with a bit below it.
+    function automatic logic beyond_half(input logic [12:0] room,
+                                         input logic [11:0] upper_bits,
+                                         input logic [12:0] lower_bits);
+        logic [11:0] half_bit;
+        logic [11:0] below_half;
+
+        half_bit   = lower_bits[11:0] & ~lower_bits[12:1];
+        below_half = lower_bits[12:1];
+        return ~room[12]
+             & ((|(room[11:0] & upper_bits))
+             | ((|(room[11:0] & half_bit)) & (|(room[11:0] & below_half))));
+    endfunction
+
+    logic [12:0] low_room;
+    logic [12:0] high_room;
+    logic [11:0] formed_low;
+    logic [11:0] formed_mid;
+    logic [11:0] formed_high;
+    logic        formed_enable;
+
+    assign low_room  = {1'b0, low_offset} - {5'd0, margin_hysteresis[7:0]};
+    assign high_room = {1'b0, offset_swing} - {1'b0, high_offset} - {5'd0, margin_hysteresis[23:16]};
+
+    always_ff @(posedge clk) begin
+        formed_low    <= offset_base + low_offset;
+        formed_mid    <= offset_base + mid_offset;
+        formed_high   <= offset_base + high_offset;
+        formed_enable <= offset_enable;
+        margins_clear <= beyond_half(low_room, width_and_above, below_width)
+                       & beyond_half(high_room, width_and_above, below_width);
+    end
+
+    // Stage 4
+    logic [11:0] queued_low;
+    logic [11:0] queued_mid;
+    logic [11:0] queued_high;
+    logic        queued_enable;
+
+    always_ff @(posedge clk) begin
+        queued_low    <= formed_low;
+        queued_mid    <= formed_mid;
+        queued_high   <= formed_high;
+        queued_enable <= formed_enable;
+    end
+
+    // Stage 5: the set in use, with its bounds
+    //
+    // Stages 1 to 4 are not reset, so at the reset and for four cycles after
+    // it this stage takes the reset set instead: every threshold at 2048 and
+    // events off. Only the mid bounds need the reset hysteresis then, since
+    // the zone ignores the others while events are off.
+    logic [3:0]  stage_ready;
+    logic        set_ready;
+    logic [11:0] ready_low;
+    logic [11:0] ready_mid;
+    logic [11:0] ready_high;
+    logic [7:0]  ready_hysteresis_mid;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            stage_ready <= 4'd0;
         end else begin
-            threshold_hysteresis <= product_hysteresis;
+            stage_ready <= {stage_ready[2:0], 1'b1};
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            thresholds_ready <= 1'b0;
-        end else begin
-            thresholds_ready <= manual ? manual_applied : product_ready & swing_enough;
-        end
-    end
+    assign set_ready            = reset_n & stage_ready[3];
+    assign ready_low            = set_ready ? queued_low  : RESET_MID;
+    assign ready_mid            = set_ready ? queued_mid  : RESET_MID;
+    assign ready_high           = set_ready ? queued_high : RESET_MID;
+    assign ready_hysteresis_mid = set_ready ? bound_hysteresis[15:8] : HYSTERESIS_MID_RESET;
 
     // Bounds, formed once as signed 14-bit values so that none wraps
     function automatic logic signed [13:0] upper_bound(input logic [11:0] threshold,
@@ -548,21 +820,16 @@ module level_tracker #(
     endfunction
 
     always_ff @(posedge clk) begin
-        above_high_bound <= upper_bound(high_threshold, threshold_hysteresis[23:16]);
-        below_high_bound <= lower_bound(high_threshold, threshold_hysteresis[23:16]);
-        above_low_bound  <= upper_bound(low_threshold,  threshold_hysteresis[7:0]);
-        below_low_bound  <= lower_bound(low_threshold,  threshold_hysteresis[7:0]);
-        above_mid_bound  <= upper_bound(mid_threshold,  threshold_hysteresis[15:8]);
-        below_mid_bound  <= lower_bound(mid_threshold,  threshold_hysteresis[15:8]);
-    end
-
-    // Events follow the bounds they are classified with
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            events_enabled <= 1'b0;
-        end else begin
-            events_enabled <= thresholds_ready;
-        end
+        threshold_enable <= set_ready & queued_enable;
+        low_threshold    <= ready_low;
+        mid_threshold    <= ready_mid;
+        high_threshold   <= ready_high;
+        above_high_bound <= upper_bound(ready_high, bound_hysteresis[23:16]);
+        below_high_bound <= lower_bound(ready_high, bound_hysteresis[23:16]);
+        above_low_bound  <= upper_bound(ready_low,  bound_hysteresis[7:0]);
+        below_low_bound  <= lower_bound(ready_low,  bound_hysteresis[7:0]);
+        above_mid_bound  <= upper_bound(ready_mid,  ready_hysteresis_mid);
+        below_mid_bound  <= lower_bound(ready_mid,  ready_hysteresis_mid);
     end
 
 endmodule

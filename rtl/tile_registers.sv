@@ -25,6 +25,7 @@ module tile_registers #(
     output logic        freeze,
     output logic        command_clear,
     output logic        manual_applied,
+    output logic        threshold_apply,
 
     // Configuration
     output logic [11:0] window_offset,
@@ -33,12 +34,13 @@ module tile_registers #(
     output logic [23:0] decay_interval,
     output logic [11:0] min_swing,
     output logic [3:0]  filter_shift,
+    output logic [11:0] lock_window,
     output logic [11:0] dwell_limit,
     output logic [4:0]  type_enable,
     output logic [4:0]  width_test,
     output logic [4:0]  run_test,
 
-    // Active set
+    // Active threshold set, a cycle behind the active limits
     output logic [7:0]  fraction_low,
     output logic [7:0]  fraction_mid,
     output logic [7:0]  fraction_high,
@@ -48,6 +50,8 @@ module tile_registers #(
     output logic [11:0] manual_low,
     output logic [11:0] manual_mid,
     output logic [11:0] manual_high,
+
+    // Limits in samples
     output logic [11:0] width_min,
     output logic [11:0] width_max,
     output logic [11:0] run_min,
@@ -57,6 +61,7 @@ module tile_registers #(
     input  logic        top_valid,
     input  logic        base_valid,
     input  logic        events_enabled,
+    input  logic [1:0]  lock_state,
     input  logic [11:0] top_level,
     input  logic [11:0] base_level,
     input  logic [11:0] low_threshold,
@@ -81,6 +86,7 @@ module tile_registers #(
     localparam logic [7:0] FILTER         = 8'h07;
     localparam logic [7:0] DWELL          = 8'h08;
     localparam logic [7:0] QUALIFY        = 8'h09;
+    localparam logic [7:0] LOCK_WINDOW    = 8'h0A;
     localparam logic [7:0] FRACTION       = 8'h10;
     localparam logic [7:0] HYSTERESIS     = 8'h11;
     localparam logic [7:0] MANUAL_LOW     = 8'h12;
@@ -105,6 +111,7 @@ module tile_registers #(
     localparam logic [3:0]  FILTER_RESET        = 4'd4;
     localparam logic [11:0] DWELL_RESET         = 12'd0;
     localparam logic [14:0] QUALIFY_RESET       = {5'd0, 5'd0, 5'h1F};
+    localparam logic [11:0] LOCK_WINDOW_RESET   = 12'd32;
     localparam logic [23:0] FRACTION_RESET      = {8'd230, 8'd128, 8'd26};
     localparam logic [23:0] HYSTERESIS_RESET    = {8'd8, 8'd8, 8'd8};
     localparam logic [11:0] MANUAL_LOW_RESET    = 12'd1024;
@@ -112,6 +119,16 @@ module tile_registers #(
     localparam logic [11:0] MANUAL_HIGH_RESET   = 12'd3072;
     localparam logic [11:0] UNIT_INTERVAL_RESET = 12'h400;
     localparam logic [15:0] LIMIT_RESET         = 16'd0;
+
+    // ------------------------------------------------------------------------
+    // Unit reset
+    // ------------------------------------------------------------------------
+
+    logic reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
 
     // ------------------------------------------------------------------------
     // Request stage
@@ -124,7 +141,7 @@ module tile_registers #(
     logic [23:0] request_data;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             request <= 1'b0;
         end else begin
             request <= cfg_req;
@@ -148,6 +165,7 @@ module tile_registers #(
     logic write_filter;
     logic write_dwell;
     logic write_qualify;
+    logic write_lock_window;
     logic write_fraction;
     logic write_hysteresis;
     logic write_manual_low;
@@ -167,6 +185,7 @@ module tile_registers #(
     assign write_filter        = write && request_address == FILTER;
     assign write_dwell         = write && request_address == DWELL;
     assign write_qualify       = write && request_address == QUALIFY;
+    assign write_lock_window   = write && request_address == LOCK_WINDOW;
     assign write_fraction      = write && request_address == FRACTION;
     assign write_hysteresis    = write && request_address == HYSTERESIS;
     assign write_manual_low    = write && request_address == MANUAL_LOW;
@@ -194,7 +213,7 @@ module tile_registers #(
         .RESET_VALUE (CONTROL_RESET)
     ) u_control (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_control),
         .write_data  (request_data[1:0]),
@@ -206,7 +225,7 @@ module tile_registers #(
         .RESET_VALUE (WINDOW_RESET)
     ) u_window (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_window),
         .write_data  ({request_data[19:16], request_data[11:0]}),
@@ -218,7 +237,7 @@ module tile_registers #(
         .RESET_VALUE (MIN_COUNT_RESET)
     ) u_min_count (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_min_count),
         .write_data  (request_data[15:0]),
@@ -230,7 +249,7 @@ module tile_registers #(
         .RESET_VALUE (DECAY_RESET)
     ) u_decay (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_decay),
         .write_data  (request_data[23:0]),
@@ -242,7 +261,7 @@ module tile_registers #(
         .RESET_VALUE (MIN_SWING_RESET)
     ) u_min_swing (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_min_swing),
         .write_data  (request_data[11:0]),
@@ -254,7 +273,7 @@ module tile_registers #(
         .RESET_VALUE (FILTER_RESET)
     ) u_filter (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_filter),
         .write_data  (request_data[3:0]),
@@ -266,7 +285,7 @@ module tile_registers #(
         .RESET_VALUE (DWELL_RESET)
     ) u_dwell (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_dwell),
         .write_data  (request_data[11:0]),
@@ -278,11 +297,23 @@ module tile_registers #(
         .RESET_VALUE (QUALIFY_RESET)
     ) u_qualify (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_qualify),
         .write_data  ({request_data[20:16], request_data[12:8], request_data[4:0]}),
         .value       (qualify)
+    );
+
+    config_register #(
+        .WIDTH       (12),
+        .RESET_VALUE (LOCK_WINDOW_RESET)
+    ) u_lock_window (
+        .clk         (clk),
+        .rst_n       (reset_n),
+        .test_enable (test_enable),
+        .write       (write_lock_window),
+        .write_data  (request_data[11:0]),
+        .value       (lock_window)
     );
 
     assign window_offset = window[11:0];
@@ -309,7 +340,7 @@ module tile_registers #(
         .RESET_VALUE (FRACTION_RESET)
     ) u_shadow_fraction (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_fraction),
         .write_data  (request_data[23:0]),
@@ -321,7 +352,7 @@ module tile_registers #(
         .RESET_VALUE (HYSTERESIS_RESET)
     ) u_shadow_hysteresis (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_hysteresis),
         .write_data  (request_data[23:0]),
@@ -333,7 +364,7 @@ module tile_registers #(
         .RESET_VALUE (MANUAL_LOW_RESET)
     ) u_shadow_manual_low (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_manual_low),
         .write_data  (request_data[11:0]),
@@ -345,7 +376,7 @@ module tile_registers #(
         .RESET_VALUE (MANUAL_MID_RESET)
     ) u_shadow_manual_mid (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_manual_mid),
         .write_data  (request_data[11:0]),
@@ -357,7 +388,7 @@ module tile_registers #(
         .RESET_VALUE (MANUAL_HIGH_RESET)
     ) u_shadow_manual_high (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_manual_high),
         .write_data  (request_data[11:0]),
@@ -369,7 +400,7 @@ module tile_registers #(
         .RESET_VALUE (UNIT_INTERVAL_RESET)
     ) u_shadow_unit_interval (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_unit_interval),
         .write_data  (request_data[11:0]),
@@ -381,7 +412,7 @@ module tile_registers #(
         .RESET_VALUE (LIMIT_RESET)
     ) u_shadow_width_limit (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_width_limit),
         .write_data  (request_data[15:0]),
@@ -393,7 +424,7 @@ module tile_registers #(
         .RESET_VALUE (LIMIT_RESET)
     ) u_shadow_run_limit (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (write_run_limit),
         .write_data  (request_data[15:0]),
@@ -409,27 +440,45 @@ module tile_registers #(
     logic [15:0] run_limit;
 
     config_register #(
-        .WIDTH       (128),
-        .RESET_VALUE ({FRACTION_RESET, HYSTERESIS_RESET, MANUAL_LOW_RESET, MANUAL_MID_RESET,
-                       MANUAL_HIGH_RESET, UNIT_INTERVAL_RESET, LIMIT_RESET, LIMIT_RESET})
-    ) u_active (
+        .WIDTH       (44),
+        .RESET_VALUE ({UNIT_INTERVAL_RESET, LIMIT_RESET, LIMIT_RESET})
+    ) u_active_limits (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (apply),
+        .write_data  ({shadow_unit_interval, shadow_width_limit, shadow_run_limit}),
+        .value       ({unit_interval, width_limit, run_limit})
+    );
+
+    // The threshold values are first read by stage 2 of the threshold
+    // pipeline, so they are copied a cycle after the limits. A shadow write
+    // requested after the apply reaches the shadow at that same edge at the
+    // earliest, so the copy still takes the applied values.
+    always_ff @(posedge clk) begin
+        threshold_apply <= apply;
+    end
+
+    config_register #(
+        .WIDTH       (84),
+        .RESET_VALUE ({FRACTION_RESET, HYSTERESIS_RESET, MANUAL_LOW_RESET, MANUAL_MID_RESET,
+                       MANUAL_HIGH_RESET})
+    ) u_active_thresholds (
+        .clk         (clk),
+        .rst_n       (reset_n),
+        .test_enable (test_enable),
+        .write       (threshold_apply),
         .write_data  ({shadow_fraction, shadow_hysteresis, shadow_manual_low, shadow_manual_mid,
-                       shadow_manual_high, shadow_unit_interval, shadow_width_limit,
-                       shadow_run_limit}),
+                       shadow_manual_high}),
         .value       ({fraction_high, fraction_mid, fraction_low,
                        hysteresis_high, hysteresis_mid, hysteresis_low,
-                       manual_low, manual_mid, manual_high,
-                       unit_interval, width_limit, run_limit})
+                       manual_low, manual_mid, manual_high})
     );
 
     // Limits in samples, converted once per apply
     ui_limit_converter u_limits (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .test_enable   (test_enable),
         .start         (apply),
         .unit_interval (unit_interval),
@@ -445,7 +494,7 @@ module tile_registers #(
 
     // Manual thresholds applied, cleared on leaving manual mode
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             manual_applied <= 1'b0;
         end else begin
             manual_applied <= manual & (manual_applied | apply);
@@ -475,7 +524,7 @@ module tile_registers #(
     always_comb begin
         case (request_address)
             CONTROL:        register_data = {30'd0, freeze, manual};
-            STATUS:         register_data = {28'd0, manual_applied, events_enabled,
+            STATUS:         register_data = {26'd0, lock_state, manual_applied, events_enabled,
                                              base_valid, top_valid};
             WINDOW:         register_data = {12'd0, window_shift, 4'd0, window_offset};
             MIN_COUNT:      register_data = {16'd0, min_count};
@@ -484,6 +533,7 @@ module tile_registers #(
             FILTER:         register_data = {28'd0, filter_shift};
             DWELL:          register_data = {20'd0, dwell_limit};
             QUALIFY:        register_data = {11'd0, run_test, 3'd0, width_test, 3'd0, type_enable};
+            LOCK_WINDOW:    register_data = {20'd0, lock_window};
             FRACTION:       register_data = {8'd0, shadow_fraction};
             HYSTERESIS:     register_data = {8'd0, shadow_hysteresis};
             MANUAL_LOW:     register_data = {20'd0, shadow_manual_low};
@@ -514,7 +564,7 @@ module tile_registers #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             acknowledge_pending <= 1'b0;
             read_pending       <= 1'b0;
         end else begin
@@ -534,7 +584,7 @@ module tile_registers #(
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             cfg_ack <= 1'b0;
         end else begin
             cfg_ack <= acknowledge_pending;
@@ -542,7 +592,7 @@ module tile_registers #(
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n || !read_pending) begin
+        if (!reset_n || !read_pending) begin
             cfg_rdata <= 32'd0;
         end else begin
             cfg_rdata <= read_data

@@ -5,9 +5,9 @@
 module transition_classifier (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         events_enabled,
     input  logic [11:0]  dwell_limit,
     input  logic         t2_valid,
+    input  logic         t2_enable,
     input  logic [9:0]   t2_above_high,
     input  logic [9:0]   t2_below_high,
     input  logic [9:0]   t2_above_low,
@@ -189,6 +189,16 @@ module transition_classifier (
     endfunction
 
     // ------------------------------------------------------------------------
+    // Unit reset
+    // ------------------------------------------------------------------------
+
+    logic reset_n;
+
+    always_ff @(posedge clk) begin
+        reset_n <= rst_n;
+    end
+
+    // ------------------------------------------------------------------------
     // T3: lane maps and prefix composition
     // ------------------------------------------------------------------------
 
@@ -224,11 +234,12 @@ module transition_classifier (
     assign prefix_actions = action_prefix_level(level3_actions, 3);
 
     logic         t3_valid;
+    logic         t3_enable;
     lane_maps_t   t3_maps;
     mid_actions_t t3_actions;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             t3_valid <= 1'b0;
         end else begin
             t3_valid <= t2_valid;
@@ -236,6 +247,7 @@ module transition_classifier (
     end
 
     always_ff @(posedge clk) begin
+        t3_enable  <= t2_enable;
         t3_maps    <= prefix_maps;
         t3_actions <= prefix_actions;
     end
@@ -251,7 +263,7 @@ module transition_classifier (
 
     // Invalid words hold the mid-side bit, so event_level stays defined
     for (genvar lane = 0; lane < LANES; lane++) begin : loop_gen
-        assign zone_after[lane] = events_enabled ? map_entry(t3_maps[lane], zone_state) : ZONE_UNKNOWN;
+        assign zone_after[lane] = t3_enable ? map_entry(t3_maps[lane], zone_state) : ZONE_UNKNOWN;
         assign mid_after[lane]  = (t3_valid & t3_actions[ACTION_CHANGE][lane]) ? t3_actions[ACTION_VALUE][lane]
                                                                                 : mid_state;
     end
@@ -263,7 +275,7 @@ module transition_classifier (
     logic [LANES-1:0] t4_mid;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             t4_valid   <= 1'b0;
             zone_state <= ZONE_UNKNOWN;
             mid_state  <= 1'b0;
@@ -349,7 +361,7 @@ module transition_classifier (
 
     // Loop states
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             inband_state    <= 12'd0;
             run_state       <= 12'd0;
             preceding_state <= 12'd0;
@@ -362,7 +374,7 @@ module transition_classifier (
 
     // Output registers
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             t5_valid <= 1'b0;
             t5_event <= 10'd0;
             t5_type  <= 30'd0;
