@@ -29,8 +29,8 @@ module ui_limit_converter (
     // Sequencer
     // ------------------------------------------------------------------------
 
-    // The four limits share one multiplier, one step per cycle, so the last
-    // limit is written four cycles after the first. A new start restarts.
+    // The four limits share one multiplier, one step per cycle. A new start
+    // restarts the steps.
     logic       step_valid;
     logic [1:0] step;
 
@@ -116,52 +116,36 @@ module ui_limit_converter (
         end
     end
 
-    config_register #(
-        .WIDTH       (12),
-        .RESET_VALUE (12'd0)
-    ) u_width_min (
+    // Limits in use
+    //
+    // The first three results wait in a shift register and all four limits
+    // change at the last step, so that no event is tested against a mix of
+    // old and new limits.
+    logic        staging_clk;
+    logic [35:0] staged;
+
+    clock_gate u_staging_gate (
         .clk         (clk),
-        .rst_n       (rst_n),
+        .enable      (product_valid && product_step != LAST_STEP),
         .test_enable (test_enable),
-        .write       (product_valid && product_step == 2'd0),
-        .write_data  (result),
-        .value       (width_min)
+        .reset       (1'b0),
+        .gated_clk   (staging_clk)
     );
 
-    config_register #(
-        .WIDTH       (12),
-        .RESET_VALUE (12'd4095)
-    ) u_width_max (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .test_enable (test_enable),
-        .write       (product_valid && product_step == 2'd1),
-        .write_data  (result),
-        .value       (width_max)
-    );
+    always_ff @(posedge staging_clk) begin
+        staged <= {staged[23:0], result};
+    end
 
     config_register #(
-        .WIDTH       (12),
-        .RESET_VALUE (12'd0)
-    ) u_run_min (
+        .WIDTH       (48),
+        .RESET_VALUE ({12'd0, 12'd4095, 12'd0, 12'd4095})
+    ) u_limits (
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (test_enable),
-        .write       (product_valid && product_step == 2'd2),
-        .write_data  (result),
-        .value       (run_min)
-    );
-
-    config_register #(
-        .WIDTH       (12),
-        .RESET_VALUE (12'd4095)
-    ) u_run_max (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .test_enable (test_enable),
-        .write       (product_valid && product_step == 2'd3),
-        .write_data  (result),
-        .value       (run_max)
+        .write       (product_valid && product_step == LAST_STEP),
+        .write_data  ({staged, result}),
+        .value       ({width_min, width_max, run_min, run_max})
     );
 
 endmodule
