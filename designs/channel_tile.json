@@ -44,6 +44,7 @@
       "+test=histogram",
       "+test=track_step",
       "+test=track_start",
+      "+test=track_lock",
       "+test=recentre",
       "+test=manual",
       "+test=reset",

@@ -67,7 +67,8 @@
       "+test=rst",
       "+test=regrst",
       "+test=readback",
-      "+test=shadow"
+      "+test=shadow",
+      "+test=track_step"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,9 +20,18 @@ module channel_tile_tb;
 `endif
 
   localparam int MAX_BINS    = 64;
-  localparam int MAX_CYCLES  = 12000;
+  localparam int MAX_CYCLES  = 20000;
   localparam int MAX_SAMPLES = MAX_CYCLES * LANES;
   localparam int MAX_ERRORS  = 20;
+
+  // Pipeline distances of the specification
+  localparam int SET_DELAY    = 4;
+  localparam int APPLY_DELAY  = 6;
+  localparam int LIMIT_DELAY  = 2;
+  localparam int CLEAR_EDGES  = 8;
+  localparam int CLEAR_KEPT   = 5;
+  localparam int QUIET_DELAY  = 4;
+  localparam int AUTO_RESYNC  = 8;
 
   localparam int CHECK_NONE  = 0;
   localparam int CHECK_RESET = 1;
@@ -44,6 +53,7 @@ module channel_tile_tb;
   localparam int ADDR_FILTER          = 'h07;
   localparam int ADDR_DWELL           = 'h08;
   localparam int ADDR_QUALIFY         = 'h09;
+  localparam int ADDR_LOCK_WINDOW     = 'h0A;
   localparam int ADDR_FRACTION        = 'h10;
   localparam int ADDR_HYSTERESIS      = 'h11;
   localparam int ADDR_MANUAL_LOW      = 'h12;
@@ -68,6 +78,12 @@ module channel_tile_tb;
   localparam int STATUS_BASE_VALID     = 2;
   localparam int STATUS_EVENTS_ENABLED = 4;
   localparam int STATUS_MANUAL_APPLIED = 8;
+  localparam int STATUS_STATE          = 'h30;
+
+  localparam int STATE_ACQUIRING  = 0;
+  localparam int STATE_LOCKED     = 1;
+  localparam int STATE_HOLDING    = 2;
+  localparam int STATE_RECENTRING = 3;
 
   // ==========================================================================
   // Device under test
@@ -166,6 +182,7 @@ module channel_tile_tb;
   // Output logs by sample index
   byte dut_types  [];
   bit  dut_levels [];
+  int  code_log   [];
   int  expected_types [int];
   int  level_checks [$];
 
@@ -221,8 +238,7 @@ module channel_tile_tb;
     bit we;
     int addr;
     int data;
-    bit accepted;
-    bit dont_care;
+    bit watch;
     bit expect_known;
     int expected;
     bit histogram_check;
@@ -237,6 +253,38 @@ module channel_tile_tb;
   bit       request_complete [int];
   bit       request_acked    [int];
   int       request_cycle    [int];
+
+  // A write is modelled one cycle late, once it is known to be taken
+  bit       write_waiting = 0;
+  request_t write_request;
+  int       write_cycle;
+
+  // Reset episodes, rst_n low in cycles a to r - 1
+  int reset_low  [$];
+  int reset_high [$];
+
+  // STATUS in every cycle that a read of it returns
+  bit status_watch = 0;
+  int status_seen [int];
+  int control_cycle = -1000;
+
+  // Automatic thresholds predicted from the STATUS trace
+  bit auto_exact        = 0;
+  bit auto_levels_known = 0;
+  int auto_base         = 0;
+  int auto_top          = 0;
+  int auto_resync       = 0;
+  int auto_after_base   = -1;
+  int auto_after_top    = -1;
+  int auto_recentre_mid = -1;
+  int start_mid_of [int];
+  int start_mid_now     = 2048;
+  int last_status_cycle = -1;
+
+  // Active fractions and hysteresis, by the cycle from which they hold
+  int active_from          [$];
+  int active_fractions     [$];
+  int active_hysteresis_of [$];
 
   // Histogram model, two readings of the halving rule
   int histogram_above [2][MAX_BINS];
@@ -366,6 +414,105 @@ module channel_tile_tb;
   endtask
 
   // ==========================================================================
+  // Reference stimulus
+  // ==========================================================================
+
+  // The reference model's NRZ lines, sample for sample: four samples per UI,
+  // edges of 0.3 UI, so the first sample of a new bit lies at the midpoint,
+  // and noise from the sum of four 16-bit xorshift values, rounded half to even
+  localparam int  PATTERN_PRBS  = 0;
+  localparam int  PATTERN_LEVEL = 1;
+  localparam int  PATTERN_DUTY  = 2;
+  localparam real SUM_DEVIATION = 37837.22724161132;
+
+  int unsigned noise_state = 1;
+
+  function automatic int round_half_even(real value);
+    real floor_value;
+    real fraction;
+    floor_value = $floor(value);
+    fraction    = value - floor_value;
+    if (fraction > 0.5)
+      return int'(floor_value) + 1;
+    if (fraction < 0.5)
+      return int'(floor_value);
+    return (int'(floor_value) % 2 == 0) ? int'(floor_value) : int'(floor_value) + 1;
+  endfunction
+
+  function automatic int noise_sample(int rms);
+    int unsigned value;
+    longint      total;
+    if (rms == 0)
+      return 0;
+    total = 0;
+    repeat (4) begin
+      value       = noise_state;
+      value       = value ^ (value << 13);
+      value       = value ^ (value >> 17);
+      value       = value ^ (value << 5);
+      noise_state = value;
+      total      += value >> 16;
+    end
+    return round_half_even(real'(longint'(rms) * (total - 131070)) / SUM_DEVIATION);
+  endfunction
+
+  // Pushes count samples of a line from base to base + swing and returns the
+  // index of the first. Every bit change is annotated as an edge over its
+  // midpoint sample and the one after it.
+  function automatic int push_nrz(int count, int base, int swing, int noise_rms, int seed,
+                                  int pattern, int prbs_seed = 'h7F);
+    int first;
+    int index;
+    int unit;
+    int state;
+    int level;
+    bit current;
+    bit previous;
+    bit feedback;
+
+    first = stimulus_index();
+    if (stimulus.size() == 0)
+      stimulus_head = first;
+    noise_state = (seed != 0) ? seed : 32'h2545_F491;
+    state       = ((prbs_seed & 'h7F) != 0) ? prbs_seed & 'h7F : 'h7F;
+    current     = 0;
+    previous    = 0;
+    for (int sample = 0; sample < count; sample++) begin
+      unit = sample / 4;
+      if (sample % 4 == 0) begin
+        previous = current;
+        case (pattern)
+          PATTERN_PRBS: begin
+            feedback = ((state >> 6) ^ (state >> 5)) & 1;
+            state    = ((state << 1) | feedback) & 'h7F;
+            current  = feedback;
+          end
+          PATTERN_DUTY: current = (unit % 40) < 4;
+          default:      current = 0;
+        endcase
+      end
+      if (sample % 4 == 0 && unit > 0 && current != previous)
+        level = round_half_even(real'(2 * base + swing) / 2.0);
+      else
+        level = current ? base + swing : base;
+      index = first + sample;
+      stimulus.push_back(clamp_code(level + noise_sample(noise_rms)));
+      if (sample % 4 == 0 && unit > 0 && current != previous)
+        mark_edge(index, index + 1, current ? TYPE_RISE : TYPE_FALL);
+    end
+    return first;
+  endfunction
+
+  // Code pushed at a sample index still in the queue
+  function automatic int pushed_code(int index);
+    return stimulus[index - stimulus_head];
+  endfunction
+
+  function automatic void replace_code(int index, int code);
+    stimulus[index - stimulus_head] = code;
+  endfunction
+
+  // ==========================================================================
   // Expectations on the event log
   // ==========================================================================
 
@@ -465,6 +612,7 @@ module channel_tile_tb;
     set_register(ADDR_FILTER,        'hF,        4);
     set_register(ADDR_DWELL,         'hFFF,      0);
     set_register(ADDR_QUALIFY,       'h1F1F1F,   'h1F);
+    set_register(ADDR_LOCK_WINDOW,   'hFFF,      32);
     set_register(ADDR_FRACTION,      'hFFFFFF,   'hE6801A);
     set_register(ADDR_HYSTERESIS,    'hFFFFFF,   'h080808);
     set_register(ADDR_MANUAL_LOW,    'hFFF,      1024);
@@ -479,6 +627,12 @@ module channel_tile_tb;
     active_mid        = 2048;
     active_high       = 3072;
     active_hysteresis = 'h080808;
+    active_from.delete();
+    active_fractions.delete();
+    active_hysteresis_of.delete();
+    active_from.push_back(-1000000);
+    active_fractions.push_back('hE6801A);
+    active_hysteresis_of.push_back('h080808);
   endfunction
 
   function automatic void set_register(int addr, int mask, int value);
@@ -488,8 +642,25 @@ module channel_tile_tb;
   endfunction
 
   function automatic bit unlisted(int addr);
-    return (addr >= 'h0A && addr <= 'h0F) || (addr >= 'h18 && addr <= 'h1F) ||
+    return (addr >= 'h0B && addr <= 'h0F) || (addr >= 'h18 && addr <= 'h1F) ||
            (addr >= 'h26 && addr <= 'h3F);
+  endfunction
+
+  function automatic int active_index(int when);
+    int found;
+    found = 0;
+    foreach (active_from[item])
+      if (active_from[item] <= when)
+        found = item;
+    return found;
+  endfunction
+
+  function automatic int fraction_in(int when);
+    return active_fractions[active_index(when)];
+  endfunction
+
+  function automatic int hysteresis_in(int when);
+    return active_hysteresis_of[active_index(when)];
   endfunction
 
   function automatic threshold_set_t effective_thresholds();
@@ -583,29 +754,29 @@ module channel_tile_tb;
     return count;
   endfunction
 
-  // A change of thresholds, hysteresis or event enable
+  // A change of thresholds, hysteresis or event enable in manual mode acts
+  // from input cycle m + 6 exactly, so each model takes it there
   function automatic void classification_change(int request_cycle_number);
     threshold_set_t fresh;
-    channel_model   spawned [$];
-    channel_model   child;
     fresh = effective_thresholds();
     if (fresh == effective)
       return;
-    if (request_cycle_number - last_change_cycle < 10)
-      fail("bench: threshold changes closer than 10 cycles");
+    if (request_cycle_number - last_change_cycle < APPLY_DELAY)
+      fail("bench: threshold changes closer than six cycles");
     foreach (candidates[item])
-      for (int offset = 2; offset <= 8; offset++) begin
-        child = candidates[item].copy();
-        child.schedule(fresh, request_cycle_number + offset);
-        spawned.push_back(child);
-      end
-    candidates        = spawned;
+      candidates[item].schedule(fresh, request_cycle_number + APPLY_DELAY);
     effective         = fresh;
     last_change_cycle = request_cycle_number;
-    if (candidates.size() > 64)
-      fail("bench: more than 64 classifier models open");
   endfunction
 
+  // Clear of eight edges from edge m + 1
+  function automatic void start_clear(int request_cycle_number);
+    for (int edge_number = request_cycle_number + 1;
+         edge_number <= request_cycle_number + CLEAR_EDGES; edge_number++)
+      clear_edge[edge_number] = 1;
+  endfunction
+
+  // A taken write of cycle m, modelled in cycle m + 1
   function automatic void register_write(int request_cycle_number, int addr, int data);
     limit_set_t limits;
     if (image_rw[addr])
@@ -616,23 +787,33 @@ module channel_tile_tb;
         if (manual && !data[0])
           model_exact = 0;
         manual               = data[0];
+        if (!manual)
+          manual_applied = 0;
         freeze_pending_value = data[1];
         freeze_pending_cycle = request_cycle_number + 2;
+        control_cycle        = request_cycle_number;
+        auto_resync          = AUTO_RESYNC + APPLY_DELAY;
         classification_change(request_cycle_number);
       end
+      ADDR_WINDOW:
+        start_clear(request_cycle_number);
       ADDR_COMMAND: begin
         if (data[0])
-          clear_edge[request_cycle_number + 1] = 1;
+          start_clear(request_cycle_number);
         if (data[1]) begin
           active_low        = image[ADDR_MANUAL_LOW];
           active_mid        = image[ADDR_MANUAL_MID];
           active_high       = image[ADDR_MANUAL_HIGH];
           active_hysteresis = image[ADDR_HYSTERESIS];
+          active_from.push_back(request_cycle_number + 2);
+          active_fractions.push_back(image[ADDR_FRACTION]);
+          active_hysteresis_of.push_back(image[ADDR_HYSTERESIS]);
           if (manual)
             manual_applied = 1;
           limits = convert_limits(image[ADDR_WIDTH_LIMIT], image[ADDR_RUN_LIMIT],
                                   image[ADDR_UNIT_INTERVAL]);
-          record_change(FIELD_LIMITS, request_cycle_number + 2, request_cycle_number + 8, limits);
+          record_change(FIELD_LIMITS, request_cycle_number + LIMIT_DELAY,
+                        request_cycle_number + LIMIT_DELAY - 1, limits);
           classification_change(request_cycle_number);
         end
       end
@@ -653,6 +834,9 @@ module channel_tile_tb;
     effective = effective_thresholds();
     fresh     = new();
     fresh.active = effective;
+    // Input cycles up to a - 6 are still checked after the reset starts
+    if (candidates.size() > 0)
+      fresh.results = candidates[0].results;
     candidates.delete();
     candidates.push_back(fresh);
     last_change_cycle    = -1000;
@@ -660,12 +844,174 @@ module channel_tile_tb;
     freeze_pending_cycle = -1;
     clear_edge.delete();
     histogram_exact      = 0;
+    start_mid_now        = 2048;
+    last_status_cycle    = -1;
+  endfunction
+
+  // ==========================================================================
+  // Automatic thresholds from the STATUS trace
+  // ==========================================================================
+
+  // The threshold pipeline is reset with the tracker, so input cycles r to
+  // r + 4 use the reset set whatever the trace shows
+  function automatic bit reset_set_in_use(int input_cycle);
+    if (reset_high.size() == 0)
+      return 0;
+    return input_cycle >= reset_high[$] && input_cycle <= reset_high[$] + SET_DELAY;
+  endfunction
+
+  function automatic threshold_set_t reset_set();
+    threshold_set_t thresholds;
+    thresholds                 = '0;
+    thresholds.low             = 2048;
+    thresholds.mid             = 2048;
+    thresholds.high            = 2048;
+    thresholds.hysteresis_low  = 8;
+    thresholds.hysteresis_mid  = 8;
+    thresholds.hysteresis_high = 8;
+    return thresholds;
+  endfunction
+
+  // Set used for an input cycle, formed four cycles before it
+  function automatic bit automatic_set(int input_cycle, output threshold_set_t thresholds);
+    int formed;
+    int status;
+    int fraction;
+    int hysteresis;
+    thresholds = reset_set();
+    if (reset_set_in_use(input_cycle))
+      return 1;
+    formed = input_cycle - SET_DELAY;
+    if (!status_seen.exists(formed) || !start_mid_of.exists(formed))
+      return 0;
+    status     = status_seen[formed];
+    fraction   = fraction_in(formed);
+    hysteresis = hysteresis_in(formed);
+    thresholds.hysteresis_low  = hysteresis & 'hFF;
+    thresholds.hysteresis_mid  = (hysteresis >> 8) & 'hFF;
+    thresholds.hysteresis_high = (hysteresis >> 16) & 'hFF;
+    if ((status & 3) == 3) begin
+      if (!auto_levels_known)
+        return 0;
+      thresholds.low  = fraction_of(auto_base, auto_top, fraction & 'hFF);
+      thresholds.mid  = fraction_of(auto_base, auto_top, (fraction >> 8) & 'hFF);
+      thresholds.high = fraction_of(auto_base, auto_top, (fraction >> 16) & 'hFF);
+    end
+    else begin
+      if (start_mid_of[formed] < 0)
+        return 0;
+      thresholds.low  = start_mid_of[formed];
+      thresholds.mid  = start_mid_of[formed];
+      thresholds.high = start_mid_of[formed];
+    end
+    thresholds.enabled = status[2];
+    return 1;
+  endfunction
+
+  function automatic int state_in(int when);
+    if (!status_seen.exists(when))
+      return -1;
+    return (status_seen[when] >> 4) & 3;
+  endfunction
+
+  // First traced cycle from a cycle on with this state, or -1
+  function automatic int first_state(int from, int to, int state);
+    for (int when = from; when <= to; when++)
+      if (state_in(when) == state)
+        return when;
+    return -1;
+  endfunction
+
+  function automatic int first_status(int from, int to, int mask, int value);
+    for (int when = from; when <= to; when++)
+      if (status_seen.exists(when) && (status_seen[when] & mask) == value)
+        return when;
+    return -1;
+  endfunction
+
+  // A traced STATUS, checked against the rules that hold in every cycle. The
+  // starting mid follows the clears that the trace shows: a clear loads it
+  // with the mid in use, which comes from the levels while both are valid.
+  function automatic void record_status(int when, int status);
+    int previous;
+    int state;
+    int previous_state;
+    int fraction;
+    bit settled_mode;
+
+    status_seen[when] = status;
+    state        = (status >> 4) & 3;
+    settled_mode = when - control_cycle > 3;
+    if (status >> 6 != 0)
+      fail($sformatf("STATUS %h in cycle %0d: bits above 5 set", status, when));
+    if (settled_mode && !manual && status[3])
+      fail($sformatf("STATUS %h in cycle %0d: manual_applied in automatic mode", status, when));
+    if (settled_mode && manual && (state != STATE_ACQUIRING || status[2] != status[3]))
+      fail($sformatf("STATUS %h in cycle %0d in manual mode", status, when));
+    if (settled_mode && !manual && status[2] && state != STATE_LOCKED)
+      fail($sformatf("STATUS %h in cycle %0d: events enabled outside locked", status, when));
+    if (state == STATE_LOCKED && (status & 3) != 3)
+      fail($sformatf("STATUS %h in cycle %0d: locked without both levels", status, when));
+    if (state == STATE_RECENTRING && (status & 3) != 0)
+      fail($sformatf("STATUS %h in cycle %0d: a level valid during re-centring", status, when));
+
+    if (last_status_cycle >= 0 && last_status_cycle == when - 1) begin
+      previous_state = (status_seen[when - 1] >> 4) & 3;
+      if ((previous_state == STATE_ACQUIRING && state == STATE_HOLDING) ||
+          (previous_state == STATE_RECENTRING && state != STATE_RECENTRING && state != STATE_ACQUIRING))
+        fail($sformatf("lock state %0d in cycle %0d after %0d", state, when, previous_state));
+    end
+
+    if (state == STATE_RECENTRING) begin
+      if (last_status_cycle < 0 || state_in(last_status_cycle) != STATE_RECENTRING) begin
+        start_mid_now = auto_recentre_mid;
+        if (auto_after_base >= 0) begin
+          auto_base = auto_after_base;
+          auto_top  = auto_after_top;
+        end
+      end
+    end
+    else if (last_status_cycle >= 0 && (status_seen[last_status_cycle] & 3) == 3 &&
+             (status & 3) != 3 && !manual) begin
+      // A clear seen in the cycle it starts loads the mid of the levels. One
+      // hidden by a gap in the trace may have been a re-centring.
+      previous = last_status_cycle;
+      fraction = fraction_in(previous);
+      start_mid_now = (auto_levels_known && previous == when - 1) ?
+                      fraction_of(auto_base, auto_top, (fraction >> 8) & 'hFF) : -1;
+    end
+    else if (last_status_cycle >= 0 && last_status_cycle < when - 1 && (status & 3) != 3 &&
+             (status & 'h33) != (status_seen[last_status_cycle] & 'h33))
+      start_mid_now = -1;
+    start_mid_of[when] = start_mid_now;
+    last_status_cycle  = when;
+  endfunction
+
+  // Every event in the range falls at an input cycle whose set enabled events
+  function automatic void check_events_enabled(int first_cycle, int last_cycle, string what);
+    int unseen;
+    unseen = 0;
+    for (int input_cycle = first_cycle; input_cycle <= last_cycle; input_cycle++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (LANES * input_cycle + lane >= MAX_SAMPLES || dut_types[LANES * input_cycle + lane] == TYPE_NONE)
+          continue;
+        if (!status_seen.exists(input_cycle - SET_DELAY))
+          unseen++;
+        else if (!status_seen[input_cycle - SET_DELAY][2])
+          fail($sformatf("%s: %s at input cycle %0d lane %0d, whose set was formed with events disabled (STATUS %h in cycle %0d)",
+                         what, type_name(int'(dut_types[LANES * input_cycle + lane])), input_cycle,
+                         lane, status_seen[input_cycle - SET_DELAY], input_cycle - SET_DELAY));
+      end
+    if (unseen > 0)
+      $display("%s: %0d events at input cycles whose STATUS was not traced", what, unseen);
   endfunction
 
   // ==========================================================================
   // Histogram model
   // ==========================================================================
 
+  // Units take the reset one cycle behind the pin, so edge e is a reset edge
+  // when rst_n was low in cycle e - 1
   function automatic void histogram_edge(int edge_number);
     int  hits_cycle;
     bit  counted;
@@ -681,11 +1027,10 @@ module channel_tile_tb;
     hits_cycle = edge_number - 3;
 
     // Hits still in flight at a reset edge are dropped, even after one reset cycle
-    counted = hits_cycle >= 1 && input_valid[ring(hits_cycle)] &&
-              input_valid[ring(hits_cycle + 1)] && input_valid[ring(hits_cycle + 2)];
+    counted = hits_cycle >= 1 && input_valid[ring(hits_cycle)] && input_valid[ring(hits_cycle + 1)];
 
     for (int rule = 0; rule < 2; rule++) begin
-      if (!input_valid[ring(edge_number)] || clear_edge.exists(edge_number)) begin
+      if (!input_valid[ring(edge_number - 1)] || clear_edge.exists(edge_number)) begin
         for (int bin = 0; bin < MAX_BINS; bin++) begin
           histogram_above[rule][bin] = 0;
           histogram_below[rule][bin] = 0;
@@ -805,10 +1150,24 @@ module channel_tile_tb;
                                  limit_set_t'(limit_values[0]));
       seen      = event_valid[lane] ? int'(event_type[3 * lane +: 3]) : TYPE_NONE;
       if (predicted != seen || result.level != event_level[lane])
-        fail($sformatf("input cycle %0d lane %0d (code %0d): expected %s level %0d (width %0d, preceding run %0d, in-band %0d), seen %s level %0d; %0d models open",
+        fail($sformatf("input cycle %0d lane %0d (code %0d): expected %s level %0d (width %0d, preceding run %0d, in-band %0d), seen %s level %0d",
                        input_cycle, lane, input_codes[ring(input_cycle)][lane],
                        type_name(predicted), result.level, result.width, result.run,
-                       result.inband, type_name(seen), event_level[lane], candidates.size()));
+                       result.inband, type_name(seen), event_level[lane]));
+    end
+  endfunction
+
+  // Event ports in the cycles of a reset, as the interface definition gives them
+  function automatic void check_reset_ports();
+    foreach (reset_low[item]) begin
+      if (cycle < reset_low[item] + 2 || cycle > reset_high[item] + LATENCY - 1)
+        continue;
+      if (event_valid != 0 || event_type != 0)
+        fail($sformatf("reset in cycles %0d to %0d: event_valid %b event_type %h", reset_low[item],
+                       reset_high[item] - 1, event_valid, event_type));
+      if (cycle == reset_low[item] + 2 && event_level != 0)
+        fail($sformatf("reset from cycle %0d: event_level %b in cycle a + 2", reset_low[item],
+                       event_level));
     end
   endfunction
 
@@ -827,6 +1186,7 @@ module channel_tile_tb;
       if ($isunknown(cfg_ack) || $isunknown(cfg_rdata))
         fail("register outputs unknown");
     end
+    check_reset_ports();
     if (input_cycle < 1 || input_check[ring(input_cycle)] == CHECK_NONE)
       return;
 
@@ -850,7 +1210,8 @@ module channel_tile_tb;
     case (input_check[ring(input_cycle)])
       CHECK_RESET:
         if (event_valid != 0)
-          fail($sformatf("input cycle %0d in reset: event_valid %b", input_cycle, event_valid));
+          fail($sformatf("input cycle %0d in or before a reset: event_valid %b", input_cycle,
+                         event_valid));
       CHECK_EXACT: begin
         foreach (candidates[item]) begin
           agrees = 1;
@@ -872,6 +1233,13 @@ module channel_tile_tb;
     endcase
   endfunction
 
+  // A request is taken when rst_n is high in its cycle and in the cycles on
+  // either side of it
+  function automatic bit request_taken(int request_cycle_number);
+    return input_valid[ring(request_cycle_number - 1)] && input_valid[ring(request_cycle_number)] &&
+           input_valid[ring(request_cycle_number + 1)];
+  endfunction
+
   function automatic void check_acknowledge();
     int       slot;
     pending_t entry;
@@ -881,25 +1249,30 @@ module channel_tile_tb;
 
     slot     = ring(cycle - 3) % 8;
     entry    = pending[slot];
-    expected = entry.active && entry.cycle == cycle - 3 && entry.accepted;
+    expected = entry.active && entry.cycle == cycle - 3 && request_taken(entry.cycle);
 
     if (!cfg_ack && cfg_rdata != 0)
       fail($sformatf("cfg_rdata %h without cfg_ack", cfg_rdata));
-    if (cfg_ack && !expected) begin
-      if (!(entry.active && entry.cycle == cycle - 3 && entry.dont_care))
-        fail("cfg_ack without a request accepted three cycles earlier");
-    end
-    if (!cfg_ack && expected && !entry.dont_care)
+    if (cfg_ack && !expected)
+      fail(entry.active && entry.cycle == cycle - 3 ?
+           $sformatf("cfg_ack for the request of cycle %0d, which a reset drops", entry.cycle) :
+           "cfg_ack without a request three cycles earlier");
+    if (!cfg_ack && expected)
       fail($sformatf("no cfg_ack for the request of cycle %0d (address %h)", entry.cycle,
                      entry.addr));
 
     if (!(entry.active && entry.cycle == cycle - 3))
       return;
 
-    pending[slot].active           = 0;
-    request_complete[entry.id]     = 1;
-    request_acked[entry.id]        = cfg_ack;
-    request_data[entry.id]         = cfg_rdata;
+    pending[slot].active = 0;
+    if (entry.watch) begin
+      if (cfg_ack)
+        record_status(entry.cycle + 1, cfg_rdata);
+      return;
+    end
+    request_complete[entry.id] = 1;
+    request_acked[entry.id]    = cfg_ack;
+    request_data[entry.id]     = cfg_rdata;
     if (!cfg_ack)
       return;
 
@@ -927,7 +1300,21 @@ module channel_tile_tb;
     end
   endfunction
 
-  // Value that an automatic check can predict for a read
+  // Set that the comparisons use for an input cycle, as far as the bench knows it
+  function automatic bit set_for(int input_cycle, output threshold_set_t thresholds);
+    thresholds = '0;
+    if (auto_exact && !manual)
+      return automatic_set(input_cycle, thresholds);
+    if (!model_exact || candidates.size() != 1)
+      return 0;
+    thresholds = candidates[0].active;
+    if (candidates[0].switch_cycle >= 0 && input_cycle >= candidates[0].switch_cycle)
+      thresholds = candidates[0].next;
+    return 1;
+  endfunction
+
+  // Value that an automatic check can predict for a read. THRESHOLD_* return
+  // the set that the comparisons use in cycle m + 1, the one of input cycle m.
   function automatic pending_t predict_read(pending_t request_entry);
     pending_t       entry;
     threshold_set_t thresholds;
@@ -945,9 +1332,8 @@ module channel_tile_tb;
       entry.expect_known = 1;
       entry.expected     = 0;
     end
-    if (model_exact && cycle - last_change_cycle > 24 &&
-        (addr == ADDR_THRESHOLD_LOW || addr == ADDR_THRESHOLD_MID || addr == ADDR_THRESHOLD_HIGH)) begin
-      thresholds         = effective_thresholds();
+    if ((addr == ADDR_THRESHOLD_LOW || addr == ADDR_THRESHOLD_MID || addr == ADDR_THRESHOLD_HIGH) &&
+        set_for(cycle, thresholds)) begin
       entry.expect_known = 1;
       entry.expected     = (addr == ADDR_THRESHOLD_LOW) ? thresholds.low :
                            (addr == ADDR_THRESHOLD_MID) ? thresholds.mid : thresholds.high;
@@ -961,15 +1347,16 @@ module channel_tile_tb;
   // ==========================================================================
 
   function automatic void drive_cycle();
-    int       codes [LANES];
-    bit       valid;
-    request_t request;
-    pending_t entry;
-    int       slot;
-    int       offset;
-    int       shift;
-    bit       write_accepted;
-    int       edge_number;
+    int             codes [LANES];
+    bit             valid;
+    request_t       request;
+    pending_t       entry;
+    int             slot;
+    int             offset;
+    int             shift;
+    int             edge_number;
+    int             sorting_mid;
+    threshold_set_t thresholds;
 
     // Histogram edge that just passed, and read snapshots
     edge_number = cycle - 1;
@@ -997,18 +1384,67 @@ module channel_tile_tb;
     end
     input_codes[ring(cycle)] = codes;
     input_valid[ring(cycle)] = valid;
+    for (int lane = 0; lane < LANES; lane++)
+      if (LANES * cycle + lane < MAX_SAMPLES)
+        code_log[LANES * cycle + lane] = codes[lane];
 
-    // Histogram inputs
-    offset = image[ADDR_WINDOW] & 'hFFF;
-    shift  = (image[ADDR_WINDOW] >> 16) & 'hF;
+    // Reset episodes
+    if (!valid && (reset_low.size() == 0 || reset_high[$] != MAX_CYCLES)) begin
+      reset_low.push_back(cycle);
+      reset_high.push_back(MAX_CYCLES);
+    end
+    if (valid && reset_high.size() > 0 && reset_high[$] == MAX_CYCLES)
+      reset_high[$] = cycle;
+
+    // Write of the last cycle, once the cycle after it shows it taken
+    if (write_waiting) begin
+      write_waiting = 0;
+      if (request_taken(write_cycle))
+        register_write(write_cycle, write_request.addr, write_request.data);
+    end
+
+    // Classifier set of this input cycle
+    if (!valid)
+      input_check[ring(cycle)] = CHECK_RESET;
+    else if (auto_exact && !manual) begin
+      if (automatic_set(cycle, thresholds)) begin
+        foreach (candidates[item]) begin
+          candidates[item].active       = thresholds;
+          candidates[item].switch_cycle = -1;
+        end
+        effective = thresholds;
+        if (auto_resync > 0) begin
+          auto_resync--;
+          input_check[ring(cycle)] = CHECK_BASIC;
+        end
+        else
+          input_check[ring(cycle)] = CHECK_EXACT;
+      end
+      else begin
+        foreach (candidates[item])
+          candidates[item].active.enabled = 0;
+        auto_resync              = AUTO_RESYNC;
+        input_check[ring(cycle)] = CHECK_BASIC;
+      end
+    end
+    else if (model_exact)
+      input_check[ring(cycle)] = CHECK_EXACT;
+    else
+      input_check[ring(cycle)] = CHECK_BASIC;
+
+    // Histogram inputs, sorted by the mid of the set in use
+    offset      = image[ADDR_WINDOW] & 'hFFF;
+    shift       = (image[ADDR_WINDOW] >> 16) & 'hF;
+    sorting_mid = candidates[0].active.mid;
+    if (candidates[0].switch_cycle >= 0 && cycle >= candidates[0].switch_cycle)
+      sorting_mid = candidates[0].next.mid;
     for (int lane = 0; lane < LANES; lane++) begin
       input_bin[ring(cycle)][lane]   = bin_of(codes[lane], offset, shift);
-      input_above[ring(cycle)][lane] = codes[lane] >= effective.mid;
+      input_above[ring(cycle)][lane] = codes[lane] >= sorting_mid;
     end
 
     // Register request
-    write_accepted = 0;
-    slot           = ring(cycle) % 8;
+    slot = ring(cycle) % 8;
     if (request_queue.size() > 0) begin
       request   = request_queue.pop_front();
       cfg_req   = 1'b1;
@@ -1022,12 +1458,27 @@ module channel_tile_tb;
       entry.we        = request.we;
       entry.addr      = request.addr;
       entry.data      = request.data;
-      entry.accepted  = valid;
       if (!request.we)
         entry = predict_read(entry);
-      pending[slot]              = entry;
-      request_cycle[request.id]  = cycle;
-      write_accepted             = valid && request.we;
+      pending[slot]             = entry;
+      request_cycle[request.id] = cycle;
+      if (request.we) begin
+        write_waiting = 1;
+        write_request = request;
+        write_cycle   = cycle;
+      end
+    end
+    else if (status_watch) begin
+      cfg_req   = 1'b1;
+      cfg_we    = 1'b0;
+      cfg_addr  = 8'(ADDR_STATUS);
+      cfg_wdata = random_next();
+      entry        = '0;
+      entry.active = 1;
+      entry.cycle  = cycle;
+      entry.addr   = ADDR_STATUS;
+      entry.watch  = 1;
+      pending[slot] = entry;
     end
     else begin
       pending[slot].active = 0;
@@ -1038,31 +1489,20 @@ module channel_tile_tb;
     end
 
     // Classifier models
-    if (!valid)
-      input_check[ring(cycle)] = CHECK_RESET;
-    else if (model_exact)
-      input_check[ring(cycle)] = CHECK_EXACT;
-    else
-      input_check[ring(cycle)] = CHECK_BASIC;
     foreach (candidates[item])
       candidates[item].step(cycle, codes, valid);
 
     if (!valid) begin
-      if (reset_cycle < 0 || input_valid[ring(cycle - 1)]) begin
-        for (int back = 1; back <= LATENCY; back++)
+      // Events of input cycles a - 5 to a - 1 never appear
+      if (reset_low[$] == cycle)
+        for (int back = 1; back <= 5; back++)
           if (cycle - back >= 1 && input_valid[ring(cycle - back)])
-            input_check[ring(cycle - back)] = CHECK_NONE;
-        for (int item = 0; item < 8; item++)
-          if (pending[item].active && pending[item].cycle < cycle)
-            pending[item].dont_care = 1;
-      end
+            input_check[ring(cycle - back)] = CHECK_RESET;
       if (reset_cycle < 0)
         reset_cycle = cycle;
       reset_models();
       model_exact = 1;
     end
-    else if (write_accepted)
-      register_write(cycle, request.addr, request.data);
 
     // Merge models that agree
     if (cycle > RING)
@@ -1075,10 +1515,12 @@ module channel_tile_tb;
   initial begin : driver
     dut_types      = new[MAX_SAMPLES];
     dut_levels     = new[MAX_SAMPLES];
+    code_log       = new[MAX_SAMPLES];
     edge_of_sample = new[MAX_SAMPLES];
     for (int index = 0; index < MAX_SAMPLES; index++) begin
       dut_types[index]      = 0;
       dut_levels[index]     = 0;
+      code_log[index]       = 0;
       edge_of_sample[index] = -1;
     end
     for (int index = 0; index < RING; index++) begin
@@ -1148,10 +1590,13 @@ module channel_tile_tb;
                      value, mask));
   endtask
 
+  // The register block takes no request in the first cycle after a reset,
+  // so the next request falls in the second
   task automatic reset_dut(int cycles);
     reset_request = 1;
     tick(cycles);
     reset_request = 0;
+    tick(1);
   endtask
 
   // Shadow thresholds and hysteresis, then apply
@@ -1703,10 +2148,10 @@ module channel_tile_tb;
     freeze_cycle = request_cycle[id];
     tick(20);
     read_histograms(above_total, below_total, halving_fields);
-    if (above_total + below_total != 10 * (freeze_cycle - clear_cycle))
+    if (above_total + below_total != 10 * (freeze_cycle - clear_cycle - 7))
       fail($sformatf("histogram total %0d, expected %0d for input cycles %0d to %0d",
-                     above_total + below_total, 10 * (freeze_cycle - clear_cycle),
-                     clear_cycle - 1, freeze_cycle - 2));
+                     above_total + below_total, 10 * (freeze_cycle - clear_cycle - 7),
+                     clear_cycle + 6, freeze_cycle - 2));
     if (above_total == 0 || below_total == 0)
       fail("histogram: one side empty");
     read_all_bins();
@@ -1806,72 +2251,439 @@ module channel_tile_tb;
     end
   endfunction
 
+  // One cycle of five base samples and five top samples, a rise at lane 5
+  function automatic int push_halves(int base, int top, int cycles);
+    int first;
+    int index;
+    first = stimulus_index();
+    repeat (cycles) begin
+      void'(push(base, 5));
+      index = push(top, 5);
+      mark_edge(index, index, TYPE_RISE);
+      mark_edge(index + 5, index + 5, TYPE_FALL);
+    end
+    return first;
+  endfunction
+
+  // Reset into automatic mode with STATUS traced in every free cycle. The
+  // thresholds of valid levels are predicted from the given levels, or not
+  // at all for a base of -1.
+  task automatic start_automatic(int line, int base_level, int top_level);
+    idle_code = line;
+    reset_dut(8);
+    model_exact       = 0;
+    status_watch      = 1;
+    auto_exact        = 1;
+    auto_levels_known = base_level >= 0;
+    auto_base         = base_level;
+    auto_top          = top_level;
+    auto_after_base   = -1;
+    auto_after_top    = -1;
+    auto_recentre_mid = -1;
+    auto_resync       = AUTO_RESYNC;
+  endtask
+
+  // First traced cycle from a cycle on whose STATUS matches, or -1 at the limit
+  task automatic wait_status(int from, int mask, int value, int limit, output int found);
+    int next;
+    next  = from;
+    found = -1;
+    while (found < 0 && cycle < from + limit) begin
+      tick();
+      while (found < 0 && next <= cycle - 2) begin
+        if (status_seen.exists(next) && (status_seen[next] & mask) == value)
+          found = next;
+        next++;
+      end
+    end
+    if (found < 0)
+      fail($sformatf("STATUS never %h under mask %h in cycles %0d to %0d", value, mask, from,
+                     from + limit));
+  endtask
+
+  task automatic wait_cycle(int target);
+    while (cycle < target)
+      tick();
+  endtask
+
+  // Lock states of the trace in order, without repeats
+  function automatic string state_sequence(int from, int to);
+    string text;
+    int    last;
+    text = "";
+    last = -1;
+    for (int when = from; when <= to; when++)
+      if (state_in(when) >= 0 && state_in(when) != last) begin
+        last = state_in(when);
+        text = {text, $sformatf("%0d", last)};
+      end
+    return text;
+  endfunction
+
+  // Whether input cycle n put a sample into a bin on one side of mid
+  function automatic bit bin_hit(int input_cycle, int bin, int offset, int shift, int mid, bit above);
+    int code;
+    for (int lane = 0; lane < LANES; lane++) begin
+      code = code_log[LANES * input_cycle + lane];
+      if ((code >= mid) == above && bin_of(code, offset, shift) == bin)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // First cycle from a cycle on in which either mode bin is quiet: none of
+  // the W edges before it brought a hit, and the hits of input cycle n
+  // arrive at edge n + 3
+  function automatic int first_quiet(int from, int base_bin, int top_bin, int offset, int shift,
+                                     int mid, int window);
+    int last_base;
+    int last_top;
+    last_base = -1;
+    last_top  = -1;
+    for (int when = from - window - 10; when < MAX_CYCLES - 10; when++) begin
+      if (when - QUIET_DELAY >= 0 && bin_hit(when - QUIET_DELAY, base_bin, offset, shift, mid, 0))
+        last_base = when - QUIET_DELAY;
+      if (when - QUIET_DELAY >= 0 && bin_hit(when - QUIET_DELAY, top_bin, offset, shift, mid, 1))
+        last_top = when - QUIET_DELAY;
+      if (when >= from && (when - last_base > window + 3 || when - last_top > window + 3))
+        return when;
+    end
+    return -1;
+  endfunction
+
+  function automatic int events_between(int first_cycle, int last_cycle);
+    int total;
+    total = 0;
+    for (int kind = TYPE_RISE; kind <= TYPE_DWELL; kind++)
+      total += count_events(kind, LANES * first_cycle, LANES * last_cycle + LANES - 1);
+    return total;
+  endfunction
+
+  function automatic int runts_between(int first_cycle, int last_cycle);
+    return count_events(TYPE_RUNT_HIGH, LANES * first_cycle, LANES * last_cycle + LANES - 1) +
+           count_events(TYPE_RUNT_LOW, LANES * first_cycle, LANES * last_cycle + LANES - 1);
+  endfunction
+
+  // The lock of a clean line follows a full window of the lock condition,
+  // which holds from the first cycle with both levels valid
+  task automatic expect_lock(int from, int window, int limit, string what, output int locked);
+    int valid_cycle;
+    wait_status(from, 3, 3, limit, valid_cycle);
+    wait_status(valid_cycle, STATUS_STATE, STATE_LOCKED << 4, limit, locked);
+    if (valid_cycle < 0 || locked < 0)
+      return;
+    if (locked - valid_cycle != window)
+      fail($sformatf("%s: both levels valid in cycle %0d, locked in cycle %0d, not %0d cycles later",
+                     what, valid_cycle, locked, window));
+    if (!status_seen[locked][2])
+      fail($sformatf("%s: STATUS %h in the cycle of the lock", what, status_seen[locked]));
+  endtask
+
+  // ==========================================================================
+  // Run: track_lock
+  // ==========================================================================
+
+  task automatic run_track_lock();
+    int first;
+    int index;
+    int locked;
+    int last_top;
+    int quiet;
+    int hold;
+    int clear_cycle;
+    int apply_cycle;
+    int control_off;
+    int id;
+    int data;
+    int gap;
+    int top, base, low, mid, high;
+
+    // Lock from reset. The set of the first locked cycle enables events with
+    // its own thresholds from input cycle c + 4, where lane 0 sets the zone
+    // and lane 5 rises.
+    start_automatic(1000, 960, 3008);
+    first = push_halves(1000, 3000, 150);
+    expect_lock(cycle, 32, 120, "lock from reset", locked);
+    wait_drained();
+    if (locked > 0) begin
+      expect_quiet(first, LANES * (locked + SET_DELAY) + 5 - first);
+      expect_event(LANES * (locked + SET_DELAY) + 5, TYPE_RISE);
+      $display("locked in cycle %0d, first event at input cycle %0d lane 5", locked,
+               locked + SET_DELAY);
+    end
+
+    // The top goes quiet: events off from the set of cycle n + W + 4, holding
+    // from n + W + 5, both levels cleared and mid kept. Runts on the idle
+    // base are not marked.
+    last_top = stimulus_index() / LANES - 1;
+    void'(push(1000, LANES * 20));
+    repeat (4) begin
+      void'(push(2000, 4));
+      void'(push(1000, 36));
+    end
+    void'(push(1000, LANES * 20));
+    wait_status(last_top, STATUS_STATE, STATE_HOLDING << 4, 100, hold);
+    wait_drained();
+    if (first_status(last_top, hold, STATUS_EVENTS_ENABLED, 0) != last_top + 32 + QUIET_DELAY ||
+        hold != last_top + 32 + QUIET_DELAY + 1)
+      fail($sformatf("idle top from input cycle %0d: events off in cycle %0d, holding in cycle %0d, expected %0d and %0d",
+                     last_top + 1, first_status(last_top, hold, STATUS_EVENTS_ENABLED, 0), hold,
+                     last_top + 36, last_top + 37));
+    if (hold > 0 && (status_seen[hold] & 3) != 0)
+      fail($sformatf("holding with STATUS %h: the loss of lock keeps a level", status_seen[hold]));
+    if (events_between(last_top + 36, cycle - LATENCY) != 0)
+      fail("events marked while holding");
+    expect_register(ADDR_STATUS, 'h3F, STATUS_BASE_VALID | (STATE_HOLDING << 4), "idle top");
+    expect_register(ADDR_THRESHOLD_MID, 'hFFF, 1984, "mid kept after the loss of lock");
+
+    // The line resumes and locks again a window after both levels form
+    void'(push_halves(1000, 3000, 100));
+    expect_lock(cycle, 32, 120, "lock after the idle top", locked);
+    wait_drained();
+
+    // LOCK_WINDOW of 100 after a clear, which keeps the mid in use
+    first = push_halves(1000, 3000, 300);
+    reg_write(ADDR_LOCK_WINDOW, 100);
+    reg_issue(1, ADDR_COMMAND, COMMAND_CLEAR, id);
+    reg_wait(id, data);
+    clear_cycle = request_cycle[id];
+    tick(4);
+    if (state_in(clear_cycle + 2) != STATE_ACQUIRING && state_in(clear_cycle + 3) != STATE_ACQUIRING)
+      fail($sformatf("clear in cycle %0d: lock state %0d, %0d after it", clear_cycle,
+                     state_in(clear_cycle + 2), state_in(clear_cycle + 3)));
+    expect_register(ADDR_THRESHOLD_MID, 'hFFF, 1984, "mid kept by a clear");
+    expect_lock(clear_cycle + CLEAR_EDGES + 2, 100, 200, "LOCK_WINDOW 100", locked);
+
+    // LOCK_WINDOW of 0 acts as 1
+    reg_write(ADDR_LOCK_WINDOW, 0);
+    expect_register(ADDR_LOCK_WINDOW, 'hFFFFFFFF, 0, "LOCK_WINDOW written 0");
+    reg_issue(1, ADDR_COMMAND, COMMAND_CLEAR, id);
+    reg_wait(id, data);
+    clear_cycle = request_cycle[id];
+    expect_lock(clear_cycle + CLEAR_EDGES + 2, 1, 100, "LOCK_WINDOW 0", locked);
+    wait_drained();
+
+    // One cycle without the top loses the lock of a window of one cycle
+    void'(push_halves(1000, 3000, 20));
+    gap = stimulus_index() / LANES;
+    void'(push(1000, LANES));
+    void'(push_halves(1000, 3000, 100));
+    wait_status(gap, STATUS_STATE, STATE_HOLDING << 4, 60, hold);
+    if (first_status(gap, hold, STATUS_EVENTS_ENABLED, 0) != gap + QUIET_DELAY ||
+        hold != gap + QUIET_DELAY + 1)
+      fail($sformatf("one quiet cycle %0d at LOCK_WINDOW 0: events off in cycle %0d, holding in cycle %0d",
+                     gap, first_status(gap, hold, STATUS_EVENTS_ENABLED, 0), hold));
+    expect_lock(hold, 1, 100, "lock after one quiet cycle", locked);
+    wait_drained();
+
+    // Manual mode holds the state in acquiring, and the lock follows a full
+    // window after the last manual cycle
+    reg_write(ADDR_LOCK_WINDOW, 'hFFFFFFFF);
+    expect_register(ADDR_LOCK_WINDOW, 'hFFFFFFFF, 'hFFF, "LOCK_WINDOW written with ones");
+    reg_write(ADDR_LOCK_WINDOW, 32);
+    first = push_halves(1000, 3000, 200);
+    reg_write(ADDR_CONTROL, 1);
+    tick(40);
+    expect_register(ADDR_STATUS, 'h3F, 3, "manual mode before an apply");
+    reg_issue(1, ADDR_CONTROL, 0, id);
+    reg_wait(id, data);
+    control_off = request_cycle[id];
+    wait_status(control_off, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
+    if (locked != control_off + 2 + 32)
+      fail($sformatf("manual mode left by the write of cycle %0d: locked in cycle %0d, expected %0d",
+                     control_off, locked, control_off + 34));
+    wait_drained();
+
+    // An apply that breaks the margin disables events from input cycle m + 6.
+    // Against low 1168 each cycle falls at lane 3 and rises at lane 7,
+    // against low 960 the dip would be a runt.
+    first = stimulus_index();
+    repeat (150) begin
+      void'(push(3008, 3));
+      index = push(1000, 4);
+      mark_edge(index, index, TYPE_FALL);
+      index = push(3008, 3);
+      mark_edge(index, index, TYPE_RISE);
+    end
+    reg_write(ADDR_FRACTION, 0 | (128 << 8) | (230 << 16));
+    tick(20);
+    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
+    reg_wait(id, data);
+    apply_cycle = request_cycle[id];
+    wait_status(apply_cycle, STATUS_STATE, STATE_HOLDING << 4, 40, hold);
+    if (first_status(apply_cycle, cycle, STATUS_EVENTS_ENABLED, 0) != apply_cycle + 2 ||
+        hold != apply_cycle + 3)
+      fail($sformatf("apply in cycle %0d breaking the margin: events off in cycle %0d, holding in cycle %0d",
+                     apply_cycle, first_status(apply_cycle, cycle, STATUS_EVENTS_ENABLED, 0), hold));
+    expect_event(LANES * (apply_cycle + 5) + 3, TYPE_FALL);
+    expect_event(LANES * (apply_cycle + 5) + 7, TYPE_RISE);
+    expect_quiet(LANES * (apply_cycle + APPLY_DELAY), LANES * 40);
+    wait_drained();
+    if (runts_between(apply_cycle, cycle - LATENCY) != 0)
+      fail("runts after an apply that breaks the margin");
+    reg_write(ADDR_FRACTION, 'hE6801A);
+    reg_write(ADDR_COMMAND, COMMAND_APPLY);
+    void'(push_halves(1000, 3000, 100));
+    expect_lock(cycle, 32, 100, "lock after the margin is restored", locked);
+    wait_drained();
+    check_events_enabled(1, cycle - LATENCY, "track_lock");
+
+    // R3-1: PRBS at 1000 and 1400 from reset. Mid re-centres and the levels
+    // read 960 and 1344, so low lies 39 codes above the base, under the
+    // margin of 72 at shift 7, and events stay off.
+    start_automatic(1000, -1, -1);
+    auto_after_base = 960;
+    auto_after_top  = 1344;
+    reg_write(ADDR_DECAY, 1024);
+    first = push_nrz(10 * 2200, 1000, 400, 8, 1, PATTERN_PRBS);
+    wait_drained();
+    read_tracker(top, base, low, mid, high);
+    if (base != 960 || top != 1344 || low != 999 || mid != 1152 || high != 1305)
+      fail($sformatf("R3-1: levels %0d and %0d, thresholds %0d %0d %0d, expected 960 1344 999 1152 1305",
+                     base, top, low, mid, high));
+    expect_register(ADDR_STATUS, 'h3F, 3, "R3-1 after the re-centring");
+    if (first_state(first / LANES, cycle, STATE_RECENTRING) < 0)
+      fail("R3-1: mid never re-centred");
+    if (first_state(first / LANES, cycle, STATE_LOCKED) >= 0 ||
+        first_status(first / LANES, cycle, STATUS_EVENTS_ENABLED, STATUS_EVENTS_ENABLED) >= 0)
+      fail("R3-1: locked below the smallest swing");
+    if (events_between(first / LANES, cycle - LATENCY) != 0)
+      fail($sformatf("R3-1: %0d events, %0d runts", events_between(first / LANES, cycle - LATENCY),
+                     runts_between(first / LANES, cycle - LATENCY)));
+
+    // R3-3: a base idling at the starting mid, then a PRBS to 3008. Lock
+    // waits for the levels and their sortings, and no runt is marked.
+    start_automatic(2050, -1, -1);
+    first = push_nrz(5000, 2050, 958, 8, 3, PATTERN_LEVEL);
+    index = push_nrz(10 * 2900, 2050, 958, 8, 1, PATTERN_PRBS);
+    wait_status(index / LANES, STATUS_STATE, STATE_LOCKED << 4, 2600, locked);
+    wait_drained();
+    if (locked > 0) begin
+      $display("FIGURE track_lock_walking_top_cycles %0d", locked - index / LANES);
+      read_tracker(top, base, low, mid, high);
+      if (low - base <= 72 || top - high <= 72)
+        fail($sformatf("R3-3: locked at levels %0d and %0d with thresholds %0d and %0d", base,
+                       top, low, high));
+      check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
+    end
+    if (runts_between(first / LANES, cycle - LATENCY) != 0)
+      fail($sformatf("R3-3: %0d runts", runts_between(first / LANES, cycle - LATENCY)));
+    check_events_enabled(first / LANES, cycle - LATENCY, "R3-3");
+  endtask
+
   // ==========================================================================
   // Run: track_step
   // ==========================================================================
 
+  // Step of the levels from (1000, 3000) to (2200, 2800) on the reference
+  // model's PRBS7 line, locked with the given fractions. Returns the step
+  // cycle and the cycles in which events went off and the state held.
+  task automatic level_step(int fraction, int before_cycles, output int step, output int off,
+                            output int hold);
+    int first;
+    int quiet;
+    int n_base;
+    start_automatic(1000, 960, 3008);
+    auto_after_base = 2240;
+    auto_after_top  = 2752;
+    reg_write(ADDR_DECAY, 1024);
+    if (fraction != 'hE6801A) begin
+      reg_write(ADDR_FRACTION, fraction);
+      reg_write(ADDR_COMMAND, COMMAND_APPLY);
+    end
+    first = push_nrz(LANES * before_cycles, 1000, 2000, 8, 1, PATTERN_PRBS);
+    step  = push_nrz(LANES * 2300, 2200, 600, 8, 5, PATTERN_PRBS) / LANES;
+    wait_cycle(step - 200);
+    expect_register(ADDR_STATUS, 'h3F, 'h17, "locked before the step");
+    expect_register(ADDR_TOP_LEVEL, 'hFFF, 3008, "top level before the step");
+    expect_register(ADDR_BASE_LEVEL, 'hFFF, 960, "base level before the step");
+    wait_cycle(step + 120);
+
+    // The mode bins are 7 below mid 1984 and 23 above it
+    quiet = first_quiet(step, 7, 23, 0, 7, 1984, 32);
+    n_base = -1;
+    for (int input_cycle = step - 40; input_cycle < step + 100; input_cycle++)
+      if (bin_hit(input_cycle, 7, 0, 7, 1984, 0))
+        n_base = input_cycle;
+    off  = first_status(step, cycle, STATUS_EVENTS_ENABLED, 0);
+    hold = first_state(step, cycle, STATE_HOLDING);
+    $display("level step in cycle %0d: last base sample in input cycle %0d, first quiet cycle %0d, events off in cycle %0d, holding in cycle %0d",
+             step, n_base, quiet, off, hold);
+    if (off != quiet || hold != quiet + 1)
+      fail($sformatf("level step: events off in cycle %0d and holding in cycle %0d, the first quiet cycle is %0d",
+                     off, hold, quiet));
+    if (hold < 0 || hold > n_base + 32 + 5)
+      fail($sformatf("level step: holding in cycle %0d, later than n + W + 5 = %0d", hold,
+                     n_base + 37));
+    if (off > 0 && events_between(off + SET_DELAY, off + SET_DELAY + 40) != 0)
+      fail($sformatf("level step: events after input cycle n + W + 8 = %0d", off + SET_DELAY));
+  endtask
+
   task automatic run_track_step();
-    localparam int DECAY = 256;
-    int first_settled;
-    int settled;
-    int step_index;
-    int step_cycle;
-    int bound;
+    int step;
+    int off;
+    int hold;
+    int recentred;
+    int valid_cycle;
+    int locked;
+    int runts;
     int top, base, low, mid, high;
 
-    idle_code = 1000;
-    reset_dut(8);
-    model_exact = 0;
-    reg_write(ADDR_DECAY, DECAY);
-    push_square(1000, 3000, 12, 12, 6, 20);
-    wait_settled(3000, 1000, 64, cycle + 200, first_settled);
-    while (stimulus.size() < 10 * 400)
-      push_square(1000, 3000, 12, 12, 6, 1);
-    wait_drained();
-
-    // Step of both levels
-    // Settling bound. The stale base bin holds at most 32767, so it gives no
-    // level after 9 halvings (32767 >> 9 < MIN_COUNT); the first tick comes
-    // within one interval of the step, and re-centring needs one more full
-    // interval without a level. Refill and threshold update take under 64 cycles.
-    step_index = stimulus_index();
-    step_cycle = step_index / LANES;
-    bound      = 10 * DECAY + 64;
-    push_square(2200, 2800, 12, 12, 6, 50);
-    settled = -1;
-    while (settled < 0 && cycle < step_cycle + bound) begin
-      while (stimulus.size() < 10 * 300)
-        push_square(2200, 2800, 12, 12, 6, 10);
-      read_tracker(top, base, low, mid, high);
-      if (tracker_settled(top, base, low, mid, high, 2800, 2200, 64))
-        settled = cycle - 6;
-      else
-        tick(10);
-    end
-    if (settled < 0) begin
-      fail($sformatf("level step: thresholds not settled within %0d cycles: top %0d base %0d thresholds %0d %0d %0d",
-                     bound, top, base, low, mid, high));
+    // Reset fractions: runts until events are off, then no lock at a swing of
+    // 512 read between the new levels
+    level_step('hE6801A, 4000, step, off, hold);
+    if (off < 0 || hold < 0)
       return;
-    end
-    $display("level step at cycle %0d settled at cycle %0d, bound %0d cycles", step_cycle,
-             settled, bound);
-    $display("FIGURE track_step_settle_cycles %0d", settled - step_cycle);
-
-    // Clean wave after settling: every edge gives its event, no runt
-    while (stimulus.size() < 10 * 500)
-      push_square(2200, 2800, 12, 12, 6, 10);
-    for (int poll = 0; poll < 4; poll++) begin
-      tick(100);
-      read_tracker(top, base, low, mid, high);
-      if (!tracker_settled(top, base, low, mid, high, 2800, 2200, 64))
-        fail($sformatf("level step: thresholds moved after settling: %0d %0d %0d", low, mid, high));
-    end
+    runts = runts_between(step, off + SET_DELAY - 1);
+    $display("FIGURE track_step_hold_cycles %0d", hold - step);
+    $display("FIGURE track_step_false_runts %0d", runts);
     wait_drained();
-    check_plausible(LANES * (first_settled + 16), step_index - 1, 1);
-    check_plausible(LANES * (settled + 16), LANES * (cycle - 10), 1);
-    if (count_events(TYPE_RUNT_HIGH, LANES * settled, LANES * cycle) +
-        count_events(TYPE_RUNT_LOW, LANES * settled, LANES * cycle) != 0)
-      fail("level step: runt events after settling");
+    recentred = first_state(hold, cycle, STATE_RECENTRING);
+    if (recentred < 0)
+      fail("level step: mid never re-centred");
+    if (first_state(hold, cycle, STATE_LOCKED) >= 0)
+      fail("level step: locked at a swing below the smallest");
+    if (events_between(off + SET_DELAY, cycle - LATENCY) != 0)
+      fail("level step: events after the lock was lost");
+    read_tracker(top, base, low, mid, high);
+    if (top != 2752 || base != 2240 || low != 2292 || mid != 2496 || high != 2700)
+      fail($sformatf("level step: levels %0d and %0d, thresholds %0d %0d %0d", base, top, low,
+                     mid, high));
+    $display("level step: states %s from the step", state_sequence(step, cycle));
+
+    // Fractions of 64, 128 and 192: holding, re-centring, acquiring, locked
+    level_step(64 | (128 << 8) | (192 << 16), 1500, step, off, hold);
+    wait_status(step, STATUS_STATE, STATE_RECENTRING << 4, 1200, recentred);
+    if (recentred < 0)
+      return;
+    wait_status(recentred + 7, 3, 3, 200, valid_cycle);
+    if (valid_cycle < 0)
+      return;
+    wait_status(valid_cycle, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
+    if (locked < 0)
+      return;
+    if (state_sequence(step, locked) != "12301")
+      fail($sformatf("level step at fractions 64 128 192: states %s", state_sequence(step, locked)));
+    if (state_in(recentred + 6) != STATE_RECENTRING || state_in(recentred + 7) != STATE_ACQUIRING)
+      fail($sformatf("re-centring from cycle %0d: states %0d %0d in cycles %0d and %0d", recentred,
+                     state_in(recentred + 6), state_in(recentred + 7), recentred + 6,
+                     recentred + 7));
+    if (locked - valid_cycle != 32)
+      fail($sformatf("level step: both levels valid in cycle %0d, locked in cycle %0d", valid_cycle,
+                     locked));
+    $display("level step at fractions 64 128 192: holding %0d, re-centring %0d, locked %0d cycles after the step",
+             hold - step, recentred - step, locked - step);
+    $display("FIGURE track_step_relock_cycles %0d", locked - step);
+    while (stimulus.size() > LANES * 600)
+      tick();
+    read_tracker(top, base, low, mid, high);
+    if (low != 2368 || mid != 2496 || high != 2624)
+      fail($sformatf("level step: relocked with thresholds %0d %0d %0d", low, mid, high));
+    wait_drained();
+    check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
+    if (runts_between(locked, cycle - LATENCY) != 0)
+      fail("level step: runts after the lock");
+    check_events_enabled(1, cycle - LATENCY, "track_step");
   endtask
 
   // ==========================================================================
@@ -1881,33 +2693,38 @@ module channel_tile_tb;
   task automatic run_track_start();
     int settled;
     int start_cycle;
+    int locked;
     int index;
     int top, base, low, mid, high;
 
-    // Levels 1548 and 2548 from reset
-    idle_code = 1548;
-    reset_dut(8);
-    model_exact = 0;
+    // Levels 1548 and 2548 from reset, read at 1600 and 2496
+    start_automatic(1548, 1600, 2496);
     start_cycle = cycle + 1;
-    push_square(1548, 2548, 12, 12, 6, 60);
+    index = push_nrz(LANES * 900, 1548, 1000, 8, 1, PATTERN_PRBS);
     wait_settled(2548, 1548, 64, start_cycle + 64, settled);
     wait_drained();
-    if (settled >= 0) begin
+    locked = first_state(start_cycle, cycle, STATE_LOCKED);
+    if (settled >= 0)
       $display("FIGURE track_start_settle_cycles %0d", settled - start_cycle);
-      check_plausible(LANES * (settled + 16), LANES * (cycle - 10), 1);
+    if (locked < 0)
+      fail("levels 1548 and 2548: never locked");
+    else begin
+      $display("FIGURE track_start_lock_cycles %0d", locked - start_cycle);
+      check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
     end
+    if (runts_between(1, cycle - LATENCY) != 0)
+      fail("levels 1548 and 2548: runts");
 
-    // Small swing with the window across it
-    idle_code = 2047;
-    reset_dut(8);
-    model_exact = 0;
-    // 24 bins of 16 codes cannot span 386 codes, so the bins are 32 codes wide
+    // Small swing with the window across it: 24 bins of 16 codes cannot span
+    // 386 codes, so the bins are 32 codes wide. The levels read 2047 and 2431,
+    // and mid 2239 is one sorting away from the starting mid.
+    start_automatic(2047, 2047, 2431);
     reg_write(ADDR_WINDOW, 2031 | (5 << 16));
     tick(4);
     reg_write(ADDR_COMMAND, COMMAND_CLEAR);
     tick(4);
     start_cycle = cycle + 1;
-    for (int item = 0; item < 40; item++) begin
+    for (int item = 0; item < 80; item++) begin
       index = push(2433, 12);
       mark_edge(index, index, TYPE_RISE);
       index = push(2047, 12);
@@ -1929,16 +2746,20 @@ module channel_tile_tb;
         mark_edge(index, index, TYPE_FALL);
       end
     end
-    wait_settled(2433, 2047, 16, start_cycle + 64, settled);
+    wait_status(start_cycle, STATUS_STATE, STATE_LOCKED << 4, 300, locked);
     read_tracker(top, base, low, mid, high);
-    $display("small swing: top %0d base %0d thresholds %0d %0d %0d", top, base, low, mid, high);
+    $display("small swing: top %0d base %0d thresholds %0d %0d %0d, locked in cycle %0d", top, base,
+             low, mid, high, locked);
+    if (!tracker_settled(top, base, low, mid, high, 2431, 2047, 0))
+      fail("small swing: levels or thresholds");
     wait_drained();
-    if (settled < 0)
+    if (locked < 0)
       return;
-    check_plausible(LANES * (settled + 16), LANES * (cycle - 10), 1);
-    if (count_events(TYPE_RUNT_HIGH, LANES * (settled + 16), LANES * cycle) < 10 ||
-        count_events(TYPE_RUNT_LOW, LANES * (settled + 16), LANES * cycle) < 10)
+    check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
+    if (count_events(TYPE_RUNT_HIGH, LANES * (locked + 8), LANES * cycle) < 10 ||
+        count_events(TYPE_RUNT_LOW, LANES * (locked + 8), LANES * cycle) < 10)
       fail("small swing: runts not flagged");
+    check_events_enabled(1, cycle - LATENCY, "track_start");
   endtask
 
   // ==========================================================================
@@ -1987,23 +2808,49 @@ module channel_tile_tb;
       $display("cycle %0d: re-centred mid %0d seen", cycle, recentred);
   endtask
 
+  // Strays below mid in runs of a high base, 75 in every interval of
+  // 256 cycles, over three bins far from the old base
+  function automatic void place_strays(int first, int count);
+    int position;
+    int placed;
+    int strays [3] = '{1300, 1500, 1700};
+    bit clean;
+    for (int interval = first; interval < first + count; interval += LANES * 256) begin
+      position = interval + 3;
+      placed   = 0;
+      while (placed < 75 && position < first + count - 4) begin
+        clean = 1;
+        for (int near = -3; near <= 3; near++)
+          if (pushed_code(position + near) > 2200)
+            clean = 0;
+        if (clean) begin
+          replace_code(position, strays[placed % 3]);
+          placed++;
+          position += 30;
+        end
+        else
+          position++;
+      end
+    end
+  endfunction
+
   task automatic run_recentre();
     localparam int DECAY = 256;
     int settled;
     int start_cycle;
     int index;
-    int faded;
-    int held_before [5];
-    int held_after  [5];
+    int first;
+    int step;
+    int off;
+    int idle;
+    int hold;
+    int resumed;
+    int locked;
     int data;
-    int halvings_before;
-    int halvings_after;
-    int idle_start;
-    int maximum;
-    int ids [9];
     int offset;
     int low_centre;
     int high_centre;
+    int top, base, low, mid, high;
 
     // Signal wholly above the starting mid, then with stray low samples
     for (int strays = 0; strays < 2; strays++) begin
@@ -2012,9 +2859,8 @@ module channel_tile_tb;
       offset      = strays ? 896 : 1024;
       low_centre  = centre_of(bin_of(2500, offset, 7), offset, 7);
       high_centre = centre_of(bin_of(3500, offset, 7), offset, 7);
-      idle_code   = 2500;
-      reset_dut(8);
-      model_exact = 0;
+      start_automatic(2500, low_centre, high_centre);
+      auto_recentre_mid = (low_centre + high_centre) / 2;
       reg_write(ADDR_DECAY, DECAY);
       reg_write(ADDR_WINDOW, offset | (7 << 16));
       reg_write(ADDR_COMMAND, COMMAND_CLEAR);
@@ -2032,65 +2878,114 @@ module channel_tile_tb;
       expect_register(ADDR_THRESHOLD_MID, 'hFFF, fraction_of(low_centre, high_centre, 128),
                       "mid from the levels after re-centring");
       tick(200);
-      if (settled >= 0) begin
+      locked = first_state(start_cycle, cycle, STATE_LOCKED);
+      if (settled >= 0)
         $display("FIGURE recentre_settle_cycles_%0d %0d", strays, settled - start_cycle);
-        check_plausible(LANES * (settled + 16), LANES * (cycle - 10), 1);
-      end
+      if (locked < 0)
+        fail("re-centred line never locked");
+      else
+        check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
       stimulus.delete();
+      tick(LATENCY + 2);
+      check_events_enabled(start_cycle, cycle - LATENCY, "above the starting mid");
     end
 
-    // Idle-low line holds the levels
-    idle_code = 960;
-    reset_dut(8);
-    model_exact = 0;
+    // R3-2: levels 1000 and 3008, then the base steps to 2050 with strays
+    // that never build a level. Events go off within a lock window, mid
+    // re-centres and the new levels lock.
+    start_automatic(1000, 960, 3008);
     reg_write(ADDR_DECAY, DECAY);
-    push_square(960, 3000, 12, 12, 10, 30);
-    wait_settled(3000, 960, 64, cycle + 200, settled);
-    if (settled < 0)
-      return;
+    first = push_nrz(LANES * 800, 1000, 2008, 8, 1, PATTERN_PRBS);
+    index = push_nrz(LANES * 1500, 2050, 958, 8, 7, PATTERN_PRBS);
+    place_strays(index, LANES * 1500);
+    step = index / LANES;
+    wait_status(step, STATUS_EVENTS_ENABLED, 0, 100, off);
+    if (off > step - 1 + 32 + QUIET_DELAY)
+      fail($sformatf("R3-2: events off in cycle %0d, later than a lock window after the step in cycle %0d",
+                     off, step));
+    wait_status(off, STATUS_STATE, STATE_RECENTRING << 4, 4 * DECAY, settled);
+    wait_status(settled, STATUS_STATE, STATE_LOCKED << 4, 300, locked);
     wait_drained();
-    read_tracker(held_before[0], held_before[1], held_before[2], held_before[3], held_before[4]);
-    reg_read(ADDR_HALVINGS, halvings_before);
-    idle_start = cycle;
-    void'(push_noisy(960, 10, 10 * 4000));
-
-    // Wait until the above histogram gives no level, then two more intervals
-    faded = -1;
-    while (faded < 0 && cycle < watchdog_cycles - 1000) begin
-      tick(DECAY / 2);
-      maximum = 0;
-      for (int bin = 0; bin < 9; bin++)
-        reg_issue(0, ADDR_ABOVE_BIN + bin_of(3000, 0, 7) - 4 + bin, 0, ids[bin]);
-      for (int bin = 0; bin < 9; bin++) begin
-        reg_wait(ids[bin], data);
-        if ((data & 'hFFFF) > maximum)
-          maximum = data & 'hFFFF;
-      end
-      if (maximum < 64)
-        faded = cycle;
+    if (locked > 0) begin
+      $display("R3-2: events off %0d, re-centring %0d, locked %0d cycles after the step",
+               off - step, settled - step, locked - step);
+      read_tracker(top, base, low, mid, high);
+      if (mid < 2400 || mid > 2600)
+        fail($sformatf("R3-2: mid %0d after the re-centring", mid));
+      check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
+      if (runts_between(locked, cycle - LATENCY) != 0)
+        fail("R3-2: runts after the lock");
     end
-    tick(2 * DECAY + 32);
-    reg_read(ADDR_HALVINGS, halvings_after);
-    $display("idle line: above histogram faded at cycle %0d, halvings %0d to %0d", faded,
-             halvings_before, halvings_after);
-    if (absolute(halvings_after - halvings_before - (cycle - idle_start) / DECAY) > 1)
-      fail($sformatf("idle line: %0d halvings in %0d cycles at a decay interval of %0d",
-                     halvings_after - halvings_before, cycle - idle_start, DECAY));
-    read_tracker(held_after[0], held_after[1], held_after[2], held_after[3], held_after[4]);
-    for (int item = 0; item < 5; item++)
-      if (held_after[item] != held_before[item])
-        fail($sformatf("idle line: tracker register %0d moved from %0d to %0d", item,
-                       held_before[item], held_after[item]));
-    expect_register(ADDR_STATUS, 'h7, 'h7, "idle line keeps both levels and events");
+    check_events_enabled(1, cycle - LATENCY, "R3-2");
 
-    // Runt to 2000 against levels 960 and 3000
-    stimulus.delete();
-    void'(push_noisy(960, 10, 40));
-    void'(push(2000, 4));
-    index = push_noisy(960, 10, 40);
-    mark_edge(index, index, TYPE_RUNT_HIGH);
+    // R3-4: levels 200 and 1400, high four UI in forty. The 1/16 floor keeps
+    // the top bin occupied, so mid re-centres to 768 and the levels lock.
+    start_automatic(200, -1, -1);
+    reg_write(ADDR_DECAY, 1024);
+    first = push_nrz(LANES * 1700, 200, 1200, 8, 1, PATTERN_DUTY);
+    wait_status(first / LANES, STATUS_STATE, STATE_LOCKED << 4, 1600, locked);
     wait_drained();
-    check_plausible(index - 400, LANES * (cycle - 10), 1);
+    if (locked > 0) begin
+      read_tracker(top, base, low, mid, high);
+      if (base != 192 || top != 1344 || mid != 768)
+        fail($sformatf("R3-4: levels %0d and %0d, mid %0d", base, top, mid));
+      check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
+    end
+    check_events_enabled(1, cycle - LATENCY, "R3-4");
+
+    // Idle line at the base: lock is lost, the histograms are cleared, only
+    // the base forms again and mid stays. Runts on it are caught in manual
+    // mode only.
+    start_automatic(960, 960, 3008);
+    reg_write(ADDR_DECAY, DECAY);
+    first = push_nrz(LANES * 500, 960, 2040, 4, 1, PATTERN_PRBS);
+    wait_drained();
+    idle = cycle + 1;
+    void'(push_noisy(960, 4, LANES * 3 * DECAY));
+    wait_drained();
+    hold = first_quiet(idle - 40, 7, 23, 0, 7, 1984, 32) + 1;
+    if (first_state(idle - 40, cycle, STATE_HOLDING) != hold)
+      fail($sformatf("idle line: holding in cycle %0d, expected %0d",
+                     first_state(idle - 40, cycle, STATE_HOLDING), hold));
+    if (first_state(hold, cycle, STATE_RECENTRING) >= 0)
+      fail("idle line: mid re-centred on one level");
+    expect_register(ADDR_STATUS, 'h3F, STATUS_BASE_VALID | (STATE_HOLDING << 4), "idle line");
+    expect_register(ADDR_ABOVE_BIN + bin_of(3008, 0, 7), 'hFFFF, 0, "idle line, top bin");
+    read_tracker(top, base, low, mid, high);
+    if (low != 1984 || mid != 1984 || high != 1984)
+      fail($sformatf("idle line: thresholds %0d %0d %0d, expected the mid in use 1984", low, mid,
+                     high));
+    index = push_noisy(960, 4, 40);
+    void'(push(2000, 4));
+    void'(push_noisy(960, 4, 40));
+    wait_drained();
+    if (events_between(idle, cycle - LATENCY) != 0)
+      fail("idle line: event marked in automatic mode");
+
+    // Manual thresholds at the old levels catch the runt
+    reg_write(ADDR_CONTROL, 1);
+    model_exact = 1;
+    set_manual(1168, 1984, 2800, 8, 8, 8);
+    void'(push_noisy(960, 4, 40));
+    void'(push(2000, 4));
+    index = push_noisy(960, 4, 40);
+    expect_event(index, TYPE_RUNT_HIGH);
+    wait_drained();
+    reg_write(ADDR_CONTROL, 0);
+    tick(20);
+
+    // The line resumes and locks a window after its top forms
+    resumed = stimulus_index() / LANES;
+    void'(push_nrz(LANES * 700, 960, 2040, 4, 9, PATTERN_PRBS));
+    expect_lock(resumed, 32, 200, "idle line resumed", locked);
+    wait_drained();
+    if (locked > 0) begin
+      $display("FIGURE recentre_idle_relock_cycles %0d", locked - resumed);
+      read_tracker(top, base, low, mid, high);
+      if (low != 1168 || mid != 1984 || high != 2800)
+        fail($sformatf("idle line resumed: thresholds %0d %0d %0d", low, mid, high));
+      check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
+    end
   endtask
 
   // ==========================================================================
@@ -2161,20 +3056,20 @@ module channel_tile_tb;
     reset_dut(8);
     push_idle_runts(8);
     tick(200);
-    expect_register(ADDR_STATUS, 'hF, STATUS_BASE_VALID, "idle line, automatic");
+    expect_register(ADDR_STATUS, 'h3F, STATUS_BASE_VALID, "idle line, automatic");
     reg_write(ADDR_COMMAND, COMMAND_APPLY);
     tick(12);
-    expect_register(ADDR_STATUS, 'hF, STATUS_BASE_VALID, "apply without manual mode");
+    expect_register(ADDR_STATUS, 'h3F, STATUS_BASE_VALID, "apply without manual mode");
     reg_write(ADDR_CONTROL, 1);
     tick(12);
-    expect_register(ADDR_STATUS, 'hF, STATUS_BASE_VALID, "manual mode before apply");
+    expect_register(ADDR_STATUS, 'h3F, STATUS_BASE_VALID, "manual mode before apply");
     wait_drained();
     if (count_events(TYPE_RUNT_HIGH, 0, LANES * cycle) != 0)
       fail("runt reported before events were enabled");
 
     // Manual set applied: events without a top level
     set_manual(1000, 1500, 2000, 8, 8, 8);
-    expect_register(ADDR_STATUS, 'hF, STATUS_BASE_VALID | STATUS_EVENTS_ENABLED |
+    expect_register(ADDR_STATUS, 'h3F, STATUS_BASE_VALID | STATUS_EVENTS_ENABLED |
                     STATUS_MANUAL_APPLIED, "manual set applied");
     data = LANES * cycle;
     push_idle_runts(8);
@@ -2232,6 +3127,30 @@ module channel_tile_tb;
       if (dut_types[index] == TYPE_RUNT_HIGH)
         fail($sformatf("runt at input cycle %0d lane %0d after the apply of cycle %0d: old threshold with new hysteresis",
                        index / LANES, index % LANES, request_cycle[id]));
+
+    // An apply enables events together with its thresholds, from input cycle
+    // m + 6. Against the reset manual thresholds 2700 lies in the band,
+    // against the applied ones above high.
+    idle_code = 1000;
+    reset_dut(8);
+    reg_write(ADDR_CONTROL, 1);
+    reg_write(ADDR_MANUAL_LOW, 1500);
+    reg_write(ADDR_MANUAL_MID, 2000);
+    reg_write(ADDR_MANUAL_HIGH, 2500);
+    tick(10);
+    first = stimulus_index();
+    repeat (60) begin
+      void'(push(1000, 5));
+      void'(push(2700, 3));
+      void'(push(1000, 2));
+    end
+    tick(5);
+    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
+    reg_wait(id, data);
+    expect_quiet(first, LANES * (request_cycle[id] + APPLY_DELAY) + 5 - first);
+    expect_event(LANES * (request_cycle[id] + APPLY_DELAY) + 5, TYPE_RISE);
+    expect_event(LANES * (request_cycle[id] + APPLY_DELAY) + 8, TYPE_FALL);
+    wait_drained();
   endtask
 
   // ==========================================================================
@@ -2256,7 +3175,7 @@ module channel_tile_tb;
   task automatic run_reset();
     int     dr3 [4] = '{3900, 2900, 1200, 200};
     int     ids [24];
-    int     reset_ids [3];
+    int     reset_ids [5];
     int     sweep_ids [2 * MAX_BINS];
     bit     above;
     int     data;
@@ -2267,6 +3186,8 @@ module channel_tile_tb;
     int     expected;
     int     pattern_cycle;
     int     pulse_cycle;
+    int     base_cycle;
+    int     low_cycle;
 
     start_manual(700, 1024, 2048, 3072, 8);
     write_nondefault();
@@ -2281,19 +3202,32 @@ module channel_tile_tb;
     end
     tick(150);
 
-    // Six reset cycles in traffic, a falling edge at the end of the last one
-    stimulus.delete();
+    // Six reset cycles in traffic. Before them every cycle falls at lane 0
+    // and rises at lane 5, with no run test on those types, so the events of
+    // input cycle a - 6 appear and those of a - 5 to a - 1 never. The last
+    // reset cycle ends on a falling edge.
+    reg_write(ADDR_QUALIFY, 'h101F);
+    wait_drained();
+    base_cycle = cycle;
+    void'(push_halves(700, 3400, 12));
     void'(push(3900, 56));
     foreach (dr3[item])
       void'(push(dr3[item]));
-    reset_request = 1;
+    low_cycle = base_cycle + 13;
+    wait_cycle(low_cycle - 3);
     reg_issue(0, ADDR_WINDOW, 0, reset_ids[0]);
-    reg_issue(1, ADDR_CONTROL, 1, reset_ids[1]);
-    tick(5);
+    reg_issue(1, ADDR_DWELL, 5, reset_ids[1]);
+    tick(2);
+    reset_request = 1;
     reg_issue(0, ADDR_QUALIFY, 0, reset_ids[2]);
+    tick(5);
+    reg_issue(0, ADDR_CONTROL, 0, reset_ids[3]);
     tick(1);
     reset_request = 0;
     release_cycle = cycle + 1;
+    reg_issue(0, ADDR_WINDOW, 0, reset_ids[4]);
+    if (low_cycle != release_cycle - 6)
+      fail("bench: six reset cycles not where the pattern puts them");
 
     // Mid-band samples first: the mid-side bit must stay 0 after reset
     void'(push(2048, 50));
@@ -2307,14 +3241,20 @@ module channel_tile_tb;
         reg_issue(0, ADDR_TOP_LEVEL + item - 16, 0, ids[item]);
     for (int item = 0; item < 24; item++)
       reg_wait(ids[item], data);
-    if (request_cycle[ids[0]] != release_cycle)
-      fail("bench: first request not in the first cycle after reset");
+    if (request_cycle[ids[0]] != release_cycle + 1)
+      fail("bench: first request not in the second cycle after reset");
     if (request_data[ids[2]] != 0 || request_data[ids[16]] != 0 || request_data[ids[21]] != 0)
       fail($sformatf("after reset: STATUS %h TOP_LEVEL %h HALVINGS %h, expected 0",
                      request_data[ids[2]], request_data[ids[16]], request_data[ids[21]]));
-    foreach (reset_ids[item])
+    if (!request_acked[reset_ids[0]] || request_cycle[reset_ids[0]] != low_cycle - 2)
+      fail("request two cycles before the reset not acknowledged");
+    for (int item = 1; item < 5; item++)
       if (request_acked[reset_ids[item]])
-        fail("request in a reset cycle acknowledged");
+        fail($sformatf("request in cycle %0d acknowledged, reset in cycles %0d to %0d",
+                       request_cycle[reset_ids[item]], low_cycle, release_cycle - 1));
+    if (count_events(TYPE_RISE, LANES * (low_cycle - 6), LANES * (low_cycle - 5) - 1) != 1 ||
+        count_events(TYPE_FALL, LANES * (low_cycle - 6), LANES * (low_cycle - 5) - 1) != 1)
+      fail($sformatf("input cycle a - 6 = %0d: events missing before the reset", low_cycle - 6));
     expect_register(ADDR_STATUS, STATUS_TOP_VALID | STATUS_EVENTS_ENABLED, 0,
                     "one-sided line after reset");
     expect_level_changes(LANES * release_cycle, LANES * release_cycle + 49, 0);
@@ -2356,22 +3296,35 @@ module channel_tile_tb;
     end
     tick(100);
 
-    // One reset cycle, requests in it and in the cycles after it
-    reset_request = 1;
+    // One reset cycle in traffic, with requests in the two cycles before it,
+    // in it and in the first three after it. Only the first and the last
+    // three are taken, and the first read after it returns the reset value.
+    tick(1);
     reg_issue(0, ADDR_CONTROL, 0, reset_ids[0]);
+    reg_issue(0, ADDR_CONTROL, 0, reset_ids[1]);
+    tick(2);
+    reset_request = 1;
+    low_cycle     = cycle + 1;
+    reg_issue(0, ADDR_CONTROL, 0, reset_ids[2]);
     tick(1);
     reset_request = 0;
     release_cycle = cycle + 1;
     reg_issue(0, ADDR_CONTROL, 0, ids[0]);
-    reg_issue(1, ADDR_CONTROL, 1, ids[1]);
-    reg_issue(0, ADDR_CONTROL, 0, ids[2]);
-    reg_wait(ids[2], data);
-    if (request_acked[reset_ids[0]])
-      fail("request in a one-cycle reset acknowledged");
-    if (request_cycle[ids[0]] != release_cycle || !request_acked[ids[0]])
-      fail("request in the first cycle after a one-cycle reset not acknowledged");
+    reg_issue(0, ADDR_CONTROL, 0, ids[1]);
+    reg_issue(1, ADDR_CONTROL, 1, ids[2]);
+    reg_issue(0, ADDR_CONTROL, 0, ids[3]);
+    reg_wait(ids[3], data);
+    if (!request_acked[reset_ids[0]] || request_data[reset_ids[0]] != 1)
+      fail($sformatf("read two cycles before a one-cycle reset: acknowledged %0d, CONTROL %h",
+                     request_acked[reset_ids[0]], request_data[reset_ids[0]]));
+    if (request_acked[reset_ids[1]] || request_acked[reset_ids[2]] || request_acked[ids[0]])
+      fail("request in the cycle before, in or after a one-cycle reset acknowledged");
+    if (request_cycle[ids[1]] != release_cycle + 1 || !request_acked[ids[1]] ||
+        request_data[ids[1]] != 0)
+      fail($sformatf("read in the second cycle after a one-cycle reset: acknowledged %0d, CONTROL %h",
+                     request_acked[ids[1]], request_data[ids[1]]));
     if (data != 1)
-      fail($sformatf("write in the second cycle after reset: CONTROL reads %h", data));
+      fail($sformatf("write in the third cycle after reset: CONTROL reads %h", data));
     wait_drained();
 
     // One reset cycle in traffic, bins read back. Each of eight input cycles
@@ -2411,8 +3364,8 @@ module channel_tile_tb;
     // One-cycle resets with every bin in flight. Each pulse puts ten bins of
     // one side in the four input cycles before it, under a window of 64-code
     // bins, so six pulses reach every bin of both histograms. A freeze
-    // written in the first cycle after the reset keeps the later samples
-    // out, so every bin must then read 0.
+    // written in the second cycle after the reset, the first taken, keeps
+    // the later samples out, so every bin must then read 0.
     for (int pulse = 0; pulse < 6; pulse++) begin
       above = pulse >= 3;
       reg_write(ADDR_WINDOW, (above ? 2048 : 0) | (6 << 16));
@@ -2428,14 +3381,15 @@ module channel_tile_tb;
       tick(1);
       reset_request = 0;
       histogram_exact = 1;
+      reg_issue(0, ADDR_CONTROL, 0, reset_ids[0]);
       reg_issue(1, ADDR_CONTROL, 2, id);
       for (int bin = 0; bin < BINS; bin++) begin
         reg_issue(0, ADDR_BELOW_BIN + bin, 0, sweep_ids[bin]);
         reg_issue(0, ADDR_ABOVE_BIN + bin, 0, sweep_ids[BINS + bin]);
       end
       reg_wait(sweep_ids[2 * BINS - 1], data);
-      if (request_cycle[id] != pulse_cycle + 1 || !request_acked[id])
-        fail("bench: freeze not served in the first cycle after a one-cycle reset");
+      if (request_cycle[id] != pulse_cycle + 2 || !request_acked[id] || request_acked[reset_ids[0]])
+        fail("one-cycle reset: the request in the cycle after it taken, or the freeze in the next not");
       for (int item = 0; item < 2 * BINS; item++)
         if (request_data[sweep_ids[item]] != 0)
           fail($sformatf("one-cycle reset in cycle %0d: %s bin %0d reads %h, expected 0",
@@ -2494,28 +3448,25 @@ module channel_tile_tb;
 
     idle_code = BASE;
     reset_dut(8);
-    model_exact = 0;
+    model_exact  = 0;
+    status_watch = 1;
     // Bins of 256 codes over the full range, both levels on bin edges
     reg_write(ADDR_DECAY, 0);
     reg_write(ADDR_FILTER, 2);
+    reg_write(ADDR_DWELL, 4);
     reg_write(ADDR_WINDOW, 8 << 16);
     reg_write(ADDR_COMMAND, COMMAND_CLEAR);
     push_prbs(600, BASE, TOP, NOISE);
 
-    // Thresholds chatter, so settling is taken from the event enable
-    settled = -1;
-    while (settled < 0 && cycle < 200) begin
-      reg_read(ADDR_STATUS, data);
-      if (data & STATUS_EVENTS_ENABLED)
-        settled = cycle + 16;
-    end
-    if (settled < 0)
-      fail("workload: events not enabled by cycle 200");
+    // Thresholds chatter, so settling is taken from the lock
+    wait_status(1, STATUS_STATE | STATUS_EVENTS_ENABLED, (STATE_LOCKED << 4) | STATUS_EVENTS_ENABLED,
+                200, settled);
     while (stimulus.size() < 10 * 100)
       push_prbs(100, BASE, TOP, NOISE);
     tick(60);
 
-    // Throughput between a clear and a freeze
+    // Throughput between a clear and a freeze. The clear keeps the samples
+    // of input cycles m + 6 on, and the freeze those up to m - 2.
     reg_issue(1, ADDR_COMMAND, COMMAND_CLEAR, id);
     reg_wait(id, data);
     clear_cycle  = request_cycle[id];
@@ -2537,13 +3488,13 @@ module channel_tile_tb;
     read_histograms(above_total, below_total, halving_fields);
     if (halving_fields != 0)
       fail("workload: halving inside the measurement window");
-    if (above_total + below_total != 10 * (freeze_cycle - clear_cycle))
+    if (above_total + below_total != 10 * (freeze_cycle - clear_cycle - 7))
       fail($sformatf("workload: %0d samples counted over %0d cycles, expected %0d",
-                     above_total + below_total, freeze_cycle - clear_cycle,
-                     10 * (freeze_cycle - clear_cycle)));
-    samples_per_cycle = real'(above_total + below_total) / real'(freeze_cycle - clear_cycle);
+                     above_total + below_total, freeze_cycle - clear_cycle - 7,
+                     10 * (freeze_cycle - clear_cycle - 7)));
+    samples_per_cycle = real'(above_total + below_total) / real'(freeze_cycle - clear_cycle - 7);
     $display("workload: %0d above, %0d below over input cycles %0d to %0d", above_total,
-             below_total, clear_cycle - 1, freeze_cycle - 2);
+             below_total, clear_cycle + 6, freeze_cycle - 2);
     $display("FIGURE channel_samples_per_cycle %0.3f", samples_per_cycle);
     $display("FIGURE workload_threshold_changes %0d", changes_seen);
     reg_write(ADDR_CONTROL, 0);
@@ -2551,13 +3502,19 @@ module channel_tile_tb;
       push_prbs(100, BASE, TOP, NOISE);
     wait_drained();
 
-    // Events at real edges only, none lost outside the clear
-    check_plausible(LANES * (settled + 16), LANES * (clear_cycle - 8), 1);
+    // Events at real edges only, none lost outside the clear, and the lock
+    // held except where the clear restarts it
+    check_plausible(LANES * (settled + SET_DELAY + 4), LANES * (clear_cycle - 8), 1);
     check_plausible(LANES * (clear_cycle - 8), LANES * (clear_cycle + 120), 0);
     check_plausible(LANES * (clear_cycle + 120), LANES * (cycle - 10), 1);
     if (count_events(TYPE_RUNT_HIGH, 0, LANES * cycle) + count_events(TYPE_RUNT_LOW, 0, LANES * cycle) +
         count_events(TYPE_DWELL, 0, LANES * cycle) != 0)
       fail("workload: runt or dwell on a clean PRBS");
+    if (first_state(settled, clear_cycle, STATE_HOLDING) >= 0 ||
+        first_state(clear_cycle + 100, cycle - 2, STATE_HOLDING) >= 0 ||
+        first_state(clear_cycle + 100, cycle - 2, STATE_ACQUIRING) >= 0)
+      fail($sformatf("workload: lock lost, states %s", state_sequence(settled, cycle - 2)));
+    check_events_enabled(1, cycle - LATENCY, "workload");
   endtask
 
   // ==========================================================================
@@ -2577,6 +3534,7 @@ module channel_tile_tb;
       "histogram":   run_histogram();
       "track_step":  run_track_step();
       "track_start": run_track_start();
+      "track_lock":  run_track_lock();
       "recentre":    run_recentre();
       "manual":      run_manual();
       "reset":       run_reset();

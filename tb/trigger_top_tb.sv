@@ -246,6 +246,69 @@ module trigger_top_tb;
   endfunction
 
   // ==========================================================================
+  // Reference model's line
+  // ==========================================================================
+
+  // The reference model's PRBS7 NRZ line, sample for sample: four samples per
+  // UI, edges of 0.3 UI, so the first sample of a new bit lies at the
+  // midpoint, and noise from the sum of four 16-bit xorshift values
+  localparam real SUM_DEVIATION = 37837.22724161132;
+
+  function automatic int round_half_even(real value);
+    real floor_value;
+    real fraction;
+
+    floor_value = $floor(value);
+    fraction    = value - floor_value;
+    if (fraction > 0.5)
+      return int'(floor_value) + 1;
+    if (fraction < 0.5)
+      return int'(floor_value);
+    return (int'(floor_value) % 2 == 0) ? int'(floor_value) : int'(floor_value) + 1;
+  endfunction
+
+  function automatic void model_line(int count, int base, int swing, int noise_rms, int seed,
+                                     output int codes[$]);
+    logic [31:0] state;
+    logic [31:0] value;
+    longint      total;
+    int          prbs;
+    int          level;
+    bit          current;
+    bit          previous;
+
+    codes    = {};
+    state    = seed != 0 ? seed : 32'h2545_F491;
+    prbs     = 'h7F;
+    current  = 1'b0;
+    previous = 1'b0;
+    for (int sample = 0; sample < count; sample++) begin
+      if (sample % 4 == 0) begin
+        previous = current;
+        current  = ((prbs >> 6) ^ (prbs >> 5)) & 1;
+        prbs     = ((prbs << 1) | current) & 'h7F;
+      end
+      if (sample % 4 == 0 && sample > 0 && current != previous)
+        level = round_half_even(real'(2 * base + swing) / 2.0);
+      else
+        level = current ? base + swing : base;
+      if (noise_rms != 0) begin
+        total = 0;
+        repeat (4) begin
+          value = state;
+          value = value ^ (value << 13);
+          value = value ^ (value >> 17);
+          value = value ^ (value << 5);
+          state = value;
+          total += value >> 16;
+        end
+        level += round_half_even(real'(longint'(noise_rms) * (total - 131070)) / SUM_DEVIATION);
+      end
+      codes.push_back(clip_code(level));
+    end
+  endfunction
+
+  // ==========================================================================
   // Random event sources
   // ==========================================================================
 
@@ -380,6 +443,9 @@ module trigger_top_tb;
   bit             tile_auto_ready [CHANNELS];
   int             tile_qualify    [CHANNELS];
   int             tile_dwell      [CHANNELS];
+  int             auto_low        [CHANNELS];
+  int             auto_mid        [CHANNELS];
+  int             auto_high       [CHANNELS];
 
   int             event_ring      [RING][CHANNELS][LANES];
   bit             level_ring      [RING][CHANNELS][LANES];
@@ -394,6 +460,9 @@ module trigger_top_tb;
     tile_auto_ready[channel] = 1'b0;
     tile_qualify[channel]    = 32'h1F;
     tile_dwell[channel]      = 0;
+    auto_low[channel]        = AUTO_LOW;
+    auto_mid[channel]        = AUTO_MID;
+    auto_high[channel]       = AUTO_HIGH;
   endfunction
 
   function automatic classify_config_t channel_setting(int channel);
@@ -401,9 +470,9 @@ module trigger_top_tb;
     shadow_set_t      active;
 
     active                  = tile_active[channel];
-    setting.low             = tile_manual[channel] ? active.manual_low  : AUTO_LOW;
-    setting.mid             = tile_manual[channel] ? active.manual_mid  : AUTO_MID;
-    setting.high            = tile_manual[channel] ? active.manual_high : AUTO_HIGH;
+    setting.low             = tile_manual[channel] ? active.manual_low  : auto_low[channel];
+    setting.mid             = tile_manual[channel] ? active.manual_mid  : auto_mid[channel];
+    setting.high            = tile_manual[channel] ? active.manual_high : auto_high[channel];
     setting.hysteresis_low  = active.hysteresis & 32'hFF;
     setting.hysteresis_mid  = (active.hysteresis >> 8) & 32'hFF;
     setting.hysteresis_high = (active.hysteresis >> 16) & 32'hFF;
@@ -415,8 +484,73 @@ module trigger_top_tb;
     return setting;
   endfunction
 
+  // ==========================================================================
+  // Lock of one watched channel
+  // ==========================================================================
+
+  // A locked tile's lock condition fails in the first cycle c in which a
+  // mode bin is quiet: none of the LOCK_WINDOW edges before c brought it a
+  // hit, and the hits of input cycle n arrive at edge n + 3. Events are off
+  // from input cycle c + 4, the first input of the set formed in cycle c.
+  int     watch_channel = -1;
+  int     watch_base_bin;
+  int     watch_top_bin;
+  int     watch_mid;
+  int     watch_window;
+  bit     watch_base_hits [RING];
+  bit     watch_top_hits  [RING];
+  longint watch_last_base;
+  longint watch_last_top;
+  bit     watch_lost      = 1'b0;
+  longint watch_off_input = NEVER;
+
+  task automatic watch_lock(int channel, int base_bin, int top_bin, int mid, int window);
+    for (int slot = 0; slot < RING; slot++) begin
+      watch_base_hits[slot] = 1'b0;
+      watch_top_hits[slot]  = 1'b0;
+    end
+    watch_base_bin  = base_bin;
+    watch_top_bin   = top_bin;
+    watch_mid       = mid;
+    watch_window    = window;
+    watch_last_base = cycle;
+    watch_last_top  = cycle;
+    watch_lost      = 1'b0;
+    watch_off_input = NEVER;
+    watch_channel   = channel;
+  endtask
+
+  function automatic void watch_step(longint input_cycle);
+    longint decided;
+    if (watch_channel < 0)
+      return;
+    decided = input_cycle - 8;
+    if (decided >= 0 && watch_base_hits[int'(decided % RING)])
+      watch_last_base = decided;
+    if (decided >= 0 && watch_top_hits[int'(decided % RING)])
+      watch_last_top = decided;
+    if (!watch_lost && (watch_last_base < input_cycle - watch_window - 7 ||
+                        watch_last_top < input_cycle - watch_window - 7)) begin
+      watch_lost      = 1'b1;
+      watch_off_input = input_cycle;
+    end
+    watch_base_hits[int'(input_cycle % RING)] = 1'b0;
+    watch_top_hits[int'(input_cycle % RING)]  = 1'b0;
+  endfunction
+
+  function automatic void watch_sample(int channel, longint input_cycle, int code);
+    if (channel != watch_channel)
+      return;
+    if (code < watch_mid && bin_of(code) == watch_base_bin)
+      watch_base_hits[int'(input_cycle % RING)] = 1'b1;
+    if (code >= watch_mid && bin_of(code) == watch_top_bin)
+      watch_top_hits[int'(input_cycle % RING)] = 1'b1;
+  endfunction
+
   function automatic bit channel_enabled(int channel);
-    return tile_manual[channel] ? tile_applied[channel] : tile_auto_ready[channel];
+    if (tile_manual[channel])
+      return tile_applied[channel];
+    return tile_auto_ready[channel] && !(channel == watch_channel && watch_lost);
   endfunction
 
   // ==========================================================================
@@ -568,6 +702,8 @@ module trigger_top_tb;
   int     latency_maximum     = -1;
   int     directed_checks     = 0;
   int     type_count [CHANNELS][8];
+  longint record_inputs [$];
+  int     record_types  [$];
 
   function automatic bit relaxed(longint input_cycle);
     return input_cycle >= relaxed_from && input_cycle <= relaxed_to;
@@ -606,6 +742,8 @@ module trigger_top_tb;
       records_seen++;
       records_since_reset++;
       type_count[channel][seen[56:54]]++;
+      record_inputs.push_back(input_cycle);
+      record_types.push_back(int'(seen[56:54]));
 
       if (latency != LATENCY)
         fail($sformatf("record latency %0d cycles: %s", latency, record_text(seen)));
@@ -677,6 +815,7 @@ module trigger_top_tb;
 
     if (monitor_on)
       check_output(input_cycle);
+    watch_step(input_cycle);
 
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (!accepted)
@@ -684,6 +823,7 @@ module trigger_top_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         code = next_code(channel, 10 * input_cycle + lane);
         adc_data[channel][12 * lane +: 12] = code[11:0] ^ 12'h800;
+        watch_sample(channel, input_cycle, code);
         event_ring[slot][channel][lane] = TYPE_NONE;
         level_ring[slot][channel][lane] = 1'b0;
         if (!accepted)
@@ -1012,8 +1152,10 @@ module trigger_top_tb;
     freeze_time   = request_time;
 
     // Both writes pass the same bridge path, so their effects are as many
-    // clk cycles apart as their requests
-    measured_cycles = longint'((freeze_time - clear_time) / period_ns);
+    // clk cycles apart as their requests. The clear keeps the samples of
+    // input cycles m + 6 on and the freeze those up to m - 2, so the bins
+    // count seven cycles fewer.
+    measured_cycles = longint'((freeze_time - clear_time) / period_ns) - 7;
 
     tile_read(0, TILE_HALVINGS, data);
     if (data !== 32'h0)
@@ -1036,8 +1178,8 @@ module trigger_top_tb;
       fail($sformatf("tile 0 counts %0.3f samples per cycle", per_cycle));
 
     tile_read(0, TILE_STATUS, data);
-    if (data[2:0] !== 3'b111)
-      fail($sformatf("tile 0 STATUS %h after the freeze", data));
+    if (data[5:0] !== 6'h17)
+      fail($sformatf("tile 0 STATUS %h after the freeze, not locked", data));
 
     if (records_seen < 1000)
       fail($sformatf("only %0d records on the workload", records_seen));
@@ -1046,6 +1188,72 @@ module trigger_top_tb;
 
     $display("FIGURE channel_samples_per_cycle %0.3f", per_cycle);
     $display("FIGURE trigger_latency_cycles %0d", latency_maximum);
+  endtask
+
+  // ==========================================================================
+  // Run: track_step
+  // ==========================================================================
+
+  // Step of the levels from (1000, 3000) to (2200, 2800) on channel 0, on the
+  // reference model's PRBS7 line. Channel 0 locks at levels 960 and 3008,
+  // whose thresholds are 1168, 1984 and 2800, and its records follow the
+  // step until the old base's mode bin has been quiet for a lock window.
+  task automatic test_track_step();
+    int          locked_line [$];
+    int          stepped_line [$];
+    longint      start;
+    longint      step;
+    int          runt_records;
+    int          other_records;
+    logic [31:0] data;
+
+    watchdog_cycles = 20000;
+    start_run();
+
+    // The levels form from the line alone: a clear drops the resting samples
+    rest_code[0] = 1000;
+    tile_write(0, TILE_DECAY, 1024);
+    tile_write(0, TILE_COMMAND, COMMAND_CLEAR);
+    auto_low[0]        = 1168;
+    auto_mid[0]        = 1984;
+    auto_high[0]       = 2800;
+    tile_auto_ready[0] = 1'b1;
+    model_line(10 * 700, 1000, 2000, 8, 1, locked_line);
+    model_line(10 * 500, 2200, 600, 8, 5, stepped_line);
+    start = cycle + 5;
+    step  = start + 700;
+    put_codes(0, start, 0, locked_line);
+    put_shape(0, step, 0, stepped_line, 2200);
+
+    wait_events_enabled(0);
+    check_read(tile_address(0, TILE_BASE_LEVEL), 960, "tile 0 BASE_LEVEL");
+    check_read(tile_address(0, TILE_TOP_LEVEL), 3008, "tile 0 TOP_LEVEL");
+    watch_lock(0, bin_of(1000), bin_of(3000), 1984, 32);
+    top_write(TOP_SOURCE_MASK, 32'h01);
+    top_write(TOP_CONTROL, 32'h1);
+    if (cycle > step - 100)
+      fail($sformatf("armed in cycle %0d, too close to the step in cycle %0d", cycle, step));
+    wait_until_cycle(step + 200);
+
+    runt_records  = 0;
+    other_records = 0;
+    foreach (record_inputs[i])
+      if (record_inputs[i] >= step && (record_types[i] == TYPE_RUNT_HIGH || record_types[i] == TYPE_RUNT_LOW))
+        runt_records++;
+      else if (record_inputs[i] >= step)
+        other_records++;
+    $display("level step in cycle %0d: events off from input cycle %0d, %0d runt and %0d other records after the step",
+             step, watch_off_input, runt_records, other_records);
+    $display("FIGURE track_step_runt_records %0d", runt_records);
+    if (!watch_lost)
+      fail("channel 0 kept its lock after the step");
+    if (runt_records == 0)
+      fail("no runt record between the step and the loss of lock");
+    tile_read(0, TILE_STATUS, data);
+    if (data[2] !== 1'b0 || data[5:4] == 2'd1)
+      fail($sformatf("tile 0 STATUS %h after the step", data));
+    go_quiet(20);
+    check_read(TOP_TRIGGER_COUNT, records_since_reset, "TRIGGER_COUNT");
   endtask
 
   // ==========================================================================
@@ -1433,6 +1641,81 @@ module trigger_top_tb;
   // Run: rst
   // ==========================================================================
 
+  // Tile 4's request cycle m for a clear that waited through a clk reset.
+  // Input cycle w + k puts its ten samples in bin k, for k from 1 to 23, and
+  // every other cycle rests in bin 0. The clear keeps the samples of input
+  // cycles m + 6 on, so the lowest tagged bin that counts gives m. Returns
+  // m - (e + 3), counted from the first cycle after the clk reset.
+  task automatic settle_after_reset(int offset, output longint settle);
+    longint      release_at;
+    longint      first_out;
+    longint      window;
+    logic [31:0] data;
+    int          lowest;
+    int          highest;
+    int          middle;
+    int          tags [$];
+
+    settle       = -1;
+    rest_code[4] = 64;
+    @(negedge reg_clk);
+    release_at = cycle + 40 + offset;
+    window     = release_at + RESET_DELAY + BRIDGE_SETTLE - 4;
+    for (int k = 1; k < BINS; k++) begin
+      tags = {};
+      repeat (10) tags.push_back(128 * k + 64);
+      put_codes(4, window + k, 0, tags);
+    end
+    fork
+      begin
+        assert_clk_reset_at(cycle + 10);
+        release_clk_reset_at(release_at);
+      end
+      begin
+        wait_until_cycle(cycle + 20);
+        access_timeout = 400;
+        ack_timed      = 1'b0;
+        register_write(tile_address(4, TILE_COMMAND), COMMAND_CLEAR);
+        access_timeout = ACCESS_TIMEOUT;
+        ack_timed      = 1'b1;
+      end
+    join
+    first_out = reset_release_cycle + RESET_DELAY;
+    if (acknowledge_cycle > first_out + BRIDGE_SETTLE + 10 * ACK_DELAY)
+      fail($sformatf("clear raised in a clk reset acknowledged %0d cycles after it",
+                     acknowledge_cycle - first_out));
+
+    // Counted bins form a run up to bin 23
+    tile_read(4, TILE_BELOW_BIN + 1, data);
+    if (data[15:0] != 0) begin
+      fail($sformatf("clear raised in a clk reset reached tile 4 before input cycle %0d - 6",
+                     window + 1));
+      return;
+    end
+    tile_read(4, TILE_ABOVE_BIN + BINS - 1, data);
+    if (data[15:0] != 10) begin
+      fail($sformatf("clear raised in a clk reset reached tile 4 after input cycle %0d - 6",
+                     window + BINS - 1));
+      return;
+    end
+    lowest  = 1;
+    highest = BINS - 1;
+    while (highest - lowest > 1) begin
+      middle = (lowest + highest) / 2;
+      tile_read(4, middle < 16 ? TILE_BELOW_BIN + middle : TILE_ABOVE_BIN + middle, data);
+      if (data[15:0] == 10)
+        highest = middle;
+      else if (data[15:0] == 0)
+        lowest = middle;
+      else begin
+        fail($sformatf("tile 4 bin %0d counts %0d of the 10 samples of its input cycle", middle,
+                       data[15:0]));
+        return;
+      end
+    end
+    settle = window + highest - 6 - first_out;
+  endtask
+
   task automatic read_during_reset(logic [15:0] address, logic [31:0] expected, string what);
     logic [31:0] data;
     longint      settled;
@@ -1452,6 +1735,7 @@ module trigger_top_tb;
   endtask
 
   task automatic test_rst();
+    longint      settle;
     logic [31:0] data;
     longint      assert_at;
     longint      release_at;
@@ -1532,6 +1816,21 @@ module trigger_top_tb;
                       "tile 3 MANUAL_LOW raised after the reset");
     check_read(TOP_TRIGGER_COUNT, 0, "TRIGGER_COUNT after the second reset");
     wait_cycles(50);
+
+    // The bridge's clk side takes no request in the 64 cycles after the clk
+    // reset, and its broadcast is registered, so a clear raised during the
+    // reset reaches a tile no earlier than 65 cycles after it. The reg_clk
+    // phase of the release moves by three clk cycles each time.
+    for (int offset = 0; offset < 10; offset += 3) begin
+      settle_after_reset(offset, settle);
+      $display("clear raised in a clk reset released at reg_clk phase %0d: tile request %0d cycles after the reset",
+               offset, settle);
+      if (offset == 0)
+        $display("FIGURE bridge_settle_cycles %0d", settle);
+      if (settle >= 0 && settle < BRIDGE_SETTLE + 1)
+        fail($sformatf("clear reached tile 4 %0d cycles after the clk reset, within the bridge's 64",
+                       settle));
+    end
 
     // Test mode: a clk reset in traffic acts from the pin, so the record
     // monitor checks the discarded records and the new timestamps without
@@ -1778,7 +2077,7 @@ module trigger_top_tb;
     logic [31:0] mask;
   } tile_register_t;
 
-  localparam int TILE_REGISTERS = 17;
+  localparam int TILE_REGISTERS = 18;
 
   tile_register_t tile_registers [TILE_REGISTERS] = '{
     '{TILE_CONTROL,       32'h0000_0000, 32'h0000_0003},
@@ -1790,6 +2089,7 @@ module trigger_top_tb;
     '{TILE_FILTER,        32'h0000_0004, 32'h0000_000F},
     '{TILE_DWELL,         32'h0000_0000, 32'h0000_0FFF},
     '{TILE_QUALIFY,       32'h0000_001F, 32'h001F_1F1F},
+    '{TILE_LOCK_WINDOW,   32'h0000_0020, 32'h0000_0FFF},
     '{TILE_FRACTION,      32'h00E6_801A, 32'h00FF_FFFF},
     '{TILE_HYSTERESIS,    32'h0008_0808, 32'h00FF_FFFF},
     '{TILE_MANUAL_LOW,    32'h0000_0400, 32'h0000_0FFF},
@@ -1843,7 +2143,7 @@ module trigger_top_tb;
     longint      first;
     logic [15:0] unused_top  [4] = '{16'h0006, 16'h0010, 16'h0080, 16'h00FF};
     logic [15:0] unused_high [5] = '{16'h0900, 16'h09FF, 16'h1000, 16'h8765, 16'hFFFF};
-    logic [7:0]  unused_tile [6] = '{8'h0A, 8'h1F, 8'h26, 8'h3F, 8'h40 + BINS, 8'hFF};
+    logic [7:0]  unused_tile [6] = '{8'h0B, 8'h1F, 8'h26, 8'h3F, 8'h40 + BINS, 8'hFF};
 
     watchdog_cycles = 40000;
     start_run();
@@ -1947,8 +2247,9 @@ module trigger_top_tb;
     check_read(tile_address(7, TILE_WINDOW), 32'h0005_0123, "tile 7 WINDOW");
     check_read(tile_address(6, TILE_WINDOW), 32'h0007_0000, "tile 6 WINDOW");
 
-    // Tile 2 after re-centring, with thresholds from levels 320 and 1472
-    check_read(tile_address(2, TILE_STATUS),         32'h7, "tile 2 STATUS after re-centring");
+    // Tile 2 after re-centring, with thresholds from levels 320 and 1472,
+    // locked since the swing of 1152 meets the smallest swing of 719
+    check_read(tile_address(2, TILE_STATUS),         32'h17, "tile 2 STATUS after re-centring");
     check_read(tile_address(2, TILE_TOP_LEVEL),      1472,  "tile 2 TOP_LEVEL");
     check_read(tile_address(2, TILE_BASE_LEVEL),     320,   "tile 2 BASE_LEVEL");
     check_read(tile_address(2, TILE_THRESHOLD_LOW),  437,   "tile 2 THRESHOLD_LOW");
@@ -1999,6 +2300,7 @@ module trigger_top_tb;
       "shadow":    test_shadow();
       "rst":       test_rst();
       "regrst":    test_regrst();
+      "track_step": test_track_step();
       "registers": test_registers();
       default:     fail($sformatf("unknown run %s", test_name));
     endcase

@@ -58,6 +58,7 @@ package trigger_top_tb_pkg;
   localparam logic [7:0]  TILE_FILTER         = 8'h07;
   localparam logic [7:0]  TILE_DWELL          = 8'h08;
   localparam logic [7:0]  TILE_QUALIFY        = 8'h09;
+  localparam logic [7:0]  TILE_LOCK_WINDOW    = 8'h0A;
   localparam logic [7:0]  TILE_FRACTION       = 8'h10;
   localparam logic [7:0]  TILE_HYSTERESIS     = 8'h11;
   localparam logic [7:0]  TILE_MANUAL_LOW     = 8'h12;
