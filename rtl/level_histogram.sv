@@ -253,9 +253,24 @@ module level_histogram #(
     end
 
     // M1
+    //
+    // The comparisons have a cycle to themselves, so they are written as
+    // ripple chains. The adder map would give each of them a Kogge-Stone tree.
+    function automatic logic at_least(input logic [15:0] value,
+                                      input logic [15:0] limit);
+        logic result;
+
+        result = 1'b1;
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            result = (value[bit_index] & ~limit[bit_index])
+                   | (~(value[bit_index] ^ limit[bit_index]) & result);
+        end
+        return result;
+    endfunction
+
     always_ff @(posedge clk) begin
         for (int bin = 0; bin < BINS; bin++) begin
-            occupied[bin] <= bin_count[bin] >= occupied_floor;
+            occupied[bin] <= at_least(bin_count[bin], occupied_floor);
         end
     end
 
