@@ -37,7 +37,7 @@ module channel_tile #(
     logic                      freeze;
     logic                      command_clear;
     logic                      manual_applied;
-    logic                      threshold_apply;
+    logic                      command_apply;
     logic [11:0]               window_offset;
     logic [3:0]                window_shift;
     logic [15:0]               min_count;
@@ -225,7 +225,7 @@ module channel_tile #(
         .freeze              (freeze),
         .command_clear       (command_clear),
         .manual_applied      (manual_applied),
-        .threshold_apply     (threshold_apply),
+        .command_apply       (command_apply),
         .window_offset       (window_offset),
         .window_shift        (window_shift),
         .min_swing           (min_swing),
@@ -348,7 +348,7 @@ module channel_tile #(
         .freeze           (freeze),
         .command_clear    (command_clear),
         .manual_applied   (manual_applied),
-        .threshold_apply  (threshold_apply),
+        .command_apply    (command_apply),
         .window_offset    (window_offset),
         .window_shift     (window_shift),
         .min_count        (min_count),

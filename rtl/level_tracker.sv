@@ -15,7 +15,7 @@ module level_tracker #(
     input  logic                   freeze,
     input  logic                   command_clear,
     input  logic                   manual_applied,
-    input  logic                   threshold_apply,
+    input  logic                   command_apply,
 
     // Configuration
     input  logic [11:0]            window_offset,
@@ -216,12 +216,43 @@ module level_tracker #(
 
     logic [15:0] top_filter;
     logic [15:0] base_filter;
+    logic [15:0] top_filter_next;
+    logic [15:0] base_filter_next;
+    logic        top_filter_load;
+    logic        base_filter_load;
     logic        top_filter_clk;
     logic        base_filter_clk;
 
+    assign top_filter_load  = top_sample_valid & ~histogram_clear;
+    assign base_filter_load = base_sample_valid & ~histogram_clear;
+
+    always_comb begin
+        if (!reset_n) begin
+            top_filter_next = '0;
+        end else if (!top_filter_load) begin
+            top_filter_next = top_filter;
+        end else if (top_valid) begin
+            top_filter_next = filter_step(top_filter, top_sample, filter_shift);
+        end else begin
+            top_filter_next = {top_sample, 4'b0000};
+        end
+    end
+
+    always_comb begin
+        if (!reset_n) begin
+            base_filter_next = '0;
+        end else if (!base_filter_load) begin
+            base_filter_next = base_filter;
+        end else if (base_valid) begin
+            base_filter_next = filter_step(base_filter, base_sample, filter_shift);
+        end else begin
+            base_filter_next = {base_sample, 4'b0000};
+        end
+    end
+
     clock_gate u_top_filter_gate (
         .clk         (clk),
-        .enable      (top_sample_valid & ~histogram_clear),
+        .enable      (top_filter_load),
         .test_enable (test_enable),
         .reset       (reset),
         .gated_clk   (top_filter_clk)
@@ -229,30 +260,32 @@ module level_tracker #(
 
     clock_gate u_base_filter_gate (
         .clk         (clk),
-        .enable      (base_sample_valid & ~histogram_clear),
+        .enable      (base_filter_load),
         .test_enable (test_enable),
         .reset       (reset),
         .gated_clk   (base_filter_clk)
     );
 
     always_ff @(posedge top_filter_clk) begin
-        if (!reset_n) begin
-            top_filter <= '0;
-        end else if (top_valid) begin
-            top_filter <= filter_step(top_filter, top_sample, filter_shift);
-        end else begin
-            top_filter <= {top_sample, 4'b0000};
-        end
+        top_filter <= top_filter_next;
     end
 
     always_ff @(posedge base_filter_clk) begin
-        if (!reset_n) begin
-            base_filter <= '0;
-        end else if (base_valid) begin
-            base_filter <= filter_step(base_filter, base_sample, filter_shift);
-        end else begin
-            base_filter <= {base_sample, 4'b0000};
-        end
+        base_filter <= base_filter_next;
+    end
+
+    // Swing of the levels, max(T - B, 0), registered from the filters' next
+    // values so that it is ready at the start of the cycle of those levels.
+    // The margin test of that cycle needs it there.
+    logic [11:0] top_level_next;
+    logic [11:0] base_level_next;
+    logic [11:0] level_swing;
+
+    assign top_level_next  = top_filter_next[15:4];
+    assign base_level_next = base_filter_next[15:4];
+
+    always_ff @(posedge clk) begin
+        level_swing <= (top_level_next > base_level_next) ? top_level_next - base_level_next : 12'd0;
     end
 
     always_ff @(posedge clk) begin
@@ -336,66 +369,90 @@ module level_tracker #(
     assign top_quiet  = (|top_silence) & at_least({1'b0, top_silence}, {1'b0, lock_window});
     assign base_quiet = (|base_silence) & at_least({1'b0, base_silence}, {1'b0, lock_window});
 
-    // The margin flag comes from stage 3 of the threshold pipeline, so it
-    // belongs to the set formed three cycles earlier, whose offsets it needs
+    // Every term but the margins (threshold set, stage 1)
+    logic lock_terms;
     logic margins_clear;
-    logic lock_condition;
 
-    assign lock_condition = top_valid & base_valid
-                          & top_sample_valid & base_sample_valid
-                          & top_near & base_near
-                          & ~top_quiet & ~base_quiet
-                          & margins_clear;
+    assign lock_terms = top_valid & base_valid
+                      & top_sample_valid & base_sample_valid
+                      & top_near & base_near
+                      & ~top_quiet & ~base_quiet;
 
     // ------------------------------------------------------------------------
     // Lock state
     // ------------------------------------------------------------------------
 
+    // The margin test ends late in its cycle, so the next state and lock run
+    // are registered for a met and for a missed margin, and the registered
+    // result of the test picks between them in the next cycle.
     logic [11:0] lock_run;
     logic [12:0] lock_run_next;
     logic        window_full;
     logic        restarting;
+    logic        counting;
     logic [2:0]  recentre_count;
+    logic [1:0]  state_if_met;
+    logic [1:0]  state_if_missed;
+    logic        margin_met;
+    logic [11:0] run_if_met;
+    logic        run_continues;
 
     assign lock_run_next = incremented(lock_run, 1'b1);
     assign window_full   = at_least(lock_run_next, {1'b0, lock_window});
     assign restarting    = command_clear | manual;
+    assign counting      = ~recentre & ~recentring & ~restarting & (lock_state != LOCKED);
+
+    function automatic logic [1:0] next_state(input logic [1:0] state,
+                                              input logic       condition,
+                                              input logic       recentre_now,
+                                              input logic       recentre_done,
+                                              input logic       restart_now,
+                                              input logic       full);
+        if (recentre_now) begin
+            return RECENTRING;
+        end
+        if (state == RECENTRING) begin
+            return recentre_done ? ACQUIRING : RECENTRING;
+        end
+        if (restart_now) begin
+            return ACQUIRING;
+        end
+        if (state == LOCKED) begin
+            return condition ? LOCKED : HOLDING;
+        end
+        if (condition && full) begin
+            return LOCKED;
+        end
+        return state;
+    endfunction
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            lock_state <= ACQUIRING;
-        end else if (recentre) begin
-            lock_state <= RECENTRING;
-        end else if (recentring) begin
-            if (recentre_count == RECENTRE_LAST) begin
-                lock_state <= ACQUIRING;
-            end
-        end else if (restarting) begin
-            lock_state <= ACQUIRING;
-        end else if (lock_state == LOCKED) begin
-            if (!lock_condition) begin
-                lock_state <= HOLDING;
-            end
-        end else if (lock_condition && window_full) begin
-            lock_state <= LOCKED;
+            state_if_met    <= ACQUIRING;
+            state_if_missed <= ACQUIRING;
+            run_continues   <= 1'b0;
+        end else begin
+            state_if_met    <= next_state(lock_state, lock_terms, recentre,
+                                          recentre_count == RECENTRE_LAST, restarting, window_full);
+            state_if_missed <= next_state(lock_state, 1'b0, recentre,
+                                          recentre_count == RECENTRE_LAST, restarting, window_full);
+            run_continues   <= counting & lock_terms;
         end
     end
+
+    always_ff @(posedge clk) begin
+        margin_met <= margins_clear;
+        run_if_met <= lock_run_next[11:0];
+    end
+
+    assign lock_state = margin_met ? state_if_met : state_if_missed;
+    assign lock_run   = (margin_met & run_continues) ? run_if_met : 12'd0;
 
     always_ff @(posedge clk) begin
         if (recentring) begin
             recentre_count <= recentre_count + 3'd1;
         end else begin
             recentre_count <= 3'd0;
-        end
-    end
-
-    // Cycles of the lock condition in a row while acquiring or holding. The
-    // reset needs no term here: the valid flags it clears fail the condition.
-    always_ff @(posedge clk) begin
-        if (recentre || recentring || restarting || lock_state == LOCKED || !lock_condition) begin
-            lock_run <= '0;
-        end else begin
-            lock_run <= lock_run_next[11:0];
         end
     end
 
@@ -623,30 +680,30 @@ module level_tracker #(
     // cycle c + 5, which classify the samples of input cycle c + 4. Its
     // enable goes on with those comparisons through T2 and T3.
 
-    // Hysteresis of the set
+    // Hysteresis of the set at stage 5
     //
-    // The active hysteresis is copied twice more, by the apply delayed one and
-    // three cycles, so that each copy shows the set of the stage that reads
-    // it. Two applies with different values are at least two cycles apart,
-    // since a shadow write lies between them, so each copy holds long enough.
-    logic [2:0]  apply_delay;
-    logic [23:0] margin_hysteresis;
+    // The active hysteresis is copied twice, each time by the apply delayed
+    // two cycles more, so that the second copy shows it four cycles late. Two
+    // applies with different values are at least two cycles apart, since a
+    // shadow write lies between them, so each copy holds long enough.
+    logic [3:0]  apply_delay;
+    logic [23:0] delayed_hysteresis;
     logic [23:0] bound_hysteresis;
 
     always_ff @(posedge clk) begin
-        apply_delay <= {apply_delay[1:0], threshold_apply};
+        apply_delay <= {apply_delay[2:0], command_apply};
     end
 
     config_register #(
         .WIDTH       (24),
         .RESET_VALUE (HYSTERESIS_RESET)
-    ) u_margin_hysteresis (
+    ) u_delayed_hysteresis (
         .clk         (clk),
         .rst_n       (reset_n),
         .test_enable (test_enable),
-        .write       (apply_delay[0]),
+        .write       (apply_delay[1]),
         .write_data  ({hysteresis_high, hysteresis_mid, hysteresis_low}),
-        .value       (margin_hysteresis)
+        .value       (delayed_hysteresis)
     );
 
     config_register #(
@@ -656,30 +713,15 @@ module level_tracker #(
         .clk         (clk),
         .rst_n       (reset_n),
         .test_enable (test_enable),
-        .write       (apply_delay[2]),
-        .write_data  (margin_hysteresis),
+        .write       (apply_delay[3]),
+        .write_data  (delayed_hysteresis),
         .value       (bound_hysteresis)
     );
 
-    // Stage 1: base and swing, the starting mid until both levels are valid
-    logic        levels_valid;
-    logic [11:0] swing_base;
-    logic [11:0] swing;
-    logic        swing_manual;
-    logic        swing_enable;
-
-    assign levels_valid = top_valid & base_valid;
-
-    always_ff @(posedge clk) begin
-        swing_base   <= levels_valid ? base_level : starting_mid;
-        swing        <= (levels_valid && top_level > base_level) ? top_level - base_level : 12'd0;
-        swing_manual <= manual;
-        swing_enable <= events_enabled;
-    end
-
-    // Stage 2: offsets above the base, manual values above a base of 0
+    // Offsets above the base, (S * fraction) >> 8
+    //
     // Each product takes its fraction two bits at a time, as 0, 1, 2 or 3
-    // times the swing, and the three products share the triple
+    // times the swing, and the three products share the triple.
     function automatic logic [13:0] swing_multiple(input logic [1:0]  digit,
                                                    input logic [11:0] value,
                                                    input logic [13:0] triple);
@@ -700,85 +742,90 @@ module level_tracker #(
                   + {swing_multiple(fraction[7:6], value, triple), 6'd0}) >> 8);
     endfunction
 
+    logic        levels_valid;
+    logic [11:0] swing;
     logic [13:0] swing_triple;
+    logic [11:0] low_product;
+    logic [11:0] mid_product;
+    logic [11:0] high_product;
 
+    assign levels_valid = top_valid & base_valid;
+    assign swing        = levels_valid ? level_swing : 12'd0;
     assign swing_triple = {2'b00, swing} + {1'b0, swing, 1'b0};
+    assign low_product  = fraction_of(swing, swing_triple, fraction_low);
+    assign mid_product  = fraction_of(swing, swing_triple, fraction_mid);
+    assign high_product = fraction_of(swing, swing_triple, fraction_high);
 
+    // Margins: low - B = low_product and T - high = S - high_product must
+    // exceed half a bin, 2^(s-1) or 0 at s = 0, plus their hysteresis. The
+    // limits are formed beside the products.
+    logic [15:0]        half_bin;
+    logic [15:0]        low_limit;
+    logic signed [16:0] high_room;
+
+    assign half_bin      = 16'(17'd1 << window_shift >> 1);
+    assign low_limit     = half_bin + {8'd0, hysteresis_low};
+    assign high_room     = signed'({5'd0, swing}) - signed'({1'b0, half_bin}) - signed'({9'd0, hysteresis_high});
+    assign margins_clear = ({4'd0, low_product} > low_limit) && (high_room > signed'({5'd0, high_product}));
+
+    // Stage 1: base and offsets, manual values above a base of 0, and the
+    // starting mid until both levels are valid
     logic [11:0] offset_base;
     logic [11:0] low_offset;
     logic [11:0] mid_offset;
     logic [11:0] high_offset;
-    logic [11:0] offset_swing;
     logic        offset_enable;
 
     always_ff @(posedge clk) begin
-        if (swing_manual) begin
-            offset_base  <= 12'd0;
-            low_offset   <= manual_low;
-            mid_offset   <= manual_mid;
-            high_offset  <= manual_high;
-            offset_swing <= 12'd0;
+        if (manual) begin
+            offset_base <= 12'd0;
+            low_offset  <= manual_low;
+            mid_offset  <= manual_mid;
+            high_offset <= manual_high;
         end else begin
-            offset_base  <= swing_base;
-            low_offset   <= fraction_of(swing, swing_triple, fraction_low);
-            mid_offset   <= fraction_of(swing, swing_triple, fraction_mid);
-            high_offset  <= fraction_of(swing, swing_triple, fraction_high);
-            offset_swing <= swing;
+            offset_base <= levels_valid ? base_level : starting_mid;
+            low_offset  <= low_product;
+            mid_offset  <= mid_product;
+            high_offset <= high_product;
         end
     end
 
     always_ff @(posedge clk) begin
-        offset_enable <= swing_enable;
+        offset_enable <= events_enabled;
     end
 
-    // Stage 3: thresholds, and low and high clear of the levels by half a bin
-    // plus their hysteresis
-    //
-    // The room left after the hysteresis must exceed half a bin, 2^(s-1), or
-    // 0 at s = 0: it has a bit from s up, or bit s - 1 with a bit below it.
-    function automatic logic beyond_half(input logic [12:0] room,
-                                         input logic [11:0] upper_bits,
-                                         input logic [12:0] lower_bits);
-        logic [11:0] half_bit;
-        logic [11:0] below_half;
-
-        half_bit   = lower_bits[11:0] & ~lower_bits[12:1];
-        below_half = lower_bits[12:1];
-        return ~room[12]
-             & ((|(room[11:0] & upper_bits))
-             | ((|(room[11:0] & half_bit)) & (|(room[11:0] & below_half))));
-    endfunction
-
-    logic [12:0] low_room;
-    logic [12:0] high_room;
+    // Stage 2: thresholds
     logic [11:0] formed_low;
     logic [11:0] formed_mid;
     logic [11:0] formed_high;
     logic        formed_enable;
-
-    assign low_room  = {1'b0, low_offset} - {5'd0, margin_hysteresis[7:0]};
-    assign high_room = {1'b0, offset_swing} - {1'b0, high_offset} - {5'd0, margin_hysteresis[23:16]};
 
     always_ff @(posedge clk) begin
         formed_low    <= offset_base + low_offset;
         formed_mid    <= offset_base + mid_offset;
         formed_high   <= offset_base + high_offset;
         formed_enable <= offset_enable;
-        margins_clear <= beyond_half(low_room, width_and_above, below_width)
-                       & beyond_half(high_room, width_and_above, below_width);
     end
 
-    // Stage 4
+    // Stages 3 and 4
+    logic [11:0] carried_low;
+    logic [11:0] carried_mid;
+    logic [11:0] carried_high;
+    logic        carried_enable;
     logic [11:0] queued_low;
     logic [11:0] queued_mid;
     logic [11:0] queued_high;
     logic        queued_enable;
 
     always_ff @(posedge clk) begin
-        queued_low    <= formed_low;
-        queued_mid    <= formed_mid;
-        queued_high   <= formed_high;
-        queued_enable <= formed_enable;
+        carried_low    <= formed_low;
+        carried_mid    <= formed_mid;
+        carried_high   <= formed_high;
+        carried_enable <= formed_enable;
+        queued_low     <= carried_low;
+        queued_mid     <= carried_mid;
+        queued_high    <= carried_high;
+        queued_enable  <= carried_enable;
     end
 
     // Stage 5: the set in use, with its bounds

@@ -25,7 +25,7 @@ module tile_registers #(
     output logic        freeze,
     output logic        command_clear,
     output logic        manual_applied,
-    output logic        threshold_apply,
+    output logic        command_apply,
 
     // Configuration
     output logic [11:0] window_offset,
@@ -40,7 +40,7 @@ module tile_registers #(
     output logic [4:0]  width_test,
     output logic [4:0]  run_test,
 
-    // Active threshold set, a cycle behind the active limits
+    // Active set
     output logic [7:0]  fraction_low,
     output logic [7:0]  fraction_mid,
     output logic [7:0]  fraction_high,
@@ -200,6 +200,7 @@ module tile_registers #(
 
     assign command_clear = write_command & request_data[0];
     assign apply         = write_command & request_data[1];
+    assign command_apply = apply;
 
     // ------------------------------------------------------------------------
     // Configuration registers
@@ -440,39 +441,21 @@ module tile_registers #(
     logic [15:0] run_limit;
 
     config_register #(
-        .WIDTH       (44),
-        .RESET_VALUE ({UNIT_INTERVAL_RESET, LIMIT_RESET, LIMIT_RESET})
-    ) u_active_limits (
+        .WIDTH       (128),
+        .RESET_VALUE ({FRACTION_RESET, HYSTERESIS_RESET, MANUAL_LOW_RESET, MANUAL_MID_RESET,
+                       MANUAL_HIGH_RESET, UNIT_INTERVAL_RESET, LIMIT_RESET, LIMIT_RESET})
+    ) u_active (
         .clk         (clk),
         .rst_n       (reset_n),
         .test_enable (test_enable),
         .write       (apply),
-        .write_data  ({shadow_unit_interval, shadow_width_limit, shadow_run_limit}),
-        .value       ({unit_interval, width_limit, run_limit})
-    );
-
-    // The threshold values are first read by stage 2 of the threshold
-    // pipeline, so they are copied a cycle after the limits. A shadow write
-    // requested after the apply reaches the shadow at that same edge at the
-    // earliest, so the copy still takes the applied values.
-    always_ff @(posedge clk) begin
-        threshold_apply <= apply;
-    end
-
-    config_register #(
-        .WIDTH       (84),
-        .RESET_VALUE ({FRACTION_RESET, HYSTERESIS_RESET, MANUAL_LOW_RESET, MANUAL_MID_RESET,
-                       MANUAL_HIGH_RESET})
-    ) u_active_thresholds (
-        .clk         (clk),
-        .rst_n       (reset_n),
-        .test_enable (test_enable),
-        .write       (threshold_apply),
         .write_data  ({shadow_fraction, shadow_hysteresis, shadow_manual_low, shadow_manual_mid,
-                       shadow_manual_high}),
+                       shadow_manual_high, shadow_unit_interval, shadow_width_limit,
+                       shadow_run_limit}),
         .value       ({fraction_high, fraction_mid, fraction_low,
                        hysteresis_high, hysteresis_mid, hysteresis_low,
-                       manual_low, manual_mid, manual_high})
+                       manual_low, manual_mid, manual_high,
+                       unit_interval, width_limit, run_limit})
     );
 
     // Limits in samples, converted once per apply
