@@ -2552,7 +2552,9 @@ module channel_tile_tb;
                      runts_between(first / LANES, cycle - LATENCY)));
 
     // R3-3: a base idling at the starting mid, then a PRBS to 3008. Lock
-    // waits for the levels and their sortings, and no runt is marked.
+    // waits for the top to walk up and for the sortings, after which the base
+    // is read in its own bin at 2112 and the top exactly at 3008 (T2, T10).
+    // No runt is marked.
     start_automatic(2050, -1, -1);
     first = push_nrz(5000, 2050, 958, 8, 3, PATTERN_LEVEL);
     index = push_nrz(10 * 2900, 2050, 958, 8, 1, PATTERN_PRBS);
@@ -2561,9 +2563,9 @@ module channel_tile_tb;
     if (locked > 0) begin
       $display("FIGURE track_lock_walking_top_cycles %0d", locked - index / LANES);
       read_tracker(top, base, low, mid, high);
-      if (low - base <= 72 || top - high <= 72)
-        fail($sformatf("R3-3: locked at levels %0d and %0d with thresholds %0d and %0d", base,
-                       top, low, high));
+      if (low - base <= 72 || top - high <= 72 || base != 2112 || top != 3008 || mid != 2560)
+        fail($sformatf("R3-3: locked at levels %0d and %0d with thresholds %0d %0d %0d", base,
+                       top, low, mid, high));
       check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
     end
     if (runts_between(first / LANES, cycle - LATENCY) != 0)
@@ -2836,6 +2838,7 @@ module channel_tile_tb;
 
   task automatic run_recentre();
     localparam int DECAY = 256;
+    int id;
     int settled;
     int start_cycle;
     int index;
@@ -2872,8 +2875,22 @@ module channel_tile_tb;
       expect_register(ADDR_STATUS, STATUS_BASE_VALID, 0, "no base level before the first tick");
       expect_register(ADDR_BASE_LEVEL, 'hFFF, 0, "base level held at reset value");
 
-      watch_recentring(2048, (low_centre + high_centre) / 2, fraction_of(low_centre, high_centre, 26),
-                       start_cycle + 2 * DECAY + 64);
+      if (strays) begin
+        // A clear during the re-centring restarts its eight edges, and the
+        // state stays re-centring until the last of them
+        wait_status(start_cycle, STATUS_STATE, STATE_RECENTRING << 4, 2 * DECAY + 64, settled);
+        reg_issue(1, ADDR_COMMAND, COMMAND_CLEAR, id);
+        reg_wait(id, data);
+        tick(CLEAR_EDGES + 4);
+        if (request_cycle[id] > settled + 5 || state_in(request_cycle[id] + CLEAR_EDGES) != STATE_RECENTRING ||
+            state_in(request_cycle[id] + CLEAR_EDGES + 1) != STATE_ACQUIRING)
+          fail($sformatf("clear in cycle %0d during the re-centring from cycle %0d: states %0d and %0d in cycles m + 8 and m + 9",
+                         request_cycle[id], settled, state_in(request_cycle[id] + CLEAR_EDGES),
+                         state_in(request_cycle[id] + CLEAR_EDGES + 1)));
+      end
+      else
+        watch_recentring(2048, (low_centre + high_centre) / 2, fraction_of(low_centre, high_centre, 26),
+                         start_cycle + 2 * DECAY + 64);
       wait_settled(3500, 2500, 64, start_cycle + 2 * DECAY + 64, settled);
       expect_register(ADDR_THRESHOLD_MID, 'hFFF, fraction_of(low_centre, high_centre, 128),
                       "mid from the levels after re-centring");

@@ -1641,11 +1641,11 @@ module trigger_top_tb;
   // Run: rst
   // ==========================================================================
 
-  // Tile 4's request cycle m for a clear that waited through a clk reset.
+  // Tile 4's request cycle m for a freeze that waited through a clk reset.
   // Input cycle w + k puts its ten samples in bin k, for k from 1 to 23, and
-  // every other cycle rests in bin 0. The clear keeps the samples of input
-  // cycles m + 6 on, so the lowest tagged bin that counts gives m. Returns
-  // m - (e + 3), counted from the first cycle after the clk reset.
+  // every other cycle rests in bin 0. The freeze keeps the samples of input
+  // cycles up to m - 2, so the highest tagged bin that counts gives m.
+  // Returns m - (e + 3), counted from the first cycle after the clk reset.
   task automatic settle_after_reset(int offset, output longint settle);
     longint      release_at;
     longint      first_out;
@@ -1660,7 +1660,7 @@ module trigger_top_tb;
     rest_code[4] = 64;
     @(negedge reg_clk);
     release_at = cycle + 40 + offset;
-    window     = release_at + RESET_DELAY + BRIDGE_SETTLE - 4;
+    window     = release_at + RESET_DELAY + BRIDGE_SETTLE - 10;
     for (int k = 1; k < BINS; k++) begin
       tags = {};
       repeat (10) tags.push_back(128 * k + 64);
@@ -1675,26 +1675,26 @@ module trigger_top_tb;
         wait_until_cycle(cycle + 20);
         access_timeout = 400;
         ack_timed      = 1'b0;
-        register_write(tile_address(4, TILE_COMMAND), COMMAND_CLEAR);
+        register_write(tile_address(4, TILE_CONTROL), 32'h2);
         access_timeout = ACCESS_TIMEOUT;
         ack_timed      = 1'b1;
       end
     join
     first_out = reset_release_cycle + RESET_DELAY;
     if (acknowledge_cycle > first_out + BRIDGE_SETTLE + 10 * ACK_DELAY)
-      fail($sformatf("clear raised in a clk reset acknowledged %0d cycles after it",
+      fail($sformatf("freeze raised in a clk reset acknowledged %0d cycles after it",
                      acknowledge_cycle - first_out));
 
-    // Counted bins form a run up to bin 23
+    // Counted bins run from bin 1 up to the freeze
     tile_read(4, TILE_BELOW_BIN + 1, data);
-    if (data[15:0] != 0) begin
-      fail($sformatf("clear raised in a clk reset reached tile 4 before input cycle %0d - 6",
+    if (data[15:0] != 10) begin
+      fail($sformatf("freeze raised in a clk reset reached tile 4 before input cycle %0d + 2",
                      window + 1));
       return;
     end
     tile_read(4, TILE_ABOVE_BIN + BINS - 1, data);
-    if (data[15:0] != 10) begin
-      fail($sformatf("clear raised in a clk reset reached tile 4 after input cycle %0d - 6",
+    if (data[15:0] != 0) begin
+      fail($sformatf("freeze raised in a clk reset reached tile 4 after input cycle %0d + 2",
                      window + BINS - 1));
       return;
     end
@@ -1704,16 +1704,16 @@ module trigger_top_tb;
       middle = (lowest + highest) / 2;
       tile_read(4, middle < 16 ? TILE_BELOW_BIN + middle : TILE_ABOVE_BIN + middle, data);
       if (data[15:0] == 10)
-        highest = middle;
-      else if (data[15:0] == 0)
         lowest = middle;
+      else if (data[15:0] == 0)
+        highest = middle;
       else begin
         fail($sformatf("tile 4 bin %0d counts %0d of the 10 samples of its input cycle", middle,
                        data[15:0]));
         return;
       end
     end
-    settle = window + highest - 6 - first_out;
+    settle = window + lowest + 2 - first_out;
   endtask
 
   task automatic read_during_reset(logic [15:0] address, logic [31:0] expected, string what);
@@ -1818,17 +1818,17 @@ module trigger_top_tb;
     wait_cycles(50);
 
     // The bridge's clk side takes no request in the 64 cycles after the clk
-    // reset, and its broadcast is registered, so a clear raised during the
+    // reset, and its broadcast is registered, so a write raised during the
     // reset reaches a tile no earlier than 65 cycles after it. The reg_clk
     // phase of the release moves by three clk cycles each time.
     for (int offset = 0; offset < 10; offset += 3) begin
       settle_after_reset(offset, settle);
-      $display("clear raised in a clk reset released at reg_clk phase %0d: tile request %0d cycles after the reset",
+      $display("freeze raised in a clk reset released at reg_clk phase %0d: tile request %0d cycles after the reset",
                offset, settle);
       if (offset == 0)
         $display("FIGURE bridge_settle_cycles %0d", settle);
       if (settle >= 0 && settle < BRIDGE_SETTLE + 1)
-        fail($sformatf("clear reached tile 4 %0d cycles after the clk reset, within the bridge's 64",
+        fail($sformatf("freeze reached tile 4 %0d cycles after the clk reset, within the bridge's 64",
                        settle));
     end
 
@@ -1982,6 +1982,49 @@ module trigger_top_tb;
                      settle_offset));
   endtask
 
+  // A request that the host still holds when a reg_clk reset ends is served
+  // after it, whether it was raised before the reset or during it
+  task automatic held_across_reset(bit raised_before, logic [31:0] value);
+    int waited;
+
+    model_holdoff = value & 32'hFF_FFFF;
+    @(negedge reg_clk);
+    if (raised_before) begin
+      reg_req   = 1'b1;
+      reg_we    = 1'b1;
+      reg_addr  = TOP_HOLDOFF;
+      reg_wdata = value;
+      access_count++;
+      @(negedge reg_clk);
+    end
+    reg_rst_n = 1'b0;
+    repeat (2) @(negedge reg_clk);
+    if (!raised_before) begin
+      reg_req   = 1'b1;
+      reg_we    = 1'b1;
+      reg_addr  = TOP_HOLDOFF;
+      reg_wdata = value;
+      access_count++;
+    end
+    repeat (4) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < ACCESS_TIMEOUT);
+    if (!reg_ack)
+      fail($sformatf("write raised %s a reg_clk reset and held across it: no reg_ack",
+                     raised_before ? "before" : "during"));
+    reg_req = 1'b0;
+    waited  = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (reg_ack && waited < ACCESS_TIMEOUT);
+    check_read(TOP_HOLDOFF, value, "HOLDOFF written across a reg_clk reset");
+  endtask
+
   task automatic test_regrst();
     logic [31:0] data;
     longint      records_before;
@@ -2058,6 +2101,11 @@ module trigger_top_tb;
       check_read(TOP_IDENT, IDENT_VALUE, "IDENT raised after a short reset during the acknowledge");
       ack_timed = 1'b1;
     end
+
+    // Requests held across a reset are served after it
+    held_across_reset(1'b1, 32'h0000_0077);
+    held_across_reset(1'b0, 32'h0000_0099);
+    top_write(TOP_HOLDOFF, 32'h0);
 
     // Abandoned writes, the clk side settling across the reg_clk reset
     for (int offset = -24; offset <= 12; offset++)
