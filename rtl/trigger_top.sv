@@ -45,6 +45,8 @@ module trigger_top (
   logic              reset_synchronized_n;
   logic              reset_distribution_n;
   logic              reset_n;
+  logic              reset_delayed_n;
+  logic              bus_reset_n;
   logic              register_reset_n;
 
   // Register access
@@ -106,6 +108,16 @@ module trigger_top (
 
   assign reset_n = test_mode ? rst_n : reset_distribution_n;
 
+  // The tiles' register blocks take their reset a cycle after the tiles'
+  // rst_n, so a tile can still acknowledge in the first cycle of a reset. The
+  // register bus stays in reset one cycle longer and drops that acknowledge,
+  // which would otherwise complete an access that the reset cut.
+  always_ff @(posedge clk) begin
+    reset_delayed_n <= reset_n;
+  end
+
+  assign bus_reset_n = reset_n & reset_delayed_n;
+
   reset_synchronizer u_register_reset_synchronizer (
     .clk         (reg_clk),
     .test_mode   (test_mode),
@@ -138,7 +150,7 @@ module trigger_top (
 
   tile_register_bus u_tile_register_bus (
     .clk                 (clk),
-    .reset_n             (reset_n),
+    .reset_n             (bus_reset_n),
     .access_request      (access_request),
     .access_write_enable (access_write_enable),
     .access_address      (access_address),
