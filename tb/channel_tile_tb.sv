@@ -979,6 +979,10 @@ module channel_tile_tb;
       fraction = fraction_in(previous);
       start_mid_now = (auto_levels_known && previous == when - 1) ?
                       fraction_of(auto_base, auto_top, (fraction >> 8) & 'hFF) : -1;
+      if (auto_after_base >= 0) begin
+        auto_base = auto_after_base;
+        auto_top  = auto_after_top;
+      end
     end
     else if (last_status_cycle >= 0 && last_status_cycle < when - 1 && (status & 3) != 3 &&
              (status & 'h33) != (status_seen[last_status_cycle] & 'h33))
@@ -2577,35 +2581,43 @@ module channel_tile_tb;
   // Run: track_step
   // ==========================================================================
 
-  // Step of the levels from (1000, 3000) to (2200, 2800) on the reference
-  // model's PRBS7 line, locked with the given fractions. Returns the step
-  // cycle and the cycles in which events went off and the state held.
-  task automatic level_step(int fraction, int before_cycles, output int step, output int off,
-                            output int hold);
+  // Step of the levels on the reference model's PRBS7 line, from a line
+  // locked with the given fractions. Returns the step cycle and the cycles in
+  // which events went off and the state held, which follow the last hit in
+  // either mode bin by a lock window.
+  task automatic level_step(int fraction, int before_cycles, int base, int swing, int noise,
+                            int new_base, int new_swing, int levels [4], output int step,
+                            output int off, output int hold);
     int first;
     int quiet;
     int n_base;
-    start_automatic(1000, 960, 3008);
-    auto_after_base = 2240;
-    auto_after_top  = 2752;
+    int base_bin;
+    int top_bin;
+    int mid;
+    start_automatic(base, levels[0], levels[1]);
+    auto_after_base = levels[2];
+    auto_after_top  = levels[3];
     reg_write(ADDR_DECAY, 1024);
     if (fraction != 'hE6801A) begin
       reg_write(ADDR_FRACTION, fraction);
       reg_write(ADDR_COMMAND, COMMAND_APPLY);
     end
-    first = push_nrz(LANES * before_cycles, 1000, 2000, 8, 1, PATTERN_PRBS);
-    step  = push_nrz(LANES * 2300, 2200, 600, 8, 5, PATTERN_PRBS) / LANES;
+    first = push_nrz(LANES * before_cycles, base, swing, noise, 1, PATTERN_PRBS);
+    step  = push_nrz(LANES * 2300, new_base, new_swing, noise, 5, PATTERN_PRBS) / LANES;
     wait_cycle(step - 200);
     expect_register(ADDR_STATUS, 'h3F, 'h17, "locked before the step");
-    expect_register(ADDR_TOP_LEVEL, 'hFFF, 3008, "top level before the step");
-    expect_register(ADDR_BASE_LEVEL, 'hFFF, 960, "base level before the step");
+    expect_register(ADDR_TOP_LEVEL, 'hFFF, levels[1], "top level before the step");
+    expect_register(ADDR_BASE_LEVEL, 'hFFF, levels[0], "base level before the step");
     wait_cycle(step + 120);
 
-    // The mode bins are 7 below mid 1984 and 23 above it
-    quiet = first_quiet(step, 7, 23, 0, 7, 1984, 32);
-    n_base = -1;
+    // Mode bins of the old levels, on either side of their mid
+    base_bin = bin_of(levels[0], 0, 7);
+    top_bin  = bin_of(levels[1], 0, 7);
+    mid      = fraction_of(levels[0], levels[1], (fraction >> 8) & 'hFF);
+    quiet    = first_quiet(step, base_bin, top_bin, 0, 7, mid, 32);
+    n_base   = -1;
     for (int input_cycle = step - 40; input_cycle < step + 100; input_cycle++)
-      if (bin_hit(input_cycle, 7, 0, 7, 1984, 0))
+      if (bin_hit(input_cycle, base_bin, 0, 7, mid, 0))
         n_base = input_cycle;
     off  = first_status(step, cycle, STATUS_EVENTS_ENABLED, 0);
     hold = first_state(step, cycle, STATE_HOLDING);
@@ -2633,7 +2645,8 @@ module channel_tile_tb;
 
     // Reset fractions: runts until events are off, then no lock at a swing of
     // 512 read between the new levels
-    level_step('hE6801A, 4000, step, off, hold);
+    level_step('hE6801A, 4000, 1000, 2000, 8, 2200, 600, '{960, 3008, 2240, 2752}, step, off,
+               hold);
     if (off < 0 || hold < 0)
       return;
     runts = runts_between(step, off + SET_DELAY - 1);
@@ -2654,37 +2667,65 @@ module channel_tile_tb;
     $display("level step: states %s from the step", state_sequence(step, cycle));
 
     // Fractions of 64, 128 and 192: holding, re-centring, acquiring, locked
-    level_step(64 | (128 << 8) | (192 << 16), 1500, step, off, hold);
+    level_step(64 | (128 << 8) | (192 << 16), 1500, 1000, 2000, 8, 2200, 600,
+               '{960, 3008, 2240, 2752}, step, off, hold);
     wait_status(step, STATUS_STATE, STATE_RECENTRING << 4, 1200, recentred);
-    if (recentred < 0)
+    valid_cycle = -1;
+    locked      = -1;
+    if (recentred >= 0)
+      wait_status(recentred + 7, 3, 3, 200, valid_cycle);
+    if (valid_cycle >= 0)
+      wait_status(valid_cycle, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
+    if (locked >= 0) begin
+      if (state_sequence(step, locked) != "12301")
+        fail($sformatf("level step at fractions 64 128 192: states %s", state_sequence(step, locked)));
+      if (state_in(recentred + 6) != STATE_RECENTRING || state_in(recentred + 7) != STATE_ACQUIRING)
+        fail($sformatf("re-centring from cycle %0d: states %0d %0d in cycles %0d and %0d", recentred,
+                       state_in(recentred + 6), state_in(recentred + 7), recentred + 6,
+                       recentred + 7));
+      if (locked - valid_cycle != 32)
+        fail($sformatf("level step: both levels valid in cycle %0d, locked in cycle %0d", valid_cycle,
+                       locked));
+      $display("level step at fractions 64 128 192: holding %0d, re-centring %0d, locked %0d cycles after the step",
+               hold - step, recentred - step, locked - step);
+      $display("FIGURE track_step_relock_cycles %0d", locked - step);
+      while (stimulus.size() > LANES * 600)
+        tick();
+      read_tracker(top, base, low, mid, high);
+      if (low != 2368 || mid != 2496 || high != 2624)
+        fail($sformatf("level step: relocked with thresholds %0d %0d %0d", low, mid, high));
+      wait_drained();
+      check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
+      if (runts_between(locked, cycle - LATENCY) != 0)
+        fail("level step: runts after the lock");
+    end
+    wait_drained();
+    check_events_enabled(1, cycle - LATENCY, "track_step");
+
+    // T1: the base moves from bin 13 into bin 14 under a top at 2600. Its old
+    // mode bin goes quiet, so lock is lost while the old mode still holds the
+    // larger count, and found again at the new base.
+    level_step('hE6801A, 1500, 1700, 900, 4, 1830, 770, '{1728, 2624, 1856, 2624}, step, off,
+               hold);
+    if (off < 0 || hold < 0)
       return;
-    wait_status(recentred + 7, 3, 3, 200, valid_cycle);
-    if (valid_cycle < 0)
-      return;
-    wait_status(valid_cycle, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
+    $display("FIGURE track_step_next_bin_runts %0d", runts_between(step, off + SET_DELAY - 1));
+    wait_status(hold, STATUS_STATE, STATE_LOCKED << 4, 200, locked);
     if (locked < 0)
       return;
-    if (state_sequence(step, locked) != "12301")
-      fail($sformatf("level step at fractions 64 128 192: states %s", state_sequence(step, locked)));
-    if (state_in(recentred + 6) != STATE_RECENTRING || state_in(recentred + 7) != STATE_ACQUIRING)
-      fail($sformatf("re-centring from cycle %0d: states %0d %0d in cycles %0d and %0d", recentred,
-                     state_in(recentred + 6), state_in(recentred + 7), recentred + 6,
-                     recentred + 7));
-    if (locked - valid_cycle != 32)
-      fail($sformatf("level step: both levels valid in cycle %0d, locked in cycle %0d", valid_cycle,
-                     locked));
-    $display("level step at fractions 64 128 192: holding %0d, re-centring %0d, locked %0d cycles after the step",
-             hold - step, recentred - step, locked - step);
-    $display("FIGURE track_step_relock_cycles %0d", locked - step);
+    $display("base into the next bin: holding %0d, locked %0d cycles after the step", hold - step,
+             locked - step);
+    if (state_sequence(step, locked) != "121")
+      fail($sformatf("base into the next bin: states %s", state_sequence(step, locked)));
     while (stimulus.size() > LANES * 600)
       tick();
     read_tracker(top, base, low, mid, high);
-    if (low != 2368 || mid != 2496 || high != 2624)
-      fail($sformatf("level step: relocked with thresholds %0d %0d %0d", low, mid, high));
+    if (base != 1856 || top != 2624)
+      fail($sformatf("base into the next bin: relocked at levels %0d and %0d", base, top));
     wait_drained();
     check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
-    if (runts_between(locked, cycle - LATENCY) != 0)
-      fail("level step: runts after the lock");
+    if (runts_between(off + SET_DELAY, cycle - LATENCY) != 0)
+      fail("base into the next bin: runts after events went off");
     check_events_enabled(1, cycle - LATENCY, "track_step");
   endtask
 
