@@ -36,6 +36,20 @@ set eco_hold_margin  0
 set eco_reroute_nets {}
 source flow/$design/eco.tcl
 
+# A request file named by ECO_REQUEST holds edits that run in place of the
+# level's eco_edits, whatever the slack, after the flavour swaps. The test
+# requests are tests/cases/eco_*.tcl.
+if {[info exists ::env(ECO_REQUEST)]} {
+    set eco_request $::env(ECO_REQUEST)
+    if {![file readable $eco_request]} {
+        utl::error FLW 809 "ECO request $eco_request not found"
+    }
+    proc eco_edits {} {
+        uplevel #0 [list source $::eco_request]
+    }
+    utl::info FLW 810 "ECO request $eco_request"
+}
+
 # A level's ECO file may also hold its edits back, with the reason
 if {[info exists eco_held_back]} {
     utl::warn FLW 805 "ECO held back: $eco_held_back"
@@ -46,7 +60,7 @@ if {[info exists eco_held_back]} {
 set setup_before [sta::worst_slack_cmd max]
 set hold_before  [sta::worst_slack_cmd min]
 if {$setup_before >= 0 && $hold_before >= [sta::time_ui_sta $eco_hold_margin]
-    && [llength $eco_reroute_nets] == 0} {
+    && [llength $eco_reroute_nets] == 0 && ![info exists eco_request]} {
     utl::info FLW 801 "no timing violation on the routed database; nothing to change"
     write_db $out/5_3_eco.odb
     exit
@@ -75,7 +89,7 @@ if {[info procs eco_swaps] ne ""} {
 # Edits that move, add or resize cells run inside the incremental global
 # route, and only where a violation or a net to reroute is left
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < [sta::time_ui_sta $eco_hold_margin]
-    || [llength $eco_reroute_nets] > 0} {
+    || [llength $eco_reroute_nets] > 0 || [info exists eco_request]} {
     global_route -start_incremental
     eco_edits
 } else {
@@ -83,9 +97,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < [sta::time_ui
 }
 
 # A resized cell keeps its instance and so its lock: it is freed, so that
-# legal placement moves it off the neighbours that a larger size overlaps.
-# Locked resized cells left 350 violations, metal spacing and shorts on M1
-# and M2 most of them, after the tile's first ECO routing pass (run 44).
+# legal placement moves it off the neighbours that a larger size overlaps
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
@@ -161,6 +173,22 @@ dict for {name net} $touched {
 }
 utl::info FLW 802 "ECO changed [dict size $touched] nets"
 add_stage_metric eco_nets [dict size $touched]
+
+# Clock nets keep the tree's non-default rule (double spacing) in the routed
+# database. A new detailed routing session reads their wires back and checks
+# the stubs that were tapered to the default rule at the pins at double
+# spacing: 184 spacing violations at clock pins beside the rails on the
+# routed tile with nothing changed, which a repair pass left as they were.
+# Every net that keeps its wires loses the rule, so that it is checked as it
+# was drawn; nets routed again keep theirs.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 812 "$cleared nets that keep their wires lose their non-default rule"
 
 global_connect
 check_supplies

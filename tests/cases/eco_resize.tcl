@@ -1,0 +1,7 @@
+# ============================================================================
+# eco_resize.tcl -- ECO request, one inverter two sizes up
+# ============================================================================
+
+# Inverter ahead of the shadow run limit's clock gate enable, on the reset
+# path. The flavour swaps have made it SLVT by the time this runs.
+replace_cell u_registers.u_shadow_run_limit.cell_33 INVx4_ASAP7_75t_SL
