@@ -276,6 +276,7 @@ module channel_tile_tb;
   int auto_resync       = 0;
   int auto_after_base   = -1;
   int auto_after_top    = -1;
+  bit auto_forget       = 0;
   int auto_recentre_mid = -1;
   int start_mid_of [int];
   int start_mid_now     = 2048;
@@ -929,6 +930,16 @@ module channel_tile_tb;
     return -1;
   endfunction
 
+  // Levels that form after the first clear or re-centring of a case
+  function automatic void next_levels();
+    if (auto_after_base >= 0) begin
+      auto_base = auto_after_base;
+      auto_top  = auto_after_top;
+    end
+    if (auto_forget)
+      auto_levels_known = 0;
+  endfunction
+
   // A traced STATUS, checked against the rules that hold in every cycle. The
   // starting mid follows the clears that the trace shows: a clear loads it
   // with the mid in use, which comes from the levels while both are valid.
@@ -965,10 +976,7 @@ module channel_tile_tb;
     if (state == STATE_RECENTRING) begin
       if (last_status_cycle < 0 || state_in(last_status_cycle) != STATE_RECENTRING) begin
         start_mid_now = auto_recentre_mid;
-        if (auto_after_base >= 0) begin
-          auto_base = auto_after_base;
-          auto_top  = auto_after_top;
-        end
+        next_levels();
       end
     end
     else if (last_status_cycle >= 0 && (status_seen[last_status_cycle] & 3) == 3 &&
@@ -979,10 +987,7 @@ module channel_tile_tb;
       fraction = fraction_in(previous);
       start_mid_now = (auto_levels_known && previous == when - 1) ?
                       fraction_of(auto_base, auto_top, (fraction >> 8) & 'hFF) : -1;
-      if (auto_after_base >= 0) begin
-        auto_base = auto_after_base;
-        auto_top  = auto_after_top;
-      end
+      next_levels();
     end
     else if (last_status_cycle >= 0 && last_status_cycle < when - 1 && (status & 3) != 3 &&
              (status & 'h33) != (status_seen[last_status_cycle] & 'h33))
@@ -2283,6 +2288,7 @@ module channel_tile_tb;
     auto_top          = top_level;
     auto_after_base   = -1;
     auto_after_top    = -1;
+    auto_forget       = 0;
     auto_recentre_mid = -1;
     auto_resync       = AUTO_RESYNC;
   endtask
@@ -2525,10 +2531,17 @@ module channel_tile_tb;
     wait_drained();
     if (runts_between(apply_cycle, cycle - LATENCY) != 0)
       fail("runts after an apply that breaks the margin");
-    reg_write(ADDR_FRACTION, 'hE6801A);
-    reg_write(ADDR_COMMAND, COMMAND_APPLY);
+    // The margin restored by an apply in cycle m holds from cycle m + 2 with
+    // both levels formed again, so lock follows a window later
     void'(push_halves(1000, 3000, 100));
-    expect_lock(cycle, 32, 100, "lock after the margin is restored", locked);
+    reg_write(ADDR_FRACTION, 'hE6801A);
+    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
+    reg_wait(id, data);
+    apply_cycle = request_cycle[id];
+    wait_status(apply_cycle, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
+    if (locked != apply_cycle + 2 + 32)
+      fail($sformatf("margin restored by the apply of cycle %0d: locked in cycle %0d, expected %0d",
+                     apply_cycle, locked, apply_cycle + 34));
     wait_drained();
     check_events_enabled(1, cycle - LATENCY, "track_lock");
 
@@ -2952,6 +2965,7 @@ module channel_tile_tb;
     // that never build a level. Events go off within a lock window, mid
     // re-centres and the new levels lock.
     start_automatic(1000, 960, 3008);
+    auto_forget = 1;
     reg_write(ADDR_DECAY, DECAY);
     first = push_nrz(LANES * 800, 1000, 2008, 8, 1, PATTERN_PRBS);
     index = push_nrz(LANES * 1500, 2050, 958, 8, 7, PATTERN_PRBS);
@@ -3017,8 +3031,8 @@ module channel_tile_tb;
     void'(push(2000, 4));
     void'(push_noisy(960, 4, 40));
     wait_drained();
-    if (events_between(idle, cycle - LATENCY) != 0)
-      fail("idle line: event marked in automatic mode");
+    if (events_between(hold + SET_DELAY - 1, cycle - LATENCY) != 0)
+      fail("idle line: event marked in automatic mode after the lock was lost");
 
     // Manual thresholds at the old levels catch the runt
     reg_write(ADDR_CONTROL, 1);
