@@ -329,8 +329,9 @@ of input and output delay on ``reg_clk`` in mode ``func``.
 Every flip-flop is a scan flip-flop, and the block has ten chains, one per
 ``scan_in`` and ``scan_out`` bit. Chains 0 to 8 shift on ``clk`` and chain 9 on
 ``reg_clk``. The chains are given in the following table, with their lengths
-from the chain list of ``make scan-shift`` on the final netlists of runs 47
-and 50.
+from the chain listing of the final netlists of runs 47 and 50. The listing
+itself is a hand-off view (``make scan-chains``), with every cell's chain,
+position counted from scan-out, instance and cell.
 
 ======= ============ ================================================ ========
 Chain   Clock        Contents                                         Cells
@@ -357,27 +358,43 @@ been made.
 8. Views and corners
 ====================
 
-The hand-off is built by ``make handoff`` from the routed databases. The views
-that exist now are given in the following table.
+The hand-off is built by ``make handoff`` from the routed databases, and its
+files are copied into ``build/handoff/`` only once the checks of the views
+pass. The views are given in the following table.
 
 ============== ================================ ================================
 View           ``channel_tile``                 ``trigger_top``
 ============== ================================ ================================
-GDS            final layout                     final layout, the tile merged
-LEF            abstract of the routed tile      not made
-Liberty        SS, TT and FF timing models      not made
-Netlist        final netlist                    built, not part of the hand-off
-SPEF           one extraction                   built, not part of the hand-off
-SDC            mode ``func``                    not part of the hand-off
+GDS            final layout                     final layout, the tiles merged
+LEF            abstract, M1 to M6 obstructed    abstract, M1 to M8 obstructed,
+                                                VDD and VSS pins on M9 at the
+                                                bump sites
+Liberty        SS, TT and FF, mode ``func``     SS, TT and FF, mode ``func``,
+                                                the tile's models as macros
+Netlist        final netlist                    final netlist
+SPEF           one extraction                   one extraction
+SDC            modes ``func`` and ``shift``     modes ``func`` and ``shift``
+Scan chains    listing of 4 chains              listing of 10 chains
 ============== ================================ ================================
 
-The tile's timing models are written from the routed tile with its extracted
+The timing models are written from the routed blocks with their extracted
 parasitics, one corner per session, from the ``func`` constraints with a
 25 ps input transition and no driving cell, so that no driver's delay is
-folded into the arcs. The models fold the tile's clock insertion into their
-arcs. The top's abstract, timing models and constraints per mode are being
-added to the hand-off, with a check of the top's timing model against the
-block's own timing.
+folded into the arcs. The models fold each block's clock insertion into their
+arcs. Shift timing is given by the netlist, SPEF and ``shift`` constraints
+only.
+
+Each model is compared with the netlist and SPEF it came from, at every
+corner, by slack at every port under one probe (25 ps input transition, ports
+at zero delay, outputs at the SDC load). The tolerance is 2 ps, a quarter of
+the hold uncertainty. On the routed blocks of runs 47 and 50 no port differed
+by more than 1.37 ps. Two things are not judged, since the models cannot
+carry them: the early clock-to-output arrival, for which a model is
+optimistic for hold by up to 16 ps on the tile and 249 ps on the top's
+``reg_rdata``, and loads well above the SDC's, since the models leave out
+the resistance of the wire to each port. Each abstract's pins are compared
+with the database, the GDS labels and the floorplan's pin plan, with no
+mismatch at either level.
 
 The corners are given in the following table. Every corner uses the kit's
 NLDM libraries, LVT with SLVT at 0.2% of the cells (flow reports of runs 47
