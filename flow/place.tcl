@@ -63,13 +63,19 @@ foreach {clock chains} $scan_domains {
 # Electrical repair and legal placement
 # ----------------------------------------------------------------------------
 
-# The scan enable is held by case analysis in both modes, so repair_design
-# would leave its net of several thousand loads alone. Its buffer tree is
-# built with the case analysis lifted.
+# The scan enable and the top's test mode are held by case analysis in both
+# modes, so repair_design would leave their nets alone: the scan enable's
+# several thousand loads, and the test mode's reset bypass gates, which the
+# one buffer at its port drove at 549 ps of slew at SS over about 350 um
+# (run 54). Their buffer trees are built with the case analysis lifted.
+set held_ports [list $scan_enable_port]
+if {[info exists test_mode_port]} {
+    lappend held_ports $test_mode_port
+}
 estimate_parasitics -placement
-unset_case_analysis [get_ports $scan_enable_port]
+unset_case_analysis [get_ports $held_ports]
 repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports $held_ports]
 detailed_placement
 estimate_parasitics -placement
 

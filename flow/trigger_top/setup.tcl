@@ -20,8 +20,9 @@ if {[info exists ::env(TILE_VIEWS)]} {
     set tile_views $::env(TILE_VIEWS)
 }
 
-# Scan enable of every scan flop
+# Scan enable of every scan flop, and the reset synchronizers' bypass
 set scan_enable_port scan_en
+set test_mode_port   test_mode
 
 # Routing; M8 and M9 carry power only
 set min_routing_layer       M2
