@@ -24,7 +24,9 @@ without the eight tiles.
 
 The table lists every run that decided something, failed ones too. Runs 6
 and 9 ran the stage scripts directly in a scratch folder (run 6 with plain
-global placement); all others ran through ``make``. Run 40 wrote the tile's
+global placement), and run 54 did the same for the top; all others ran
+through ``make``. Runs 52 to 54 are described in the record *the closure
+pass*. Run 40 wrote the tile's
 figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -120,6 +122,16 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
 51   trigger_top  whole sign-off run, recorded:  +4.4     0.0      +14.9   --       0   1,051.4 8,940
                   SIGNOFF FAIL (electrical,
                   and a stale drc row)
+52   channel_tile make signoff from a clean      -32.5    -121.5   +17.5   --       0   5,676.3 49,270
+                  clone of 19c8829: detailed
+                  route; ECO stopped, 177
+                  violations in its first pass
+53   channel_tile new tracker (21bda08), setup   +12.4    0.0      +18.8   --       --  5,852.8 50,788
+                  margin: global route;
+                  detailed route running
+54   trigger_top  scratch, run 47's tile views:  +72.8    0.0      +12.0   --       0   1,050.4 8,888
+                  to GDS; electrical failed
+                  (test_mode, 549 ps)
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -136,8 +148,9 @@ figures of runs 22 and 23 are given in section 2.
 2. Current build
 ================
 
-The current build is that of runs 43 to 51, made with the flow of commit
-f99aba5 on the frozen RTL. Figures are sign-off's
+The last whole build is that of runs 43 to 51, made with the flow of commit
+f99aba5 on the frozen RTL. Run 53 rebuilds the tile on the new tracker and
+had not reached sign-off. Figures are sign-off's
 (runs 48 and 51) unless marked as the flow's.
 
 =============================== ======================= =======================
