@@ -2087,6 +2087,33 @@ module channel_tile_tb;
     index = push(500, 20);
     expect_event(index, TYPE_RUNT_HIGH);
     wait_drained();
+
+    // Short stays in the band from every lane, so each lane's count of the
+    // samples since the last one outside the band is used. A minimum of 2 UI
+    // at 2.75 samples per UI is 5 samples, and dwells of 3 and 5 samples
+    // fall at odd counts.
+    reg_write(ADDR_DWELL, 0);
+    reg_write(ADDR_QUALIFY, 'h1F | ('h04 << 8));
+    apply_limits('h2C0, 2, 0);
+    for (int lead = 0; lead < 10; lead++)
+      for (int width = 4; width <= 6; width++) begin
+        void'(push(500, 10 + lead));
+        void'(push(1800, width));
+        index = push(500, 10);
+        expect_event(index, (width >= 5) ? TYPE_RUNT_HIGH : TYPE_NONE);
+      end
+    wait_drained();
+    for (int dwell = 3; dwell <= 5; dwell += 2) begin
+      reg_write(ADDR_DWELL, dwell);
+      tick(6);
+      for (int lead = 0; lead < 10; lead++) begin
+        void'(push(500, 10 + lead));
+        index = push(1800, dwell + 1);
+        expect_event(index + dwell - 1, TYPE_DWELL);
+        void'(push(500, 10));
+      end
+      wait_drained();
+    end
   endtask
 
   // ==========================================================================
