@@ -14,28 +14,37 @@ lane, type, timestamp) 11 cycles after the triggering sample.
 
 ## Status
 
-The design is **not signed off**. The tile is: its whole `signoff run`
-ended in **SIGNOFF PASS** (run 48, 27 checks). The top's whole run ended in
-SIGNOFF FAIL (run 51): it passed 27 checks, `levels`, `slack`, `clocks`,
-`ir`, `rtl` and `lvs` among them, and failed `electrical` on the unbuffered
-`test_mode` net (six gates at 523 ps of slew against 320 ps) and `drc`,
-whose deck found no marker outside the stock classes but which failed on a
-pending row from the first pass that nothing failed under any more. The
-pending list now holds `trigger_top:electrical` and no `drc` row; no whole
-run of the top has been made since. The RTL is frozen at commit 859460f.
+The design is **not signed off**. The last whole `signoff run` of each level
+is from the second pass: the tile ended in **SIGNOFF PASS** (run 48, 27
+checks), the top in SIGNOFF FAIL (run 51) on `electrical` (the unbuffered
+`test_mode` net, 523 ps of slew against 320 ps) and on a stale pending row
+for `drc`. The table below gives the figures of those runs, made by `make`
+with the flow of commit f99aba5 on the RTL frozen at 859460f (record *the
+second pass of both levels*, `runs/second_pass.rst`).
 
-Both levels were rebuilt by `make` in this pass, the tile from synthesis and
-the top from synthesis on the tile's views; `make signoff` has not been run
-end to end from a clean checkout.
+The closure pass since then (record *the closure pass*,
+`runs/closure_pass.rst`) changed the design and the flow, and no whole
+sign-off run has been made of either level since:
 
-The figures below come from the second pass, made by `make` with the flow of
-commit f99aba5 on the frozen RTL: the flow's runs 43 to 50 of
-`runs/runs.rst` and the whole sign-off runs 48 (tile) and 51 (top), record
-*the second pass of both levels* (`runs/second_pass.rst`). The project's own
-checks ran on the final netlists and on those two runs. Timing is
-sign-off's, on its own extraction, at SS with 5% OCV and the specification's
-uncertainty. `.ci/run` passed from a clean clone of f99aba5 in 31.2 minutes
-on 5 threads.
+- The level tracker is now a lock state machine (acquiring, locked,
+  holding, re-centring) with a lock window register, and the tile's units
+  take reset through registers of their own, one cycle behind `rst_n`. Two
+  reviews of the rules are in `doc/design_review.rst` (sections 3 and 4).
+  The specification, the reference model, the RTL and both benches follow
+  them.
+- The flow repairs setup 20 ps beyond zero. The tile on the new tracker
+  (run 53, RTL of 21bda08) read +12.4 ps at global route, where the old
+  flow read -10.7 ps (run 52). The top on the second pass's tile views
+  (run 54) read +65.9 ps of setup in sign-off's `slack`, against +4.4 ps.
+- `test_mode` is buffered and its net repaired with its case analysis
+  lifted (run 54 showed that one buffer at the port was not enough: 549 ps).
+- The top's grid has four M8 and M9 straps under every bump pad, which took
+  the top's VSS drop from 1.79% to 1.22% on run 51's routed top.
+- The ECO stage routes resized and added cells to no violation (record *ECO
+  routing on the routed tile*).
+
+`make signoff` was started from a clean clone (run 52) and stopped at the
+tile's ECO stage, before its fix, so it has not been shown end to end.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -59,33 +68,25 @@ on 5 threads.
 Open items (each also in `signoff/pending` where it is a check or a known
 weakness):
 
-- The top's `test_mode` port has no buffer: `buffer_ports` leaves ports
-  under case analysis alone, and repair skips the constant net. A buffer
-  put on the port by `insert_buffer` is the planned fix; it is not made.
-- Five faults of the changed level-tracker rules, found by the second review
-  (`doc/design_review.rst`, section 3), are not fixed: events enabled while
-  the level error exceeds the threshold margins, a stale base level held by
-  stray hits, events enabled while a level still walks, one-sided signals of
-  low duty cycle never re-centred, and the enable's timing after an apply.
-- Between a step of the levels and the re-centring of mid, runts are marked
-  falsely (466 in 1,005 cycles at `DECAY` 1024 in the model). The model test
-  stays in as a strict expected failure.
-- An ECO that moves, resizes or adds cells did not converge in incremental
-  detailed routing (350 violations after one pass, run 44; 220 at 70% of
-  the first pass with the resized cells freed, run 45); the cause is not
-  found. The tile's last 18.2 ps of setup were mended by swapping 43 cells
-  to their SLVT twins, which needs no routing.
-- The top's global router blocks every layer over a block, M7 too; the
-  top's stages hand it the tile as a core cell for the call (see
-  `flow/trigger_top/setup.tcl`). The detailed router reads the tile's
-  obstructions as they are, and sign-off's `routing`, `lvs` and `drc` pass.
-- The bridge's 64-cycle settling time after a `clk` reset is bounded only
-  loosely by the bench; two top mutants (a broadcast register enable that
-  only reloads the same value, timestamp bit 37) and one tile mutant (a
-  bin's update enable stuck at 1, whose extra edges load the same count)
-  cannot be reached.
-- CI takes about 31 minutes, over its 20-minute aim, since the floorplan
-  check needs the top placed.
+- No whole sign-off run of either level on the new tracker, and no clean
+  `make signoff` end to end. The tile of run 53 had not finished routing
+  when this was written, and carries the tracker rules before their second
+  revision (52e4817).
+- The top's die and bump feed points follow the tile's new outline
+  (125.280 x 84.240 um at run 53's floorplan), so
+  `signoff/trigger_top.power.toml` must be written again by
+  `make power-sources` from the next routed top before `make signoff-top`
+  passes its `power-sources-check`.
+- After a step of the levels, runts are still marked until lock is lost
+  (11 in the model with PRBS7 and 8 codes of noise, against 466 before);
+  the model test stays in as a strict expected failure.
+- On an idle line one histogram goes quiet and events are held off, so rare
+  pulses on an idle line are caught in manual mode only.
+- The top's timing model carries only the late clock-to-output arrival, so
+  it is optimistic for hold (by up to 249 ps on `reg_rdata`); see the
+  integration notes.
+- Three mutants cannot be reached (two at the top, one in the tile), as
+  before.
 
 ## Documents
 
@@ -94,6 +95,7 @@ weakness):
 | `doc/specification.rst` | the specification and plan: units, pipeline, reset, floorplan, clocking, size |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet |
 | `doc/design_review.rst` | review findings and the test or run covering each |
+| `doc/integration.rst` | integration notes: placement, pins, power and bumps, clocks, resets, registers, scan, views |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -110,9 +112,10 @@ The test command is
 
 which runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels and the four-state reset
-simulation of both levels. `.ci/run` runs it, then the tile flow through
-global placement, the floorplan check of both placed levels (the top on the
-placed tile's views) and `signoff run --early` at both levels.
+simulation of both levels. `.ci/run` runs it side by side with the tile
+flow through global placement, the floorplan check of both placed levels
+(the top on the placed tile's views) and `signoff run --early` at both
+levels.
 
 | Target | Result |
 |---|---|
@@ -120,10 +123,12 @@ placed tile's views) and `signoff run --early` at both levels.
 | `make final-tile` | tile after the ECO stage, fill and extraction, and its GDS |
 | `make views-tile` | tile abstract and timing models from the routed tile, one corner per session, with its clock reports |
 | `make synth-top`, `make place-top`, `make route-top`, `make final-top` | the same for the top, on the tile's views, with the tile's GDS merged |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of the tile, and the top's GDS, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, SDC per mode and scan chain listing of both levels, in `build/handoff/` once the view checks pass |
+| `make handoff-cases` | the view checks on a mixed-corner model and a swapped-pin abstract, which must fail |
+| `make scan-chains` | the chain listing of both final netlists (chain, position from scan-out, instance, cell) |
 | `make signoff` | every stage of both levels, `signoff run` at both levels, the final floorplan check and the project's own checks |
 | `make check-floorplan`, `make check-final` | floorplan, pin, channel, scan and SLVT targets of the placed or final databases |
-| `make scan-shift` | the scan shift simulation through every chain of both final netlists |
+| `make scan-shift` | the scan shift simulation through every chain of both final netlists, and the tile's planted scan fault, which must be reported at its chain, position and instance |
 | `make four-state-final` | the four-state reset simulation on both final netlists |
 | `make flat-timing`, `make clock-skew` | flat timing of the top with every tile, and clock arrival at the port registers, from the whole sign-off runs |
 | `make ir-maps` | IR maps per rail at 1.25 times the workload power, from the whole sign-off runs |
