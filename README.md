@@ -68,10 +68,17 @@ tile's ECO stage, before its fix, so it has not been shown end to end.
 Open items (each also in `signoff/pending` where it is a check or a known
 weakness):
 
+- The committed RTL (21bda08) carries the tracker rules of dc3528d; their
+  revision after the second review (52e4817: clears of eight edges, loss of
+  lock clearing the levels, sorting, the enable held by the lock condition,
+  two-group re-centring, reset of the threshold pipeline and mode tree,
+  rounded filter step) is not in it yet. The benches already test the
+  revision, so `bench` fails at both levels (five tile runs, the top's
+  workload run), and `coverage` and `mutants` cannot run; all six are in
+  `signoff/pending`.
 - No whole sign-off run of either level on the new tracker, and no clean
   `make signoff` end to end. The tile of run 53 had not finished routing
-  when this was written, and carries the tracker rules before their second
-  revision (52e4817).
+  when this was written.
 - The top's die and bump feed points follow the tile's new outline
   (125.280 x 84.240 um at run 53's floorplan), so
   `signoff/trigger_top.power.toml` must be written again by
