@@ -97,6 +97,7 @@ Placement, scan chains          +29.1     0.0       -1.6      46,071
 Clock tree, after repair        +22.2     0.0       -0.4      50,588
 Global route, before repair     -53.6     -669.4    -1.3      50,588
 Global route, after repair      +12.4     0.0       +18.8     50,788
+Detailed route, extracted       +27.1     0.0       +16.1     50,788
 =============================== ========= ========= ========= ===========
 
 Setup at global route is +12.4 ps where run 52 read -10.7 ps on the old
@@ -113,9 +114,23 @@ tracker's new swing and margin logic, and one in the histogram update:
    +16.2  u_tracker.base_filter[10]  -> u_tracker.level_swing[10]
    +17.9  u_below.near_full          -> u_below.g_bin[22].count[11]
 
-Detailed routing on 8 threads, with other jobs sharing the machine, had
-8,982 violations after its first pass and 968 after its second; the stages
-after it had not run when this record was written.
+Detailed routing on 8 threads, with other jobs sharing the machine, took
+104 minutes and ended with no violation (8,982 after its first pass, 968
+after its second). On the extracted wires setup is +27.1 ps and hold
++16.1 ps, so the ECO stage found nothing to mend and swapped no cell (43
+swaps in the second pass). The five worst setup endpoints after extraction
+are the tracker's margin test and the histogram's update:
+
+.. code-block:: text
+
+   +27.1  u_tracker.top_valid  -> u_tracker.margin_met
+   +43.4  u_below.near_full    -> u_below.g_bin[22].count[11]
+   +46.4  u_below.near_full    -> u_below.g_bin[21].count[11]
+   +49.1  u_below.near_full    -> u_below.g_bin[22].count[12]
+   +49.7  u_below.near_full    -> u_below.g_bin[21].count[12]
+
+Fill, GDS and views were still running when this record was written, and
+sign-off has not judged this tile.
 
 4. Top on the second pass's tile views (run 54)
 ===============================================

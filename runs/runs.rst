@@ -126,9 +126,10 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   clone of 19c8829: detailed
                   route; ECO stopped, 177
                   violations in its first pass
-53   channel_tile new tracker (21bda08), setup   +12.4    0.0      +18.8   --       --  5,852.8 50,788
-                  margin: global route;
-                  detailed route running
+53   channel_tile new tracker (21bda08), setup   +27.1    0.0      +16.1   --       0   5,852.8 50,788
+                  margin: detailed route,
+                  extracted; ECO with nothing
+                  to mend
 54   trigger_top  scratch, run 47's tile views:  +72.8    0.0      +12.0   --       0   1,050.4 8,888
                   to GDS; electrical failed
                   (test_mode, 549 ps)
@@ -149,8 +150,8 @@ figures of runs 22 and 23 are given in section 2.
 ================
 
 The last whole build is that of runs 43 to 51, made with the flow of commit
-f99aba5 on the frozen RTL. Run 53 rebuilds the tile on the new tracker and
-had not reached sign-off. Figures are sign-off's
+f99aba5 on the frozen RTL. Run 53 rebuilds the tile on the new tracker; it
+was routed and extracted but has not reached sign-off. Figures are sign-off's
 (runs 48 and 51) unless marked as the flow's.
 
 =============================== ======================= =======================

@@ -33,9 +33,11 @@ sign-off run has been made of either level since:
   The specification, the reference model, the RTL and both benches follow
   them.
 - The flow repairs setup 20 ps beyond zero. The tile on the new tracker
-  (run 53, RTL of 21bda08) read +12.4 ps at global route, where the old
-  flow read -10.7 ps (run 52). The top on the second pass's tile views
-  (run 54) read +65.9 ps of setup in sign-off's `slack`, against +4.4 ps.
+  (run 53, RTL of 21bda08) read +27.1 ps of setup and +16.1 ps of hold on
+  its extracted wires, with no routing violation and nothing for the ECO to
+  mend, where the old flow read -32.5 ps (run 52). The top on the second
+  pass's tile views (run 54) read +65.9 ps of setup in sign-off's `slack`,
+  against +4.4 ps.
 - `test_mode` is buffered and its net repaired with its case analysis
   lifted (run 54 showed that one buffer at the port was not enough: 549 ps).
 - The top's grid has four M8 and M9 straps under every bump pad, which took
@@ -77,8 +79,9 @@ weakness):
   workload run), and `coverage` and `mutants` cannot run; all six are in
   `signoff/pending`.
 - No whole sign-off run of either level on the new tracker, and no clean
-  `make signoff` end to end. The tile of run 53 had not finished routing
-  when this was written.
+  `make signoff` end to end. The tile of run 53 is routed and extracted but
+  not signed off; its die is 125.280 x 84.240 um (10,553.6 um2, goal
+  10,600).
 - The top's die and bump feed points follow the tile's new outline
   (125.280 x 84.240 um at run 53's floorplan), so
   `signoff/trigger_top.power.toml` must be written again by
