@@ -91,16 +91,16 @@ module channel_tile #(
     logic                      histogram_clear;
     logic                      histogram_halve;
     logic                      above_level_given;
-    logic [INDEX_WIDTH-1:0]    above_mode_bin;
+    logic [INDEX_WIDTH-1:0]    above_next_mode_bin;
     logic                      above_mode_hit;
-    logic                      above_span_occupied;
+    logic                      above_span_split;
     logic [INDEX_WIDTH-1:0]    above_span_lowest;
     logic [INDEX_WIDTH-1:0]    above_span_highest;
     logic                      above_near_full;
     logic                      below_level_given;
-    logic [INDEX_WIDTH-1:0]    below_mode_bin;
+    logic [INDEX_WIDTH-1:0]    below_next_mode_bin;
     logic                      below_mode_hit;
-    logic                      below_span_occupied;
+    logic                      below_span_split;
     logic [INDEX_WIDTH-1:0]    below_span_lowest;
     logic [INDEX_WIDTH-1:0]    below_span_highest;
     logic                      below_near_full;
@@ -172,13 +172,14 @@ module channel_tile #(
         .t2_side       (t2_side),
         .t2_bin        (t2_bin),
         .clear         (histogram_clear),
+        .stale         (1'b0),
         .freeze        (freeze),
         .halve         (histogram_halve),
         .min_count     (min_count),
         .level_given   (above_level_given),
-        .mode_bin      (above_mode_bin),
+        .next_mode_bin (above_next_mode_bin),
         .mode_hit      (above_mode_hit),
-        .span_occupied (above_span_occupied),
+        .span_split    (above_span_split),
         .span_lowest   (above_span_lowest),
         .span_highest  (above_span_highest),
         .near_full     (above_near_full),
@@ -197,13 +198,14 @@ module channel_tile #(
         .t2_side       (t2_side),
         .t2_bin        (t2_bin),
         .clear         (histogram_clear),
+        .stale         (1'b0),
         .freeze        (freeze),
         .halve         (histogram_halve),
         .min_count     (min_count),
         .level_given   (below_level_given),
-        .mode_bin      (below_mode_bin),
+        .next_mode_bin (below_next_mode_bin),
         .mode_hit      (below_mode_hit),
-        .span_occupied (below_span_occupied),
+        .span_split    (below_span_split),
         .span_lowest   (below_span_lowest),
         .span_highest  (below_span_highest),
         .near_full     (below_near_full),
@@ -245,16 +247,16 @@ module channel_tile #(
         .t2_valid            (t2_valid),
         .t2_side             (t2_side),
         .above_level_given   (above_level_given),
-        .above_mode_bin      (above_mode_bin),
+        .above_next_mode_bin (above_next_mode_bin),
         .above_mode_hit      (above_mode_hit),
-        .above_span_occupied (above_span_occupied),
+        .above_span_split    (above_span_split),
         .above_span_lowest   (above_span_lowest),
         .above_span_highest  (above_span_highest),
         .above_near_full     (above_near_full),
         .below_level_given   (below_level_given),
-        .below_mode_bin      (below_mode_bin),
+        .below_next_mode_bin (below_next_mode_bin),
         .below_mode_hit      (below_mode_hit),
-        .below_span_occupied (below_span_occupied),
+        .below_span_split    (below_span_split),
         .below_span_lowest   (below_span_lowest),
         .below_span_highest  (below_span_highest),
         .below_near_full     (below_near_full),

@@ -43,18 +43,18 @@ module level_tracker #(
 
     // Above histogram
     input  logic                   above_level_given,
-    input  logic [INDEX_WIDTH-1:0] above_mode_bin,
+    input  logic [INDEX_WIDTH-1:0] above_next_mode_bin,
     input  logic                   above_mode_hit,
-    input  logic                   above_span_occupied,
+    input  logic                   above_span_split,
     input  logic [INDEX_WIDTH-1:0] above_span_lowest,
     input  logic [INDEX_WIDTH-1:0] above_span_highest,
     input  logic                   above_near_full,
 
     // Below histogram
     input  logic                   below_level_given,
-    input  logic [INDEX_WIDTH-1:0] below_mode_bin,
+    input  logic [INDEX_WIDTH-1:0] below_next_mode_bin,
     input  logic                   below_mode_hit,
-    input  logic                   below_span_occupied,
+    input  logic                   below_span_split,
     input  logic [INDEX_WIDTH-1:0] below_span_lowest,
     input  logic [INDEX_WIDTH-1:0] below_span_highest,
     input  logic                   below_near_full,
@@ -168,10 +168,13 @@ module level_tracker #(
     logic        top_sample_valid;
     logic        base_sample_valid;
 
+    // The centres are formed from the winners of the tree's last stage and
+    // registered beside them, so each cycle sees the centre of its own mode
+
     bin_centre #(
         .INDEX_WIDTH (INDEX_WIDTH)
     ) u_top_centre (
-        .bin           (above_mode_bin),
+        .bin           (above_next_mode_bin),
         .window_offset (window_offset),
         .window_shift  (window_shift),
         .centre        (top_centre)
@@ -180,7 +183,7 @@ module level_tracker #(
     bin_centre #(
         .INDEX_WIDTH (INDEX_WIDTH)
     ) u_base_centre (
-        .bin           (below_mode_bin),
+        .bin           (below_next_mode_bin),
         .window_offset (window_offset),
         .window_shift  (window_shift),
         .centre        (base_centre)
@@ -191,15 +194,8 @@ module level_tracker #(
         base_sample <= base_centre;
     end
 
-    always_ff @(posedge clk) begin
-        if (restart) begin
-            top_sample_valid  <= 1'b0;
-            base_sample_valid <= 1'b0;
-        end else begin
-            top_sample_valid  <= above_level_given;
-            base_sample_valid <= below_level_given;
-        end
-    end
+    assign top_sample_valid  = above_level_given;
+    assign base_sample_valid = below_level_given;
 
     // ------------------------------------------------------------------------
     // Level filters
@@ -338,7 +334,7 @@ module level_tracker #(
     assign top_near   = within_width(top_error, width_bit, width_and_above, below_width);
     assign base_near  = within_width(base_error, width_bit, width_and_above, below_width);
 
-    // Edges since the last hit in or next to the mode bin, saturating
+    // Edges since the last hit in the mode bin, saturating
     logic [11:0] top_silence;
     logic [11:0] base_silence;
     logic [12:0] top_silence_next;
@@ -556,12 +552,13 @@ module level_tracker #(
         captured_from_above <= below_starved;
     end
 
-    // R2: centres of the lowest and highest occupied bins
+    // R2: two groups of occupied bins, and the centres of the lowest and
+    // highest
     logic                   tick_centred;
     logic                   centred_wanted;
     logic [INDEX_WIDTH-1:0] lowest_bin;
     logic [INDEX_WIDTH-1:0] highest_bin;
-    logic                   span_occupied;
+    logic                   span_split;
     logic [11:0]            lowest_centre;
     logic [11:0]            highest_centre;
     logic [11:0]            span_low;
@@ -569,7 +566,7 @@ module level_tracker #(
 
     assign lowest_bin    = captured_from_above ? above_span_lowest   : below_span_lowest;
     assign highest_bin   = captured_from_above ? above_span_highest  : below_span_highest;
-    assign span_occupied = captured_from_above ? above_span_occupied : below_span_occupied;
+    assign span_split    = captured_from_above ? above_span_split    : below_span_split;
 
     bin_centre #(
         .INDEX_WIDTH (INDEX_WIDTH)
@@ -598,7 +595,7 @@ module level_tracker #(
     end
 
     always_ff @(posedge clk) begin
-        centred_wanted <= captured_wanted & span_occupied;
+        centred_wanted <= captured_wanted & span_split;
         span_low       <= lowest_centre;
         span_high      <= highest_centre;
     end
