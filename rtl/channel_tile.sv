@@ -35,7 +35,7 @@ module channel_tile #(
     // Configuration
     logic                      manual;
     logic                      freeze;
-    logic                      command_clear;
+    logic                      clear_request;
     logic                      manual_applied;
     logic                      command_apply;
     logic [11:0]               window_offset;
@@ -89,6 +89,7 @@ module channel_tile #(
 
     // Histograms
     logic                      histogram_clear;
+    logic                      counts_stale;
     logic                      histogram_halve;
     logic                      above_level_given;
     logic [INDEX_WIDTH-1:0]    above_next_mode_bin;
@@ -172,7 +173,7 @@ module channel_tile #(
         .t2_side       (t2_side),
         .t2_bin        (t2_bin),
         .clear         (histogram_clear),
-        .stale         (1'b0),
+        .stale         (counts_stale),
         .freeze        (freeze),
         .halve         (histogram_halve),
         .min_count     (min_count),
@@ -198,7 +199,7 @@ module channel_tile #(
         .t2_side       (t2_side),
         .t2_bin        (t2_bin),
         .clear         (histogram_clear),
-        .stale         (1'b0),
+        .stale         (counts_stale),
         .freeze        (freeze),
         .halve         (histogram_halve),
         .min_count     (min_count),
@@ -225,7 +226,7 @@ module channel_tile #(
         .test_enable         (scan_en),
         .manual              (manual),
         .freeze              (freeze),
-        .command_clear       (command_clear),
+        .clear_request       (clear_request),
         .manual_applied      (manual_applied),
         .command_apply       (command_apply),
         .window_offset       (window_offset),
@@ -261,6 +262,7 @@ module channel_tile #(
         .below_span_highest  (below_span_highest),
         .below_near_full     (below_near_full),
         .histogram_clear     (histogram_clear),
+        .counts_stale        (counts_stale),
         .histogram_halve     (histogram_halve),
         .threshold_enable    (threshold_enable),
         .low_threshold       (low_threshold),
@@ -348,7 +350,7 @@ module channel_tile #(
         .cfg_rdata        (cfg_rdata),
         .manual           (manual),
         .freeze           (freeze),
-        .command_clear    (command_clear),
+        .clear_request    (clear_request),
         .manual_applied   (manual_applied),
         .command_apply    (command_apply),
         .window_offset    (window_offset),
@@ -378,6 +380,7 @@ module channel_tile #(
         .top_valid        (top_valid),
         .base_valid       (base_valid),
         .events_enabled   (events_enabled),
+        .counts_stale     (counts_stale),
         .lock_state       (lock_state),
         .top_level        (top_level),
         .base_level       (base_level),
