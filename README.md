@@ -70,11 +70,12 @@ tile's ECO stage, before its fix, so it has not been shown end to end.
 Open items (each also in `signoff/pending` where it is a check or a known
 weakness):
 
-- The committed RTL (21bda08) carries the tracker rules of dc3528d; their
-  revision after the second review (52e4817: clears of eight edges, loss of
-  lock clearing the levels, sorting, the enable held by the lock condition,
-  two-group re-centring, reset of the threshold pipeline and mode tree,
-  rounded filter step) is not in it yet. The benches already test the
+- The RTL in this tree (that of 21bda08) carries the tracker rules of
+  dc3528d; their revision after the second review (52e4817: clears of
+  eight edges, loss of lock clearing the levels, sorting, the enable held by
+  the lock condition, two-group re-centring, reset of the threshold pipeline
+  and mode tree, rounded filter step) is written (commits 1d5ed26 to
+  fd15eda) but reverted (fc8dac5) until it has been through `make test`. The benches already test the
   revision, so `bench` fails at both levels (five tile runs, the top's
   workload run), and `coverage` and `mutants` cannot run; all six are in
   `signoff/pending`.
