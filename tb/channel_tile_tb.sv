@@ -277,6 +277,13 @@ module channel_tile_tb;
   int auto_after_base   = -1;
   int auto_after_top    = -1;
   bit auto_forget       = 0;
+
+  // Expected levels, by the cycle from which a set formed with both valid
+  // takes them
+  int levels_from  [$];
+  int levels_base  [$];
+  int levels_top   [$];
+  bit levels_known [$];
   int auto_recentre_mid = -1;
   int start_mid_of [int];
   int start_mid_now     = 2048;
@@ -876,6 +883,7 @@ module channel_tile_tb;
   // Set used for an input cycle, formed four cycles before it
   function automatic bit automatic_set(int input_cycle, output threshold_set_t thresholds);
     int formed;
+    int level;
     int status;
     int fraction;
     int hysteresis;
@@ -892,11 +900,12 @@ module channel_tile_tb;
     thresholds.hysteresis_mid  = (hysteresis >> 8) & 'hFF;
     thresholds.hysteresis_high = (hysteresis >> 16) & 'hFF;
     if ((status & 3) == 3) begin
-      if (!auto_levels_known)
+      level = levels_index(formed);
+      if (!levels_known[level])
         return 0;
-      thresholds.low  = fraction_of(auto_base, auto_top, fraction & 'hFF);
-      thresholds.mid  = fraction_of(auto_base, auto_top, (fraction >> 8) & 'hFF);
-      thresholds.high = fraction_of(auto_base, auto_top, (fraction >> 16) & 'hFF);
+      thresholds.low  = fraction_of(levels_base[level], levels_top[level], fraction & 'hFF);
+      thresholds.mid  = fraction_of(levels_base[level], levels_top[level], (fraction >> 8) & 'hFF);
+      thresholds.high = fraction_of(levels_base[level], levels_top[level], (fraction >> 16) & 'hFF);
     end
     else begin
       if (start_mid_of[formed] < 0)
@@ -930,14 +939,32 @@ module channel_tile_tb;
     return -1;
   endfunction
 
-  // Levels that form after the first clear or re-centring of a case
-  function automatic void next_levels();
-    if (auto_after_base >= 0) begin
-      auto_base = auto_after_base;
-      auto_top  = auto_after_top;
-    end
-    if (auto_forget)
-      auto_levels_known = 0;
+  function automatic int levels_index(int when);
+    int found;
+    found = 0;
+    foreach (levels_from[item])
+      if (levels_from[item] <= when)
+        found = item;
+    return found;
+  endfunction
+
+  function automatic void expect_levels(int from, int base, int top, bit known);
+    levels_from.push_back(from);
+    levels_base.push_back(base);
+    levels_top.push_back(top);
+    levels_known.push_back(known);
+    auto_base         = base;
+    auto_top          = top;
+    auto_levels_known = known;
+  endfunction
+
+  // Levels that form after the first clear or re-centring of a case, from
+  // the first cycle whose trace shows it
+  function automatic void next_levels(int when);
+    if (auto_after_base >= 0)
+      expect_levels(when, auto_after_base, auto_after_top, 1);
+    else if (auto_forget)
+      expect_levels(when, 0, 0, 0);
   endfunction
 
   // A traced STATUS, checked against the rules that hold in every cycle. The
@@ -976,7 +1003,7 @@ module channel_tile_tb;
     if (state == STATE_RECENTRING) begin
       if (last_status_cycle < 0 || state_in(last_status_cycle) != STATE_RECENTRING) begin
         start_mid_now = auto_recentre_mid;
-        next_levels();
+        next_levels(when);
       end
     end
     else if (last_status_cycle >= 0 && (status_seen[last_status_cycle] & 3) == 3 &&
@@ -987,7 +1014,7 @@ module channel_tile_tb;
       fraction = fraction_in(previous);
       start_mid_now = (auto_levels_known && previous == when - 1) ?
                       fraction_of(auto_base, auto_top, (fraction >> 8) & 'hFF) : -1;
-      next_levels();
+      next_levels(when);
     end
     else if (last_status_cycle >= 0 && last_status_cycle < when - 1 && (status & 3) != 3 &&
              (status & 'h33) != (status_seen[last_status_cycle] & 'h33))
@@ -2310,9 +2337,11 @@ module channel_tile_tb;
     model_exact       = 0;
     status_watch      = 1;
     auto_exact        = 1;
-    auto_levels_known = base_level >= 0;
-    auto_base         = base_level;
-    auto_top          = top_level;
+    levels_from.delete();
+    levels_base.delete();
+    levels_top.delete();
+    levels_known.delete();
+    expect_levels(-1000000, base_level, top_level, base_level >= 0);
     auto_after_base   = -1;
     auto_after_top    = -1;
     auto_forget       = 0;
@@ -2498,13 +2527,14 @@ module channel_tile_tb;
     reg_wait(id, data);
     clear_cycle = request_cycle[id];
     expect_lock(clear_cycle + CLEAR_EDGES + 2, 1, 100, "LOCK_WINDOW 0", locked);
-    wait_drained();
 
-    // One cycle without the top loses the lock of a window of one cycle
-    void'(push_halves(1000, 3000, 20));
-    gap = stimulus_index() / LANES;
-    void'(push(1000, LANES));
-    void'(push_halves(1000, 3000, 100));
+    // One cycle without the top loses the lock of a window of one cycle. The
+    // line goes on without a break, since any idle cycle would lose it too.
+    gap = cycle + 20;
+    if (stimulus_index() < LANES * (gap + 100))
+      fail("bench: the line ends before the quiet cycle has been judged");
+    for (int lane = 5; lane < LANES; lane++)
+      replace_code(LANES * gap + lane, 1000);
     wait_status(gap, STATUS_STATE, STATE_HOLDING << 4, 60, hold);
     if (first_status(gap, hold, STATUS_EVENTS_ENABLED, 0) != gap + QUIET_DELAY ||
         hold != gap + QUIET_DELAY + 1)
