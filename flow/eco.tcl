@@ -177,8 +177,9 @@ add_stage_metric eco_nets [dict size $touched]
 # Clock nets keep the tree's non-default rule (double spacing) in the routed
 # database. A new detailed routing session reads their wires back and checks
 # the stubs that were tapered to the default rule at the pins at double
-# spacing: 184 spacing violations at clock pins beside the rails on the
-# routed tile with nothing changed, which a repair pass left as they were.
+# spacing: 184 spacing violations at clock pins, most of them beside the
+# rails, on the routed tile with nothing changed, and a repair pass left
+# them as they were.
 # Every net that keeps its wires loses the rule, so that it is checked as it
 # was drawn; nets routed again keep theirs.
 set cleared 0
@@ -193,18 +194,20 @@ utl::info FLW 812 "$cleared nets that keep their wires lose their non-default ru
 global_connect
 check_supplies
 
+file delete -force $reports/eco_drc.rpt
 set_thread_count [thread_count]
 detailed_route \
     -output_drc      $reports/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose         1
 
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set file [open $reports/eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
+# The router writes the report, empty when clean, only once it has ended
+if {![file exists $reports/eco_drc.rpt]} {
+    utl::error FLW 813 "no violation report from the ECO's detailed routing"
 }
+set file [open $reports/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
 add_stage_metric router_violations $violations
 write_db $out/5_3_eco.odb
 if {$violations > 0} {

@@ -137,11 +137,16 @@ Resize, with fix           22        0         11.7 / 53.6       11.9 / 54.6
 Buffer, with fix           24        0         11.8 / 53.7       11.6 / 53.2
 ========================== ========= ========= ================= =================
 
-Pin access took another 7 to 10 minutes in each run. The whole stage took
-36 minutes for the resize and 35 for the buffer. Timing after
-``flow/finish.tcl`` was +13.3 ps of setup for the resize and -0.3 ps for
-the buffer, and +17.9 ps of hold for both. The test buffer adds delay to a
-path with little slack, because it tests the routing, not the timing.
+Each request was routed a second time with the script as committed. Both
+gave a ``5_3_eco.odb`` byte for byte equal to the first, after the same
+violation counts, in passes of 10.8 to 12.7 minutes elapsed and 50 to 56
+minutes CPU. Pin access took another 7 to 10 minutes in each run. The
+whole stage took 36 minutes for the resize and 35 for the buffer.
+
+Timing after ``flow/finish.tcl`` was +13.3 ps of setup for the resize and
+-0.3 ps for the buffer, and +17.9 ps of hold for both. The test buffer adds
+delay to a path with little slack, because it tests the routing, not the
+timing.
 
 6. Sign-off of the test databases
 =================================
@@ -171,6 +176,9 @@ and its stage metrics are the same.
 - The detailed router writes its report only when it ends, so the markers
   of the fixed runs' first passes (22 and 24) were not located. Only their
   types are known from the log.
+- A request file that does not exist stops the stage (``FLW-0809``, seen
+  with a wrong name). A missing router report stops it too (``FLW-0813``),
+  but that case was not provoked.
 - The test databases had only ``routing`` and ``lvs`` from sign-off. No
   whole sign-off run, and no timing check by sign-off, was made on them.
 - ``repair_timing`` with the twelve changes of run 44 was not rerun,
