@@ -2159,18 +2159,27 @@ module channel_tile_tb;
   endtask
 
   // Reads of the filling bin, a partner bin and HALVINGS in every cycle across a halving
-  task automatic halving_watched(int full_address, int partner_address);
-    int id;
+  // The level of the filling bin holds across the halving, since the mode
+  // compare sees bit 15
+  task automatic halving_watched(int full_address, int partner_address, int level_address,
+                                 int level);
+    int ids [200];
     int data;
     while (stimulus.size() > 10 * 130)
       tick(10);
-    for (int item = 0; item < 150; item++)
-      case (item % 3)
-        0:       reg_issue(0, full_address, 0, id);
-        1:       reg_issue(0, partner_address, 0, id);
-        default: reg_issue(0, ADDR_HALVINGS, 0, id);
+    for (int item = 0; item < 200; item++)
+      case (item % 4)
+        0:       reg_issue(0, full_address, 0, ids[item]);
+        1:       reg_issue(0, partner_address, 0, ids[item]);
+        2:       reg_issue(0, level_address, 0, ids[item]);
+        default: reg_issue(0, ADDR_HALVINGS, 0, ids[item]);
       endcase
-    reg_wait(id, data);
+    for (int item = 0; item < 200; item++) begin
+      reg_wait(ids[item], data);
+      if (item % 4 == 2 && (data & 'hFFF) != level)
+        fail($sformatf("level of the filling bin reads %0d in cycle %0d across a halving, expected %0d",
+                       data & 'hFFF, request_cycle[ids[item]] + 1, level));
+    end
     wait_drained();
   endtask
 
@@ -2271,7 +2280,8 @@ module channel_tile_tb;
     end
     void'(push(2872, 100));
     void'(push(3000, 10 * 3300));
-    halving_watched(ADDR_ABOVE_BIN + bin_of(3000, 1784, 7), ADDR_BELOW_BIN + bin_of(900, 1784, 7));
+    halving_watched(ADDR_ABOVE_BIN + bin_of(3000, 1784, 7), ADDR_BELOW_BIN + bin_of(900, 1784, 7),
+                    ADDR_TOP_LEVEL, centre_of(bin_of(3000, 1784, 7), 1784, 7));
     expect_register(ADDR_HALVINGS, 'hFFFFFFFF, 1, "one halving near full");
     reg_read(ADDR_ABOVE_BIN + bin_of(3000, 1784, 7), data);
     if (((data >> 16) & 'hFFFF) != 1)
@@ -2289,7 +2299,8 @@ module channel_tile_tb;
     reg_write(ADDR_COMMAND, COMMAND_CLEAR);
     void'(push(3000, 10 * 20));
     void'(push(1728, 10 * 3300));
-    halving_watched(ADDR_BELOW_BIN + bin_of(1728, 0, 7), ADDR_ABOVE_BIN + bin_of(3000, 0, 7));
+    halving_watched(ADDR_BELOW_BIN + bin_of(1728, 0, 7), ADDR_ABOVE_BIN + bin_of(3000, 0, 7),
+                    ADDR_BASE_LEVEL, centre_of(bin_of(1728, 0, 7), 0, 7));
     expect_register(ADDR_HALVINGS, 'hFFFFFFFF, 1, "one halving near full below mid");
     reg_write(ADDR_CONTROL, 3);
     tick(4);
@@ -2600,6 +2611,24 @@ module channel_tile_tb;
       fail($sformatf("margin restored by the apply of cycle %0d: locked in cycle %0d, expected %0d",
                      apply_cycle, locked, apply_cycle + 34));
     wait_drained();
+
+    // A top that moves up one bin while its old bin still gets a hit in every
+    // window keeps the lock. The new mode's centre lies exactly one bin from
+    // the filtered level, which then walks up and reaches it exactly (T10).
+    // The levels walk, so the sets are not predicted.
+    expect_levels(cycle + 1, 0, 0, 0);
+    void'(push_halves(1000, 2900, 150));
+    index = stimulus_index();
+    for (int period = 0; period < 60; period++) begin
+      void'(push_halves(1000, 2900, 1));
+      void'(push_halves(1000, 3000, 7));
+    end
+    wait_status(index / LANES - 100, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
+    wait_drained();
+    if (first_state(index / LANES, cycle - 2, STATE_HOLDING) >= 0)
+      fail($sformatf("top moving up one bin: lock lost, states %s", state_sequence(index / LANES, cycle - 2)));
+    expect_register(ADDR_TOP_LEVEL, 'hFFF, 3008, "top level reached from the bin below");
+    check_plausible(index, LANES * (cycle - LATENCY - 4), 1);
     check_events_enabled(1, cycle - LATENCY, "track_lock");
 
     // R3-1: PRBS at 1000 and 1400 from reset. Mid re-centres and the levels
@@ -3017,6 +3046,22 @@ module channel_tile_tb;
       tick(LATENCY + 2);
       check_events_enabled(start_cycle, cycle - LATENCY, "above the starting mid");
     end
+
+    // Two levels below the starting mid, each in a single bin with its edges'
+    // midpoints alone in a third: three groups with empty bins between them,
+    // so mid re-centres to 960 and the levels 320 and 1600 lock
+    start_automatic(320, 320, 1600);
+    auto_recentre_mid = 960;
+    reg_write(ADDR_DECAY, DECAY);
+    first = push_nrz(LANES * 700, 320, 1280, 2, 1, PATTERN_PRBS);
+    wait_status(first / LANES, STATUS_STATE, STATE_RECENTRING << 4, 2 * DECAY + 20, settled);
+    wait_status(first / LANES, STATUS_STATE, STATE_LOCKED << 4, 2 * DECAY + 200, locked);
+    wait_drained();
+    read_tracker(top, base, low, mid, high);
+    if (base != 320 || top != 1600 || mid != 960)
+      fail($sformatf("isolated levels: levels %0d and %0d, mid %0d", base, top, mid));
+    if (locked > 0)
+      check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
 
     // R3-2: levels 1000 and 3008, then the base steps to 2050 with strays
     // that never build a level. Events go off within a lock window, mid
