@@ -170,7 +170,19 @@ SLVT in one round, ``FLW-0808`` (no violation left after the swaps) and
 +17.9 ps of hold. Its ``5_3_eco.odb`` is byte for byte the one of run 47,
 and its stage metrics are the same.
 
-8. Not run or not checked
+8. The rebuilt tile
+===================
+
+The tile was rebuilt on the revised tracker (run 53) while these runs went
+on. The resize request was also routed on that routed database with the
+committed script. There no flavour swap was needed, the larger inverter
+fitted where it stood, 2 nets were routed again and 158 nets lost the
+rule. The router had 49 violations after its first pass (none of them
+metal spacing on M1 or M2) and 0 after its second, in 12.7 and 13.2
+minutes elapsed (58.0 and 60.0 minutes CPU). No finish, GDS or sign-off
+was run on that database.
+
+9. Not run or not checked
 =========================
 
 - The detailed router writes its report only when it ends, so the markers
