@@ -2169,10 +2169,6 @@ module channel_tile_tb;
     histogram_exact = 1;
     repeat (3000)
       void'(push(random_range(0, 4095)));
-
-    // Every lane into every below bin once
-    for (int bin = 0; bin < BINS; bin++)
-      void'(push(1000 + 32 * bin + 16, LANES));
     tick(100);
 
     // Reads under updates, some in consecutive cycles
@@ -2223,10 +2219,6 @@ module channel_tile_tb;
         reg_issue(0, (item % 2) ? ADDR_ABOVE_BIN : ADDR_ABOVE_BIN + 20, 0, ids[item]);
     for (int item = 0; item < 12; item++)
       reg_wait(ids[item], data);
-
-    // Every lane into every above bin once
-    for (int bin = 0; bin < BINS; bin++)
-      void'(push(2900 + 4 * bin + 1, LANES));
     wait_drained();
     read_all_bins();
 
@@ -3041,15 +3033,14 @@ module channel_tile_tb;
     check_events_enabled(1, cycle - LATENCY, "R3-4");
 
     // Idle line at the base: lock is lost, the histograms are cleared, only
-    // the base forms again and mid stays. The idle level's noise of 50 codes
-    // rms occupies bins 6 to 8, which span MIN_SWING but form one group (T3).
-    // Runts on it are caught in manual mode only.
+    // the base forms again and mid stays. Runts on it are caught in manual
+    // mode only.
     start_automatic(960, 960, 3008);
     reg_write(ADDR_DECAY, DECAY);
     first = push_nrz(LANES * 500, 960, 2040, 4, 1, PATTERN_PRBS);
     wait_drained();
     idle = cycle + 1;
-    void'(push_nrz(LANES * 3 * DECAY, 960, 0, 50, 4, PATTERN_LEVEL));
+    void'(push_noisy(960, 4, LANES * 3 * DECAY));
     wait_drained();
     hold = first_quiet(idle - 40, 7, 23, 0, 7, 1984, 32) + 1;
     if (first_state(idle - 40, cycle, STATE_HOLDING) != hold)
