@@ -35,7 +35,7 @@ module channel_tile #(
     // Configuration
     logic                      manual;
     logic                      freeze;
-    logic                      command_clear;
+    logic                      clear_request;
     logic                      manual_applied;
     logic                      command_apply;
     logic [11:0]               window_offset;
@@ -89,18 +89,19 @@ module channel_tile #(
 
     // Histograms
     logic                      histogram_clear;
+    logic                      counts_stale;
     logic                      histogram_halve;
     logic                      above_level_given;
-    logic [INDEX_WIDTH-1:0]    above_mode_bin;
+    logic [INDEX_WIDTH-1:0]    above_next_mode_bin;
     logic                      above_mode_hit;
-    logic                      above_span_occupied;
+    logic                      above_span_split;
     logic [INDEX_WIDTH-1:0]    above_span_lowest;
     logic [INDEX_WIDTH-1:0]    above_span_highest;
     logic                      above_near_full;
     logic                      below_level_given;
-    logic [INDEX_WIDTH-1:0]    below_mode_bin;
+    logic [INDEX_WIDTH-1:0]    below_next_mode_bin;
     logic                      below_mode_hit;
-    logic                      below_span_occupied;
+    logic                      below_span_split;
     logic [INDEX_WIDTH-1:0]    below_span_lowest;
     logic [INDEX_WIDTH-1:0]    below_span_highest;
     logic                      below_near_full;
@@ -172,13 +173,14 @@ module channel_tile #(
         .t2_side       (t2_side),
         .t2_bin        (t2_bin),
         .clear         (histogram_clear),
+        .stale         (counts_stale),
         .freeze        (freeze),
         .halve         (histogram_halve),
         .min_count     (min_count),
         .level_given   (above_level_given),
-        .mode_bin      (above_mode_bin),
+        .next_mode_bin (above_next_mode_bin),
         .mode_hit      (above_mode_hit),
-        .span_occupied (above_span_occupied),
+        .span_split    (above_span_split),
         .span_lowest   (above_span_lowest),
         .span_highest  (above_span_highest),
         .near_full     (above_near_full),
@@ -197,13 +199,14 @@ module channel_tile #(
         .t2_side       (t2_side),
         .t2_bin        (t2_bin),
         .clear         (histogram_clear),
+        .stale         (counts_stale),
         .freeze        (freeze),
         .halve         (histogram_halve),
         .min_count     (min_count),
         .level_given   (below_level_given),
-        .mode_bin      (below_mode_bin),
+        .next_mode_bin (below_next_mode_bin),
         .mode_hit      (below_mode_hit),
-        .span_occupied (below_span_occupied),
+        .span_split    (below_span_split),
         .span_lowest   (below_span_lowest),
         .span_highest  (below_span_highest),
         .near_full     (below_near_full),
@@ -223,7 +226,7 @@ module channel_tile #(
         .test_enable         (scan_en),
         .manual              (manual),
         .freeze              (freeze),
-        .command_clear       (command_clear),
+        .clear_request       (clear_request),
         .manual_applied      (manual_applied),
         .command_apply       (command_apply),
         .window_offset       (window_offset),
@@ -245,20 +248,21 @@ module channel_tile #(
         .t2_valid            (t2_valid),
         .t2_side             (t2_side),
         .above_level_given   (above_level_given),
-        .above_mode_bin      (above_mode_bin),
+        .above_next_mode_bin (above_next_mode_bin),
         .above_mode_hit      (above_mode_hit),
-        .above_span_occupied (above_span_occupied),
+        .above_span_split    (above_span_split),
         .above_span_lowest   (above_span_lowest),
         .above_span_highest  (above_span_highest),
         .above_near_full     (above_near_full),
         .below_level_given   (below_level_given),
-        .below_mode_bin      (below_mode_bin),
+        .below_next_mode_bin (below_next_mode_bin),
         .below_mode_hit      (below_mode_hit),
-        .below_span_occupied (below_span_occupied),
+        .below_span_split    (below_span_split),
         .below_span_lowest   (below_span_lowest),
         .below_span_highest  (below_span_highest),
         .below_near_full     (below_near_full),
         .histogram_clear     (histogram_clear),
+        .counts_stale        (counts_stale),
         .histogram_halve     (histogram_halve),
         .threshold_enable    (threshold_enable),
         .low_threshold       (low_threshold),
@@ -346,7 +350,7 @@ module channel_tile #(
         .cfg_rdata        (cfg_rdata),
         .manual           (manual),
         .freeze           (freeze),
-        .command_clear    (command_clear),
+        .clear_request    (clear_request),
         .manual_applied   (manual_applied),
         .command_apply    (command_apply),
         .window_offset    (window_offset),
@@ -376,6 +380,7 @@ module channel_tile #(
         .top_valid        (top_valid),
         .base_valid       (base_valid),
         .events_enabled   (events_enabled),
+        .counts_stale     (counts_stale),
         .lock_state       (lock_state),
         .top_level        (top_level),
         .base_level       (base_level),

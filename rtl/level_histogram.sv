@@ -18,15 +18,16 @@ module level_histogram #(
 
     // Bin control
     input  logic                      clear,
+    input  logic                      stale,
     input  logic                      freeze,
     input  logic                      halve,
     input  logic [15:0]               min_count,
 
     // Mode, span and fill
     output logic                      level_given,
-    output logic [INDEX_WIDTH-1:0]    mode_bin,
+    output logic [INDEX_WIDTH-1:0]    next_mode_bin,
     output logic                      mode_hit,
-    output logic                      span_occupied,
+    output logic                      span_split,
     output logic [INDEX_WIDTH-1:0]    span_lowest,
     output logic [INDEX_WIDTH-1:0]    span_highest,
     output logic                      near_full,
@@ -157,8 +158,6 @@ module level_histogram #(
     logic [INDEX_WIDTH-1:0] stage1_index [STAGE1_NODES];
     logic [15:0]            stage2_count [STAGE2_NODES];
     logic [INDEX_WIDTH-1:0] stage2_index [STAGE2_NODES];
-    logic [15:0]            stage3_count [1];
-    logic [INDEX_WIDTH-1:0] stage3_index [1];
 
     for (genvar bin = 0; bin < BINS; bin++) begin : g_index
         assign bin_index[bin] = INDEX_WIDTH'(bin);
@@ -186,42 +185,61 @@ module level_histogram #(
         .out_index (stage2_index)
     );
 
-    histogram_mode_stage #(
-        .INPUTS      (STAGE2_NODES),
-        .INDEX_WIDTH (INDEX_WIDTH)
-    ) u_mode_stage3 (
-        .clk       (clk),
-        .in_count  (stage2_count),
-        .in_index  (stage2_index),
-        .out_count (stage3_count),
-        .out_index (stage3_index)
-    );
+    // M3
+    //
+    // The last stage is written out here, because the centre of its winner
+    // (in the tracker) and the occupied floor are registered beside its
+    // index. Both then belong to the mode seen in the same cycle.
+    logic [15:0]            winner_count;
+    logic [INDEX_WIDTH-1:0] winner_index;
+    logic [INDEX_WIDTH-1:0] mode_index;
+    logic [INDEX_WIDTH-1:0] mode_bin;
 
-    assign mode_bin = stage3_index[0];
+    always_comb begin
+        winner_count = stage2_count[0];
+        winner_index = stage2_index[0];
+        for (int node = 1; node < STAGE2_NODES; node++) begin
+            if (stage2_count[node] > winner_count) begin
+                winner_count = stage2_count[node];
+                winner_index = stage2_index[node];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        mode_index <= winner_index;
+    end
+
+    assign next_mode_bin = winner_index;
+
+    // Tree fill
+    //
+    // One bit per stage follows the counts through the tree. The counts of a
+    // reset cycle are not current, nor are those of the cycle after a clear
+    // whose first edge was taken late (stale). The mode of such counts is
+    // shown as bin 0, as an empty histogram gives.
+    logic [2:0] tree_fill;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            tree_fill <= '0;
+        end else begin
+            tree_fill <= {tree_fill[1:0], ~stale};
+        end
+    end
+
+    assign mode_bin = tree_fill[2] ? mode_index : '0;
 
     // ------------------------------------------------------------------------
     // Hits at the mode
     // ------------------------------------------------------------------------
 
     // The hit counts of this cycle against the mode that the tree shows now,
-    // which is that of the bins three cycles before. The select is an AND-OR
-    // so that no hit gives 0 even while the tree still holds no mode.
-    logic [BINS-1:0] near_hit;
-
-    for (genvar bin = 0; bin < BINS; bin++) begin : g_near
-        if (bin == 0) begin : g_first
-            assign near_hit[bin] = bin_hit[bin] | bin_hit[bin + 1];
-        end else if (bin == BINS - 1) begin : g_last
-            assign near_hit[bin] = bin_hit[bin - 1] | bin_hit[bin];
-        end else begin : g_inner
-            assign near_hit[bin] = bin_hit[bin - 1] | bin_hit[bin] | bin_hit[bin + 1];
-        end
-    end
-
+    // that of the bins three cycles before. Hits next to it do not count.
     always_comb begin
         mode_hit = 1'b0;
         for (int bin = 0; bin < BINS; bin++) begin
-            mode_hit = mode_hit | (near_hit[bin] & (mode_bin == INDEX_WIDTH'(bin)));
+            mode_hit = mode_hit | (bin_hit[bin] & (mode_bin == INDEX_WIDTH'(bin)));
         end
     end
 
@@ -241,15 +259,14 @@ module level_histogram #(
     logic [BINS-1:0]        occupied;
     logic                   occupied_valid;
     logic                   any_occupied;
-    logic [INDEX_WIDTH-1:0] lowest;
-    logic [INDEX_WIDTH-1:0] highest;
+    logic                   seen;
 
     assign restart = reset | clear;
 
-    assign sixteenth_mode = {4'd0, stage3_count[0][15:4]} + {15'd0, |stage3_count[0][3:0]};
+    assign sixteenth_mode = {4'd0, winner_count[15:4]} + {15'd0, |winner_count[3:0]};
 
     always_ff @(posedge clk) begin
-        occupied_floor <= (sixteenth_mode > min_count) ? sixteenth_mode : min_count;
+        occupied_floor <= (tree_fill[1] && sixteenth_mode > min_count) ? sixteenth_mode : min_count;
     end
 
     // M1
@@ -282,19 +299,29 @@ module level_histogram #(
         end
     end
 
-    // M2
+    // M2: lowest and highest occupied bin, and a split into two groups (an
+    // occupied bin above an empty one, with an occupied bin further down)
     always_comb begin
-        lowest  = '0;
-        highest = '0;
+        span_lowest  = '0;
+        span_highest = '0;
         for (int bin = BINS - 1; bin >= 0; bin--) begin
             if (occupied[bin]) begin
-                lowest = INDEX_WIDTH'(bin);
+                span_lowest = INDEX_WIDTH'(bin);
             end
         end
         for (int bin = 0; bin < BINS; bin++) begin
             if (occupied[bin]) begin
-                highest = INDEX_WIDTH'(bin);
+                span_highest = INDEX_WIDTH'(bin);
             end
+        end
+    end
+
+    always_comb begin
+        seen       = 1'b0;
+        span_split = 1'b0;
+        for (int bin = 1; bin < BINS; bin++) begin
+            seen       = seen | occupied[bin - 1];
+            span_split = span_split | (occupied[bin] & ~occupied[bin - 1] & seen);
         end
     end
 
@@ -305,13 +332,6 @@ module level_histogram #(
             any_occupied <= occupied_valid & (|occupied);
         end
     end
-
-    always_ff @(posedge clk) begin
-        span_lowest  <= lowest;
-        span_highest <= highest;
-    end
-
-    assign span_occupied = any_occupied;
 
     // M3
     always_ff @(posedge clk) begin

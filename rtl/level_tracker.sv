@@ -13,7 +13,7 @@ module level_tracker #(
     // Control
     input  logic                   manual,
     input  logic                   freeze,
-    input  logic                   command_clear,
+    input  logic                   clear_request,
     input  logic                   manual_applied,
     input  logic                   command_apply,
 
@@ -43,24 +43,25 @@ module level_tracker #(
 
     // Above histogram
     input  logic                   above_level_given,
-    input  logic [INDEX_WIDTH-1:0] above_mode_bin,
+    input  logic [INDEX_WIDTH-1:0] above_next_mode_bin,
     input  logic                   above_mode_hit,
-    input  logic                   above_span_occupied,
+    input  logic                   above_span_split,
     input  logic [INDEX_WIDTH-1:0] above_span_lowest,
     input  logic [INDEX_WIDTH-1:0] above_span_highest,
     input  logic                   above_near_full,
 
     // Below histogram
     input  logic                   below_level_given,
-    input  logic [INDEX_WIDTH-1:0] below_mode_bin,
+    input  logic [INDEX_WIDTH-1:0] below_next_mode_bin,
     input  logic                   below_mode_hit,
-    input  logic                   below_span_occupied,
+    input  logic                   below_span_split,
     input  logic [INDEX_WIDTH-1:0] below_span_lowest,
     input  logic [INDEX_WIDTH-1:0] below_span_highest,
     input  logic                   below_near_full,
 
     // Histogram control
     output logic                   histogram_clear,
+    output logic                   counts_stale,
     output logic                   histogram_halve,
 
     // Threshold set in use
@@ -95,8 +96,8 @@ module level_tracker #(
     localparam logic [1:0] HOLDING    = 2'd2;
     localparam logic [1:0] RECENTRING = 2'd3;
 
-    // The re-centring state lasts this many cycles after its edge
-    localparam logic [2:0] RECENTRE_LAST = 3'd6;
+    // Edges of a clear after its first
+    localparam logic [2:0] CLEAR_REST = 3'd7;
 
     // ------------------------------------------------------------------------
     // Unit reset
@@ -110,20 +111,6 @@ module level_tracker #(
     end
 
     assign reset = ~reset_n;
-
-    // ------------------------------------------------------------------------
-    // Clears
-    // ------------------------------------------------------------------------
-
-    // A re-centring clears the histograms at its edge and through the seven
-    // cycles of its state, until hits sorted by the new mid reach the bins
-    logic recentre;
-    logic recentring;
-    logic restart;
-
-    assign recentring      = lock_state == RECENTRING;
-    assign histogram_clear = command_clear | recentre | recentring;
-    assign restart         = reset | histogram_clear;
 
     // ------------------------------------------------------------------------
     // Ripple arithmetic
@@ -157,21 +144,64 @@ module level_tracker #(
         return result;
     endfunction
 
+    // value - subtrahend as a 13-bit two's complement
+    function automatic logic [12:0] ripple_difference(input logic [11:0] value,
+                                                      input logic [11:0] subtrahend);
+        logic [12:0] result;
+        logic        carry;
+
+        carry = 1'b1;
+        for (int bit_index = 0; bit_index < 12; bit_index++) begin
+            result[bit_index] = value[bit_index] ^ ~subtrahend[bit_index] ^ carry;
+            carry             = (value[bit_index] & ~subtrahend[bit_index])
+                              | (carry & (value[bit_index] | ~subtrahend[bit_index]));
+        end
+        result[12] = ~carry;
+        return result;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Signals between steps
+    // ------------------------------------------------------------------------
+
+    // Clear starts: those known early in the cycle (a request or a
+    // re-centring), and a loss of lock or a sorting, known in the cycle after
+    // the edge at which they start
+    logic        early_start;
+    logic        late_start;
+    logic        clear_running;
+    logic [2:0]  clear_count;
+    logic [2:0]  clear_left;
+
+    // Tick action
+    logic        recentre;
+    logic        recentre_due;
+    logic        tick_decided;
+
+    // Lock decision
+    logic        window_full;
+
+    // Levels and thresholds
+    logic        levels_valid;
+    logic [11:0] starting_mid;
+    logic        mid_pending;
+    logic [11:0] mid_sum;
+
     // ------------------------------------------------------------------------
     // Levels from the modes
     // ------------------------------------------------------------------------
 
+    // The centres are formed from the winners of the tree's last stage and
+    // registered beside them, so each cycle sees the centre of its own mode
     logic [11:0] top_centre;
     logic [11:0] base_centre;
     logic [11:0] top_sample;
     logic [11:0] base_sample;
-    logic        top_sample_valid;
-    logic        base_sample_valid;
 
     bin_centre #(
         .INDEX_WIDTH (INDEX_WIDTH)
     ) u_top_centre (
-        .bin           (above_mode_bin),
+        .bin           (above_next_mode_bin),
         .window_offset (window_offset),
         .window_shift  (window_shift),
         .centre        (top_centre)
@@ -180,7 +210,7 @@ module level_tracker #(
     bin_centre #(
         .INDEX_WIDTH (INDEX_WIDTH)
     ) u_base_centre (
-        .bin           (below_mode_bin),
+        .bin           (below_next_mode_bin),
         .window_offset (window_offset),
         .window_shift  (window_shift),
         .centre        (base_centre)
@@ -191,27 +221,23 @@ module level_tracker #(
         base_sample <= base_centre;
     end
 
-    always_ff @(posedge clk) begin
-        if (restart) begin
-            top_sample_valid  <= 1'b0;
-            base_sample_valid <= 1'b0;
-        end else begin
-            top_sample_valid  <= above_level_given;
-            base_sample_valid <= below_level_given;
-        end
-    end
-
     // ------------------------------------------------------------------------
     // Level filters
     // ------------------------------------------------------------------------
 
+    // A step towards the level is rounded away from zero: an arithmetic
+    // shift rounds down, and a rising step gains one when bits fall off
     function automatic logic [15:0] filter_step(input logic [15:0] filter,
                                                 input logic [11:0] sample,
                                                 input logic [3:0]  shift);
         logic signed [16:0] difference;
+        logic [15:0]        below_shift;
+        logic               round_up;
 
-        difference = signed'({1'b0, sample, 4'b0000}) - signed'({1'b0, filter});
-        return filter + 16'(difference >>> shift);
+        difference  = signed'({1'b0, sample, 4'b0000}) - signed'({1'b0, filter});
+        below_shift = ~(16'hFFFF << shift);
+        round_up    = ~difference[16] & (|(difference[15:0] & below_shift));
+        return filter + 16'(difference >>> shift) + {15'd0, round_up};
     endfunction
 
     logic [15:0] top_filter;
@@ -223,8 +249,8 @@ module level_tracker #(
     logic        top_filter_clk;
     logic        base_filter_clk;
 
-    assign top_filter_load  = top_sample_valid & ~histogram_clear;
-    assign base_filter_load = base_sample_valid & ~histogram_clear;
+    assign top_filter_load  = above_level_given & ~histogram_clear;
+    assign base_filter_load = below_level_given & ~histogram_clear;
 
     always_comb begin
         if (!reset_n) begin
@@ -279,31 +305,103 @@ module level_tracker #(
     // The margin test of that cycle needs it there.
     logic [11:0] top_level_next;
     logic [11:0] base_level_next;
+    logic [12:0] level_difference;
     logic [11:0] level_swing;
+    logic [11:0] top_filtered;
+    logic [11:0] base_filtered;
 
-    assign top_level_next  = top_filter_next[15:4];
-    assign base_level_next = base_filter_next[15:4];
+    assign top_level_next   = top_filter_next[15:4];
+    assign base_level_next  = base_filter_next[15:4];
+    assign level_difference = {1'b0, top_level_next} - {1'b0, base_level_next};
 
     always_ff @(posedge clk) begin
-        level_swing <= (top_level_next > base_level_next) ? top_level_next - base_level_next : 12'd0;
+        level_swing <= level_difference[12] ? 12'd0 : level_difference[11:0];
     end
 
+    // Valid flags, cleared at every edge of a clear. The first edge of a
+    // late clear is applied to them in the next cycle.
+    logic top_valid_held;
+    logic base_valid_held;
+
     always_ff @(posedge clk) begin
-        if (restart) begin
-            top_valid  <= 1'b0;
-            base_valid <= 1'b0;
+        if (reset || histogram_clear) begin
+            top_valid_held  <= 1'b0;
+            base_valid_held <= 1'b0;
         end else begin
-            top_valid  <= top_valid | top_sample_valid;
-            base_valid <= base_valid | base_sample_valid;
+            top_valid_held  <= top_valid | above_level_given;
+            base_valid_held <= base_valid | below_level_given;
         end
     end
 
-    assign top_level  = top_filter[15:4];
-    assign base_level = base_filter[15:4];
+    assign top_valid  = top_valid_held & ~late_start;
+    assign base_valid = base_valid_held & ~late_start;
+
+    assign levels_valid  = top_valid & base_valid;
+    assign top_filtered  = top_filter[15:4];
+    assign base_filtered = base_filter[15:4];
+
+    // Levels shown after a late clear start
+    //
+    // A filter may take a level at the first edge of a late clear. The level
+    // that it showed before is kept from every load and shown instead until
+    // the filter takes a level again.
+    logic [11:0] top_before;
+    logic [11:0] base_before;
+    logic        top_loaded;
+    logic        base_loaded;
+    logic        top_restored;
+    logic        base_restored;
+    logic        top_shows_before;
+    logic        base_shows_before;
+
+    always_ff @(posedge top_filter_clk) begin
+        top_before <= top_filtered;
+    end
+
+    always_ff @(posedge base_filter_clk) begin
+        base_before <= base_filtered;
+    end
+
+    always_ff @(posedge clk) begin
+        top_loaded  <= top_filter_load;
+        base_loaded <= base_filter_load;
+    end
+
+    assign top_shows_before  = top_restored | (late_start & top_loaded);
+    assign base_shows_before = base_restored | (late_start & base_loaded);
+
+    always_ff @(posedge clk) begin
+        if (!reset_n || top_filter_load) begin
+            top_restored <= 1'b0;
+        end else begin
+            top_restored <= top_shows_before;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n || base_filter_load) begin
+            base_restored <= 1'b0;
+        end else begin
+            base_restored <= base_shows_before;
+        end
+    end
+
+    assign top_level  = top_shows_before ? top_before : top_filtered;
+    assign base_level = base_shows_before ? base_before : base_filtered;
 
     // ------------------------------------------------------------------------
     // Lock condition
     // ------------------------------------------------------------------------
+
+    // The tests below take the shift from a register of their own, a cycle
+    // after WINDOW changes. A write to WINDOW clears the levels, and every
+    // test that uses the shift needs valid levels, so the lag is never seen.
+    // It keeps the register block's fanout off the margin test.
+    logic [3:0] test_shift;
+
+    always_ff @(posedge clk) begin
+        test_shift <= window_shift;
+    end
 
     // Masks of the bin width 2^s: the bit of 2^s, the bits from s up and the
     // bits below s
@@ -311,9 +409,9 @@ module level_tracker #(
     logic [11:0] width_and_above;
     logic [12:0] below_width;
 
-    assign width_bit       = 12'd1 << window_shift;
-    assign width_and_above = 12'hFFF << window_shift;
-    assign below_width     = ~(13'h1FFF << window_shift);
+    assign width_bit       = 12'd1 << test_shift;
+    assign width_and_above = 12'hFFF << test_shift;
+    assign below_width     = ~(13'h1FFF << test_shift);
 
     // A difference d lies in [-2^s, 2^s] when, for d >= 0, it has no bit from
     // s up or equals 2^s, and, for d < 0, all its bits from s up are set
@@ -333,12 +431,12 @@ module level_tracker #(
     logic        top_near;
     logic        base_near;
 
-    assign top_error  = {1'b0, top_sample} - {1'b0, top_level};
-    assign base_error = {1'b0, base_sample} - {1'b0, base_level};
+    assign top_error  = {1'b0, top_sample} - {1'b0, top_filtered};
+    assign base_error = {1'b0, base_sample} - {1'b0, base_filtered};
     assign top_near   = within_width(top_error, width_bit, width_and_above, below_width);
     assign base_near  = within_width(base_error, width_bit, width_and_above, below_width);
 
-    // Edges since the last hit in or next to the mode bin, saturating
+    // Edges since the last hit in the mode bin, saturating
     logic [11:0] top_silence;
     logic [11:0] base_silence;
     logic [12:0] top_silence_next;
@@ -369,94 +467,236 @@ module level_tracker #(
     assign top_quiet  = (|top_silence) & at_least({1'b0, top_silence}, {1'b0, lock_window});
     assign base_quiet = (|base_silence) & at_least({1'b0, base_silence}, {1'b0, lock_window});
 
-    // Every term but the margins (threshold set, stage 1)
+    // Every term but the margins
     logic lock_terms;
-    logic margins_clear;
 
-    assign lock_terms = top_valid & base_valid
-                      & top_sample_valid & base_sample_valid
+    assign lock_terms = levels_valid
+                      & above_level_given & below_level_given
                       & top_near & base_near
                       & ~top_quiet & ~base_quiet;
+
+    // Offsets above the base, (S * fraction) >> 8
+    //
+    // Each product takes its fraction two bits at a time, as 0, 1, 2 or 3
+    // times the swing, and the three products share the triple. The swing
+    // is taken unmasked: every use of a product also requires valid levels.
+    function automatic logic [13:0] swing_multiple(input logic [1:0]  digit,
+                                                   input logic [11:0] value,
+                                                   input logic [13:0] triple);
+        case (digit)
+            2'd0:    return 14'd0;
+            2'd1:    return {2'b00, value};
+            2'd2:    return {1'b0, value, 1'b0};
+            default: return triple;
+        endcase
+    endfunction
+
+    function automatic logic [11:0] fraction_of(input logic [11:0] value,
+                                                input logic [13:0] triple,
+                                                input logic [7:0]  fraction);
+        return 12'(({6'd0, swing_multiple(fraction[1:0], value, triple)}
+                  + {4'd0, swing_multiple(fraction[3:2], value, triple), 2'd0}
+                  + {2'd0, swing_multiple(fraction[5:4], value, triple), 4'd0}
+                  + {swing_multiple(fraction[7:6], value, triple), 6'd0}) >> 8);
+    endfunction
+
+    logic [13:0] swing_triple;
+    logic [11:0] low_product;
+    logic [11:0] mid_product;
+    logic [11:0] high_product;
+
+    assign swing_triple = {2'b00, level_swing} + {1'b0, level_swing, 1'b0};
+    assign low_product  = fraction_of(level_swing, swing_triple, fraction_low);
+    assign mid_product  = fraction_of(level_swing, swing_triple, fraction_mid);
+    assign high_product = fraction_of(level_swing, swing_triple, fraction_high);
+
+    // Margins: low - B = low_product and T - high = S - high_product must
+    // exceed half a bin, 2^(s-1) or 0 at s = 0, plus their hysteresis. The
+    // limits are formed beside the products.
+    logic [15:0]        half_bin;
+    logic [15:0]        low_limit;
+    logic signed [16:0] high_room;
+    logic               margins_clear;
+
+    assign half_bin      = 16'(17'd1 << test_shift >> 1);
+    assign low_limit     = half_bin + {8'd0, hysteresis_low};
+    assign high_room     = signed'({5'd0, level_swing}) - signed'({1'b0, half_bin}) - signed'({9'd0, hysteresis_high});
+    assign margins_clear = ({4'd0, low_product} > low_limit) && (high_room > signed'({5'd0, high_product}));
+
+    // Sorting test: the mid in use, B + mid_product while the levels are
+    // valid, more than one bin from the starting mid. B minus the starting
+    // mid is ready early, so only one adder follows the product.
+    logic [12:0] base_offset;
+    logic [12:0] mid_distance;
+    logic        mid_far;
+
+    assign base_offset  = ripple_difference(base_filtered, starting_mid);
+    assign mid_distance = {1'b0, mid_product} + base_offset;
+    assign mid_far      = ~within_width(mid_distance, width_bit, width_and_above, below_width);
 
     // ------------------------------------------------------------------------
     // Lock state
     // ------------------------------------------------------------------------
 
-    // The margin test ends late in its cycle, so the next state and lock run
-    // are registered for a met and for a missed margin, and the registered
-    // result of the test picks between them in the next cycle.
-    logic [11:0] lock_run;
-    logic [12:0] lock_run_next;
-    logic        window_full;
-    logic        restarting;
-    logic        counting;
-    logic [2:0]  recentre_count;
-    logic [1:0]  state_if_met;
-    logic [1:0]  state_if_missed;
-    logic        margin_met;
-    logic [11:0] run_if_met;
-    logic        run_continues;
+    // Rules 2 and 3 and the end of a re-centring act on signals that are
+    // ready early in the cycle. A loss of lock, a sorting and a lock follow
+    // the margin and sorting tests, which end late, so those two results are
+    // registered alone. Every decision that needs them is registered without
+    // them and completed from the two registers in the next cycle.
+    logic       recentring;
+    logic       locked;
+    logic       early_rule;
+    logic [1:0] early_state;
+    logic       judged_locked;
+    logic       judged_free;
+    logic [1:0] sortings;
+    logic       sortable;
 
-    assign lock_run_next = incremented(lock_run, 1'b1);
-    assign window_full   = at_least(lock_run_next, {1'b0, lock_window});
-    assign restarting    = command_clear | manual;
-    assign counting      = ~recentre & ~recentring & ~restarting & (lock_state != LOCKED);
+    assign recentring = lock_state == RECENTRING;
+    assign locked     = lock_state == LOCKED;
+    assign early_rule = recentre | recentring | clear_request | manual;
 
-    function automatic logic [1:0] next_state(input logic [1:0] state,
-                                              input logic       condition,
-                                              input logic       recentre_now,
-                                              input logic       recentre_done,
-                                              input logic       restart_now,
-                                              input logic       full);
-        if (recentre_now) begin
-            return RECENTRING;
+    always_comb begin
+        if (recentre) begin
+            early_state = RECENTRING;
+        end else if (recentring && (clear_request || clear_left != 3'd1)) begin
+            early_state = RECENTRING;
+        end else begin
+            early_state = ACQUIRING;
         end
-        if (state == RECENTRING) begin
-            return recentre_done ? ACQUIRING : RECENTRING;
-        end
-        if (restart_now) begin
-            return ACQUIRING;
-        end
-        if (state == LOCKED) begin
-            return condition ? LOCKED : HOLDING;
-        end
-        if (condition && full) begin
-            return LOCKED;
-        end
-        return state;
-    endfunction
+    end
+
+    assign judged_locked = ~early_rule & locked;
+    assign judged_free   = ~early_rule & ~locked;
+    assign sortable      = judged_free & levels_valid & ~sortings[1];
+
+    // Decision parts known early: a loss of lock whatever the margins, a
+    // loss unless they are met, a sorting if the mid lies far, and a lock
+    // run that goes on if they are met
+    logic       loss_sure;
+    logic       loss_unless_met;
+    logic       sort_if_far;
+    logic       run_if_met;
+    logic [1:0] settled_state;
+    logic       window_held;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            state_if_met    <= ACQUIRING;
-            state_if_missed <= ACQUIRING;
-            run_continues   <= 1'b0;
+            loss_sure       <= 1'b0;
+            loss_unless_met <= 1'b0;
+            sort_if_far     <= 1'b0;
+            run_if_met      <= 1'b0;
+            settled_state   <= ACQUIRING;
         end else begin
-            state_if_met    <= next_state(lock_state, lock_terms, recentre,
-                                          recentre_count == RECENTRE_LAST, restarting, window_full);
-            state_if_missed <= next_state(lock_state, 1'b0, recentre,
-                                          recentre_count == RECENTRE_LAST, restarting, window_full);
-            run_continues   <= counting & lock_terms;
+            loss_sure       <= judged_locked & ~lock_terms;
+            loss_unless_met <= judged_locked & lock_terms;
+            sort_if_far     <= sortable;
+            run_if_met      <= judged_free & lock_terms;
+            settled_state   <= early_rule ? early_state : lock_state;
         end
     end
 
     always_ff @(posedge clk) begin
-        margin_met <= margins_clear;
-        run_if_met <= lock_run_next[11:0];
+        window_held <= window_full;
     end
 
-    assign lock_state = margin_met ? state_if_met : state_if_missed;
-    assign lock_run   = (margin_met & run_continues) ? run_if_met : 12'd0;
+    // Late results
+    logic margin_met;
+    logic mid_far_met;
 
     always_ff @(posedge clk) begin
-        if (recentring) begin
-            recentre_count <= recentre_count + 3'd1;
+        margin_met  <= margins_clear;
+        mid_far_met <= mid_far;
+    end
+
+    // The previous edge completed: sorting, loss of lock, lock run and state
+    logic sorted;
+    logic lock_lost;
+    logic run_on;
+
+    assign sorted     = sort_if_far & mid_far_met;
+    assign lock_lost  = loss_sure | (loss_unless_met & ~margin_met);
+    assign late_start = lock_lost | sorted;
+    assign run_on     = run_if_met & margin_met & ~sorted;
+
+    always_comb begin
+        if (lock_lost) begin
+            lock_state = HOLDING;
+        end else if (run_on && window_held) begin
+            lock_state = LOCKED;
         end else begin
-            recentre_count <= 3'd0;
+            lock_state = settled_state;
         end
     end
 
-    assign events_enabled = manual ? manual_applied : lock_state == LOCKED;
+    // Lock run: the cycles of the lock condition since the last clear start
+    // and manual cycle
+    logic [11:0] lock_run;
+    logic [12:0] lock_run_next;
+    logic [11:0] run_plus;
+
+    assign lock_run_next = incremented(lock_run, 1'b1);
+    assign window_full   = at_least(lock_run_next, {1'b0, lock_window});
+
+    always_ff @(posedge clk) begin
+        run_plus <= lock_run_next[11:0];
+    end
+
+    assign lock_run = run_on ? run_plus : 12'd0;
+
+    // Sortings in a row, at most two. A tick, a lock or another clear allows
+    // them again, and a sorting at the same edge as a tick still counts.
+    logic [1:0] sortings_kept;
+    logic [1:0] sortings_plus;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n || tick_decided || early_start || locked) begin
+            sortings_kept <= 2'd0;
+        end else begin
+            sortings_kept <= sortings;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sortings_plus <= sortings + 2'd1;
+    end
+
+    assign sortings = sorted ? sortings_plus : (lock_lost ? 2'd0 : sortings_kept);
+
+    // ------------------------------------------------------------------------
+    // Clears
+    // ------------------------------------------------------------------------
+
+    // A clear lasts eight edges. One that starts early clears the histograms
+    // at its first edge. A loss of lock or a sorting is known only in the
+    // cycle after its first edge, so the histograms take it from its second
+    // edge, after which their counts are the same. The counts of the cycle
+    // between are marked stale, and the mode tree and the bin reads take them
+    // as empty.
+    assign early_start     = recentre | clear_request;
+    assign clear_left      = late_start ? CLEAR_REST : clear_count;
+    assign clear_running   = |clear_left;
+    assign histogram_clear = recentre_due | clear_request | clear_running;
+    assign counts_stale    = late_start;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            clear_count <= 3'd0;
+        end else if (early_start) begin
+            clear_count <= CLEAR_REST;
+        end else if (clear_running) begin
+            clear_count <= clear_left - 3'd1;
+        end
+    end
+
+    // Event enable of the set formed in a cycle, completed in the next
+    logic enable_base;
+    logic enable_needs_margin;
+
+    always_ff @(posedge clk) begin
+        enable_base         <= manual ? manual_applied : locked & lock_terms;
+        enable_needs_margin <= ~manual;
+    end
 
     // ------------------------------------------------------------------------
     // Decay timer
@@ -528,10 +768,12 @@ module level_tracker #(
     // ------------------------------------------------------------------------
 
     // The span test takes three cycles, so every tick acts three cycles after
-    // the timer raises it. Freeze, manual mode and the state are checked when
-    // it acts.
+    // the timer raises it. Its hits, levels, bins and mode are those of the
+    // cycle in which the timer raises it. Freeze, manual mode and a running
+    // clear are checked when it acts.
 
-    // R1: interval end
+    // R1: interval end, with the bins and the floor of this cycle registered
+    // as occupied flags in the histograms
     logic tick_captured;
     logic captured_wanted;
     logic captured_from_above;
@@ -556,20 +798,21 @@ module level_tracker #(
         captured_from_above <= below_starved;
     end
 
-    // R2: centres of the lowest and highest occupied bins
+    // R2: two groups of occupied bins, and the centres of the lowest and
+    // highest
     logic                   tick_centred;
     logic                   centred_wanted;
     logic [INDEX_WIDTH-1:0] lowest_bin;
     logic [INDEX_WIDTH-1:0] highest_bin;
-    logic                   span_occupied;
+    logic                   span_split;
     logic [11:0]            lowest_centre;
     logic [11:0]            highest_centre;
     logic [11:0]            span_low;
     logic [11:0]            span_high;
 
-    assign lowest_bin    = captured_from_above ? above_span_lowest   : below_span_lowest;
-    assign highest_bin   = captured_from_above ? above_span_highest  : below_span_highest;
-    assign span_occupied = captured_from_above ? above_span_occupied : below_span_occupied;
+    assign lowest_bin  = captured_from_above ? above_span_lowest  : below_span_lowest;
+    assign highest_bin = captured_from_above ? above_span_highest : below_span_highest;
+    assign span_split  = captured_from_above ? above_span_split   : below_span_split;
 
     bin_centre #(
         .INDEX_WIDTH (INDEX_WIDTH)
@@ -598,14 +841,13 @@ module level_tracker #(
     end
 
     always_ff @(posedge clk) begin
-        centred_wanted <= captured_wanted & span_occupied;
+        centred_wanted <= captured_wanted & span_split;
         span_low       <= lowest_centre;
         span_high      <= highest_centre;
     end
 
     // R3: minimum swing and new mid
-    logic        tick_decided;
-    logic        recentre_ready;
+    logic        recentre_armed;
     logic [11:0] recentre_mid;
     logic [12:0] span_sum;
 
@@ -613,33 +855,52 @@ module level_tracker #(
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            tick_decided <= 1'b0;
+            tick_decided   <= 1'b0;
+            recentre_armed <= 1'b0;
         end else begin
-            tick_decided <= tick_centred;
+            tick_decided   <= tick_centred;
+            recentre_armed <= tick_centred & centred_wanted & ((span_high - span_low) >= min_swing);
         end
     end
 
     always_ff @(posedge clk) begin
-        recentre_ready <= centred_wanted & ((span_high - span_low) >= min_swing);
-        recentre_mid   <= 12'(span_sum >> 1);
+        recentre_mid <= 12'(span_sum >> 1);
     end
 
-    // Tick action
-    logic decay_halving;
-
-    assign recentre        = tick_decided & recentre_ready & ~freeze & ~manual & ~recentring;
-    assign decay_halving   = tick_decided & ~recentre;
+    // Tick action. A re-centring also clears, so the clear and the halving
+    // take the tick's candidate directly and leave out the running clear
+    // that it checks.
+    assign recentre_due    = recentre_armed & ~freeze & ~manual;
+    assign recentre        = recentre_due & ~clear_running;
     assign histogram_halve = ~freeze
                            & ~histogram_clear
-                           & (above_near_full | below_near_full | decay_halving);
+                           & (above_near_full | below_near_full | tick_decided);
 
+    // ------------------------------------------------------------------------
     // Starting mid
-    logic        start_clk;
-    logic [11:0] starting_mid;
+    // ------------------------------------------------------------------------
+
+    // A re-centring loads its mean at its edge. A clear in automatic mode, a
+    // loss of lock and a sorting load the mid in use of their cycle, which
+    // the threshold set's stage 2 adds up in the next cycle. The load is
+    // taken there, and stage 1 takes the sum in that cycle in place of the
+    // starting mid.
+    logic start_clk;
+    logic early_load;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            early_load <= 1'b0;
+        end else begin
+            early_load <= clear_request & ~manual & ~recentre;
+        end
+    end
+
+    assign mid_pending = early_load | late_start;
 
     clock_gate u_start_gate (
         .clk         (clk),
-        .enable      (recentre),
+        .enable      (recentre | mid_pending),
         .test_enable (test_enable),
         .reset       (reset),
         .gated_clk   (start_clk)
@@ -648,13 +909,21 @@ module level_tracker #(
     always_ff @(posedge start_clk) begin
         if (!reset_n) begin
             starting_mid <= RESET_MID;
-        end else begin
+        end else if (recentre) begin
             starting_mid <= recentre_mid;
+        end else begin
+            starting_mid <= mid_sum;
         end
     end
 
+    // ------------------------------------------------------------------------
     // Halving count
-    logic halving_clk;
+    // ------------------------------------------------------------------------
+
+    // The count is shown as 0 in the cycle after a late clear start, whose
+    // first edge it did not take
+    logic        halving_clk;
+    logic [15:0] halvings;
 
     clock_gate u_halving_gate (
         .clk         (clk),
@@ -666,11 +935,13 @@ module level_tracker #(
 
     always_ff @(posedge halving_clk) begin
         if (!reset_n || histogram_clear) begin
-            halving_count <= '0;
+            halvings <= '0;
         end else begin
-            halving_count <= halving_count + 16'd1;
+            halvings <= halvings + 16'd1;
         end
     end
+
+    assign halving_count = counts_stale ? 16'd0 : halvings;
 
     // ------------------------------------------------------------------------
     // Threshold set (stages 1 to 5)
@@ -718,58 +989,8 @@ module level_tracker #(
         .value       (bound_hysteresis)
     );
 
-    // Offsets above the base, (S * fraction) >> 8
-    //
-    // Each product takes its fraction two bits at a time, as 0, 1, 2 or 3
-    // times the swing, and the three products share the triple.
-    function automatic logic [13:0] swing_multiple(input logic [1:0]  digit,
-                                                   input logic [11:0] value,
-                                                   input logic [13:0] triple);
-        case (digit)
-            2'd0:    return 14'd0;
-            2'd1:    return {2'b00, value};
-            2'd2:    return {1'b0, value, 1'b0};
-            default: return triple;
-        endcase
-    endfunction
-
-    function automatic logic [11:0] fraction_of(input logic [11:0] value,
-                                                input logic [13:0] triple,
-                                                input logic [7:0]  fraction);
-        return 12'(({6'd0, swing_multiple(fraction[1:0], value, triple)}
-                  + {4'd0, swing_multiple(fraction[3:2], value, triple), 2'd0}
-                  + {2'd0, swing_multiple(fraction[5:4], value, triple), 4'd0}
-                  + {swing_multiple(fraction[7:6], value, triple), 6'd0}) >> 8);
-    endfunction
-
-    logic        levels_valid;
-    logic [11:0] swing;
-    logic [13:0] swing_triple;
-    logic [11:0] low_product;
-    logic [11:0] mid_product;
-    logic [11:0] high_product;
-
-    assign levels_valid = top_valid & base_valid;
-    assign swing        = levels_valid ? level_swing : 12'd0;
-    assign swing_triple = {2'b00, swing} + {1'b0, swing, 1'b0};
-    assign low_product  = fraction_of(swing, swing_triple, fraction_low);
-    assign mid_product  = fraction_of(swing, swing_triple, fraction_mid);
-    assign high_product = fraction_of(swing, swing_triple, fraction_high);
-
-    // Margins: low - B = low_product and T - high = S - high_product must
-    // exceed half a bin, 2^(s-1) or 0 at s = 0, plus their hysteresis. The
-    // limits are formed beside the products.
-    logic [15:0]        half_bin;
-    logic [15:0]        low_limit;
-    logic signed [16:0] high_room;
-
-    assign half_bin      = 16'(17'd1 << window_shift >> 1);
-    assign low_limit     = half_bin + {8'd0, hysteresis_low};
-    assign high_room     = signed'({5'd0, swing}) - signed'({1'b0, half_bin}) - signed'({9'd0, hysteresis_high});
-    assign margins_clear = ({4'd0, low_product} > low_limit) && (high_room > signed'({5'd0, high_product}));
-
     // Stage 1: base and offsets, manual values above a base of 0, and the
-    // starting mid until both levels are valid
+    // starting mid with no offsets until both levels are valid
     logic [11:0] offset_base;
     logic [11:0] low_offset;
     logic [11:0] mid_offset;
@@ -782,17 +1003,24 @@ module level_tracker #(
             low_offset  <= manual_low;
             mid_offset  <= manual_mid;
             high_offset <= manual_high;
-        end else begin
-            offset_base <= levels_valid ? base_level : starting_mid;
+        end else if (levels_valid) begin
+            offset_base <= base_filtered;
             low_offset  <= low_product;
             mid_offset  <= mid_product;
             high_offset <= high_product;
+        end else begin
+            offset_base <= mid_pending ? mid_sum : starting_mid;
+            low_offset  <= 12'd0;
+            mid_offset  <= 12'd0;
+            high_offset <= 12'd0;
         end
     end
 
-    always_ff @(posedge clk) begin
-        offset_enable <= events_enabled;
-    end
+    assign offset_enable = enable_base & (~enable_needs_margin | margin_met);
+
+    // STATUS shows the enable of the set formed in the cycle of its read,
+    // which is complete here one cycle later
+    assign events_enabled = offset_enable;
 
     // Stage 2: thresholds
     logic [11:0] formed_low;
@@ -800,9 +1028,11 @@ module level_tracker #(
     logic [11:0] formed_high;
     logic        formed_enable;
 
+    assign mid_sum = offset_base + mid_offset;
+
     always_ff @(posedge clk) begin
         formed_low    <= offset_base + low_offset;
-        formed_mid    <= offset_base + mid_offset;
+        formed_mid    <= mid_sum;
         formed_high   <= offset_base + high_offset;
         formed_enable <= offset_enable;
     end

@@ -23,7 +23,7 @@ module tile_registers #(
     // Control and commands
     output logic        manual,
     output logic        freeze,
-    output logic        command_clear,
+    output logic        clear_request,
     output logic        manual_applied,
     output logic        command_apply,
 
@@ -61,6 +61,7 @@ module tile_registers #(
     input  logic        top_valid,
     input  logic        base_valid,
     input  logic        events_enabled,
+    input  logic        counts_stale,
     input  logic [1:0]  lock_state,
     input  logic [11:0] top_level,
     input  logic [11:0] base_level,
@@ -139,12 +140,23 @@ module tile_registers #(
     logic        request_write;
     logic [7:0]  request_address;
     logic [23:0] request_data;
+    logic        request_clear;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             request <= 1'b0;
         end else begin
             request <= cfg_req;
+        end
+    end
+
+    // A clear, by COMMAND.clear or by a write to WINDOW, is decoded at the
+    // port, because it reaches every bin of both histograms in its cycle
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            request_clear <= 1'b0;
+        end else begin
+            request_clear <= cfg_req & cfg_we & ((cfg_addr == COMMAND && cfg_wdata[0]) || cfg_addr == WINDOW);
         end
     end
 
@@ -198,7 +210,7 @@ module tile_registers #(
     // Commands
     logic apply;
 
-    assign command_clear = write_command & request_data[0];
+    assign clear_request = request_clear;
     assign apply         = write_command & request_data[1];
     assign command_apply = apply;
 
@@ -499,6 +511,7 @@ module tile_registers #(
     logic        read_pending;
     logic        read_above;
     logic        read_below;
+    logic        read_status;
     logic [31:0] read_data;
 
     assign read_bin     = request_address[5:0];
@@ -507,7 +520,7 @@ module tile_registers #(
     always_comb begin
         case (request_address)
             CONTROL:        register_data = {30'd0, freeze, manual};
-            STATUS:         register_data = {26'd0, lock_state, manual_applied, events_enabled,
+            STATUS:         register_data = {26'd0, lock_state, manual_applied, 1'b0,
                                              base_valid, top_valid};
             WINDOW:         register_data = {12'd0, window_shift, 4'd0, window_offset};
             MIN_COUNT:      register_data = {16'd0, min_count};
@@ -535,7 +548,9 @@ module tile_registers #(
         endcase
     end
 
-    // Bins carry the halving count in the upper half
+    // Bins carry the halving count in the upper half. The counts of the
+    // cycle after a loss of lock or a sorting read as empty, because the
+    // histograms take that clear from its second edge.
     always_comb begin
         above_bin_read = request_address[7:6] == 2'b01 && bin_in_range;
         below_bin_read = request_address[7:6] == 2'b10 && bin_in_range;
@@ -557,9 +572,10 @@ module tile_registers #(
     end
 
     always_ff @(posedge clk) begin
-        read_above <= above_bin_read;
-        read_below <= below_bin_read;
-        read_data  <= stage_data;
+        read_above  <= above_bin_read & ~counts_stale;
+        read_below  <= below_bin_read & ~counts_stale;
+        read_status <= request_address == STATUS;
+        read_data   <= stage_data;
     end
 
     // ------------------------------------------------------------------------
@@ -574,11 +590,14 @@ module tile_registers #(
         end
     end
 
+    // The event enable of the set formed in the cycle of stage 1 ends late in
+    // that cycle, so it joins a STATUS read here, from the tracker's register
     always_ff @(posedge clk) begin
         if (!reset_n || !read_pending) begin
             cfg_rdata <= 32'd0;
         end else begin
             cfg_rdata <= read_data
+                       | {29'd0, read_status & events_enabled, 2'd0}
                        | {16'd0, read_above ? above_read_count : 16'd0}
                        | {16'd0, read_below ? below_read_count : 16'd0};
         end

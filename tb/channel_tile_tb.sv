@@ -277,6 +277,13 @@ module channel_tile_tb;
   int auto_after_base   = -1;
   int auto_after_top    = -1;
   bit auto_forget       = 0;
+
+  // Expected levels, by the cycle from which a set formed with both valid
+  // takes them
+  int levels_from  [$];
+  int levels_base  [$];
+  int levels_top   [$];
+  bit levels_known [$];
   int auto_recentre_mid = -1;
   int start_mid_of [int];
   int start_mid_now     = 2048;
@@ -876,6 +883,7 @@ module channel_tile_tb;
   // Set used for an input cycle, formed four cycles before it
   function automatic bit automatic_set(int input_cycle, output threshold_set_t thresholds);
     int formed;
+    int level;
     int status;
     int fraction;
     int hysteresis;
@@ -892,11 +900,12 @@ module channel_tile_tb;
     thresholds.hysteresis_mid  = (hysteresis >> 8) & 'hFF;
     thresholds.hysteresis_high = (hysteresis >> 16) & 'hFF;
     if ((status & 3) == 3) begin
-      if (!auto_levels_known)
+      level = levels_index(formed);
+      if (!levels_known[level])
         return 0;
-      thresholds.low  = fraction_of(auto_base, auto_top, fraction & 'hFF);
-      thresholds.mid  = fraction_of(auto_base, auto_top, (fraction >> 8) & 'hFF);
-      thresholds.high = fraction_of(auto_base, auto_top, (fraction >> 16) & 'hFF);
+      thresholds.low  = fraction_of(levels_base[level], levels_top[level], fraction & 'hFF);
+      thresholds.mid  = fraction_of(levels_base[level], levels_top[level], (fraction >> 8) & 'hFF);
+      thresholds.high = fraction_of(levels_base[level], levels_top[level], (fraction >> 16) & 'hFF);
     end
     else begin
       if (start_mid_of[formed] < 0)
@@ -930,14 +939,32 @@ module channel_tile_tb;
     return -1;
   endfunction
 
-  // Levels that form after the first clear or re-centring of a case
-  function automatic void next_levels();
-    if (auto_after_base >= 0) begin
-      auto_base = auto_after_base;
-      auto_top  = auto_after_top;
-    end
-    if (auto_forget)
-      auto_levels_known = 0;
+  function automatic int levels_index(int when);
+    int found;
+    found = 0;
+    foreach (levels_from[item])
+      if (levels_from[item] <= when)
+        found = item;
+    return found;
+  endfunction
+
+  function automatic void expect_levels(int from, int base, int top, bit known);
+    levels_from.push_back(from);
+    levels_base.push_back(base);
+    levels_top.push_back(top);
+    levels_known.push_back(known);
+    auto_base         = base;
+    auto_top          = top;
+    auto_levels_known = known;
+  endfunction
+
+  // Levels that form after the first clear or re-centring of a case, from
+  // the first cycle whose trace shows it
+  function automatic void next_levels(int when);
+    if (auto_after_base >= 0)
+      expect_levels(when, auto_after_base, auto_after_top, 1);
+    else if (auto_forget)
+      expect_levels(when, 0, 0, 0);
   endfunction
 
   // A traced STATUS, checked against the rules that hold in every cycle. The
@@ -976,7 +1003,7 @@ module channel_tile_tb;
     if (state == STATE_RECENTRING) begin
       if (last_status_cycle < 0 || state_in(last_status_cycle) != STATE_RECENTRING) begin
         start_mid_now = auto_recentre_mid;
-        next_levels();
+        next_levels(when);
       end
     end
     else if (last_status_cycle >= 0 && (status_seen[last_status_cycle] & 3) == 3 &&
@@ -987,7 +1014,7 @@ module channel_tile_tb;
       fraction = fraction_in(previous);
       start_mid_now = (auto_levels_known && previous == when - 1) ?
                       fraction_of(auto_base, auto_top, (fraction >> 8) & 'hFF) : -1;
-      next_levels();
+      next_levels(when);
     end
     else if (last_status_cycle >= 0 && last_status_cycle < when - 1 && (status & 3) != 3 &&
              (status & 'h33) != (status_seen[last_status_cycle] & 'h33))
@@ -2132,18 +2159,27 @@ module channel_tile_tb;
   endtask
 
   // Reads of the filling bin, a partner bin and HALVINGS in every cycle across a halving
-  task automatic halving_watched(int full_address, int partner_address);
-    int id;
+  // The level of the filling bin holds across the halving, since the mode
+  // compare sees bit 15
+  task automatic halving_watched(int full_address, int partner_address, int level_address,
+                                 int level);
+    int ids [200];
     int data;
     while (stimulus.size() > 10 * 130)
       tick(10);
-    for (int item = 0; item < 150; item++)
-      case (item % 3)
-        0:       reg_issue(0, full_address, 0, id);
-        1:       reg_issue(0, partner_address, 0, id);
-        default: reg_issue(0, ADDR_HALVINGS, 0, id);
+    for (int item = 0; item < 200; item++)
+      case (item % 4)
+        0:       reg_issue(0, full_address, 0, ids[item]);
+        1:       reg_issue(0, partner_address, 0, ids[item]);
+        2:       reg_issue(0, level_address, 0, ids[item]);
+        default: reg_issue(0, ADDR_HALVINGS, 0, ids[item]);
       endcase
-    reg_wait(id, data);
+    for (int item = 0; item < 200; item++) begin
+      reg_wait(ids[item], data);
+      if (item % 4 == 2 && (data & 'hFFF) != level)
+        fail($sformatf("level of the filling bin reads %0d in cycle %0d across a halving, expected %0d",
+                       data & 'hFFF, request_cycle[ids[item]] + 1, level));
+    end
     wait_drained();
   endtask
 
@@ -2169,6 +2205,10 @@ module channel_tile_tb;
     histogram_exact = 1;
     repeat (3000)
       void'(push(random_range(0, 4095)));
+
+    // Every lane into every below bin once
+    for (int bin = 0; bin < BINS; bin++)
+      void'(push(1000 + 32 * bin + 16, LANES));
     tick(100);
 
     // Reads under updates, some in consecutive cycles
@@ -2219,6 +2259,10 @@ module channel_tile_tb;
         reg_issue(0, (item % 2) ? ADDR_ABOVE_BIN : ADDR_ABOVE_BIN + 20, 0, ids[item]);
     for (int item = 0; item < 12; item++)
       reg_wait(ids[item], data);
+
+    // Every lane into every above bin once
+    for (int bin = 0; bin < BINS; bin++)
+      void'(push(2900 + 4 * bin + 1, LANES));
     wait_drained();
     read_all_bins();
 
@@ -2244,7 +2288,8 @@ module channel_tile_tb;
     end
     void'(push(2872, 100));
     void'(push(3000, 10 * 3300));
-    halving_watched(ADDR_ABOVE_BIN + bin_of(3000, 1784, 7), ADDR_BELOW_BIN + bin_of(900, 1784, 7));
+    halving_watched(ADDR_ABOVE_BIN + bin_of(3000, 1784, 7), ADDR_BELOW_BIN + bin_of(900, 1784, 7),
+                    ADDR_TOP_LEVEL, centre_of(bin_of(3000, 1784, 7), 1784, 7));
     expect_register(ADDR_HALVINGS, 'hFFFFFFFF, 1, "one halving near full");
     reg_read(ADDR_ABOVE_BIN + bin_of(3000, 1784, 7), data);
     if (((data >> 16) & 'hFFFF) != 1)
@@ -2262,7 +2307,8 @@ module channel_tile_tb;
     reg_write(ADDR_COMMAND, COMMAND_CLEAR);
     void'(push(3000, 10 * 20));
     void'(push(1728, 10 * 3300));
-    halving_watched(ADDR_BELOW_BIN + bin_of(1728, 0, 7), ADDR_ABOVE_BIN + bin_of(3000, 0, 7));
+    halving_watched(ADDR_BELOW_BIN + bin_of(1728, 0, 7), ADDR_ABOVE_BIN + bin_of(3000, 0, 7),
+                    ADDR_BASE_LEVEL, centre_of(bin_of(1728, 0, 7), 0, 7));
     expect_register(ADDR_HALVINGS, 'hFFFFFFFF, 1, "one halving near full below mid");
     reg_write(ADDR_CONTROL, 3);
     tick(4);
@@ -2310,9 +2356,11 @@ module channel_tile_tb;
     model_exact       = 0;
     status_watch      = 1;
     auto_exact        = 1;
-    auto_levels_known = base_level >= 0;
-    auto_base         = base_level;
-    auto_top          = top_level;
+    levels_from.delete();
+    levels_base.delete();
+    levels_top.delete();
+    levels_known.delete();
+    expect_levels(-1000000, base_level, top_level, base_level >= 0);
     auto_after_base   = -1;
     auto_after_top    = -1;
     auto_forget       = 0;
@@ -2498,13 +2546,14 @@ module channel_tile_tb;
     reg_wait(id, data);
     clear_cycle = request_cycle[id];
     expect_lock(clear_cycle + CLEAR_EDGES + 2, 1, 100, "LOCK_WINDOW 0", locked);
-    wait_drained();
 
-    // One cycle without the top loses the lock of a window of one cycle
-    void'(push_halves(1000, 3000, 20));
-    gap = stimulus_index() / LANES;
-    void'(push(1000, LANES));
-    void'(push_halves(1000, 3000, 100));
+    // One cycle without the top loses the lock of a window of one cycle. The
+    // line goes on without a break, since any idle cycle would lose it too.
+    gap = cycle + 20;
+    if (stimulus_index() < LANES * (gap + 100))
+      fail("bench: the line ends before the quiet cycle has been judged");
+    for (int lane = 5; lane < LANES; lane++)
+      replace_code(LANES * gap + lane, 1000);
     wait_status(gap, STATUS_STATE, STATE_HOLDING << 4, 60, hold);
     if (first_status(gap, hold, STATUS_EVENTS_ENABLED, 0) != gap + QUIET_DELAY ||
         hold != gap + QUIET_DELAY + 1)
@@ -2570,6 +2619,24 @@ module channel_tile_tb;
       fail($sformatf("margin restored by the apply of cycle %0d: locked in cycle %0d, expected %0d",
                      apply_cycle, locked, apply_cycle + 34));
     wait_drained();
+
+    // A top that moves up one bin while its old bin still gets a hit in every
+    // window keeps the lock. The new mode's centre lies exactly one bin from
+    // the filtered level, which then walks up and reaches it exactly (T10).
+    // The levels walk, so the sets are not predicted.
+    expect_levels(cycle + 1, 0, 0, 0);
+    void'(push_halves(1000, 2900, 150));
+    index = stimulus_index();
+    for (int period = 0; period < 60; period++) begin
+      void'(push_halves(1000, 2900, 1));
+      void'(push_halves(1000, 3000, 7));
+    end
+    wait_status(index / LANES - 100, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
+    wait_drained();
+    if (first_state(index / LANES, cycle - 2, STATE_HOLDING) >= 0)
+      fail($sformatf("top moving up one bin: lock lost, states %s", state_sequence(index / LANES, cycle - 2)));
+    expect_register(ADDR_TOP_LEVEL, 'hFFF, 3008, "top level reached from the bin below");
+    check_plausible(index, LANES * (cycle - LATENCY - 4), 1);
     check_events_enabled(1, cycle - LATENCY, "track_lock");
 
     // R3-1: PRBS at 1000 and 1400 from reset. Mid re-centres and the levels
@@ -2988,6 +3055,22 @@ module channel_tile_tb;
       check_events_enabled(start_cycle, cycle - LATENCY, "above the starting mid");
     end
 
+    // Two levels below the starting mid, each in a single bin with its edges'
+    // midpoints alone in a third: three groups with empty bins between them,
+    // so mid re-centres to 960 and the levels 320 and 1600 lock
+    start_automatic(320, 320, 1600);
+    auto_recentre_mid = 960;
+    reg_write(ADDR_DECAY, DECAY);
+    first = push_nrz(LANES * 700, 320, 1280, 2, 1, PATTERN_PRBS);
+    wait_status(first / LANES, STATUS_STATE, STATE_RECENTRING << 4, 2 * DECAY + 20, settled);
+    wait_status(first / LANES, STATUS_STATE, STATE_LOCKED << 4, 2 * DECAY + 200, locked);
+    wait_drained();
+    read_tracker(top, base, low, mid, high);
+    if (base != 320 || top != 1600 || mid != 960)
+      fail($sformatf("isolated levels: levels %0d and %0d, mid %0d", base, top, mid));
+    if (locked > 0)
+      check_plausible(LANES * (locked + SET_DELAY + 4), LANES * (cycle - LATENCY - 4), 1);
+
     // R3-2: levels 1000 and 3008, then the base steps to 2050 with strays
     // that never build a level. Events go off within a lock window, mid
     // re-centres and the new levels lock.
@@ -3033,14 +3116,15 @@ module channel_tile_tb;
     check_events_enabled(1, cycle - LATENCY, "R3-4");
 
     // Idle line at the base: lock is lost, the histograms are cleared, only
-    // the base forms again and mid stays. Runts on it are caught in manual
-    // mode only.
+    // the base forms again and mid stays. The idle level's noise of 50 codes
+    // rms occupies bins 6 to 8, which span MIN_SWING but form one group (T3).
+    // Runts on it are caught in manual mode only.
     start_automatic(960, 960, 3008);
     reg_write(ADDR_DECAY, DECAY);
     first = push_nrz(LANES * 500, 960, 2040, 4, 1, PATTERN_PRBS);
     wait_drained();
     idle = cycle + 1;
-    void'(push_noisy(960, 4, LANES * 3 * DECAY));
+    void'(push_nrz(LANES * 3 * DECAY, 960, 0, 50, 4, PATTERN_LEVEL));
     wait_drained();
     hold = first_quiet(idle - 40, 7, 23, 0, 7, 1984, 32) + 1;
     if (first_state(idle - 40, cycle, STATE_HOLDING) != hold)
