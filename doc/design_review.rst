@@ -173,8 +173,7 @@ travels with the thresholds. A second review of those rules, on the
 specification alone, found the faults below. They were fixed by restating the
 tracker as a lock state machine, and each model test failed on the reference
 model before the fix, except those of R3-5. The bench runs in the last column
-are planned for the testbenches and have not been written yet, so only the
-model tests cover these rules today.
+drive the case through the tile's RTL and are part of ``make test``.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +207,7 @@ model tests cover these rules today.
      - serious
      - A histogram is also starved when it gives no level at the tick.
      - ``test_r3_2_stray_hits_without_a_level_still_recentre``
-     - ``top:track_step``
+     - ``tile:recentre``
    * - R3-3
      - A base at the starting mid (2050) idles, then a PRBS to 3008 starts:
        the top level walks up from the old bin, and events are enabled at a
@@ -229,7 +228,7 @@ model tests cover these rules today.
      - A bin is occupied at 1/16 of the mode and at least ``MIN_COUNT``. The
        planned local-peak test was not needed.
      - ``test_r3_4_level_held_a_tenth_of_the_time_recentres``
-     - ``top:track_step``
+     - ``tile:recentre``
    * - R3-5
      - The specification did not state from which input cycle the event
        enable of an apply or of new levels acts, so a few samples could be
@@ -251,7 +250,7 @@ cycle through the specification. The findings below changed sections 4.1 to
 4.3 and 6.2 of the specification, the interface definition and the reference
 model. Each model test failed on the model before the change unless the table
 says otherwise, and the figures of the failing cases are the old model's. The
-bench runs are planned, as in section 3.
+bench runs are those of section 3.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +274,7 @@ bench runs are planned, as in section 3.
        level-valid flags and loads the starting mid with the mid in use.
      - ``test_t1_base_into_next_bin_loses_lock_and_relocks``,
        ``test_t1_slow_drift_marks_no_runt``
-     - ``top:track_step``
+     - ``tile:track_step``
    * - T2
      - A level split by an old mid leaves a tail bin as its mode. An idle
        base at 2050 splits at the starting mid 2048, and after a PRBS to 3008
@@ -305,7 +304,8 @@ bench runs are planned, as in section 3.
        back to 1984 and lock follows 110 cycles later.
      - ``test_t3_noisy_idle_on_the_base_keeps_mid``,
        ``test_t3_idle_at_a_third_level_locks_again_after_sorting``
-     - ``top:track_step``
+     - ``tile:recentre`` for the noisy idle base. The idle line at a third
+       level has no bench case.
    * - T4
      - The event enable lagged its thresholds by one cycle. An apply in cycle
        m that breaks the margin condition marks a runt_low at input cycle
@@ -328,7 +328,7 @@ bench runs are planned, as in section 3.
        interface definition 2.3).
      - ``test_t5_sets_from_before_a_short_reset_are_not_used_after_it``
        (passes on the old model, which already reset the pipeline)
-     - ``tile:track_lock``
+     - ``tile:reset``
    * - T6
      - A write to ``WINDOW`` left counts binned with the old window. With
        levels 2047 and 2433 and the window moved to offset 1856 at shift 5,
@@ -339,7 +339,8 @@ bench runs are planned, as in section 3.
        carry hits binned with the old window.
      - ``test_t6_window_write_clears_counts_of_the_old_window``,
        ``test_t6_window_write_marks_no_false_runt``
-     - ``tile:track_lock``
+     - ``tile:histogram`` checks the bins after each ``WINDOW`` write
+       against its own count. The case's false runts have no bench case.
    * - T7
      - A clear returned to a starting mid that may no longer lie between the
        levels. With levels found at 400 and 1400 and the starting mid at
@@ -349,7 +350,7 @@ bench runs are planned, as in section 3.
      - A clear in automatic mode loads the starting mid with the mid in use.
      - ``test_t7_clear_keeps_the_mid_in_use``,
        ``test_t7_clear_after_the_levels_moved_locks_again``
-     - ``top:track_step``
+     - ``tile:track_lock``
    * - T8
      - The 11 runts stated after the DR2 step could not be recomputed, since
        the pattern and noise were not given. Without noise the step marks
@@ -396,7 +397,7 @@ bench runs are planned, as in section 3.
        ``test_t11_short_reset_leaves_no_mode_from_before_it``,
        ``test_t11_clear_during_recentring_restarts_its_clears``,
        ``test_register_reset_values_and_masks``
-     - ``tile:track_lock``
+     - ``tile:recentre``
    * - T12
      - With the DR5 window (levels 2047 and 2433, shift 5) the smallest runt
        that is marked depends on the offset, from 35 to 64 codes.

@@ -450,7 +450,7 @@ gives no level in the cycle of the tick. At a tick in automatic mode, outside a
 clear, if exactly one histogram is starved, the other histogram's occupied bins
 are examined. A bin is occupied when its count is at least ``MIN_COUNT`` and at
 least 1/16 of that histogram's mode count as the tracker sees it in the cycle
-of the tick. Mid is re-centred when both of the following hold:
+of the tick (16 times its count reaches the mode count). Mid is re-centred when both of the following hold:
 
 * the occupied bins form at least two groups, with at least one bin that is
   not occupied between two of them;
@@ -651,7 +651,10 @@ flag falls after the host drops ``reg_req``, and the acknowledge flag falls
 after the ``clk`` side sees the request flag low.
 
 The ``clk`` side takes no request while the ``clk`` domain is in reset, nor for
-64 cycles after it, so a request then waits with no acknowledge. The settling
+64 cycles after it, so a request then waits with no acknowledge. A request that
+waited through a ``clk`` reset reaches the tiles' register bus in cycle
+n\ :sub:`0` + 65, where n\ :sub:`0` is the tiles' first cycle out of reset
+(section 6.1), whatever the phase of ``reg_clk``. The settling
 time keeps a reset that falls while an acknowledge is crossing from serving the
 still-raised request again while the ``reg_clk`` side captures its read data.
 The ``clk`` side raises its acknowledge flag only if the request flag is still

@@ -238,7 +238,7 @@ class LevelTracker:
 
     @staticmethod
     def recentred_mid(counts, mode_count, settings):
-        floor = max(settings.min_count, mode_count >> 4)
+        floor = max(settings.min_count, (mode_count + 15) >> 4)
         occupied = [index for index, count in enumerate(counts) if count >= floor]
         if not occupied:
             return None

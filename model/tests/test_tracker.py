@@ -638,6 +638,23 @@ def test_r3_4_level_held_a_tenth_of_the_time_recentres():
     assert types_from(driver, locked) == {RISE_EDGE, FALL_EDGE}
 
 
+def test_occupied_floor_is_a_sixteenth_of_the_mode_rounded_up():
+    registers = dict(TILE_RESET)
+    registers[TileAddress.MIN_COUNT] = 4
+    settings = Settings(registers)
+    counts = [0] * 24
+    counts[4] = 1000
+
+    # 62 hits are under a sixteenth of 1000, so the far bin stays empty
+    counts[12] = 62
+    assert LevelTracker.recentred_mid(counts, 1000, settings) is None
+
+    counts[12] = 63
+    expected = (bin_centre(4, settings.offset, settings.shift)
+                + bin_centre(12, settings.offset, settings.shift)) >> 1
+    assert LevelTracker.recentred_mid(counts, 1000, settings) == expected
+
+
 def test_recentring_clears_until_the_new_mid_reaches_the_bins():
     driver = TileDriver()
     driver.write(TileAddress.DECAY, RECENTRE_DECAY)
