@@ -2468,8 +2468,48 @@ module channel_tile_tb;
   // Run: track_lock
   // ==========================================================================
 
+  // Five base samples, the first ones at 1000 in bin 7 and the rest at 1152,
+  // the foot of bin 9 and still under low - hysteresis_low at levels of 960
+  // and 3008, then five top samples
+  function automatic int push_split_base(int samples_low, int cycles);
+    int first;
+    int index;
+    first = stimulus_index();
+    repeat (cycles) begin
+      void'(push(1000, samples_low));
+      void'(push(1152, 5 - samples_low));
+      index = push(3000, 5);
+      mark_edge(index, index, TYPE_RISE);
+      mark_edge(index + 5, index + 5, TYPE_FALL);
+    end
+    return first;
+  endfunction
+
+  // First input cycle from a cycle on after which one below bin holds more
+  // hits than another, counted from the last reset
+  function automatic int mode_overtaken(int from, int rising_bin, int falling_bin);
+    int rising;
+    int falling;
+    rising  = 0;
+    falling = 0;
+    for (int input_cycle = reset_high[$]; input_cycle < cycle; input_cycle++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (code_log[LANES * input_cycle + lane] >= 2048)
+          continue;
+        if (bin_of(code_log[LANES * input_cycle + lane], 0, 7) == rising_bin)
+          rising++;
+        if (bin_of(code_log[LANES * input_cycle + lane], 0, 7) == falling_bin)
+          falling++;
+      end
+      if (input_cycle >= from && rising > falling)
+        return input_cycle;
+    end
+    return -1;
+  endfunction
+
   task automatic run_track_lock();
     int first;
+    int flip;
     int index;
     int locked;
     int last_top;
@@ -2682,6 +2722,22 @@ module channel_tile_tb;
     if (runts_between(first / LANES, cycle - LATENCY) != 0)
       fail($sformatf("R3-3: %0d runts", runts_between(first / LANES, cycle - LATENCY)));
     check_events_enabled(first / LANES, cycle - LATENCY, "R3-3");
+
+    // The base mode moves up two bins: the lock condition fails in the first
+    // cycle whose mode is the new bin, before the filter has followed
+    start_automatic(1000, 960, 3008);
+    void'(push_split_base(3, 80));
+    index = push_split_base(1, 50);
+    expect_lock(cycle, 32, 120, "base split over bins 7 and 9", locked);
+    expect_levels(index / LANES, 0, 0, 0);
+    wait_status(index / LANES, STATUS_STATE, STATE_HOLDING << 4, 80, hold);
+    wait_drained();
+    flip = mode_overtaken(index / LANES, bin_of(1152, 0, 7), bin_of(1000, 0, 7));
+    if (first_status(index / LANES, hold, STATUS_EVENTS_ENABLED, 0) != flip + 7 || hold != flip + 8)
+      fail($sformatf("base mode two bins up from input cycle %0d: events off in cycle %0d, holding in cycle %0d, expected %0d and %0d",
+                     flip, first_status(index / LANES, hold, STATUS_EVENTS_ENABLED, 0), hold,
+                     flip + 7, flip + 8));
+    check_events_enabled(index / LANES, cycle - LATENCY, "base mode two bins up");
   endtask
 
   // ==========================================================================
@@ -3355,6 +3411,33 @@ module channel_tile_tb;
     reg_write(ADDR_RUN_LIMIT, 'h0504);
   endtask
 
+  // Lock after a reset from a top of four cycles, whose hits all arrive
+  // before the tracker sees their bin as the mode, so the top's mode bin gets
+  // its first hit only when the top resumes. Returns the lock cycle counted
+  // from the first cycle with rst_n high.
+  task automatic lock_after_reset(bit top_before, output int locked);
+    int id;
+    int release_cycle;
+
+    start_automatic(1000, 960, 3008);
+    if (top_before)
+      void'(push_halves(1000, 3000, 40));
+    else
+      void'(push(1000, LANES * 40));
+    wait_drained();
+
+    start_automatic(1000, 960, 3008);
+    release_cycle = cycle;
+    reg_issue(1, ADDR_MIN_COUNT, 20, id);
+    void'(push_halves(1000, 3000, 4));
+    void'(push(1000, LANES * 6));
+    void'(push_halves(1000, 3000, 60));
+    expect_lock(cycle, 32, 100, top_before ? "lock after a reset in traffic" :
+                "lock after a reset on a line without its top", locked);
+    wait_drained();
+    locked -= release_cycle;
+  endtask
+
   task automatic run_reset();
     int     dr3 [4] = '{3900, 2900, 1200, 200};
     int     ids [24];
@@ -3371,6 +3454,8 @@ module channel_tile_tb;
     int     pulse_cycle;
     int     base_cycle;
     int     low_cycle;
+    int     locked_in_traffic;
+    int     locked_without_top;
 
     start_manual(700, 1024, 2048, 3072, 8);
     write_nondefault();
@@ -3579,6 +3664,14 @@ module channel_tile_tb;
                          pulse_cycle, (item < BINS) ? "below" : "above", item % BINS,
                          request_data[sweep_ids[item]]));
     end
+
+    // The tracker keeps nothing from before a reset, so a line locks in the
+    // same cycle after it whether or not the top was present before it
+    lock_after_reset(1, locked_in_traffic);
+    lock_after_reset(0, locked_without_top);
+    if (locked_in_traffic != locked_without_top)
+      fail($sformatf("lock %0d cycles after a reset in traffic, %0d after one on a line without its top",
+                     locked_in_traffic, locked_without_top));
   endtask
 
   // ==========================================================================

@@ -1734,6 +1734,45 @@ module trigger_top_tb;
       fail($sformatf("%s reads %h after the reset, expected %h", what, data, expected));
   endtask
 
+  // A read of tile 3 with a clk reset of one cycle that starts offset clk
+  // cycles after reg_req rises. Returns 1 when the read was cut and served
+  // again after the reset, 0 when it completed before the reset.
+  task automatic read_across_short_reset(int offset, output bit cut);
+    logic [31:0] data;
+    longint      raised;
+    longint      settled;
+    int          waited;
+
+    tile_write(3, TILE_MANUAL_LOW, 32'h0AB);
+
+    // reg_req rises at the next falling edge of reg_clk, ten clk cycles on
+    @(negedge reg_clk);
+    raised = cycle + 10;
+    fork
+      begin
+        assert_clk_reset_at(raised + offset);
+        release_clk_reset_at(raised + offset + 1);
+      end
+      begin
+        access_timeout = 400;
+        ack_timed      = 1'b0;
+        register_read(tile_address(3, TILE_MANUAL_LOW), data);
+        access_timeout = ACCESS_TIMEOUT;
+        ack_timed      = 1'b1;
+      end
+    join
+
+    waited  = int'((acknowledge_cycle - raised) / 10);
+    settled = reset_release_cycle + accept_delay + BRIDGE_SETTLE;
+    cut     = !(data === 32'h0AB && waited == ACK_DELAY);
+    if (cut && (data !== 32'd1024 || acknowledge_cycle < settled))
+      fail($sformatf("read of tile 3 with a one-cycle clk reset %0d cycles after reg_req: %h acknowledged in reg_clk cycle r + %0d",
+                     offset, data, waited));
+
+    // The next access must not meet the bridge still settling
+    wait_until_cycle(settled);
+  endtask
+
   task automatic test_rst();
     longint      settle;
     logic [31:0] data;
@@ -1742,6 +1781,8 @@ module trigger_top_tb;
     longint      first_accepted;
     longint      records_before;
     int          pattern [4] = '{3900, 2900, 1200, 200};
+    int          completed_at;
+    bit          cut;
 
     watchdog_cycles = 30000;
     start_run();
@@ -1831,6 +1872,25 @@ module trigger_top_tb;
         fail($sformatf("freeze reached tile 4 %0d cycles after the clk reset, within the bridge's 64",
                        settle));
     end
+
+    // One-cycle clk resets swept across a tile read. Whether a reset cuts the
+    // read depends only on when it starts, so once a reset has missed the
+    // read, every later one must miss it too.
+    completed_at = -1;
+    for (int offset = 6; offset < 14; offset++) begin
+      read_across_short_reset(offset, cut);
+      if (cut)
+        $display("one-cycle clk reset %0d cycles after reg_req: read cut", offset);
+      else
+        $display("one-cycle clk reset %0d cycles after reg_req: read completed", offset);
+      if (!cut && completed_at < 0)
+        completed_at = offset;
+      if (cut && completed_at >= 0)
+        fail($sformatf("a one-cycle clk reset %0d cycles after reg_req cut a read that one at %0d did not",
+                       offset, completed_at));
+    end
+    if (completed_at < 0)
+      fail("no one-cycle clk reset in the sweep let the read complete");
 
     // Test mode: a clk reset in traffic acts from the pin, so the record
     // monitor checks the discarded records and the new timestamps without
