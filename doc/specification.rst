@@ -310,9 +310,11 @@ With s the shift of ``WINDOW``, it holds when all of the following hold:
 
 A histogram is *quiet* in cycle c when none of the W edges before cycle c
 brought a hit to its mode bin, where W is ``LOCK_WINDOW``, or 1 when
-``LOCK_WINDOW`` is 0. The hits of input cycle n arrive at edge n + 3 and are
-compared with the mode that the tracker sees in cycle n + 3. They count during
-freeze as well, although the bins do not add them then. Hits in a bin next to
+``LOCK_WINDOW`` is 0. A histogram is not quiet in the first W cycles after a
+reset, since the reset clears the tracker's counters (section 6.1). The hits
+of input cycle n arrive at edge n + 3 and are compared with the mode that the
+tracker sees in cycle n + 3. They count during freeze as well, although the
+bins do not add them then. Hits in a bin next to
 the mode do not count, because a level that moves into the next bin keeps its
 old mode for many halvings while the new bin fills, and lock must be lost then.
 

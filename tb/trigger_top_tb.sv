@@ -1860,7 +1860,7 @@ module trigger_top_tb;
 
     // The bridge's clk side takes no request in the 64 cycles after the clk
     // reset, and its broadcast is registered, so a write raised during the
-    // reset reaches a tile no earlier than 65 cycles after it. The reg_clk
+    // reset reaches a tile exactly 65 cycles after it. The reg_clk
     // phase of the release moves by three clk cycles each time.
     for (int offset = 0; offset < 10; offset += 3) begin
       settle_after_reset(offset, settle);
@@ -1868,9 +1868,9 @@ module trigger_top_tb;
                offset, settle);
       if (offset == 0)
         $display("FIGURE bridge_settle_cycles %0d", settle);
-      if (settle >= 0 && settle < BRIDGE_SETTLE + 1)
-        fail($sformatf("freeze reached tile 4 %0d cycles after the clk reset, within the bridge's 64",
-                       settle));
+      if (settle >= 0 && settle != BRIDGE_SETTLE + 1)
+        fail($sformatf("freeze reached tile 4 %0d cycles after the clk reset, %0d expected",
+                       settle, BRIDGE_SETTLE + 1));
     end
 
     // One-cycle clk resets swept across a tile read. Whether a reset cuts the
