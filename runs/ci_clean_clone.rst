@@ -80,3 +80,16 @@ clone with an empty home folder in 31.2 minutes (1,869 s) on
 ``THREADS=5``, while the top's detailed routing and sign-off shared the
 machine. The commits after f99aba5 change run records, documents, the
 pending list and the generated bump feed points only.
+
+6. Closing pass
+===============
+
+Since the closure pass, ``.ci/run`` starts ``make test`` in the background
+and runs the flow targets with ``make -j3`` beside it. At commit 12f9bd6
+(the tracker revision in the RTL, both benches with the survivor tests) it
+passed from a clean clone with an empty home folder in 21.8 minutes (1,306 s)
+on the default 8 threads, while the closing ``make signoff`` routed the tile
+on 10 threads. The flow's long pole is the tile's timing- and
+routability-driven global placement (9 to 12 minutes), followed by the
+placed tile's views and the top's floorplan, global placement and
+placement, which the floorplan check and the top's early sign-off need.
