@@ -1283,6 +1283,10 @@ module channel_tile_tb;
     bit       match_a;
     bit       match_b;
 
+    // Outputs hold their reset value only from cycle a + 2 of the first reset
+    if (reset_cycle < 0 || cycle <= reset_cycle + 1)
+      return;
+
     slot     = ring(cycle - 3) % 8;
     entry    = pending[slot];
     expected = entry.active && entry.cycle == cycle - 3 && request_taken(entry.cycle);
