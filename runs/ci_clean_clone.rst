@@ -93,3 +93,20 @@ on 10 threads. The flow's long pole is the tile's timing- and
 routability-driven global placement (9 to 12 minutes), followed by the
 placed tile's views and the top's floorplan, global placement and
 placement, which the floorplan check and the top's early sign-off need.
+
+7. Replaced machine
+===================
+
+At commit a8f6fef (the tile bench that judges ``cfg_ack`` from cycle a + 2
+of the first reset), on a machine that had just been replaced and held no
+build, ``.ci/run`` passed from a clean clone with an empty home folder in
+15.2 minutes (909 s) on the default 8 threads, at a lowered priority, while
+the closing ``make signoff`` ran the tile's synthesis, floorplan and
+placement on 10 threads beside it. Its last lines:
+
+.. code-block:: text
+
+   91 passed, 1 xfailed in 19.43s
+   ...
+   0 failed
+   CI: make test exit 0, flow exit 0
