@@ -57,9 +57,105 @@ if {[info exists eco_held_back]} {
     exit
 }
 
+# ----------------------------------------------------------------------------
+# Electrical limits and port buffers
+# ----------------------------------------------------------------------------
+
+# The routed top of run 62 came here with two placement buffers over the
+# slew limit and scan_in[9] wired straight to the first flop of its chain,
+# because the RTL leaves that input unloaded, so buffer_ports gave it no
+# buffer before the chains were stitched. A stage that looked at slack alone
+# passed both on.
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+
+# Clocks and the inputs held by case analysis in both modes, whose trees
+# the clock tree and placement stages build, are left out
+set skipped_ports [list $scan_enable_port]
+if {[info exists test_mode_port]} {
+    lappend skipped_ports $test_mode_port
+}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend skipped_ports [get_full_name $source]
+    }
+}
+
+set unbuffered_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [$bterm getName] in $skipped_ports} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend unbuffered_ports [$bterm getName]
+            break
+        }
+    }
+}
+utl::info FLW 814 "$electrical_before pins over slew or load limits; [llength $unbuffered_ports] inputs wired straight to a cell: $unbuffered_ports"
+add_stage_metric eco_electrical_before $electrical_before
+add_stage_metric eco_unbuffered_ports [llength $unbuffered_ports]
+
+# Drivers over the slew or load limit take the next buffer size up until
+# the extracted wires leave them within it. repair_design estimates the
+# wires afresh, and on the routed top it saw neither violation.
+proc electrical_violators {} {
+    with_output_to_variable report {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+proc upsize_drivers {} {
+    set db [ord::get_db]
+    set sizes {2 3 4f 6f 8 12f 16f}
+    for {set round 0} {$round < [llength $sizes]} {incr round} {
+        set drivers [dict create]
+        foreach pin [electrical_violators] {
+            set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+                }
+            }
+        }
+        if {[dict size $drivers] == 0} {
+            return
+        }
+        set resized 0
+        dict for {name inst} $drivers {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(L|SL|R)$} $master -> drive flavour]} {
+                utl::warn FLW 815 "$name ($master) is over an electrical limit and is no buffer"
+                continue
+            }
+            foreach size $sizes {
+                if {[string trimright $size f] > $drive} {
+                    $inst swapMaster [$db findMaster BUFx${size}_ASAP7_75t_$flavour]
+                    incr resized
+                    break
+                }
+            }
+        }
+        utl::info FLW 816 "electrical round $round: [dict size $drivers] drivers, $resized sized up"
+        if {$resized == 0} {
+            return
+        }
+    }
+}
+
 set setup_before [sta::worst_slack_cmd max]
 set hold_before  [sta::worst_slack_cmd min]
 if {$setup_before >= 0 && $hold_before >= [sta::time_ui_sta $eco_hold_margin]
+    && $electrical_before == 0 && [llength $unbuffered_ports] == 0
     && [llength $eco_reroute_nets] == 0 && ![info exists eco_request]} {
     utl::info FLW 801 "no timing violation on the routed database; nothing to change"
     write_db $out/5_3_eco.odb
@@ -89,8 +185,19 @@ if {[info procs eco_swaps] ne ""} {
 # Edits that move, add or resize cells run inside the incremental global
 # route, and only where a violation or a net to reroute is left
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < [sta::time_ui_sta $eco_hold_margin]
+    || $electrical_before > 0 || [llength $unbuffered_ports] > 0
     || [llength $eco_reroute_nets] > 0 || [info exists eco_request]} {
     global_route -start_incremental
+
+    foreach port $unbuffered_ports {
+        set name [string map {[ _ ] _} $port]
+        insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+            -buffer_name ${name}_eco_buffer -net_name ${name}_eco_buffered
+    }
+    if {$electrical_before > 0} {
+        upsize_drivers
+    }
+
     eco_edits
 } else {
     utl::info FLW 808 "no violation left after the flavour swaps; no further edits"
