@@ -56,10 +56,10 @@ ir-maps:
 # and the garbled case has one bad row and one missing file. Both must fail.
 ir-maps-cases:
 	@mkdir -p $(IR_BUILD)/cases
-	python3 scripts/ir_maps.py --tile $(IR_CASES)/tile --top $(IR_CASES)/top \
+	python3 scripts/ir_maps.py --no-die --tile $(IR_CASES)/tile --top $(IR_CASES)/top \
 	    --out $(IR_BUILD)/cases/within --pictures $(IR_BUILD)/cases/within
 	@for case in over garbled; do \
-	    if python3 scripts/ir_maps.py --tile $(IR_CASES)/tile --top $(IR_CASES)/top_$$case \
+	    if python3 scripts/ir_maps.py --no-die --tile $(IR_CASES)/tile --top $(IR_CASES)/top_$$case \
 	        --out $(IR_BUILD)/cases/$$case --pictures $(IR_BUILD)/cases/$$case \
 	        > $(IR_BUILD)/cases/$$case.log 2>&1; then \
 	        echo "FAIL ir_maps.py passed the $$case case"; exit 1; \
