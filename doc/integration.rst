@@ -26,23 +26,28 @@ interface definition (*Trigger Interface: Ports and Registers*). These notes
 give what the chip needs to place, feed, clock, reset, access and test the
 block.
 
-The block is not signed off. The tile's last whole sign-off run ended in
-SIGNOFF PASS (run 48), and the top's in SIGNOFF FAIL on ``electrical`` and on a
-stale pending row for ``drc`` (run 51). Section 9 lists what is open. Runs are
-numbered as in the run table (*Implementation runs*).
+The tile's whole sign-off runs ended in SIGNOFF PASS (runs 60 and 65), and so
+did the top's (run 66). The top's first sign-off run of the closing build (run
+63) failed ``electrical`` on two slews over 320 ps (348.9 ps and 324.3 ps) and
+on ``scan_in[9]``, which met a flop with no buffer between, and the ECO stage
+mended both (run 64). The project's own checks after runs 65 and 66 passed:
+the floorplan and scan targets (``make check-final``), the scan shift and
+four-state simulations, flat timing and the IR maps. Their figures are given
+in sections 3.3, 4.2 and 7, and section 9 lists what is open or was not
+checked. Runs are numbered as in the run table (*Implementation runs*).
 
 The main figures of the routed block are given in the following table.
 
 =============================== ===============================================
 Figure                          Value
 =============================== ===============================================
-Die                             528.606 um by 198.720 um (run 51)
-Cells of the top's own          8,940 placed, 1,051.4 um² (run 51)
-Cells of each tile              49,443 placed with taps, 5,681.5 um² (run 48)
+Die                             532.062 um by 199.800 um (run 62)
+Cells of the top's own          8,956 placed, 1,057.0 um² (run 64)
+Cells of each tile              51,043 placed, 5,849.0 um² (run 59)
 Power on the workload           77.0 mW at TT, 73.3 mW of it in the tiles
-                                (run 51)
-Setup slack at SS, ``func``     +4.4 ps (``scan_out[7]``, run 51)
-Hold slack, worst corner        +14.9 ps at FF (run 51)
+                                (run 66)
+Setup slack at SS, ``func``     +85.2 ps (``scan_out[3]``, run 66)
+Hold slack, worst corner        +16.2 ps at FF (run 66)
 Routing layers                  signals on M2 to M7, M8 and M9 power only
 =============================== ===============================================
 
@@ -69,25 +74,25 @@ ports are on the west edge.
 ----------------
 
 Every port is on the die boundary. The pins are listed by side in the
-following table, with positions from the routed top (run 50).
+following table, with positions from the routed top (run 62).
 
 ========= ===== ===================================== ==========================
 Side      Layer Ports, in order                       Position
 ========= ===== ===================================== ==========================
 South     M7    ``adc0_data`` to ``adc7_data``, 960   under the tile columns, x
-                pins                                  8.0 to 123.7, 140.0 to
-                                                      255.6, 272.0 to 387.6 and
-                                                      403.9 to 519.6 um
-South     M5    ``clk``, ``rst_n``                    central channel, x 263.8
-                                                      and 264.8 um
-West      M4    ``reg_clk``, ``reg_rst_n``,           at the spine, y 91.7
-                ``reg_req``, ``reg_we``,              (``reg_clk``) to 107.0 um
+                pins                                  8.0 to 124.4, 140.9 to
+                                                      257.3, 273.7 to 390.2 and
+                                                      406.6 to 523.0 um
+South     M5    ``clk``, ``rst_n``                    central channel, x 265.5
+                                                      and 266.5 um
+West      M4    ``reg_clk``, ``reg_rst_n``,           at the spine, y 92.3
+                ``reg_req``, ``reg_we``,              (``reg_clk``) to 107.5 um
                 ``reg_addr``, ``reg_wdata``,          (``scan_out[9]``), 0.144 um
                 ``reg_ack``, ``reg_rdata``,           apart
                 ``scan_en``, ``test_mode``,
                 ``scan_in``, ``scan_out``, 107 pins
-East      M4    ``trig_valid``, ``trig_record``,      at the spine, y 94.8 to
-                65 pins                               104.0 um, 0.144 um apart
+East      M4    ``trig_valid``, ``trig_record``,      at the spine, y 95.3 to
+                65 pins                               104.5 um, 0.144 um apart
 North     --    none                                  --
 ========= ===== ===================================== ==========================
 
@@ -120,7 +125,9 @@ timing corners run the supply from 0.63 V (SS) to 0.77 V (FF).
 
 On the workload (all eight channels at full scale on a 2.5 Gb/s PRBS with
 noise) the block takes 77.0 mW at TT, of which each tile takes 9.165 mW and
-the top's own logic 3.7 mW (runs 48 and 51). That is about 110 mA at 0.70 V.
+the top's own logic 3.7 mW (run 66). That is about 110 mA at 0.70 V. The top's
+analysis carries each tile at its figure of run 48, and the tile's own runs 60
+and 65 give 9.149 mW.
 
 3.2 Bump plan
 -------------
@@ -133,7 +140,8 @@ following table (``make power-sources`` on the routed top).
 ====== ================ ============= ====== ================================
 Rail   First bump (um)  Pitch (um)    Bumps  Straps under each pad
 ====== ================ ============= ====== ================================
-VDD    25, 25           50 by 50      40     M9 and M8, 1.6 um wide, 4 um
+VDD    25, 25           50 by 50      40     four on M9 and four on M8,
+                                             1.6 um wide, 2 um and 6 um
                                              each side of the pad centre
 VSS    50, 50           50 by 50      30     the same
 ====== ================ ============= ====== ================================
@@ -141,10 +149,11 @@ VSS    50, 50           50 by 50      30     the same
 VDD bumps stand in ten columns (x 25 to 475 um) and four rows (y 25 to
 175 um), VSS bumps in ten columns (x 50 to 500 um) and three rows (y 50 to
 150 um). The sign-off IR analysis feeds each rail at the points of its M9
-straps under the pads (200 VDD and 160 VSS points), so a bump that moves or is
-missing invalidates the IR figures of section 3.3. The lowest M8 straps lie at
-y 21 um (VDD) and 46 um (VSS), so the strip along the south edge, where the
-sample ports enter, is fed through the lower layers.
+straps under the pads (480 VDD and 360 VSS points, three on each strap, run
+66), so a bump that moves or is missing invalidates the IR figures of section
+3.3. The lowest M8 straps lie at y 19 um (VDD) and 44 um (VSS), so the strip
+along the south edge, where the sample ports enter, is fed through the lower
+layers.
 
 3.3 IR drop
 -----------
@@ -169,18 +178,18 @@ supply of the TT power corner.
 ============ ===== =============== ============ ============ ==============
 Level        Rail  At the workload  Share        At 1.25x     Run
 ============ ===== =============== ============ ============ ==============
-Tile         VDD   2.69 mV, 0.38%  0.6%         0.48%        48
-Tile         VSS   2.48 mV, 0.35%  0.6%         0.44%        48
-Top          VDD   10.4 mV, 1.49%  1.8%         1.86%        51
-Top          VSS   12.6 mV, 1.79%  1.8%         2.24%        51
-Both         VDD   --              --           2.34% of 3%  48 and 51
-Both         VSS   --              --           2.69% of 3%  48 and 51
+Tile         VDD   2.16 mV, 0.31%  0.6%         0.39%        60 and 65
+Tile         VSS   2.10 mV, 0.30%  0.6%         0.38%        60 and 65
+Top          VDD   8.78 mV, 1.25%  1.8%         1.57%        66
+Top          VSS   8.31 mV, 1.19%  1.8%         1.48%        66
+Both         VDD   --              --           1.96% of 3%  65 and 66
+Both         VSS   --              --           1.86% of 3%  65 and 66
 ============ ===== =============== ============ ============ ==============
 
-The top's VSS drop stands at its share, with 0.005% to spare, at a tile pin
-of ``u_tile4`` (66.3 um, 46.5 um). Its worst VDD drop is at the east end of the
-spine (525.4 um, 97.5 um). The closing run of the top will give new
-figures.
+The top's worst drop on both rails lies at the east end of the spine, among
+the trigger record's output registers, on VDD at (528.7 um, 98.0 um) and on
+VSS at (528.5 um, 97.7 um) (run 66). Both rails keep more than 0.5% of the
+top's share.
 
 4. Clocks
 =========
@@ -193,20 +202,20 @@ buffer in the middle of the spine. A balanced trunk takes it from there to the
 eight tile clock pins, all at the same trunk distance, and a second branch
 with delay buffers takes it to the top's own registers. The top's registers
 are balanced at SS to the tile pins' arrival plus the tile's internal
-insertion, from the routed tile's clock report (211.3 ps at SS, run 47), so
+insertion, from the routed tile's clock report (215.7 ps at SS, run 59), so
 that the tiles' timing models and the top's registers agree. ``reg_clk`` has
 its own small tree at the west end. Both clock ports are ideal inputs to the
 block: the chip's clock tree ends at them.
 
 The mean clock arrival at the registers, from the clock port, is given in the
-following table (sign-off runs 48 and 51).
+following table (sign-off runs 65 and 66).
 
 ========================================= ========= ========= =========
 Clock and registers                       SS (ps)   TT (ps)   FF (ps)
 ========================================= ========= ========= =========
-``clk``, the top's registers              373.3     278.1     224.2
-``reg_clk``, the top's registers          101.7     77.4      63.9
-``clk`` from a tile pin, the tile's own   211.5     156.7     126.0
+``clk``, the top's registers              369.4     275.5     222.5
+``reg_clk``, the top's registers          99.5      75.3      61.8
+``clk`` from a tile pin, the tile's own   215.5     159.8     128.5
 ========================================= ========= ========= =========
 
 The top's port budgets count from its own registers' clock, not from the clock
@@ -221,23 +230,24 @@ ADC interface registers that launch the samples are the critical case.
 
 Skew at the ports is the largest distance of a port register's clock arrival
 from the mean over those registers. It is given per corner in the following
-table, against the sign-off limit (runs 48 and 51).
+table, against the sign-off limit (runs 65 and 66).
 
 ===================== ========= ========= ========= ========= ============
 Clock                 Port      SS (ps)   TT (ps)   FF (ps)   Limit (ps)
                       registers
 ===================== ========= ========= ========= ========= ============
-Top, ``clk``          66        29.0      23.5      20.7      50
-Top, ``reg_clk``      84        3.1       3.0       3.1       500
-Tile, ``clk``         1,918     23.3      17.2      14.2      50
+Top, ``clk``          66        16.2      13.5      11.8      50
+Top, ``reg_clk``      84        3.9       3.4       3.2       500
+Tile, ``clk``         246       8.8       6.9       6.3       50
 ===================== ========= ========= ========= ========= ============
 
 ``make clock-skew`` on the same runs measured the balance between the levels.
-The eight tiles' boundary registers arrive at 367.8 to 379.6 ps at SS and
-232.9 to 242.6 ps at FF. The top's own boundary registers arrive 0.4 ps before
-the tiles' at SS and 13.4 ps before them at FF, since the balance is made at
-SS only. Flat timing of the top with every tile (``make flat-timing``) meets
-setup by 5.76 ps at SS and hold by 14.94 ps at FF in both modes.
+The eight tiles' boundary registers arrive at 362.6 to 390.0 ps at SS and
+227.8 to 252.0 ps at FF, as means per tile. The top's own boundary registers
+arrive 7.8 ps before the tiles' at SS and 18.2 ps before them at FF, since the
+balance is made at SS only. Flat timing of the top with every tile (``make
+flat-timing``) meets setup by 29.17 ps at SS and hold by 12.69 ps at FF in
+both modes.
 
 5. Reset
 ========
@@ -329,29 +339,30 @@ of input and output delay on ``reg_clk`` in mode ``func``.
 Every flip-flop is a scan flip-flop, and the block has ten chains, one per
 ``scan_in`` and ``scan_out`` bit. Chains 0 to 8 shift on ``clk`` and chain 9 on
 ``reg_clk``. The chains are given in the following table, with their lengths
-from the chain listing of the final netlists of runs 47 and 50. The listing
-itself is a hand-off view (``make scan-chains``), with every cell's chain,
-position counted from scan-out, instance and cell.
+in the final netlists of runs 59 and 64 as ``make check-final`` traced them
+after runs 65 and 66. The chain listing is a hand-off view (``make
+scan-chains``), with every cell's chain, position counted from scan-out,
+instance and cell.
 
 ======= ============ ================================================ ========
 Chain   Clock        Contents                                         Cells
 ======= ============ ================================================ ========
-0 to 7  ``clk``      chain k runs through the four chains of tile k   3,359
-                     in series (839, 840, 840 and 840 cells)          each
-8       ``clk``      the top's own ``clk`` registers                  868
+0 to 7  ``clk``      chain k runs through the four chains of tile k   3,488
+                     in series (872 cells each)                       each
+8       ``clk``      the top's own ``clk`` registers                  869
 9       ``reg_clk``  the top's own ``reg_clk`` registers              87
 ======= ============ ================================================ ========
 
-The 27,827 cells shift at 100 MHz on both clocks (mode ``shift``), with
+The 28,860 cells shift at 100 MHz on both clocks (mode ``shift``), with
 ``scan_en`` and ``test_mode`` held at 1 and both resets held high. Every scan
 port has 40% of the shift period (4 ns) as its input or output delay. In mode
 ``func`` the scan ports keep 400 ps on ``clk`` and 4 ns on ``reg_clk``, and
 ``scan_en`` and ``test_mode`` are held at 0. No chain ends on a synchronizer's
 first stage. ``scan_out`` is not defined in functional operation.
 
-``make scan-shift`` shifted three patterns through every chain of the final
-netlists (13,436 shifts) without a miscompare (record *the second pass of both
-levels*, section 4). Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is
+``make scan-shift`` after runs 65 and 66 shifted three patterns through every
+chain of the final netlists (13,952 shifts at the top, 3,488 in the tile)
+without a miscompare. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is
 timed in neither mode, and no test patterns beyond the shift patterns have
 been made.
 
@@ -387,18 +398,24 @@ only.
 Each model is compared with the netlist and SPEF it came from, at every
 corner, by slack at every port under one probe (25 ps input transition, ports
 at zero delay, outputs at the SDC load). The tolerance is 2 ps, a quarter of
-the hold uncertainty. On the routed blocks of runs 47 and 50 no port differed
-by more than 1.37 ps. Two things are not judged, since the models cannot
-carry them: the early clock-to-output arrival, for which a model is
-optimistic for hold by up to 16 ps on the tile and 249 ps on the top's
-``reg_rdata``, and loads well above the SDC's, since the models leave out
-the resistance of the wire to each port. Each abstract's pins are compared
+the hold uncertainty. On the closing build (``make handoff`` after runs 65
+and 66) the top's models stayed within it at every port and corner (1.75 ps
+at most, on ``trig_record[63]`` at SS). The tile's FF model missed it on two
+outputs, with 2.05 ps more slack than the netlist on ``event_type[12]`` and
+2.01 ps on ``event_valid[4]`` (clock to output, late, at 4 fF), so the check
+fails and ``make handoff`` copies no view into ``build/handoff/``. The tile's
+SS and TT models stayed within 1.71 ps. Two things are not judged, since the
+models cannot carry them: the early clock-to-output arrival, for which a
+model is optimistic for hold by up to 16.5 ps on the tile and 236.1 ps on the
+top's ``reg_rdata``, and loads well above the SDC's, since the models leave
+out the resistance of the wire to each port. Each abstract's pins are compared
 with the database, the GDS labels and the floorplan's pin plan, with no
 mismatch at either level.
 
 The corners are given in the following table. Every corner uses the kit's
-NLDM libraries, LVT with SLVT at 0.2% of the cells (flow reports of runs 47
-and 50), and one set of extraction rules serves every corner.
+NLDM libraries, LVT with SLVT at 0.7% of the tile's cells and 0.1% of the
+top's (flow reports of runs 59 and 64), and one set of extraction rules serves
+every corner.
 
 ======= ========= ============= ===============================================
 Corner  Supply    Temperature   Used for
@@ -414,28 +431,30 @@ FF      0.77 V    0 C           setup and hold, tile model
 
 The following items are not signed off or were not checked:
 
-* The top's last whole run (run 51) failed ``electrical``: the ``test_mode``
-  port drove six reset bypass gates without a buffer, at 523 ps of slew
-  against 320 ps. The flow now buffers that port at global placement, but no
-  whole run of the top has been made since.
-* ``make signoff`` has not been run end to end from a clean checkout.
-* The DRC deck ran on a sample of windows: 212 of 1,060 at the top and 36 of
-  117 in the tile. The kit has no antenna rules, so antennas are not checked.
+* ``make signoff`` has not run end to end in one pass. The closing build
+  started in a clean clone of commit a8f6fef and stopped at the top's first
+  sign-off run (run 63). It went on in the same clone at commit cf81aa6,
+  which changed the ECO stage, from the ECO stages of both levels to the
+  project's own checks (runs 64 to 66).
+* The top's worst slew at SS is 319.4 ps at ``u_tile_register_bus.cell_94/A``,
+  0.6 ps under the limit of 320 ps (run 66).
+* The tile's FF timing model misses the model check's 2 ps tolerance by
+  0.05 ps on two outputs (section 8), so ``make handoff`` stops before it
+  copies the views. The timing models carry only the late clock-to-output
+  arrival, so they are optimistic for hold.
+* The DRC deck ran on a sample of windows: 216 of 1,080 at the top (run 66)
+  and 36 of 117 in the tile (runs 60 and 65). The kit has no antenna rules, so
+  antennas are not checked.
 * IR drop is static only, at TT, with activity from a simulation without cell
   delays, so glitch power is left out. Dynamic drop and electromigration are
-  not analysed. The top carries each tile as 9.165 mW at its pins, which is an
-  estimate.
+  not analysed. The top carries each tile as 9.165 mW at its pins, the tile's
+  figure of run 48 against 9.149 mW in runs 60 and 65, which is an estimate.
 * One set of extraction rules serves all corners, so wire capacitance is the
   same at SS and FF.
 * Clock-domain crossings are searched in mode ``func`` only.
 * Capture in test mode is not timed, and no test patterns are made.
 * The specification gives no minimum reset length.
-* Five findings of the second design review on the level tracker are open
-  (design review, section 3). Between a step of the signal levels and the
-  re-centring of mid, runts are marked falsely. The level tracker is being
-  changed, and with it possibly the tile's register table and the reset
-  latency, by one register stage.
-* The bench bounds the bridge's 64-cycle settling time after a ``clk`` reset
-  only loosely.
-* Incremental detailed routing after an ECO that moves or adds cells did not
-  converge, so ECOs are limited to swaps of threshold flavour.
+* After a step of the signal levels, runts are still marked until lock is
+  lost. The tile bench's level step counts 11 (runs 60 and 65), and the
+  reference model gives 11 with PRBS7 and 8 codes of noise, where its test
+  stays in as a strict expected failure.

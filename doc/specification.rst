@@ -29,7 +29,7 @@ The names below are fixed for the project, and the sign-off limits use them.
 ================== ================ ===============================================
 Item               Name             Value
 ================== ================ ===============================================
-Tile level         ``channel_tile`` 45,500 cells at synthesis, 8 instances
+Tile level         ``channel_tile`` 46,200 cells at synthesis, 8 instances
 Top level          ``trigger_top``  6,100 cells of its own at synthesis
 Sample clock       ``clk``          1.0 ns in mode ``func``, 10 ns in ``shift``
 Register clock     ``reg_clk``      10 ns, asynchronous to ``clk``, top only
@@ -808,7 +808,7 @@ synchronizer's first stage.
 --------
 
 The tile core is a 1.5:1 rectangle at 54% starting utilization, computed from
-each synthesis. At the synthesized size the die is 124.0 um by 83.2 um (section
+each synthesis. At the synthesized size the die is 124.8 um by 83.7 um (section
 9.2), where the plan's 3,300 um² of cells would have given about 96 um by 64 um.
 All 256 pins lie on the south (long) edge on M5, in lane-major
 order. Lanes 0 to 4 are at the west end, the register port, clock, reset and
@@ -866,87 +866,89 @@ add. The strap sizes and pitches and the shares are derived in section 9.5.
 ---------------
 
 The requirements estimated 25,000 cells for a tile and 13,000 for the top's own
-logic. The planned sizes are now the counts measured on the frozen RTL at
-``BINS`` 24, given in the following table. Placed counts include taps and the
-buffers of the clock trees and hold repair, and the top's counts are its own,
-without the tiles.
+logic. The planned sizes are now the counts measured at ``BINS`` 24, given in
+the following table. Placed counts are the routed cells of the flow's final
+report, which include the buffers of the clock trees and hold repair and leave
+out taps, ties and fillers. The top's counts are its own, without the tiles.
 
 ============== ========= =============== =============== =====================
 Level          Estimate  Synthesized     Placed          Planned
 ============== ========= =============== =============== =====================
-Tile           25,000    45,534 (run 48) 49,443 (run 48) 45,500 at synthesis
-Top, own       13,000    6,124 (run 51)  8,940 (run 51)  6,100 at synthesis
-Whole design   213,000   370,396         404,484         404,000 placed
+Tile           25,000    46,228 (run 59) 51,043 (run 59) 46,200 at synthesis
+Top, own       13,000    6,129 (run 62)  8,956 (run 64)  6,100 at synthesis
+Whole design   213,000   375,953         417,300         417,000 placed
 ============== ========= =============== =============== =====================
 
 The tile's cells fall to its units as the next table gives, from the
-hierarchical statistics of the current build's synthesis, rounded to
-hundreds. The synthesis maps for delay, and about one cell in six is an
-INVx1 inverter (7,426, run 41).
+hierarchical statistics of the synthesis of run 59, rounded to hundreds. The
+synthesis maps for delay, and about one cell in six is an INVx1 inverter
+(7,696, run 59).
 
 =================================== ========= ================
 Unit                                Estimate  Synthesized
 =================================== ========= ================
-Input stage                         1,500     6,000
-Histograms (2 × ``BINS`` bins)      12,000    22,200
-Level tracker                       2,500     6,400
+Input stage                         1,500     5,700
+Histograms (2 × ``BINS`` bins)      12,000    21,700
+Level tracker                       2,500     7,800
 Transition classifier               3,500     4,200
 Width and pattern qualifier         3,500     2,800
-Tile registers                      2,000     4,000
-Tile total                          25,000    45,534
+Tile registers                      2,000     4,100
+Tile total                          25,000    46,228
 =================================== ========= ================
 
 No accepted ``BINS`` comes near the estimate. The first RTL synthesized to
 48,416 cells at ``BINS`` 32 (run 2) and the second to 43,191 at 24 (runs 3 to
 13), so ``BINS`` is 24, the value nearest it. The flops now hold their
 registers' own values, with an inverter after each flop's inverting output
-(run 41), which brought the tile to 45,534 cells. The histograms cost about
-460 cells a bin with their hit counters, comparators and mode tree, against
-about 190 estimated, and the input stage about 600 cells a lane for its six
-comparisons and bin index. The clock tree and hold repair add about 3,900
-cells to the tile, most of them hold buffers for the 20 ps hold margin (runs
-43 to 47).
+(run 41), which brought the tile to 45,534 cells. The revised level tracker
+(design review, sections 3 and 4) grew from about 6,400 to 7,800 cells, and the
+tile now synthesizes to 46,228 (run 59). The histograms cost about 450 cells a
+bin with their hit counters, comparators and mode tree, against about 190
+estimated, and the input stage about 570 cells a lane for its six comparisons
+and bin index. The clock tree and hold repair add about 4,800 cells to the
+tile (run 59), most of them hold buffers for the 20 ps hold margin.
 
 The top needs less than half of its estimate, because its spine logic is
-registers and small decoders. The flow adds about 2,800 cells to it: the 960
-sample buffers, the clock trees and the hold buffers. The whole design is
-then 8 × 49,443 + 8,940 = 404,484 placed cells, against about 213,000
-estimated. The open corrections of the level tracker (design review, section
-3) will change the tile's count, and the outlines are computed again from each
-synthesis (section 9.2). Both levels stay under the specification's cell
-figures for sign-off, 50,000 for the tile and 26,000 for the top.
+registers and small decoders. The flow adds about 2,800 cells to it (runs 62
+and 64): the 960 sample buffers, the clock trees and the hold buffers. The
+whole design is then 8 × 51,043 + 8,956 = 417,300 placed cells, against about
+213,000 estimated. The outlines are computed again from each synthesis
+(section 9.2). Sign-off counts each level's cells without buffers and ties
+against the specification's cell figures, 50,000 for the tile and 26,000 for
+the top, and finds 44,282 in the tile (runs 60 and 65) and 5,879 in the top
+(run 66).
 
 9.2 Outlines
 ------------
 
-**Tile.** The tile's cells with their scan flops take 5,326.2 um² at the
-floorplan (run 43). At 54% starting utilization the core needs 9,863 um², and
-a 1.5:1 rectangle of that area is 81.1 um high. The height is rounded to whole
+**Tile.** The tile's cells with their scan flops take 5,405.6 um² at the
+floorplan (run 59). At 54% starting utilization the core needs 10,010 um², and
+a 1.5:1 rectangle of that area is 81.7 um high. The height is rounded to whole
 row pairs of 0.54 um and the width to steps of 0.432 um, which lie on both the
-site and the M5 track grid, so the core is 121.824 um by 81.000 um (1.504:1,
-54.0%). With a margin of 1.08 um on each side the die is 123.984 um by
-83.160 um.
+site and the M5 track grid, so the core is 122.688 um by 81.540 um (1.505:1,
+54.0%). With a margin of 1.08 um on each side the die is 124.848 um by
+83.700 um.
 
 The long edge then holds the 256 pins with room to spare. The centre group's
 86 pins at two M5 tracks (0.096 um) and 1.5 um of strap clearance on each side
-take 11.26 um. Each of the ten lane slots gets a tenth of the rest, 11.27 um,
-of which its 17 pins at four tracks take 3.07 um, so 8.2 um of every slot is
-left for the M5 strap pairs. The pins fill 39 um of the 124 um edge.
+take 11.26 um. Each of the ten lane slots gets a tenth of the rest, 11.36 um,
+of which its 17 pins at four tracks take 3.07 um, so 8.3 um of every slot is
+left for the M5 strap pairs. The pins fill 39 um of the 125 um edge.
 
 **Top.** The column pitch is the tile's width plus an 8 um channel, snapped to
-the 0.054 um site, 131.976 um. The die is four tiles and three channels wide,
+the 0.054 um site, 132.840 um. The die is four tiles and three channels wide,
 with the core margin of 1.08 um and an edge ring of 3.24 um (six row pairs)
-for the core's rows outside the tiles on each side, so 528.606 um after
+for the core's rows outside the tiles on each side, so 532.062 um after
 rounding up to the site. It is two tiles and the spine high, with the same
-margins, so 198.720 um. These are the figures of the top's floorplan in run
-49.
+margins, so 199.800 um. These are the figures of the top's floorplan in run
+62.
 
 **Channels.** A channel holds the 2 um halo that keeps rows, taps and straps
 off each tile on either side, and between the halos rows for the top's cells
 and one M7 strap pair of the top's grid (1.18 um). 8 um leaves 4 um of rows
 between the halos and stays 2 um under the limit of 10 um. The tiles are
-placed with channels of 7.97 to 8.02 um (``make check-final`` after runs 48 and
-51).
+placed with channels of 7.97 to 8.02 um (``make check-final`` after runs 65 and
+66).
 
 **Spine.** The spine is 44 row pairs high, 23.76 um, the whole number of row
 pairs nearest the planned 24 um. Along its middle, where the eight tiles'
@@ -956,9 +958,9 @@ the registered read-back. M2 and M4 alone give 1,155 tracks across 23.76 um,
 so about a quarter of them is needed there. The rest of the height serves the
 cells that stand beside the tiles' 256 pins: the 960 sample buffers two rows
 in from each edge, the S1 capture fences of 16 um by half the spine, the
-clock trunk and the cross-channel logic. The top's 1,051 um² of cells (run 51)
-would fill 8% of the spine's 12,500 um². The global route of run 50 used at
-most 17.6% of any layer (M2), with no overflow.
+clock trunk and the cross-channel logic. The top's 1,057 um² of cells (run 64)
+would fill 8% of the spine's 12,590 um². The global route of run 62 used at
+most 17.9% of any layer (M2), with no overflow.
 
 9.3 Timing margins
 ------------------
@@ -973,7 +975,7 @@ and the clock gate enable. The sample input path has 1000 - 400 - 30 ps, less
 derate, for the buffer in the spine, the wire to the tile pin and the capture
 flop's setup. The record output path has 500 ps less uncertainty for clock-to-
 output and the wire to the east edge. The routed tile meets setup at SS by
-12.8 ps (run 48), and the top by 4.4 ps on ``scan_out[7]`` (run 51).
+45.7 ps (runs 60 and 65), and the top by 85.2 ps on ``scan_out[3]`` (run 66).
 
 9.4 Port budgets
 ----------------
@@ -1007,36 +1009,37 @@ Tile ports       Budget   Made up of
 Inside the tile, a sample thus has 1000 - 500 - 30 = 470 ps from its pin to
 the capture flop, and an event 1000 - 600 - 30 = 370 ps from the clock to its
 pin, both less derate. Flat timing of the top with every tile (``make
-flat-timing`` after runs 48 and 51) leaves these worst setup slacks through the
-tile pins at SS: 227.1 ps on the samples, 166.7 ps on the register requests,
-160.8 ps on the reset, 293.0 ps on the read-back, 646.6 ps on the events and
-5.8 ps on the scan pins (``u_tile7``, whose chain ends across the die from the
+flat-timing`` after runs 65 and 66) leaves these worst setup slacks through the
+tile pins at SS: 199.3 ps on the samples, 130.1 ps on the register requests,
+197.9 ps on the reset, 317.9 ps on the read-back, 641.1 ps on the events and
+29.2 ps on the scan pins (``u_tile7``, whose chain ends across the die from the
 scan ports). The skew terms are generous. The top's boundary registers arrive
-0.4 ps before the tiles' at SS and 13.4 ps before them at FF, and the tiles'
-boundary registers spread over 11.8 ps at SS (``make clock-skew`` after runs 48
-and 51).
+7.8 ps before the tiles' at SS and 18.2 ps before them at FF, and the mean
+arrivals of the eight tiles' boundary registers spread over 27.4 ps at SS
+(``make clock-skew`` after runs 65 and 66).
 
 9.5 Power grid and IR shares
 ----------------------------
 
 The workload is all eight channels at full scale on a 2.5 Gb/s PRBS with
 noise, so thresholds chatter and every histogram updates each cycle. On it the
-die takes 77.0 mW at TT (run 51), 9.165 mW of it in each tile (run 48), which
-is about 110 mA at 0.70 V.
+die takes 77.0 mW at TT (run 66), which is about 110 mA at 0.70 V. The top's
+analysis carries each tile as 9.165 mW, the tile's figure of run 48. The
+tile's own runs 60 and 65 give 9.149 mW.
 
 **Straps.** The bump pitch of 50 um per rail is the requirements'. Each 16 um
-pad lands on two straps of its rail, 1.6 um wide with centres 8 um apart, on
-M9 and on M8, so each rail has a strap pair every 50 um on both layers,
-interleaved with the other rail's at 25 um. The pads that fit wholly on the die
-give 40 VDD and 30 VSS bumps, so a VDD bump carries about 2.8 mA and a VSS
-bump about 3.7 mA. M7 carries a VDD and VSS pair of 0.544 um straps in each gap
-between the sample buses' lane groups, 36 over the tiles and 3 in the
-channels, about every 11 um. These feed the tiles' M6 pins and the spine's M6
-straps (0.288 um every 5.4 um) and M5 pairs. In the tile, M6 pairs of 0.288 um
-repeat every 5.4 um (ten row pairs) above the 3 um pin band, 15 per rail, and
-M5 pairs of 0.12 um repeat every 2.7 um or closer in the gaps between pin
-groups. No cell of the tile is then more than 2.7 um from an M6 strap. The
-rails on M1 and M2 follow the rows.
+pad lands on four straps of its rail, 1.6 um wide with centres 2 um and 6 um
+each side of the pad's centre, on M9 and on M8, so each rail has a group of
+four straps every 50 um on both layers, interleaved with the other rail's at
+25 um. The pads that fit wholly on the die give 40 VDD and 30 VSS bumps, so a
+VDD bump carries about 2.8 mA and a VSS bump about 3.7 mA. M7 carries a VDD and
+VSS pair of 0.544 um straps in each gap between the sample buses' lane groups,
+36 over the tiles and 3 in the channels, about every 11 um. These feed the
+tiles' M6 pins and the spine's M6 straps (0.288 um every 5.4 um) and M5 pairs.
+In the tile, M6 pairs of 0.288 um repeat every 5.4 um (ten row pairs) above the
+3 um pin band, 15 per rail, and M5 pairs of 0.12 um repeat every 2.7 um or
+closer in the gaps between pin groups. No cell of the tile is then more than
+2.7 um from an M6 strap. The rails on M1 and M2 follow the rows.
 
 **Shares.** The IR-drop limit is 3% per rail at 1.25 times the workload power.
 Static drop scales with current, so at the workload power the two levels
@@ -1048,11 +1051,12 @@ top takes the other 1.8% (12.6 mV), because it carries the whole die's 110 mA
 from the bumps over M9, M8 and M7. At 1.25 times the power the shares are
 0.75% and 2.25%.
 
-**Margins.** The tile drops 0.38% on VDD and 0.35% on VSS (run 48), over a
-third below its share. The top drops 1.49% on VDD and 1.79% on VSS (run 51),
-so VSS, with a quarter fewer bumps, stands at the top's share. Together at
-1.25 times the power, VDD reaches 2.34% and VSS 2.69% of the 3% (``make
-ir-maps`` after runs 48 and 51).
+**Margins.** The tile drops 0.31% on VDD and 0.30% on VSS (runs 60 and 65),
+about half its share. The top drops 1.25% on VDD and 1.19% on VSS (run 66),
+both at the east end of the spine beside the trigger record's registers, and
+keeps more than 0.5% of its share on each rail. Together at 1.25 times the
+power, VDD reaches 1.96% and VSS 1.86% of the 3% (``make ir-maps`` after runs
+65 and 66).
 
 10. RTL freeze
 ==============
@@ -1060,5 +1064,7 @@ ir-maps`` after runs 48 and 51).
 The RTL is frozen at commit 859460f, the last RTL change, which registered the
 histograms' near-full flag and moved the reset of the hit counts onto their
 registers. From then on an RTL change needs a reason from a report, a review
-finding or a failing test, and its commit names that reason. The open review
-findings of the level tracker (design review, section 3) are such reasons.
+finding or a failing test, and its commit names that reason. The review
+findings of the level tracker (design review, sections 3 and 4) were such
+reasons, and so was the setup miss of the reset's paths to the clock gate
+enables, which the units' own reset registers mended.
