@@ -191,6 +191,27 @@ the trigger record's output registers, on VDD at (528.7 um, 98.0 um) and on
 VSS at (528.5 um, 97.7 um) (run 66). Both rails keep more than 0.5% of the
 top's share.
 
+The whole-die maps (``runs/ir_die_VDD.svg`` and ``runs/ir_die_VSS.svg``,
+from ``make ir-maps`` after runs 65 and 66) combine the two levels point by
+point. Each point of the tile's drop is placed on the die through its
+instance's origin and orientation in the top's DEF, and the top's drop at
+that instance's supply node is added to it. Outside the tiles the top's own
+points are drawn. The maps show the worst summed drop in each square micron
+at 1.25 times the workload, from 0 to the whole 3% limit, with the tile
+outlines, the rail's bumps and the worst point. Their worst points are given
+in the following table.
+
+===== ================= ====================== ===========================
+Rail  Worst at 1.25x    Place (um)             Sum of the levels' worsts
+===== ================= ====================== ===========================
+VDD   10.98 mV, 1.569%  528.7, 98.0 (the top)  1.955%
+VSS   12.26 mV, 1.752%  332.5, 81.5 (u_tile6)  1.859%
+===== ================= ====================== ===========================
+
+The top's analysis gives each tile one supply node, so a tile's cells all
+see the same top drop in the maps. The maps' worst lies below the sum of
+the worsts, which stays the figure that is judged against 3%.
+
 4. Clocks
 =========
 
