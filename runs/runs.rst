@@ -26,7 +26,8 @@ The table lists every run that decided something, failed ones too. Runs 6
 and 9 ran the stage scripts directly in a scratch folder (run 6 with plain
 global placement), and run 54 did the same for the top; all others ran
 through ``make``. Runs 52 to 54 are described in the record *the closure
-pass*. Run 40 wrote the tile's
+pass*, and runs 55 to 68, which ran on 10 threads, in the record *the
+closing make signoff*. Run 40 wrote the tile's
 figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -133,6 +134,46 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
 54   trigger_top  scratch, run 47's tile views:  +72.8    0.0      +12.0   --       0   1,050.4 8,888
                   to GDS; electrical failed
                   (test_mode, 549 ps)
+55   channel_tile make signoff from a clean      +38.1    0.0      +16.2   0        0   5,845.3 50,980
+                  clone of 85ecb88: detailed
+                  route, extracted; ECO with
+                  nothing to mend
+56   channel_tile whole sign-off run; gatesim    +38.1    0.0      +16.2   --       0   --      --
+                  failed (bench judged cfg_ack
+                  from cycle 1)
+57   channel_tile whole sign-off run, bench of   +38.1    0.0      +16.2   --       0   --      --
+                  a8f6fef: SIGNOFF PASS
+58   trigger_top  detailed route; stopped by     --       --       --      --       --  --      --
+                  the machine's replacement
+59   channel_tile make signoff from a clean      +45.7    0.0      +16.4   0        0   5,849.0 51,043
+                  clone of a8f6fef, replaced
+                  machine: detailed route,
+                  extracted; ECO with nothing
+                  to mend
+60   channel_tile whole sign-off run, recorded:  +45.7    0.0      +16.4   --       0   5,859.7 --
+                  SIGNOFF PASS
+61   channel_tile ``signoff run --release``:     +45.7    0.0      +16.4   --       0   5,859.7 --
+                  SIGNOFF PASS
+62   trigger_top  placement to detailed route,   +86.1    0.0      +6.9    0        0   1,056.7 8,953
+                  extracted; ECO with nothing
+                  to mend (it looked at slack
+                  alone)
+63   trigger_top  whole sign-off run: SIGNOFF    +85.2    0.0      +5.7    --       0   1,056.7 --
+                  FAIL (electrical: two slews
+                  over 320 ps, scan_in[9]
+                  unbuffered)
+64   trigger_top  ECO of cf81aa6: scan_in[9]     +86.1    0.0      +16.2   --       0   1,057.0 8,956
+                  buffered, two drivers sized
+                  up, two hold buffers; fill,
+                  GDS
+65   channel_tile whole sign-off run, recorded:  +45.7    0.0      +16.4   --       0   5,859.7 --
+                  SIGNOFF PASS (as run 60)
+66   trigger_top  whole sign-off run, recorded:  +85.2    0.0      +16.2   --       0   1,057.0 --
+                  SIGNOFF PASS
+67   channel_tile ``signoff run --release`` on   +45.7    0.0      +16.4   --       0   5,859.7 --
+                  cf81aa6: SIGNOFF PASS
+68   trigger_top  ``signoff run --release``:     +85.2    0.0      +16.2   --       0   1,057.0 --
+                  SIGNOFF PASS
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -149,28 +190,27 @@ figures of runs 22 and 23 are given in section 2.
 2. Current build
 ================
 
-The last whole build is that of runs 43 to 51, made with the flow of commit
-f99aba5 on the frozen RTL. Run 53 rebuilds the tile on the new tracker; it
-was routed and extracted but has not reached sign-off. Figures are sign-off's
-(runs 48 and 51) unless marked as the flow's.
+The current build is that of runs 59 to 66, made by ``make signoff`` from a
+clean clone with the design and flow of commit cf81aa6. Figures are
+sign-off's (runs 65 and 66) unless marked as the flow's. The table of runs
+43 to 51 is in the history of this file.
 
 =============================== ======================= =======================
 Figure                          ``channel_tile``        ``trigger_top``
 =============================== ======================= =======================
-Cells at synthesis              45,534                  6,124
-Die (um)                        123.984 x 83.160        528.606 x 198.720
-Core (um)                       121.824 x 81.000        526.446 x 196.560
-                                (1.504)
+Cells at synthesis              46,228                  6,129
+Die (um)                        124.848 x 83.700        532.062 x 199.800
+Die area (um2, goal)            10,450 (10,600)         106,306 (107,800)
 Starting utilization            54.0%                   --
-Routed cells (own)              49,443 with taps        8,940 (flow)
-Cell area (um2)                 5,681.5                 1,051.4
-Utilization, routed             57.9%                   80.9% with the tiles
-SLVT share (flow)               0.2%                    0.2%
-Setup WNS at SS, func           +12.8 ps                +4.4 ps
-Hold WNS, worst corner          +17.9 ps (FF)           +14.9 ps (FF)
-IR drop at the workload         0.38%                   VDD 1.49%, VSS 1.79%
-Power on the workload           9.165 mW                77.0 mW with the tiles
-Verdict                         SIGNOFF PASS            SIGNOFF FAIL
+Routed cells (own, flow)        51,043                  8,956
+Cell area (um2)                 5,859.7                 1,057.0
+Utilization, routed             58.5%                   81.0% with the tiles
+SLVT share (flow)               0.7%                    0.1%
+Setup WNS at SS, func           +45.7 ps                +85.2 ps
+Hold WNS, worst corner          +16.4 ps (FF)           +16.2 ps (FF)
+IR drop at the workload         VDD 0.309%, VSS 0.300%  VDD 1.255%, VSS 1.187%
+Power on the workload           9.149 mW                77.0 mW with the tiles
+Verdict                         SIGNOFF PASS            SIGNOFF PASS
 =============================== ======================= =======================
 
 The earlier table of runs 22 and 23 is in the history of this file.
@@ -193,7 +233,16 @@ The runs that decided something have their own records:
 - ``tile_place_worst_paths.rst``: the tile's worst paths and the RTL changes
   they call for (runs 10, 16, 20 and 22).
 - ``ci_clean_clone.rst``: the CI script from a clean clone (runs 18 and 19).
+- ``tile_route.rst`` and ``top_route.rst``: the tile and the top from
+  placement to GDS (runs 24 to 35).
+- ``signoff_tile.rst`` and ``signoff_top.rst``: whole sign-off runs of the
+  tile and of the top (runs 36 to 40).
 - ``second_pass.rst``: the second pass of both levels (runs 41 to 51).
+- ``closure_pass.rst``: the closure pass (runs 52 to 54).
+- ``eco_routing.rst``: ECO routing on the routed tile.
+- ``top_ir_margin.rst``: static IR margin of the top.
+- ``closing_run.rst``: the closing make signoff and the release runs (runs
+  55 to 68).
 
 4. Floorplan check
 ==================
