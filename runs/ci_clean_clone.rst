@@ -110,3 +110,9 @@ placement on 10 threads beside it. Its last lines:
    ...
    0 failed
    CI: make test exit 0, flow exit 0
+
+At commit c97e065 (the ECO stage that mends electrical violations and
+unbuffered inputs, and the whole-die IR maps), ``.ci/run`` passed from a
+clean clone with an empty home folder in 16.2 minutes (974 s) on the default
+8 threads, at a lowered priority, with the machine otherwise idle but for
+file copies. The commits after c97e065 change records and documents only.

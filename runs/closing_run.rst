@@ -6,12 +6,13 @@
 Run record: the closing make signoff
 =====================================
 
-This record covers runs 55 to 64 of the run table. They build both levels
+This record covers runs 55 to 68 of the run table. They build both levels
 from an empty ``build/`` in a fresh clone, with the RTL of the tracker's
 second revision (commit 85ecb88), and take them through sign-off, the
 project's own checks and the release runs. The design and flow files are
-those of commit a8f6fef. The commits after it change records, documents and
-the pending list only.
+those of commit a8f6fef, and from the top's ECO stage on those of cf81aa6,
+which changed the ECO stage only (section 5). The IR map generator of
+9f8d389 drew the whole-die maps from the same sign-off runs.
 
 1. Runs
 =======
@@ -29,7 +30,7 @@ a8f6fef). The second sign-off run of that tile (run 57) ended in SIGNOFF
 PASS. The machine was then replaced while the top was in detailed routing
 (run 58), which ended every run and removed every build.
 
-**Second attempt (runs 59 to 64).** ``make -j3 signoff THREADS=10`` was
+**Second attempt (runs 59 to 68).** ``make -j3 signoff THREADS=10`` was
 started again at 10:08 in a fresh clone of a8f6fef on the replaced machine,
 with no ``build/`` folder. The tile was routed and written to GDS by 11:27,
 and its sign-off run ended at 11:48. The top's flow started once the tile's
