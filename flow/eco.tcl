@@ -98,9 +98,12 @@ utl::info FLW 814 "$electrical_before pins over slew or load limits; [llength $u
 add_stage_metric eco_electrical_before $electrical_before
 add_stage_metric eco_unbuffered_ports [llength $unbuffered_ports]
 
-# Drivers over the slew or load limit take the next buffer size up until
-# the extracted wires leave them within it. repair_design estimates the
-# wires afresh, and on the routed top it saw neither violation.
+# Drivers over the slew or load limit take the next buffer or inverter size
+# up until the extracted wires leave them within it. repair_design estimates
+# the wires afresh, and on the routed top it saw neither violation. An
+# inverter of the register broadcast (INVx4, 333.9 ps into four tiles' pins
+# at SS) was left over the limit while only buffers were sized; INVx5 read
+# within it on the same wires.
 proc electrical_violators {} {
     with_output_to_variable report {
         report_check_types -max_slew -max_capacitance -violators
@@ -116,8 +119,8 @@ proc electrical_violators {} {
 
 proc upsize_drivers {} {
     set db [ord::get_db]
-    set sizes {2 3 4f 6f 8 12f 16f}
-    for {set round 0} {$round < [llength $sizes]} {incr round} {
+    set sizes [dict create BUF {2 3 4f 6f 8 12f 16f} INV {2 3 4 5 6 8 11 13}]
+    for {set round 0} {$round < 9} {incr round} {
         set drivers [dict create]
         foreach pin [electrical_violators] {
             set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
@@ -133,13 +136,13 @@ proc upsize_drivers {} {
         set resized 0
         dict for {name inst} $drivers {
             set master [[$inst getMaster] getName]
-            if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(L|SL|R)$} $master -> drive flavour]} {
-                utl::warn FLW 815 "$name ($master) is over an electrical limit and is no buffer"
+            if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(L|SL|R)$} $master -> kind drive flavour]} {
+                utl::warn FLW 815 "$name ($master) is over an electrical limit and is no buffer or inverter"
                 continue
             }
-            foreach size $sizes {
+            foreach size [dict get $sizes $kind] {
                 if {[string trimright $size f] > $drive} {
-                    $inst swapMaster [$db findMaster BUFx${size}_ASAP7_75t_$flavour]
+                    $inst swapMaster [$db findMaster ${kind}x${size}_ASAP7_75t_$flavour]
                     incr resized
                     break
                 }
