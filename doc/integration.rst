@@ -26,28 +26,29 @@ interface definition (*Trigger Interface: Ports and Registers*). These notes
 give what the chip needs to place, feed, clock, reset, access and test the
 block.
 
-The tile's whole sign-off runs ended in SIGNOFF PASS (runs 60 and 65), and so
-did the top's (run 66). The top's first sign-off run of the closing build (run
-63) failed ``electrical`` on two slews over 320 ps (348.9 ps and 324.3 ps) and
-on ``scan_in[9]``, which met a flop with no buffer between, and the ECO stage
-mended both (run 64). The project's own checks after runs 65 and 66 passed:
-the floorplan and scan targets (``make check-final``), the scan shift and
-four-state simulations, flat timing and the IR maps. Their figures are given
-in sections 3.3, 4.2 and 7, and section 9 lists what is open or was not
-checked. Runs are numbered as in the run table (*Implementation runs*).
+The tile's whole sign-off runs ended in SIGNOFF PASS (runs 70 and 73), and so
+did the top's (run 76). In the first pass of the release build the top's ECO
+stage left an inverter of the register broadcast at 333.9 ps, over the slew
+limit of 320 ps, because it sized only buffers (run 72). The ECO stage now
+sizes inverters as well, and it mended that pin (run 74). The project's own
+checks after runs 73 and 76 passed: the floorplan and scan targets (``make
+check-final``), the scan shift and four-state simulations, flat timing and
+the IR maps. Their figures are given in sections 3.3, 4.2 and 7, and section
+9 lists what is open or was not checked. Runs are numbered as in the run
+table (*Implementation runs*).
 
 The main figures of the routed block are given in the following table.
 
 =============================== ===============================================
 Figure                          Value
 =============================== ===============================================
-Die                             532.062 um by 199.800 um (run 62)
-Cells of the top's own          8,956 placed, 1,057.0 um² (run 64)
-Cells of each tile              51,043 placed, 5,849.0 um² (run 59)
+Die                             532.062 um by 199.800 um (run 72)
+Cells of the top's own          8,913 placed, 1,052.5 um² (run 74)
+Cells of each tile              50,544 placed, 5,811.1 um² (run 69)
 Power on the workload           77.0 mW at TT, 73.3 mW of it in the tiles
-                                (run 66)
-Setup slack at SS, ``func``     +85.2 ps (``scan_out[3]``, run 66)
-Hold slack, worst corner        +16.2 ps at FF (run 66)
+                                (run 76)
+Setup slack at SS, ``func``     +50.1 ps (``scan_out[3]``, run 76)
+Hold slack, worst corner        +13.5 ps at FF (run 76)
 Routing layers                  signals on M2 to M7, M8 and M9 power only
 =============================== ===============================================
 
@@ -74,7 +75,7 @@ ports are on the west edge.
 ----------------
 
 Every port is on the die boundary. The pins are listed by side in the
-following table, with positions from the routed top (run 62).
+following table, with positions from the routed top (run 74).
 
 ========= ===== ===================================== ==========================
 Side      Layer Ports, in order                       Position
@@ -100,9 +101,11 @@ The sample pins follow the ADC interface's lane-major order. Each tile column
 takes 24 pins per lane, 0.128 um apart (two M7 tracks), directly under that
 lane's sample pins of the lower tile: first the twelve bits of the lower
 tile's channel (4 to 7), then the twelve of the upper tile's (0 to 3). Lane 0
-is at the west end of each column. Each sample port drives a single M7 wire of
-90 to 109 um north to one ``BUFx2_ASAP7_75t_L`` in the spine, and nothing else
-(run 50).
+is at the west end of each column. Each sample port drives one wire of 90 to
+109 um north to one ``BUFx2_ASAP7_75t_L`` in the spine, and nothing else
+(run 50). The plan puts these wires on M7, but the router chooses the layer,
+and a count on the routed top's DEF (run 74) found 155 of the 960 running
+mainly on M3 or M5.
 
 The top is timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and every
 output loaded with 5 fF. The Liberty limits hold inside the block at 320 ps of
@@ -125,9 +128,9 @@ timing corners run the supply from 0.63 V (SS) to 0.77 V (FF).
 
 On the workload (all eight channels at full scale on a 2.5 Gb/s PRBS with
 noise) the block takes 77.0 mW at TT, of which each tile takes 9.165 mW and
-the top's own logic 3.7 mW (run 66). That is about 110 mA at 0.70 V. The top's
-analysis carries each tile at its figure of run 48, and the tile's own runs 60
-and 65 give 9.149 mW.
+the top's own logic 3.7 mW (run 76). That is about 110 mA at 0.70 V. The top's
+analysis carries each tile at its figure of run 48, and the tile's own runs 70
+and 73 give 9.088 mW.
 
 3.2 Bump plan
 -------------
@@ -150,7 +153,7 @@ VDD bumps stand in ten columns (x 25 to 475 um) and four rows (y 25 to
 175 um), VSS bumps in ten columns (x 50 to 500 um) and three rows (y 50 to
 150 um). The sign-off IR analysis feeds each rail at the points of its M9
 straps under the pads (480 VDD and 360 VSS points, three on each strap, run
-66), so a bump that moves or is missing invalidates the IR figures of section
+76), so a bump that moves or is missing invalidates the IR figures of section
 3.3. The lowest M8 straps lie at y 19 um (VDD) and 44 um (VSS), so the strip
 along the south edge, where the sample ports enter, is fed through the lower
 layers.
@@ -169,7 +172,7 @@ the tile's M6 pins plus the tile's own drop behind them. The sign-off run of
 each level gives its worst drop: the tile's from ideal supplies at its M6
 pins, the top's from the bump feed points with each tile drawing its
 9.165 mW. ``make ir-maps`` adds the two worst drops at 1.25 times the load.
-Since the two worst points do not lie at the same place, the sum is an upper
+Since the two worst points need not lie at the same place, the sum is an upper
 bound.
 
 The drops of the last whole runs are given below, as a share of the 0.70 V
@@ -178,21 +181,21 @@ supply of the TT power corner.
 ============ ===== =============== ============ ============ ==============
 Level        Rail  At the workload  Share        At 1.25x     Run
 ============ ===== =============== ============ ============ ==============
-Tile         VDD   2.16 mV, 0.31%  0.6%         0.39%        60 and 65
-Tile         VSS   2.10 mV, 0.30%  0.6%         0.38%        60 and 65
-Top          VDD   8.78 mV, 1.25%  1.8%         1.57%        66
-Top          VSS   8.31 mV, 1.19%  1.8%         1.48%        66
-Both         VDD   --              --           1.96% of 3%  65 and 66
-Both         VSS   --              --           1.86% of 3%  65 and 66
+Tile         VDD   2.93 mV, 0.42%  0.6%         0.52%        70 and 73
+Tile         VSS   2.69 mV, 0.38%  0.6%         0.48%        70 and 73
+Top          VDD   9.14 mV, 1.31%  1.8%         1.63%        76
+Top          VSS   7.71 mV, 1.10%  1.8%         1.38%        76
+Both         VDD   --              --           2.15% of 3%  73 and 76
+Both         VSS   --              --           1.86% of 3%  73 and 76
 ============ ===== =============== ============ ============ ==============
 
-The top's worst drop on both rails lies at the east end of the spine, among
-the trigger record's output registers, on VDD at (528.7 um, 98.0 um) and on
-VSS at (528.5 um, 97.7 um) (run 66). Both rails keep more than 0.5% of the
-top's share.
+The top's worst VDD drop lies at the east end of the spine, among the trigger
+record's output registers, at (528.7 um, 99.1 um). Its worst VSS drop lies at
+the supply node of ``u_tile6``, at (332.4 um, 47.1 um) (run 76). VDD keeps
+about 0.5% of the top's share and VSS 0.7%.
 
 The whole-die maps (``runs/ir_die_VDD.svg`` and ``runs/ir_die_VSS.svg``,
-from ``make ir-maps`` after runs 65 and 66) combine the two levels point by
+from ``make ir-maps`` after runs 73 and 76) combine the two levels point by
 point. Each point of the tile's drop is placed on the die through its
 instance's origin and orientation in the top's DEF, and the top's drop at
 that instance's supply node is added to it. Outside the tiles the top's own
@@ -204,13 +207,15 @@ in the following table.
 ===== ================= ====================== ===========================
 Rail  Worst at 1.25x    Place (um)             Sum of the levels' worsts
 ===== ================= ====================== ===========================
-VDD   10.98 mV, 1.569%  528.7, 98.0 (the top)  1.955%
-VSS   12.26 mV, 1.752%  332.5, 81.5 (u_tile6)  1.859%
+VDD   11.42 mV, 1.631%  528.7, 99.1 (the top)  2.154%
+VSS   13.00 mV, 1.857%  332.6, 85.3 (u_tile6)  1.857%
 ===== ================= ====================== ===========================
 
 The top's analysis gives each tile one supply node, so a tile's cells all
-see the same top drop in the maps. The maps' worst lies below the sum of
-the worsts, which stays the figure that is judged against 3%.
+see the same top drop in the maps. On VDD the maps' worst lies below the sum
+of the worsts. On VSS it equals the sum, because the top's worst VSS drop is
+at the supply node of ``u_tile6``. The sum stays the figure that is judged
+against 3%.
 
 4. Clocks
 =========
@@ -223,20 +228,20 @@ buffer in the middle of the spine. A balanced trunk takes it from there to the
 eight tile clock pins, all at the same trunk distance, and a second branch
 with delay buffers takes it to the top's own registers. The top's registers
 are balanced at SS to the tile pins' arrival plus the tile's internal
-insertion, from the routed tile's clock report (215.7 ps at SS, run 59), so
+insertion, from the routed tile's clock report (216.0 ps at SS, run 69), so
 that the tiles' timing models and the top's registers agree. ``reg_clk`` has
 its own small tree at the west end. Both clock ports are ideal inputs to the
 block: the chip's clock tree ends at them.
 
 The mean clock arrival at the registers, from the clock port, is given in the
-following table (sign-off runs 65 and 66).
+following table (sign-off runs 73 and 76).
 
 ========================================= ========= ========= =========
 Clock and registers                       SS (ps)   TT (ps)   FF (ps)
 ========================================= ========= ========= =========
-``clk``, the top's registers              369.4     275.5     222.5
-``reg_clk``, the top's registers          99.5      75.3      61.8
-``clk`` from a tile pin, the tile's own   215.5     159.8     128.5
+``clk``, the top's registers              369.7     275.7     221.9
+``reg_clk``, the top's registers          102.3     77.3      63.2
+``clk`` from a tile pin, the tile's own   216.3     160.3     128.9
 ========================================= ========= ========= =========
 
 The top's port budgets count from its own registers' clock, not from the clock
@@ -251,23 +256,23 @@ ADC interface registers that launch the samples are the critical case.
 
 Skew at the ports is the largest distance of a port register's clock arrival
 from the mean over those registers. It is given per corner in the following
-table, against the sign-off limit (runs 65 and 66).
+table, against the sign-off limit (runs 73 and 76).
 
 ===================== ========= ========= ========= ========= ============
 Clock                 Port      SS (ps)   TT (ps)   FF (ps)   Limit (ps)
                       registers
 ===================== ========= ========= ========= ========= ============
-Top, ``clk``          66        16.2      13.5      11.8      50
-Top, ``reg_clk``      84        3.9       3.4       3.2       500
-Tile, ``clk``         246       8.8       6.9       6.3       50
+Top, ``clk``          66        15.4      13.1      11.7      50
+Top, ``reg_clk``      84        2.7       2.8       3.0       500
+Tile, ``clk``         245       8.3       7.4       6.9       50
 ===================== ========= ========= ========= ========= ============
 
 ``make clock-skew`` on the same runs measured the balance between the levels.
-The eight tiles' boundary registers arrive at 362.6 to 390.0 ps at SS and
-227.8 to 252.0 ps at FF, as means per tile. The top's own boundary registers
-arrive 7.8 ps before the tiles' at SS and 18.2 ps before them at FF, since the
-balance is made at SS only. Flat timing of the top with every tile (``make
-flat-timing``) meets setup by 29.17 ps at SS and hold by 12.69 ps at FF in
+The eight tiles' boundary registers arrive at 376.7 to 390.3 ps at SS and
+241.2 to 253.6 ps at FF, as means per tile. The top's own boundary registers
+arrive 16.8 ps before the tiles' at SS and 27.8 ps before them at FF, since
+the balance is made at SS only. Flat timing of the top with every tile (``make
+flat-timing``) meets setup by 37.11 ps at SS and hold by 15.52 ps at FF in
 both modes.
 
 5. Reset
@@ -360,8 +365,8 @@ of input and output delay on ``reg_clk`` in mode ``func``.
 Every flip-flop is a scan flip-flop, and the block has ten chains, one per
 ``scan_in`` and ``scan_out`` bit. Chains 0 to 8 shift on ``clk`` and chain 9 on
 ``reg_clk``. The chains are given in the following table, with their lengths
-in the final netlists of runs 59 and 64 as ``make check-final`` traced them
-after runs 65 and 66. The chain listing is a hand-off view (``make
+in the final netlists of runs 69 and 74 as ``make check-final`` traced them
+after runs 73 and 76. The chain listing is a hand-off view (``make
 scan-chains``), with every cell's chain, position counted from scan-out,
 instance and cell.
 
@@ -381,7 +386,7 @@ port has 40% of the shift period (4 ns) as its input or output delay. In mode
 ``scan_en`` and ``test_mode`` are held at 0. No chain ends on a synchronizer's
 first stage. ``scan_out`` is not defined in functional operation.
 
-``make scan-shift`` after runs 65 and 66 shifted three patterns through every
+``make scan-shift`` after runs 73 and 76 shifted three patterns through every
 chain of the final netlists (13,952 shifts at the top, 3,488 in the tile)
 without a miscompare. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is
 timed in neither mode, and no test patterns beyond the shift patterns have
@@ -419,23 +424,22 @@ only.
 Each model is compared with the netlist and SPEF it came from, at every
 corner, by slack at every port under one probe (25 ps input transition, ports
 at zero delay, outputs at the SDC load). The tolerance is 2 ps, a quarter of
-the hold uncertainty. On the closing build (``make handoff`` after runs 65
-and 66) the top's models stayed within it at every port and corner (1.75 ps
-at most, on ``trig_record[63]`` at SS). The tile's FF model missed it on two
-outputs, with 2.05 ps more slack than the netlist on ``event_type[12]`` and
-2.01 ps on ``event_valid[4]`` (clock to output, late, at 4 fF), so the check
-fails and ``make handoff`` copies no view into ``build/handoff/``. The tile's
-SS and TT models stayed within 1.71 ps. Two things are not judged, since the
-models cannot carry them: the early clock-to-output arrival, for which a
-model is optimistic for hold by up to 16.5 ps on the tile and 236.1 ps on the
-top's ``reg_rdata``, and loads well above the SDC's, since the models leave
-out the resistance of the wire to each port. Each abstract's pins are compared
-with the database, the GDS labels and the floorplan's pin plan, with no
-mismatch at either level.
+the hold uncertainty. On the release build (``make handoff`` on the
+databases of runs 69 and 74) the models of both levels stayed within it at
+every port and corner, the tile's within 0.47 ps (``event_valid[5]``, clock
+to output, late, at 4 fF) and the top's within 1.55 ps (``scan_out[5]`` at
+SS, at 5 fF). The tile's models pass because its output buffers now stand at
+their pins, so the wire to each port lies inside the characterised arc. Two
+things are not judged, since the models cannot carry them: the early
+clock-to-output arrival, for which a model is optimistic for hold by up to
+16.5 ps on the tile and 251.3 ps on the top's ``reg_rdata`` (both at SS), and
+loads well above the SDC's, since the models leave out the resistance of the
+wire to each port. Each abstract's pins are compared with the database, the
+GDS labels and the floorplan's pin plan, with no mismatch at either level.
 
 The corners are given in the following table. Every corner uses the kit's
-NLDM libraries, LVT with SLVT at 0.7% of the tile's cells and 0.1% of the
-top's (flow reports of runs 59 and 64), and one set of extraction rules serves
+NLDM libraries, LVT with SLVT at 0.6% of the tile's cells and 0.2% of the
+top's (flow reports of runs 69 and 74), and one set of extraction rules serves
 every corner.
 
 ======= ========= ============= ===============================================
@@ -452,30 +456,32 @@ FF      0.77 V    0 C           setup and hold, tile model
 
 The following items are not signed off or were not checked:
 
-* ``make signoff`` has not run end to end in one pass. The closing build
-  started in a clean clone of commit a8f6fef and stopped at the top's first
-  sign-off run (run 63). It went on in the same clone at commit cf81aa6,
-  which changed the ECO stage, from the ECO stages of both levels to the
-  project's own checks (runs 64 to 66).
-* The top's worst slew at SS is 319.4 ps at ``u_tile_register_bus.cell_94/A``,
-  0.6 ps under the limit of 320 ps (run 66).
-* The tile's FF timing model misses the model check's 2 ps tolerance by
-  0.05 ps on two outputs (section 8), so ``make handoff`` stops before it
-  copies the views. The timing models carry only the late clock-to-output
-  arrival, so they are optimistic for hold.
-* The DRC deck ran on a sample of windows: 216 of 1,080 at the top (run 66)
-  and 36 of 117 in the tile (runs 60 and 65). The kit has no antenna rules, so
+* ``make signoff`` has not run end to end in one pass. The release build
+  started in a clean clone of commit fc07274 and built both levels, but was
+  stopped in the top's ECO stage, which left an INVx4 of the register
+  broadcast at 333.9 ps, over the slew limit (run 72). After commit 3178883,
+  which makes the ECO stage size inverters as well as buffers, ``make
+  signoff`` was run again in the same clone. It rebuilt the top from its ECO
+  stage and ran both levels' sign-off and the project's own checks (runs 73
+  to 76).
+* The top's worst slew at SS is 317.3 ps at
+  ``u_top_registers.holdoff[9]/SI``, 2.7 ps under the limit of 320 ps (run
+  76).
+* The timing models carry only the late clock-to-output arrival, so they are
+  optimistic for hold (section 8).
+* The DRC deck ran on a sample of windows: 216 of 1,080 at the top (run 76)
+  and 36 of 117 in the tile (runs 70 and 73). The kit has no antenna rules, so
   antennas are not checked.
 * IR drop is static only, at TT, with activity from a simulation without cell
   delays, so glitch power is left out. Dynamic drop and electromigration are
   not analysed. The top carries each tile as 9.165 mW at its pins, the tile's
-  figure of run 48 against 9.149 mW in runs 60 and 65, which is an estimate.
+  figure of run 48 against 9.088 mW in runs 70 and 73, which is an estimate.
 * One set of extraction rules serves all corners, so wire capacitance is the
   same at SS and FF.
 * Clock-domain crossings are searched in mode ``func`` only.
 * Capture in test mode is not timed, and no test patterns are made.
 * The specification gives no minimum reset length.
 * After a step of the signal levels, runts are still marked until lock is
-  lost. The tile bench's level step counts 11 (runs 60 and 65), and the
+  lost. The tile bench's level step counts 11 (runs 70 and 73), and the
   reference model gives 11 with PRBS7 and 8 codes of noise, where its test
   stays in as a strict expected failure.

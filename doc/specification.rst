@@ -874,15 +874,15 @@ out taps, ties and fillers. The top's counts are its own, without the tiles.
 ============== ========= =============== =============== =====================
 Level          Estimate  Synthesized     Placed          Planned
 ============== ========= =============== =============== =====================
-Tile           25,000    46,228 (run 59) 51,043 (run 59) 46,200 at synthesis
-Top, own       13,000    6,129 (run 62)  8,956 (run 64)  6,100 at synthesis
-Whole design   213,000   375,953         417,300         417,000 placed
+Tile           25,000    46,228 (run 69) 50,544 (run 69) 46,200 at synthesis
+Top, own       13,000    6,129 (run 72)  8,913 (run 74)  6,100 at synthesis
+Whole design   213,000   375,953         413,265         413,000 placed
 ============== ========= =============== =============== =====================
 
 The tile's cells fall to its units as the next table gives, from the
-hierarchical statistics of the synthesis of run 59, rounded to hundreds. The
+hierarchical statistics of the synthesis of run 69, rounded to hundreds. The
 synthesis maps for delay, and about one cell in six is an INVx1 inverter
-(7,696, run 59).
+(7,696, run 69).
 
 =================================== ========= ================
 Unit                                Estimate  Synthesized
@@ -902,27 +902,27 @@ No accepted ``BINS`` comes near the estimate. The first RTL synthesized to
 registers' own values, with an inverter after each flop's inverting output
 (run 41), which brought the tile to 45,534 cells. The revised level tracker
 (design review, sections 3 and 4) grew from about 6,400 to 7,800 cells, and the
-tile now synthesizes to 46,228 (run 59). The histograms cost about 450 cells a
+tile now synthesizes to 46,228 (run 69). The histograms cost about 450 cells a
 bin with their hit counters, comparators and mode tree, against about 190
 estimated, and the input stage about 570 cells a lane for its six comparisons
-and bin index. The clock tree and hold repair add about 4,800 cells to the
-tile (run 59), most of them hold buffers for the 20 ps hold margin.
+and bin index. The clock tree and hold repair add about 4,300 cells to the
+tile (run 69), most of them hold buffers for the 20 ps hold margin.
 
 The top needs less than half of its estimate, because its spine logic is
-registers and small decoders. The flow adds about 2,800 cells to it (runs 62
-and 64): the 960 sample buffers, the clock trees and the hold buffers. The
-whole design is then 8 × 51,043 + 8,956 = 417,300 placed cells, against about
+registers and small decoders. The flow adds about 2,800 cells to it (runs 72
+and 74): the 960 sample buffers, the clock trees and the hold buffers. The
+whole design is then 8 × 50,544 + 8,913 = 413,265 placed cells, against about
 213,000 estimated. The outlines are computed again from each synthesis
 (section 9.2). Sign-off counts each level's cells without buffers and ties
 against the specification's cell figures, 50,000 for the tile and 26,000 for
-the top, and finds 44,282 in the tile (runs 60 and 65) and 5,879 in the top
-(run 66).
+the top, and finds 44,282 in the tile (runs 70 and 73) and 5,879 in the top
+(run 76).
 
 9.2 Outlines
 ------------
 
 **Tile.** The tile's cells with their scan flops take 5,405.6 um² at the
-floorplan (run 59). At 54% starting utilization the core needs 10,010 um², and
+floorplan (run 69). At 54% starting utilization the core needs 10,010 um², and
 a 1.5:1 rectangle of that area is 81.7 um high. The height is rounded to whole
 row pairs of 0.54 um and the width to steps of 0.432 um, which lie on both the
 site and the M5 track grid, so the core is 122.688 um by 81.540 um (1.505:1,
@@ -941,14 +941,14 @@ with the core margin of 1.08 um and an edge ring of 3.24 um (six row pairs)
 for the core's rows outside the tiles on each side, so 532.062 um after
 rounding up to the site. It is two tiles and the spine high, with the same
 margins, so 199.800 um. These are the figures of the top's floorplan in run
-62.
+72.
 
 **Channels.** A channel holds the 2 um halo that keeps rows, taps and straps
 off each tile on either side, and between the halos rows for the top's cells
 and one M7 strap pair of the top's grid (1.18 um). 8 um leaves 4 um of rows
 between the halos and stays 2 um under the limit of 10 um. The tiles are
-placed with channels of 7.97 to 8.02 um (``make check-final`` after runs 65 and
-66).
+placed with channels of 7.97 to 8.02 um (``make check-final`` after runs 73 and
+76).
 
 **Spine.** The spine is 44 row pairs high, 23.76 um, the whole number of row
 pairs nearest the planned 24 um. Along its middle, where the eight tiles'
@@ -958,9 +958,9 @@ the registered read-back. M2 and M4 alone give 1,155 tracks across 23.76 um,
 so about a quarter of them is needed there. The rest of the height serves the
 cells that stand beside the tiles' 256 pins: the 960 sample buffers two rows
 in from each edge, the S1 capture fences of 16 um by half the spine, the
-clock trunk and the cross-channel logic. The top's 1,057 um² of cells (run 64)
-would fill 8% of the spine's 12,590 um². The global route of run 62 used at
-most 17.9% of any layer (M2), with no overflow.
+clock trunk and the cross-channel logic. The top's 1,052.5 um² of cells (run
+74) would fill 8% of the spine's 12,590 um². The global route of run 72 used
+at most 17.8% of any layer (M2), with no overflow.
 
 9.3 Timing margins
 ------------------
@@ -975,7 +975,7 @@ and the clock gate enable. The sample input path has 1000 - 400 - 30 ps, less
 derate, for the buffer in the spine, the wire to the tile pin and the capture
 flop's setup. The record output path has 500 ps less uncertainty for clock-to-
 output and the wire to the east edge. The routed tile meets setup at SS by
-45.7 ps (runs 60 and 65), and the top by 85.2 ps on ``scan_out[3]`` (run 66).
+53.0 ps (runs 70 and 73), and the top by 50.1 ps on ``scan_out[3]`` (run 76).
 
 9.4 Port budgets
 ----------------
@@ -1009,23 +1009,23 @@ Tile ports       Budget   Made up of
 Inside the tile, a sample thus has 1000 - 500 - 30 = 470 ps from its pin to
 the capture flop, and an event 1000 - 600 - 30 = 370 ps from the clock to its
 pin, both less derate. Flat timing of the top with every tile (``make
-flat-timing`` after runs 65 and 66) leaves these worst setup slacks through the
-tile pins at SS: 199.3 ps on the samples, 130.1 ps on the register requests,
-197.9 ps on the reset, 317.9 ps on the read-back, 641.1 ps on the events and
-29.2 ps on the scan pins (``u_tile7``, whose chain ends across the die from the
+flat-timing`` after runs 73 and 76) leaves these worst setup slacks through the
+tile pins at SS: 244.6 ps on the samples, 157.8 ps on the register requests,
+268.5 ps on the reset, 252.4 ps on the read-back, 625.2 ps on the events and
+37.1 ps on the scan pins (``u_tile7``, whose chain ends across the die from the
 scan ports). The skew terms are generous. The top's boundary registers arrive
-7.8 ps before the tiles' at SS and 18.2 ps before them at FF, and the mean
-arrivals of the eight tiles' boundary registers spread over 27.4 ps at SS
-(``make clock-skew`` after runs 65 and 66).
+16.8 ps before the tiles' at SS and 27.8 ps before them at FF, and the mean
+arrivals of the eight tiles' boundary registers spread over 13.6 ps at SS
+(``make clock-skew`` after runs 73 and 76).
 
 9.5 Power grid and IR shares
 ----------------------------
 
 The workload is all eight channels at full scale on a 2.5 Gb/s PRBS with
 noise, so thresholds chatter and every histogram updates each cycle. On it the
-die takes 77.0 mW at TT (run 66), which is about 110 mA at 0.70 V. The top's
+die takes 77.0 mW at TT (run 76), which is about 110 mA at 0.70 V. The top's
 analysis carries each tile as 9.165 mW, the tile's figure of run 48. The
-tile's own runs 60 and 65 give 9.149 mW.
+tile's own runs 70 and 73 give 9.088 mW.
 
 **Straps.** The bump pitch of 50 um per rail is the requirements'. Each 16 um
 pad lands on four straps of its rail, 1.6 um wide with centres 2 um and 6 um
@@ -1051,12 +1051,13 @@ top takes the other 1.8% (12.6 mV), because it carries the whole die's 110 mA
 from the bumps over M9, M8 and M7. At 1.25 times the power the shares are
 0.75% and 2.25%.
 
-**Margins.** The tile drops 0.31% on VDD and 0.30% on VSS (runs 60 and 65),
-about half its share. The top drops 1.25% on VDD and 1.19% on VSS (run 66),
-both at the east end of the spine beside the trigger record's registers, and
-keeps more than 0.5% of its share on each rail. Together at 1.25 times the
-power, VDD reaches 1.96% and VSS 1.86% of the 3% (``make ir-maps`` after runs
-65 and 66).
+**Margins.** The tile drops 0.42% on VDD and 0.38% on VSS (runs 70 and 73),
+about two thirds of its share. The top drops 1.31% on VDD and 1.10% on VSS
+(run 76), on VDD at the east end of the spine beside the trigger record's
+registers and on VSS at the supply node of ``u_tile6``. It keeps about 0.5%
+of its share on VDD and 0.7% on VSS. Together at 1.25 times the power, VDD
+reaches 2.15% and VSS 1.86% of the 3% (``make ir-maps`` after runs 73 and
+76).
 
 10. RTL freeze
 ==============

@@ -116,3 +116,17 @@ unbuffered inputs, and the whole-die IR maps), ``.ci/run`` passed from a
 clean clone with an empty home folder in 16.2 minutes (974 s) on the default
 8 threads, at a lowered priority, with the machine otherwise idle but for
 file copies. The commits after c97e065 change records and documents only.
+
+8. Release build
+================
+
+At commit fc07274 (the tile's output buffers at their pins), ``.ci/run``
+passed from a clean clone with an empty home folder in 23.3 minutes
+(1,399 s) on the default 8 threads, at a lowered priority, while the release
+``make signoff`` ran the tile's synthesis and placement on 10 threads beside
+it. At commit 3178883 (the ECO stage that sizes inverters too, which CI does
+not run) it passed in 22.8 minutes (1,366 s), beside the top's release run,
+the Verilator build of the top's scan shift simulation and the flat clock
+arrival report. Both runs shared the machine, so neither gives CI's time
+alone; the last idle figure is 16.2 minutes, at c97e065 (section 7). The
+commits after 3178883 change records, documents and pictures only.

@@ -26,8 +26,9 @@ The table lists every run that decided something, failed ones too. Runs 6
 and 9 ran the stage scripts directly in a scratch folder (run 6 with plain
 global placement), and run 54 did the same for the top; all others ran
 through ``make``. Runs 52 to 54 are described in the record *the closure
-pass*, and runs 55 to 68, which ran on 10 threads, in the record *the
-closing make signoff*. Run 40 wrote the tile's
+pass*, runs 55 to 68, which ran on 10 threads, in the record *the
+closing make signoff*, and runs 69 to 77, also on 10 threads, in the record
+*the release build*. Run 40 wrote the tile's
 figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -174,6 +175,30 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   cf81aa6: SIGNOFF PASS
 68   trigger_top  ``signoff run --release``:     +85.2    0.0      +16.2   --       0   1,057.0 --
                   SIGNOFF PASS
+69   channel_tile make signoff from a clean      +53.0    0.0      +17.5   0        0   5,811.1 50,544
+                  clone of fc07274 (output
+                  buffers at their pins):
+                  detailed route, extracted;
+                  ECO with nothing to mend
+70   channel_tile whole sign-off run, recorded:  +53.0    0.0      +16.2   --       0   5,821.8 --
+                  SIGNOFF PASS
+71   channel_tile ``signoff run --release`` on   +53.0    0.0      +16.2   --       0   5,821.8 --
+                  0d8b789: SIGNOFF PASS
+72   trigger_top  placement to detailed route,   +62.3    0.0      +16.3   0        0   1,052.4 8,913
+                  extracted; ECO stopped (an
+                  INVx4 at 333.9 ps left over
+                  the slew limit)
+73   channel_tile whole sign-off run on          +53.0    0.0      +16.2   --       0   5,821.8 --
+                  3178883, recorded: SIGNOFF
+                  PASS (as run 70)
+74   trigger_top  ECO of 3178883: four drivers   +62.3    0.0      +16.3   --       0   1,052.5 8,913
+                  sized up; fill, GDS
+75   channel_tile ``signoff run --release`` on   +53.0    0.0      +16.2   --       0   5,821.8 --
+                  3178883: SIGNOFF PASS
+76   trigger_top  whole sign-off run, recorded:  +50.1    0.0      +13.5   --       0   1,052.5 --
+                  SIGNOFF PASS
+77   trigger_top  ``signoff run --release`` on   +50.1    0.0      +13.5   --       0   1,052.5 --
+                  3178883: SIGNOFF PASS
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -190,10 +215,11 @@ figures of runs 22 and 23 are given in section 2.
 2. Current build
 ================
 
-The current build is that of runs 59 to 66, made by ``make signoff`` from a
-clean clone with the design and flow of commit cf81aa6. Figures are
-sign-off's (runs 65 and 66) unless marked as the flow's. The table of runs
-43 to 51 is in the history of this file.
+The current build is that of runs 69 to 77, made by ``make signoff`` from a
+clean clone of commit fc07274, and from the top's ECO stage on at commit
+3178883 (record *the release build*). Figures are sign-off's (runs 73 and
+76) unless marked as the flow's. The table of runs 43 to 51 is in the
+history of this file.
 
 =============================== ======================= =======================
 Figure                          ``channel_tile``        ``trigger_top``
@@ -202,14 +228,14 @@ Cells at synthesis              46,228                  6,129
 Die (um)                        124.848 x 83.700        532.062 x 199.800
 Die area (um2, goal)            10,450 (10,600)         106,306 (107,800)
 Starting utilization            54.0%                   --
-Routed cells (own, flow)        51,043                  8,956
-Cell area (um2)                 5,859.7                 1,057.0
-Utilization, routed             58.5%                   81.0% with the tiles
-SLVT share (flow)               0.7%                    0.1%
-Setup WNS at SS, func           +45.7 ps                +85.2 ps
-Hold WNS, worst corner          +16.4 ps (FF)           +16.2 ps (FF)
-IR drop at the workload         VDD 0.309%, VSS 0.300%  VDD 1.255%, VSS 1.187%
-Power on the workload           9.149 mW                77.0 mW with the tiles
+Routed cells (own, flow)        50,544                  8,913
+Cell area (um2)                 5,821.8                 1,052.5
+Utilization, routed             58.1%                   80.8% with the tiles
+SLVT share (flow)               0.6%                    0.2%
+Setup WNS at SS, func           +53.0 ps                +50.1 ps
+Hold WNS, worst corner          +16.2 ps (FF)           +13.5 ps (FF)
+IR drop at the workload         VDD 0.418%, VSS 0.384%  VDD 1.305%, VSS 1.101%
+Power on the workload           9.088 mW                77.0 mW with the tiles
 Verdict                         SIGNOFF PASS            SIGNOFF PASS
 =============================== ======================= =======================
 
@@ -243,6 +269,8 @@ The runs that decided something have their own records:
 - ``top_ir_margin.rst``: static IR margin of the top.
 - ``closing_run.rst``: the closing make signoff and the release runs (runs
   55 to 68).
+- ``release_run.rst``: the release build, its sign-off and release runs and
+  the hand-off views (runs 69 to 77).
 
 4. Floorplan check
 ==================
