@@ -6,7 +6,7 @@
 Run record: the release build
 ================================
 
-This record covers runs 69 to 78 of the run table. They build both levels
+This record covers runs 69 to 77 of the run table. They build both levels
 from an empty ``build/`` in a fresh clone of commit fc07274, with the RTL
 of the tracker's second revision (commit 85ecb88), and take them through
 sign-off, the project's own checks, the hand-off views and the release
@@ -181,8 +181,8 @@ stage changed no cell. With the cell swapped to INVx5 in the same session,
 no pin of the net was over the limit. The run was stopped in the ECO's
 detailed routing, since the top's sign-off would have failed ``electrical``.
 
-4. Top ECO and sign-off (runs 73 to 76)
-=======================================
+4. Top ECO and sign-off (runs 73, 74 and 76)
+============================================
 
 The ECO stage now sizes up inverters as well as buffers (commit 3178883).
 The clone was moved to that commit and ``make -j2 signoff THREADS=10`` was
