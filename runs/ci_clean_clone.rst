@@ -128,5 +128,12 @@ it. At commit 3178883 (the ECO stage that sizes inverters too, which CI does
 not run) it passed in 22.8 minutes (1,366 s), beside the top's release run,
 the Verilator build of the top's scan shift simulation and the flat clock
 arrival report. Both runs shared the machine, so neither gives CI's time
-alone; the last idle figure is 16.2 minutes, at c97e065 (section 7). The
-commits after 3178883 change records, documents and pictures only.
+alone.
+
+At commit 4fee92a, with the machine otherwise idle, ``.ci/run`` passed from a
+clean clone with an empty home folder in 21.9 minutes (1,315 s), against
+16.2 minutes at c97e065 (section 7). Every part took about 30% longer, those
+whose inputs did not change as well: the tests 7.6 minutes against 5.7, the
+tile's global placement 7.5 against 5.8, and the top's global placement 5.6
+against 3.4. That points to a slower machine rather than to the change, but
+it was not traced further. The commits after 4fee92a change records only.
