@@ -194,22 +194,26 @@ record's output registers, at (528.7 um, 99.1 um). Its worst VSS drop lies at
 the supply node of ``u_tile6``, at (332.4 um, 47.1 um) (run 76). VDD keeps
 about 0.5% of the top's share and VSS 0.7%.
 
-The whole-die maps (``runs/ir_die_VDD.svg`` and ``runs/ir_die_VSS.svg``,
-from ``make ir-maps`` after runs 73 and 76) combine the two levels point by
+The whole-die maps (``runs/ir_die_VDD.svg`` and ``runs/ir_die_VSS.svg``)
+are those of the later pass (``make ir-maps`` after runs 79 and 82, see
+section 9); they combine the two levels point by
 point. Each point of the tile's drop is placed on the die through its
 instance's origin and orientation in the top's DEF, and the top's drop at
 that instance's supply node is added to it. Outside the tiles the top's own
 points are drawn. The maps show the worst summed drop in each square micron
 at 1.25 times the workload, from 0 to the whole 3% limit, with the tile
 outlines, the rail's bumps and the worst point. Their worst points are given
-in the following table.
+in the following table, for the release build (runs 73 and 76) and for the
+later pass whose maps are committed (runs 79 and 82).
 
-===== ================= ====================== ===========================
-Rail  Worst at 1.25x    Place (um)             Sum of the levels' worsts
-===== ================= ====================== ===========================
-VDD   11.42 mV, 1.631%  528.7, 99.1 (the top)  2.154%
-VSS   13.00 mV, 1.857%  332.6, 85.3 (u_tile6)  1.857%
-===== ================= ====================== ===========================
+===== ========= ================= ======================== ===========================
+Rail  Build     Worst at 1.25x    Place (um)               Sum of the levels' worsts
+===== ========= ================= ======================== ===========================
+VDD   release   11.42 mV, 1.631%  528.7, 99.1 (the top)    2.154%
+VSS   release   13.00 mV, 1.857%  332.6, 85.3 (u_tile6)    1.857%
+VDD   later     11.72 mV, 1.674%  208.6, 100.2 (the top)   2.106%
+VSS   later     12.50 mV, 1.786%  331.8, 83.7 (u_tile6)    1.786%
+===== ========= ================= ======================== ===========================
 
 The top's analysis gives each tile one supply node, so a tile's cells all
 see the same top drop in the maps. On VDD the maps' worst lies below the sum
@@ -456,14 +460,21 @@ FF      0.77 V    0 C           setup and hold, tile model
 
 The following items are not signed off or were not checked:
 
-* ``make signoff`` has not run end to end in one pass. The release build
-  started in a clean clone of commit fc07274 and built both levels, but was
-  stopped in the top's ECO stage, which left an INVx4 of the register
-  broadcast at 333.9 ps, over the slew limit (run 72). After commit 3178883,
-  which makes the ECO stage size inverters as well as buffers, ``make
-  signoff`` was run again in the same clone. It rebuilt the top from its ECO
-  stage and ran both levels' sign-off and the project's own checks (runs 73
-  to 76).
+* The figures of these notes are those of the release build (runs 69 to
+  77), which was stopped in the top's ECO stage and built again from that
+  stage after commit 3178883. One uninterrupted ``make signoff`` from a
+  clean clone of f8e0bab, whose design and flow files are those of 3178883,
+  was made later (runs 78 to 83, record *one make signoff from a clean
+  clone*) and gave SIGNOFF PASS at both levels. Builds do not repeat each
+  other exactly, and its figures differ within the margins given here,
+  except as the next item says.
+* The hold margin of the sample inputs at the top depends on the balance
+  of the top's clock trunk between the tiles' columns, which the router's
+  choice of layers changes from build to build. The worst sample hold
+  slack at FF was +13.5 ps in the release build (run 76) and +1.3 ps in
+  the later pass (run 82, ``adc6_data[32]`` into ``u_tile6``, with the two
+  eastern columns clocked 14 to 38 ps after the western ones). An
+  integrator who rebuilds the top should check it.
 * The top's worst slew at SS is 317.3 ps at
   ``u_top_registers.holdoff[9]/SI``, 2.7 ps under the limit of 320 ps (run
   76).

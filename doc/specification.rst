@@ -1013,7 +1013,10 @@ flat-timing`` after runs 73 and 76) leaves these worst setup slacks through the
 tile pins at SS: 244.6 ps on the samples, 157.8 ps on the register requests,
 268.5 ps on the reset, 252.4 ps on the read-back, 625.2 ps on the events and
 37.1 ps on the scan pins (``u_tile7``, whose chain ends across the die from the
-scan ports). The skew terms are generous. The top's boundary registers arrive
+scan ports). A later build of the same files (runs 79 and 82) read -13.22 ps
+on the scan pins of ``u_tile7``, which stays open: flat, the mean arrival
+that the budgets count from includes the tiles' registers. The skew terms
+are generous. The top's boundary registers arrive
 16.8 ps before the tiles' at SS and 27.8 ps before them at FF, and the mean
 arrivals of the eight tiles' boundary registers spread over 13.6 ps at SS
 (``make clock-skew`` after runs 73 and 76).

@@ -402,9 +402,13 @@ figure is still well above the run-to-run spread.
 
 - No single pass of ``make signoff`` from a clean checkout of 3178883 was
   made. The pass from fc07274 was stopped in the top's ECO stage and went on
-  in the same clone, by the stamps, from the ECO stages.
+  in the same clone, by the stamps, from the ECO stages. One uninterrupted
+  pass was made later from f8e0bab, whose design and flow files are those
+  of 3178883 (record *one make signoff from a clean clone*).
 - ``make scan-case-top`` (the top's planted scan fault, about an hour of
-  Verilator build) was not run.
+  Verilator build) was not run in this build's session. It was run later
+  on this build's final netlists (record *one make signoff from a clean
+  clone*, section 8), and passed.
 - The tile's higher IR drop next to its register port was not studied on
   the map.
 - The top's repeaters on the scan output path (section 8) were not

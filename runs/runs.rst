@@ -27,8 +27,9 @@ and 9 ran the stage scripts directly in a scratch folder (run 6 with plain
 global placement), and run 54 did the same for the top; all others ran
 through ``make``. Runs 52 to 54 are described in the record *the closure
 pass*, runs 55 to 68, which ran on 10 threads, in the record *the
-closing make signoff*, and runs 69 to 77, also on 10 threads, in the record
-*the release build*. Run 40 wrote the tile's
+closing make signoff*, runs 69 to 77, also on 10 threads, in the record
+*the release build*, and runs 78 to 83, on 10 threads, in the record *one
+make signoff from a clean clone*. Run 40 wrote the tile's
 figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -199,6 +200,23 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   SIGNOFF PASS
 77   trigger_top  ``signoff run --release`` on   +50.1    0.0      +13.5   --       0   1,052.5 --
                   3178883: SIGNOFF PASS
+78   channel_tile make signoff from a clean      +43.7    0.0      +17.2   0        0   5,840.6 50,936
+                  clone of f8e0bab, one pass:
+                  detailed route, extracted;
+                  ECO with nothing to mend
+79   channel_tile whole sign-off run, recorded:  +43.7    0.0      +17.2   --       0   5,851.3 --
+                  SIGNOFF PASS
+80   trigger_top  placement to detailed route,   +42.1    0.0      +7.9    0        0   1,049.7 8,888
+                  extracted; ECO: four drivers
+                  sized up, ``scan_in[9]``
+                  buffered, two hold buffers;
+                  fill, GDS
+81   channel_tile ``signoff run --release`` on   +43.7    0.0      +17.2   --       0   5,851.3 --
+                  f8e0bab: SIGNOFF PASS
+82   trigger_top  whole sign-off run, recorded:  +43.5    0.0      +1.3    --       0   1,050.0 8,891
+                  SIGNOFF PASS
+83   trigger_top  ``signoff run --release`` on   +43.5    0.0      +1.3    --       0   1,050.0 --
+                  f8e0bab: SIGNOFF PASS
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -215,11 +233,12 @@ figures of runs 22 and 23 are given in section 2.
 2. Current build
 ================
 
-The current build is that of runs 69 to 77, made by ``make signoff`` from a
-clean clone of commit fc07274, and from the top's ECO stage on at commit
-3178883 (record *the release build*). Figures are sign-off's (runs 73 and
-76) unless marked as the flow's. The table of runs 43 to 51 is in the
-history of this file.
+The current build is that of runs 78 to 83, made by one uninterrupted
+``make signoff`` from a clean clone of commit f8e0bab, whose design and
+flow files are those of the release commit 3178883 (record *one make
+signoff from a clean clone*). Figures are sign-off's (runs 79 and 82)
+unless marked as the flow's. The table of the release build (runs 69 to
+77) and of runs 43 to 51 is in the history of this file.
 
 =============================== ======================= =======================
 Figure                          ``channel_tile``        ``trigger_top``
@@ -228,14 +247,14 @@ Cells at synthesis              46,228                  6,129
 Die (um)                        124.848 x 83.700        532.062 x 199.800
 Die area (um2, goal)            10,450 (10,600)         106,306 (107,800)
 Starting utilization            54.0%                   --
-Routed cells (own, flow)        50,544                  8,913
-Cell area (um2)                 5,821.8                 1,052.5
-Utilization, routed             58.1%                   80.8% with the tiles
+Routed cells (own)              50,936 (flow)           8,891 (final netlist)
+Cell area (um2)                 5,851.3                 1,050.0
+Utilization, routed             58.4% (flow)            80.8% with the tiles
 SLVT share (flow)               0.6%                    0.2%
-Setup WNS at SS, func           +53.0 ps                +50.1 ps
-Hold WNS, worst corner          +16.2 ps (FF)           +13.5 ps (FF)
-IR drop at the workload         VDD 0.418%, VSS 0.384%  VDD 1.305%, VSS 1.101%
-Power on the workload           9.088 mW                77.0 mW with the tiles
+Setup WNS at SS, func           +43.7 ps                +43.5 ps
+Hold WNS, worst corner          +17.2 ps (FF)           +1.3 ps (FF)
+IR drop at the workload         VDD 0.345%, VSS 0.327%  VDD 1.339%, VSS 1.101%
+Power on the workload           9.107 mW                77.0 mW with the tiles
 Verdict                         SIGNOFF PASS            SIGNOFF PASS
 =============================== ======================= =======================
 
@@ -271,6 +290,8 @@ The runs that decided something have their own records:
   55 to 68).
 - ``release_run.rst``: the release build, its sign-off and release runs and
   the hand-off views (runs 69 to 77).
+- ``single_pass.rst``: one uninterrupted make signoff from a clean clone of
+  f8e0bab, its release runs and hand-off views (runs 78 to 83).
 
 4. Floorplan check
 ==================

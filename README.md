@@ -14,59 +14,78 @@ lane, type, timestamp) 11 cycles after the triggering sample.
 
 ## Release 1.0
 
-Release 1.0 is commit 3178883. Its build (record *the release build*,
-`runs/release_run.rst`, runs 69 to 77) was made by `make -j2 signoff
-THREADS=10` in a fresh clone of fc07274 with an empty `build/`. That pass
-built both levels to the top's ECO stage, where the ECO stage left one
-inverter over the slew limit, and was stopped there. Commit 3178883 changed
-only the ECO stage, and `make signoff` was run again in the same clone: the
-stamps kept every stage whose inputs had not changed, and rebuilt the top
-from its ECO stage. So no single pass from a clean checkout of 3178883 has
-been made. The commits after 3178883 change records, documents and pictures
-only.
+Release 1.0 is commit 3178883. The commits after it change records,
+documents, pictures and the pending list only, so every later commit has
+its design and flow files. The figures of this README come from the build
+of commit f8e0bab (runs 78 to 83) unless a run of the release build is
+named.
 
-| Level | `make signoff` | `signoff run --release` |
+**One pass from a clean clone (current build).** `make -j2 signoff
+THREADS=10` was run once, without a stop, in a fresh clone of f8e0bab with
+an empty `build/` (record *one make signoff from a clean clone*,
+`runs/single_pass.rst`, runs 78 to 83). Both levels were built from
+synthesis to GDS with their ECO stages and ended in SIGNOFF PASS, and
+`signoff run --release` passed at both levels on the same databases. The
+project's own checks did not all pass: `make flat-timing` failed, by
+-13.22 ps of setup at SS in mode `func` on the scan path from `scan_in[7]`
+into `u_tile7` (see Open below), and `make signoff` ended there with an
+error. The other own checks passed; make had not started `check-final`,
+`clock-skew` and `ir-maps` when it stopped, and they were run in the same
+clone after it.
+
+| Level | `make signoff`, one pass | `signoff run --release` |
 |---|---|---|
-| `channel_tile` | SIGNOFF PASS (runs 70 and 73, 27 checks) | SIGNOFF PASS (run 75, 28 checks) |
-| `trigger_top` | SIGNOFF PASS (run 76, 29 checks) | SIGNOFF PASS (run 77, 30 checks) |
+| `channel_tile` | SIGNOFF PASS (run 79, 27 checks) | SIGNOFF PASS (run 81, 28 checks) |
+| `trigger_top` | SIGNOFF PASS (run 82, 29 checks) | SIGNOFF PASS (run 83, 30 checks) |
 
-The project's own checks after runs 73 and 76 (`make check-final
-own-checks`) all passed: the floorplan and scan targets (77 items), the scan
-shift simulation of every chain and the planted scan fault, the four-state
-reset simulation of both final netlists, flat timing, the clock arrival
-report and the IR maps. The hand-off views of both levels (`make handoff
-handoff-cases` on the databases of runs 69 and 74) were built, and their checks passed:
-the timing models are within the 2 ps tolerance at every port and corner
-(0.47 ps at most in the tile, 1.55 ps in the top), the abstracts' pins match
-the databases, the GDS labels and the pin plan, and both checks fail their
-bad cases.
+**The release build (runs 69 to 77).** The first build of the release was
+made by the same command in a fresh clone of fc07274, stopped in the top's
+ECO stage, and built again from that stage in the same clone at 3178883
+(record *the release build*, `runs/release_run.rst`). Both levels passed
+sign-off and the release runs, and every own check passed, flat timing at
++37.11 ps. The two builds differ because synthesis numbers its nets
+differently from run to run, so placement does not repeat.
+
+The project's own checks after runs 79 and 82: the floorplan and scan
+targets (`make check-final`, 77 items) passed; the scan shift simulation of
+every chain and the tile's planted scan fault passed; the four-state reset
+simulation of both final netlists passed; flat timing failed as above;
+the clock arrival report was written (the tiles' boundary registers' mean
+arrival 384.4 to 425.0 ps at SS); and the IR maps passed (VDD 2.106%, VSS
+1.786% at 1.25 times the workload, against 3%). The hand-off views of both levels (`make handoff
+handoff-cases` on the databases of runs 78 and 80) were built and their
+checks passed: the timing models are within the 2 ps tolerance at every
+port and corner (0.49 ps at most in the tile, 0.46 ps in the top), the
+abstracts' pins match the databases, the GDS labels and the pin plan, and
+both checks fail their bad cases. The top's planted scan fault (`make
+scan-case-top`) was run on the release build's netlists and passed.
 
 The whole-die IR maps per rail at 1.25 times the workload are
-`runs/ir_die_VDD.svg` and `runs/ir_die_VSS.svg`.
+`runs/ir_die_VDD.svg` and `runs/ir_die_VSS.svg`, from this pass.
 
 ## Targets
 
-The table gives every target of the specification against the release
-run's figure.
+The table gives every target of the specification against the figure of
+the current build (runs 78 to 83).
 
 | Target | Limit | Measured (run) | Status |
 |---|---|---|---|
-| Sample clock at SS, 0.63 V, 100 C, mode `func` | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack: tile +53.0 ps (run 73), top +50.1 ps on `scan_out[3]` (run 76), flat timing +37.11 ps | met |
-| Register clock and scan shift | 100 MHz each | setup slack in mode `shift` at SS: tile +5,682.8 ps, top +601.1 ps (runs 73 and 76) | met |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | tile +38.7 / +25.2 / +16.2 ps (run 73), top +29.5 / +21.5 / +13.5 ps (run 76); flat timing +15.52 ps at FF | met |
-| Top port budgets | samples 400 ps in, record 500 ps out, register port 4.5 ns | setup slack at SS with these budgets: samples +271.7 ps to the tile pins, record +257.4 ps, register port +4,941.3 ps out and +4,936.3 ps in (run 76) | met |
+| Sample clock at SS, 0.63 V, 100 C, mode `func` | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack: tile +43.7 ps (run 79), top +43.5 ps on `scan_out[6]` (run 82); flat timing -13.22 ps on `scan_in[7]` into `u_tile7` (+37.11 ps in the release build) | met at both levels; flat timing missed |
+| Register clock and scan shift | 100 MHz each | setup slack in mode `shift` at SS: tile +5,645.2 ps, top +606.1 ps (runs 79 and 82), flat timing +606.13 ps | met |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | tile +38.7 / +24.6 / +17.2 ps (run 79), top +41.6 / +24.0 / +1.3 ps (run 82); flat timing +12.50 ps at FF | met (top's FF margin 1.3 ps) |
+| Top port budgets | samples 400 ps in, record 500 ps out, register port 4.5 ns | setup slack at SS with these budgets: samples +244.5 ps to the tile pins, record +245.0 ps, register port +4,947.0 ps out and +5,078.3 ps in (run 82) | met |
 | Throughput | 10 samples per cycle per channel, no stall | `bench_channel_samples_per_cycle` 10 at both levels | met |
 | Trigger latency | fixed, at most 12 cycles | `bench_trigger_latency_cycles` 11 for every record | met |
 | SLVT share | at most 28% per level | tile 0.6%, top 0.2% (flow, routed) | met |
-| Tile outline | 1.5:1 at 54% starting utilization, M1 to M6 | die 124.848 x 83.700 um (10,450 um², goal 10,600), 54.0% at the floorplan, 58.1% routed | met |
+| Tile outline | 1.5:1 at 54% starting utilization, M1 to M6 | die 124.848 x 83.700 um (10,450 um², goal 10,600), 54.0% at the floorplan, 58.4% routed | met |
 | Tile pins | one long edge, lane-major | all 256 pins on the south edge on M5, lane-major, 0 out of place (`make check-final`) | met |
 | Top floorplan | two rows of four facing the spine, lower row mirrored | tiles 0 to 3 in R0, 4 to 7 in MX, columns aligned, spine 23.76 um (`make check-final`) | met |
 | Top outline | goal 107,800 um² | die 532.062 x 199.800 um (106,306 um²) | met |
 | Channels between tiles | at most 10 um | 7.97 to 8.02 um (`make check-final`) | met |
-| Routing layers | top signals to M7, M8 and M9 power only | no net above M7, no supply above M9, no router violation (run 76) | met |
+| Routing layers | top signals to M7, M8 and M9 power only | no net above M7, no supply above M9, no router violation (run 82) | met |
 | Supply feed | VDD and VSS bumps at 50 um pitch only | sign-off's IR analysis fed only at the bump sites, four M8 and M9 straps under each 16 um pad (`signoff/trigger_top.power.toml`) | met |
-| IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | VDD 2.154% (tile 0.523% + top 1.631%), VSS 1.857% (0.480% + 1.377%) (`make ir-maps` after runs 73 and 76) | met |
-| Cells | tile 25,000, top 13,000 (estimates) | tile 46,228 synthesized, 50,544 routed; top 6,129 synthesized, 8,913 routed | planned sizes corrected (specification, section 9.1) |
+| IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | VDD 2.106% (tile 0.432% + top 1.674%), VSS 1.786% (0.409% + 1.377%) (`make ir-maps` after runs 79 and 82) | met |
+| Cells | tile 25,000, top 13,000 (estimates) | tile 46,228 synthesized, 50,936 routed; top 6,129 synthesized, 8,891 routed | planned sizes corrected (specification, section 9.1, from the release build) |
 | Full scan and clock gating | every flop on a chain | tile 3,488 flops in 4 chains of 872; top 956 in chains of 869 and 87, and 8 chains of 3,488 through the tiles; `make scan-shift` shifts every chain of both final netlists without a miscompare (13,952 shifts at the top) | met |
 | Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | met |
 | Coverage | 90% lines and branches | tile 100% and 99.27%, top 100% and 100% | met |
@@ -79,9 +98,10 @@ Closed in this release:
   re-centring) with a lock window register, and the tile's units take reset
   through registers of their own, one cycle behind `rst_n`. Two reviews of
   the rules are in `doc/design_review.rst` (sections 3 and 4).
-- Setup slack at SS is +53.0 ps in the tile and +50.1 ps at the top, far
-  above the run-to-run spread of about 3 ps, and no path through `rst_n` is
-  among the tile's worst.
+- Setup slack at SS is +43.7 ps in the tile and +43.5 ps at the top in
+  the current build (+53.0 and +50.1 ps in the release build), and no path
+  through `rst_n` is among the tile's worst. Between the two builds of the
+  same files the tile's figure moved by 9.3 ps.
 - The ECO stage routes resized and added cells to no violation (record
   *ECO routing on the routed tile*). It also mends pins over a slew or load
   limit, by sizing up buffers and inverters, and inputs wired straight to a
@@ -98,10 +118,22 @@ Closed in this release:
 Open (each also in `signoff/pending` where it is a check or a known
 weakness):
 
-- No single pass of `make signoff` from a clean checkout of the release
-  commit has been made (see Release 1.0 above).
-- The top's worst slew at SS is 317.3 ps on
-  `u_top_registers.holdoff[9]/SI`, 2.7 ps under the limit (run 76).
+- Flat timing of the whole die (`make flat-timing`) fails in the current
+  build: -13.22 ps of setup at SS in mode `func` on `scan_in[7]` into the
+  first chain flop of `u_tile7`, a path that the constraints time in
+  `func` at 40% of the period. Flat, the scan budget counts from a tile
+  register 51 ps later than the top's own reference, and the path holds
+  the top's buffers and five hold buffers in the tile. The same path read
+  +37.11 ps in the release build. Not mended (`signoff/pending`,
+  `flat_timing_scan_in`), so `make signoff` ends with an error.
+- The top's hold slack at FF is +1.3 ps in the current build, on the
+  sample input `adc6_data[32]` into `u_tile6` (+13.5 ps in the release
+  build): the two eastern columns of tiles are clocked 14 to 38 ps after the
+  western ones, and the trunk's layers are left to the router. The top's
+  ECO stage read +7.9 ps on its own extraction and so left the path.
+- The top's worst slew at SS is 318.1 ps on
+  `u_cross_channel_logic.cell_781/A2`, 1.9 ps under the limit (run 82;
+  317.3 ps in the release build).
 - After a step of the levels, runts are still marked until lock is lost
   (11 in the model with PRBS7 and 8 codes of noise, against 466 before the
   lock state machine); the model test stays in as a strict expected
@@ -122,10 +154,12 @@ weakness):
   The tile's two saturation branches of the silence counters are not
   covered.
 - The top's IR analysis carries each tile as 9.165 mW, the tile's figure of
-  run 48, against 9.088 mW in runs 70 and 73.
-- Runs repeat exactly at a fixed thread count on one machine only: the
-  closing build on a replaced machine read +9.8 ps at the tile's global
-  placement where the same commit had read -5.7 ps.
+  run 48, against 9.107 mW in run 79 (9.088 mW in runs 70 and 73).
+- Builds do not repeat: synthesis numbers the tile's nets differently
+  from run to run (same cells, same connections), so placement and every
+  later stage differ, at a fixed thread count on the same machine too
+  (record *one make signoff from a clean clone*, section 1). The cause of
+  the numbering's change was not traced.
 
 ## Documents
 
@@ -179,6 +213,7 @@ Each stage saves its database and reruns only when the content of its inputs
 changes. The flow's stages are `flow/*.tcl` with each level's settings in
 `flow/<level>/` (setup, floorplan, power grid, clock, port buffer and ECO
 files).
-`make THREADS=8` sets the thread count, which repeats a run exactly on one
-machine. The placed tile's views (`TILE_VIEWS=build/channel_tile/views_placed`) let the
+`make THREADS=8` sets the thread count. A build does not repeat a
+former one exactly, even at the same count, since synthesis numbers its
+nets differently from run to run. The placed tile's views (`TILE_VIEWS=build/channel_tile/views_placed`) let the
 top's flow run before the tile is routed; CI uses them.
