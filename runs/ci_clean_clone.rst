@@ -137,3 +137,14 @@ whose inputs did not change as well: the tests 7.6 minutes against 5.7, the
 tile's global placement 7.5 against 5.8, and the top's global placement 5.6
 against 3.4. That points to a slower machine rather than to the change, but
 it was not traced further. The commits after 4fee92a change records only.
+
+9. One pass from a clean clone
+==============================
+
+At commit 8c7166c (the pending row ``flat_timing_scan_in``, read by
+``signoff run --early``), ``.ci/run`` passed from a clean clone with an
+empty home folder in 17.3 minutes (1,037 s) on the default 8 threads, at a
+lowered priority, beside the top's release run on 4 jobs (record *one make
+signoff from a clean clone*). So the 21.9 minutes of section 8 were not
+this machine's steady speed; the cause of either figure was not traced.
+The commits after 8c7166c change records and documents only.
