@@ -21,7 +21,7 @@ set_flow_dont_use
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_setup $setup_margin
 detailed_placement
 estimate_parasitics -placement
 

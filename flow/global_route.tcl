@@ -38,7 +38,7 @@ report_stage global_route_before_repair
 # 23.04 fF where global route read them within the limit
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 15
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_setup $setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports $scan_enable_port]

@@ -83,7 +83,7 @@ estimate_parasitics -placement
 # Setup repair at SS; SLVT swaps are allowed here only
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_setup $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -48,7 +48,7 @@ proc eco_swaps {} {
 
 proc eco_edits {} {
     global eco_hold_margin scan_enable_port
-    repair_timing -setup -repair_tns 100 -verbose
+    repair_setup 0
 
     # The scan enable is free for hold, as at the clock tree stage
     unset_case_analysis [get_ports $scan_enable_port]

@@ -19,6 +19,21 @@ set hold_margin 20
 # (run 51), inside the run-to-run spread of about 3 ps.
 set setup_margin 20
 
+# Setup repair. A level whose setup defines flow_input_margins tightens those
+# inputs' budgets for the repair alone and gives the constraints back after
+# it, so that reports, sign-off and the hand-off views read the
+# specification's budgets.
+proc repair_setup {margin} {
+    set tightened [expr {[info procs flow_input_margins] ne ""}]
+    if {$tightened} {
+        flow_input_margins tight
+    }
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
+    if {$tightened} {
+        flow_input_margins specification
+    }
+}
+
 proc read_kit_lefs {flavours} {
     read_lef $::kit_tech_lef
     foreach flavour $flavours {
