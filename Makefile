@@ -195,8 +195,19 @@ build/%/eco.stamp: build/%/5_2_route.odb build/%/5_2_route.spef FORCE
 
 build/$(TOP)/eco.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
 
+# A run that stops on a pin without access point (FLW-0819) names the pin's
+# cell in eco_access_cells.txt, and the stage runs again, at most three times
 build/%/5_3_eco.odb: build/%/eco.stamp
-	$(call run,eco,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/eco.tcl)
+	@echo "eco $*"
+	@mkdir -p build/$*/logs
+	@rm -f build/$*/eco_access_cells.txt
+	@for attempt in 1 2 3; do \
+	    DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/eco.tcl > build/$*/logs/eco.log 2>&1 && exit 0; \
+	    grep -q "FLW-0819" build/$*/logs/eco.log || break; \
+	    cp build/$*/logs/eco.log build/$*/logs/eco_attempt$$attempt.log; \
+	    echo "eco $* again: `grep -o 'ERROR FLW-0819.*' build/$*/logs/eco.log`"; \
+	done; \
+	tail -40 build/$*/logs/eco.log; exit 1
 
 # ----------------------------------------------------------------------------
 # Fill, final database, netlist and parasitics

@@ -232,6 +232,7 @@ proc footprint_name {master_name} {
 }
 
 set touched [dict create]
+set changed {}
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -248,6 +249,7 @@ foreach inst [$block getInsts] {
             }
         }
     }
+    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -273,6 +275,71 @@ if {[dict size $touched] == 0} {
     write_db $out/5_3_eco.odb
     exit
 }
+
+# Nets of the cells beside a new, resized or moved cell in its row are routed
+# again too. The routed top of run 87 stopped its ECO's
+# detailed routing after 8 minutes with DRT-1231 (no access point) on the
+# scan enable pin of an unchanged flop, on a net that kept its wires, after
+# 46 hold buffers had been placed.
+proc row_neighbours {block cells gap} {
+    set boxes {}
+    foreach cell $cells {
+        set box [$cell getBBox]
+        lappend boxes [list [expr {[$box xMin] - $gap}] [$box yMin] [expr {[$box xMax] + $gap}] [$box yMax] $cell]
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach near $boxes {
+            lassign $near x0 y0 x1 y1 cell
+            if {$inst ne $cell && [$box xMin] < $x1 && [$box xMax] > $x0
+                && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc add_cell_nets {touched_name inst} {
+    upvar 1 $touched_name touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+
+# Cells whose pins had no access point in an earlier run of this stage
+set access_file $out/eco_access_cells.txt
+if {[file exists $access_file]} {
+    set file [open $access_file]
+    foreach name [split [string trim [read $file]] \n] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 820 "$access_file names $name, which is not in the database"
+        }
+        lappend neighbours_extra $inst
+    }
+    close $file
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set neighbours [row_neighbours $block $changed [expr {2 * $site_width}]]
+set before_neighbours [dict size $touched]
+if {[info exists neighbours_extra]} {
+    utl::info FLW 821 "[llength $neighbours_extra] cells whose pins had no access point in an earlier run"
+    lappend neighbours {*}$neighbours_extra
+}
+foreach inst $neighbours {
+    add_cell_nets touched $inst
+}
+utl::info FLW 817 "[llength $neighbours] cells beside [llength $changed] changed ones add [expr {[dict size $touched] - $before_neighbours}] nets"
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 dict for {name net} $touched {
@@ -306,10 +373,36 @@ check_supplies
 
 file delete -force $reports/eco_drc.rpt
 set_thread_count [thread_count]
-detailed_route \
-    -output_drc      $reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose         1
+
+# A pin left without an access point (DRT-1231) stops the router, and a
+# second routing in the same session kept the first one's unfinished wires
+# (59 violations stayed through 30 iterations). The pin's cell is written to
+# eco_access_cells.txt and the stage stops; make runs it again, and the
+# cell's nets then lose their wires with the others.
+utl::teeStringBegin
+set failed [catch {
+    detailed_route \
+        -output_drc      $reports/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose         1
+} message options]
+set log [utl::teeStringEnd]
+if {$failed} {
+    if {[regexp {\[ERROR DRT-1231\] Pin (\S+)/\S+ does not have access point} $log -> pin_inst]} {
+        set inst [$block findInst $pin_inst]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $pin_inst]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 818 "DRT-1231 names $pin_inst, which is not in the database"
+        }
+        set file [open $access_file a]
+        puts $file [$inst getName]
+        close $file
+        utl::error FLW 819 "[$inst getName] has a pin without access point; its nets lose their wires in the next run of this stage"
+    }
+    error $message
+}
 
 # The router writes the report, empty when clean, only once it has ended
 if {![file exists $reports/eco_drc.rpt]} {
