@@ -28,8 +28,9 @@ global placement), and run 54 did the same for the top; all others ran
 through ``make``. Runs 52 to 54 are described in the record *the closure
 pass*, runs 55 to 68, which ran on 10 threads, in the record *the
 closing make signoff*, runs 69 to 77, also on 10 threads, in the record
-*the release build*, and runs 78 to 83, on 10 threads, in the record *one
-make signoff from a clean clone*. Run 40 wrote the tile's
+*the release build*, runs 78 to 83, on 10 threads, in the record *one
+make signoff from a clean clone*, and runs 84 to 92, on 10 threads, in the
+record *make signoff after the tile input margin*. Run 40 wrote the tile's
 figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -217,6 +218,35 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   SIGNOFF PASS
 83   trigger_top  ``signoff run --release`` on   +43.5    0.0      +1.3    --       0   1,050.0 --
                   f8e0bab: SIGNOFF PASS
+84   channel_tile make signoff from a clean      +42.8    0.0      +13.5   0        0   5,843.8 50,984
+                  clone of 469ee95 (tile input
+                  margin at the top): detailed
+                  route, extracted; ECO with
+                  nothing to mend
+85   channel_tile whole sign-off run, recorded:  +42.8    0.0      +13.5   --       0   5,854.5 --
+                  SIGNOFF PASS
+86   channel_tile ``signoff run --release`` on   +42.8    0.0      +13.5   --       0   5,854.5 --
+                  469ee95: SIGNOFF PASS
+87   trigger_top  placement to detailed route,   +51.4    0.0      +14.9   0        0   1,053.4 8,910
+                  extracted; ECO stopped
+                  (``DRT-1231``, no access
+                  point on an unchanged
+                  flop's scan enable pin)
+88   channel_tile whole sign-off run on          +42.8    0.0      +13.5   --       0   5,854.5 --
+                  the first ECO change (same
+                  database):
+                  SIGNOFF PASS
+89   trigger_top  first ECO change, routed again --       --       --      --       59  --      --
+                  in the same session: stopped
+                  with 59 violations
+90   channel_tile whole sign-off run on          +42.8    0.0      +13.5   --       0   5,854.5 --
+                  43eec4a (same database):
+                  SIGNOFF PASS
+91   trigger_top  ECO of 43eec4a, second run:    --       --       --      --       0   --      8,956
+                  46 hold buffers, routed to
+                  no violation; fill, GDS
+92   trigger_top  whole sign-off run, recorded:  +39.6    0.0      +18.5   --       0   --      --
+                  SIGNOFF PASS
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -292,6 +322,10 @@ The runs that decided something have their own records:
   the hand-off views (runs 69 to 77).
 - ``single_pass.rst``: one uninterrupted make signoff from a clean clone of
   f8e0bab, its release runs and hand-off views (runs 78 to 83).
+- ``scan_margin_pass.rst``: make signoff from a clean clone of 469ee95,
+  with the tile input margin at the top, continued in the same clone with
+  two changes of the ECO stage, the second of which is 43eec4a, after the
+  top's ECO stage stopped (runs 84 to 92).
 
 4. Floorplan check
 ==================
