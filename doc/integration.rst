@@ -473,8 +473,11 @@ The following items are not signed off or were not checked:
   choice of layers changes from build to build. The worst sample hold
   slack at FF was +13.5 ps in the release build (run 76) and +1.3 ps in
   the later pass (run 82, ``adc6_data[32]`` into ``u_tile6``, with the two
-  eastern columns clocked 14 to 38 ps after the western ones). An
-  integrator who rebuilds the top should check it.
+  eastern columns clocked 14 to 38 ps after the western ones). The top's
+  ECO stage now mends hold to 20 ps in place of 5 ps (commit 469ee95), and
+  the build of runs 84 to 92 reads +18.5 ps of hold at FF at the top
+  (run 92), no longer on the sample inputs. An integrator who rebuilds the
+  top should still check it.
 * The top's worst slew at SS is 317.3 ps at
   ``u_top_registers.holdoff[9]/SI``, 2.7 ps under the limit of 320 ps (run
   76).

@@ -1014,8 +1014,12 @@ tile pins at SS: 244.6 ps on the samples, 157.8 ps on the register requests,
 268.5 ps on the reset, 252.4 ps on the read-back, 625.2 ps on the events and
 37.1 ps on the scan pins (``u_tile7``, whose chain ends across the die from the
 scan ports). A later build of the same files (runs 79 and 82) read -13.22 ps
-on the scan pins of ``u_tile7``, which stays open: flat, the mean arrival
-that the budgets count from includes the tiles' registers. The skew terms
+on the scan pins of ``u_tile7``: flat, the mean arrival that the budgets
+count from includes the tiles' registers, which the top's own timing did
+not see. The top's setup repair now meets the budgets of the inputs that
+reach tile registers 70 ps early (the flow, commit 469ee95), and the build
+of runs 84 to 92 reads +43.52 ps of flat setup at SS, its worst path no
+longer on the scan pins. The skew terms
 are generous. The top's boundary registers arrive
 16.8 ps before the tiles' at SS and 27.8 ps before them at FF, and the mean
 arrivals of the eight tiles' boundary registers spread over 13.6 ps at SS

@@ -14,13 +14,33 @@ lane, type, timestamp) 11 cycles after the triggering sample.
 
 ## Release 1.0
 
-Release 1.0 is commit 3178883. The commits after it change records,
-documents, pictures and the pending list only, so every later commit has
-its design and flow files. The figures of this README come from the build
-of commit f8e0bab (runs 78 to 83) unless a run of the release build is
-named.
+Release 1.0 is commit 3178883. The RTL is unchanged since; commits
+469ee95 and 43eec4a change the flow (the top's setup repair margin on
+inputs that reach tile registers, the top's ECO hold margin, and the ECO
+stage's rerouting), and the other later commits change records,
+documents, pictures and the pending list only. The current build is of
+the flow of 43eec4a (runs 84 to 92, summarized next); the detailed figures
+further down, unless a run of 84 to 92 is named, come from the build of
+commit f8e0bab (runs 78 to 83) or the release build.
 
-**One pass from a clean clone (current build).** `make -j2 signoff
+**Current build (runs 84 to 92).** `make -j2 signoff THREADS=10` was
+started in a fresh clone of the flow of 469ee95 with an empty `build/`. It
+stopped twice in the top's ECO stage (a pin without access point in
+detailed routing) and was continued in the same clone with two changes of
+the ECO stage, the second of which is 43eec4a; it then ended with status 0
+(record *make signoff after the tile input margin*,
+`runs/scan_margin_pass.rst`). Both levels ended in SIGNOFF PASS (tile run
+85, top run 92) and every own check passed: flat timing +43.52 ps of setup
+at SS and +13.50 ps of hold at FF, scan shift, four-state, `check-final`,
+clock skew, and IR maps (VDD 1.627%, VSS 1.671% at 1.25 times the
+workload). Top setup at SS +39.6 ps (output `scan_out[7]`), +81.2 ps on
+register paths; top hold at FF +18.5 ps; tile setup +42.8 ps, hold
++13.5 ps at FF. Because the pass was continued after two stops, it is not
+yet the one uninterrupted `make signoff` from a clean checkout that closes
+the build; that pass has not been made of 43eec4a. No release run of the
+top, hand-off views or pictures were made from the current build.
+
+**One pass from a clean clone (build of f8e0bab).** `make -j2 signoff
 THREADS=10` was run once, without a stop, in a fresh clone of f8e0bab with
 an empty `build/` (record *one make signoff from a clean clone*,
 `runs/single_pass.rst`, runs 78 to 83). Both levels were built from
@@ -60,32 +80,35 @@ abstracts' pins match the databases, the GDS labels and the pin plan, and
 both checks fail their bad cases. The top's planted scan fault (`make
 scan-case-top`) was run on the release build's netlists and passed.
 
-The whole-die IR maps per rail at 1.25 times the workload are
-`runs/ir_die_VDD.svg` and `runs/ir_die_VSS.svg`, from this pass.
+The whole-die IR maps per rail at 1.25 times the workload,
+`runs/ir_die_VDD.svg` and `runs/ir_die_VSS.svg`, and the per-level IR
+pictures in `runs/` are from the current build (sign-off runs 85 and 92
+and `make ir-maps` after them).
 
 ## Targets
 
 The table gives every target of the specification against the figure of
-the current build (runs 78 to 83).
+the current build (runs 84 to 92), and of the build of f8e0bab (runs 78 to
+83) where the current build has no figure of its own.
 
 | Target | Limit | Measured (run) | Status |
 |---|---|---|---|
-| Sample clock at SS, 0.63 V, 100 C, mode `func` | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack: tile +43.7 ps (run 79), top +43.5 ps on `scan_out[6]` (run 82); flat timing -13.22 ps on `scan_in[7]` into `u_tile7` (+37.11 ps in the release build) | met at both levels; flat timing missed |
-| Register clock and scan shift | 100 MHz each | setup slack in mode `shift` at SS: tile +5,645.2 ps, top +606.1 ps (runs 79 and 82), flat timing +606.13 ps | met |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | tile +38.7 / +24.6 / +17.2 ps (run 79), top +41.6 / +24.0 / +1.3 ps (run 82); flat timing +12.50 ps at FF | met (top's FF margin 1.3 ps) |
-| Top port budgets | samples 400 ps in, record 500 ps out, register port 4.5 ns | setup slack at SS with these budgets: samples +244.5 ps to the tile pins, record +245.0 ps, register port +4,947.0 ps out and +5,078.3 ps in (run 82) | met |
+| Sample clock at SS, 0.63 V, 100 C, mode `func` | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack: tile +42.8 ps (run 85), top +39.6 ps on `scan_out[7]`, +81.2 ps on register paths (run 92); flat timing +43.52 ps (after run 92; -13.22 ps in the build of f8e0bab) | met |
+| Register clock and scan shift | 100 MHz each | setup slack in mode `shift` at SS: tile +5,687.3 ps, top +543.1 ps (runs 85 and 92), flat timing +543.05 ps | met |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | tile +33.5 / +22.9 / +13.5 ps (run 85), top +47.7 / +28.6 / +18.5 ps (run 92); flat timing +13.50 ps at FF | met |
+| Top port budgets | samples 400 ps in, record 500 ps out, register port 4.5 ns | setup slack at SS with these budgets: samples +244.5 ps to the tile pins, record +245.0 ps, register port +4,947.0 ps out and +5,078.3 ps in (run 82, build of f8e0bab; not read out for run 92) | met |
 | Throughput | 10 samples per cycle per channel, no stall | `bench_channel_samples_per_cycle` 10 at both levels | met |
 | Trigger latency | fixed, at most 12 cycles | `bench_trigger_latency_cycles` 11 for every record | met |
-| SLVT share | at most 28% per level | tile 0.6%, top 0.2% (flow, routed) | met |
+| SLVT share | at most 28% per level | tile 0.5%, top 0.2% (flow, routed, runs 84 and 87) | met |
 | Tile outline | 1.5:1 at 54% starting utilization, M1 to M6 | die 124.848 x 83.700 um (10,450 um², goal 10,600), 54.0% at the floorplan, 58.4% routed | met |
 | Tile pins | one long edge, lane-major | all 256 pins on the south edge on M5, lane-major, 0 out of place (`make check-final`) | met |
 | Top floorplan | two rows of four facing the spine, lower row mirrored | tiles 0 to 3 in R0, 4 to 7 in MX, columns aligned, spine 23.76 um (`make check-final`) | met |
 | Top outline | goal 107,800 um² | die 532.062 x 199.800 um (106,306 um²) | met |
 | Channels between tiles | at most 10 um | 7.97 to 8.02 um (`make check-final`) | met |
-| Routing layers | top signals to M7, M8 and M9 power only | no net above M7, no supply above M9, no router violation (run 82) | met |
+| Routing layers | top signals to M7, M8 and M9 power only | no net above M7, no supply above M9, no router violation (run 92) | met |
 | Supply feed | VDD and VSS bumps at 50 um pitch only | sign-off's IR analysis fed only at the bump sites, four M8 and M9 straps under each 16 um pad (`signoff/trigger_top.power.toml`) | met |
-| IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | VDD 2.106% (tile 0.432% + top 1.674%), VSS 1.786% (0.409% + 1.377%) (`make ir-maps` after runs 79 and 82) | met |
-| Cells | tile 25,000, top 13,000 (estimates) | tile 46,228 synthesized, 50,936 routed; top 6,129 synthesized, 8,891 routed | planned sizes corrected (specification, section 9.1, from the release build) |
+| IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | VDD 1.627% (tile 0.281% + top 1.346%), VSS 1.671% (0.294% + 1.377%) (`make ir-maps` after runs 85 and 92) | met |
+| Cells | tile 25,000, top 13,000 (estimates) | tile 46,228 synthesized, 50,984 routed (run 84); top 6,129 synthesized (build of f8e0bab), 8,956 routed (run 91) | planned sizes corrected (specification, section 9.1, from the release build) |
 | Full scan and clock gating | every flop on a chain | tile 3,488 flops in 4 chains of 872; top 956 in chains of 869 and 87, and 8 chains of 3,488 through the tiles; `make scan-shift` shifts every chain of both final netlists without a miscompare (13,952 shifts at the top) | met |
 | Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | met |
 | Coverage | 90% lines and branches | tile 100% and 99.27%, top 100% and 100% | met |
@@ -98,8 +121,10 @@ Closed in this release:
   re-centring) with a lock window register, and the tile's units take reset
   through registers of their own, one cycle behind `rst_n`. Two reviews of
   the rules are in `doc/design_review.rst` (sections 3 and 4).
-- Setup slack at SS is +43.7 ps in the tile and +43.5 ps at the top in
-  the current build (+53.0 and +50.1 ps in the release build), and no path
+- Setup slack at SS is +42.8 ps in the tile and +39.6 ps at the top in
+  the current build (runs 85 and 92; +53.0 and +50.1 ps in the release
+  build), and flat timing, which missed by 13.22 ps in the build of
+  f8e0bab, reads +43.52 ps, and no path
   through `rst_n` is among the tile's worst. Between the two builds of the
   same files the tile's figure moved by 9.3 ps.
 - The ECO stage routes resized and added cells to no violation (record
@@ -118,22 +143,11 @@ Closed in this release:
 Open (each also in `signoff/pending` where it is a check or a known
 weakness):
 
-- Flat timing of the whole die (`make flat-timing`) fails in the current
-  build: -13.22 ps of setup at SS in mode `func` on `scan_in[7]` into the
-  first chain flop of `u_tile7`, a path that the constraints time in
-  `func` at 40% of the period. Flat, the scan budget counts from a tile
-  register 51 ps later than the top's own reference, and the path holds
-  the top's buffers and five hold buffers in the tile. The same path read
-  +37.11 ps in the release build. Not mended (`signoff/pending`,
-  `flat_timing_scan_in`), so `make signoff` ends with an error.
-- The top's hold slack at FF is +1.3 ps in the current build, on the
-  sample input `adc6_data[32]` into `u_tile6` (+13.5 ps in the release
-  build): the two eastern columns of tiles are clocked 14 to 38 ps after the
-  western ones, and the trunk's layers are left to the router. The top's
-  ECO stage read +7.9 ps on its own extraction and so left the path.
-- The top's worst slew at SS is 318.1 ps on
-  `u_cross_channel_logic.cell_781/A2`, 1.9 ps under the limit (run 82;
-  317.3 ps in the release build).
+- The pass of the current build was not uninterrupted (see above), and
+  the top's ECO stage works round `DRT-1231` on an unchanged flop's pin
+  without a traced cause.
+- The top's worst slew at SS is 310 ps on `place3217/Y`, 10 ps under the
+  limit (run 92; 318.1 ps in run 82, 317.3 ps in the release build).
 - After a step of the levels, runts are still marked until lock is lost
   (11 in the model with PRBS7 and 8 codes of noise, against 466 before the
   lock state machine); the model test stays in as a strict expected
