@@ -74,6 +74,62 @@ foreach x $centres {
 utl::info FLW 402 "[llength $centres] M7 strap pairs between the sample buses"
 
 # ----------------------------------------------------------------------------
+# M5 straps beside the tiles' centre pin groups
+# ----------------------------------------------------------------------------
+
+# The widest gap between sample buses lies over each tile's centre pin group
+# (clock, reset, register bus and scan pins), and it has one pair, at its
+# middle. The column's trunk buffer, the register clusters' buffers and the
+# register tree's buffers are pushed out of the capture fence there to its
+# east edge, which lay 8.9 um from that pair and 8.0 um from the next: the
+# rails between them carried about 140 uW of clock buffers, and the top's
+# worst VDD drop read 1.727% against 1.8% at those buffers (run 97). An M5
+# pair now also stands in each gap of the tiles' own pin row that holds no
+# pair yet, clear of the pins; the M6 straps feed it from the M7 pairs.
+set tile_pin_x {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        lappend tile_pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+    }
+}
+set tile_pin_x [lsort -real -unique $tile_pin_x]
+
+set m5_pair [expr {2 * $m5_width + $m5_space}]
+set pin_gap_centres {}
+set previous [lindex $tile_pin_x 0]
+foreach x [lrange $tile_pin_x 1 end] {
+    set west [expr {$previous + $bus_clear}]
+    set east [expr {$x - $bus_clear}]
+    if {$east - $west > $m5_pair} {
+        set held 0
+        foreach centre $centres {
+            if {$centre > $previous && $centre < $x} {
+                set held 1
+                break
+            }
+        }
+        if {!$held} {
+            lappend pin_gap_centres [expr {($west + $east) / 2.0}]
+        }
+    }
+    set previous $x
+}
+
+foreach x $pin_gap_centres {
+    add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_space \
+        -pitch 1.0 -number_of_straps 1 \
+        -offset [format %.3f [expr {$x - ($m5_width + $m5_space) / 2.0 - $core_x0}]]
+}
+utl::info FLW 403 "[llength $pin_gap_centres] M5 strap pairs in gaps of the tiles' pin rows"
+
+# ----------------------------------------------------------------------------
 # M8 and M9 under the bumps
 # ----------------------------------------------------------------------------
 
