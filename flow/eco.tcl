@@ -66,17 +66,7 @@ if {[info exists eco_held_back]} {
 # because the RTL leaves that input unloaded, so buffer_ports gave it no
 # buffer before the chains were stitched. A stage that looked at slack alone
 # passed both on.
-#
-# Drivers are counted and sized against a slew limit 20 ps inside the kit's
-# 320 ps, which its Liberty gives every pin: sign-off's extraction read
-# 316.7 ps on a placement buffer's output at SS that the flow's extraction
-# had left within 320 (the top, run 97). The design limit is tightened for
-# the count and the sizing only; timing repair later sees the kit's limit.
-set eco_slew_limit  320
-set eco_slew_margin 20
-set_max_transition [expr {$eco_slew_limit - $eco_slew_margin}] [current_design]
 set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set_max_transition $eco_slew_limit [current_design]
 
 # Clocks and the inputs held by case analysis in both modes, whose trees
 # the clock tree and placement stages build, are left out
@@ -208,9 +198,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < [sta::time_ui
             -buffer_name ${name}_eco_buffer -net_name ${name}_eco_buffered
     }
     if {$electrical_before > 0} {
-        set_max_transition [expr {$eco_slew_limit - $eco_slew_margin}] [current_design]
         upsize_drivers
-        set_max_transition $eco_slew_limit [current_design]
     }
 
     eco_edits
