@@ -29,9 +29,10 @@ through ``make``. Runs 52 to 54 are described in the record *the closure
 pass*, runs 55 to 68, which ran on 10 threads, in the record *the
 closing make signoff*, runs 69 to 77, also on 10 threads, in the record
 *the release build*, runs 78 to 83, on 10 threads, in the record *one
-make signoff from a clean clone*, and runs 84 to 92, on 10 threads, in the
-record *make signoff after the tile input margin*. Run 40 wrote the tile's
-figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
+make signoff from a clean clone*, runs 84 to 92, on 10 threads, in the
+record *make signoff after the tile input margin*, and runs 93 to 106, on
+10 threads, in the record *uninterrupted make signoff from clean clones*.
+Run 40 wrote the tile's figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
 placement to GDS*, *the top from placement to GDS* and *whole sign-off runs
@@ -247,6 +248,53 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   no violation; fill, GDS
 92   trigger_top  whole sign-off run, recorded:  +39.6    0.0      +18.5   --       0   --      --
                   SIGNOFF PASS
+93   channel_tile make signoff from a clean      +22.8    0.0      +16.8   0        0   5,833.3 50,823
+                  clone of 6a5d30d, without a
+                  stop: detailed route,
+                  extracted; ECO with nothing
+                  to mend
+94   channel_tile whole sign-off run, recorded:  +22.8    0.0      +12.9   --       0   5,843.9 --
+                  SIGNOFF PASS
+95   channel_tile ``signoff run --release`` on   +22.8    0.0      +12.9   --       0   5,843.9 --
+                  6a5d30d: SIGNOFF PASS
+96   trigger_top  placement to detailed route,   +35.0    0.0      +12.8   0        0   1,057.9 8,981
+                  extracted; ECO: 3 drivers
+                  sized up, 64 hold buffers,
+                  routed to no violation in
+                  its first run
+97   trigger_top  whole sign-off run, recorded:  +16.7    0.0      +17.6   --       0   1,057.9 --
+                  SIGNOFF PASS (IR VDD 1.727%
+                  of 1.8%, slew 316.7 of 320 ps)
+98   trigger_top  ``signoff run --release`` on   +16.7    0.0      +17.6   --       0   1,057.9 --
+                  6a5d30d: SIGNOFF PASS
+99   channel_tile make signoff from a clean      +44.0    0.0      +17.1   0        0   5,839.5 50,766
+                  clone of a2bc42e: detailed
+                  route, extracted; ECO with
+                  nothing to mend
+100  channel_tile whole sign-off run, recorded:  +44.0    0.0      +17.1   --       0   5,839.5 --
+                  SIGNOFF PASS
+101  trigger_top  placement to detailed route    +10.8    0.0      +13.6   0        0   --      --
+                  (extracted); ECO against a
+                  300 ps slew limit: 34 drivers
+                  sized, 20 buffers, 58 hold
+                  buffers, routed clean
+102  trigger_top  whole sign-off run: SIGNOFF    +33.9    0.0      +13.8   --       0   --      --
+                  FAIL (electrical: wire4734/A
+                  323.9 ps at SS); make stopped
+103  channel_tile make signoff from a clean      +11.9    0.0      +16.6   0        0   5,845.7 51,017
+                  clone of df959d3, without a
+                  stop: detailed route,
+                  extracted; ECO: one driver
+                  sized up twice
+104  channel_tile whole sign-off run, recorded:  +11.9    0.0      +16.6   --       0   5,856.5 --
+                  SIGNOFF PASS
+105  trigger_top  placement to detailed route,   +44.6    0.0      +14.0   0        0   1,058.3 8,972
+                  extracted; ECO: 1 buffer,
+                  scan_in[9] buffered, 40 hold
+                  buffers, routed clean in its
+                  first run
+106  trigger_top  whole sign-off run, recorded:  +30.8    0.0      +19.7   --       0   1,058.3 --
+                  SIGNOFF PASS
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -263,12 +311,11 @@ figures of runs 22 and 23 are given in section 2.
 2. Current build
 ================
 
-The current build is that of runs 78 to 83, made by one uninterrupted
-``make signoff`` from a clean clone of commit f8e0bab, whose design and
-flow files are those of the release commit 3178883 (record *one make
-signoff from a clean clone*). Figures are sign-off's (runs 79 and 82)
-unless marked as the flow's. The table of the release build (runs 69 to
-77) and of runs 43 to 51 is in the history of this file.
+The current build is that of runs 103 to 106, made by one uninterrupted
+``make signoff`` from a clean clone of commit df959d3 (record
+*uninterrupted make signoff from clean clones*, section 4). Figures are
+sign-off's (runs 104 and 106) unless marked as the flow's. Earlier tables
+are in the history of this file.
 
 =============================== ======================= =======================
 Figure                          ``channel_tile``        ``trigger_top``
@@ -277,18 +324,16 @@ Cells at synthesis              46,228                  6,129
 Die (um)                        124.848 x 83.700        532.062 x 199.800
 Die area (um2, goal)            10,450 (10,600)         106,306 (107,800)
 Starting utilization            54.0%                   --
-Routed cells (own)              50,936 (flow)           8,891 (final netlist)
-Cell area (um2)                 5,851.3                 1,050.0
-Utilization, routed             58.4% (flow)            80.8% with the tiles
-SLVT share (flow)               0.6%                    0.2%
-Setup WNS at SS, func           +43.7 ps                +43.5 ps
-Hold WNS, worst corner          +17.2 ps (FF)           +1.3 ps (FF)
-IR drop at the workload         VDD 0.345%, VSS 0.327%  VDD 1.339%, VSS 1.101%
-Power on the workload           9.107 mW                77.0 mW with the tiles
+Routed cells (own)              51,017 (flow)           8,972 (final netlist)
+Cell area (um2)                 5,856.5                 1,058.3
+SLVT share (check-final)        0.5%                    0.3%
+Setup WNS at SS, func           +11.9 ps                +30.8 ps (output),
+                                                        +87.5 ps (registers)
+Hold WNS, worst corner          +16.6 ps (FF)           +19.7 ps (FF)
+IR drop at the workload         VDD 0.309%, VSS 0.352%  VDD 1.570%, VSS 1.101%
+Power on the workload           9.133 mW                77.0 mW with the tiles
 Verdict                         SIGNOFF PASS            SIGNOFF PASS
 =============================== ======================= =======================
-
-The earlier table of runs 22 and 23 is in the history of this file.
 
 3. Records
 ==========
@@ -326,6 +371,10 @@ The runs that decided something have their own records:
   with the tile input margin at the top, continued in the same clone with
   two changes of the ECO stage, the second of which is 43eec4a, after the
   top's ECO stage stopped (runs 84 to 92).
+- ``uninterrupted_pass.rst``: three make signoff passes from clean
+  clones, of 6a5d30d (with its release runs and hand-off views), of
+  a2bc42e (stopped on the top's sign-off) and of df959d3, the current
+  build (runs 93 to 106).
 
 4. Floorplan check
 ==================
@@ -351,3 +400,8 @@ southern half, but by unit (tracker and registers to the west, input stage
 at the centre, classifier and qualifier to the east) rather than lane by
 lane. In the top the register bridge sits at the west end, the record at the
 east end, and each tile's capture fence in the spine under its column.
+
+The pictures now in ``runs/`` (placed and routed levels, and the IR maps)
+were made from the current build, runs 103 to 106, by ``make pictures``
+and ``make ir-maps``; the description above was written from earlier
+placements and was not checked against them again.
