@@ -475,12 +475,12 @@ The following items are not signed off or were not checked:
   the later pass (run 82, ``adc6_data[32]`` into ``u_tile6``, with the two
   eastern columns clocked 14 to 38 ps after the western ones). The top's
   ECO stage now mends hold to 20 ps in place of 5 ps (commit 469ee95), and
-  the build of runs 84 to 92 reads +18.5 ps of hold at FF at the top
-  (run 92), no longer on the sample inputs. An integrator who rebuilds the
+  the build of runs 103 to 106 reads +19.7 ps of hold at FF at the top
+  (run 106), not on the sample inputs. An integrator who rebuilds the
   top should still check it.
-* The top's worst slew at SS is 317.3 ps at
-  ``u_top_registers.holdoff[9]/SI``, 2.7 ps under the limit of 320 ps (run
-  76).
+* The top's worst slew at SS is 307.0 ps at
+  ``u_capture0.captured_type[22]/SI``, 13 ps under the limit of 320 ps (run
+  106; 316.7 ps in run 97).
 * The timing models carry only the late clock-to-output arrival, so they are
   optimistic for hold (section 8).
 * The DRC deck ran on a sample of windows: 216 of 1,080 at the top (run 76)

@@ -1018,8 +1018,8 @@ on the scan pins of ``u_tile7``: flat, the mean arrival that the budgets
 count from includes the tiles' registers, which the top's own timing did
 not see. The top's setup repair now meets the budgets of the inputs that
 reach tile registers 70 ps early (the flow, commit 469ee95), and the build
-of runs 84 to 92 reads +43.52 ps of flat setup at SS, its worst path no
-longer on the scan pins. The skew terms
+of runs 103 to 106 reads +12.80 ps of flat setup at SS, its worst path
+inside a tile, with +36.6 ps on the scan pins of ``u_tile7``. The skew terms
 are generous. The top's boundary registers arrive
 16.8 ps before the tiles' at SS and 27.8 ps before them at FF, and the mean
 arrivals of the eight tiles' boundary registers spread over 13.6 ps at SS
@@ -1043,6 +1043,12 @@ VDD bump carries about 2.8 mA and a VSS bump about 3.7 mA. M7 carries a VDD and
 VSS pair of 0.544 um straps in each gap between the sample buses' lane groups,
 36 over the tiles and 3 in the channels, about every 11 um. These feed the
 tiles' M6 pins and the spine's M6 straps (0.288 um every 5.4 um) and M5 pairs.
+The spine has an M5 pair under each M7 pair and one more on each side of
+every tile's centre pin group, where the column's clock trunk buffer and the
+register tree's buffers stand at the capture fence's east edge; without
+those, the rails there were fed from 8.4 and 8.6 um away and the top's VDD
+drop reached 1.727% of its 1.8% at those buffers (run 97, record
+*uninterrupted make signoff from clean clones*).
 In the tile, M6 pairs of 0.288 um repeat every 5.4 um (ten row pairs) above the
 3 um pin band, 15 per rail, and M5 pairs of 0.12 um repeat every 2.7 um or
 closer in the gaps between pin groups. No cell of the tile is then more than

@@ -14,101 +14,76 @@ lane, type, timestamp) 11 cycles after the triggering sample.
 
 ## Release 1.0
 
-Release 1.0 is commit 3178883. The RTL is unchanged since; commits
-469ee95 and 43eec4a change the flow (the top's setup repair margin on
-inputs that reach tile registers, the top's ECO hold margin, and the ECO
-stage's rerouting), and the other later commits change records,
-documents, pictures and the pending list only. The current build is of
-the flow of 43eec4a (runs 84 to 92, summarized next); the detailed figures
-further down, unless a run of 84 to 92 is named, come from the build of
-commit f8e0bab (runs 78 to 83) or the release build.
+Release 1.0 is commit 3178883. The RTL is unchanged since. Later commits
+change the flow: the top's setup repair margin on inputs that reach tile
+registers and its ECO hold margin (469ee95), the ECO stage's rerouting
+(43eec4a), and M5 power straps beside each tile's centre pin group in the
+top's grid (a2bc42e; its other change, an ECO slew margin, was taken back
+in df959d3). The other later commits change records, documents, pictures
+and the pending list only.
 
-**Current build (runs 84 to 92).** `make -j2 signoff THREADS=10` was
-started in a fresh clone of the flow of 469ee95 with an empty `build/`. It
-stopped twice in the top's ECO stage (a pin without access point in
-detailed routing) and was continued in the same clone with two changes of
-the ECO stage, the second of which is 43eec4a; it then ended with status 0
-(record *make signoff after the tile input margin*,
-`runs/scan_margin_pass.rst`). Both levels ended in SIGNOFF PASS (tile run
-85, top run 92) and every own check passed: flat timing +43.52 ps of setup
-at SS and +13.50 ps of hold at FF, scan shift, four-state, `check-final`,
-clock skew, and IR maps (VDD 1.627%, VSS 1.671% at 1.25 times the
-workload). Top setup at SS +39.6 ps (output `scan_out[7]`), +81.2 ps on
-register paths; top hold at FF +18.5 ps; tile setup +42.8 ps, hold
-+13.5 ps at FF. Because the pass was continued after two stops, it is not
-yet the one uninterrupted `make signoff` from a clean checkout that closes
-the build; that pass has not been made of 43eec4a. No release run of the
-top, hand-off views or pictures were made from the current build.
+**Current build: one uninterrupted pass of df959d3 (runs 103 to 106).**
+`nice make -j2 signoff THREADS=10` was started once in a fresh clone of
+df959d3 with an empty `build/` and ended by itself with status 0 at 20:01
+(record *uninterrupted make signoff from clean clones*,
+`runs/uninterrupted_pass.rst`, section 4). It built both levels from
+synthesis to GDS with their ECO stages; both ended in SIGNOFF PASS
+(tile run 104, top run 106); `check-final` and every own check ran:
+flat timing passed (+12.80 ps of setup at SS, +12.35 ps of hold at FF),
+scan shift passed at both levels, four-state passed at both levels, the clock
+arrival report was written, and the IR maps passed (VDD 2.349%, VSS
+1.816% at 1.25 times the workload, against 3%). No release run and no
+hand-off views were made from this build.
 
-**One pass from a clean clone (build of f8e0bab).** `make -j2 signoff
-THREADS=10` was run once, without a stop, in a fresh clone of f8e0bab with
-an empty `build/` (record *one make signoff from a clean clone*,
-`runs/single_pass.rst`, runs 78 to 83). Both levels were built from
-synthesis to GDS with their ECO stages and ended in SIGNOFF PASS, and
-`signoff run --release` passed at both levels on the same databases. The
-project's own checks did not all pass: `make flat-timing` failed, by
--13.22 ps of setup at SS in mode `func` on the scan path from `scan_in[7]`
-into `u_tile7` (see Open below), and `make signoff` ended there with an
-error. The other own checks passed; make had not started `check-final`,
-`clock-skew` and `ir-maps` when it stopped, and they were run in the same
-clone after it.
+**First pass: 6a5d30d (runs 93 to 98).** The same command, also without a
+stop, on the flow of 43eec4a: SIGNOFF PASS at both levels (runs 94 and
+97), `signoff run --release` passed at both levels (runs 95 and 98), every
+own check passed, and `make handoff handoff-cases` built and checked the
+views. Its top passed with thin margins (IR drop VDD 1.727% of 1.8% at the
+column clock buffers, slew 316.7 of 320 ps), which a2bc42e addressed. The
+second pass, of a2bc42e, stopped on the top's sign-off (runs 99 to 102,
+SIGNOFF FAIL on `electrical`, 323.9 ps) because of the ECO slew margin,
+which df959d3 takes back; its grid change halved the drop at the column
+clock buffers (1.727% to 0.835% at column 1).
 
-| Level | `make signoff`, one pass | `signoff run --release` |
-|---|---|---|
-| `channel_tile` | SIGNOFF PASS (run 79, 27 checks) | SIGNOFF PASS (run 81, 28 checks) |
-| `trigger_top` | SIGNOFF PASS (run 82, 29 checks) | SIGNOFF PASS (run 83, 30 checks) |
+| Level | Current build (df959d3) | First pass (6a5d30d) | Release run (6a5d30d) |
+|---|---|---|---|
+| `channel_tile` | SIGNOFF PASS (run 104, 27 checks) | SIGNOFF PASS (run 94) | SIGNOFF PASS (run 95, 28 checks) |
+| `trigger_top` | SIGNOFF PASS (run 106, 29 checks) | SIGNOFF PASS (run 97) | SIGNOFF PASS (run 98, 30 checks) |
 
-**The release build (runs 69 to 77).** The first build of the release was
-made by the same command in a fresh clone of fc07274, stopped in the top's
-ECO stage, and built again from that stage in the same clone at 3178883
-(record *the release build*, `runs/release_run.rst`). Both levels passed
-sign-off and the release runs, and every own check passed, flat timing at
-+37.11 ps. The two builds differ because synthesis numbers its nets
-differently from run to run, so placement does not repeat.
+Builds do not repeat: synthesis numbers the tile's nets differently from
+run to run, so the tile's setup slack at SS from the same files was
++22.8, +44.0 and +11.9 ps in runs 94, 100 and 104.
 
-The project's own checks after runs 79 and 82: the floorplan and scan
-targets (`make check-final`, 77 items) passed; the scan shift simulation of
-every chain and the tile's planted scan fault passed; the four-state reset
-simulation of both final netlists passed; flat timing failed as above;
-the clock arrival report was written (the tiles' boundary registers' mean
-arrival 384.4 to 425.0 ps at SS); and the IR maps passed (VDD 2.106%, VSS
-1.786% at 1.25 times the workload, against 3%). The hand-off views of both levels (`make handoff
-handoff-cases` on the databases of runs 78 and 80) were built and their
-checks passed: the timing models are within the 2 ps tolerance at every
-port and corner (0.49 ps at most in the tile, 0.46 ps in the top), the
-abstracts' pins match the databases, the GDS labels and the pin plan, and
-both checks fail their bad cases. The top's planted scan fault (`make
-scan-case-top`) was run on the release build's netlists and passed.
-
-The whole-die IR maps per rail at 1.25 times the workload,
-`runs/ir_die_VDD.svg` and `runs/ir_die_VSS.svg`, and the per-level IR
-pictures in `runs/` are from the current build (sign-off runs 85 and 92
-and `make ir-maps` after them).
+The whole-die IR maps per rail at 1.25 times the workload
+(`runs/ir_die_VDD.svg`, `runs/ir_die_VSS.svg`), the per-level IR pictures
+and the layout pictures in `runs/` are from the current build;
+`runs/signoff.csv` holds its recorded figures (runs 104 and 106).
 
 ## Targets
 
 The table gives every target of the specification against the figure of
-the current build (runs 84 to 92), and of the build of f8e0bab (runs 78 to
-83) where the current build has no figure of its own.
+the current build (runs 103 to 106, commit df959d3), and of an earlier
+build, named by its runs, where the current build has no figure of its own.
 
 | Target | Limit | Measured (run) | Status |
 |---|---|---|---|
-| Sample clock at SS, 0.63 V, 100 C, mode `func` | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack: tile +42.8 ps (run 85), top +39.6 ps on `scan_out[7]`, +81.2 ps on register paths (run 92); flat timing +43.52 ps (after run 92; -13.22 ps in the build of f8e0bab) | met |
-| Register clock and scan shift | 100 MHz each | setup slack in mode `shift` at SS: tile +5,687.3 ps, top +543.1 ps (runs 85 and 92), flat timing +543.05 ps | met |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | tile +33.5 / +22.9 / +13.5 ps (run 85), top +47.7 / +28.6 / +18.5 ps (run 92); flat timing +13.50 ps at FF | met |
-| Top port budgets | samples 400 ps in, record 500 ps out, register port 4.5 ns | setup slack at SS with these budgets: samples +244.5 ps to the tile pins, record +245.0 ps, register port +4,947.0 ps out and +5,078.3 ps in (run 82, build of f8e0bab; not read out for run 92) | met |
+| Sample clock at SS, 0.63 V, 100 C, mode `func` | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack: tile +11.9 ps (run 104), top +30.8 ps on `scan_out[7]`, +87.5 ps on register paths (run 106); flat timing +12.80 ps (after run 106) | met |
+| Register clock and scan shift | 100 MHz each | setup slack in mode `shift` at SS: tile +5,647.0 ps, top +599.6 ps (runs 104 and 106), flat timing +599.64 ps | met |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | tile +37.7 / +23.1 / +16.6 ps (run 104), top +45.3 / +30.3 / +19.7 ps (run 106); flat timing +12.35 ps at FF | met |
+| Top port budgets | samples 400 ps in, record 500 ps out, register port 4.5 ns | setup slack at SS with these budgets: samples +244.5 ps to the tile pins, record +245.0 ps, register port +4,947.0 ps out and +5,078.3 ps in (run 82, build of f8e0bab; not read out for later runs) | met |
 | Throughput | 10 samples per cycle per channel, no stall | `bench_channel_samples_per_cycle` 10 at both levels | met |
 | Trigger latency | fixed, at most 12 cycles | `bench_trigger_latency_cycles` 11 for every record | met |
-| SLVT share | at most 28% per level | tile 0.5%, top 0.2% (flow, routed, runs 84 and 87) | met |
-| Tile outline | 1.5:1 at 54% starting utilization, M1 to M6 | die 124.848 x 83.700 um (10,450 um², goal 10,600), 54.0% at the floorplan, 58.4% routed | met |
+| SLVT share | at most 28% per level | tile 0.5%, top 0.3% (`make check-final` after run 106) | met |
+| Tile outline | 1.5:1 at 54% starting utilization, M1 to M6 | die 124.848 x 83.700 um (10,450 um², goal 10,600), 54.0% at the floorplan | met |
 | Tile pins | one long edge, lane-major | all 256 pins on the south edge on M5, lane-major, 0 out of place (`make check-final`) | met |
 | Top floorplan | two rows of four facing the spine, lower row mirrored | tiles 0 to 3 in R0, 4 to 7 in MX, columns aligned, spine 23.76 um (`make check-final`) | met |
 | Top outline | goal 107,800 um² | die 532.062 x 199.800 um (106,306 um²) | met |
 | Channels between tiles | at most 10 um | 7.97 to 8.02 um (`make check-final`) | met |
-| Routing layers | top signals to M7, M8 and M9 power only | no net above M7, no supply above M9, no router violation (run 92) | met |
+| Routing layers | top signals to M7, M8 and M9 power only | no net above M7, no supply above M9, no router violation (run 106) | met |
 | Supply feed | VDD and VSS bumps at 50 um pitch only | sign-off's IR analysis fed only at the bump sites, four M8 and M9 straps under each 16 um pad (`signoff/trigger_top.power.toml`) | met |
-| IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | VDD 1.627% (tile 0.281% + top 1.346%), VSS 1.671% (0.294% + 1.377%) (`make ir-maps` after runs 85 and 92) | met |
-| Cells | tile 25,000, top 13,000 (estimates) | tile 46,228 synthesized, 50,984 routed (run 84); top 6,129 synthesized (build of f8e0bab), 8,956 routed (run 91) | planned sizes corrected (specification, section 9.1, from the release build) |
+| IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | VDD 2.349% (tile 0.386% + top 1.963%), VSS 1.816% (0.440% + 1.377%) (`make ir-maps` after runs 104 and 106); at the workload the top reads VDD 1.570% and VSS 1.101% against its 1.8% (run 106) | met |
+| Cells | tile 25,000, top 13,000 (estimates) | tile 46,228 synthesized, 51,017 routed (run 103); top 6,129 synthesized, 8,972 routed (run 105) | planned sizes corrected (specification, section 9.1, from the release build) |
 | Full scan and clock gating | every flop on a chain | tile 3,488 flops in 4 chains of 872; top 956 in chains of 869 and 87, and 8 chains of 3,488 through the tiles; `make scan-shift` shifts every chain of both final netlists without a miscompare (13,952 shifts at the top) | met |
 | Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | met |
 | Coverage | 90% lines and branches | tile 100% and 99.27%, top 100% and 100% | met |
@@ -121,12 +96,14 @@ Closed in this release:
   re-centring) with a lock window register, and the tile's units take reset
   through registers of their own, one cycle behind `rst_n`. Two reviews of
   the rules are in `doc/design_review.rst` (sections 3 and 4).
-- Setup slack at SS is +42.8 ps in the tile and +39.6 ps at the top in
-  the current build (runs 85 and 92; +53.0 and +50.1 ps in the release
-  build), and flat timing, which missed by 13.22 ps in the build of
-  f8e0bab, reads +43.52 ps, and no path
-  through `rst_n` is among the tile's worst. Between the two builds of the
-  same files the tile's figure moved by 9.3 ps.
+- Setup slack at SS is +11.9 ps in the tile and +30.8 ps at the top in
+  the current build (runs 104 and 106), and flat timing reads +12.80 ps,
+  and no path through `rst_n` is among the tile's worst. Between three
+  builds of the same files the tile's figure moved between +11.9 and
+  +44.0 ps (see Open).
+- The top's VDD drop at the column clock buffers, 1.727% of 1.8% in run
+  97, is 0.835% or less with the M5 straps beside the centre pin groups
+  (run 102).
 - The ECO stage routes resized and added cells to no violation (record
   *ECO routing on the routed tile*). It also mends pins over a slew or load
   limit, by sizing up buffers and inverters, and inputs wired straight to a
@@ -143,11 +120,19 @@ Closed in this release:
 Open (each also in `signoff/pending` where it is a check or a known
 weakness):
 
-- The pass of the current build was not uninterrupted (see above), and
-  the top's ECO stage works round `DRT-1231` on an unchanged flop's pin
-  without a traced cause.
-- The top's worst slew at SS is 310 ps on `place3217/Y`, 10 ps under the
-  limit (run 92; 318.1 ps in run 82, 317.3 ps in the release build).
+- The current build's pass was uninterrupted, but no release run and no
+  hand-off views were made from it; those of the first pass (6a5d30d,
+  runs 95 and 98) are of a flow that differs only in the top's grid.
+- Thin margins at the top (run 106): VDD drop 1.570% of 1.8% at the east
+  end of the spine, whose feed was not changed, and worst slew 307.0 ps of
+  320 ps at SS. An ECO slew margin of 20 ps (a2bc42e) made the slew worse
+  and was taken back; no other fix was tried.
+- The tile's setup slack at SS moves by about 32 ps between builds of the
+  same files (+22.8, +44.0 and +11.9 ps in runs 94, 100 and 104), far
+  above the ±3 ps of repeated placement of one netlist; the current
+  build's +11.9 ps is the lowest of them.
+- The ECO stage's handling of `DRT-1231` (a pin without access point on
+  an unchanged cell) has no traced cause; none of the three passes met it.
 - After a step of the levels, runts are still marked until lock is lost
   (11 in the model with PRBS7 and 8 codes of noise, against 466 before the
   lock state machine); the model test stays in as a strict expected
@@ -168,7 +153,7 @@ weakness):
   The tile's two saturation branches of the silence counters are not
   covered.
 - The top's IR analysis carries each tile as 9.165 mW, the tile's figure of
-  run 48, against 9.107 mW in run 79 (9.088 mW in runs 70 and 73).
+  run 48, against 9.133 mW in run 104.
 - Builds do not repeat: synthesis numbers the tile's nets differently
   from run to run (same cells, same connections), so placement and every
   later stage differ, at a fixed thread count on the same machine too
