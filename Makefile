@@ -23,7 +23,7 @@ export TILE_VIEWS
 
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: synth-tile place-tile views-tile synth-top place-top route-tile route-top final-tile final-top ci-flow check-floorplan pictures clean FORCE
+.PHONY: synth-repeat synth-tile place-tile views-tile synth-top place-top route-tile route-top final-tile final-top ci-flow check-floorplan pictures clean FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -45,6 +45,20 @@ ci-flow: build/$(TILE)/3_1_global.odb
 
 check-floorplan: build/$(TILE)/3_place.odb build/$(TOP)/3_place.odb
 	$(ODB_PY) scripts/check_floorplan.py
+
+# Synthesis gives one netlist for the same files: each level is synthesised
+# a second time into a folder of its own and compared byte for byte
+synth-repeat: build/$(TILE)/repeat/1_synth.v build/$(TOP)/repeat/1_synth.v
+	@for level in $(TILE) $(TOP); do \
+	    if cmp -s build/$$level/1_synth.v build/$$level/repeat/1_synth.v; then \
+	        echo "synth-repeat: $$level: the second synthesis is identical"; \
+	    else \
+	        echo "synth-repeat: $$level: the second synthesis differs"; exit 1; \
+	    fi; \
+	done
+
+build/%/repeat/1_synth.v: build/%/1_synth.v FORCE
+	$(call run,synth_repeat,$*,DESIGN=$* BUILD_DIR=build/$*/repeat $(YOSYS) flow/synth.tcl)
 
 # Placed and routed layouts with their units highlighted
 pictures: runs/$(TILE)_place.png runs/$(TOP)_place.png runs/$(TILE)_route.png runs/$(TOP)_route.png

@@ -64,8 +64,14 @@ opt_clean
 # Kogge-Stone carry chains; no full-adder cells, which are slow at SS
 synth -top $design -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
-# Flops are named after the register they hold
+# Flops are named after the register they hold.
+# splitnets creates the new wires in the order of their old wires' memory
+# addresses, so that every run numbered the nets differently and placement
+# started from another netlist order (the tile's setup slack at SS moved by
+# about 32 ps between builds of the same files). Sorting the design's objects
+# by name after each splitnets gives one netlist for the same inputs.
 splitnets
+sort
 yosys rename -wire {t:$_*DFF*}
 opt -purge
 
@@ -89,6 +95,7 @@ abc -script flow/abc.script {*}$liberty_args {*}$dont_use_args \
 
 setundef -zero
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
 insbuf -buf BUFx2_ASAP7_75t_$tag A Y
