@@ -88,13 +88,15 @@ abc -script flow/abc.script {*}$liberty_args {*}$dont_use_args \
     -constr $out/abc.constr -D $abc_delay_target
 
 setundef -zero
-# splitnets creates its new wires in the order of the old wires' memory
-# addresses, so that without the sort every run numbered the nets differently
-# and placement started from another netlist order (the tile's setup slack at
-# SS moved by about 32 ps between builds of the same files). Sorting the
-# design's objects by name here, after mapping, gives one netlist for the same
-# files. A sort after the first splitnets as well reordered the cells that
-# ABC reads and gave the tile 1,449 more cells (5,300 um2 against 5,150).
+# Without the sort every run numbered the nets differently (the same cells
+# and connections) and placement started from another netlist order: the
+# tile's setup slack at SS moved by about 32 ps between builds of the same
+# files. Two runs' designs, written out between the steps, were the same up to
+# the first splitnets and held its new wires in another order after it, with
+# the same names. Sorting the design's objects by name here, after mapping,
+# gives one netlist for the same files. A sort after the first splitnets as
+# well reordered the cells that ABC reads and gave the tile 1,449 more cells
+# (5,300 um2 against 5,150).
 splitnets
 sort
 opt_clean -purge
