@@ -462,12 +462,16 @@ The following items are not signed off or were not checked:
 
 * The figures of these notes are those of the release build (runs 69 to
   77), which was stopped in the top's ECO stage and built again from that
-  stage after commit 3178883. One uninterrupted ``make signoff`` from a
-  clean clone of f8e0bab, whose design and flow files are those of 3178883,
-  was made later (runs 78 to 83, record *one make signoff from a clean
-  clone*) and gave SIGNOFF PASS at both levels. Builds do not repeat each
-  other exactly, and its figures differ within the margins given here,
-  except as the next item says.
+  stage after commit 3178883, except where an item names a later run.
+  Later uninterrupted passes of ``make signoff`` from clean clones (runs
+  78 to 83, 93 to 106 and 108 to 113) gave SIGNOFF PASS at both levels
+  (the second of runs 93 to 106 aside, which failed on the top's slew);
+  their figures were compared with these notes only where the next items
+  say. Builds before commit 83e53a1 did not repeat each other exactly,
+  since synthesis numbered the nets differently in each run; from it on,
+  synthesis gives one netlist for the same files, and a second build of
+  the tile repeated the first (record *repeatable synthesis and make
+  signoff from a clean clone*).
 * The hold margin of the sample inputs at the top depends on the balance
   of the top's clock trunk between the tiles' columns, which the router's
   choice of layers changes from build to build. The worst sample hold
@@ -475,12 +479,13 @@ The following items are not signed off or were not checked:
   the later pass (run 82, ``adc6_data[32]`` into ``u_tile6``, with the two
   eastern columns clocked 14 to 38 ps after the western ones). The top's
   ECO stage now mends hold to 20 ps in place of 5 ps (commit 469ee95), and
-  the build of runs 103 to 106 reads +19.7 ps of hold at FF at the top
-  (run 106), not on the sample inputs. An integrator who rebuilds the
-  top should still check it.
-* The top's worst slew at SS is 307.0 ps at
-  ``u_capture0.captured_type[22]/SI``, 13 ps under the limit of 320 ps (run
-  106; 316.7 ps in run 97).
+  the build of runs 108 to 113 reads +19.3 ps of hold at FF at the top
+  (run 112), and flat timing +28.68 ps on the sample inputs at FF in mode
+  ``func`` (``adc7_data[59]`` into ``u_tile7``) and +32.26 ps in ``shift``
+  (``make flat-timing`` after run 112).
+  An integrator who rebuilds the top should still check it.
+* The top's worst slew at SS is 300.4 ps at ``place3190/Y``, 19.6 ps under
+  the limit of 320 ps (run 112; 307.0 ps in run 106, 316.7 ps in run 97).
 * The timing models carry only the late clock-to-output arrival, so they are
   optimistic for hold (section 8).
 * The DRC deck ran on a sample of windows: 216 of 1,080 at the top (run 76)

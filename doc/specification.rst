@@ -1018,8 +1018,8 @@ on the scan pins of ``u_tile7``: flat, the mean arrival that the budgets
 count from includes the tiles' registers, which the top's own timing did
 not see. The top's setup repair now meets the budgets of the inputs that
 reach tile registers 70 ps early (the flow, commit 469ee95), and the build
-of runs 103 to 106 reads +12.80 ps of flat setup at SS, its worst path
-inside a tile, with +36.6 ps on the scan pins of ``u_tile7``. The skew terms
+of runs 108 to 113 reads +40.68 ps of flat setup at SS, its worst path
+on the scan pins of ``u_tile7`` (to ``scan_out[7]``). The skew terms
 are generous. The top's boundary registers arrive
 16.8 ps before the tiles' at SS and 27.8 ps before them at FF, and the mean
 arrivals of the eight tiles' boundary registers spread over 13.6 ps at SS

@@ -30,8 +30,10 @@ pass*, runs 55 to 68, which ran on 10 threads, in the record *the
 closing make signoff*, runs 69 to 77, also on 10 threads, in the record
 *the release build*, runs 78 to 83, on 10 threads, in the record *one
 make signoff from a clean clone*, runs 84 to 92, on 10 threads, in the
-record *make signoff after the tile input margin*, and runs 93 to 106, on
-10 threads, in the record *uninterrupted make signoff from clean clones*.
+record *make signoff after the tile input margin*, runs 93 to 106, on
+10 threads, in the record *uninterrupted make signoff from clean clones*,
+and runs 107 to 113, on 10 threads, in the record *repeatable synthesis
+and make signoff from a clean clone*.
 Run 40 wrote the tile's figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -295,6 +297,28 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   first run
 106  trigger_top  whole sign-off run, recorded:  +30.8    0.0      +19.7   --       0   1,058.3 --
                   SIGNOFF PASS
+107  channel_tile make signoff from a clean      +15.7    0.0      +17.5   0        --  --      51,825
+                  clone of 1225056 (a sort after
+                  each splitnets): 47,677 cells
+                  synthesized, die 10,731 um2
+                  over its goal; global route,
+                  stopped in detailed routing
+108  channel_tile make signoff from a clean      +43.0    0.0      +14.0   0        0   5,843.3 51,002
+                  clone of 815dec7: detailed
+                  route, extracted; ECO with
+                  nothing to mend
+109  channel_tile whole sign-off run, recorded:  +43.0    0.0      +14.0   --       0   5,854.0 --
+                  SIGNOFF PASS
+110  channel_tile ``signoff run --release`` on   +43.0    0.0      +14.0   --       0   5,854.0 --
+                  815dec7: SIGNOFF PASS
+111  trigger_top  placement to detailed route,   +34.9    0.0      +16.7   0        0   1,053.8 9,139
+                  extracted; ECO: 1 driver
+                  sized up, 234 hold buffers,
+                  routed clean in its first run
+112  trigger_top  whole sign-off run, recorded:  +18.9    0.0      +19.3   --       0   1,070.8 --
+                  SIGNOFF PASS
+113  trigger_top  ``signoff run --release`` on   +18.9    0.0      +19.3   --       0   1,070.8 --
+                  815dec7: SIGNOFF PASS
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -373,8 +397,12 @@ The runs that decided something have their own records:
   top's ECO stage stopped (runs 84 to 92).
 - ``uninterrupted_pass.rst``: three make signoff passes from clean
   clones, of 6a5d30d (with its release runs and hand-off views), of
-  a2bc42e (stopped on the top's sign-off) and of df959d3, the current
-  build (runs 93 to 106).
+  a2bc42e (stopped on the top's sign-off) and of df959d3 (runs 93 to
+  106).
+- ``repeatable_pass.rst``: why builds of the same files differed, the
+  synthesis script's sort, and make signoff from a clean clone of
+  815dec7, the current build, with its release runs, hand-off views and a
+  second build of the tile (runs 107 to 113).
 
 4. Floorplan check
 ==================
@@ -402,6 +430,6 @@ lane. In the top the register bridge sits at the west end, the record at the
 east end, and each tile's capture fence in the spine under its column.
 
 The pictures now in ``runs/`` (placed and routed levels, and the IR maps)
-were made from the current build, runs 103 to 106, by ``make pictures``
+were made from the current build, runs 108 to 113, by ``make pictures``
 and ``make ir-maps``; the description above was written from earlier
 placements and was not checked against them again.
