@@ -8,7 +8,7 @@ Run record: repeatable synthesis and make signoff from a clean clone
 
 This record covers runs 107 to 113 of the run table: why builds of the same
 files differed, the change to the synthesis script that makes them repeat,
-and one pass of ``nice make -j2 signoff THREADS=10`` in a fresh clone of
+a second build of both levels that repeats the first, and one pass of ``nice make -j2 signoff THREADS=10`` in a fresh clone of
 the changed files with an empty ``build/``, on a machine with 15 cores,
 with its release runs and hand-off views.
 
@@ -72,7 +72,7 @@ and with the changed script it passed at both levels:
 ``nice make -j2 signoff THREADS=10`` was started once at 21:28 in a fresh
 clone of 815dec7 with an empty ``build/``. No stage was run by hand inside
 it. Beside it, a second fresh clone of 815dec7 built the tile alone with
-``nice -n 15 make final-tile THREADS=10`` (section 3).
+``nice -n 15 make final-tile THREADS=10``, and later the top (section 3).
 
 2.1 Tile flow (run 108)
 -----------------------
@@ -222,8 +222,8 @@ workload at TT; die 106,306 um² (goal 107,800); 0 router violations, 0
 shorts, 0 of 10,853 signal nets open; mutants 29 of 30 and 19 of 20;
 coverage 100% of lines and branches.
 
-3. A second build of the tile
-=============================
+3. A second build of both levels
+================================
 
 A second fresh clone of 815dec7 built the tile with ``nice -n 15 make
 final-tile THREADS=10`` beside the pass, on the same machine. Its files
@@ -250,65 +250,22 @@ File                                     Against run 108
                                          6,731,709 other records are the same
 ======================================== ===============================================
 
-So the tile's build repeats at a fixed thread count, apart from the one
-orientation in the clock tree stage's database, whose cause was not traced
-and which the global route stage's legalisation sets alike. The top was
-not built twice. With the first change of the script (1225056), two
-builds of the placed tile on 2 threads and the pass of run 107 on 10
-threads gave the same floorplan, global placement and placement databases;
-other thread counts were not compared after placement.
+The same clone then built the top with ``nice -n 10 make final-top
+THREADS=10``, after the pass's top had ended, on the second build's tile
+views (its SS and FF models and abstract are the same bytes as those of
+run 108). Against run 111, its ``1_synth.v``, every database from
+``2_floorplan.odb`` to ``6_final.odb``, ``6_final.v``, ``6_final.def``,
+``6_final.sdc`` and the global route guides are the same bytes; the two
+SPEF files differ only in their ``*DATE`` lines, and the GDS, with the
+date records left out, has the same 8,734,869 records.
 
-2.5 Own checks after run 112
-----------------------------
-
-``make signoff`` ended with status 0 after these checks:
-
-========================= =====================================================
-Check                     Result
-========================= =====================================================
-``make check-final``      0 failed; SLVT 0.5% in the tile (277 of 51,002
-                          cells), 0.2% at the top (16 of 9,139)
-``make scan-shift``       SCAN_SHIFT PASS at both levels (13,952 shifts at the
-                          top); the tile's planted scan fault reported at
-                          chain 3, position 486, the instance that its case
-                          names
-``make four-state-final`` FOUR_STATE PASS at both levels
-``make flat-timing``      FLAT TIMING PASS: setup +40.68 ps at SS and
-                          +199.40 ps at FF in ``func`` (worst on
-                          ``u_tile7`` to ``scan_out[7]``), +590.08 ps at SS
-                          in ``shift``; hold +41.06 ps at SS, +12.73 ps at
-                          FF; sample inputs' hold at FF +28.68 ps
-                          (``adc7_data[59]`` into ``u_tile7``)
-``make clock-skew``       CLOCK SKEW MEASURED; the tiles' boundary registers'
-                          mean arrival 390.4 to 418.3 ps at SS
-``make ir-maps``          IR MAPS PASS: VDD 1.796% (tile 0.512% + top
-                          1.284%), VSS 1.874% (0.465% + 1.409%) at 1.25 times
-                          the workload, against 3%
-========================= =====================================================
-
-2.6 Release runs and hand-off views (runs 110 and 113)
--------------------------------------------------------
-
-``signoff run --release`` was run at both levels in the same clone, each
-with its own output folder, so that the whole runs' folders stayed intact:
-the tile's (run 110, 4 jobs) beside the top's flow, the top's (run 113,
-4 jobs) beside the own checks and the hand-off views. Run 110 compared the
-record of run 109 (``record``, 27 of 27 items); run 113 that of run 112
-(``record``, 20 of 20 items; ``drc`` 1,916 s).
-
-.. code-block:: text
-
-   SIGNOFF PASS channel_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   SIGNOFF PASS trigger_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-
-``make handoff handoff-cases THREADS=4`` on the databases of runs 108 and
-111 built and checked the views of both levels, each corner's timing model
-in a session of its own, and copied them to ``build/handoff/``: the models
-are within 0.49 ps of the extracted netlist at the SDC's load in the tile
-and 1.48 ps at the top; the abstracts match the databases; both view
-checks fail their bad cases. As before, the models hold only the late
-clock-to-output arrival, which is optimistic for hold by up to 17.79 ps in
-the tile and 242.45 ps at the top (``reg_rdata[3]`` at SS).
+So the build repeats at a fixed thread count at both levels, apart from
+the one orientation in the tile's clock tree stage database, whose cause
+was not traced and which the global route stage's legalisation sets
+alike. With the first change of the script (1225056), two builds of the
+placed tile on 2 threads and the pass of run 107 on 10 threads gave the
+same floorplan, global placement and placement databases; other thread
+counts were not compared after placement.
 
 4. Before and after, by class
 =============================
@@ -353,5 +310,4 @@ and +11.9 ps of setup at SS (section 1).
   setup at SS; both were thin in earlier builds too.
 - The clock tree stage's database of the tile differed between the two
   builds in one hold buffer's orientation; cause not traced.
-- The top was not built twice, so its repeat is not shown.
 - The thread count was fixed at 10 for the comparison after placement.

@@ -402,7 +402,7 @@ The runs that decided something have their own records:
 - ``repeatable_pass.rst``: why builds of the same files differed, the
   synthesis script's sort, and make signoff from a clean clone of
   815dec7, the current build, with its release runs, hand-off views and a
-  second build of the tile (runs 107 to 113).
+  second build of both levels (runs 107 to 113).
 
 4. Floorplan check
 ==================

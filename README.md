@@ -46,14 +46,14 @@ VSS 1.874% at 1.25 times the workload, against 3%). `signoff run
 run, so that the tile's setup slack at SS from the same files was +22.8,
 +44.0 and +11.9 ps in three earlier passes (runs 94, 100 and 104). A sort
 of the design's objects after mapping gives one netlist for the same files
-(`make synth-repeat`, which CI runs). A second clone of 815dec7 built the
-tile with the same command and thread count beside the pass: its netlist
-and its placed, globally routed, detailed routed and final databases are
-byte for byte those of run 108, and its GDS and SPEF differ only in their
-dates. The clock tree stage's database differed in one hold buffer's
-orientation (R180 against MX), which the next stage's legalisation set
-alike; its cause was not traced, and the top was not built twice (record,
-section 3).
+(`make synth-repeat`, which CI runs). A second clone of 815dec7 built both
+levels with the same thread count beside and after the pass (`make
+final-tile`, then `make final-top`): the netlists and the placed, globally
+routed, detailed routed and final databases of both levels are byte for
+byte those of runs 108 and 111, and the GDS and SPEF files differ only in
+their dates. The tile's clock tree stage database differed in one hold
+buffer's orientation (R180 against MX), which the next stage's
+legalisation set alike; its cause was not traced (record, section 3).
 
 The whole-die IR maps per rail at 1.25 times the workload
 (`runs/ir_die_VDD.svg`, `runs/ir_die_VSS.svg`), the per-level IR pictures
@@ -101,7 +101,7 @@ Closed in this release:
   and flat timing reads +40.68 ps; no path through `rst_n` is among the
   tile's worst.
 - Builds repeat: synthesis gives one netlist for the same files (`make
-  synth-repeat`, in CI), and a second build of the tile at the same
+  synth-repeat`, in CI), and a second build of both levels at the same
   thread count gave the same databases (runs 108 to 113).
 - The top's VDD drop at the column clock buffers, 1.727% of 1.8% in run
   97, is 1.027% or less with the M5 straps beside the centre pin groups
@@ -130,10 +130,10 @@ weakness):
 - The ECO stage's handling of `DRT-1231` (a pin without access point on
   an unchanged cell) has no traced cause; none of the last four passes
   met it.
-- Only the tile was shown to repeat through GDS; the top was not built
-  twice. The clock tree stage's database of the tile differed between two
-  builds in one hold buffer's orientation, which the next stage's
-  legalisation set alike; cause not traced.
+- The tile's clock tree stage database differed between two builds in one
+  hold buffer's orientation, which the next stage's legalisation set
+  alike; cause not traced. Thread counts other than 10 were not compared
+  after placement.
 - After a step of the levels, runts are still marked until lock is lost
   (11 in the model with PRBS7 and 8 codes of noise, against 466 before the
   lock state machine); the model test stays in as a strict expected
@@ -213,6 +213,7 @@ changes. The flow's stages are `flow/*.tcl` with each level's settings in
 files).
 `make THREADS=8` sets the thread count. Synthesis gives one netlist for
 the same files, and a build of the tile repeated a former one at the same
-count (record *repeatable synthesis and make signoff from a clean clone*);
+count, and so did a build of the top (record *repeatable synthesis and
+make signoff from a clean clone*);
 other counts were not compared past placement. The placed tile's views (`TILE_VIEWS=build/channel_tile/views_placed`) let the
 top's flow run before the tile is routed; CI uses them.
