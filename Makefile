@@ -21,6 +21,9 @@ TILE_VIEWS   ?= $(FINAL_VIEWS)
 VIEWS        := $(TILE_VIEWS)
 export TILE_VIEWS
 
+# The tile's late and early timing models at the given corners
+tile_libs = $(foreach corner,$(1),$(VIEWS)/$(TILE)_$(corner).lib $(VIEWS)/$(TILE)_$(corner)_early.lib)
+
 .SECONDARY:
 .DELETE_ON_ERROR:
 .PHONY: synth-repeat synth-tile place-tile views-tile synth-top place-top route-tile route-top final-tile final-top ci-flow check-floorplan pictures clean FORCE
@@ -32,7 +35,7 @@ FORCE:
 
 synth-tile: build/$(TILE)/1_synth.v
 place-tile: build/$(TILE)/3_place.odb
-views-tile: $(foreach corner,$(CORNERS),$(VIEWS)/$(TILE)_$(corner).lib) $(VIEWS)/$(TILE).lef
+views-tile: $(call tile_libs,$(CORNERS)) $(VIEWS)/$(TILE).lef
 synth-top:  build/$(TOP)/1_synth.v
 place-top:  build/$(TOP)/3_place.odb
 route-tile: build/$(TILE)/5_2_route.odb
@@ -43,8 +46,23 @@ final-top:  build/$(TOP)/6_final.gds
 # The tile through global placement, with every hard check of the flow
 ci-flow: build/$(TILE)/3_1_global.odb
 
-check-floorplan: build/$(TILE)/3_place.odb build/$(TOP)/3_place.odb
+check-floorplan: build/$(TILE)/3_place.odb build/$(TOP)/3_place.odb port-buffers-case
 	$(ODB_PY) scripts/check_floorplan.py
+	$(ODB_PY) scripts/check_port_buffers.py $(TILE) build/$(TILE)/3_place.odb
+	$(ODB_PY) scripts/check_port_buffers.py $(TOP) build/$(TOP)/3_place.odb
+
+# The globally placed tile, whose scan enable still drives every scan flop
+# from its pin: the port buffer check must fail it
+.PHONY: port-buffers-case
+port-buffers-case: build/$(TILE)/3_1_global.odb
+	@mkdir -p build/checks/cases
+	@if $(ODB_PY) scripts/check_port_buffers.py $(TILE) build/$(TILE)/3_1_global.odb \
+	    > build/checks/cases/port_buffers.log 2>&1; then \
+	    echo "FAIL check_port_buffers.py passed the globally placed tile"; exit 1; \
+	fi
+	@grep -m 1 '^FAIL.*scan_en' build/checks/cases/port_buffers.log | cut -c1-160 || \
+	    { echo "FAIL check_port_buffers.py gave no FAIL line on the scan enable"; exit 1; }
+	@echo "PASS check_port_buffers.py fails the globally placed tile"
 
 # Synthesis gives one netlist for the same files: each level is synthesised
 # a second time into a folder of its own and compared byte for byte
@@ -88,7 +106,7 @@ floorplan_inputs = flow/floorplan.tcl $(LIBRARY) flow/$*/setup.tcl flow/$*/floor
 global_inputs    = flow/global_place.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc) \
                    $(wildcard flow/$*/port_buffers.tcl)
 place_inputs     = flow/place.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc)
-views_inputs     = flow/views.tcl $(LIBRARY) flow/$(TILE)/setup.tcl \
+views_inputs     = flow/views.tcl scripts/early_model.py $(LIBRARY) flow/$(TILE)/setup.tcl \
                    constraints/$(TILE)/func.sdc constraints/$(TILE)/common.sdc
 cts_inputs       = flow/cts.tcl $(LIBRARY) flow/$*/setup.tcl flow/$*/clock.tcl $(func_sdc)
 cts_repair_inputs = flow/cts_repair.tcl $(LIBRARY) flow/$*/setup.tcl $(func_sdc)
@@ -125,7 +143,7 @@ build/%/1_synth.v: build/%/synth.stamp
 build/%/floorplan.stamp: build/%/1_synth.v FORCE
 	$(stamp) $(floorplan_inputs)
 
-build/$(TOP)/floorplan.stamp: $(VIEWS)/$(TILE).lef $(VIEWS)/$(TILE)_SS.lib
+build/$(TOP)/floorplan.stamp: $(VIEWS)/$(TILE).lef $(call tile_libs,SS)
 
 build/%/2_floorplan.odb: build/%/floorplan.stamp
 	$(call run,floorplan,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/floorplan.tcl)
@@ -137,7 +155,7 @@ build/%/2_floorplan.odb: build/%/floorplan.stamp
 build/%/global.stamp: build/%/2_floorplan.odb FORCE
 	$(stamp) $(global_inputs)
 
-build/$(TOP)/global.stamp: $(VIEWS)/$(TILE).lef $(VIEWS)/$(TILE)_SS.lib
+build/$(TOP)/global.stamp: $(VIEWS)/$(TILE).lef $(call tile_libs,SS)
 
 build/%/3_1_global.odb: build/%/global.stamp
 	$(call run,global_place,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/global_place.tcl)
@@ -149,7 +167,7 @@ build/%/3_1_global.odb: build/%/global.stamp
 build/%/place.stamp: build/%/3_1_global.odb FORCE
 	$(stamp) $(place_inputs)
 
-build/$(TOP)/place.stamp: $(VIEWS)/$(TILE).lef $(VIEWS)/$(TILE)_SS.lib
+build/$(TOP)/place.stamp: $(VIEWS)/$(TILE).lef $(call tile_libs,SS)
 
 build/%/3_place.odb: build/%/place.stamp
 	$(call run,place,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/place.tcl)
@@ -161,7 +179,7 @@ build/%/3_place.odb: build/%/place.stamp
 build/%/cts.stamp: build/%/3_place.odb FORCE
 	$(stamp) $(cts_inputs)
 
-build/$(TOP)/cts.stamp: $(VIEWS)/$(TILE).lef $(VIEWS)/$(TILE)_SS.lib
+build/$(TOP)/cts.stamp: $(VIEWS)/$(TILE).lef $(call tile_libs,SS)
 
 build/%/4_1_tree.odb: build/%/cts.stamp
 	$(call run,cts,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/cts.tcl)
@@ -169,7 +187,7 @@ build/%/4_1_tree.odb: build/%/cts.stamp
 build/%/cts_repair.stamp: build/%/4_1_tree.odb FORCE
 	$(stamp) $(cts_repair_inputs)
 
-build/$(TOP)/cts_repair.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
+build/$(TOP)/cts_repair.stamp: $(VIEWS)/$(TILE).lef $(call tile_libs,SS FF)
 
 build/%/4_cts.odb: build/%/cts_repair.stamp
 	$(call run,cts_repair,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/cts_repair.tcl)
@@ -181,7 +199,7 @@ build/%/4_cts.odb: build/%/cts_repair.stamp
 build/%/route.stamp: build/%/4_cts.odb FORCE
 	$(stamp) $(route_inputs)
 
-build/$(TOP)/route.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
+build/$(TOP)/route.stamp: $(VIEWS)/$(TILE).lef $(call tile_libs,SS FF)
 
 build/%/5_1_global_route.odb: build/%/route.stamp
 	$(call run,global_route,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/global_route.tcl)
@@ -207,7 +225,7 @@ build/%/5_2_route.spef: build/%/extract.stamp
 build/%/eco.stamp: build/%/5_2_route.odb build/%/5_2_route.spef FORCE
 	$(stamp) $(eco_inputs)
 
-build/$(TOP)/eco.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
+build/$(TOP)/eco.stamp: $(VIEWS)/$(TILE).lef $(call tile_libs,SS FF)
 
 # A run that stops on a pin without access point (FLW-0819) names the pin's
 # cell in eco_access_cells.txt, and the stage runs again, at most three times
@@ -230,7 +248,7 @@ build/%/5_3_eco.odb: build/%/eco.stamp
 build/%/finish.stamp: build/%/5_3_eco.odb FORCE
 	$(stamp) $(finish_inputs)
 
-build/$(TOP)/finish.stamp: $(VIEWS)/$(TILE).lef $(foreach corner,SS FF,$(VIEWS)/$(TILE)_$(corner).lib)
+build/$(TOP)/finish.stamp: $(VIEWS)/$(TILE).lef $(call tile_libs,SS FF)
 
 build/%/6_final.odb: build/%/finish.stamp
 	$(call run,finish,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/finish.tcl)
@@ -265,17 +283,21 @@ build/$(TILE)/views_placed.stamp: build/$(TILE)/3_place.odb FORCE
 
 views_run = DESIGN=$(TILE) BUILD_DIR=build/$(TILE) CORNER=$(1) VIEWS_DIR=$(2) VIEWS_SOURCE=$(3) $(OPENROAD) flow/views.tcl
 
-$(FINAL_VIEWS)/$(TILE)_SS.lib $(FINAL_VIEWS)/$(TILE).lef &: build/$(TILE)/views.stamp
-	$(call run,views_SS,$(TILE),$(call views_run,SS,$(FINAL_VIEWS),final))
+# The early model of a level at a corner, from its late model and the early
+# arrivals that the same views session measured
+early_run = $(PYTHON_EXE) scripts/early_model.py --model $(1)/$(2)_$(3).lib \
+	--arrivals $(1)/$(2)_$(3)_early.txt --out $(1)/$(2)_$(3)_early.lib
 
-$(FINAL_VIEWS)/$(TILE)_%.lib: build/$(TILE)/views.stamp
-	$(call run,views_$*,$(TILE),$(call views_run,$*,$(FINAL_VIEWS),final))
+# Late and early model of one corner, and at SS the abstract: views_rules
+# CORNER, VIEWS_DIR, SOURCE, STAMP, LOG
+define views_rules
+$(2)/$(TILE)_$(1).lib $(2)/$(TILE)_$(1)_early.lib $(if $(filter SS,$(1)),$(2)/$(TILE).lef) &: build/$(TILE)/$(4).stamp
+	$$(call run,$(5)_$(1),$(TILE),$$(call views_run,$(1),$(2),$(3)))
+	$$(call run,$(5)_$(1)_early,$(TILE),$$(call early_run,$(2),$(TILE),$(1)))
+endef
 
-$(PLACED_VIEWS)/$(TILE)_SS.lib $(PLACED_VIEWS)/$(TILE).lef &: build/$(TILE)/views_placed.stamp
-	$(call run,views_placed_SS,$(TILE),$(call views_run,SS,$(PLACED_VIEWS),placed))
-
-$(PLACED_VIEWS)/$(TILE)_%.lib: build/$(TILE)/views_placed.stamp
-	$(call run,views_placed_$*,$(TILE),$(call views_run,$*,$(PLACED_VIEWS),placed))
+$(foreach corner,$(CORNERS),$(eval $(call views_rules,$(corner),$(FINAL_VIEWS),final,views,views)))
+$(foreach corner,$(CORNERS),$(eval $(call views_rules,$(corner),$(PLACED_VIEWS),placed,views_placed,views_placed)))
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks
@@ -302,6 +324,8 @@ signoff-top: signoff-tile final-top power-sources-check
 
 check-final: build/$(TILE)/6_final.odb build/$(TOP)/6_final.odb
 	$(ODB_PY) scripts/check_floorplan.py --tile build/$(TILE)/6_final.odb --top build/$(TOP)/6_final.odb
+	$(ODB_PY) scripts/check_port_buffers.py $(TILE) build/$(TILE)/6_final.odb
+	$(ODB_PY) scripts/check_port_buffers.py $(TOP) build/$(TOP)/6_final.odb
 
 clean:
 	rm -rf build/$(TILE) build/$(TOP)

@@ -60,6 +60,52 @@ foreach {clock chains} $scan_domains {
 }
 
 # ----------------------------------------------------------------------------
+# Input port buffers, the stitched scan inputs among them
+# ----------------------------------------------------------------------------
+
+# buffer_ports, in global placement, buffers the inputs that the netlist
+# loads. The chains are stitched after it, so a scan input that the netlist
+# leaves unloaded (the top's scan_in[9]) came to drive its first flop from
+# the pin, and whether a buffer landed there later depended on hold repair.
+# The tile's scan inputs drove their first flops too, and the scan enable
+# kept a few flops on its pin beside the tree that repair builds. Every input
+# is found here by query, the clocks left to their trees: each one that
+# drives anything but a single buffer gets a buffer of its own, which then
+# drives all its loads. scripts/check_port_buffers.py shows that none is
+# left.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers 0
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$name in $clock_ports || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    if {[llength $loads] == 1 && [is_port_buffer [[lindex $loads 0] getInst]]} {
+        continue
+    }
+    if {[$net isDoNotTouch]} {
+        utl::error FLW 338 "input $name drives [llength $loads] pins on a dont_touch net"
+    }
+    set cell [string map {[ _ ] _} $name]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L \
+        -buffer_name ${cell}_input_buffer -net_name ${cell}_input_buffered
+    utl::info FLW 339 "input $name: buffer ${cell}_input_buffer for its [llength $loads] loads"
+    incr port_buffers
+}
+add_stage_metric input_port_buffers $port_buffers
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legal placement
 # ----------------------------------------------------------------------------
 

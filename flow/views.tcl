@@ -199,3 +199,83 @@ set file [open $views/${design}_${corner}_clock.txt w]
 puts $file [format %.1f [expr {$sum / $count}]]
 close $file
 report_clock_latency > $views/${design}_${corner}_clock.rpt
+
+# ----------------------------------------------------------------------------
+# Early clock to output
+# ----------------------------------------------------------------------------
+
+# write_timing_model gives each output its late arrival alone, which is
+# optimistic for hold wherever a level's earliest path to an output is
+# shorter than its latest. The early arrival and slew of every output are
+# measured here, at each load of the model's tables, with the wires as
+# extracted (estimated for the placed tile); the clock latency is the
+# propagated one, as in the late arcs. A table's load is the output net's
+# total: the port's load plus the capacitance that the model gives its pin.
+# scripts/early_model.py writes them into a copy of the model, the early
+# model, which OpenSTA reads with read_liberty -min beside the late model
+# with -max. The session's last step, since it changes the output loads.
+set file [open $views/${design}_$corner.lib]
+set model [read $file]
+close $file
+set loads {}
+foreach {match index} [regexp -all -inline {index_1\("([^"]+)"\)} $model] {
+    foreach value [split $index ,] {
+        lappend loads [format %.5f [string trim $value]]
+    }
+}
+set loads [lsort -real -unique $loads]
+if {[llength $loads] == 0} {
+    utl::error FLW 505 "$views/${design}_$corner.lib has no load table"
+}
+set pin_capacitance [dict create]
+foreach {match name capacitance} [regexp -all -inline \
+        {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([0-9.]+);} $model] {
+    dict set pin_capacitance $name $capacitance
+}
+set outputs [all_outputs]
+if {[dict size $pin_capacitance] != [llength $outputs]} {
+    utl::error FLW 506 "$views/${design}_$corner.lib gives [dict size $pin_capacitance] output pin capacitances for [llength $outputs] outputs"
+}
+
+proc arrival_field {pin property} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+        return INF
+    }
+    return [format %.4f $value]
+}
+
+# The constraints' derates are left out, as write_timing_model leaves them
+# out of the late arcs: the model is nominal, and its user derates it
+unset_timing_derate
+
+# A load below a pin's own capacitance is not measured; early_model.py
+# extends the table to it from the next two loads
+set file [open $views/${design}_${corner}_early.txt w]
+puts $file "# early arrival and slew at each output, in ps: total load (fF), port, port load (fF), arrival rise, fall, slew rise, fall"
+foreach load $loads {
+    set measured {}
+    foreach port $outputs {
+        set external [expr {$load - [dict get $pin_capacitance [get_full_name $port]]}]
+        if {$external >= 0} {
+            set_load $external $port
+            lappend measured $port $external
+        }
+    }
+    # A load set after the parasitics is timed only once they are read again
+    if {$final} {
+        read_spef $out/6_final.spef
+    } else {
+        estimate_parasitics -placement
+    }
+    foreach {port external} $measured {
+        set pin [sta::get_port_pin $port]
+        set fields [list $load [get_full_name $port] [format %.5f $external]]
+        foreach property {arrival_min_rise arrival_min_fall slew_min_rise slew_min_fall} {
+            lappend fields [arrival_field $pin $property]
+        }
+        puts $file [join $fields " "]
+    }
+}
+puts $file "end"
+close $file

@@ -12,9 +12,11 @@ HANDOFF_SCAN ?= scan-chains
 
 .PHONY: handoff views-top handoff-constraints check-timing-models check-lef-pins handoff-cases
 
-tile_views = $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/$(TILE)_$(corner).lib) $(FINAL_VIEWS)/$(TILE).lef
+tile_views = $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/$(TILE)_$(corner).lib $(FINAL_VIEWS)/$(TILE)_$(corner)_early.lib) \
+             $(FINAL_VIEWS)/$(TILE).lef
 
-views-top: $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib) $(TOP_VIEWS)/$(TOP).lef
+views-top: $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner)_early.lib) \
+           $(TOP_VIEWS)/$(TOP).lef
 
 handoff-constraints: $(foreach mode,$(MODES),$(FINAL_VIEWS)/$(TILE)_$(mode).sdc $(TOP_VIEWS)/$(TOP)_$(mode).sdc)
 
@@ -22,21 +24,23 @@ handoff-constraints: $(foreach mode,$(MODES),$(FINAL_VIEWS)/$(TILE)_$(mode).sdc 
 # Top views, one corner a session, with the routed tile's views as macros
 # ----------------------------------------------------------------------------
 
-top_views_inputs = flow/views.tcl $(LIBRARY) flow/$(TOP)/setup.tcl scripts/bumps.py \
+top_views_inputs = flow/views.tcl scripts/early_model.py $(LIBRARY) flow/$(TOP)/setup.tcl scripts/bumps.py \
                    constraints/$(TOP)/func.sdc constraints/$(TOP)/common.sdc
 
 build/$(TOP)/views.stamp: build/$(TOP)/6_final.odb build/$(TOP)/6_final.spef \
-                          $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/$(TILE)_$(corner).lib) FORCE
+                          $(filter %.lib,$(tile_views)) FORCE
 	$(stamp) $(top_views_inputs)
 
 top_views_run = DESIGN=$(TOP) BUILD_DIR=build/$(TOP) CORNER=$(1) VIEWS_DIR=$(TOP_VIEWS) VIEWS_SOURCE=final \
 	TILE_VIEWS=$(FINAL_VIEWS) $(OPENROAD) flow/views.tcl
 
-$(TOP_VIEWS)/$(TOP)_SS.lib $(TOP_VIEWS)/$(TOP).lef &: build/$(TOP)/views.stamp
-	$(call run,views_SS,$(TOP),$(call top_views_run,SS))
+define top_views_rules
+$(TOP_VIEWS)/$(TOP)_$(1).lib $(TOP_VIEWS)/$(TOP)_$(1)_early.lib $(if $(filter SS,$(1)),$(TOP_VIEWS)/$(TOP).lef) &: build/$(TOP)/views.stamp
+	$$(call run,views_$(1),$(TOP),$$(call top_views_run,$(1)))
+	$$(call run,views_$(1)_early,$(TOP),$$(call early_run,$(TOP_VIEWS),$(TOP),$(1)))
+endef
 
-$(TOP_VIEWS)/$(TOP)_%.lib: build/$(TOP)/views.stamp
-	$(call run,views_$*,$(TOP),$(call top_views_run,$*))
+$(foreach corner,$(CORNERS),$(eval $(call top_views_rules,$(corner))))
 
 # ----------------------------------------------------------------------------
 # Constraints of each mode with every budget resolved
@@ -47,7 +51,8 @@ constraints_inputs = flow/views.tcl $(LIBRARY) flow/$(1)/setup.tcl $(wildcard co
 build/$(TILE)/constraints.stamp: build/$(TILE)/6_final.odb FORCE
 	$(stamp) $(call constraints_inputs,$(TILE))
 
-build/$(TOP)/constraints.stamp: build/$(TOP)/6_final.odb $(foreach corner,SS FF,$(FINAL_VIEWS)/$(TILE)_$(corner).lib) FORCE
+build/$(TOP)/constraints.stamp: build/$(TOP)/6_final.odb \
+                                $(foreach corner,SS FF,$(FINAL_VIEWS)/$(TILE)_$(corner).lib $(FINAL_VIEWS)/$(TILE)_$(corner)_early.lib) FORCE
 	$(stamp) $(call constraints_inputs,$(TOP))
 
 constraints_run = DESIGN=$(1) BUILD_DIR=build/$(1) MODE=$(2) VIEWS_DIR=build/$(1)/views \
@@ -73,8 +78,9 @@ check-lef-pins: $(tile_views) views-top final-tile final-top
 	$(ODB_PY) scripts/check_lef_pins.py $(TILE)
 	$(ODB_PY) scripts/check_lef_pins.py $(TOP)
 
-# A fast model with the slow clock to output, and an abstract with two pins
-# swapped. Both checks must fail them.
+# A fast model with the slow clock to output, a late-only model (its early
+# model is the late one), and an abstract with two pins swapped. The checks
+# must fail each of them.
 handoff-cases: $(tile_views) handoff-constraints
 	@mkdir -p $(CASES)
 	python3 tests/cases/views_mixed_corner/make_case.py --out $(CASES)/mixed_corner
@@ -84,6 +90,13 @@ handoff-cases: $(tile_views) handoff-constraints
 	fi
 	@grep -m 3 '^FAIL' $(CASES)/mixed_corner.log || \
 	    { echo "FAIL check_timing_model.py gave no FAIL line on the mixed corner case"; exit 1; }
+	python3 tests/cases/views_late_only/make_case.py --out $(CASES)/late_only
+	@if python3 scripts/check_timing_model.py $(TILE) --views $(CASES)/late_only --corners FF \
+	    --work $(CASES)/late_only/sessions > $(CASES)/late_only.log 2>&1; then \
+	    echo "FAIL check_timing_model.py passed the late-only case"; exit 1; \
+	fi
+	@grep -m 3 '^FAIL.* early ' $(CASES)/late_only.log || \
+	    { echo "FAIL check_timing_model.py gave no FAIL line on an early arrival in the late-only case"; exit 1; }
 	python3 tests/cases/views_swapped_pins/make_case.py --out $(CASES)/swapped_pins
 	@if $(ODB_PY) scripts/check_lef_pins.py $(TILE) --lef $(CASES)/swapped_pins/$(TILE).lef \
 	    > $(CASES)/swapped_pins.log 2>&1; then \
@@ -91,20 +104,20 @@ handoff-cases: $(tile_views) handoff-constraints
 	fi
 	@grep -m 3 '^FAIL' $(CASES)/swapped_pins.log || \
 	    { echo "FAIL check_lef_pins.py gave no FAIL line on the swapped pins case"; exit 1; }
-	@echo "PASS both view checks fail their bad cases"
+	@echo "PASS the view checks fail their three bad cases"
 
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# GDS, abstract, timing model at each corner, netlist, parasitics and each
+# GDS, abstract, late and early timing model at each corner, netlist, parasitics and each
 # mode's constraints of the tile and of the top, the top's GDS with the tiles
 # merged. The views are copied once their checks pass.
 define handoff_level
 	cp build/$(1)/6_final.gds  $(HANDOFF)/$(1).gds
 	cp build/$(1)/6_final.v    $(HANDOFF)/$(1).v
 	cp build/$(1)/6_final.spef $(HANDOFF)/$(1).spef
-	cp $(2)/$(1).lef $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib) \
+	cp $(2)/$(1).lef $(foreach corner,$(CORNERS),$(2)/$(1)_$(corner).lib $(2)/$(1)_$(corner)_early.lib) \
 	   $(foreach mode,$(MODES),$(2)/$(1)_$(mode).sdc) $(HANDOFF)/
 endef
 

@@ -4,6 +4,10 @@
 # ============================================================================
 """Timing models of a level against the extracted netlist they came from.
 
+Each corner has a late model (LEVEL_CORNER.lib, read with -max) and an early
+model (LEVEL_CORNER_early.lib, read with -min). Setup and hold at every input
+and the late and early clock to output at every output are judged.
+
   check_timing_model.py LEVEL [--views DIR] [--tile-views DIR] [--corners SS TT FF]
 """
 
@@ -21,14 +25,24 @@ CORNERS = ["SS", "TT", "FF"]
 
 # The views are written with a 25 ps slew at every input and the SDC's load
 # at every output. The model's arcs have scalar constraints and load tables,
-# so they are probed at that slew, at the SDC's load and at 20 fF, just above
-# the heaviest load on a tile output in the top (17 fF).
+# so they are probed at that slew, at the SDC's load, and at loads up to the
+# table's last (92.16 fF); the heaviest load on a tile output in the top is
+# 17 fF.
 SLEW = 25.0                                        # ps
-LOADS = {TILE: [4.0, 20.0], "trigger_top": [5.0, 20.0]}   # fF
+LOADS = {TILE: [4.0, 10.0, 15.0, 17.0, 20.0, 46.08, 92.16],
+         "trigger_top": [5.0, 10.0, 15.0, 17.0, 20.0, 46.08, 92.16]}   # fF
 
-# At the load it was written for, a model differs from its netlist by the
-# interpolation in its load tables alone. A quarter of the hold uncertainty.
+# Where a model holds, it differs from its netlist by the interpolation in its
+# load tables alone. A quarter of the hold uncertainty.
 TOLERANCE = 2.0                                    # ps
+
+# The late arcs, from write_timing_model, leave out the resistance of the
+# wire to each output port, so their error grows with the load. They are
+# judged up to this load: the heaviest tile output load in the top, and the
+# top's SDC load, since its scan outputs have long wires (2.6 ps at 10 fF on
+# the build of 815dec7). Above it their differences are printed. The early
+# arcs are measured with the extracted wires and judged at every load.
+LATE_LOAD_LIMIT = {TILE: 17.0, "trigger_top": 5.0}   # fF
 
 SESSION_TIMEOUT = 1800                             # s
 SESSION_TCL = Path(__file__).with_suffix(".tcl")
@@ -140,11 +154,10 @@ def parse_report(report, tag):
 
 FIELDS = ["late rise", "late fall", "early rise", "early fall"]
 
-# Differences that the model cannot carry are printed and not judged. Its
-# outputs hold the late arrival alone, and it leaves out the resistance of
-# the wire to each output port, which tells at heavier loads.
-EARLY_OUTPUT = "the model holds only the late arrival of each output"
-HEAVY_LOAD = "the model leaves out the resistance of the wire to the port"
+# Differences that the late model cannot carry are printed and not judged:
+# it leaves out the resistance of the wire to each output port, which tells
+# at heavier loads.
+HEAVY_LOAD = "the late model leaves out the resistance of the wire to the port"
 
 
 def paths(values, connections, constant):
@@ -155,7 +168,7 @@ def paths(values, connections, constant):
     return values
 
 
-def compare(level, corner, netlist, model, constants, hold_cut, judged_load):
+def compare(level, corner, netlist, model, constants, hold_cut, late_limit):
     """Worst differences {(label, load): (difference, where, note)} and the
     inputs without hold arcs."""
     worst = {}
@@ -175,9 +188,9 @@ def compare(level, corner, netlist, model, constants, hold_cut, judged_load):
             if direction == "input":
                 label, slot_load, note = ("setup" if side == "late" else "hold"), None, ""
             elif side == "early":
-                label, slot_load, note = "clock to output, early", load, EARLY_OUTPUT
+                label, slot_load, note = "clock to output, early", load, ""
             else:
-                label, slot_load, note = "clock to output, late", load, "" if load == judged_load else HEAVY_LOAD
+                label, slot_load, note = "clock to output, late", load, "" if load <= late_limit else HEAVY_LOAD
             if expected is None and found is None:
                 continue
             if found is None and name in hold_cut and label == "hold":
@@ -243,9 +256,14 @@ def main():
     spef = build / "6_final.spef"
     constraints = views / f"{level}_func.sdc"
     models = {corner: views / f"{level}_{corner}.lib" for corner in arguments.corners}
+    early_models = {corner: views / f"{level}_{corner}_early.lib" for corner in arguments.corners}
     macros = {corner: [arguments.tile_views / f"{TILE}_{corner}.lib"] if level != TILE else []
               for corner in arguments.corners}
-    inputs = [netlist, spef, constraints, *models.values(), *(f for files in macros.values() for f in files)]
+    early_macros = {corner: [arguments.tile_views / f"{TILE}_{corner}_early.lib"] if level != TILE else []
+                    for corner in arguments.corners}
+    inputs = [netlist, spef, constraints, *models.values(), *early_models.values(),
+              *(f for files in macros.values() for f in files),
+              *(f for files in early_macros.values() for f in files)]
     absent = [str(path) for path in inputs if not path.is_file()]
     if absent:
         for path in absent:
@@ -267,9 +285,11 @@ def main():
     common = {"DESIGN": level, "SLEW": f"{SLEW:g}", "LOADS": loads, "PROBE_SDC": str(probe)}
     sessions = {}
     for corner in arguments.corners:
-        base = dict(common, CORNER=corner, MACRO_LIBERTY=" ".join(str(f) for f in macros[corner]))
+        base = dict(common, CORNER=corner, MACRO_LIBERTY=" ".join(str(f) for f in macros[corner]),
+                    MACRO_LIBERTY_EARLY=" ".join(str(f) for f in early_macros[corner]))
         sessions[(corner, "netlist")] = dict(base, SIDE="netlist", NETLIST=str(netlist), SPEF=str(spef))
-        sessions[(corner, "model")] = dict(base, SIDE="model", MODEL=str(models[corner]), WRAPPER=str(wrapper))
+        sessions[(corner, "model")] = dict(base, SIDE="model", MODEL=str(models[corner]),
+                                           EARLY_MODEL=str(early_models[corner]), WRAPPER=str(wrapper))
 
     with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         futures = {key: pool.submit(run_session, work, f"{level}_{key[0]}_{key[1]}", environment)
@@ -284,7 +304,7 @@ def main():
                 if error:
                     fail(error)
             continue
-        worst, cut = compare(level, corner, netlist_ports, model_ports, constants, hold_cut, LOADS[level][0])
+        worst, cut = compare(level, corner, netlist_ports, model_ports, constants, hold_cut, LATE_LOAD_LIMIT[level])
         count = len({name for _, name in netlist_ports})
         print_summary(level, corner, count, worst, cut)
 

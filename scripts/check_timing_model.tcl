@@ -15,16 +15,22 @@ set report  [session_input REPORT]
 # Design
 # ----------------------------------------------------------------------------
 
+# Each model is read as OpenSTA reads a late and an early library: the late
+# one for max paths, the early one for min paths. Macros alike on both sides.
 read_cell_liberty $corner
 foreach file [session_input MACRO_LIBERTY] {
-    read_liberty $file
+    read_liberty -max $file
+}
+foreach file [session_input MACRO_LIBERTY_EARLY] {
+    read_liberty -min $file
 }
 
 if {$side eq "netlist"} {
     read_netlists $design [list [session_input NETLIST]]
     set parasitics [list [list "" [session_input SPEF]]]
 } else {
-    read_liberty [session_input MODEL]
+    read_liberty -max [session_input MODEL]
+    read_liberty -min [session_input EARLY_MODEL]
     read_netlists ${design}_model [list [session_input WRAPPER]]
     set parasitics {}
 }

@@ -16,7 +16,10 @@ gds   = "build/trigger_top/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # The routed tile's views; early runs in CI take the placed tile's with
-# -D tile_views=build/channel_tile/views_placed
+# -D tile_views=build/channel_tile/views_placed. Only the late models are
+# named: signoff reads each file with a plain read_liberty, so the early
+# models (read_liberty -min) serve the top's flow and not this run (see the
+# pending list)
 [vars]
 tile_views = "build/channel_tile/views"
 
@@ -26,11 +29,9 @@ lef  = "$tile_views/channel_tile.lef"
 gds  = "build/channel_tile/6_final.gds"
 lib  = { slow = "$tile_views/channel_tile_SS.lib", typical = "$tile_views/channel_tile_TT.lib", fast = "$tile_views/channel_tile_FF.lib" }
 
-# Each tile's power on the top's workload, from the tile's own whole run
-# (9.165 mW on its workload run, run 48), so that the top's IR drop carries
-# the tiles' current
-[power]
-macro_mw.channel_tile = 9.165
+# The top's IR drop carries each tile at the power of the tile's own sign-off
+# run of the same build, signoff's default for a hardened block. The top's
+# run starts once the tile's has ended (make signoff-top).
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -54,7 +54,9 @@ proc read_kit_liberty {flavours corner {scene ""}} {
     }
 }
 
-# Abstract and timing model of a hardened block, one corner
+# Abstract and timing models of a hardened block, one corner: the late model
+# for max paths and the early model for min paths, so that hold repair sees
+# the block's earliest outputs
 proc read_macro_views {corner {scene ""}} {
     if {![info exists ::tile]} {
         return
@@ -66,7 +68,8 @@ proc read_macro_views {corner {scene ""}} {
     if {$scene ne ""} {
         set options [list -corner $scene]
     }
-    read_liberty {*}$options $::tile_views/${::tile}_$corner.lib
+    read_liberty {*}$options -max $::tile_views/${::tile}_$corner.lib
+    read_liberty {*}$options -min $::tile_views/${::tile}_${corner}_early.lib
 }
 
 # Slow corner for setup and fast corner for hold, in one session
@@ -114,6 +117,12 @@ proc set_flow_dont_use {} {
 # ----------------------------------------------------------------------------
 # Cells and area
 # ----------------------------------------------------------------------------
+
+# A buffer or hold buffer, as an input port's single load
+proc is_port_buffer {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match BUF* $name] || [string match HB* $name]}]
+}
 
 proc is_logic_cell {inst} {
     set master [$inst getMaster]

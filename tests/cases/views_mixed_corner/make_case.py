@@ -3,8 +3,8 @@
 # make_case.py -- fast tile model with the slow clock to output
 # ============================================================================
 """Writes the tile's FF model as a session with SS and FF loaded gives it:
-every clock-to-output arc carries the SS delays. check_timing_model.py must
-fail it at FF.
+every clock-to-output arc carries the SS delays; the early model is the
+tile's own. check_timing_model.py must fail it at FF.
 
   make_case.py --views build/channel_tile/views --out DIR
 """
@@ -55,6 +55,7 @@ def main():
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     (arguments.out / f"{TILE}_FF.lib").write_text(mixed)
+    shutil.copy(arguments.views / f"{TILE}_FF_early.lib", arguments.out / f"{TILE}_FF_early.lib")
     shutil.copy(arguments.views / f"{TILE}_func.sdc", arguments.out / f"{TILE}_func.sdc")
     print(f"{arguments.out / f'{TILE}_FF.lib'}: {swapped} clock-to-output arcs from SS")
 
