@@ -60,19 +60,36 @@ foreach {clock chains} $scan_domains {
 }
 
 # ----------------------------------------------------------------------------
-# Input port buffers, the stitched scan inputs among them
+# Electrical repair and legal placement
 # ----------------------------------------------------------------------------
 
+# The scan enable and the top's test mode are held by case analysis in both
+# modes, so repair_design would leave their nets alone: the scan enable's
+# several thousand loads, and the test mode's reset bypass gates, which the
+# one buffer at its port drove at 549 ps of slew at SS over about 350 um
+# (run 54). Their buffer trees are built with the case analysis lifted.
+set held_ports [list $scan_enable_port]
+if {[info exists test_mode_port]} {
+    lappend held_ports $test_mode_port
+}
+estimate_parasitics -placement
+unset_case_analysis [get_ports $held_ports]
+repair_design
+
+# Input port buffers, the stitched scan inputs among them
 # buffer_ports, in global placement, buffers the inputs that the netlist
 # loads. The chains are stitched after it, so a scan input that the netlist
 # leaves unloaded (the top's scan_in[9]) came to drive its first flop from
 # the pin, and whether a buffer landed there later depended on hold repair.
 # The tile's scan inputs drove their first flops too, and the scan enable
 # kept a few flops on its pin beside the tree that repair builds. Every input
-# is found here by query, the clocks left to their trees: each one that
-# drives anything but a single buffer gets a buffer of its own, which then
-# drives all its loads. scripts/check_port_buffers.py shows that none is
-# left.
+# is found here by query once that tree stands, the clocks left to their
+# trees: each one that drives anything but a single buffer gets a buffer of
+# its own, which then drives all its loads, and repair runs again on the new
+# nets. Buffered ahead of the first repair, the tile's scan enable got a
+# sparser tree (46 buffers against 124), whose routed wires left 144 scan
+# enable pins over the slew limit. scripts/check_port_buffers.py shows that
+# no input drives more than its buffer.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -105,21 +122,7 @@ foreach port [all_inputs] {
 }
 add_stage_metric input_port_buffers $port_buffers
 
-# ----------------------------------------------------------------------------
-# Electrical repair and legal placement
-# ----------------------------------------------------------------------------
-
-# The scan enable and the top's test mode are held by case analysis in both
-# modes, so repair_design would leave their nets alone: the scan enable's
-# several thousand loads, and the test mode's reset bypass gates, which the
-# one buffer at its port drove at 549 ps of slew at SS over about 350 um
-# (run 54). Their buffer trees are built with the case analysis lifted.
-set held_ports [list $scan_enable_port]
-if {[info exists test_mode_port]} {
-    lappend held_ports $test_mode_port
-}
 estimate_parasitics -placement
-unset_case_analysis [get_ports $held_ports]
 repair_design
 set_case_analysis 0 [get_ports $held_ports]
 detailed_placement
