@@ -26,11 +26,11 @@ CORNERS = ["SS", "TT", "FF"]
 # The views are written with a 25 ps slew at every input and the SDC's load
 # at every output. The model's arcs have scalar constraints and load tables,
 # so they are probed at that slew, at the SDC's load, and at loads up to the
-# table's last (92.16 fF); the heaviest load on a tile output in the top is
-# 17 fF.
+# kit's capacitance limit of 23.04 fF, which no output may exceed; the
+# heaviest load on a tile output in the top is 17 fF.
 SLEW = 25.0                                        # ps
-LOADS = {TILE: [4.0, 10.0, 15.0, 17.0, 20.0, 46.08, 92.16],
-         "trigger_top": [5.0, 10.0, 15.0, 17.0, 20.0, 46.08, 92.16]}   # fF
+LOADS = {TILE: [4.0, 10.0, 15.0, 17.0, 20.0, 23.04],
+         "trigger_top": [5.0, 10.0, 15.0, 17.0, 20.0, 23.04]}   # fF
 
 # Where a model holds, it differs from its netlist by the interpolation in its
 # load tables alone. A quarter of the hold uncertainty.
