@@ -27,3 +27,21 @@ flat-timing-no-spef:
 
 clock-skew-no-spef:
 	$(FLAT_RUN) skew --no-spef --threads $(FLAT_THREADS) --jobs $(FLAT_JOBS)
+
+# ----------------------------------------------------------------------------
+# The routed top's hold with the tile's late models alone, as sign-off reads
+# them, and with the early models beside them, as the flow reads them
+# ----------------------------------------------------------------------------
+
+.PHONY: top-hold-models
+top-hold-models: build/trigger_top/6_final.odb build/trigger_top/6_final.spef
+	@mkdir -p build/checks/top_hold_models
+	@for corner in SS FF; do for mode in func shift; do for models in late early; do \
+	    CORNER=$$corner MODE=$$mode MODELS=$$models TILE_VIEWS=$(FINAL_VIEWS) \
+	        openroad -no_init -no_splash -threads 2 -exit scripts/top_hold_models.tcl \
+	        > build/checks/top_hold_models/$${corner}_$${mode}_$$models.log 2>&1 & \
+	done; done; wait; done
+	@for corner in SS FF; do for mode in func shift; do for models in late early; do \
+	    grep -h '^hold ' build/checks/top_hold_models/$${corner}_$${mode}_$$models.log || \
+	        { echo "FAIL no hold figure for $$corner $$mode $$models"; exit 1; }; \
+	done; done; done
