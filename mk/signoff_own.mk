@@ -45,3 +45,11 @@ top-hold-models: build/trigger_top/6_final.odb build/trigger_top/6_final.spef
 	    grep -h '^hold ' build/checks/top_hold_models/$${corner}_$${mode}_$$models.log || \
 	        { echo "FAIL no hold figure for $$corner $$mode $$models"; exit 1; }; \
 	done; done; done
+
+# ----------------------------------------------------------------------------
+# Routed layers of the sample nets and their delay to the tile pins at SS
+# ----------------------------------------------------------------------------
+
+.PHONY: sample-net-layers
+sample-net-layers: build/trigger_top/6_final.odb build/trigger_top/6_final.spef
+	$(ODB_PY) scripts/sample_net_layers.py --odb build/trigger_top/6_final.odb --spef build/trigger_top/6_final.spef
