@@ -26,29 +26,28 @@ interface definition (*Trigger Interface: Ports and Registers*). These notes
 give what the chip needs to place, feed, clock, reset, access and test the
 block.
 
-The tile's whole sign-off runs ended in SIGNOFF PASS (runs 70 and 73), and so
-did the top's (run 76). In the first pass of the release build the top's ECO
-stage left an inverter of the register broadcast at 333.9 ps, over the slew
-limit of 320 ps, because it sized only buffers (run 72). The ECO stage now
-sizes inverters as well, and it mended that pin (run 74). The project's own
-checks after runs 73 and 76 passed: the floorplan and scan targets (``make
-check-final``), the scan shift and four-state simulations, flat timing and
-the IR maps. Their figures are given in sections 3.3, 4.2 and 7, and section
-9 lists what is open or was not checked. Runs are numbered as in the run
-table (*Implementation runs*).
+These notes describe release 1.0.1, built by one uninterrupted ``make
+signoff`` from a clean checkout (runs 115 to 120). The tile's whole sign-off
+run and its release run ended in SIGNOFF PASS (runs 116 and 117), and so did
+the top's (runs 119 and 120). The project's own checks on the same build
+passed: the floorplan, scan and port buffer targets (``make check-final``),
+the scan shift and four-state simulations, flat timing and the IR maps.
+Their figures are given in sections 3.3, 4.2 and 7, and section 9 lists
+what is open or was not checked. Runs are numbered as in the run table
+(*Implementation runs*).
 
 The main figures of the routed block are given in the following table.
 
 =============================== ===============================================
 Figure                          Value
 =============================== ===============================================
-Die                             532.062 um by 199.800 um (run 72)
-Cells of the top's own          8,913 placed, 1,052.5 um² (run 74)
-Cells of each tile              50,544 placed, 5,811.1 um² (run 69)
-Power on the workload           77.0 mW at TT, 73.3 mW of it in the tiles
-                                (run 76)
-Setup slack at SS, ``func``     +50.1 ps (``scan_out[3]``, run 76)
-Hold slack, worst corner        +13.5 ps at FF (run 76)
+Die                             532.062 um by 199.800 um (run 118)
+Cells of the top's own          9,010 placed, 1,058.8 um² (run 119)
+Cells of each tile              50,991 placed, 5,853.8 um² (run 116)
+Power on the workload           76.8 mW at TT, 73.1 mW of it in the tiles
+                                (run 119)
+Setup slack at SS, ``func``     +38.0 ps (``scan_out[7]``, run 119)
+Hold slack, worst corner        +19.8 ps at FF (run 119)
 Routing layers                  signals on M2 to M7, M8 and M9 power only
 =============================== ===============================================
 
@@ -75,7 +74,8 @@ ports are on the west edge.
 ----------------
 
 Every port is on the die boundary. The pins are listed by side in the
-following table, with positions from the routed top (run 74).
+following table, with positions from the floorplan's pin plan, which the
+abstract's check compares with the routed top (run 118).
 
 ========= ===== ===================================== ==========================
 Side      Layer Ports, in order                       Position
@@ -103,9 +103,13 @@ lane's sample pins of the lower tile: first the twelve bits of the lower
 tile's channel (4 to 7), then the twelve of the upper tile's (0 to 3). Lane 0
 is at the west end of each column. Each sample port drives one wire of 90 to
 109 um north to one ``BUFx2_ASAP7_75t_L`` in the spine, and nothing else
-(run 50). The plan puts these wires on M7, but the router chooses the layer,
-and a count on the routed top's DEF (run 74) found 155 of the 960 running
-mainly on M3 or M5.
+(run 50). The plan puts these wires on M7, but the router chooses the layer.
+On the routed top of run 118 (``make sample-net-layers``) 769 of the 960 run
+mainly on M7, and 191 mainly on M3 (87) or M5 (104). Those are the nets of
+lanes 0 and 9 of every tile column, the 24 pins at each end of each
+column's pin group. From the port to the tile pin they take up to 123.4 ps
+at SS, without derate, against up to 95.7 ps on M7 (specification, section
+9.4).
 
 The top is timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and every
 output loaded with 5 fF. The Liberty limits hold inside the block at 320 ps of
@@ -127,10 +131,10 @@ which feed the tiles' M6 power pins and the spine's M6 and M5 straps. The
 timing corners run the supply from 0.63 V (SS) to 0.77 V (FF).
 
 On the workload (all eight channels at full scale on a 2.5 Gb/s PRBS with
-noise) the block takes 77.0 mW at TT, of which each tile takes 9.165 mW and
-the top's own logic 3.7 mW (run 76). That is about 110 mA at 0.70 V. The top's
-analysis carries each tile at its figure of run 48, and the tile's own runs 70
-and 73 give 9.088 mW.
+noise) the block takes 76.8 mW at TT, of which each tile takes 9.136 mW and
+the top's own logic 3.7 mW (run 119). That is about 110 mA at 0.70 V. The
+top's analysis carries each tile at the power of the tile's own sign-off run
+of the same build (run 116).
 
 3.2 Bump plan
 -------------
@@ -153,7 +157,7 @@ VDD bumps stand in ten columns (x 25 to 475 um) and four rows (y 25 to
 175 um), VSS bumps in ten columns (x 50 to 500 um) and three rows (y 50 to
 150 um). The sign-off IR analysis feeds each rail at the points of its M9
 straps under the pads (480 VDD and 360 VSS points, three on each strap, run
-76), so a bump that moves or is missing invalidates the IR figures of section
+119), so a bump that moves or is missing invalidates the IR figures of section
 3.3. The lowest M8 straps lie at y 19 um (VDD) and 44 um (VSS), so the strip
 along the south edge, where the sample ports enter, is fed through the lower
 layers.
@@ -170,56 +174,52 @@ M6 pins to its cells, and the top 1.8% from the bumps to the tile pins.
 The drops of the two levels add, because a tile's cells see the top's drop at
 the tile's M6 pins plus the tile's own drop behind them. The sign-off run of
 each level gives its worst drop: the tile's from ideal supplies at its M6
-pins, the top's from the bump feed points with each tile drawing its
-9.165 mW. ``make ir-maps`` adds the two worst drops at 1.25 times the load.
-Since the two worst points need not lie at the same place, the sum is an upper
-bound.
+pins, the top's from the bump feed points with each tile drawing the power
+of the tile's own run. ``make ir-maps`` adds the two worst drops at 1.25
+times the load. Since the two worst points need not lie at the same place,
+the sum is an upper bound, and it is the figure judged against 3%.
 
-The drops of the last whole runs are given below, as a share of the 0.70 V
+The drops of the release build are given below, as a share of the 0.70 V
 supply of the TT power corner.
 
 ============ ===== =============== ============ ============ ==============
 Level        Rail  At the workload  Share        At 1.25x     Run
 ============ ===== =============== ============ ============ ==============
-Tile         VDD   2.93 mV, 0.42%  0.6%         0.52%        70 and 73
-Tile         VSS   2.69 mV, 0.38%  0.6%         0.48%        70 and 73
-Top          VDD   9.14 mV, 1.31%  1.8%         1.63%        76
-Top          VSS   7.71 mV, 1.10%  1.8%         1.38%        76
-Both         VDD   --              --           2.15% of 3%  73 and 76
-Both         VSS   --              --           1.86% of 3%  73 and 76
+Tile         VDD   2.85 mV, 0.41%  0.6%         0.51%        116
+Tile         VSS   2.54 mV, 0.36%  0.6%         0.45%        116
+Top          VDD   8.59 mV, 1.23%  1.8%         1.53%        119
+Top          VSS   7.68 mV, 1.10%  1.8%         1.37%        119
+Both         VDD   --              --           2.04% of 3%  116 and 119
+Both         VSS   --              --           1.83% of 3%  116 and 119
 ============ ===== =============== ============ ============ ==============
 
 The top's worst VDD drop lies at the east end of the spine, among the trigger
-record's output registers, at (528.7 um, 99.1 um). Its worst VSS drop lies at
-the supply node of ``u_tile6``, at (332.4 um, 47.1 um) (run 76). VDD keeps
-about 0.5% of the top's share and VSS 0.7%.
+record's output registers, at (528.7 um, 99.6 um). Its worst VSS drop lies at
+the supply node of ``u_tile6``, at (332.4 um, 47.1 um) (run 119). VDD keeps
+about 0.6% of the top's share and VSS 0.7%.
 
-The whole-die maps (``runs/ir_die_VDD.svg`` and ``runs/ir_die_VSS.svg``)
-are those of the later pass (``make ir-maps`` after runs 79 and 82, see
-section 9); they combine the two levels point by
+The whole-die maps (``runs/ir_die_VDD.svg`` and ``runs/ir_die_VSS.svg``,
+``make ir-maps`` after runs 116 and 119) combine the two levels point by
 point. Each point of the tile's drop is placed on the die through its
 instance's origin and orientation in the top's DEF, and the top's drop at
 that instance's supply node is added to it. Outside the tiles the top's own
 points are drawn. The maps show the worst summed drop in each square micron
 at 1.25 times the workload, from 0 to the whole 3% limit, with the tile
-outlines, the rail's bumps and the worst point. Their worst points are given
-in the following table, for the release build (runs 73 and 76) and for the
-later pass whose maps are committed (runs 79 and 82).
+outlines, the rail's bumps and the worst point. Both figures of each rail are
+given in the following table.
 
-===== ========= ================= ======================== ===========================
-Rail  Build     Worst at 1.25x    Place (um)               Sum of the levels' worsts
-===== ========= ================= ======================== ===========================
-VDD   release   11.42 mV, 1.631%  528.7, 99.1 (the top)    2.154%
-VSS   release   13.00 mV, 1.857%  332.6, 85.3 (u_tile6)    1.857%
-VDD   later     11.72 mV, 1.674%  208.6, 100.2 (the top)   2.106%
-VSS   later     12.50 mV, 1.786%  331.8, 83.7 (u_tile6)    1.786%
-===== ========= ================= ======================== ===========================
+===== =========================== ========================= ==========================
+Rail  Worst point of the map      Place (um)                Sum of the levels' worsts
+===== =========================== ========================= ==========================
+VDD   10.73 mV, 1.533%            528.8, 99.6 (the top)     2.042%
+VSS   12.79 mV, 1.827%            332.2, 83.7 (``u_tile6``)  1.827%
+===== =========================== ========================= ==========================
 
 The top's analysis gives each tile one supply node, so a tile's cells all
-see the same top drop in the maps. On VDD the maps' worst lies below the sum
-of the worsts. On VSS it equals the sum, because the top's worst VSS drop is
-at the supply node of ``u_tile6``. The sum stays the figure that is judged
-against 3%.
+see the same top drop in the maps. On VDD the map's worst point lies outside
+the tiles, where only the top's drop counts, and below the sum. On VSS it
+equals the sum, because the top's worst VSS drop is at the supply node of
+``u_tile6``.
 
 4. Clocks
 =========
@@ -232,20 +232,20 @@ buffer in the middle of the spine. A balanced trunk takes it from there to the
 eight tile clock pins, all at the same trunk distance, and a second branch
 with delay buffers takes it to the top's own registers. The top's registers
 are balanced at SS to the tile pins' arrival plus the tile's internal
-insertion, from the routed tile's clock report (216.0 ps at SS, run 69), so
+insertion, from the routed tile's clock report (225.9 ps at SS, run 115), so
 that the tiles' timing models and the top's registers agree. ``reg_clk`` has
 its own small tree at the west end. Both clock ports are ideal inputs to the
 block: the chip's clock tree ends at them.
 
 The mean clock arrival at the registers, from the clock port, is given in the
-following table (sign-off runs 73 and 76).
+following table (sign-off runs 116 and 119).
 
 ========================================= ========= ========= =========
 Clock and registers                       SS (ps)   TT (ps)   FF (ps)
 ========================================= ========= ========= =========
-``clk``, the top's registers              369.7     275.7     221.9
-``reg_clk``, the top's registers          102.3     77.3      63.2
-``clk`` from a tile pin, the tile's own   216.3     160.3     128.9
+``clk``, the top's registers              373.0     277.6     224.1
+``reg_clk``, the top's registers          102.6     77.6      63.6
+``clk`` from a tile pin, the tile's own   225.4     167.2     134.5
 ========================================= ========= ========= =========
 
 The top's port budgets count from its own registers' clock, not from the clock
@@ -260,24 +260,24 @@ ADC interface registers that launch the samples are the critical case.
 
 Skew at the ports is the largest distance of a port register's clock arrival
 from the mean over those registers. It is given per corner in the following
-table, against the sign-off limit (runs 73 and 76).
+table, against the sign-off limit in mode ``func`` (runs 116 and 119).
 
 ===================== ========= ========= ========= ========= ============
 Clock                 Port      SS (ps)   TT (ps)   FF (ps)   Limit (ps)
                       registers
 ===================== ========= ========= ========= ========= ============
-Top, ``clk``          66        15.4      13.1      11.7      50
-Top, ``reg_clk``      84        2.7       2.8       3.0       500
-Tile, ``clk``         245       8.3       7.4       6.9       50
+Top, ``clk``          66        14.1      14.2      14.4      50
+Top, ``reg_clk``      84        1.6       2.3       2.7       500
+Tile, ``clk``         247       17.4      14.2      12.3      50
 ===================== ========= ========= ========= ========= ============
 
-``make clock-skew`` on the same runs measured the balance between the levels.
-The eight tiles' boundary registers arrive at 376.7 to 390.3 ps at SS and
-241.2 to 253.6 ps at FF, as means per tile. The top's own boundary registers
-arrive 16.8 ps before the tiles' at SS and 27.8 ps before them at FF, since
-the balance is made at SS only. Flat timing of the top with every tile (``make
-flat-timing``) meets setup by 37.11 ps at SS and hold by 15.52 ps at FF in
-both modes.
+``make clock-skew`` after run 119 measured the balance between the levels.
+The eight tiles' boundary registers arrive at 388.8 to 410.4 ps at SS and
+244.6 to 263.4 ps at FF, as means per tile, the two eastern columns latest.
+The top's own boundary registers arrive 25.4 ps before the tiles' at SS and
+28.6 ps before them at FF, since the balance is made at SS only. Flat timing
+of the top with every tile (``make flat-timing``) meets setup by 40.45 ps at
+SS and hold by 15.45 ps at FF in both modes.
 
 5. Reset
 ========
@@ -369,8 +369,8 @@ of input and output delay on ``reg_clk`` in mode ``func``.
 Every flip-flop is a scan flip-flop, and the block has ten chains, one per
 ``scan_in`` and ``scan_out`` bit. Chains 0 to 8 shift on ``clk`` and chain 9 on
 ``reg_clk``. The chains are given in the following table, with their lengths
-in the final netlists of runs 69 and 74 as ``make check-final`` traced them
-after runs 73 and 76. The chain listing is a hand-off view (``make
+in the final netlists of runs 115 and 118 as ``make check-final`` traced
+them after run 119. The chain listing is a hand-off view (``make
 scan-chains``), with every cell's chain, position counted from scan-out,
 instance and cell.
 
@@ -390,7 +390,7 @@ port has 40% of the shift period (4 ns) as its input or output delay. In mode
 ``scan_en`` and ``test_mode`` are held at 0. No chain ends on a synchronizer's
 first stage. ``scan_out`` is not defined in functional operation.
 
-``make scan-shift`` after runs 73 and 76 shifted three patterns through every
+``make scan-shift`` after run 119 shifted three patterns through every
 chain of the final netlists (13,952 shifts at the top, 3,488 in the tile)
 without a miscompare. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is
 timed in neither mode, and no test patterns beyond the shift patterns have
@@ -410,49 +410,114 @@ GDS            final layout                     final layout, the tiles merged
 LEF            abstract, M1 to M6 obstructed    abstract, M1 to M8 obstructed,
                                                 VDD and VSS pins on M9 at the
                                                 bump sites
-Liberty        SS, TT and FF, mode ``func``     SS, TT and FF, mode ``func``,
+Liberty, late  SS, TT and FF, mode ``func``     SS, TT and FF, mode ``func``,
                                                 the tile's models as macros
+Liberty, early SS, TT and FF, mode ``func``     SS, TT and FF, mode ``func``
 Netlist        final netlist                    final netlist
 SPEF           one extraction                   one extraction
 SDC            modes ``func`` and ``shift``     modes ``func`` and ``shift``
 Scan chains    listing of 4 chains              listing of 10 chains
 ============== ================================ ================================
 
-The timing models are written from the routed blocks with their extracted
-parasitics, one corner per session, from the ``func`` constraints with a
-25 ps input transition and no driving cell, so that no driver's delay is
-folded into the arcs. The models fold each block's clock insertion into their
-arcs. Shift timing is given by the netlist, SPEF and ``shift`` constraints
-only.
+8.1 Timing models
+-----------------
 
-Each model is compared with the netlist and SPEF it came from, at every
+Each level has two timing models per corner. The late model
+(``LEVEL_CORNER.lib``) is written by OpenSTA's ``write_timing_model`` from
+the routed block with its extracted parasitics, one corner per session, from
+the ``func`` constraints with a 25 ps input transition and no driving cell,
+so that no driver's delay is folded into the arcs. It holds the setup and
+hold arcs of every input, the clock tree arcs, and the late clock-to-output
+arrival of every output. The early model (``LEVEL_CORNER_early.lib``) is the
+same library with each clock-to-output arc replaced by the earliest arrival
+and its slew, measured in the same session at each load of the arc's table.
+Both fold the block's clock insertion into their arcs, and neither carries a
+derate. Shift timing is given by the netlist, SPEF and ``shift``
+constraints only.
+
+OpenSTA keeps one clock-to-output arc of a kind for each pin of a library
+cell, so the early arrival cannot stand in the late model as a second
+timing group. The two models must be loaded as a pair, the late one for max
+paths and the early one for min paths:
+
+.. code-block:: tcl
+
+   read_liberty -corner SS -max trigger_top_SS.lib
+   read_liberty -corner SS -min trigger_top_SS_early.lib
+
+or, in a session with one corner, ``read_liberty -max`` and ``read_liberty
+-min`` without ``-corner``. A tool that reads only the late model times the
+outputs' hold at their late arrival, which is optimistic by the late minus
+early difference in the table below.
+
+The largest difference between the late and the early clock-to-output
+delay of any output arc in each model is given in the following table
+(release build, runs 115 and 118).
+
+========== ========== ========== ==========================================
+Level      SS (ps)    TT (ps)    FF (ps)
+========== ========== ========== ==========================================
+Tile       17.97      12.39      8.85
+Top        248.66     171.22     129.67
+========== ========== ========== ==========================================
+
+The top's largest differences are on ``reg_rdata`` (244 to 249 ps at SS),
+whose latest path starts at the ``reg_clk`` reset synchronizer, which clears
+the read-back, and whose earliest starts at the read-data register beside
+the port (run 119's timing reports). ``reg_ack`` differs by 87.6 ps and the
+other outputs by 22 ps or less.
+
+8.2 Model check
+---------------
+
+Each model pair is compared with the netlist and SPEF it came from, at every
 corner, by slack at every port under one probe (25 ps input transition, ports
-at zero delay, outputs at the SDC load). The tolerance is 2 ps, a quarter of
-the hold uncertainty. On the release build (``make handoff`` on the
-databases of runs 69 and 74) the models of both levels stayed within it at
-every port and corner, the tile's within 0.47 ps (``event_valid[5]``, clock
-to output, late, at 4 fF) and the top's within 1.55 ps (``scan_out[5]`` at
-SS, at 5 fF). The tile's models pass because its output buffers now stand at
-their pins, so the wire to each port lies inside the characterised arc. Two
-things are not judged, since the models cannot carry them: the early
-clock-to-output arrival, for which a model is optimistic for hold by up to
-16.5 ps on the tile and 251.3 ps on the top's ``reg_rdata`` (both at SS), and
-loads well above the SDC's, since the models leave out the resistance of the
-wire to each port. Each abstract's pins are compared with the database, the
-GDS labels and the floorplan's pin plan, with no mismatch at either level.
+at zero delay). Outputs are loaded with the SDC's load (4 fF on the tile,
+5 fF on the top) and with 10, 15, 17, 20 and 23.04 fF, the kit's capacitance
+limit; the heaviest load on a tile output inside the top is 17 fF. The
+tolerance is 2 ps, a quarter of the hold uncertainty. Setup and hold at every
+input and the early clock to output at every load are judged, and the late
+clock to output up to the load given below. ``make handoff`` on the release
+build gave the worst differences of the following table, with no port
+outside the tolerance at either level or any corner.
+
+============================== ================= =================
+Arc                            ``channel_tile``  ``trigger_top``
+============================== ================= =================
+Setup and hold at the inputs   0.00 ps           0.00 ps
+Early clock to output, every   0.64 ps           0.71 ps
+load to 23.04 fF
+Late clock to output, judged   1.71 ps at 17 fF  1.41 ps at 5 fF
+Late clock to output, beyond   2.27 ps at        5.02 ps at
+the judged load (not judged)   23.04 fF          23.04 fF
+============================== ================= =================
+
+The early models hold the tolerance over the whole legal load range, from
+the pin's own capacitance to 23.04 fF. The late models leave out the
+resistance of the wire from the last cell to the port, so they hold it on
+the tile up to 17 fF (1.98 ps at 20 fF) and on the top at its SDC load of
+5 fF (2.05 to 2.41 ps at 10 fF on ``scan_out[5]``, whose wire is long). At
+heavier loads a late model is optimistic for setup by the figures above.
+``make handoff-cases`` shows the check failing a fast model with the slow
+clock to output, a late-only model and an abstract with two pins swapped.
+Each abstract's pins are compared with the database, the GDS labels and the
+floorplan's pin plan, with no mismatch at either level.
+
+8.3 Corners
+-----------
 
 The corners are given in the following table. Every corner uses the kit's
-NLDM libraries, LVT with SLVT at 0.6% of the tile's cells and 0.2% of the
-top's (flow reports of runs 69 and 74), and one set of extraction rules serves
-every corner.
+NLDM libraries, LVT with SLVT at 0.6% of the tile's cells and 0.3% of the
+top's (flow reports of runs 115 and 118), and one set of extraction rules
+serves every corner.
 
 ======= ========= ============= ===============================================
 Corner  Supply    Temperature   Used for
 ======= ========= ============= ===============================================
-SS      0.63 V    100 C         setup and hold, tile model
+SS      0.63 V    100 C         setup and hold, tile models
 TT      0.70 V    25 C          setup and hold, power, static IR drop, clock
-                                slew, tile model
-FF      0.77 V    0 C           setup and hold, tile model
+                                slew, tile models
+FF      0.77 V    0 C           setup and hold, tile models
 ======= ========= ============= ===============================================
 
 9. Open and unchecked items
@@ -460,47 +525,40 @@ FF      0.77 V    0 C           setup and hold, tile model
 
 The following items are not signed off or were not checked:
 
-* The figures of these notes are those of the release build (runs 69 to
-  77), which was stopped in the top's ECO stage and built again from that
-  stage after commit 3178883, except where an item names a later run.
-  Later uninterrupted passes of ``make signoff`` from clean clones (runs
-  78 to 83, 93 to 106 and 108 to 113) gave SIGNOFF PASS at both levels
-  (the second of runs 93 to 106 aside, which failed on the top's slew);
-  their figures were compared with these notes only where the next items
-  say. Builds before commit 83e53a1 did not repeat each other exactly,
-  since synthesis numbered the nets differently in each run; from it on,
-  synthesis gives one netlist for the same files, and a second build of
-  the tile repeated the first (record *repeatable synthesis and make
-  signoff from a clean clone*).
-* The hold margin of the sample inputs at the top depends on the balance
-  of the top's clock trunk between the tiles' columns, which the router's
-  choice of layers changes from build to build. The worst sample hold
-  slack at FF was +13.5 ps in the release build (run 76) and +1.3 ps in
-  the later pass (run 82, ``adc6_data[32]`` into ``u_tile6``, with the two
-  eastern columns clocked 14 to 38 ps after the western ones). The top's
-  ECO stage now mends hold to 20 ps in place of 5 ps (commit 469ee95), and
-  the build of runs 108 to 113 reads +19.3 ps of hold at FF at the top
-  (run 112), and flat timing +28.68 ps on the sample inputs at FF in mode
-  ``func`` (``adc7_data[59]`` into ``u_tile7``) and +32.26 ps in ``shift``
-  (``make flat-timing`` after run 112).
-  An integrator who rebuilds the top should still check it.
-* The top's worst slew at SS is 300.4 ps at ``place3190/Y``, 19.6 ps under
-  the limit of 320 ps (run 112; 307.0 ps in run 106, 316.7 ps in run 97).
-* The timing models carry only the late clock-to-output arrival, so they are
-  optimistic for hold (section 8).
-* The DRC deck ran on a sample of windows: 216 of 1,080 at the top (run 76)
-  and 36 of 117 in the tile (runs 70 and 73). The kit has no antenna rules, so
+* The top's sign-off reads only the tile's late models, since signoff reads
+  each macro's Liberty with a plain ``read_liberty``, one file per corner.
+  It therefore times the tiles' outputs at their late arrival for hold too.
+  The top's flow reads the early models, and ``make top-hold-models`` on
+  the routed top reads the same worst hold at FF with either (+20.03 ps,
+  after run 119); flat timing, which sees the tiles' netlists, reads
+  +15.45 ps at FF.
+* The late arcs leave out the resistance of the wire to each output port,
+  so they hold the tolerance only up to the loads of section 8.2.
+* The sample nets of lanes 0 and 9 of every tile column run mainly on M3 or
+  M5 and take up to 123.4 ps from the port to the tile pin at SS, where the
+  tile's input budget leaves the top 100 ps (specification, section 9.4).
+  The tile's sample paths meet their budget with +260.5 ps at SS (run 116),
+  and flat timing meets the sample paths with +220.3 ps of setup at SS and
+  +26.7 ps of hold at FF (after run 119).
+* The top's worst slew at SS is 308.3 ps at ``place3205/Y``, 11.7 ps under
+  the limit of 320 ps, and its output path from ``u_tile7`` to
+  ``scan_out[7]`` has +38.0 ps of setup at SS (run 119).
+* The hold margin of the sample inputs at the top depends on the balance of
+  the top's clock trunk between the tiles' columns, which the router's
+  choice of layers changes from build to build (+1.3 ps at FF in run 82,
+  +21.1 ps in run 119). An integrator who rebuilds the top should check it.
+* The DRC deck ran on a sample of windows: 216 of 1,080 at the top (run 119)
+  and 36 of 117 in the tile (run 116). The kit has no antenna rules, so
   antennas are not checked.
-* IR drop is static only, at TT, with activity from a simulation without cell
-  delays, so glitch power is left out. Dynamic drop and electromigration are
-  not analysed. The top carries each tile as 9.165 mW at its pins, the tile's
-  figure of run 48 against 9.088 mW in runs 70 and 73, which is an estimate.
+* IR drop is static only, at TT, with activity from a simulation without
+  cell delays, so glitch power is left out. Dynamic drop and
+  electromigration are not analysed.
 * One set of extraction rules serves all corners, so wire capacitance is the
   same at SS and FF.
 * Clock-domain crossings are searched in mode ``func`` only.
 * Capture in test mode is not timed, and no test patterns are made.
 * The specification gives no minimum reset length.
 * After a step of the signal levels, runts are still marked until lock is
-  lost. The tile bench's level step counts 11 (runs 70 and 73), and the
-  reference model gives 11 with PRBS7 and 8 codes of noise, where its test
-  stays in as a strict expected failure.
+  lost. The tile bench's level step counts 11 (run 116), and the reference
+  model gives 11 with PRBS7 and 8 codes of noise, where its test stays in as
+  a strict expected failure.

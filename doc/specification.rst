@@ -779,8 +779,10 @@ insertion delay, taken from the routed tile's own clock report, because the
 tile's timing model folds that insertion into its arcs. At the other corners
 the balance follows from the same tree, and at FF it is measured (section
 9.4). The tile's views are written one corner per session from a constraint
-file without ``set_driving_cell``. ``reg_clk`` has its own small tree at the
-west end.
+file without ``set_driving_cell``, each as a late model from
+``write_timing_model`` and an early model with the earliest clock-to-output
+arrivals, which the top's flow reads for min paths. ``reg_clk`` has its own
+small tree at the west end.
 
 7.2 Clock gates
 ---------------
@@ -871,18 +873,19 @@ the following table. Placed counts are the routed cells of the flow's final
 report, which include the buffers of the clock trees and hold repair and leave
 out taps, ties and fillers. The top's counts are its own, without the tiles.
 
-============== ========= =============== =============== =====================
-Level          Estimate  Synthesized     Placed          Planned
-============== ========= =============== =============== =====================
-Tile           25,000    46,228 (run 69) 50,544 (run 69) 46,200 at synthesis
-Top, own       13,000    6,129 (run 72)  8,913 (run 74)  6,100 at synthesis
-Whole design   213,000   375,953         413,265         413,000 placed
-============== ========= =============== =============== =====================
+============== ========= ================ ================ =====================
+Level          Estimate  Synthesized      Placed           Planned
+============== ========= ================ ================ =====================
+Tile           25,000    46,228 (run 115) 50,991 (run 115) 46,200 at synthesis
+Top, own       13,000    6,129 (run 118)  9,010 (run 118)  6,100 at synthesis
+Whole design   213,000   375,953          416,938          417,000 placed
+============== ========= ================ ================ =====================
 
 The tile's cells fall to its units as the next table gives, from the
-hierarchical statistics of the synthesis of run 69, rounded to hundreds. The
-synthesis maps for delay, and about one cell in six is an INVx1 inverter
-(7,696, run 69).
+hierarchical statistics of the synthesis of run 69, rounded to hundreds; the
+split was not read again for the netlist of run 115, which has the same
+46,228 cells. The synthesis maps for delay, and about one cell in six is an
+INVx1 inverter (7,696 in runs 69 and 115).
 
 =================================== ========= ================
 Unit                                Estimate  Synthesized
@@ -905,24 +908,24 @@ registers' own values, with an inverter after each flop's inverting output
 tile now synthesizes to 46,228 (run 69). The histograms cost about 450 cells a
 bin with their hit counters, comparators and mode tree, against about 190
 estimated, and the input stage about 570 cells a lane for its six comparisons
-and bin index. The clock tree and hold repair add about 4,300 cells to the
-tile (run 69), most of them hold buffers for the 20 ps hold margin.
+and bin index. The clock tree and hold repair add about 4,800 cells to the
+tile (run 115), most of them hold buffers for the 20 ps hold margin.
 
 The top needs less than half of its estimate, because its spine logic is
-registers and small decoders. The flow adds about 2,800 cells to it (runs 72
-and 74): the 960 sample buffers, the clock trees and the hold buffers. The
-whole design is then 8 × 50,544 + 8,913 = 413,265 placed cells, against about
+registers and small decoders. The flow adds about 2,900 cells to it (run
+118): the 960 sample buffers, the clock trees and the hold buffers. The
+whole design is then 8 × 50,991 + 9,010 = 416,938 placed cells, against about
 213,000 estimated. The outlines are computed again from each synthesis
 (section 9.2). Sign-off counts each level's cells without buffers and ties
 against the specification's cell figures, 50,000 for the tile and 26,000 for
-the top, and finds 44,282 in the tile (runs 70 and 73) and 5,879 in the top
-(run 76).
+the top, and finds 44,282 in the tile (run 116) and 5,879 in the top
+(run 119).
 
 9.2 Outlines
 ------------
 
 **Tile.** The tile's cells with their scan flops take 5,405.6 um² at the
-floorplan (run 69). At 54% starting utilization the core needs 10,010 um², and
+floorplan (runs 69 and 115). At 54% starting utilization the core needs 10,010 um², and
 a 1.5:1 rectangle of that area is 81.7 um high. The height is rounded to whole
 row pairs of 0.54 um and the width to steps of 0.432 um, which lie on both the
 site and the M5 track grid, so the core is 122.688 um by 81.540 um (1.505:1,
@@ -947,8 +950,8 @@ margins, so 199.800 um. These are the figures of the top's floorplan in run
 off each tile on either side, and between the halos rows for the top's cells
 and one M7 strap pair of the top's grid (1.18 um). 8 um leaves 4 um of rows
 between the halos and stays 2 um under the limit of 10 um. The tiles are
-placed with channels of 7.97 to 8.02 um (``make check-final`` after runs 73 and
-76).
+placed with channels of 7.97 to 8.02 um (``make check-final`` after run
+119).
 
 **Spine.** The spine is 44 row pairs high, 23.76 um, the whole number of row
 pairs nearest the planned 24 um. Along its middle, where the eight tiles'
@@ -958,9 +961,9 @@ the registered read-back. M2 and M4 alone give 1,155 tracks across 23.76 um,
 so about a quarter of them is needed there. The rest of the height serves the
 cells that stand beside the tiles' 256 pins: the 960 sample buffers two rows
 in from each edge, the S1 capture fences of 16 um by half the spine, the
-clock trunk and the cross-channel logic. The top's 1,052.5 um² of cells (run
-74) would fill 8% of the spine's 12,590 um². The global route of run 72 used
-at most 17.8% of any layer (M2), with no overflow.
+clock trunk and the cross-channel logic. The top's 1,058.8 um² of cells (run
+118) would fill 8% of the spine's 12,590 um². The global route of run 118
+used at most 17.6% of any layer (M2), with no overflow.
 
 9.3 Timing margins
 ------------------
@@ -975,7 +978,7 @@ and the clock gate enable. The sample input path has 1000 - 400 - 30 ps, less
 derate, for the buffer in the spine, the wire to the tile pin and the capture
 flop's setup. The record output path has 500 ps less uncertainty for clock-to-
 output and the wire to the east edge. The routed tile meets setup at SS by
-53.0 ps (runs 70 and 73), and the top by 50.1 ps on ``scan_out[3]`` (run 76).
+40.0 ps (run 116), and the top by 38.0 ps on ``scan_out[7]`` (run 119).
 
 9.4 Port budgets
 ----------------
@@ -1008,31 +1011,56 @@ Tile ports       Budget   Made up of
 
 Inside the tile, a sample thus has 1000 - 500 - 30 = 470 ps from its pin to
 the capture flop, and an event 1000 - 600 - 30 = 370 ps from the clock to its
-pin, both less derate. Flat timing of the top with every tile (``make
-flat-timing`` after runs 73 and 76) leaves these worst setup slacks through the
-tile pins at SS: 244.6 ps on the samples, 157.8 ps on the register requests,
-268.5 ps on the reset, 252.4 ps on the read-back, 625.2 ps on the events and
-37.1 ps on the scan pins (``u_tile7``, whose chain ends across the die from the
-scan ports). A later build of the same files (runs 79 and 82) read -13.22 ps
-on the scan pins of ``u_tile7``: flat, the mean arrival that the budgets
-count from includes the tiles' registers, which the top's own timing did
-not see. The top's setup repair now meets the budgets of the inputs that
-reach tile registers 70 ps early (the flow, commit 469ee95), and the build
-of runs 108 to 113 reads +40.68 ps of flat setup at SS, its worst path
-on the scan pins of ``u_tile7`` (to ``scan_out[7]``). The skew terms
-are generous. The top's boundary registers arrive
-16.8 ps before the tiles' at SS and 27.8 ps before them at FF, and the mean
-arrivals of the eight tiles' boundary registers spread over 13.6 ps at SS
-(``make clock-skew`` after runs 73 and 76).
+pin, both less derate.
+
+The plan routes the sample wires on M7, but the router chooses their layers.
+On the routed top of run 118, 191 of the 960 sample nets run mainly on M3 or
+M5: all but one of the nets of lanes 0 and 9, the 24 pins at each end of
+every column's pin group. Their delays at SS, from the top's port driven by a
+``BUFx4_ASAP7_75t_L`` to the tile pin and without derate (``make
+sample-net-layers``), are given in the following table.
+
+=========== ===== ========================= ============== =================
+Main layer  Nets  Port to spine buffer      Spine buffer   Port to tile pin
+                  (worst / mean, ps)        (worst, ps)    (worst, ps)
+=========== ===== ========================= ============== =================
+M7          769   55.8 / 27.9               45.6           95.7
+M5          104   66.6 / 48.9               49.6           111.8
+M3          87    73.8 / 56.9               52.9           123.4
+=========== ===== ========================= ============== =================
+
+Derived from the layers used, the top's part of a sample's path to the tile
+pin is therefore up to 130 ps with the 5% late derate, against the 100 ps
+(40, 30 and 30 ps) of the table above, and the slow spine buffer input
+slew on every layer takes the buffer past its 30 ps. A sample on lanes 0 and
+9 can reach the tile pin at 530 ps, 30 ps after the tile's 500 ps budget.
+The tile's budget stays at 500 ps in this release, because its sample paths
+meet it by 260.5 ps at SS (run 116), so that 230 ps remain at the latest
+arrival. Flat timing sees the real wires and the tile's real paths.
+
+Flat timing of the top with every tile (``make flat-timing`` after run 119)
+leaves these worst setup slacks through the tile pins at SS: 220.3 ps on the
+samples, 177.8 ps on the register requests, 167.1 ps on the reset, 294.7 ps
+on the read-back, 613.5 ps on the events and 54.6 ps on the scan pins
+(``u_tile7``, whose chain ends across the die from the scan ports). Its
+worst setup slack at SS is +40.45 ps. An earlier build of the same RTL (runs
+79 and 82) read -13.22 ps on the scan pins of ``u_tile7``: flat, the mean
+arrival that the budgets count from includes the tiles' registers, which the
+top's own timing did not see. The top's setup repair has since met the
+budgets of the inputs that reach tile registers 70 ps early (commit
+469ee95). The skew terms are generous. The top's boundary registers arrive
+25.4 ps before the tiles' at SS and 28.6 ps before them at FF, and the mean
+arrivals of the eight tiles' boundary registers spread over 21.6 ps at SS
+(``make clock-skew`` after run 119).
 
 9.5 Power grid and IR shares
 ----------------------------
 
 The workload is all eight channels at full scale on a 2.5 Gb/s PRBS with
 noise, so thresholds chatter and every histogram updates each cycle. On it the
-die takes 77.0 mW at TT (run 76), which is about 110 mA at 0.70 V. The top's
-analysis carries each tile as 9.165 mW, the tile's figure of run 48. The
-tile's own runs 70 and 73 give 9.088 mW.
+die takes 76.8 mW at TT (run 119), which is about 110 mA at 0.70 V. The top's
+analysis carries each tile at the 9.136 mW of the tile's own sign-off run of
+the same build (run 116).
 
 **Straps.** The bump pitch of 50 um per rail is the requirements'. Each 16 um
 pad lands on four straps of its rail, 1.6 um wide with centres 2 um and 6 um
@@ -1064,13 +1092,15 @@ top takes the other 1.8% (12.6 mV), because it carries the whole die's 110 mA
 from the bumps over M9, M8 and M7. At 1.25 times the power the shares are
 0.75% and 2.25%.
 
-**Margins.** The tile drops 0.42% on VDD and 0.38% on VSS (runs 70 and 73),
-about two thirds of its share. The top drops 1.31% on VDD and 1.10% on VSS
-(run 76), on VDD at the east end of the spine beside the trigger record's
-registers and on VSS at the supply node of ``u_tile6``. It keeps about 0.5%
-of its share on VDD and 0.7% on VSS. Together at 1.25 times the power, VDD
-reaches 2.15% and VSS 1.86% of the 3% (``make ir-maps`` after runs 73 and
-76).
+**Margins.** The tile drops 0.41% on VDD and 0.36% on VSS (run 116), about
+two thirds of its share. The top drops 1.23% on VDD and 1.10% on VSS (run
+119), on VDD at the east end of the spine beside the trigger record's
+registers and on VSS at the supply node of ``u_tile6``. It keeps about 0.6%
+of its share on VDD and 0.7% on VSS. At 1.25 times the power the two levels'
+worst drops add up to 2.04% on VDD and 1.83% on VSS of the 3%, a
+bound, since the two worst points need not lie together. The worst point of
+the combined die map is 1.53%, at the east end of the spine, on VDD and 1.83%, in ``u_tile6`` on VSS (``make
+ir-maps`` after runs 116 and 119).
 
 10. RTL freeze
 ==============

@@ -32,8 +32,9 @@ closing make signoff*, runs 69 to 77, also on 10 threads, in the record
 make signoff from a clean clone*, runs 84 to 92, on 10 threads, in the
 record *make signoff after the tile input margin*, runs 93 to 106, on
 10 threads, in the record *uninterrupted make signoff from clean clones*,
-and runs 107 to 113, on 10 threads, in the record *repeatable synthesis
-and make signoff from a clean clone*.
+runs 107 to 113, on 10 threads, in the record *repeatable synthesis
+and make signoff from a clean clone*, and runs 114 to 120, on 10 threads,
+in the record *early timing models, port buffers and release 1.0.1*.
 Run 40 wrote the tile's figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -319,6 +320,31 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   SIGNOFF PASS
 113  trigger_top  ``signoff run --release`` on   +18.9    0.0      +19.3   --       0   1,070.8 --
                   815dec7: SIGNOFF PASS
+114  channel_tile make signoff from a clean      +46.5    0.0      +16.5   0        0   5,813.0 50,921
+                  clone of 20b32a5: the scan
+                  enable buffered ahead of
+                  repair, 144 scan enable pins
+                  over the slew limit after
+                  routing; stopped in the top's
+                  global placement
+115  channel_tile make signoff from a clean      +40.0    0.0      +16.8   0        0   5,843.1 50,991
+                  clone of 7cf111f: detailed
+                  route, extracted; ECO with
+                  nothing to mend
+116  channel_tile whole sign-off run, recorded:  +40.0    0.0      +16.8   --       0   5,853.8 --
+                  SIGNOFF PASS
+117  channel_tile ``signoff run --release`` on   +40.0    0.0      +16.8   --       0   5,853.8 --
+                  7cf111f: SIGNOFF PASS
+118  trigger_top  placement to detailed route,   +53.6    0.0      +20.0   0        0   1,058.8 9,010
+                  extracted, on the tile's late
+                  and early views; ECO: 3
+                  drivers sized up, 98 hold
+                  buffers, routed clean in its
+                  first run
+119  trigger_top  whole sign-off run, recorded:  +38.0    0.0      +19.8   --       0   1,058.8 --
+                  SIGNOFF PASS
+120  trigger_top  ``signoff run --release`` on   +38.0    0.0      +19.8   --       0   1,058.8 --
+                  7cf111f: SIGNOFF PASS
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -401,8 +427,12 @@ The runs that decided something have their own records:
   106).
 - ``repeatable_pass.rst``: why builds of the same files differed, the
   synthesis script's sort, and make signoff from a clean clone of
-  815dec7, the current build, with its release runs, hand-off views and a
-  second build of both levels (runs 107 to 113).
+  815dec7 with its release runs, hand-off views and a second build of both
+  levels (runs 107 to 113).
+- ``release_pass.rst``: early timing models, input port buffers by query,
+  the tile's power in the top's IR analysis, a pass stopped on the scan
+  enable's slew, and make signoff from a clean clone of 7cf111f, release
+  1.0.1, with its release runs and hand-off views (runs 114 to 120).
 
 4. Floorplan check
 ==================
@@ -430,6 +460,6 @@ lane. In the top the register bridge sits at the west end, the record at the
 east end, and each tile's capture fence in the spine under its column.
 
 The pictures now in ``runs/`` (placed and routed levels, and the IR maps)
-were made from the current build, runs 108 to 113, by ``make pictures``
+were made from the release 1.0.1 build, runs 115 to 120, by ``make pictures``
 and ``make ir-maps``; the description above was written from earlier
 placements and was not checked against them again.

@@ -12,33 +12,33 @@ channel_tile,bench_track_step_hold_cycles,36
 channel_tile,bench_track_step_next_bin_runts,24
 channel_tile,bench_track_step_relock_cycles,600
 channel_tile,bench_workload_threshold_changes,57
-channel_tile,cell_area_um2,5853.97
+channel_tile,cell_area_um2,5853.81
 channel_tile,core_area_um2,10004
 channel_tile,die_area_um2,10449.8
 channel_tile,excepted_endpoints,0
 channel_tile,exceptions,2
-channel_tile,hold_slack_ns,0.01396
+channel_tile,hold_slack_ns,0.016754
 channel_tile,period_ns,1
-channel_tile,power_mw,9.13907
-channel_tile,setup_slack_ns,0.042981
+channel_tile,power_mw,9.13573
+channel_tile,setup_slack_ns,0.039964
 channel_tile,synth_cells,46228
 channel_tile,timed_endpoints,14232
-channel_tile,wire_length_um,196134
+channel_tile,wire_length_um,196004
 trigger_top,bench_bridge_settle_cycles,65
 trigger_top,bench_channel_samples_per_cycle,10
 trigger_top,bench_cycles,7361
 trigger_top,bench_track_step_runt_records,10
 trigger_top,bench_trigger_latency_cycles,11
-trigger_top,cell_area_um2,1070.84
+trigger_top,cell_area_um2,1058.81
 trigger_top,core_area_um2,104730
 trigger_top,die_area_um2,106306
 trigger_top,excepted_endpoints,353
 trigger_top,exceptions,15
-trigger_top,hold_slack_ns,0.01934
+trigger_top,hold_slack_ns,0.01984
 trigger_top,max_delays_ns,1
 trigger_top,period_ns,1
-trigger_top,power_mw,77.0643
-trigger_top,setup_slack_ns,0.018901
+trigger_top,power_mw,76.8003
+trigger_top,setup_slack_ns,0.03799
 trigger_top,synth_cells,6129
 trigger_top,timed_endpoints,6587
-trigger_top,wire_length_um,275692
+trigger_top,wire_length_um,275311
