@@ -335,3 +335,4 @@ include mk/power.mk
 include mk/signoff_own.mk
 include mk/scan.mk
 include mk/handoff.mk
+include mk/hold.mk
