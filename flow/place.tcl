@@ -53,6 +53,7 @@ foreach {clock chains} $scan_domains {
         } else {
             set ordered [serpentine_order $strip $scan_row_height]
         }
+        set ordered [group_by_gate $ordered]
         set ordered [end_off_synchronizers $ordered $domain_of $asynchronous_ports]
         set length  [stitch_chain $ordered "scan_in\[$chain\]" "scan_out\[$chain\]"]
         add_stage_metric scan_chain_$chain $length

@@ -22,6 +22,27 @@ set max_routing_layer       M6
 set min_clock_routing_layer M4
 set macro_halo              0
 
+# Hold repair. Each stage's margin is the 5 ps that sign-off is to keep at
+# FF plus the most that the stage's estimate lost against sign-off's
+# extraction, over four builds, at the endpoints that it read under 25 ps,
+# which are those that repair leaves near its margin (make hold-correlation:
+# each endpoint's FF hold on the routed netlist under each estimate and
+# under sign-off's SPEF, builds of commits 6a5d30d, a2bc42e, 815dec7 and
+# 7cf111f). Placement parasitics lost at most 6.20 ps (means -0.0 to
+# +0.2 ps), global-route parasitics at most 8.18 ps (means -0.5 to
+# -0.4 ps); rounded up to half a ps. With the old 20 ps at both stages,
+# about 1,900 buffers went on chain links inside one clock gate's branch
+# that the placement estimate read at 10 to 20 ps unbuffered (release
+# 1.0.1 build).
+set hold_margin_cts          11.5
+set hold_margin_global_route 13.5
+
+# The kit's delay cells, barred by its *xp* rule for narrow cells: HB2xp67
+# to HB4xp67 are 0.27 to 0.378 um wide, as wide as BUFx2 or wider. HB4xp67
+# gives 28.6 ps at FF for 1.4 times the area of BUFx2's 11.0 ps, so that a
+# hold path that needs several buffers takes one or two cells.
+set hold_delay_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Placement
 set place_density   0.75
 set cell_padding    1

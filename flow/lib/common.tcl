@@ -6,12 +6,14 @@
 # Kit and design
 # ----------------------------------------------------------------------------
 
-# Hold is repaired 20 ps beyond zero. With 10 ps, the tile read +8.5 ps of
-# hold at global route (run 28), +2.1 ps after detailed route and extraction
-# (run 30) and -0.8 ps in sign-off (runs 36 to 40): 9.3 ps lost after global
-# route. Flat timing also reads hold inside a block a few ps worse than the
-# block alone.
-set hold_margin 20
+# Hold is repaired 20 ps beyond zero at the clock tree and global route
+# stages, unless a level's setup sets its own margins (the tile's are
+# derived there). With 10 ps, the tile read +8.5 ps of hold at global route
+# (run 28), +2.1 ps after detailed route and extraction (run 30) and -0.8 ps
+# in sign-off (runs 36 to 40): 9.3 ps lost after global route. Flat timing
+# also reads hold inside a block a few ps worse than the block alone.
+set hold_margin_cts          20
+set hold_margin_global_route 20
 
 # Setup is repaired 20 ps beyond zero. The tile's second pass read -6.7 ps
 # after repair at global route and -18.2 ps after detailed route and
@@ -110,8 +112,13 @@ proc set_routing_model {} {
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 }
 
+# A level that lists hold delay cells (hold_delay_cells in its setup) frees
+# them from the kit's dont-use list for its repairs
 proc set_flow_dont_use {} {
     set_dont_use $::kit_dont_use
+    if {[info exists ::hold_delay_cells]} {
+        unset_dont_use $::hold_delay_cells
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -19,7 +19,8 @@ set kit_corner_temperature {SS 100  TT 25   FF 0}
 
 # Cells that no stage may use
 #   DFFHQx4   the only Q-output flop, with no scan twin
-#   *x1p* *xp*  narrow cells that block pin access
+#   *x1p* *xp*  narrow cells that block pin access (a level may free the
+#               delay cells HB2xp67 to HB4xp67, which are not narrow)
 #   DFFASRHQN, DFFL*, latches: the design has none of them
 set kit_dont_use {
     *x1p*_ASAP7*

@@ -242,6 +242,57 @@ proc end_off_synchronizers {ordered domain_of asynchronous_ports} {
     utl::error FLW 206 "every flop of the chain is a first synchronizer stage"
 }
 
+# The clock gate that drives a flop's clock pin, or "" for a flop on the
+# free clock. The chains are stitched before the tree is built, so the gate
+# drives the pin's net directly.
+proc flop_clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                return [$driver getName]
+            }
+        }
+    }
+    return ""
+}
+
+# Keeps the flops behind each clock gate together in a chain: where the
+# ordered chain first meets a gate's flop, all that gate's flops follow in
+# their order, and free flops stay where they are. A chain link between two
+# clock branches carries the derate on both branches below their common
+# point, and the tree builder hangs the gates and the free registers on
+# separate trunks that meet only at the clock pin. Ordered by location
+# alone, the tile's chains of release 1.0.1 crossed branches at 760 links
+# under the clock tree stage's hold margin (240 of them negative, worst
+# -42.8 ps at SS: launch 195.3 ps behind a gate, capture 276.2 ps), and
+# those links took 1,468 of the stage's 4,311 hold buffers.
+proc group_by_gate {ordered} {
+    set groups [dict create]
+    foreach inst $ordered {
+        set gate [flop_clock_gate $inst]
+        if {$gate ne ""} {
+            dict lappend groups $gate $inst
+        }
+    }
+    set result {}
+    set emitted [dict create]
+    foreach inst $ordered {
+        set gate [flop_clock_gate $inst]
+        if {$gate eq ""} {
+            lappend result $inst
+        } elseif {![dict exists $emitted $gate]} {
+            dict set emitted $gate 1
+            lappend result {*}[dict get $groups $gate]
+        }
+    }
+    return $result
+}
+
 # Links an ordered list of scan flops between two ports. Returns the length.
 proc stitch_chain {flops scan_in scan_out} {
     set previous [chain_start_net $scan_in]
