@@ -28,7 +28,7 @@ estimate_parasitics -placement
 # Hold is repaired with the scan enable free, so that the shift mode's
 # chain paths get their buffers too
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $hold_margin_cts -verbose
+repair_hold $hold_margin_cts
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 optimize_mirroring

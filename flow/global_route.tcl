@@ -40,7 +40,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 15
 repair_setup $setup_margin
 unset_case_analysis [get_ports $scan_enable_port]
-repair_timing -hold -hold_margin $hold_margin_global_route -verbose
+repair_hold $hold_margin_global_route
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt

@@ -133,8 +133,9 @@ def tile_pin_order():
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# Hold repair's delay cells (HB*) on chain links and at ports are buffers too
 def is_buffer(inst):
-    return inst.getMaster().getName().startswith("BUF")
+    return inst.getMaster().getName().startswith(("BUF", "HB"))
 
 
 def downstream(net):
@@ -173,7 +174,7 @@ def source(iterm):
         if not drivers:
             return None
         inst = drivers[0].getInst()
-        if not inst.getMaster().getName().startswith(("BUF", "INV")):
+        if not inst.getMaster().getName().startswith(("BUF", "HB", "INV")):
             return inst
         net = inst.findITerm("A").getNet()
     return None

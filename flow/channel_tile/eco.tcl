@@ -52,6 +52,6 @@ proc eco_edits {} {
 
     # The scan enable is free for hold, as at the clock tree stage
     unset_case_analysis [get_ports $scan_enable_port]
-    repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    repair_hold $eco_hold_margin
     set_case_analysis 0 [get_ports $scan_enable_port]
 }

@@ -37,10 +37,11 @@ set macro_halo              0
 set hold_margin_cts          11.5
 set hold_margin_global_route 13.5
 
-# The kit's delay cells, barred by its *xp* rule for narrow cells: HB2xp67
-# to HB4xp67 are 0.27 to 0.378 um wide, as wide as BUFx2 or wider. HB4xp67
-# gives 28.6 ps at FF for 1.4 times the area of BUFx2's 11.0 ps, so that a
-# hold path that needs several buffers takes one or two cells.
+# The kit's delay cells, for hold repair alone (common.tcl, repair_hold).
+# The kit's *xp* rule bars them as narrow cells, but HB2xp67 to HB4xp67 are
+# 0.27 to 0.378 um wide, as wide as BUFx2 or wider. HB4xp67 gives 28.6 ps at
+# FF for 1.4 times the area of BUFx2's 11.0 ps, so that a hold path that
+# needs several buffers takes one or two cells.
 set hold_delay_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Placement

@@ -112,12 +112,21 @@ proc set_routing_model {} {
     set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 }
 
-# A level that lists hold delay cells (hold_delay_cells in its setup) frees
-# them from the kit's dont-use list for its repairs
 proc set_flow_dont_use {} {
     set_dont_use $::kit_dont_use
+}
+
+# Hold repair. A level that lists delay cells (hold_delay_cells in its
+# setup) frees them from the kit's dont-use list for this repair alone:
+# freed for every stage, buffer_ports took HB3xp67 as the tile's cfg_ack
+# output buffer in the first pass of this change.
+proc repair_hold {margin} {
     if {[info exists ::hold_delay_cells]} {
         unset_dont_use $::hold_delay_cells
+    }
+    repair_timing -hold -hold_margin $margin -verbose
+    if {[info exists ::hold_delay_cells]} {
+        set_dont_use $::hold_delay_cells
     }
 }
 
