@@ -29,10 +29,11 @@ read_spef -corner SS $out/5_2_route.spef
 read_spef -corner FF $out/5_2_route.spef
 report_stage eco_before
 
-# The level's ECO file sets eco_hold_margin (ps) and eco_reroute_nets, and
-# holds the edits. Without a violation, a slack under that margin or a net to
-# reroute, the database passes unchanged.
+# The level's ECO file sets eco_hold_margin and eco_setup_margin (ps) and
+# eco_reroute_nets, and holds the edits. Without a violation, a slack under
+# those margins or a net to reroute, the database passes unchanged.
 set eco_hold_margin  0
+set eco_setup_margin 0
 set eco_reroute_nets {}
 source flow/$design/eco.tcl
 
@@ -160,7 +161,7 @@ proc upsize_drivers {} {
 
 set setup_before [sta::worst_slack_cmd max]
 set hold_before  [sta::worst_slack_cmd min]
-if {$setup_before >= 0 && $hold_before >= [sta::time_ui_sta $eco_hold_margin]
+if {$setup_before >= [sta::time_ui_sta $eco_setup_margin] && $hold_before >= [sta::time_ui_sta $eco_hold_margin]
     && $electrical_before == 0 && [llength $unbuffered_ports] == 0
     && [llength $eco_reroute_nets] == 0 && ![info exists eco_request]} {
     utl::info FLW 801 "no timing violation on the routed database; nothing to change"
@@ -190,7 +191,8 @@ if {[info procs eco_swaps] ne ""} {
 
 # Edits that move, add or resize cells run inside the incremental global
 # route, and only where a violation or a net to reroute is left
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < [sta::time_ui_sta $eco_hold_margin]
+if {[sta::worst_slack_cmd max] < [sta::time_ui_sta $eco_setup_margin]
+    || [sta::worst_slack_cmd min] < [sta::time_ui_sta $eco_hold_margin]
     || $electrical_before > 0 || [llength $unbuffered_ports] > 0
     || [llength $eco_reroute_nets] > 0 || [info exists eco_request]} {
     global_route -start_incremental

@@ -8,10 +8,17 @@
 # extraction.
 set eco_hold_margin 20
 
+# Setup is mended to 20 ps on the routed wires. The flow times the output
+# budgets from the register nearest the mean arrival with SS and FF loaded,
+# and sign-off with one corner at a time picks another register: scan_out[7]
+# read +7.7 ps here and -2.4 ps in sign-off (run 134), 10 ps apart, and
+# +53.6 against +38.0 ps in run 119.
+set eco_setup_margin 20
+
 proc eco_edits {} {
-    global eco_hold_margin scan_enable_port
+    global eco_hold_margin eco_setup_margin scan_enable_port
     repair_design
-    repair_setup 0
+    repair_setup $eco_setup_margin
 
     # The scan enable is free for hold, as at the clock tree stage
     unset_case_analysis [get_ports $scan_enable_port]
