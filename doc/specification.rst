@@ -980,6 +980,28 @@ flop's setup. The record output path has 500 ps less uncertainty for clock-to-
 output and the wire to the east edge. The routed tile meets setup at SS by
 40.0 ps (run 116), and the top by 38.0 ps on ``scan_out[7]`` (run 119).
 
+Hold is repaired against 8 ps of uncertainty and the 5% derates, and the
+flow repairs it beyond zero by a margin, since its estimates differ from
+sign-off's extraction. For the tile each stage's margin is the 5 ps that
+sign-off is to keep at FF plus the most that the stage's estimate lost
+against extraction, over four builds (commits 6a5d30d, a2bc42e, 815dec7 and
+7cf111f), at the endpoints that it read under 25 ps. The following table
+gives the figures (``make hold-correlation``).
+
+=================== ================ ================= ==========
+Estimate            Mean loss (ps)   Worst loss (ps)   Margin
+=================== ================ ================= ==========
+Placement (tree)    -0.2 to +0.0     6.20              11.5 ps
+Global route        +0.4 to +0.5     8.18              13.5 ps
+=================== ================ ================= ==========
+
+The top keeps 20 ps at both stages, and its ECO stage mends hold to 20 ps
+and setup to 20 ps on the routed wires. Hold repair may use the delay cells
+HB2xp67 to HB4xp67, which are as wide as BUFx2 or wider, so a path that
+needs several buffers' delay takes one or two cells. The figures of the
+tile built this way are in the run record *the tile's hold repair
+recovered* (runs 130 to 132).
+
 9.4 Port budgets
 ----------------
 

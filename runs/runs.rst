@@ -33,8 +33,11 @@ make signoff from a clean clone*, runs 84 to 92, on 10 threads, in the
 record *make signoff after the tile input margin*, runs 93 to 106, on
 10 threads, in the record *uninterrupted make signoff from clean clones*,
 runs 107 to 113, on 10 threads, in the record *repeatable synthesis
-and make signoff from a clean clone*, and runs 114 to 120, on 10 threads,
-in the record *early timing models, port buffers and release 1.0.1*.
+and make signoff from a clean clone*, runs 114 to 120, on 10 threads,
+in the record *early timing models, port buffers and release 1.0.1*, and
+runs 121 to 136 in the record *the tile's hold repair recovered*; runs 121
+to 128 ran the stage scripts on 4 or 8 threads in scratch folders, and
+runs 129 to 136 ran through ``make`` on 10 threads.
 Run 40 wrote the tile's figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -345,6 +348,56 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   SIGNOFF PASS
 120  trigger_top  ``signoff run --release`` on   +38.0    0.0      +19.8   --       0   1,058.8 --
                   7cf111f: SIGNOFF PASS
+121  channel_tile clock tree stage, release      +21.4    0.0      -1.1    --       --  5,829.3 50,815
+                  1.0.1 flow again on 4
+                  threads (scratch)
+122  channel_tile clock tree stage, hold margin  +22.0    0.0      +8.9    --       --  5,644.7 48,283
+                  11 ps: 1,779 hold buffers
+                  (scratch)
+123  channel_tile as 122, ``-balance_levels``:   +22.0    0.0      +8.9    --       --  5,644.7 48,283
+                  the same tree (scratch)
+124  channel_tile as 122 with gated branches     +23.1    0.0      +8.9    --       --  5,649.2 48,329
+                  delayed at their gates: 1,787
+                  hold buffers (scratch)
+125  channel_tile as 122 with delay cells: 926   +11.1    0.0      +11.0   0        --  5,636.9 47,696
+                  hold cells; 1,181 after global
+                  route at 13 ps (scratch)
+126  channel_tile 124 and 125 together: 1,028    +21.7    0.0      +8.9    --       --  5,623.7 47,570
+                  hold cells (scratch)
+127  channel_tile as 125 with chains grouped by  +23.1    0.0      +9.9    --       --  5,542.7 47,069
+                  clock gate: 566 hold cells
+                  (scratch)
+128  channel_tile 127 to detailed route,         +45.2    0.0      +9.8    0        0   --      47,259
+                  extracted: 750 hold cells;
+                  ECO stopped on 159 inputs
+                  taken as unbuffered, then
+                  nothing to mend (scratch)
+129  channel_tile make signoff from a clean      --       --       --      --       --  --      --
+                  clone of 3d4e161: stopped in
+                  global placement, HB3xp67 at
+                  ``cfg_ack``
+130  channel_tile make signoff from a clean      +46.3    0.0      +10.3   0        0   5,598.5 47,310
+                  clone of 6a55552: detailed
+                  route, extracted; ECO with
+                  nothing to mend; 791 hold
+                  cells
+131  channel_tile whole sign-off run, recorded:  +46.3    0.0      +10.3   --       0   5,609.2 --
+                  SIGNOFF PASS
+132  channel_tile ``signoff run --release`` on   +46.3    0.0      +10.3   --       0   5,609.2 --
+                  6a55552: SIGNOFF PASS
+133  trigger_top  placement to detailed route,   +7.6     0.0      +19.2   0        0   1,072.4 9,171
+                  extracted, on run 130's views;
+                  ECO: 183 hold buffers, setup
+                  left at +7.7 ps (margin 0)
+134  trigger_top  whole sign-off run, recorded:  -2.4     -2.4     +18.8   --       0   1,072.4 --
+                  SIGNOFF FAIL, slack
+                  (``scan_out[7]``)
+135  trigger_top  ECO stage again with 2090b0d   +27.4    0.0      +19.2   --       0   1,072.4 9,171
+                  in the same clone: 2 cells to
+                  SLVT, 183 hold buffers, routed
+                  clean
+136  trigger_top  whole sign-off run, recorded   +17.4    0.0      +18.8   --       0   1,072.4 --
+                  in the clone: SIGNOFF PASS
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -433,6 +486,10 @@ The runs that decided something have their own records:
   the tile's power in the top's IR analysis, a pass stopped on the scan
   enable's slew, and make signoff from a clean clone of 7cf111f, release
   1.0.1, with its release runs and hand-off views (runs 114 to 120).
+- ``hold_recovery.rst``: the tile's hold repair by class, the hold margins
+  derived from four builds, trials at the clock tree and global route
+  stages, and make signoff from a clean clone of 6a55552, continued in the
+  same clone with the top's ECO setup margin (runs 121 to 136).
 
 4. Floorplan check
 ==================

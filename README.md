@@ -62,6 +62,37 @@ The whole-die IR maps per rail at 1.25 times the workload
 and the layout pictures in `runs/` are from this build, and
 `runs/signoff.csv` holds its recorded figures (runs 116 and 119).
 
+## Since release 1.0.1: the tile's hold repair
+
+The flow after release 1.0.1 recovers the tile's hold repair. Release
+1.0.1's tile took 4,479 hold buffers (8.8% of its routed cells, 0.462 mW of
+its 9.136 mW). Measured by class on that build (`make hold-classes`), 77% of
+them delayed scan chain links and 19% the inputs. The links inside one
+clock gate's branch read +10 to +20 ps unbuffered and were padded only for
+the 20 ps margin. The links across branches lose hold to the derate on the
+two trunks, which meet only at the clock pin. The flow now:
+
+- repairs the tile's hold with a margin per stage, 11.5 ps at the clock
+  tree stage and 13.5 ps at global route: 5 ps for sign-off plus the most
+  that the stage's estimate lost against sign-off's extraction over four
+  builds (`make hold-correlation`, specification section 9.3);
+- lets hold repair alone use the kit's delay cells HB2xp67 to HB4xp67;
+- keeps each clock gate's flops together in the scan chains;
+- mends the top's setup to 20 ps at its ECO stage, since sign-off times the
+  output budgets from another reference register than the flow.
+
+On the pass of 6a55552 (runs 130 to 134, record *the tile's hold repair
+recovered*, `runs/hold_recovery.rst`) the tile took 791 hold cells (785
+HB4xp67), 17.7% of 1.0.1's count, and 47,310 routed cells. Its sign-off and
+release runs passed (runs 131 and 132): setup +46.3 ps at SS, hold +10.3 ps
+at FF in both modes, power 8.789 mW (hold cells 0.089 mW), IR drop 0.364%
+(VDD) and 0.387% (VSS). The top's sign-off of that pass failed on
+`scan_out[7]` at -2.4 ps of setup at SS (run 134), which the ECO setup
+margin of commit 2090b0d mends (runs 135 and 136). Release 1.1 is not
+named yet: it needs one uninterrupted pass of the final commit, its release
+runs and hand-off, and the documents on that build. The figures in the
+other sections below are release 1.0.1's.
+
 ## Targets
 
 The table gives every target of the specification against the figure of
@@ -117,6 +148,13 @@ Closed in this release:
 
 Open (each also in `signoff/pending` where it is a check or a known
 weakness):
+
+- The tile's hold recovery is built and signed off at both levels (runs 131
+  and 136), but not yet as a release: one uninterrupted `make signoff` of
+  the final commit, the top's release run, the hand-off, the IR maps, the
+  pictures, `runs/signoff.csv` and the documents' figures are still to be
+  done on one build. On that build the top's VDD drop was 1.713% of its
+  1.8% at the east end (1.227% in release 1.0.1), not yet studied.
 
 - The top's sign-off reads the tile's late models only: signoff reads each
   macro's Liberty with a plain `read_liberty`, one file per corner, so it
@@ -204,6 +242,9 @@ levels, and `make synth-repeat`.
 | `make flat-timing`, `make clock-skew` | flat timing of the top with every tile, and clock arrival at the port registers, from the whole sign-off runs |
 | `make top-hold-models` | the routed top's worst hold at SS and FF with the tile's late models alone and with its early models |
 | `make sample-net-layers` | routed layers of the 960 sample nets and their delay to the tile pins at SS |
+| `make hold-classes LEVEL=<level>` | cells added at each stage by class, hold endpoints before the clock tree stage's repair with their clock branches and worst paths, and hold cells by the endpoints they delay, in `build/checks/hold/<level>/` |
+| `make power-groups` | both levels' sign-off power by group (clock network, registers, combinational, hold cells) |
+| `make hold-correlation LEVEL=<level>` | each endpoint's FF hold under the placement and global-route estimates against sign-off's SPEF, on a build whose ECO stage changed nothing |
 | `make ir-maps` | IR maps per rail at 1.25 times the workload power, from the whole sign-off runs |
 | `make power-sources` | the top's bump feed points for sign-off, `signoff/trigger_top.power.toml` |
 | `make early` | `signoff run --early` at both levels |
