@@ -454,6 +454,31 @@ at TT with the tiles at 8.789 mW each; IR drop VDD 1.713% and VSS 1.376%
 power-sources-check`` passed on it. These runs are not a release: the
 clone was not built by one uninterrupted pass of one commit.
 
+``make check-final own-checks`` then ran in the clone (with the tile's ECO
+database held by ``-o`` again) and passed, status 0:
+
+.. code-block:: text
+
+   0 failed                                   (check_floorplan.py, both final databases)
+   PASS channel_tile: no input port drives more than its buffer
+   PASS trigger_top: no input port drives more than its buffer
+   SCAN_SHIFT PASS channel_tile
+   SCAN_SHIFT PASS trigger_top
+   SCAN_CASE PASS tile: instance u_below.g_bin[2].count[12]$_SDFF_PP0_ as the case places it (listing, listing)
+   FOUR_STATE PASS channel_tile, 400 cycles after reset
+   FOUR_STATE PASS trigger_top, 1000 clk cycles after reset
+   FLAT TIMING PASS                           (setup +35.34 / +200.73 ps at SS / FF, hold +30.48 / +9.31 ps)
+   CLOCK SKEW MEASURED
+   IR MAPS PASS                               (sums VDD 2.596%, VSS 2.204% at 1.25x)
+
+The planted scan fault now sits at chain 3, position 446 (486 before the
+chains were regrouped). The combined die map's worst point at 1.25 times
+the workload is VDD 2.141% in the top at its east end and VSS 1.805% in
+``u_tile6``, against 3%. Flat hold at FF fell from +15.45 ps to +9.31 ps.
+The paths through the tile pins read at least +20.43 ps (``u_tile0``'s
+``event_level[6]`` into ``u_capture0``) and the top's own at least +18.8 ps
+in sign-off, so the worst lies inside a tile, which reads +10.3 ps alone.
+
 6. Before and after
 ===================
 
@@ -489,6 +514,8 @@ Top hold SS / TT / FF (both)        +39.9 / +27.5 /    +46.5 / +29.2 /
                                     +19.8 ps           +18.8 ps
 Top IR drop VDD / VSS               1.227% / 1.098%    1.713% / 1.376%
 Top worst slew (limit 320 ps)       308.3 ps           311.7 ps
+Flat setup at SS / hold at FF       +40.45 / +15.45 ps +35.34 / +9.31 ps
+IR map sums VDD / VSS at 1.25x      2.042% / 1.827%    2.596% / 2.204%
 =================================== ================== ==================
 
 The tile's hold cells fell to 17.7% of release 1.0.1's, and its power by
