@@ -88,7 +88,11 @@ release runs passed (runs 131 and 132): setup +46.3 ps at SS, hold +10.3 ps
 at FF in both modes, power 8.789 mW (hold cells 0.089 mW), IR drop 0.364%
 (VDD) and 0.387% (VSS). The top's sign-off of that pass failed on
 `scan_out[7]` at -2.4 ps of setup at SS (run 134), which the ECO setup
-margin of commit 2090b0d mends (runs 135 and 136). Release 1.1 is not
+margin of commit 2090b0d mends (runs 135 and 136: output setup +17.4 ps,
+hold +18.8 ps at FF). `check-final` and the own checks passed on that
+clone: flat timing +35.34 ps of setup at SS and +9.31 ps of hold at FF
+(+15.45 ps in 1.0.1), IR map sums VDD 2.596% and VSS 2.204% at 1.25 times
+the workload. Release 1.1 is not
 named yet: it needs one uninterrupted pass of the final commit, its release
 runs and hand-off, and the documents on that build. The figures in the
 other sections below are release 1.0.1's.
