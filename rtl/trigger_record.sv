@@ -37,12 +37,17 @@ module trigger_record (
   // Record registers
   //
   // output_reset_n is the synchronized reset one cycle ahead of the
-  // distributed one, so trig_valid is already 0 in the first cycle in
-  // which the tiles are in reset.
-  assign send = record_valid && output_reset_n;
+  // distributed one, so trig_valid is already 0 in the first cycle in which
+  // the tiles are in reset. Both resets hold the registers clear, because S3
+  // is cleared a cycle after them and would otherwise send a record that it
+  // took before a one-cycle reset.
+  logic clear;
+
+  assign clear = !output_reset_n || !reset_n;
+  assign send  = record_valid && !clear;
 
   always_ff @(posedge clk) begin
-    if (!output_reset_n) begin
+    if (clear) begin
       trig_valid <= 1'b0;
     end else begin
       trig_valid <= record_valid;

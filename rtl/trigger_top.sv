@@ -46,7 +46,7 @@ module trigger_top (
   logic              reset_distribution_n;
   logic              reset_n;
   logic              reset_delayed_n;
-  logic              bus_reset_n;
+  logic              extended_reset_n;
   logic              register_reset_n;
 
   // Register access
@@ -108,15 +108,16 @@ module trigger_top (
 
   assign reset_n = test_mode ? rst_n : reset_distribution_n;
 
-  // The tiles' register blocks take their reset a cycle after the tiles'
-  // rst_n, so a tile can still acknowledge in the first cycle of a reset. The
-  // register bus stays in reset one cycle longer and drops that acknowledge,
-  // which would otherwise complete an access that the reset cut.
+  // The tiles' units take their reset a cycle after the tiles' rst_n, so a
+  // tile can still acknowledge, and still send events, in the first cycle of
+  // a reset. The register bus and the event capture stay in reset one cycle
+  // longer and drop them, which would otherwise complete an access that the
+  // reset cut or pass on events of samples that the reset discards.
   always_ff @(posedge clk) begin
     reset_delayed_n <= reset_n;
   end
 
-  assign bus_reset_n = reset_n & reset_delayed_n;
+  assign extended_reset_n = reset_n & reset_delayed_n;
 
   reset_synchronizer u_register_reset_synchronizer (
     .clk         (reg_clk),
@@ -150,7 +151,7 @@ module trigger_top (
 
   tile_register_bus u_tile_register_bus (
     .clk                 (clk),
-    .reset_n             (bus_reset_n),
+    .reset_n             (extended_reset_n),
     .access_request      (access_request),
     .access_write_enable (access_write_enable),
     .access_address      (access_address),
@@ -338,7 +339,7 @@ module trigger_top (
 
   event_capture u_capture0 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (extended_reset_n),
     .event_valid    (tile_event_valid[0]),
     .event_type     (tile_event_type[0]),
     .event_level    (tile_event_level[0]),
@@ -349,7 +350,7 @@ module trigger_top (
 
   event_capture u_capture1 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (extended_reset_n),
     .event_valid    (tile_event_valid[1]),
     .event_type     (tile_event_type[1]),
     .event_level    (tile_event_level[1]),
@@ -360,7 +361,7 @@ module trigger_top (
 
   event_capture u_capture2 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (extended_reset_n),
     .event_valid    (tile_event_valid[2]),
     .event_type     (tile_event_type[2]),
     .event_level    (tile_event_level[2]),
@@ -371,7 +372,7 @@ module trigger_top (
 
   event_capture u_capture3 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (extended_reset_n),
     .event_valid    (tile_event_valid[3]),
     .event_type     (tile_event_type[3]),
     .event_level    (tile_event_level[3]),
@@ -382,7 +383,7 @@ module trigger_top (
 
   event_capture u_capture4 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (extended_reset_n),
     .event_valid    (tile_event_valid[4]),
     .event_type     (tile_event_type[4]),
     .event_level    (tile_event_level[4]),
@@ -393,7 +394,7 @@ module trigger_top (
 
   event_capture u_capture5 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (extended_reset_n),
     .event_valid    (tile_event_valid[5]),
     .event_type     (tile_event_type[5]),
     .event_level    (tile_event_level[5]),
@@ -404,7 +405,7 @@ module trigger_top (
 
   event_capture u_capture6 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (extended_reset_n),
     .event_valid    (tile_event_valid[6]),
     .event_type     (tile_event_type[6]),
     .event_level    (tile_event_level[6]),
@@ -415,7 +416,7 @@ module trigger_top (
 
   event_capture u_capture7 (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (extended_reset_n),
     .event_valid    (tile_event_valid[7]),
     .event_type     (tile_event_type[7]),
     .event_level    (tile_event_level[7]),

@@ -129,6 +129,7 @@ module trigger_top_tb;
   longint reset_assert_cycle  = -100;
   longint reset_release_cycle = NEVER;
   longint timestamp_base      = NEVER;
+  longint previous_base       = NEVER;
 
   // Test mode bypasses the synchronizer and the distribution register, so the
   // tiles follow the pin at once and the record registers clear one edge later
@@ -724,6 +725,7 @@ module trigger_top_tb;
     logic [63:0] wanted;
     bit          have;
     bit          optional;
+    bit          before_reset;
     longint      input_cycle;
     int          channel;
     int          latency;
@@ -733,14 +735,20 @@ module trigger_top_tb;
     wanted   = have ? expected_record[output_cycle] : 64'h0;
     optional = have ? expected_optional[output_cycle] : 1'b0;
 
+    // A reset shorter than the discard delay is released while records from
+    // before it still leave, and those carry the old timestamps
+    before_reset = output_cycle >= reset_release_cycle &&
+                   output_cycle < reset_assert_cycle + discard_delay;
+
     if (trig_valid) begin
       channel     = int'(seen[63:61]);
-      input_cycle = timestamp_base + longint'(seen[53:0]);
+      input_cycle = (before_reset ? previous_base : timestamp_base) + longint'(seen[53:0]);
       latency     = int'(output_cycle - input_cycle);
       latency_minimum = latency < latency_minimum ? latency : latency_minimum;
       latency_maximum = latency > latency_maximum ? latency : latency_maximum;
       records_seen++;
-      records_since_reset++;
+      if (!before_reset)
+        records_since_reset++;
       type_count[channel][seen[56:54]]++;
       record_inputs.push_back(input_cycle);
       record_types.push_back(int'(seen[56:54]));
@@ -1072,6 +1080,7 @@ module trigger_top_tb;
     wait_until_cycle(target);
     rst_n               = 1'b1;
     reset_release_cycle = cycle;
+    previous_base       = timestamp_base;
     timestamp_base      = cycle + accept_delay;
     records_since_reset = 0;
     reset_top_model();
@@ -1846,6 +1855,20 @@ module trigger_top_tb;
     wait_cycles(100);
     if (records_since_reset - records_before < 90)
       fail($sformatf("only %0d records after the reset", records_since_reset - records_before));
+
+    // A reset sampled low at one edge alone, with a record in every cycle.
+    // The records in flight are discarded, and none follows until the block
+    // is armed again.
+    assert_at = cycle + 10;
+    assert_clk_reset_at(assert_at);
+    release_clk_reset_at(assert_at + 1);
+    wait_cycles(LATENCY + 20);
+    if (records_since_reset != 0)
+      fail($sformatf("%0d records after a one-cycle clk reset with CONTROL.arm cleared",
+                     records_since_reset));
+    wait_until_cycle(reset_release_cycle + accept_delay + BRIDGE_SETTLE);
+    check_read(TOP_TRIGGER_COUNT, 0, "TRIGGER_COUNT after a one-cycle reset");
+    check_read(TOP_CONTROL, 0, "CONTROL after a one-cycle reset");
     tile_write(3, TILE_MANUAL_LOW, 32'h0AB);
 
     // A short reset, and an access raised in the first reg_clk cycle after it
