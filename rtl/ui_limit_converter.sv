@@ -22,119 +22,108 @@ module ui_limit_converter (
     output logic [11:0] run_max
 );
 
-    // Steps in order: width minimum, width maximum, run minimum, run maximum
-    localparam logic [1:0] LAST_STEP = 2'd3;
-
     // ------------------------------------------------------------------------
-    // Sequencer
+    // Delay line
     // ------------------------------------------------------------------------
 
-    // The four limits share one multiplier, one step per cycle. A new start
-    // restarts the steps.
-    logic       step_valid;
-    logic [1:0] step;
+    // The applied values wait three cycles and all four limits are then
+    // converted side by side. Every apply's limits therefore come into use
+    // at the same cycle after it, however closely applies follow each other.
+    localparam int DELAY = 3;
+
+    logic [DELAY+1:0]      stage_valid;
+    logic [DELAY:1][43:0]  held;
+    logic                  delay_clk;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            step_valid <= 1'b0;
-            step       <= 2'd0;
-        end else if (start) begin
-            step_valid <= 1'b1;
-            step       <= 2'd0;
-        end else if (step_valid) begin
-            step_valid <= step != LAST_STEP;
-            step       <= step + 2'd1;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Partial products
-    // ------------------------------------------------------------------------
-
-    // A minimum of N UI is (2N - 1) q / 512 samples rounded up, and a maximum
-    // is (2N + 1) q / 512 rounded up, less one.
-    logic [7:0]  limit_ui;
-    logic        maximum;
-    logic [8:0]  odd_multiplier;
-    logic        product_valid;
-    logic [1:0]  product_step;
-    logic        product_maximum;
-    logic        product_disabled;
-    logic [16:0] product_lower;
-    logic [15:0] product_upper;
-
-    always_comb begin
-        case (step)
-            2'd0:    limit_ui = width_min_ui;
-            2'd1:    limit_ui = width_max_ui;
-            2'd2:    limit_ui = run_min_ui;
-            default: limit_ui = run_max_ui;
-        endcase
-    end
-
-    assign maximum        = step[0];
-    assign odd_multiplier = maximum ? {limit_ui, 1'b1} : {limit_ui - 8'd1, 1'b1};
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            product_valid <= 1'b0;
+            stage_valid <= '0;
         end else begin
-            product_valid <= step_valid;
+            stage_valid <= {stage_valid[DELAY:0], start};
         end
     end
 
-    always_ff @(posedge clk) begin
-        product_step     <= step;
-        product_maximum  <= maximum;
-        product_disabled <= limit_ui == 8'd0;
-        product_lower    <= unit_interval * odd_multiplier[4:0];
-        product_upper    <= unit_interval * odd_multiplier[8:5];
-    end
-
-    // ------------------------------------------------------------------------
-    // Rounding and result registers
-    // ------------------------------------------------------------------------
-
-    // Adding 511 rounds a minimum up. A maximum takes the product less one,
-    // which is negative only for q = 0.
-    logic signed [21:0] rounding;
-    logic signed [21:0] rounded;
-    logic [11:0]        samples;
-    logic [11:0]        result;
-
-    assign rounding = product_maximum ? -22'sd1 : 22'sd511;
-    assign rounded  = signed'({5'd0, product_lower})
-                    + signed'({1'b0, product_upper, 5'd0})
-                    + rounding;
-    assign samples  = rounded[21] ? 12'd0 : 12'(rounded >>> 9);
-
-    always_comb begin
-        if (product_disabled) begin
-            result = product_maximum ? 12'd4095 : 12'd0;
-        end else begin
-            result = samples;
-        end
-    end
-
-    // Limits in use
-    //
-    // The first three results wait in a shift register and all four limits
-    // change at the last step, so that no event is tested against a mix of
-    // old and new limits.
-    logic        staging_clk;
-    logic [35:0] staged;
-
-    clock_gate u_staging_gate (
+    // The line shifts as a whole while any apply is in it
+    clock_gate u_delay_gate (
         .clk         (clk),
-        .enable      (product_valid && product_step != LAST_STEP),
+        .enable      (|stage_valid[DELAY-1:0]),
         .test_enable (test_enable),
         .reset       (1'b0),
-        .gated_clk   (staging_clk)
+        .gated_clk   (delay_clk)
     );
 
-    always_ff @(posedge staging_clk) begin
-        staged <= {staged[23:0], result};
+    always_ff @(posedge delay_clk) begin
+        held <= {held[DELAY-1:1], unit_interval, width_min_ui, width_max_ui, run_min_ui, run_max_ui};
     end
+
+    // ------------------------------------------------------------------------
+    // Conversion
+    // ------------------------------------------------------------------------
+
+    // Limits in order: width minimum, width maximum, run minimum, run maximum
+    logic [11:0]      held_unit_interval;
+    logic [3:0][7:0]  limit_ui;
+    logic [3:0][11:0] result;
+    logic             product_clk;
+
+    assign {held_unit_interval, limit_ui[0], limit_ui[1], limit_ui[2], limit_ui[3]} = held[DELAY];
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (stage_valid[DELAY]),
+        .test_enable (test_enable),
+        .reset       (1'b0),
+        .gated_clk   (product_clk)
+    );
+
+    for (genvar index = 0; index < 4; index++) begin : g_limit
+
+        // A minimum of N UI is (2N - 1) q / 512 samples rounded up, and a
+        // maximum is (2N + 1) q / 512 rounded up, less one.
+        localparam bit MAXIMUM = index % 2 == 1;
+
+        logic [8:0]         odd_multiplier;
+        logic               product_disabled;
+        logic [16:0]        product_lower;
+        logic [15:0]        product_upper;
+        logic signed [21:0] rounding;
+        logic signed [21:0] rounded;
+        logic [11:0]        samples;
+
+        if (MAXIMUM) begin : g_maximum
+            assign odd_multiplier = {limit_ui[index], 1'b1};
+        end else begin : g_minimum
+            assign odd_multiplier = {limit_ui[index] - 8'd1, 1'b1};
+        end
+
+        // Partial products
+        always_ff @(posedge product_clk) begin
+            product_disabled <= limit_ui[index] == 8'd0;
+            product_lower    <= held_unit_interval * odd_multiplier[4:0];
+            product_upper    <= held_unit_interval * odd_multiplier[8:5];
+        end
+
+        // Adding 511 rounds a minimum up. A maximum takes the product less
+        // one, which is negative only for q = 0.
+        assign rounding = MAXIMUM ? -22'sd1 : 22'sd511;
+        assign rounded  = signed'({5'd0, product_lower})
+                        + signed'({1'b0, product_upper, 5'd0})
+                        + rounding;
+        assign samples  = rounded[21] ? 12'd0 : 12'(rounded >>> 9);
+
+        always_comb begin
+            if (product_disabled) begin
+                result[index] = MAXIMUM ? 12'd4095 : 12'd0;
+            end else begin
+                result[index] = samples;
+            end
+        end
+
+    end
+
+    // ------------------------------------------------------------------------
+    // Limits in use
+    // ------------------------------------------------------------------------
 
     config_register #(
         .WIDTH       (48),
@@ -143,8 +132,8 @@ module ui_limit_converter (
         .clk         (clk),
         .rst_n       (rst_n),
         .test_enable (test_enable),
-        .write       (product_valid && product_step == LAST_STEP),
-        .write_data  ({staged, result}),
+        .write       (stage_valid[DELAY+1]),
+        .write_data  ({result[0], result[1], result[2], result[3]}),
         .value       ({width_min, width_max, run_min, run_max})
     );
 

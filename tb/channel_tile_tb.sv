@@ -2145,6 +2145,68 @@ module channel_tile_tb;
       end
       wait_drained();
     end
+
+    // Applies one to four cycles apart
+    reg_write(ADDR_DWELL, 0);
+    for (int spacing = 1; spacing <= 4; spacing++)
+      close_applies(spacing);
+  endtask
+
+  // Lane 8 of every cycle holds a runt of six samples. A minimum of 10 UI at
+  // one sample per UI is applied in cycle m, and one of 3 UI in cycle m + d.
+  // Each apply's limits test the events of its own input cycle m + 2 on, so
+  // the runts of input cycles m + 2 to m + d + 1 fail. Applied twice in a
+  // row (d = 1), the 10 UI minimum stays.
+  task automatic close_applies(int spacing);
+    int id;
+    int first_id;
+    int second_id;
+    int pattern_start;
+    int first_cycle;
+    int second_cycle;
+    int minimum;
+    bit reported;
+
+    start_manual(500, 1000, 2048, 3000, 0);
+    reg_write(ADDR_QUALIFY, 'h1F | ('h04 << 8));
+    apply_limits('h100, 0, 0);
+    wait_drained();
+
+    pattern_start = cycle + 1;
+    repeat (60) begin
+      void'(push(500, 2));
+      void'(push(1500, 6));
+      void'(push(500, 2));
+    end
+    tick(20);
+    reg_issue(1, ADDR_WIDTH_LIMIT, 10, id);
+    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, first_id);
+    for (int filler = 0; filler < spacing - 2; filler++)
+      reg_issue(0, ADDR_QUALIFY, 0, id);
+    if (spacing > 1)
+      reg_issue(1, ADDR_WIDTH_LIMIT, 3, id);
+    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, second_id);
+    reg_wait(second_id, id);
+    first_cycle  = request_cycle[first_id];
+    second_cycle = request_cycle[second_id];
+    if (second_cycle != first_cycle + spacing)
+      fail($sformatf("bench: applies %0d cycles apart, %0d intended", second_cycle - first_cycle,
+                     spacing));
+    wait_drained();
+    tick(LATENCY + 4);
+
+    for (int input_cycle = first_cycle - 1; input_cycle <= first_cycle + spacing + 6;
+         input_cycle++) begin
+      if (input_cycle < first_cycle + 2)
+        minimum = 0;
+      else if (spacing == 1 || input_cycle < second_cycle + 2)
+        minimum = 10;
+      else
+        minimum = 3;
+      reported = minimum <= 6;
+      if (input_cycle >= pattern_start)
+        expect_event(LANES * input_cycle + 8, reported ? TYPE_RUNT_HIGH : TYPE_NONE);
+    end
   endtask
 
   // ==========================================================================
