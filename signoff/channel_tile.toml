@@ -85,3 +85,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power, and the IR drop from it, is taken over the workload run's steady
+# traffic alone: locked on the PRBS line, thresholds chattering and both
+# histograms counting ten samples every cycle. The run's reset, set-up
+# writes, lock, clear and frozen read-back switch less.
+[power]
+from_ns = "steady_from_ns"
+to_ns   = "steady_to_ns"

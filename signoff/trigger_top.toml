@@ -34,6 +34,18 @@ lib  = { slow = "$tile_views/channel_tile_SS.lib", typical = "$tile_views/channe
 # run starts once the tile's has ended (make signoff-top).
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Power, and the IR drop from it, is taken over the workload run's steady
+# traffic alone: every tile locked on its PRBS line and the block armed, up
+# to the clear of tile 0. The run's reset, set-up writes, lock, clear and
+# read-back switch less. The bump feed points are in the included file.
+[power]
+from_ns = "steady_from_ns"
+to_ns   = "steady_to_ns"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -91,7 +103,7 @@ reason = "held in reg_clk from the request until the acknowledge; the clk side l
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register_bridge.held_read_data"]
-reason = "held in clk while the acknowledge flag is high; the reg_clk side loads it after the synchronized acknowledge"
+reason = "held in clk while the acknowledge flag is high; the reg_clk side loads it after the synchronized acknowledge. After a clk reset the 64-cycle settle keeps a re-served access from reloading it during that capture, which holds while clk runs at most thirty times as fast as reg_clk"
 
 # ----------------------------------------------------------------------------
 # Mutants

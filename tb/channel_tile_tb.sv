@@ -3787,6 +3787,8 @@ module channel_tile_tb;
     longint below_total;
     int     halving_fields;
     real    samples_per_cycle;
+    realtime steady_from;
+    realtime steady_to;
 
     idle_code = BASE;
     reset_dut(8);
@@ -3814,15 +3816,19 @@ module channel_tile_tb;
     clear_cycle  = request_cycle[id];
     previous     = -1;
     changes_seen = 0;
+    steady_from  = 0.0;
     for (int poll = 0; poll < 150; poll++) begin
       while (stimulus.size() < 10 * 100)
         push_prbs(100, BASE, TOP, NOISE);
+      if (steady_from == 0.0 && cycle >= clear_cycle + 120)
+        steady_from = $realtime;
       reg_read(ADDR_THRESHOLD_MID, data);
       if (previous >= 0 && data != previous)
         changes_seen++;
       previous = data;
       tick(6);
     end
+    steady_to = $realtime;
     reg_issue(1, ADDR_CONTROL, 2, id);
     reg_wait(id, data);
     freeze_cycle = request_cycle[id];
@@ -3839,6 +3845,10 @@ module channel_tile_tb;
              below_total, clear_cycle + 6, freeze_cycle - 2);
     $display("FIGURE channel_samples_per_cycle %0.3f", samples_per_cycle);
     $display("FIGURE workload_threshold_changes %0d", changes_seen);
+
+    // Steady traffic for power: locked again after the clear, up to the freeze
+    $display("FIGURE steady_from_ns %0d", $rtoi(steady_from));
+    $display("FIGURE steady_to_ns %0d", $rtoi(steady_to));
     reg_write(ADDR_CONTROL, 0);
     while (stimulus.size() < 10 * 100)
       push_prbs(100, BASE, TOP, NOISE);

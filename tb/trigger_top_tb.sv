@@ -1132,6 +1132,7 @@ module trigger_top_tb;
 
   task automatic test_workload();
     logic [31:0] data;
+    realtime     steady_from;
     realtime     clear_time;
     realtime     freeze_time;
     longint      measured_cycles;
@@ -1148,6 +1149,7 @@ module trigger_top_tb;
     for (int tile = 0; tile < CHANNELS; tile++)
       wait_events_enabled(tile);
     top_write(TOP_CONTROL, 32'h1);
+    steady_from = $realtime;
     wait_cycles(600);
 
     // Clear to freeze on tile 0. A clear also drops both levels, and tile 0
@@ -1197,6 +1199,10 @@ module trigger_top_tb;
 
     $display("FIGURE channel_samples_per_cycle %0.3f", per_cycle);
     $display("FIGURE trigger_latency_cycles %0d", latency_maximum);
+
+    // Steady traffic for power: every tile locked and armed, up to the clear
+    $display("FIGURE steady_from_ns %0d", $rtoi(steady_from));
+    $display("FIGURE steady_to_ns %0d", $rtoi(clear_time));
   endtask
 
   // ==========================================================================
