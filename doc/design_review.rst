@@ -419,3 +419,50 @@ bench runs are those of section 3.
      - none
      - ``top:regrst`` for requests dropped in the reset. A request held
        across the reset has no bench case yet.
+
+5. Faults found in the signed-off design
+========================================
+
+The two faults below were found in the RTL of release 1.0.1 by working cases
+through the specification against the design, after both levels had been laid
+out and signed off. Each bench case failed on the RTL before its fix and passes
+after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Model test
+     - Bench run
+   * - F1
+     - ``rst_n`` sampled low at edge a alone, records in every cycle,
+       ``HOLDOFF`` 0: ``trig_valid`` is 1 in cycle a + 4 with a record from
+       before the reset, and ``TRIGGER_COUNT`` then reads 1, although
+       ``CONTROL.arm`` reads 0. S4 was cleared from the synchronizer's
+       output at edge a + 2 only and loaded at edge a + 3 what S3, cleared a
+       cycle later, took at edge a + 2. S1 likewise loaded in the first reset
+       cycle the events still leaving the tiles, which S3 dropped.
+     - major
+     - S4 is held clear while either reset is low, and S1 takes the register
+       bus's reset, one cycle longer than the distribution register
+       (specification 6.1).
+     - none
+     - ``top:rst``
+   * - F2
+     - At the tile's own port, a 10 UI width minimum applied in cycle m and
+       a 3 UI minimum applied in cycle m + d: for d of 2 and 3 the events of
+       input cycles m + 2 to m + d + 1 are tested against the limits from
+       before both applies, and with the same shadow applied in m and m + 1
+       the new limits come a cycle late. A new apply restarted the one
+       multiplier's four steps, and the limits in use were written only at
+       the last step.
+     - major
+     - The applied values pass a three-stage delay line and the four limits
+       are converted side by side, so every apply's limits test the events of
+       input cycle m + 2 on (specification 4.3).
+     - none
+     - ``tile:qualify``

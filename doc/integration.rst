@@ -294,12 +294,12 @@ cycles after the pin. At present the tiles leave reset three cycles after the
 first edge at which ``rst_n`` is sampled high, and samples are accepted from
 that cycle on. The specification, section 6.1, gives the latency that holds.
 
-A reset must span at least one rising edge of its clock to be seen. The
-specification states no longer minimum, and the tile bench applies resets of
-one cycle in traffic. A reset of ``clk`` alone clears the histograms,
-levels, configuration registers of the tiles and the top, the timestamp and
-the bridge's ``clk`` side. The behaviour of the ports during and after it is
-given in the following table.
+``rst_n`` must stay low for at least two ``clk`` periods, because its
+synchronizer's first stage has no reset and a shorter pulse can resolve as
+high (specification, section 6). A reset of ``clk`` alone clears the
+histograms, levels, configuration registers of the tiles and the top, the
+timestamp and the bridge's ``clk`` side. The behaviour of the ports during and
+after it is given in the following table.
 
 ================================ ============================ ============================
 Port                             During the reset             After the reset
@@ -327,12 +327,15 @@ block after every ``clk`` reset.
 -----------------------------------
 
 ``reg_rst_n`` passes its own two-flop synchronizer in the ``reg_clk`` domain
-and resets only the bridge's ``reg_clk`` side. While it is asserted,
-``reg_ack`` and ``reg_rdata`` are 0. An access in flight is abandoned, and a
-write that has already reached the ``clk`` side completes there. Trigger
-records and configuration are unaffected. After the release, the bridge serves
-a new request once its synchronized acknowledge is low (specification,
-section 6.2).
+and resets only the bridge's ``reg_clk`` side. It must stay low for at least
+two ``reg_clk`` periods, for the same reason as ``rst_n``. With ``reg_rst_n``
+first sampled low at ``reg_clk`` edge a, ``reg_ack`` and ``reg_rdata`` are 0
+from cycle a + 2 until an access after the reset is acknowledged. An
+acknowledge already crossing can still rise in cycles a and a + 1. An access
+in flight is abandoned, and a write that has already reached the ``clk`` side
+completes there. Trigger records and configuration are unaffected. After the
+release, the bridge serves a new request once its synchronized acknowledge is
+low (specification, section 6.2).
 
 The two resets are independent and may be applied in any order. At power-up
 both are held low with both clocks running, ``scan_en`` and ``test_mode`` at 0.
@@ -353,8 +356,13 @@ acknowledge handshake, defined in the interface definition, section 1.4. The
 host holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable from raising
 ``reg_req`` until it sees ``reg_ack``, and raises no new request until
 ``reg_ack`` has fallen. Each access crosses to ``clk`` and back in the block,
-and takes 10 ``reg_clk`` cycles, about 100 ns (specification, section 5.1).
-These figures need ``clk`` to run at least five times as fast as ``reg_clk``.
+and for that crossing ``clk`` must run between five and thirty times as fast
+as ``reg_clk``. With ``reg_req`` raised in ``reg_clk`` cycle r, ``reg_ack``
+rises in cycle r + 4 when ``clk`` runs more than nine times as fast as
+``reg_clk``, as the specified clocks do, and in r + 4 or r + 5 at ratios from
+five to nine, so an access takes 10 or 11 ``reg_clk`` cycles. ``reg_ack``
+falls four cycles after ``reg_req`` at every ratio (specification, section
+5.1).
 
 The top's registers lie at 0x0000 to 0x00FF, and those of the tile of channel
 k at 0x0100·(k+1) to 0x0100·(k+1) + 0xFF. Every address answers, and an
@@ -557,7 +565,6 @@ The following items are not signed off or were not checked:
   same at SS and FF.
 * Clock-domain crossings are searched in mode ``func`` only.
 * Capture in test mode is not timed, and no test patterns are made.
-* The specification gives no minimum reset length.
 * After a step of the signal levels, runts are still marked until lock is
   lost. The tile bench's level step counts 11 (run 116), and the reference
   model gives 11 with PRBS7 and 8 codes of noise, where its test stays in as

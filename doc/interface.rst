@@ -153,7 +153,7 @@ Port                            Behaviour
 ``event_valid``, ``event_type`` 0 in cycles a + 2 to r + 6. Events of input cycle a - 6
                                 and earlier appear as usual, those of input cycles a - 5
                                 to a - 1 never
-``event_level``                 0 in cycle a + 2, and carries no level until cycle r + 7
+``event_level``                 0 in cycle a + 2 and undefined from a + 3 to r + 6
 ``cfg_req``                     a request in cycles a - 1 to r is dropped and never
                                 acknowledged
 ``cfg_ack``, ``cfg_rdata``      0 in cycles a + 2 to r + 3. A request in cycle a - 2 or
@@ -227,7 +227,8 @@ Addr    Name             Access Fields                                   Reset
 0x04    MIN_COUNT        RW     [15:0] minimum count for a level, at     64
                                 least 1
 0x05    DECAY            RW     [23:0] decay interval in cycles, 0 off,  65536
-                                else at least 7 (specification 4.3)
+                                which also stops re-centring, else at
+                                least 7 (specification 4.3)
 0x06    MIN_SWING        RW     [11:0] minimum span to re-centre mid     256
 0x07    FILTER           RW     [3:0] level filter shift k               4
 0x08    DWELL            RW     [11:0] dwell limit in samples, 0 off     0
@@ -335,14 +336,16 @@ apply in cycle m                             all shadow values become active tog
 shadow write and apply in the same access    impossible: they are different addresses
 write to a shadow register after apply       changes only the shadow; the active set holds
 top register write while a record is sent    the record in flight is unchanged; the write applies to
-                                             samples at S2 or S3 from the cycle after it takes effect
+                                             samples at S2 or S3 from the cycle after it takes
+                                             effect, and a ``HOLDOFF`` write acts from the next record
 request while the ``clk`` domain is in reset waits without ``reg_ack``; served after the reset ends
-request while the ``reg_clk`` domain resets  ``reg_ack`` is 0 during the reset, and a write already
-                                             passed to the ``clk`` side is completed there. A request
-                                             still raised when the reset ends is taken again once the
-                                             synchronized acknowledge is low and served, so such a
-                                             write takes effect twice. A request dropped during the
-                                             reset is not served
+request while the ``reg_clk`` domain resets  ``reg_ack`` and ``reg_rdata`` are as section 6.2 of the
+                                             specification gives, and a write already passed to the
+                                             ``clk`` side is completed there. A request still raised
+                                             when the reset ends is taken again once the synchronized
+                                             acknowledge is low and served, so such a write takes
+                                             effect twice. A request dropped during the reset is not
+                                             served
 access when ``rst_n`` rises                  waits until the bridge's ``clk`` side leaves reset, then
                                              is served; registers read their reset values
 access when ``reg_rst_n`` rises              waits until the bridge's ``reg_clk`` side leaves reset,

@@ -240,7 +240,8 @@ in a cycle when the mode's count is at least ``MIN_COUNT``, and the level is
 the centre code of the mode bin, offset + mode · 2\ :sup:`shift` +
 2\ :sup:`shift-1`, with 2\ :sup:`shift-1` taken as 0 at shift 0, limited to
 4095. The above histogram gives the top level and the below histogram the base
-level.
+level. A ``MIN_COUNT`` written in cycle m decides whether a histogram gives a
+level from cycle m + 6.
 
 4.3 Level tracker
 -----------------
@@ -367,7 +368,8 @@ of these rules that applies:
    rule 3 restarts it, and becomes acquiring at the last of them.
 3. ``COMMAND.clear`` or a write to ``WINDOW`` starts a clear and gives
    acquiring, except in re-centring, which continues. ``CONTROL.manual`` set
-   gives acquiring.
+   gives acquiring, except in re-centring, which continues until its clear
+   ends.
 4. In locked, if the lock condition fails in cycle c, the state becomes holding
    and a clear starts (loss of lock). The starting mid is loaded with the mid
    in use.
@@ -426,33 +428,44 @@ registers. ``COMMAND.apply`` in cycle m copies them all to the active set, which
 holds them from cycle m + 2. The thresholds, hysteresis and enable that follow
 act from input cycle m + 6 in both modes. The limits converted to samples are
 used by the T6 tests from cycle m + 7, which test the events of input cycle
-m + 2, so the events of input cycles m + 2 to m + 5 are classified with the old
-thresholds and tested against the new limits. An apply whose fractions or
+m + 2, however closely applies follow one another. The events of input cycles
+m + 2 to m + 5 are therefore classified with the old thresholds and tested
+against the new limits. An apply whose fractions or
 hysteresis break the margin condition disables events from input cycle m + 6,
 because the condition fails in cycle m + 2.
 
 **Manual mode.** With ``CONTROL.manual`` set, low, mid and high are the applied
 values of ``MANUAL_LOW``, ``MANUAL_MID`` and ``MANUAL_HIGH``. The histograms and
-the tracker run on, sorting by the manual mid, and the state stays acquiring.
-No sorting or re-centring is made, and a clear leaves the starting mid as it
-is.
+the tracker run on, sorting by the manual mid, and the state is acquiring once
+a re-centring under way has ended (rule 3). No sorting or re-centring starts,
+and a clear leaves the starting mid as it is.
 
-**Decay tick.** A timer counts ``clk`` cycles while the histograms are not frozen.
-When the count reaches ``DECAY`` it raises a decay tick and restarts from 0, so
-ticks come every ``DECAY`` cycles. ``DECAY`` = 0 gives no tick. A write to
-``DECAY`` does not restart the count, so a value below the count gives a tick in
-the next cycle, and neither a clear nor a re-centring restarts it. At each tick both
-histograms halve, unless a clear is running or starts at the same edge.
+**Decay tick.** A timer counts ``clk`` cycles while the histograms are not
+frozen. When the count reaches ``DECAY`` it raises a decay tick and restarts
+from 0, so ticks come every ``DECAY`` cycles. ``DECAY`` = 0 gives no tick, and
+the timer then holds its count. A write to ``DECAY`` does not restart the
+count, so a ``DECAY`` below the count raises a tick in the cycle in which the
+write takes effect. Neither a clear nor a re-centring restarts the count.
+
+A tick raised in cycle c, in which the count reaches ``DECAY``, halves both
+histograms at edge c + 3, unless a clear is running or starts at that edge. It
+is judged there for re-centring from the hit counts, levels, bins and mode
+counts of cycle c. Freeze, manual mode and a running clear are taken at edge
+c + 3. The hits added at edge c count in the interval that ends at edge c. The
+tick ends a run of sortings (rule 5) at edge c + 3, not in cycle c. A sorting
+at edge c + 3 itself is judged and counted with the run before the tick, which
+then goes on.
 
 **Re-centring of mid.** For each histogram the tracker counts the hits it has
 received since the last tick, saturating at ``MIN_COUNT``. The counts go on
 during freeze, while the timer stops. At a tick a histogram is *starved* when
 it received fewer than ``MIN_COUNT`` hits in the whole interval, or when it
-gives no level in the cycle of the tick. At a tick in automatic mode, outside a
-clear, if exactly one histogram is starved, the other histogram's occupied bins
-are examined. A bin is occupied when its count is at least ``MIN_COUNT`` and at
-least 1/16 of that histogram's mode count as the tracker sees it in the cycle
-of the tick (16 times its count reaches the mode count). Mid is re-centred when both of the following hold:
+gives no level in cycle c. At a tick in automatic mode, outside a clear, if
+exactly one histogram is starved, the other histogram's occupied bins are
+examined. A bin is occupied when its count is at least ``MIN_COUNT`` and at
+least 1/16 of that histogram's mode count as the tracker sees it in cycle c
+(16 times its count reaches the mode count). Mid is re-centred when both of the
+following hold:
 
 * the occupied bins form at least two groups, with at least one bin that is
   not occupied between two of them;
@@ -538,8 +551,13 @@ shifts 3 to 9 can lock. Below shift 3 the smallest swing exceeds the span of
 the 24 bins, and above shift 9 it exceeds the code range. A level that gives h
 hits a cycle keeps h · ``DECAY`` counts just after a halving, so ``DECAY`` must
 be 0 or at least ``MIN_COUNT`` / h: at least 7 at the reset ``MIN_COUNT`` for an
-idle level, and 13 for a level held half the time. ``MIN_COUNT`` must be at
-least 1, because at 0 an empty histogram gives a level.
+idle level, and 13 for a level held half the time. With ``DECAY`` 0 the tracker
+locks only on a line whose levels lie on both sides of the mid in use, because
+a line is then never re-centred. A line is re-centred only when the centres of
+its levels' bins lie ``MIN_SWING`` apart, so ``MIN_SWING`` is set below the
+smallest swing to be tracked. The reset value of 256 exceeds the smallest
+swing of shifts 3 to 5 in the table above. ``MIN_COUNT`` must be at least 1,
+because at 0 an empty histogram gives a level.
 
 4.4 Transition classifier
 -------------------------
@@ -656,22 +674,35 @@ The ``clk`` side takes no request while the ``clk`` domain is in reset, nor for
 64 cycles after it, so a request then waits with no acknowledge. A request that
 waited through a ``clk`` reset reaches the tiles' register bus in cycle
 n\ :sub:`0` + 65, where n\ :sub:`0` is the tiles' first cycle out of reset
-(section 6.1), whatever the phase of ``reg_clk``. The settling
-time keeps a reset that falls while an acknowledge is crossing from serving the
-still-raised request again while the ``reg_clk`` side captures its read data.
-The ``clk`` side raises its acknowledge flag only if the request flag is still
-high when the access completes. After a reset of ``reg_clk`` alone, the bridge
-accepts no new request until its synchronized acknowledge is low, so a stale
-acknowledge from before the reset cannot complete a new request, and ``reg_ack``
-and ``reg_rdata`` are held at 0 while the synchronized ``reg_clk`` reset is
-asserted.
+(section 6.1), whatever the phase of ``reg_clk``. The ``clk`` side raises its
+acknowledge flag only if the request flag is still high when the access
+completes.
 
-With ``reg_req`` raised in ``reg_clk`` cycle r, ``reg_ack`` rises in cycle r + 4
-and falls in cycle r + 9 after the host drops the request in r + 5, so one
-access takes 10 ``reg_clk`` cycles, about 100 ns. These figures, and the reset
-cases above, assume that ``clk`` runs at least five times as fast as
-``reg_clk``, as the two specified clocks do. An access cut by a ``clk`` reset is
-served again after it, so a write in flight then can take effect twice.
+A ``clk`` reset can clear the acknowledge flag while the ``reg_clk`` side is
+capturing the held read data, and a request that is still raised is then
+served again. That access reloads the held read data about 68 ``clk`` cycles
+after the reset cleared the flag, and the ``reg_clk`` side captures the data
+two ``reg_clk`` edges after its first stage saw the flag. The settling time
+keeps the reload clear of the capture up to about 34 ``clk`` periods per
+``reg_clk`` period, which sets the upper bound of thirty on the clock ratio
+below. At a higher ratio the reload can meet the capture and return a word
+mixed from two reads.
+
+After a reset of ``reg_clk`` alone, the bridge accepts no new request until its
+synchronized acknowledge is low, so a stale acknowledge from before the reset
+cannot complete a new request. The outputs during that reset are given in
+section 6.2.
+
+``clk`` must run between five and thirty times as fast as ``reg_clk``. With
+``reg_req`` raised in ``reg_clk`` cycle r, ``reg_ack`` rises in cycle r + 4 when
+``clk`` runs more than nine times as fast as ``reg_clk``, as the specified
+clocks do, and in r + 4 or r + 5 at ratios from five to nine, because a tile
+access takes nine ``clk`` edges from the request flag to the acknowledge flag.
+``reg_ack`` falls four cycles after ``reg_req`` falls, at every ratio. With the
+request dropped in the cycle after ``reg_ack`` rises, an access takes 10 or 11
+``reg_clk`` cycles, and 100 ns at the specified clocks. An access cut by a
+``clk`` reset is served again after it, so a write in flight then can take
+effect twice.
 
 5.2 Tile register bus
 ---------------------
@@ -705,11 +736,13 @@ every trigger.
 The lowest qualifying channel of each lane is chosen in S2, since it does not
 depend on the holdoff. In S3 the first lane of the cycle with a qualifying event
 that is not held off, with that lane's lowest qualifying channel, gives the
-record. Samples are
-numbered 10·n + l for input cycle n and lane l. After a record for sample s, no
-record is made for a sample before s + ``HOLDOFF``. ``HOLDOFF`` of 0 or 1 holds off
-nothing. A cycle gives at most one record. No record is made while
-``CONTROL.arm`` is 0. The holdoff count is a loop that closes in one cycle.
+record. Samples are numbered 10·n + l for input cycle n and lane l. After a
+record for sample s, no record is made for a sample before s + ``HOLDOFF``.
+``HOLDOFF`` of 0 or 1 holds off nothing. A holdoff runs out with the
+``HOLDOFF`` of its record's cycle, and neither a later write to ``HOLDOFF`` nor
+``CONTROL.arm`` shortens or ends it. A cycle gives at most one record. No
+record is made while ``CONTROL.arm`` is 0. The holdoff count is a loop that
+closes in one cycle.
 
 5.6 Timestamp and record
 ------------------------
@@ -722,6 +755,11 @@ is attached to the record there. S4 registers ``trig_valid`` and
 
 6. Reset
 ========
+
+``rst_n`` and ``reg_rst_n`` must each stay low for at least two periods of
+their own clock. Both pins are asynchronous and enter a synchronizer whose
+first stage has no reset, so a pulse that spans one edge but misses its setup
+can resolve as high, and the domain is then not reset.
 
 6.1 Reset of the ``clk`` domain alone
 -------------------------------------
@@ -739,25 +777,32 @@ histograms, tracker, zone and mid-side states, counters, valid bits, the
 configuration registers of tiles and top, the timestamp and the bridge's ``clk``
 side. Datapath pipeline registers are not reset, because their valid bits are,
 except the tile's threshold pipeline and mode tree (section 4.1).
-``trig_valid`` is 0 from cycle a + 3 until the first record after the reset,
-because the S4 registers are cleared from the synchronizer's output, one cycle
-ahead of the distribution register. A
+``trig_valid`` is 0 from cycle a + 3 until the first record after the reset.
+The S4 registers are held clear while the synchronizer's output or the
+distribution register is low, so they clear a cycle ahead of S3 and stay clear
+until S3 has been cleared, even when ``rst_n`` is sampled low at one edge only.
+The tiles' units take their
+reset a cycle after the tiles' ``rst_n``, so S1 and the tile register bus are
+held in reset for one cycle more than the distribution register and drop what
+the tiles still send in the first cycle of the reset. A
 register request from the host waits while the ``clk`` domain is in reset and is
 served afterwards, and the registers then read their reset values.
 
 6.2 Reset of the ``reg_clk`` domain alone
 -----------------------------------------
 
-``reg_rst_n`` passes a two-flop synchronizer in the ``reg_clk`` domain and resets
-the bridge's ``reg_clk`` side. ``reg_ack`` is 0 during that reset. Trigger records
-and configuration are unaffected. An access in flight when the reset begins is
-dropped by the ``reg_clk`` side, and a write that already reached the ``clk``
-side completes there. After the reset the bridge takes ``reg_req`` as a new
-request once its synchronized acknowledge is low. A request that the host
-still holds when the reset ends, whether raised before or during it, is
-therefore served then, and a write that had reached the ``clk`` side before the
-reset takes effect a second time. A request dropped before the reset ends is
-not served.
+``reg_rst_n`` passes a two-flop synchronizer in the ``reg_clk`` domain and
+resets the bridge's ``reg_clk`` side. With ``reg_rst_n`` first sampled low at
+``reg_clk`` edge a, ``reg_ack`` and ``reg_rdata`` are 0 from cycle a + 2 until
+an access after the reset is acknowledged. An acknowledge already crossing can
+still rise in cycles a and a + 1. Trigger records and configuration are
+unaffected. An access in flight when the reset begins is dropped by the
+``reg_clk`` side, and a write that already reached the ``clk`` side completes
+there. After the reset the bridge takes ``reg_req`` as a new request once its
+synchronized acknowledge is low. A request that the host still holds when the
+reset ends, whether raised before or during it, is therefore served then, and a
+write that had reached the ``clk`` side before the reset takes effect a second
+time. A request dropped before the reset ends is not served.
 
 6.3 Test mode
 -------------
