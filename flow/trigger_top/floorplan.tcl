@@ -48,9 +48,34 @@ proc snap {value step} {
     return [expr {$step * round($value / $step)}]
 }
 
+# The global router's cells here are 0.57 um squares from the die's origin.
+# A tile pin whose cell lies wholly inside the tile's obstruction has no
+# track to reach it, and the centre pin groups then overflowed at both edges
+# of the spine (run 143, tile edges 0.06 um past a cell boundary). The tiles
+# go up by whole rows until each pin row's cell reaches into the spine.
+set gcell      0.57
+set pin_depth  0.24
+set row_height 0.27
+
+proc pin_cell_margin {lower_edge} {
+    global gcell pin_depth tile_height spine
+    set lower_pins [expr {fmod($lower_edge + $tile_height, $gcell)}]
+    set upper_pins [expr {fmod($lower_edge + $tile_height + $spine, $gcell)}]
+    return [tcl::mathfunc::min [expr {$lower_pins - $pin_depth}] [expr {$gcell - $lower_pins}] \
+                [expr {$gcell - $pin_depth - $upper_pins}] $upper_pins]
+}
+
+set lift 0
+for {set rows 1} {$rows < 6} {incr rows} {
+    if {[pin_cell_margin [expr {$margin + $edge + $rows * $row_height}]] >
+        [pin_cell_margin [expr {$margin + $edge + $lift * $row_height}]] + 0.01} {
+        set lift $rows
+    }
+}
+
 set pitch_x    [snap [expr {$tile_width + $channel}] $site_width]
 set die_width  [expr {2 * ($margin + $edge) + 3 * $pitch_x + $tile_width}]
-set die_height [expr {2 * ($margin + $edge) + 2 * $tile_height + $spine}]
+set die_height [expr {2 * ($margin + $edge) + $lift * $row_height + 2 * $tile_height + $spine}]
 set die_width  [snap [expr {$die_width + 0.5 * $site_width}] $site_width]
 
 initialize_floorplan \
@@ -71,7 +96,7 @@ add_stage_metric channel_um    [format %.3f [expr {$pitch_x - $tile_width}]]
 
 # Channels 0 to 3 in the upper row in R0, pins facing south onto the spine.
 # Channels 4 to 7 in the lower row mirrored in MX, pins facing north.
-set lower_y [expr {$margin + $edge}]
+set lower_y [expr {$margin + $edge + $lift * $row_height}]
 set spine_y [expr {$lower_y + $tile_height}]
 set upper_y [expr {$spine_y + $spine}]
 
@@ -86,6 +111,7 @@ dict for {channel inst} $tiles {
     $inst setPlacementStatus FIRM
 }
 
+add_stage_metric pin_cell_margin_um [format %.3f [pin_cell_margin $lower_y]]
 add_stage_metric spine_y0_um [format %.3f $spine_y]
 add_stage_metric spine_y1_um [format %.3f $upper_y]
 
