@@ -143,7 +143,7 @@ build/%/1_synth.v: build/%/synth.stamp
 build/%/floorplan.stamp: build/%/1_synth.v FORCE
 	$(stamp) $(floorplan_inputs)
 
-build/$(TOP)/floorplan.stamp: $(VIEWS)/$(TILE).lef $(call tile_libs,SS)
+build/$(TOP)/floorplan.stamp: $(VIEWS)/$(TILE).lef $(call tile_libs,SS) scripts/bumps.py
 
 build/%/2_floorplan.odb: build/%/floorplan.stamp
 	$(call run,floorplan,$*,DESIGN=$* BUILD_DIR=build/$* $(OPENROAD) flow/floorplan.tcl)

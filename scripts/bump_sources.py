@@ -39,7 +39,7 @@ def main():
 
     # A strap feeds a bump where the whole strap width lies under the pad,
     # at three points along the pad that the strap reaches
-    points = {net: [] for net in bumps.ORIGIN}
+    points = {net: [] for net in bumps.NETS}
     unfed = []
     for name, net, x, y in bumps.bumps(width, height):
         before = len(points[net])

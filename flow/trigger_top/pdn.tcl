@@ -135,7 +135,9 @@ utl::info FLW 403 "[llength $pin_gap_centres] M5 strap pairs in gaps of the tile
 
 # The bump map gives each rail's straps: two under every 16 um pad of that
 # rail, on M9 across the die and on M8 along it.
-set bump_plan [exec python3 scripts/bumps.py tcl]
+set die [$block getDieArea]
+set bump_plan [exec python3 scripts/bumps.py tcl --die [expr {[$die dx] / double($scale)}] \
+                   [expr {[$die dy] / double($scale)}]]
 set bump_pitch  [dict get $bump_plan pitch]
 set strap_width [dict get $bump_plan width]
 
@@ -149,13 +151,13 @@ set strap_split 4.0
 # then fed the grid at two of its three points. pdngen centres each strap on
 # its offset; before this was known, the straps stood half a strap (0.8 um)
 # west of the plan.
-dict for {net centres} [dict get $bump_plan straps] {
-    foreach planned $centres {
-        foreach centre [list [expr {$planned - $strap_split / 2}] [expr {$planned + $strap_split / 2}]] {
-            add_pdn_stripe -grid top -layer M9 -nets $net -width $strap_width -pitch $bump_pitch \
-                -offset [format %.3f [expr {$centre - $core_x0}]] -extend_to_boundary
-            add_pdn_stripe -grid top -layer M8 -nets $net -width $strap_width -pitch $bump_pitch \
-                -offset [format %.3f [expr {$centre - $core_y0}]]
+foreach {layer plan origin extend} [list M9 straps_x $core_x0 -extend_to_boundary M8 straps_y $core_y0 {}] {
+    dict for {net centres} [dict get $bump_plan $plan] {
+        foreach planned $centres {
+            foreach centre [list [expr {$planned - $strap_split / 2}] [expr {$planned + $strap_split / 2}]] {
+                add_pdn_stripe -grid top -layer $layer -nets $net -width $strap_width -pitch $bump_pitch \
+                    -offset [format %.3f [expr {$centre - $origin}]] {*}$extend
+            }
         }
     }
 }
