@@ -130,6 +130,31 @@ foreach x $pin_gap_centres {
 utl::info FLW 403 "[llength $pin_gap_centres] M5 strap pairs in gaps of the tiles' pin rows"
 
 # ----------------------------------------------------------------------------
+# M5 and M7 straps at the spine's ends
+# ----------------------------------------------------------------------------
+
+# The outermost pairs of the core's edge stop short of the spine, clear of
+# the register and record ports there, and the last pair between the sample
+# buses stands about 20 um inside the core. The trigger record's registers
+# and output buffers fill that end of the spine, and their rails reached the
+# grid only over M2: the top's VSS drop read 1.864% against 1.8% at
+# trig_record[24] (run 147), 13 mV at x 540 to 546 um against 1.7 mV at x 525 um.
+# A pair of M5 and M7 straps now stands at each end of the spine, midway
+# between the outermost sample bus pin and the core's edge.
+set end_centres [list \
+    [expr {($core_x0 + [lindex $bus_x 0] - $bus_clear) / 2.0}] \
+    [expr {([lindex $bus_x end] + $bus_clear + $core_x1) / 2.0}]]
+foreach x $end_centres {
+    add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_space \
+        -pitch [expr {2 * $m7_pair}] -number_of_straps 1 \
+        -offset [format %.3f [expr {$x - ($m7_width + $m7_space) / 2.0 - $core_x0}]]
+    add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_space \
+        -pitch 1.0 -number_of_straps 1 \
+        -offset [format %.3f [expr {$x - ($m5_width + $m5_space) / 2.0 - $core_x0}]]
+}
+utl::info FLW 404 "M5 and M7 pairs at the spine's ends, x [format {%.3f %.3f} {*}$end_centres] um"
+
+# ----------------------------------------------------------------------------
 # M8 and M9 under the bumps
 # ----------------------------------------------------------------------------
 
