@@ -398,6 +398,53 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   clean
 136  trigger_top  whole sign-off run, recorded   +17.4    0.0      +18.8   --       0   1,072.4 --
                   in the clone: SIGNOFF PASS
+137  channel_tile make signoff from a clean      +17.0    0.0      +9.0    0        0   5,977.6 50,511
+                  clone of ed0588c: global route
+                  -76.3 ps after its hold
+                  repair, detailed route -47.3;
+                  ECO: 99 cells to SLVT; 260
+                  hold cells
+138  channel_tile global route stage on run      +13.8    0.0      +11.2   --       --  5,977.6 50,511
+                  137's clock tree database,
+                  hold repair with a 20 ps
+                  setup margin (scratch)
+139  channel_tile global route stage as in run   +20.6    0.0      +11.2   --       --  5,977.9 50,515
+                  137, with a setup repair
+                  after the hold repair
+                  (scratch)
+140  channel_tile whole sign-off run, recorded:  +17.0    0.0      +7.6    --       0   5,988.3 --
+                  SIGNOFF FAIL, goals (die
+                  11,192 um²)
+141  channel_tile power and IR drop over the     --       --       --      --       --  --      --
+                  whole workload run (no
+                  window): 8.876 mW, 0.435%
+142  channel_tile whole sign-off run with the    +17.0    0.0      +7.6    --       0   5,988.3 --
+                  die area goal pending:
+                  SIGNOFF OPEN
+143  trigger_top  placement to global route on   --       --       --      225      --  --      --
+                  run 137's views (ed0588c):
+                  GRT-0116 at the centre pin
+                  groups
+144  trigger_top  floorplan to detailed route,   +36.7    0.0      +19.8   0        0   1,076.3 9,156
+                  extracted, with the tiles
+                  lifted one row (5b11116);
+                  ECO: 58 cells, 181 nets
+145  trigger_top  whole sign-off run, recorded:  +20.8    0.0      +17.8   --       0   1,076.3 --
+                  SIGNOFF FAIL, ir (VSS
+                  1.871%); goals and levels
+                  open
+146  trigger_top  floorplan to detailed route,   +36.8    0.0      +19.8   0        0   1,076.0 9,153
+                  extracted, with the centred
+                  bump lattice (b7f2091)
+147  trigger_top  whole sign-off run: FAIL, ir   --       --       --      --       --  --      --
+                  (VSS 1.864%); stopped after
+                  its IR check
+148  trigger_top  floorplan to detailed route,   +39.5    0.0      +20.1   0        0   1,111.1 9,616
+                  extracted, with strap pairs
+                  at the spine's ends (a5dd1c8)
+149  trigger_top  whole sign-off run, recorded:  +27.7    0.0      +19.9   --       0   1,111.1 --
+                  SIGNOFF OPEN (goals, levels);
+                  IR VDD 0.762%, VSS 0.871%
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -414,28 +461,29 @@ figures of runs 22 and 23 are given in section 2.
 2. Current build
 ================
 
-The current build is that of runs 103 to 106, made by one uninterrupted
-``make signoff`` from a clean clone of commit df959d3 (record
-*uninterrupted make signoff from clean clones*, section 4). Figures are
-sign-off's (runs 104 and 106) unless marked as the flow's. Earlier tables
+The current build is that of runs 137 to 149, made by ``make signoff`` from a
+clean clone of ed0588c and continued in the same clone to a5dd1c8 (record
+*two RTL faults, the power window and a new layout*). Figures are
+sign-off's (runs 142 and 149) unless marked as the flow's. Earlier tables
 are in the history of this file.
 
 =============================== ======================= =======================
 Figure                          ``channel_tile``        ``trigger_top``
 =============================== ======================= =======================
-Cells at synthesis              46,228                  6,129
-Die (um)                        124.848 x 83.700        532.062 x 199.800
-Die area (um2, goal)            10,450 (10,600)         106,306 (107,800)
+Cells at synthesis              49,652                  6,093
+Die (um)                        128.736 x 86.940        547.614 x 206.550
+Die area (um2, goal)            11,192 (10,600)         113,110 (107,800)
 Starting utilization            54.0%                   --
-Routed cells (own)              51,017 (flow)           8,972 (final netlist)
-Cell area (um2)                 5,856.5                 1,058.3
-SLVT share (check-final)        0.5%                    0.3%
-Setup WNS at SS, func           +11.9 ps                +30.8 ps (output),
-                                                        +87.5 ps (registers)
-Hold WNS, worst corner          +16.6 ps (FF)           +19.7 ps (FF)
-IR drop at the workload         VDD 0.309%, VSS 0.352%  VDD 1.570%, VSS 1.101%
-Power on the workload           9.133 mW                77.0 mW with the tiles
-Verdict                         SIGNOFF PASS            SIGNOFF PASS
+Routed cells (own, flow)        50,511                  9,616
+Cell area (um2)                 5,988.3                 1,111.1
+SLVT share (check-final)        1.0%                    0.1%
+Setup WNS at SS, func           +17.0 ps                +27.7 ps (output),
+                                                        +43.0 ps (registers)
+Hold WNS, worst corner          +7.6 ps (FF)            +19.9 ps (FF)
+IR drop at the workload         VDD 0.38%, VSS 0.445%   VDD 0.762%, VSS 0.871%
+Power on the workload           9.021 mW                76.23 mW with the tiles
+Verdict                         SIGNOFF OPEN (goals)    SIGNOFF OPEN (goals,
+                                                        levels)
 =============================== ======================= =======================
 
 3. Records
@@ -490,6 +538,11 @@ The runs that decided something have their own records:
   derived from four builds, trials at the clock tree and global route
   stages, and make signoff from a clean clone of 6a55552, continued in the
   same clone with the top's ECO setup margin (runs 121 to 136).
+- ``reset_limits_pass.rst``: two RTL faults and their bench cases, power
+  over the workload's steady traffic, and make signoff from a clean clone of
+  ed0588c continued to a5dd1c8 in the same clone, through the die area
+  goals, the top's global route at the tiles' pins and its VSS drop at the
+  spine's east end (runs 137 to 149).
 
 4. Floorplan check
 ==================
@@ -517,6 +570,6 @@ lane. In the top the register bridge sits at the west end, the record at the
 east end, and each tile's capture fence in the spine under its column.
 
 The pictures now in ``runs/`` (placed and routed levels, and the IR maps)
-were made from the release 1.0.1 build, runs 115 to 120, by ``make pictures``
+were made from the build of a5dd1c8, runs 137 to 149, by ``make pictures``
 and ``make ir-maps``; the description above was written from earlier
 placements and was not checked against them again.

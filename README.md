@@ -12,193 +12,182 @@ lane, type, timestamp) 11 cycles after the triggering sample.
 
 ![Routed channel tile](runs/channel_tile_route.png)
 
-## Release 1.0.1
+## Status
 
-Release 1.0.1 is commit 7cf111f. One uninterrupted `nice make -j2 signoff
-THREADS=10` in a fresh clone of it with an empty `build/` built both levels
-from synthesis to GDS with their ECO stages and ended by itself with status
-0 (runs 115 to 120, record *early timing models, port buffers and release
-1.0.1*, `runs/release_pass.rst`). Both levels ended in SIGNOFF PASS,
-`check-final` and every own check passed, `signoff run --release` passed at
-both levels on the same databases, and `make handoff handoff-cases` built and
-checked the views. Every figure below is from that build unless it names
-another run.
+The design is not signed off. The latest build, of commit a5dd1c8 (runs
+137 to 149, record *two RTL faults, the power window and a new layout*,
+`runs/reset_limits_pass.rst`), ends in SIGNOFF OPEN at both levels: every
+check passes except each level's die area goal, which the mended limit
+converter outgrows, and the top's check of levels, which follows the
+tile's verdict. Both goals stand in `signoff/pending`. No release run was
+made, since a release run allows nothing open, and `make handoff` was not
+run on this build. The last signed-off release is 1.0.1 (commit 7cf111f),
+whose RTL holds the two faults mended below. Every figure in this README
+is from the build of a5dd1c8 unless it names another run.
 
-| Level | Sign-off (7cf111f) | Release run (7cf111f) |
-|---|---|---|
-| `channel_tile` | SIGNOFF PASS (run 116, 27 checks) | SIGNOFF PASS (run 117, 28 checks) |
-| `trigger_top` | SIGNOFF PASS (run 119, 29 checks) | SIGNOFF PASS (run 120, 30 checks) |
+| Level | Sign-off of the build of a5dd1c8 |
+|---|---|
+| `channel_tile` | SIGNOFF OPEN (run 142): 26 checks pass, open on the die area goal (11,192 um² against 10,600) |
+| `trigger_top` | SIGNOFF OPEN (run 149): 27 checks pass, open on the die area goal (113,110 um² against 107,800) and on the tile's verdict (levels) |
 
-The RTL is that of release 1.0 (commit 3178883). Since 1.0 the flow has
-changed in these commits:
+The build was made by `nice make -j2 signoff THREADS=10` in a fresh clone
+of ed0588c with an empty `build/`. It stopped five times and was continued
+in the same clone after each fix, where the stage stamps kept every
+unchanged database: at the tile's die area goal (listed as pending,
+ea73eb4), at the top's global route (5b11116), at the check of the top's
+bump feed points against its new die (adf1e2c), and twice at the top's VSS
+drop (48149bb and b7f2091, then a5dd1c8). The tile's stages ran once, at
+ed0588c, whose tile inputs a5dd1c8 leaves unchanged. A single
+uninterrupted pass of a5dd1c8 was not made.
+
+### Changes since release 1.0.1
 
 | Commit | Change |
 |---|---|
-| 469ee95 | setup repair at the top against tightened input budgets on the inputs that reach tile registers; the top's ECO hold margin from 5 to 20 ps |
-| 43eec4a | the ECO stage routes the nets of changed cells' row neighbours again, and runs again on a pin without access point |
-| a2bc42e, df959d3 | M5 power straps beside each tile's centre pin group in the top's grid; an ECO slew margin that was tried and taken back |
-| 83e53a1, 815dec7 | a sort in the synthesis script, so that builds of the same files repeat |
-| 20b32a5, 2322462 | early timing models of both levels, read by the top's flow; every input port buffered after the chains are stitched; the top's IR analysis takes the tile's power from the tile's own run |
-| 7cf111f | the timing model check probes loads up to the kit's capacitance limit |
+| 3d4e161, 6a55552 | the tile's hold repair: a margin per stage (11.5 ps at the clock tree stage, 13.5 ps at global route), the kit's delay cells HB2xp67 to HB4xp67 for hold repair alone, scan chains that keep each clock gate's flops together |
+| 2090b0d | the top's ECO stage mends setup to 20 ps |
+| bab7dc0 | S4 held clear while either `clk` reset is low, and S1 reset one cycle longer, so no record from before a one-cycle reset leaves after it |
+| b968a71 | the limit converter: a three-stage delay line and the four limits converted side by side, so an apply one to three cycles after another keeps its limits |
+| ed0588c | power and IR drop of both levels over the workload's steady traffic; the held read data's crossing entry names the clock-ratio bound |
+| e2216f7 | documents: clock-ratio bounds, minimum reset length, tracker, holdoff and reset timing |
+| 5b11116 | the top's tiles lifted by whole rows so that each pin row's global-routing cell reaches into the spine |
+| 48149bb, b7f2091 | the top's bump lattice centred on the die, 44 bumps of each rail |
+| a5dd1c8 | an M5 and M7 strap pair at each end of the top's spine |
 
-Later commits add records, documents and two analysis scripts (`make
-top-hold-models`, `scripts/sample_net_layers.py`), and change no design
-or flow file.
+**Two RTL faults.** With `rst_n` sampled low at one edge alone, the
+record registers (S4) were cleared a cycle ahead of S3 and sent a record
+from before the reset in cycle a + 4, and `TRIGGER_COUNT` then read 1. At
+the tile's own port, an apply one to three cycles after another cut the
+first one's conversion of the unit-interval limits, so the events between
+were tested against the limits from before both. Each fault has a bench
+case that failed on release 1.0.1's RTL and passes now (`top:rst`,
+`tile:qualify`; design review, section 5). The converter now takes 4,687
+cells (524.1 um²) against 1,590 (176.5 um²), the tile 49,652 cells at
+synthesis against 46,228, and at 54% starting utilization the tile's die
+is 128.736 by 86.940 um, over its goal.
 
-**Timing models with early arrivals.** Each level's hand-off now has a
-late and an early Liberty model at SS, TT and FF. OpenSTA keeps one
-clock-to-output arc of a kind for each pin, so the early model is a library
-of its own, read with `read_liberty -min` beside the late one with `-max`
-(integration notes, section 8). The model check judges both against the
-extracted netlist at every port and corner, and fails a late-only model.
+**Power over the steady traffic.** Both levels' power, and the IR drop from
+it, are now taken over the workload run's steady traffic (a window printed
+by each workload run). On the routed tile the window reads 9.021 mW and
+0.445% against 8.876 mW and 0.435% over the whole run (runs 140 and 141).
 
-**Builds repeat.** Synthesis gives one netlist for the same files (`make
-synth-repeat`, which CI runs), and a second build of both levels of
-815dec7 at the same thread count gave the same databases (runs 108 to 113,
-record *repeatable synthesis and make signoff from a clean clone*).
+**Hold repair.** The tile takes 260 hold cells (2 at the clock tree stage,
+258 at global route) against 4,479 in release 1.0.1 (record *the tile's
+hold repair recovered*, `runs/hold_recovery.rst`). The global route stage's
+hold repair put a 103 ps delay cell on a gate shared with the tracker's
+setup paths and left -76.3 ps of setup, which the ECO stage's flavour swaps
+mended (99 cells to SLVT, +17.0 ps). With `-setup_margin 20` the same repair
+keeps +13.8 ps (run 138); that setting is not in the flow yet.
 
-The whole-die IR maps per rail at 1.25 times the workload
-(`runs/ir_die_VDD.svg`, `runs/ir_die_VSS.svg`), the per-level IR pictures
-and the layout pictures in `runs/` are from this build, and
-`runs/signoff.csv` holds its recorded figures (runs 116 and 119).
+## Release 1.0.1
 
-## Since release 1.0.1: the tile's hold repair
-
-The flow after release 1.0.1 recovers the tile's hold repair. Release
-1.0.1's tile took 4,479 hold buffers (8.8% of its routed cells, 0.462 mW of
-its 9.136 mW). Measured by class on that build (`make hold-classes`), 77% of
-them delayed scan chain links and 19% the inputs. The links inside one
-clock gate's branch read +10 to +20 ps unbuffered and were padded only for
-the 20 ps margin. The links across branches lose hold to the derate on the
-two trunks, which meet only at the clock pin. The flow now:
-
-- repairs the tile's hold with a margin per stage, 11.5 ps at the clock
-  tree stage and 13.5 ps at global route: 5 ps for sign-off plus the most
-  that the stage's estimate lost against sign-off's extraction over four
-  builds (`make hold-correlation`, specification section 9.3);
-- lets hold repair alone use the kit's delay cells HB2xp67 to HB4xp67;
-- keeps each clock gate's flops together in the scan chains;
-- mends the top's setup to 20 ps at its ECO stage, since sign-off times the
-  output budgets from another reference register than the flow.
-
-On the pass of 6a55552 (runs 130 to 134, record *the tile's hold repair
-recovered*, `runs/hold_recovery.rst`) the tile took 791 hold cells (785
-HB4xp67), 17.7% of 1.0.1's count, and 47,310 routed cells. Its sign-off and
-release runs passed (runs 131 and 132): setup +46.3 ps at SS, hold +10.3 ps
-at FF in both modes, power 8.789 mW (hold cells 0.089 mW), IR drop 0.364%
-(VDD) and 0.387% (VSS). The top's sign-off of that pass failed on
-`scan_out[7]` at -2.4 ps of setup at SS (run 134), which the ECO setup
-margin of commit 2090b0d mends (runs 135 and 136: output setup +17.4 ps,
-hold +18.8 ps at FF). `check-final` and the own checks passed on that
-clone: flat timing +35.34 ps of setup at SS and +9.31 ps of hold at FF
-(+15.45 ps in 1.0.1), IR map sums VDD 2.596% and VSS 2.204% at 1.25 times
-the workload. Release 1.1 is not
-named yet: it needs one uninterrupted pass of the final commit, its release
-runs and hand-off, and the documents on that build. The figures in the
-other sections below are release 1.0.1's.
+Release 1.0.1 is commit 7cf111f. One uninterrupted `make signoff` in a
+fresh clone built both levels, both ended in SIGNOFF PASS (runs 116 and
+119), the release runs passed (runs 117 and 120), and `make handoff
+handoff-cases` built and checked the views (record *early timing models,
+port buffers and release 1.0.1*, `runs/release_pass.rst`). The hand-off
+view figures that the documents quote (timing model tolerances, late and
+early arcs) are from that build.
 
 ## Targets
 
 The table gives every target of the specification against the figure of
-release 1.0.1 (runs 115 to 120).
+the build of a5dd1c8 (runs 137 to 149).
 
 | Target | Limit | Measured (run) | Status |
 |---|---|---|---|
-| Sample clock at SS, 0.63 V, 100 C, mode `func` | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack: tile +40.0 ps (run 116), top +38.0 ps on `scan_out[7]`, +99.4 ps on register paths (run 119); flat timing +40.45 ps | met |
-| Register clock and scan shift | 100 MHz each | setup slack in mode `shift` at SS: tile +5,683.9 ps, top +589.8 ps (runs 116 and 119), flat timing +589.78 ps | met |
-| Hold at SS, TT and FF, both modes | 8 ps uncertainty | tile +39.2 / +25.9 / +16.8 ps (run 116), top +39.9 / +27.5 / +19.8 ps (run 119); flat timing +15.45 ps at FF | met |
-| Top port budgets | samples 400 ps in, record 500 ps out, register port 4.5 ns | setup slack at SS with these budgets: samples +254.5 ps to the tile pins, record +249.0 ps, register port +4,991.7 ps in and +4,949.8 ps out; hold at FF +21.1, +39.3, +19.8 and +88.1 ps (run 119) | met |
+| Sample clock at SS, 0.63 V, 100 C, mode `func` | 1.0 GHz, 30 ps setup uncertainty, 5% OCV | setup slack: tile +17.0 ps (run 142), top +43.0 ps on register paths and +27.7 ps on `scan_out[7]` (run 149); flat timing +18.23 ps | met |
+| Register clock and scan shift | 100 MHz each | setup slack in mode `shift` at SS: tile +5,636.7 ps, top +576.9 ps (runs 142 and 149) | met |
+| Hold at SS, TT and FF, both modes | 8 ps uncertainty | tile +31.9 / +17.4 / +7.6 ps (run 142), top +48.0 / +29.9 / +19.9 ps (run 149); flat timing +4.77 ps at FF in `func` and +3.35 ps in `shift` | met |
+| Top port budgets | samples 400 ps in, record 500 ps out, register port 4.5 ns | met in run 149's slack check in both modes at every corner; worst output setup +27.7 ps (`scan_out[7]`), worst output hold +34.4 ps at FF (`trig_record[24]`) | met |
 | Throughput | 10 samples per cycle per channel, no stall | `bench_channel_samples_per_cycle` 10 at both levels | met |
 | Trigger latency | fixed, at most 12 cycles | `bench_trigger_latency_cycles` 11 for every record | met |
-| SLVT share | at most 28% per level | tile 0.6%, top 0.3% (`make check-final` after run 119) | met |
-| Tile outline | 1.5:1 at 54% starting utilization, M1 to M6 | die 124.848 x 83.700 um (10,450 um², goal 10,600), 54.0% at the floorplan | met |
-| Tile pins | one long edge, lane-major | all 256 pins on the south edge on M5, lane-major, 0 out of place (`make check-final`) | met |
-| Top floorplan | two rows of four facing the spine, lower row mirrored | tiles 0 to 3 in R0, 4 to 7 in MX, columns aligned, spine 23.76 um (`make check-final`) | met |
-| Top outline | goal 107,800 um² | die 532.062 x 199.800 um (106,306 um²) | met |
-| Channels between tiles | at most 10 um | 7.97 to 8.02 um (`make check-final`) | met |
-| Routing layers | top signals to M7, M8 and M9 power only | no net above M7, no supply above M9, no router violation (run 119) | met |
-| Supply feed | VDD and VSS bumps at 50 um pitch only | sign-off's IR analysis fed only at the bump sites, four M8 and M9 straps under each 16 um pad (`signoff/trigger_top.power.toml`) | met |
-| IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | worst point of the combined die map VDD 1.533% (the top, east end) and VSS 1.827% (`u_tile6`); sum of the two levels' worst drops, a bound, VDD 2.042% (tile 0.509% + top 1.533%) and VSS 1.827% (0.454% + 1.372%) (`make ir-maps` after runs 116 and 119); at the workload the top reads VDD 1.227% and VSS 1.098% against its 1.8% (run 119) | met |
-| Cells | tile 25,000, top 13,000 (estimates) | tile 46,228 synthesized, 50,991 routed (run 115); top 6,129 synthesized, 9,010 routed (run 118) | planned sizes corrected (specification, section 9.1) |
-| Full scan and clock gating | every flop on a chain | tile 3,488 flops in 4 chains of 872; top 956 in chains of 869 and 87, and 8 chains of 3,488 through the tiles; `make scan-shift` shifts every chain of both final netlists without a miscompare (13,952 shifts at the top) | met |
-| Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | met |
-| Coverage | 90% lines and branches | tile 100% and 99.27%, top 100% and 100% | met |
+| SLVT share | at most 28% per level | tile 1.0%, top 0.1% (flow, runs 137 and 148) | met |
+| Tile outline | 1.5:1 at 54% starting utilization, M1 to M6 | die 128.736 x 86.940 um (1.48:1), 54.0% at the floorplan; 11,192 um² against the goal of 10,600 | outline met, area goal missed (pending) |
+| Tile pins | one long edge, lane-major | all 256 pins on the south edge on M5, lane-major (`make check-final` after run 149) | met |
+| Top floorplan | two rows of four facing the spine, lower row mirrored | tiles 0 to 3 in R0, 4 to 7 in MX, spine 23.76 um, lifted one row for the pin rows' routing cells (`make check-final` after run 149) | met |
+| Top outline | goal 107,800 um² | die 547.614 x 206.550 um (113,110 um²) | missed (pending) |
+| Channels between tiles | at most 10 um | 7.992 um (run 148) | met |
+| Routing layers | top signals to M7, M8 and M9 power only | no net above M7, no supply above M9, no router violation (run 149) | met |
+| Supply feed | VDD and VSS bumps at 50 um pitch only | 44 bumps of each rail on a centred lattice, sign-off's IR analysis fed only at the 1,056 points under them (`signoff/trigger_top.power.toml`) | met |
+| IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | at the workload's steady traffic: tile VDD 0.38% and VSS 0.445% against 0.6% (run 142), top VDD 0.762% and VSS 0.871% against 1.8% (run 149); at 1.25 times, the sum of the two levels VDD 1.423% (tile 0.471% + top 0.952%) and VSS 1.645% (0.556% + 1.089%), whole-die map worst VDD 1.423% in `u_tile2` and VSS 1.645% in `u_tile5` (`make ir-maps` after runs 142 and 149) | met |
+| Cells | tile 25,000, top 13,000 (estimates) | tile 49,652 synthesized, 50,511 routed (run 137); top 6,093 synthesized, 9,616 routed (run 148) | planned sizes corrected (specification, section 9.1) |
+| Full scan and clock gating | every flop on a chain | tile 3,682 flops in chains of 920 and 921; top's chains 8 and 9 of 869 and 87, and 8 chains of 3,682 through the tiles; `make scan-shift` shifted every chain of the tile's final netlist without a miscompare and found the planted fault at chain 2, position 381; the top's chains were still being simulated when these figures were taken | met |
+| Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20 (run 142); top 29 of 30 and 19 of 20 (run 149) | met |
+| Coverage | 90% lines and branches | tile 100% and 99.24%, top 100% and 100% | met |
 
 ## Closed and open
 
-Closed in this release:
+Closed in the build of a5dd1c8:
 
-- Both levels' timing models carry early and late clock-to-output arrivals
-  at SS, TT and FF, and the model check judges both. The early models are
-  within 0.64 ps (tile) and 0.71 ps (top) of the extracted netlists at
-  every corner and every load up to the kit's 23.04 fF limit, and the
-  largest late minus early delay is 17.97 ps in the tile and 248.66 ps at
-  the top, both at SS (`make handoff` on runs 115 and 118). The top's flow
-  reads the tile's early models, so its hold repair sees the tiles'
-  earliest outputs.
-- Every input port but the clocks drives one buffer at both levels, the
-  stitched scan inputs (`scan_in[9]` at the top, the tile's four) and both
-  scan enables among them (`scripts/check_port_buffers.py` in `make
-  check-floorplan` and `make check-final`, which passed on runs 115 and
-  118).
-- The top's IR analysis carries each tile at the power of the tile's own
-  sign-off run of the same build (9.136 mW, run 116).
-- The hand-off documents, the specification's figures, `runs/signoff.csv`,
-  the IR maps and the pictures are those of one uninterrupted build.
-- Earlier releases' items stay closed: the level tracker's lock state
-  machine, tile-local unit reset registers, repeatable synthesis, the top's
-  M5 straps beside the centre pin groups, the ECO stage's routing and
-  electrical repair, and the view checks.
+- A record from before a `clk` reset sampled low at one edge no longer
+  leaves after it, and `TRIGGER_COUNT` reads 0 after such a reset
+  (`top:rst`). S1 is reset one cycle longer, like the register bus.
+- Every apply's unit-interval limits come into use at cycle m + 7 however
+  closely applies follow (`tile:qualify`, applies 1 to 4 cycles apart).
+- Power and IR drop of both levels are taken over the workload's steady
+  traffic, with the window and its reason in each level's configuration.
+- The held read data's crossing entry states that it holds while `clk`
+  runs at most thirty times as fast as `reg_clk`, and the documents give
+  the clock-ratio bounds (five to thirty), the minimum reset length (two
+  periods of each clock) and the tracker, holdoff and reset timing that
+  readers had to guess.
+- The top's bump lattice is centred on the die with 44 bumps of each rail,
+  and its spine has strap pairs at both ends.
+- The tile's hold repair takes 260 cells against 4,479 in release 1.0.1.
+- Earlier releases' items stay closed: early and late timing models, one
+  buffer at every input port, the tile's power in the top's IR analysis,
+  the level tracker's lock state machine, tile-local unit reset registers,
+  repeatable synthesis, the ECO stage's routing and electrical repair, and
+  the view checks.
 
 Open (each also in `signoff/pending` where it is a check or a known
 weakness):
 
-- The tile's hold recovery is built and signed off at both levels (runs 131
-  and 136), but not yet as a release: one uninterrupted `make signoff` of
-  the final commit, the top's release run, the hand-off, the IR maps, the
-  pictures, `runs/signoff.csv` and the documents' figures are still to be
-  done on one build. On that build the top's VDD drop was 1.713% of its
-  1.8% at the east end (1.227% in release 1.0.1), not yet studied.
-
+- Die area goals: the tile's die is 11,192 um² against its goal of 10,600,
+  and the top's 113,110 um² against 107,800. The goals were set at 54% of
+  the netlist frozen before the limit converter was mended. The converter
+  that serves every apply spacing takes 524.1 um² against 176.5. The
+  throughput needed, four conversions in two cycles (a write of
+  `UNIT_INTERVAL` and an apply, repeated), rules out a single multiplier,
+  and a converter with two datapaths, about 270 um² by the same figures,
+  would still exceed the tile's goal; it was not written. Both levels
+  therefore end in SIGNOFF OPEN and no release was made.
+- Not one uninterrupted `make signoff` of a5dd1c8: the build continued in
+  its clone after each of five stops (section Status), and `make handoff
+  handoff-cases`, `make top-hold-models` and `make sample-net-layers` were
+  not run on it.
+- The tile's global route stage lost 97 ps of setup to one hold cell on a
+  shared gate (run 137), which the ECO stage's flavour swaps recovered.
+  Hold repair with a setup margin kept setup at that stage in a trial (run
+  138) and is not in the flow.
+- The S1 reset change has no case at the ports, since S3 drops those events
+  with `CONTROL.arm` cleared either way.
 - The top's sign-off reads the tile's late models only: signoff reads each
   macro's Liberty with a plain `read_liberty`, one file per corner, so it
-  times the tiles' outputs at their late arrival for hold too (a `tool:` row
-  in `signoff/pending`). The flow's own analysis with the early models
-  and flat timing stand in: `make top-hold-models` reads +20.03 ps of hold
-  at FF with either model, where the build of 815dec7 read +17.76 ps with
-  the early models against +20.07 ps with the late ones.
+  times the tiles' outputs at their late arrival for hold too (a `tool:`
+  row in `signoff/pending`). The flow's own analysis with the early models
+  and flat timing stand in.
 - The late arcs, from `write_timing_model`, leave out the resistance of the
-  wire to each output port: the tile's late model holds the 2 ps tolerance
-  up to 17 fF and the top's at its 5 fF SDC load (1.98 ps at 20 fF on the
+  wire to each output port (release 1.0.1's views: 1.98 ps at 20 fF on the
   tile, up to 2.41 ps at 10 fF on the top's `scan_out[5]`).
-- The sample buses' lanes 0 and 9 of every tile column (191 of the 960
-  nets) run mainly on M3 or M5 where the plan has M7, and take up to
-  123.4 ps from the top's port to the tile pin, against the 100 ps that the
-  tile's 500 ps input budget leaves the top (specification, section 9.4).
-  The tile's sample paths meet that budget with +260.5 ps at SS (run 116),
-  and flat timing sees the real wires.
-- Thin margins at the top (run 119): worst slew 308.3 ps of 320 ps at SS on
-  a placement buffer, and the output path `u_tile7` to `scan_out[7]` at
-  +38.0 ps of setup at SS. Neither was chased in this release.
-- The ECO stage's handling of `DRT-1231` (a pin without access point on an
-  unchanged cell) has no traced cause; none of the last five passes met
-  it.
-- The tile's clock tree stage database differed between two builds of
-  815dec7 in one hold buffer's orientation, which the next stage's
-  legalisation set alike; cause not traced. Thread counts other than 10
-  were not compared after placement.
+- The sample buses' lanes 0 and 9 of every tile column ran mainly on M3 or
+  M5 where the plan has M7 in release 1.0.1 (`make sample-net-layers` was
+  not run on this build).
+- The ECO stage's handling of `DRT-1231` has no traced cause.
 - After a step of the levels, runts are still marked until lock is lost
-  (11 in the model with PRBS7 and 8 codes of noise, against 466 before the
-  lock state machine); the model test stays in as a strict expected
-  failure.
+  (11 in the model with PRBS7 and 8 codes of noise); the model test stays
+  in as a strict expected failure.
 - On an idle line one histogram goes quiet and events are held off, so rare
   pulses on an idle line are caught in manual mode only.
-- Two of the top's mutants survive: one on the timestamp bit
-  `trig_record[37]`, which a bench needs 2^37 cycles to reach, and one that
-  holds the bridge's write enable at 1, which reasoning shows equivalent
-  (the enable is read only with a request and is loaded at the same edge).
-  The tile's two saturation branches of the silence counters are not
-  covered.
+- One of the top's 30 drawn mutants and one of its 20 control mutants
+  survive (run 149), and the tile's branch coverage is 99.24% (run 142).
+- Flat timing reads +3.35 ps of hold at FF in mode `shift` and +4.77 ps in
+  `func` (after run 149), against +7.6 ps in the tile's own sign-off: a
+  tile's hold inside the whole die is a few ps worse than alone, and this
+  build's tile keeps less margin than release 1.0.1's (+16.8 ps).
+- Thin margins at the top (run 149): worst slew 316.5 ps of 320 ps at SS
+  on a placement buffer.
 
 ## Documents
 
