@@ -29,8 +29,8 @@ The names below are fixed for the project, and the sign-off limits use them.
 ================== ================ ===============================================
 Item               Name             Value
 ================== ================ ===============================================
-Tile level         ``channel_tile`` 46,200 cells at synthesis, 8 instances
-Top level          ``trigger_top``  6,100 cells of its own at synthesis
+Tile level         ``channel_tile`` 49,652 cells at synthesis, 8 instances
+Top level          ``trigger_top``  6,093 cells of its own at synthesis
 Sample clock       ``clk``          1.0 ns in mode ``func``, 10 ns in ``shift``
 Register clock     ``reg_clk``      10 ns, asynchronous to ``clk``, top only
 Modes              ``func``,        ``shift`` holds ``scan_en`` and ``test_mode``
@@ -855,7 +855,7 @@ synchronizer's first stage.
 --------
 
 The tile core is a 1.5:1 rectangle at 54% starting utilization, computed from
-each synthesis. At the synthesized size the die is 124.8 um by 83.7 um (section
+each synthesis. At the synthesized size the die is 128.7 um by 86.9 um (section
 9.2), where the plan's 3,300 um² of cells would have given about 96 um by 64 um.
 All 256 pins lie on the south (long) edge on M5, in lane-major
 order. Lanes 0 to 4 are at the west end, the register port, clock, reset and
@@ -880,9 +880,15 @@ The tiles stand in two rows of four with a horizontal spine between them. The
 upper row (channels 0 to 3, west to east) is in orientation R0 with its pins on
 the south edge, facing the spine. The lower row (channels 4 to 7) is mirrored
 top to bottom (MX), so its pins face north onto the spine in the same west to
-east order. Channels between tiles are 8 um wide, within the 10 um allowed. The
-spine is about 24 um high and holds the top's cells. The channel width and
-the spine height are derived in section 9.2.
+east order. Channels between tiles are about 8 um wide, within the 10 um
+allowed. The spine is about 24 um high and holds the top's cells. The channel
+width and the spine height are derived in section 9.2.
+
+The tiles are raised by whole rows of 0.27 um until the global-routing cell
+of each row of tile pins (a 0.57 um square counted from the die's origin)
+reaches into the spine, because a pin whose cell lies wholly inside its tile
+has no track to reach it. The present die needs one row, so the spine lies
+from y 91.53 um to 115.29 um (run 144).
 
 The eight sample buses enter on the south edge on M7, within the span of their
 tile column and in lane-major order, and run north on M7 over the lower row.
@@ -896,12 +902,19 @@ The top routes signals on M2 to M7, and M8 and M9 carry power only.
 8.3 Power grid and bumps
 ------------------------
 
-VDD and VSS bumps each lie on a 50 um square grid over the whole die, with the
-VSS grid offset by 25 um in x and in y. Each bump has a 16 um pad and feeds
-its rail where that rail's M9 straps lie under the pad. M9 (vertical) and M8
-(horizontal) carry wide straps of both rails. M7 straps connect M8 to the
-tiles' M6 pins and to the spine's own M5 and M6 straps, in tracks that the
-sample buses leave free.
+The bumps stand on a lattice of 25 um pitch, centred on the die, with as many
+points on each axis as fit with whole 16 um pads. VDD bumps take the even
+points of both axes and VSS bumps the odd ones, so each rail has its own square
+grid of 50 um pitch, offset from the other's by 25 um in x and in y. On the die
+of 547.614 um by 206.550 um the lattice has 22 columns (x 11.307 to 536.307 um)
+and 8 rows (y 15.775 to 190.775 um), which give 44 bumps of each rail. Each
+bump feeds its rail where that rail's M9 straps lie under its pad. M9
+(vertical) and M8 (horizontal) carry wide straps of both rails. M7 straps
+connect M8 to the tiles' M6 pins and to the spine's own M5 and M6 straps, in
+tracks that the sample buses leave free. An M7 strap pair, with an M5 pair
+under it, also stands at each end of the spine (x 4.444 um and 542.659 um),
+midway between the outermost sample pin and the core's edge, to feed the
+register bridge and the trigger record's registers there.
 
 The IR-drop limit is shared out between the two levels, because their drops
 add. The strap sizes and pitches and the shares are derived in section 9.5.
@@ -921,27 +934,26 @@ out taps, ties and fillers. The top's counts are its own, without the tiles.
 ============== ========= ================ ================ =====================
 Level          Estimate  Synthesized      Placed           Planned
 ============== ========= ================ ================ =====================
-Tile           25,000    46,228 (run 115) 50,991 (run 115) 46,200 at synthesis
-Top, own       13,000    6,129 (run 118)  9,010 (run 118)  6,100 at synthesis
-Whole design   213,000   375,953          416,938          417,000 placed
+Tile           25,000    49,652 (run 137) 50,511 (run 137) 49,652 at synthesis
+Top, own       13,000    6,093 (run 144)  9,616 (run 148)  6,093 at synthesis
+Whole design   213,000   403,309          413,704          403,309 at synthesis
 ============== ========= ================ ================ =====================
 
 The tile's cells fall to its units as the next table gives, from the
-hierarchical statistics of the synthesis of run 69, rounded to hundreds; the
-split was not read again for the netlist of run 115, which has the same
-46,228 cells. The synthesis maps for delay, and about one cell in six is an
-INVx1 inverter (7,696 in runs 69 and 115).
+hierarchical statistics of the synthesis of run 137, rounded to hundreds. The
+synthesis maps for delay, and about one cell in six is an INVx1 inverter
+(8,250 in run 137).
 
 =================================== ========= ================
 Unit                                Estimate  Synthesized
 =================================== ========= ================
-Input stage                         1,500     5,700
-Histograms (2 × ``BINS`` bins)      12,000    21,700
-Level tracker                       2,500     7,800
+Input stage                         1,500     6,000
+Histograms (2 × ``BINS`` bins)      12,000    21,800
+Level tracker                       2,500     7,700
 Transition classifier               3,500     4,200
 Width and pattern qualifier         3,500     2,800
-Tile registers                      2,000     4,100
-Tile total                          25,000    46,228
+Tile registers                      2,000     7,200
+Tile total                          25,000    49,652
 =================================== ========= ================
 
 No accepted ``BINS`` comes near the estimate. The first RTL synthesized to
@@ -950,53 +962,61 @@ No accepted ``BINS`` comes near the estimate. The first RTL synthesized to
 registers' own values, with an inverter after each flop's inverting output
 (run 41), which brought the tile to 45,534 cells. The revised level tracker
 (design review, sections 3 and 4) grew from about 6,400 to 7,800 cells, and the
-tile now synthesizes to 46,228 (run 69). The histograms cost about 450 cells a
-bin with their hit counters, comparators and mode tree, against about 190
-estimated, and the input stage about 570 cells a lane for its six comparisons
-and bin index. The clock tree and hold repair add about 4,800 cells to the
-tile (run 115), most of them hold buffers for the 20 ps hold margin.
+tile synthesized to 46,228 (run 69). The tile registers hold the limit
+converter, which passes the applied values through a three-stage delay line and
+converts the four unit-interval limits side by side on four multiplier
+datapaths (sections 4.3 and 4.5). It takes 4,687 cells and 524.1 um², and the
+tile synthesizes to 49,652 cells and 5,521.2 um² (run 137). The histograms cost
+about 450 cells a bin with their hit counters, comparators and mode tree,
+against about 190 estimated, and the input stage about 600 cells a lane for its
+six comparisons and bin index. The flow adds about 860 cells to the tile
+(run 137), among them the clock tree's buffers and 260 hold buffers, 2 at the
+clock tree stage and 258 at global route.
 
 The top needs less than half of its estimate, because its spine logic is
-registers and small decoders. The flow adds about 2,900 cells to it (run
-118): the 960 sample buffers, the clock trees and the hold buffers. The
-whole design is then 8 × 50,991 + 9,010 = 416,938 placed cells, against about
+registers and small decoders. The flow adds about 3,500 cells to it (run 148),
+among them the 960 sample buffers, the clock trees and the hold buffers. The
+whole design is then 8 × 50,511 + 9,616 = 413,704 placed cells, against about
 213,000 estimated. The outlines are computed again from each synthesis
 (section 9.2). Sign-off counts each level's cells without buffers and ties
 against the specification's cell figures, 50,000 for the tile and 26,000 for
-the top, and finds 44,282 in the tile (run 116) and 5,879 in the top
-(run 119).
+the top, and finds 47,544 in the tile (run 142) and 5,850 in the top (run
+149).
 
 9.2 Outlines
 ------------
 
-**Tile.** The tile's cells with their scan flops take 5,405.6 um² at the
-floorplan (runs 69 and 115). At 54% starting utilization the core needs 10,010 um², and
-a 1.5:1 rectangle of that area is 81.7 um high. The height is rounded to whole
+**Tile.** The tile's cells with their scan flops take 5,789.6 um² at the
+floorplan (run 137). At 54% starting utilization the core needs 10,721 um², and
+a 1.5:1 rectangle of that area is 84.5 um high. The height is rounded to whole
 row pairs of 0.54 um and the width to steps of 0.432 um, which lie on both the
-site and the M5 track grid, so the core is 122.688 um by 81.540 um (1.505:1,
-54.0%). With a margin of 1.08 um on each side the die is 124.848 um by
-83.700 um.
+site and the M5 track grid, so the core is 126.576 um by 84.780 um (1.493:1,
+54.0%). With a margin of 1.08 um on each side the die is 128.736 um by
+86.940 um. Its 11,192 um² exceed the die area goal of 10,600 um², which is
+listed as pending (run 142).
 
 The long edge then holds the 256 pins with room to spare. The centre group's
 86 pins at two M5 tracks (0.096 um) and 1.5 um of strap clearance on each side
-take 11.26 um. Each of the ten lane slots gets a tenth of the rest, 11.36 um,
-of which its 17 pins at four tracks take 3.07 um, so 8.3 um of every slot is
-left for the M5 strap pairs. The pins fill 39 um of the 125 um edge.
+take 11.26 um. Each of the ten lane slots gets a tenth of the rest, 11.75 um,
+of which its 17 pins at four tracks take 3.07 um, so 8.7 um of every slot is
+left for the M5 strap pairs. The pins fill 39 um of the 129 um edge.
 
 **Top.** The column pitch is the tile's width plus an 8 um channel, snapped to
-the 0.054 um site, 132.840 um. The die is four tiles and three channels wide,
-with the core margin of 1.08 um and an edge ring of 3.24 um (six row pairs)
-for the core's rows outside the tiles on each side, so 532.062 um after
-rounding up to the site. It is two tiles and the spine high, with the same
-margins, so 199.800 um. These are the figures of the top's floorplan in run
-72.
+the 0.054 um site, 136.728 um. The die is four tiles and three channels wide,
+with the core margin of 1.08 um and an edge ring of 3.24 um (six row pairs) for
+the core's rows outside the tiles on each side, so 547.614 um after rounding up
+to the site. It is two tiles and the spine high, with the same margins and the
+tiles raised by one row of 0.27 um (section 8.2), so 206.550 um. These are the
+figures of the top's floorplan in run 144.
 
 **Channels.** A channel holds the 2 um halo that keeps rows, taps and straps
 off each tile on either side, and between the halos rows for the top's cells
 and one M7 strap pair of the top's grid (1.18 um). 8 um leaves 4 um of rows
-between the halos and stays 2 um under the limit of 10 um. The tiles are
-placed with channels of 7.97 to 8.02 um (``make check-final`` after run
-119).
+between the halos and stays 2 um under the limit of 10 um. The pitch leaves
+channels of 7.992 um. ``place_macro`` puts the tiles of the second and fourth
+columns 0.024 um further east (run 148), so the channels measure 8.016, 7.968
+and 8.016 um from west to east, which ``make check-final`` reads as 7.97 to
+8.02 um after run 149.
 
 **Spine.** The spine is 44 row pairs high, 23.76 um, the whole number of row
 pairs nearest the planned 24 um. Along its middle, where the eight tiles'
@@ -1006,9 +1026,9 @@ the registered read-back. M2 and M4 alone give 1,155 tracks across 23.76 um,
 so about a quarter of them is needed there. The rest of the height serves the
 cells that stand beside the tiles' 256 pins: the 960 sample buffers two rows
 in from each edge, the S1 capture fences of 16 um by half the spine, the
-clock trunk and the cross-channel logic. The top's 1,058.8 um² of cells (run
-118) would fill 8% of the spine's 12,590 um². The global route of run 118
-used at most 17.6% of any layer (M2), with no overflow.
+clock trunk and the cross-channel logic. The top's 1,111.1 um² of cells (run
+148) would fill 9% of the spine's 12,960 um². The global route of run 148
+used at most 17.2% of any layer (M2), with no overflow.
 
 9.3 Timing margins
 ------------------
@@ -1023,7 +1043,7 @@ and the clock gate enable. The sample input path has 1000 - 400 - 30 ps, less
 derate, for the buffer in the spine, the wire to the tile pin and the capture
 flop's setup. The record output path has 500 ps less uncertainty for clock-to-
 output and the wire to the east edge. The routed tile meets setup at SS by
-40.0 ps (run 116), and the top by 38.0 ps on ``scan_out[7]`` (run 119).
+17.0 ps (run 142), and the top by 27.7 ps on ``scan_out[7]`` (run 149).
 
 Hold is repaired against 8 ps of uncertainty and the 5% derates, and the
 flow repairs it beyond zero by a margin, since its estimates differ from
@@ -1081,11 +1101,12 @@ the capture flop, and an event 1000 - 600 - 30 = 370 ps from the clock to its
 pin, both less derate.
 
 The plan routes the sample wires on M7, but the router chooses their layers.
-On the routed top of run 118, 191 of the 960 sample nets run mainly on M3 or
-M5: all but one of the nets of lanes 0 and 9, the 24 pins at each end of
-every column's pin group. Their delays at SS, from the top's port driven by a
-``BUFx4_ASAP7_75t_L`` to the tile pin and without derate (``make
-sample-net-layers``), are given in the following table.
+On the routed top of release 1.0.1 (run 118), 191 of the 960 sample nets run
+mainly on M3 or M5. They are all but one of the nets of lanes 0 and 9, the 24
+pins at each end of every column's pin group. Their delays at SS, from the
+top's port driven by a ``BUFx4_ASAP7_75t_L`` to the tile pin and without
+derate (``make sample-net-layers``), are given in the following table. The
+layers of the routed top of run 148 were not measured.
 
 =========== ===== ========================= ============== =================
 Main layer  Nets  Port to spine buffer      Spine buffer   Port to tile pin
@@ -1096,56 +1117,63 @@ M5          104   66.6 / 48.9               49.6           111.8
 M3          87    73.8 / 56.9               52.9           123.4
 =========== ===== ========================= ============== =================
 
-Derived from the layers used, the top's part of a sample's path to the tile
-pin is therefore up to 130 ps with the 5% late derate, against the 100 ps
-(40, 30 and 30 ps) of the table above, and the slow spine buffer input
-slew on every layer takes the buffer past its 30 ps. A sample on lanes 0 and
-9 can reach the tile pin at 530 ps, 30 ps after the tile's 500 ps budget.
-The tile's budget stays at 500 ps in this release, because its sample paths
-meet it by 260.5 ps at SS (run 116), so that 230 ps remain at the latest
-arrival. Flat timing sees the real wires and the tile's real paths.
+Derived from the layers used, the top's part of a sample's path to the tile pin
+is therefore up to 130 ps with the 5% late derate, against the 100 ps (40, 30
+and 30 ps) of the table above, and the slow spine buffer input slew on every
+layer takes the buffer past its 30 ps. A sample on lanes 0 and 9 can reach the
+tile pin at 530 ps, 30 ps after the tile's 500 ps budget. The tile's budget
+stays at 500 ps, because its sample paths meet it by 223.1 ps at SS (run 142),
+so that about 190 ps remain at the latest arrival. Flat timing sees the real
+wires and the tile's real paths.
 
-Flat timing of the top with every tile (``make flat-timing`` after run 119)
-leaves these worst setup slacks through the tile pins at SS: 220.3 ps on the
-samples, 177.8 ps on the register requests, 167.1 ps on the reset, 294.7 ps
-on the read-back, 613.5 ps on the events and 54.6 ps on the scan pins
+Flat timing of the top with every tile (``make flat-timing`` after run 149)
+leaves these worst setup slacks through the tile pins at SS: 165.8 ps on the
+samples, 68.9 ps on the register requests, 271.9 ps on the reset, 238.3 ps
+on the read-back, 604.3 ps on the events and 51.3 ps on the scan pins
 (``u_tile7``, whose chain ends across the die from the scan ports). Its
-worst setup slack at SS is +40.45 ps. An earlier build of the same RTL (runs
-79 and 82) read -13.22 ps on the scan pins of ``u_tile7``: flat, the mean
+worst setup slack at SS is +18.23 ps. An earlier build (runs 79 and 82) read
+-13.22 ps on the scan pins of ``u_tile7``, because in flat timing the mean
 arrival that the budgets count from includes the tiles' registers, which the
 top's own timing did not see. The top's setup repair has since met the
 budgets of the inputs that reach tile registers 70 ps early (commit
 469ee95). The skew terms are generous. The top's boundary registers arrive
-25.4 ps before the tiles' at SS and 28.6 ps before them at FF, and the mean
-arrivals of the eight tiles' boundary registers spread over 21.6 ps at SS
-(``make clock-skew`` after run 119).
+26.7 ps before the tiles' at SS and 36.9 ps before them at FF, and the mean
+arrivals of the eight tiles' boundary registers spread over 16.8 ps at SS
+(``make clock-skew`` after run 149).
 
 9.5 Power grid and IR shares
 ----------------------------
 
-The workload is all eight channels at full scale on a 2.5 Gb/s PRBS with
-noise, so thresholds chatter and every histogram updates each cycle. On it the
-die takes 76.8 mW at TT (run 119), which is about 110 mA at 0.70 V. The top's
-analysis carries each tile at the 9.136 mW of the tile's own sign-off run of
-the same build (run 116).
+The workload is all eight channels at full scale on a 2.5 Gb/s PRBS with noise,
+so thresholds chatter and every histogram updates each cycle. Power, and the
+static IR drop that rests on it, is taken at both levels over the steady
+traffic of the workload run, from the times ``steady_from_ns`` to
+``steady_to_ns`` that the run prints. In the tile this window runs from 120
+cycles after its clear to the freeze (289 to 1,669 ns of its 1,945 ns run), and
+in the top from the arm with every tile locked to the clear of tile 0 (1,068 to
+1,678 ns of 7,361 ns). Over the window the routed tile takes 9.021 mW at TT and
+drops 0.445% on its worse rail (runs 140 and 142), against 8.876 mW and 0.435%
+over the whole run (run 141). Over its window the die takes 76.2 mW at TT
+(run 149), which is about 109 mA at 0.70 V. The top's analysis carries each
+tile at the 9.021 mW of the tile's own sign-off run of the same build (run
+142).
 
 **Straps.** The bump pitch of 50 um per rail is the requirements'. Each 16 um
 pad lands on four straps of its rail, 1.6 um wide with centres 2 um and 6 um
 each side of the pad's centre, on M9 and on M8, so each rail has a group of
 four straps every 50 um on both layers, interleaved with the other rail's at
-25 um. The pads that fit wholly on the die give 40 VDD and 30 VSS bumps, so a
-VDD bump carries about 2.8 mA and a VSS bump about 3.7 mA. M7 carries a VDD and
-VSS pair of 0.544 um straps in each gap between the sample buses' lane groups,
-36 over the tiles and 3 in the channels, about every 11 um. These feed the
-tiles' M6 pins and the spine's M6 straps (0.288 um every 5.4 um) and M5 pairs.
-The spine has an M5 pair under each M7 pair and one more on each side of
-every tile's centre pin group, where the column's clock trunk buffer and the
-register tree's buffers stand at the capture fence's east edge; without
-those, the rails there were fed from 8.4 and 8.6 um away and the top's VDD
-drop reached 1.727% of its 1.8% at those buffers (run 97, record
-*uninterrupted make signoff from clean clones*).
-In the tile, M6 pairs of 0.288 um repeat every 5.4 um (ten row pairs) above the
-3 um pin band, 15 per rail, and M5 pairs of 0.12 um repeat every 2.7 um or
+25 um. Each rail has 44 bumps (section 8.3), so a bump carries about 2.5 mA
+on average. M7 carries a VDD and VSS pair of 0.544 um straps in each gap
+between the sample buses' lane groups, 36 over the tiles and 3 in the
+channels, about every 11 um. These feed the tiles' M6 pins and the spine's
+M6 straps (0.288 um every 5.4 um) and M5 pairs. The spine has an M5 pair under
+each M7 pair and one more on each side of every tile's centre pin group, where
+the column's clock trunk buffer and the register tree's buffers stand at the
+capture fence's east edge; without those, the rails there were fed from 8.4 and
+8.6 um away and the top's VDD drop reached 1.727% of its 1.8% at those buffers
+(run 97, record *uninterrupted make signoff from clean clones*). In the tile,
+M6 pairs of 0.288 um repeat every 5.4 um (ten row pairs) above the 3 um pin
+band, 16 per rail (run 137), and M5 pairs of 0.12 um repeat every 2.7 um or
 closer in the gaps between pin groups. No cell of the tile is then more than
 2.7 um from an M6 strap. The rails on M1 and M2 follow the rows.
 
@@ -1154,20 +1182,21 @@ Static drop scales with current, so at the workload power the two levels
 share 3% / 1.25 = 2.4%, which is 16.8 mV of the 0.70 V at TT. The drops add at
 a tile's cells: the top's from the bumps to the tile's M6 pins, and the tile's
 from those pins to its cells. The tile takes 0.6% (4.2 mV), because its 13 mA
-enter over 15 M6 pins per rail and travel only a few microns in its grid. The
-top takes the other 1.8% (12.6 mV), because it carries the whole die's 110 mA
+enter over 16 M6 pins per rail and travel only a few microns in its grid. The
+top takes the other 1.8% (12.6 mV), because it carries the whole die's 109 mA
 from the bumps over M9, M8 and M7. At 1.25 times the power the shares are
 0.75% and 2.25%.
 
-**Margins.** The tile drops 0.41% on VDD and 0.36% on VSS (run 116), about
-two thirds of its share. The top drops 1.23% on VDD and 1.10% on VSS (run
-119), on VDD at the east end of the spine beside the trigger record's
-registers and on VSS at the supply node of ``u_tile6``. It keeps about 0.6%
-of its share on VDD and 0.7% on VSS. At 1.25 times the power the two levels'
-worst drops add up to 2.04% on VDD and 1.83% on VSS of the 3%, a
-bound, since the two worst points need not lie together. The worst point of
-the combined die map is 1.53%, at the east end of the spine, on VDD and 1.83%, in ``u_tile6`` on VSS (``make
-ir-maps`` after runs 116 and 119).
+**Margins.** The tile drops 0.38% on VDD and 0.44% on VSS (run 142), about two
+thirds of its share on VDD and three quarters on VSS. The top drops 0.76% on
+VDD and 0.87% on VSS (run 149), on VDD at the supply node of ``u_tile2`` and
+on VSS at that of ``u_tile5``. It keeps about 1.0% of its share on VDD and
+0.9% on VSS. At 1.25 times the power the two levels' worst drops add up to
+1.42% on VDD and 1.64% on VSS of the 3%, a bound, since the two worst points
+need not lie together. The worst point of the combined die map reaches that
+bound on both rails, in ``u_tile2`` on VDD and in ``u_tile5`` on VSS, because
+the top's worst drops lie at those tiles' supply nodes (``make ir-maps``
+after runs 142 and 149).
 
 10. RTL freeze
 ==============

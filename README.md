@@ -112,7 +112,7 @@ the build of a5dd1c8 (runs 137 to 149).
 | Supply feed | VDD and VSS bumps at 50 um pitch only | 44 bumps of each rail on a centred lattice, sign-off's IR analysis fed only at the 1,056 points under them (`signoff/trigger_top.power.toml`) | met |
 | IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | at the workload's steady traffic: tile VDD 0.38% and VSS 0.445% against 0.6% (run 142), top VDD 0.762% and VSS 0.871% against 1.8% (run 149); at 1.25 times, the sum of the two levels VDD 1.423% (tile 0.471% + top 0.952%) and VSS 1.645% (0.556% + 1.089%), whole-die map worst VDD 1.423% in `u_tile2` and VSS 1.645% in `u_tile5` (`make ir-maps` after runs 142 and 149) | met |
 | Cells | tile 25,000, top 13,000 (estimates) | tile 49,652 synthesized, 50,511 routed (run 137); top 6,093 synthesized, 9,616 routed (run 148) | planned sizes corrected (specification, section 9.1) |
-| Full scan and clock gating | every flop on a chain | tile 3,682 flops in chains of 920 and 921; top's chains 8 and 9 of 869 and 87, and 8 chains of 3,682 through the tiles; `make scan-shift` shifted every chain of the tile's final netlist without a miscompare and found the planted fault at chain 2, position 381; the top's chains were still being simulated when these figures were taken | met |
+| Full scan and clock gating | every flop on a chain | tile 3,682 flops in chains of 920 and 921; top's chains 8 and 9 of 869 and 87, and 8 chains of 3,682 through the tiles; `make scan-shift` shifted every chain of both final netlists without a miscompare (14,728 shifts at the top) and found the tile's planted fault at chain 2, position 381 | met |
 | Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20 (run 142); top 29 of 30 and 19 of 20 (run 149) | met |
 | Coverage | 90% lines and branches | tile 100% and 99.24%, top 100% and 100% | met |
 
@@ -183,9 +183,11 @@ weakness):
 - One of the top's 30 drawn mutants and one of its 20 control mutants
   survive (run 149), and the tile's branch coverage is 99.24% (run 142).
 - Flat timing reads +3.35 ps of hold at FF in mode `shift` and +4.77 ps in
-  `func` (after run 149), against +7.6 ps in the tile's own sign-off: a
-  tile's hold inside the whole die is a few ps worse than alone, and this
-  build's tile keeps less margin than release 1.0.1's (+16.8 ps).
+  `func` (after run 149), at the output `trig_record[24]`, where the top's
+  sign-off reads +34.4 ps. Flat timing refers the port budgets to another
+  register's clock arrival (a tile's flop); the two were not compared
+  further. The tile keeps +7.6 ps of hold at FF in its own sign-off
+  against +16.8 ps in release 1.0.1.
 - Thin margins at the top (run 149): worst slew 316.5 ps of 320 ps at SS
   on a placement buffer.
 
