@@ -2040,6 +2040,57 @@ module channel_tile_tb;
     end
   endtask
 
+  // Runts whose width, then whose preceding run, lies at each converted
+  // bound, one sample either side of it and 512 samples either side
+  task automatic wide_limits(int unit_interval, int width_limit, int run_limit);
+    limit_set_t limits;
+    int         bounds  [2];
+    int         offsets [5] = '{-512, -1, 0, 1, 512};
+    int         length;
+    int         index;
+    bit         reported;
+
+    limits = convert_limits(width_limit, run_limit, unit_interval);
+    apply_limits(unit_interval, width_limit, run_limit);
+
+    // Widths
+    reg_write(ADDR_QUALIFY, 'h1F | ('h04 << 8));
+    bounds = '{limits.width_min, limits.width_max};
+    foreach (bounds[bound]) begin
+      if (bounds[bound] < 0)
+        continue;
+      foreach (offsets[item]) begin
+        length = bounds[bound] + offsets[item];
+        void'(push(1800, length));
+        index    = push(500, 12);
+        reported = in_limits(saturate(length), limits.width_min, limits.width_max);
+        expect_event(index, reported ? TYPE_RUNT_HIGH : TYPE_NONE);
+      end
+    end
+    wait_drained();
+
+    // Preceding runs
+    reg_write(ADDR_QUALIFY, 'h1F | ('h04 << 16));
+    bounds = '{limits.run_min, limits.run_max};
+    foreach (bounds[bound]) begin
+      if (bounds[bound] < 0)
+        continue;
+      foreach (offsets[item]) begin
+        length = bounds[bound] + offsets[item];
+        void'(push(3600, 12));
+        void'(push(500, length));
+        void'(push(1800, 4));
+        index    = push(500, 12);
+        reported = in_limits(saturate(length), limits.run_min, limits.run_max);
+        expect_event(index, reported ? TYPE_RUNT_HIGH : TYPE_NONE);
+      end
+    end
+    wait_drained();
+
+    // Last runt out before a reset can drop it
+    tick(LATENCY);
+  endtask
+
   task automatic run_qualify();
     int index;
     int phases [6] = '{0, 40, 85, 128, 170, 230};
@@ -2146,8 +2197,18 @@ module channel_tile_tb;
       wait_drained();
     end
 
-    // Applies one to four cycles apart
+    // Limits of 1005 to 4087 samples at 13.8 to 16 samples per UI. Across the
+    // first three applies every bit of each converted bound is seen both set
+    // and clear. The last gives the largest bounds that q and N can reach,
+    // 4087 and 4072 samples, with the other bound of each test at 0 UI, so
+    // a saturated run of 4095 samples must pass its open maximum.
     reg_write(ADDR_DWELL, 0);
+    wide_limits('hE51, 71 | (112 << 8), 71 | (113 << 8));
+    wide_limits('hF1A, 69 | (136 << 8), 67 | (129 << 8));
+    wide_limits('hDD3, 149 | (192 << 8), 75 | (148 << 8));
+    wide_limits('hFFF, 255 << 8, 255);
+
+    // Applies one to four cycles apart
     for (int spacing = 1; spacing <= 4; spacing++)
       close_applies(spacing);
   endtask
