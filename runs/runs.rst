@@ -37,7 +37,9 @@ and make signoff from a clean clone*, runs 114 to 120, on 10 threads,
 in the record *early timing models, port buffers and release 1.0.1*, and
 runs 121 to 136 in the record *the tile's hold repair recovered*; runs 121
 to 128 ran the stage scripts on 4 or 8 threads in scratch folders, and
-runs 129 to 136 ran through ``make`` on 10 threads.
+runs 129 to 136 ran through ``make`` on 10 threads. Runs 150 to 156, on 8
+threads, are described in the record *the limit converter within the die
+area goals*.
 Run 40 wrote the tile's figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -445,6 +447,30 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
 149  trigger_top  whole sign-off run, recorded:  +27.7    0.0      +19.9   --       0   1,111.1 --
                   SIGNOFF OPEN (goals, levels);
                   IR VDD 0.762%, VSS 0.871%
+150  channel_tile make signoff from a clean      +30.9    0.0      +9.2    0        0   5,639.0 47,698
+                  clone of 1cb4619: die 10,517
+                  um², global route -32.3 ps
+                  before its setup repair,
+                  +10.3 after; 843 hold cells;
+                  ECO changed nothing
+151  channel_tile whole sign-off run, recorded:  +30.9    0.0      +9.2    --       0   5,649.7 --
+                  SIGNOFF PASS; one converter
+                  mutant survives
+152  trigger_top  floorplan to detailed route,   +80.6    0.0      +16.2   0        0   1,079.4 9,208
+                  extracted, on run 150's
+                  views: die 107,599 um²; ECO
+                  252 hold buffers
+153  trigger_top  whole sign-off run, recorded:  +76.4    0.0      +18.3   --       0   1,079.4 --
+                  SIGNOFF PASS; IR VDD 0.756%,
+                  VSS 0.868%
+154  channel_tile whole sign-off run with the    +30.9    0.0      +9.2    --       0   5,649.7 --
+                  bench of a9ad7a7, recorded:
+                  SIGNOFF PASS; mutants 30 of
+                  30, 20 of 20
+155  channel_tile release run: SIGNOFF PASS,     +30.9    0.0      +9.2    --       0   5,649.7 --
+                  record 29 of 29
+156  trigger_top  release run: SIGNOFF PASS,     +76.4    0.0      +18.3   --       0   1,079.4 --
+                  record 22 of 22
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -461,29 +487,27 @@ figures of runs 22 and 23 are given in section 2.
 2. Current build
 ================
 
-The current build is that of runs 137 to 149, made by ``make signoff`` from a
-clean clone of ed0588c and continued in the same clone to a5dd1c8 (record
-*two RTL faults, the power window and a new layout*). Figures are
-sign-off's (runs 142 and 149) unless marked as the flow's. Earlier tables
-are in the history of this file.
+The current build is that of runs 150 to 156, made by ``make signoff`` from a
+clean clone of 1cb4619 (record *the limit converter within the die area
+goals*). Figures are sign-off's (runs 151 and 153) unless marked as the
+flow's. Earlier tables are in the history of this file.
 
 =============================== ======================= =======================
 Figure                          ``channel_tile``        ``trigger_top``
 =============================== ======================= =======================
-Cells at synthesis              49,652                  6,093
-Die (um)                        128.736 x 86.940        547.614 x 206.550
-Die area (um2, goal)            11,192 (10,600)         113,110 (107,800)
+Cells at synthesis              46,619                  6,101
+Die (um)                        124.848 x 84.240        532.062 x 202.230
+Die area (um2, goal)            10,517 (10,600)         107,599 (107,800)
 Starting utilization            54.0%                   --
-Routed cells (own, flow)        50,511                  9,616
-Cell area (um2)                 5,988.3                 1,111.1
-SLVT share (check-final)        1.0%                    0.1%
-Setup WNS at SS, func           +17.0 ps                +27.7 ps (output),
-                                                        +43.0 ps (registers)
-Hold WNS, worst corner          +7.6 ps (FF)            +19.9 ps (FF)
-IR drop at the workload         VDD 0.38%, VSS 0.445%   VDD 0.762%, VSS 0.871%
-Power on the workload           9.021 mW                76.23 mW with the tiles
-Verdict                         SIGNOFF OPEN (goals)    SIGNOFF OPEN (goals,
-                                                        levels)
+Routed cells (own, flow)        47,698                  9,208
+Cell area (um2)                 5,649.7                 1,079.4
+SLVT share (check-final)        0.8%                    0.3%
+Setup WNS at SS, func           +30.9 ps                +76.4 ps (output),
+                                                        +105.0 ps (registers)
+Hold WNS, worst corner          +9.2 ps (FF)            +18.3 ps (FF)
+IR drop at the workload         VDD 0.355%, VSS 0.301%  VDD 0.756%, VSS 0.868%
+Power on the workload           8.934 mW                75.33 mW with the tiles
+Verdict                         SIGNOFF PASS            SIGNOFF PASS
 =============================== ======================= =======================
 
 3. Records
@@ -543,6 +567,9 @@ The runs that decided something have their own records:
   ed0588c continued to a5dd1c8 in the same clone, through the die area
   goals, the top's global route at the tiles' pins and its VSS drop at the
   spine's east end (runs 137 to 149).
+- ``converter_pass.rst``: the limit converter on two shared carry-save
+  datapaths, make signoff from a clean clone of 1cb4619, the bench case for
+  large limits, and the release runs (runs 150 to 156).
 
 4. Floorplan check
 ==================
