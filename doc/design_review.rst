@@ -461,8 +461,9 @@ after it.
        multiplier's four steps, and the limits in use were written only at
        the last step.
      - major
-     - The applied values pass a three-stage delay line and the four limits
-       are converted side by side, so every apply's limits test the events of
-       input cycle m + 2 on (specification 4.3).
+     - Every apply's values are held and converted on their own, the width
+       limits and then the run limits on two shared datapaths, so every
+       apply's limits test the events of input cycle m + 2 on (specification
+       4.3).
      - none
      - ``tile:qualify``

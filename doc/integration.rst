@@ -26,31 +26,37 @@ interface definition (*Trigger Interface: Ports and Registers*). These notes
 give what the chip needs to place, feed, clock, reset, access and test the
 block.
 
-These notes describe the build of commit a5dd1c8 (runs 137 to 149). The tile's
-stages ran at commit ed0588c, whose tile inputs are the same, and the top's
-ran from its floorplan at a5dd1c8 (run 148). The block is not signed off. The
-sign-off of each level ends in SIGNOFF OPEN (runs 142 and 149), because each
-die exceeds its die area goal, and both goals are listed in
-``signoff/pending``. No release run (``signoff run --release``) was made, and
-the hand-off views were not built again (section 8). The project's own checks
-on the same build passed: the floorplan, scan and port buffer targets (``make
-check-final``), the scan shift and four-state simulations, flat timing and the
-IR maps. Their figures are given in sections 3.3, 4.2 and 7, and section 9
-lists what is open or was not checked. Runs are numbered as in the run table
-(*Implementation runs*).
+These notes describe the build of commit 1cb4619 (runs 150 to 156). Both
+levels were built from a fresh clone by one uninterrupted ``make signoff``,
+the tile's stages in run 150 and the top's in run 152 on the tile's views of
+run 150. Two commits that change no stage input were taken into the clone
+while it ran. One removed the die area goal rows from ``signoff/pending``, and
+the other wrote the top's bump feed points for the new die. The sign-off of
+each level ends in SIGNOFF PASS (runs 151 and 153), with the die area goals
+of both levels met. The tile's sign-off was run again on the same layout with
+the testbench of commit a9ad7a7 (run 154), which also catches the one mutant
+of the limit converter that run 151 left alive. The release runs (``signoff
+run --release``) of the tile and the top passed (runs 155 and 156). The hand-off
+views were built again from the routed databases of runs 150 and 152, and
+their checks passed (section 8). The project's own checks on the same build
+passed: the floorplan, scan and port buffer targets (``make check-final``),
+the scan shift and four-state simulations, flat timing, the clock skew
+between the levels and the IR maps. Their figures are given in sections 3.3,
+4.2 and 7, and section 9 lists what is open or was not checked. Runs are
+numbered as in the run table (*Implementation runs*).
 
 The main figures of the routed block are given in the following table.
 
 =============================== ===============================================
 Figure                          Value
 =============================== ===============================================
-Die                             547.614 um by 206.550 um (run 148)
-Cells of the top's own          9,616 placed, 1,111.1 um² (run 149)
-Cells of each tile              50,756 placed, 5,988.3 um² (run 142)
-Power on the workload           76.2 mW at TT, 72.2 mW of it in the tiles
-                                (run 149)
-Setup slack at SS, ``func``     +27.7 ps (``scan_out[7]``, run 149)
-Hold slack, worst corner        +19.9 ps at FF (run 149)
+Die                             532.062 um by 202.230 um (run 152)
+Cells of the top's own          9,208 placed, 1,079.4 um² (run 153)
+Cells of each tile              47,944 placed, 5,649.7 um² (run 151)
+Power on the workload           75.3 mW at TT, 71.5 mW of it in the tiles
+                                (run 153)
+Setup slack at SS, ``func``     +76.4 ps (``scan_out[7]``, run 153)
+Hold slack, worst corner        +18.3 ps at FF (run 153)
 Routing layers                  signals on M2 to M7, M8 and M9 power only
 =============================== ===============================================
 
@@ -63,8 +69,8 @@ Routing layers                  signals on M2 to M7, M8 and M9 power only
 The die is a rectangle with its core 1.08 um inside each edge. It must be
 placed in orientation R0, because its top-level power straps are drawn under
 a fixed bump plan (section 3.2). The chip's VDD bump array must then have a
-bump at 11.307 um, 15.775 um from the block's origin, and its VSS array one
-at 36.307 um, 40.775 um. The block uses every layer from M1 to M9, so the
+bump at 16.031 um, 13.615 um from the block's origin, and its VSS array one
+at 41.031 um, 38.615 um. The block uses every layer from M1 to M9, so the
 chip routes nothing over it.
 
 The sample buses leave the south edge straight into the ADC interface, which
@@ -77,27 +83,26 @@ ports are on the west edge.
 ----------------
 
 Every port is on the die boundary. The pins are listed by side in the
-following table, with their positions on the routed top of run 148. The
-abstract's check of the pins (section 8.2) last ran on release 1.0.1 (run
-118).
+following table, with their positions on the routed top of run 152. The
+abstract's check of the pins (section 8.2) passed on this build.
 
 ========= ===== ===================================== ==========================
 Side      Layer Ports, in order                       Position
 ========= ===== ===================================== ==========================
 South     M7    ``adc0_data`` to ``adc7_data``, 960   under the tile columns, x
-                pins                                  8.2 to 128.1, 145.0 to
-                                                      264.9, 281.7 to 401.6 and
-                                                      418.4 to 538.4 um
-South     M5    ``clk``, ``rst_n``                    central channel, x 273.3
-                                                      and 274.3 um
-West      M4    ``reg_clk``, ``reg_rst_n``,           at the spine, y 95.8
-                ``reg_req``, ``reg_we``,              (``reg_clk``) to 111.0 um
+                pins                                  8.0 to 124.4, 140.9 to
+                                                      257.3, 273.7 to 390.2 and
+                                                      406.6 to 523.0 um
+South     M5    ``clk``, ``rst_n``                    central channel, x 265.5
+                                                      and 266.5 um
+West      M4    ``reg_clk``, ``reg_rst_n``,           at the spine, y 94.1
+                ``reg_req``, ``reg_we``,              (``reg_clk``) to 109.4 um
                 ``reg_addr``, ``reg_wdata``,          (``scan_out[9]``), 0.144 um
                 ``reg_ack``, ``reg_rdata``,           apart
                 ``scan_en``, ``test_mode``,
                 ``scan_in``, ``scan_out``, 107 pins
-East      M4    ``trig_valid``, ``trig_record``,      at the spine, y 98.8 to
-                65 pins                               108.0 um, 0.144 um apart
+East      M4    ``trig_valid``, ``trig_record``,      at the spine, y 97.2 to
+                65 pins                               106.4 um, 0.144 um apart
 North     --    none                                  --
 ========= ===== ===================================== ==========================
 
@@ -105,15 +110,15 @@ The sample pins follow the ADC interface's lane-major order. Each tile column
 takes 24 pins per lane, 0.128 um apart (two M7 tracks), directly under that
 lane's sample pins of the lower tile: first the twelve bits of the lower
 tile's channel (4 to 7), then the twelve of the upper tile's (0 to 3). Lane 0
-is at the west end of each column. Each sample port drives one wire of 90 to
-109 um north to one ``BUFx2_ASAP7_75t_L`` in the spine, and nothing else
-(run 50). The plan puts these wires on M7, but the router chooses the layer.
-On the routed top of release 1.0.1 (run 118, ``make sample-net-layers``) 769
-of the 960 run mainly on M7, and 191 mainly on M3 (87) or M5 (104). Those are
-the nets of lanes 0 and 9 of every tile column, the 24 pins at each end of
-each column's pin group. From the port to the tile pin they take up to
-123.4 ps at SS, without derate, against up to 95.7 ps on M7 (specification,
-section 9.4). The layers of the routed top of run 148 were not measured.
+is at the west end of each column. Each sample port drives one wire north to
+one ``BUFx2_ASAP7_75t_L`` in the spine, and nothing else (run 50). The routed
+wires are 92 to 128 um long. The plan puts these wires on M7, but the router
+chooses the layer. On the routed top of run 152 (``make sample-net-layers``)
+770 of the 960 run mainly on M7, and 190 mainly on M3 (88) or M5 (102).
+These are all the nets of lane 0 and all but two of lane 9, the 24 pins at
+each end of each column's pin group. From the port to the tile pin they take
+up to 130.1 ps at SS, without derate, against up to 99.0 ps on M7
+(specification, section 9.4).
 
 The top is timed with every input driven by a ``BUFx4_ASAP7_75t_L`` and every
 output loaded with 5 fF. The Liberty limits hold inside the block at 320 ps of
@@ -133,7 +138,7 @@ through the bumps of section 3.2. Inside, M9 (vertical) and M8 (horizontal)
 straps under the bumps feed M7 straps in the gaps between the sample buses,
 which feed the tiles' M6 power pins and the spine's M6 and M5 straps. An M7
 strap pair, with an M5 pair under it, also stands at each end of the spine
-(x 4.444 um and 542.659 um), where the register bridge and the trigger
+(x 4.348 um and 527.203 um), where the register bridge and the trigger
 record's registers sit. The timing corners run the supply from 0.63 V (SS)
 to 0.77 V (FF).
 
@@ -144,13 +149,12 @@ rests on it, over the steady traffic of its workload run, from the times
 is from 120 cycles after its clear to the freeze (289 to 1,669 ns of its
 1,945 ns run), and for the top from the arm with every tile locked to the
 clear of tile 0 (1,068 to 1,678 ns of 7,361 ns). Over the window the routed
-tile takes 9.021 mW at TT and drops 0.445% on its worse rail (runs 140 and
-142), against 8.876 mW and 0.435% over the whole run (run 141).
+tile takes 8.934 mW at TT and drops 0.355% on its worse rail (run 151).
 
-Over its window the block takes 76.2 mW at TT, of which each tile takes
-9.021 mW and the top's own logic 4.1 mW (run 149). That is about 109 mA at
+Over its window the block takes 75.3 mW at TT, of which each tile takes
+8.934 mW and the top's own logic 3.9 mW (run 153). That is about 108 mA at
 0.70 V. The top's analysis carries each tile at the power of the tile's own
-sign-off run of the same build (run 142).
+sign-off run of the same build (run 151).
 
 3.2 Bump plan
 -------------
@@ -158,28 +162,28 @@ sign-off run of the same build (run 142).
 The bumps stand on a lattice of 25 um pitch, centred on the die, with as many
 points on each axis as fit with whole 16 um pads. VDD takes the even points
 of both axes and VSS the odd ones, so each rail has its own square grid of
-50 um pitch. On the die of 547.614 um by 206.550 um the lattice has 22
-columns (x 11.307 to 536.307 um) and 8 rows (y 15.775 to 190.775 um), which
+50 um pitch. On the die of 532.062 um by 202.230 um the lattice has 21
+columns (x 16.031 to 516.031 um) and 8 rows (y 13.615 to 188.615 um), which
 give the bumps of the following table (``scripts/bumps.py table``).
 
 ====== ================ ============= ====== ================================
 Rail   First bump (um)  Pitch (um)    Bumps  Straps under each pad
 ====== ================ ============= ====== ================================
-VDD    11.307, 15.775   50 by 50      44     four on M9 and four on M8,
+VDD    16.031, 13.615   50 by 50      44     four on M9 and four on M8,
                                              1.6 um wide, 2 um and 6 um
                                              each side of the pad centre
-VSS    36.307, 40.775   50 by 50      44     the same
+VSS    41.031, 38.615   50 by 50      40     the same
 ====== ================ ============= ====== ================================
 
-VDD bumps stand in 11 columns (x 11.307 to 511.307 um) and four rows
-(y 15.775 to 165.775 um), VSS bumps in 11 columns (x 36.307 to 536.307 um)
-and four rows (y 40.775 to 190.775 um). The sign-off IR analysis feeds each
-rail at the points of its M9 straps under the pads (528 VDD and 528 VSS
+VDD bumps stand in 11 columns (x 16.031 to 516.031 um) and four rows
+(y 13.615 to 163.615 um), VSS bumps in 10 columns (x 41.031 to 491.031 um)
+and four rows (y 38.615 to 188.615 um). The sign-off IR analysis feeds each
+rail at the points of its M9 straps under the pads (528 VDD and 480 VSS
 points, three on each strap, in ``signoff/trigger_top.power.toml``), so a
 bump that moves or is missing invalidates the IR figures of section 3.3. The
-lowest M8 straps of the top's floorplan (commit 48149bb) lie at y 9.775 um
-(VDD) and 34.775 um (VSS), so the strip along the south edge, where the
-sample ports enter, is fed through the lower layers.
+lowest M8 straps of the top's floorplan (run 152) lie at y 7.615 um (VDD)
+and 32.615 um (VSS), so the strip along the south edge, where the sample
+ports enter, is fed through the lower layers.
 
 3.3 IR drop
 -----------
@@ -204,21 +208,21 @@ corner.
 ============ ===== =============== ============ ============ ==============
 Level        Rail  At the workload  Share        At 1.25x     Run
 ============ ===== =============== ============ ============ ==============
-Tile         VDD   2.64 mV, 0.38%  0.6%         0.47%        142
-Tile         VSS   3.11 mV, 0.44%  0.6%         0.56%        142
-Top          VDD   5.33 mV, 0.76%  1.8%         0.95%        149
-Top          VSS   6.10 mV, 0.87%  1.8%         1.09%        149
-Both         VDD   --              --           1.42% of 3%  142 and 149
-Both         VSS   --              --           1.64% of 3%  142 and 149
+Tile         VDD   2.49 mV, 0.36%  0.6%         0.44%        151
+Tile         VSS   2.10 mV, 0.30%  0.6%         0.38%        151
+Top          VDD   5.29 mV, 0.76%  1.8%         0.95%        153
+Top          VSS   6.08 mV, 0.87%  1.8%         1.09%        153
+Both         VDD   --              --           1.39% of 3%  151 and 153
+Both         VSS   --              --           1.46% of 3%  151 and 153
 ============ ===== =============== ============ ============ ==============
 
-The top's worst VDD drop lies at the supply node of ``u_tile2``, at
-(342.1 um, 159.3 um), and its worst VSS drop at that of ``u_tile5``, at
-(205.4 um, 47.9 um) (run 149). VDD keeps about 1.0% of the top's share and
+The top's worst VDD drop lies at the supply node of ``u_tile1``, at
+(199.6 um, 155.0 um), and its worst VSS drop at that of ``u_tile4``, at
+(66.7 um, 49.0 um) (run 153). VDD keeps about 1.0% of the top's share and
 VSS 0.9%.
 
 The whole-die maps (``runs/ir_die_VDD.svg`` and ``runs/ir_die_VSS.svg``,
-``make ir-maps`` after runs 142 and 149) combine the two levels point by
+``make ir-maps`` after runs 151 and 153) combine the two levels point by
 point. Each point of the tile's drop is placed on the die through its
 instance's origin and orientation in the top's DEF, and the top's drop at
 that instance's supply node is added to it. Outside the tiles the top's own
@@ -230,14 +234,14 @@ given in the following table.
 ===== =========================== =========================== ==========================
 Rail  Worst point of the map      Place (um)                  Sum of the levels' worsts
 ===== =========================== =========================== ==========================
-VDD   9.96 mV, 1.423%             341.0, 118.3 (``u_tile2``)  1.423%
-VSS   11.51 mV, 1.645%            204.3, 88.8 (``u_tile5``)   1.645%
+VDD   9.73 mV, 1.389%             199.7, 116.1 (``u_tile1``)  1.389%
+VSS   10.23 mV, 1.461%            65.5, 85.1 (``u_tile4``)    1.461%
 ===== =========================== =========================== ==========================
 
 The top's analysis gives each tile one supply node, so a tile's cells all
 see the same top drop in the maps. On both rails the map's worst point
 equals the sum, because the top's worst drops lie at the supply nodes of
-``u_tile2`` (VDD) and ``u_tile5`` (VSS).
+``u_tile1`` (VDD) and ``u_tile4`` (VSS).
 
 4. Clocks
 =========
@@ -250,21 +254,21 @@ buffer in the middle of the spine. A balanced trunk takes it from there to the
 eight tile clock pins, all at the same trunk distance, and a second branch
 with delay buffers takes it to the top's own registers. The top's registers
 are balanced at SS to the tile pins' arrival plus the tile's internal
-insertion, from the routed tile's clock report (214.5 ps at SS, run 137), so
+insertion, from the routed tile's clock report (227.7 ps at SS, run 150), so
 that the tiles' timing models and the top's registers agree. ``reg_clk`` has
 its own small tree at the west end. Both clock ports are ideal inputs to the
 block: the chip's clock tree ends at them.
 
 The mean clock arrival at the registers, from the clock port, is given in the
-following table. The top's rows are from sign-off run 149, and the tile's row
-is from the clock reports of the tile's views (run 137).
+following table. The top's rows are from sign-off run 153, and the tile's row
+is from the clock reports of the tile's views (run 150).
 
 ========================================= ========= ========= =========
 Clock and registers                       SS (ps)   TT (ps)   FF (ps)
 ========================================= ========= ========= =========
-``clk``, the top's registers              377.4     281.0     225.9
-``reg_clk``, the top's registers          92.9      70.2      57.3
-``clk`` from a tile pin, the tile's own   214.5     161.5     131.1
+``clk``, the top's registers              369.6     275.1     222.8
+``reg_clk``, the top's registers          93.1      70.1      57.2
+``clk`` from a tile pin, the tile's own   227.7     171.5     139.3
 ========================================= ========= ========= =========
 
 The top's port budgets count from its own registers' clock, not from the clock
@@ -279,25 +283,27 @@ ADC interface registers that launch the samples are the critical case.
 
 Skew at the ports is the largest distance of a port register's clock arrival
 from the mean over those registers. It is given per corner in the following
-table, against the sign-off limit in mode ``func`` (runs 142 and 149).
+table, against the sign-off limit in mode ``func`` (runs 151 and 153).
 
 ===================== ========= ========= ========= ========= ============
 Clock                 Port      SS (ps)   TT (ps)   FF (ps)   Limit (ps)
                       registers
 ===================== ========= ========= ========= ========= ============
-Top, ``clk``          67        28.6      22.7      19.6      50
-Top, ``reg_clk``      84        3.6       3.3       3.2       500
-Tile, ``clk``         248       11.0      10.2      9.9       50
+Top, ``clk``          66        19.9      19.1      18.8      50
+Top, ``reg_clk``      84        3.3       3.0       2.9       500
+Tile, ``clk``         247       11.7      10.9      10.7      50
 ===================== ========= ========= ========= ========= ============
 
-``make clock-skew`` after run 149 measured the balance between the levels. The
-eight tiles' boundary registers arrive at 395.3 to 412.0 ps at SS and 255.0 to
-270.3 ps at FF, as means per tile, rising column by column from west to east.
-The top's own boundary registers arrive 26.7 ps before the tiles' at SS and
-36.9 ps before them at FF, since the balance is made at SS only. Flat timing
-of the top with every tile (``make flat-timing``) meets setup by 18.23 ps at
-SS and hold by 3.35 ps at FF in both modes, the hold at the output
-``trig_record[24]``.
+``make clock-skew`` after run 153 measured the balance between the levels. The
+eight tiles' boundary registers arrive at 374.7 to 413.7 ps at SS and 235.1 to
+269.0 ps at FF, as means per tile. They rise column by column from the west
+to the third column, and the fourth column arrives 2.4 ps before the third at
+SS. The top's own boundary registers arrive 26.4 ps before the tiles' at SS
+and 30.7 ps before them at FF, since the balance is made at SS only. Flat
+timing of the top with every tile (``make flat-timing``) meets setup by
+31.77 ps at SS and hold by 9.16 ps at FF in both modes. The hold is that of a
+scan link inside ``u_tile2``, the tile's own worst hold path (+9.2 ps at FF
+in run 151).
 
 5. Reset
 ========
@@ -397,29 +403,29 @@ of input and output delay on ``reg_clk`` in mode ``func``.
 Every flip-flop is a scan flip-flop, and the block has ten chains, one per
 ``scan_in`` and ``scan_out`` bit. Chains 0 to 8 shift on ``clk`` and chain 9 on
 ``reg_clk``. The chains are given in the following table, with their lengths
-in the final netlists of runs 137 and 148 as ``make scan-shift`` traced them
-after run 149. The chain listing is a hand-off view (``make
+in the final netlists of runs 150 and 152 as ``make scan-shift`` traced them
+after run 153. The chain listing is a hand-off view (``make
 scan-chains``), with every cell's chain, position counted from scan-out,
 instance and cell.
 
 ======= ============ ================================================ ========
 Chain   Clock        Contents                                         Cells
 ======= ============ ================================================ ========
-0 to 7  ``clk``      chain k runs through the four chains of tile k   3,682
-                     in series (920 or 921 cells each)                each
+0 to 7  ``clk``      chain k runs through the four chains of tile k   3,513
+                     in series (878 or 879 cells each)                each
 8       ``clk``      the top's own ``clk`` registers                  869
 9       ``reg_clk``  the top's own ``reg_clk`` registers              87
 ======= ============ ================================================ ========
 
-The 30,412 cells shift at 100 MHz on both clocks (mode ``shift``), with
+The 29,060 cells shift at 100 MHz on both clocks (mode ``shift``), with
 ``scan_en`` and ``test_mode`` held at 1 and both resets held high. Every scan
 port has 40% of the shift period (4 ns) as its input or output delay. In mode
 ``func`` the scan ports keep 400 ps on ``clk`` and 4 ns on ``reg_clk``, and
 ``scan_en`` and ``test_mode`` are held at 0. No chain ends on a synchronizer's
 first stage. ``scan_out`` is not defined in functional operation.
 
-``make scan-shift`` after run 149 shifted three patterns through every
-chain of the final netlists (14,728 shifts at the top, 3,684 in the tile)
+``make scan-shift`` after run 153 shifted three patterns through every
+chain of the final netlists (14,052 shifts at the top, 3,516 in the tile)
 without a miscompare. Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is
 timed in neither mode, and no test patterns beyond the shift patterns have
 been made.
@@ -429,8 +435,8 @@ been made.
 
 The hand-off is built by ``make handoff`` from the routed databases, and its
 files are copied into ``build/handoff/`` only once the checks of the views
-pass. It was last built for release 1.0.1 (runs 115 and 118), not for the
-build of a5dd1c8. The views are given in the following table.
+pass. It was run for this build, from runs 150 and 152, and every check of
+the views passed. The views are given in the following table.
 
 ============== ================================ ================================
 View           ``channel_tile``                 ``trigger_top``
@@ -481,20 +487,20 @@ early difference in the table below.
 
 The largest difference between the late and the early clock-to-output
 delay of any output arc in each model is given in the following table
-(release 1.0.1, runs 115 and 118).
+(models of runs 150 and 152).
 
 ========== ========== ========== ==========================================
 Level      SS (ps)    TT (ps)    FF (ps)
 ========== ========== ========== ==========================================
-Tile       17.97      12.39      8.85
-Top        248.66     171.22     129.67
+Tile       18.49      12.43      8.95
+Top        244.14     167.48     126.27
 ========== ========== ========== ==========================================
 
-The top's largest differences are on ``reg_rdata`` (244 to 249 ps at SS),
-whose latest path starts at the ``reg_clk`` reset synchronizer, which clears
-the read-back, and whose earliest starts at the read-data register beside
-the port (timing reports of release 1.0.1, run 119). ``reg_ack`` differs by
-87.6 ps and the other outputs by 22 ps or less.
+The top's largest differences are on ``reg_rdata`` (130 to 244 ps at SS).
+Its latest path starts at the ``reg_clk`` reset synchronizer, which clears
+the read-back, and its earliest at the read-data register beside the port,
+as the timing reports of release 1.0.1 showed (run 119). ``reg_ack`` differs
+by 93.9 ps at SS and the other outputs by 24.2 ps or less.
 
 8.2 Model check
 ---------------
@@ -506,38 +512,40 @@ at zero delay). Outputs are loaded with the SDC's load (4 fF on the tile,
 limit; the heaviest load on a tile output inside the top is 17 fF. The
 tolerance is 2 ps, a quarter of the hold uncertainty. Setup and hold at every
 input and the early clock to output at every load are judged, and the late
-clock to output up to the load given below. ``make handoff`` on release
-1.0.1 gave the worst differences of the following table, with no port
-outside the tolerance at either level or any corner.
+clock to output up to the load given below. ``make handoff`` on this build
+gave the worst differences of the following table, with no port outside the
+tolerance at either level or any corner.
 
 ============================== ================= =================
 Arc                            ``channel_tile``  ``trigger_top``
 ============================== ================= =================
 Setup and hold at the inputs   0.00 ps           0.00 ps
-Early clock to output, every   0.64 ps           0.71 ps
+Early clock to output, every   1.01 ps           0.73 ps
 load to 23.04 fF
-Late clock to output, judged   1.71 ps at 17 fF  1.41 ps at 5 fF
-Late clock to output, beyond   2.27 ps at        5.02 ps at
+Late clock to output, judged   1.35 ps at 17 fF  0.58 ps at 5 fF
+Late clock to output, beyond   1.99 ps at        2.30 ps at
 the judged load (not judged)   23.04 fF          23.04 fF
 ============================== ================= =================
 
 The early models hold the tolerance over the whole legal load range, from
 the pin's own capacitance to 23.04 fF. The late models leave out the
-resistance of the wire from the last cell to the port, so they hold it on
-the tile up to 17 fF (1.98 ps at 20 fF) and on the top at its SDC load of
-5 fF (2.05 to 2.41 ps at 10 fF on ``scan_out[5]``, whose wire is long). At
-heavier loads a late model is optimistic for setup by the figures above.
-``make handoff-cases`` shows the check failing a fast model with the slow
-clock to output, a late-only model and an abstract with two pins swapped.
-Each abstract's pins are compared with the database, the GDS labels and the
-floorplan's pin plan, and release 1.0.1 showed no mismatch at either level.
+resistance of the wire from the last cell to the port, so they are judged on
+the tile up to 17 fF and on the top at its SDC load of 5 fF. On this build
+the tile's late models stay within the tolerance up to 23.04 fF (1.99 ps),
+and the top's up to 17 fF (1.74 ps). At SS the top's reach 2.01 ps at
+20 fF and 2.30 ps at 23.04 fF on ``trig_record[44]``. At heavier loads a late
+model is optimistic for setup by the figures above. ``make handoff-cases``
+shows the check failing a fast model with the slow clock to output, a
+late-only model and an abstract with two pins swapped. Each abstract's pins
+are compared with the database, the GDS labels and the floorplan's pin plan,
+and this build showed no mismatch at either level.
 
 8.3 Corners
 -----------
 
 The corners are given in the following table. Every corner uses the kit's
-NLDM libraries, LVT with SLVT at 1.0% of the tile's cells and 0.1% of the
-top's (``make check-final`` after run 149), and one set of extraction rules
+NLDM libraries, LVT with SLVT at 0.8% of the tile's cells and 0.3% of the
+top's (``make check-final`` after run 153), and one set of extraction rules
 serves every corner.
 
 ======= ========= ============= ===============================================
@@ -554,41 +562,33 @@ FF      0.77 V    0 C           setup and hold, tile models
 
 The following items are not signed off or were not checked:
 
-* The tile's die of 128.736 um by 86.940 um (11,192 um²) exceeds the die
-  area goal of 10,600 um², and the tile's sign-off is SIGNOFF OPEN on that
-  goal alone (run 142). The goal is listed in ``signoff/pending``.
-* The top's die of 547.614 um by 206.550 um (113,110 um²) exceeds the die
-  area goal of 107,800 um², since it grows with the tile's die. The top's
-  sign-off is SIGNOFF OPEN on that goal and on the tile's open sign-off (run
-  149). The goal is listed in ``signoff/pending``.
-* ``make handoff``, ``make top-hold-models`` and ``make sample-net-layers``
-  were not run on the build of a5dd1c8, so their figures in these notes are
-  those of release 1.0.1 (runs 115 to 120).
 * The top's sign-off reads only the tile's late models, since signoff reads
   each macro's Liberty with a plain ``read_liberty``, one file per corner.
   It therefore times the tiles' outputs at their late arrival for hold too.
-  The top's flow reads the early models, and ``make top-hold-models`` on
-  the routed top of release 1.0.1 read the same worst hold at FF with either
-  (+20.03 ps, after run 119). Flat timing, which sees the tiles' netlists,
-  reads +40.22 ps at FF on the paths from the tiles' outputs into the top
-  (after run 149).
+  The item is listed in ``signoff/pending``. The top's flow reads the early
+  models. ``make top-hold-models`` on the routed top of run 152 reads a worst
+  hold at FF of +20.00 ps with the late models, at
+  ``u_capture0.captured_valid[5]``, and +16.20 ps with the early ones, at
+  ``u_capture4.captured_type[1]``. Flat timing, which sees the tiles'
+  netlists, reads +15.82 ps at FF on that path from ``u_tile4``, the worst of
+  the paths from the tiles' outputs into the top (after run 153). The late
+  models alone are therefore optimistic for this hold by at least 3.8 ps.
 * The late arcs leave out the resistance of the wire to each output port,
   so they hold the tolerance only up to the loads of section 8.2.
 * The sample nets of lanes 0 and 9 of every tile column run mainly on M3 or
-  M5 and take up to 123.4 ps from the port to the tile pin at SS (release
-  1.0.1, run 118), where the tile's input budget leaves the top 100 ps
-  (specification, section 9.4). The tile's sample paths meet their budget
-  with +223.1 ps at SS (run 142), and flat timing meets the sample paths
-  with +165.8 ps of setup at SS and +35.3 ps of hold at FF (after run 149).
-* The top's worst slew at SS is 316.5 ps at ``place3241/Y``, 3.5 ps under
-  the limit of 320 ps, and its output path from ``u_tile7`` to
-  ``scan_out[7]`` has +27.7 ps of setup at SS (run 149).
+  M5 and take up to 130.1 ps from the port to the tile pin at SS (run 152),
+  where the tile's input budget leaves the top 100 ps (specification,
+  section 9.4). The tile's sample paths meet their budget with +207.0 ps at
+  SS (run 151), and flat timing meets the sample paths with +172.6 ps of
+  setup at SS and +27.9 ps of hold at FF (after run 153).
+* The top's worst slew at SS is 309 ps at ``u_cross_channel_logic.cell_385/B``,
+  11 ps under the limit of 320 ps (run 153).
 * The hold margin of the sample inputs at the top depends on the balance of
   the top's clock trunk between the tiles' columns, which the router's
   choice of layers changes from build to build (+1.3 ps at FF in run 82,
-  +20.0 ps in run 149). An integrator who rebuilds the top should check it.
-* The DRC deck ran on a sample of windows: 231 of 1,155 at the top (run 149)
-  and 36 of 117 in the tile (run 142). The kit has no antenna rules, so
+  +18.3 ps in run 153). An integrator who rebuilds the top should check it.
+* The DRC deck ran on a sample of windows: 227 of 1,134 at the top (run 153)
+  and 36 of 117 in the tile (run 151). The kit has no antenna rules, so
   antennas are not checked.
 * IR drop is static only, at TT, with activity from a simulation without
   cell delays, so glitch power is left out. Dynamic drop and
@@ -598,6 +598,6 @@ The following items are not signed off or were not checked:
 * Clock-domain crossings are searched in mode ``func`` only.
 * Capture in test mode is not timed, and no test patterns are made.
 * After a step of the signal levels, runts are still marked until lock is
-  lost. The tile bench's level step counts 11 (run 142), and the reference
+  lost. The tile bench's level step counts 11 (run 151), and the reference
   model gives 11 with PRBS7 and 8 codes of noise, where its test stays in as
   a strict expected failure.

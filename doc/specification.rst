@@ -29,7 +29,7 @@ The names below are fixed for the project, and the sign-off limits use them.
 ================== ================ ===============================================
 Item               Name             Value
 ================== ================ ===============================================
-Tile level         ``channel_tile`` 49,652 cells at synthesis, 8 instances
+Tile level         ``channel_tile`` 46,619 cells at synthesis, 8 instances
 Top level          ``trigger_top``  6,093 cells of its own at synthesis
 Sample clock       ``clk``          1.0 ns in mode ``func``, 10 ns in ``shift``
 Register clock     ``reg_clk``      10 ns, asynchronous to ``clk``, top only
@@ -855,7 +855,7 @@ synchronizer's first stage.
 --------
 
 The tile core is a 1.5:1 rectangle at 54% starting utilization, computed from
-each synthesis. At the synthesized size the die is 128.7 um by 86.9 um (section
+each synthesis. At the synthesized size the die is 124.8 um by 84.2 um (section
 9.2), where the plan's 3,300 um² of cells would have given about 96 um by 64 um.
 All 256 pins lie on the south (long) edge on M5, in lane-major
 order. Lanes 0 to 4 are at the west end, the register port, clock, reset and
@@ -884,11 +884,13 @@ east order. Channels between tiles are about 8 um wide, within the 10 um
 allowed. The spine is about 24 um high and holds the top's cells. The channel
 width and the spine height are derived in section 9.2.
 
-The tiles are raised by whole rows of 0.27 um until the global-routing cell
+The tiles are raised by whole rows of 0.27 um so that the global-routing cell
 of each row of tile pins (a 0.57 um square counted from the die's origin)
 reaches into the spine, because a pin whose cell lies wholly inside its tile
-has no track to reach it. The present die needs one row, so the spine lies
-from y 91.53 um to 115.29 um (run 144).
+has no track to reach it. Of the lifts up to five rows, the floorplan takes
+the one that leaves the widest margin. On the present die that is five rows
+(1.35 um), with a margin of 0.09 um, so the spine lies from y 89.91 um to
+113.67 um (run 152).
 
 The eight sample buses enter on the south edge on M7, within the span of their
 tile column and in lane-major order, and run north on M7 over the lower row.
@@ -906,13 +908,13 @@ The bumps stand on a lattice of 25 um pitch, centred on the die, with as many
 points on each axis as fit with whole 16 um pads. VDD bumps take the even
 points of both axes and VSS bumps the odd ones, so each rail has its own square
 grid of 50 um pitch, offset from the other's by 25 um in x and in y. On the die
-of 547.614 um by 206.550 um the lattice has 22 columns (x 11.307 to 536.307 um)
-and 8 rows (y 15.775 to 190.775 um), which give 44 bumps of each rail. Each
-bump feeds its rail where that rail's M9 straps lie under its pad. M9
+of 532.062 um by 202.230 um the lattice has 21 columns (x 16.031 to 516.031 um)
+and 8 rows (y 13.615 to 188.615 um), which give 44 VDD bumps and 40 VSS bumps.
+Each bump feeds its rail where that rail's M9 straps lie under its pad. M9
 (vertical) and M8 (horizontal) carry wide straps of both rails. M7 straps
 connect M8 to the tiles' M6 pins and to the spine's own M5 and M6 straps, in
 tracks that the sample buses leave free. An M7 strap pair, with an M5 pair
-under it, also stands at each end of the spine (x 4.444 um and 542.659 um),
+under it, also stands at each end of the spine (x 4.348 um and 527.203 um),
 midway between the outermost sample pin and the core's edge, to feed the
 register bridge and the trigger record's registers there.
 
@@ -934,26 +936,26 @@ out taps, ties and fillers. The top's counts are its own, without the tiles.
 ============== ========= ================ ================ =====================
 Level          Estimate  Synthesized      Placed           Planned
 ============== ========= ================ ================ =====================
-Tile           25,000    49,652 (run 137) 50,511 (run 137) 49,652 at synthesis
-Top, own       13,000    6,093 (run 144)  9,616 (run 148)  6,093 at synthesis
-Whole design   213,000   403,309          413,704          403,309 at synthesis
+Tile           25,000    46,619 (run 150) 47,698 (run 150) 46,619 at synthesis
+Top, own       13,000    6,093 (run 152)  9,208 (run 152)  6,093 at synthesis
+Whole design   213,000   379,045          390,792          379,045 at synthesis
 ============== ========= ================ ================ =====================
 
 The tile's cells fall to its units as the next table gives, from the
-hierarchical statistics of the synthesis of run 137, rounded to hundreds. The
+hierarchical statistics of the synthesis of run 150, rounded to hundreds. The
 synthesis maps for delay, and about one cell in six is an INVx1 inverter
-(8,250 in run 137).
+(7,864 in run 150).
 
 =================================== ========= ================
 Unit                                Estimate  Synthesized
 =================================== ========= ================
-Input stage                         1,500     6,000
+Input stage                         1,500     5,800
 Histograms (2 × ``BINS`` bins)      12,000    21,800
-Level tracker                       2,500     7,700
+Level tracker                       2,500     7,900
 Transition classifier               3,500     4,200
 Width and pattern qualifier         3,500     2,800
-Tile registers                      2,000     7,200
-Tile total                          25,000    49,652
+Tile registers                      2,000     4,100
+Tile total                          25,000    46,619
 =================================== ========= ================
 
 No accepted ``BINS`` comes near the estimate. The first RTL synthesized to
@@ -962,61 +964,69 @@ No accepted ``BINS`` comes near the estimate. The first RTL synthesized to
 registers' own values, with an inverter after each flop's inverting output
 (run 41), which brought the tile to 45,534 cells. The revised level tracker
 (design review, sections 3 and 4) grew from about 6,400 to 7,800 cells, and the
-tile synthesized to 46,228 (run 69). The tile registers hold the limit
-converter, which passes the applied values through a three-stage delay line and
-converts the four unit-interval limits side by side on four multiplier
-datapaths (sections 4.3 and 4.5). It takes 4,687 cells and 524.1 um², and the
-tile synthesizes to 49,652 cells and 5,521.2 um² (run 137). The histograms cost
-about 450 cells a bin with their hit counters, comparators and mode tree,
-against about 190 estimated, and the input stage about 600 cells a lane for its
-six comparisons and bin index. The flow adds about 860 cells to the tile
-(run 137), among them the clock tree's buffers and 260 hold buffers, 2 at the
-clock tree stage and 258 at global route.
+tile synthesized to 46,228 (run 69).
+
+The tile registers hold the limit converter (sections 4.3 and 4.5). The values
+of each apply are held once, and the width limits and then the run limits are
+converted on two shared datapaths, one for the minimums and one for the
+maximums. Each datapath sums its partial products in a carry-save tree with
+one final add. The converter takes 1,611 cells and 187.9 um², and the tile
+synthesizes to 46,619 cells and 5,185.4 um² (run 150). The converter of the
+build of a5dd1c8 passed the applied values through a three-stage delay line
+and converted the four limits side by side on four multiplier datapaths. It
+took 4,687 cells and 524.1 um², and the tile 49,652 cells and 5,521.2 um²
+(run 137). The run record *the limit converter within the die area goals*
+gives the change. The histograms cost about 450 cells a bin with their hit
+counters, comparators and mode tree, against about 190 estimated, and the
+input stage about 600 cells a lane for its six comparisons and bin index. The
+flow adds about 1,080 cells to the tile (run 150), among them the clock tree's
+buffers and 843 hold cells, 647 at the clock tree stage and 196 at global
+route.
 
 The top needs less than half of its estimate, because its spine logic is
-registers and small decoders. The flow adds about 3,500 cells to it (run 148),
+registers and small decoders. The flow adds about 3,100 cells to it (run 152),
 among them the 960 sample buffers, the clock trees and the hold buffers. The
-whole design is then 8 × 50,511 + 9,616 = 413,704 placed cells, against about
+whole design is then 8 × 47,698 + 9,208 = 390,792 placed cells, against about
 213,000 estimated. The outlines are computed again from each synthesis
 (section 9.2). Sign-off counts each level's cells without buffers and ties
 against the specification's cell figures, 50,000 for the tile and 26,000 for
-the top, and finds 47,544 in the tile (run 142) and 5,850 in the top (run
-149).
+the top, and finds 44,614 in the tile (run 151) and 5,850 in the top (run
+153).
 
 9.2 Outlines
 ------------
 
-**Tile.** The tile's cells with their scan flops take 5,789.6 um² at the
-floorplan (run 137). At 54% starting utilization the core needs 10,721 um², and
-a 1.5:1 rectangle of that area is 84.5 um high. The height is rounded to whole
+**Tile.** The tile's cells with their scan flops take 5,441.5 um² at the
+floorplan (run 150). At 54% starting utilization the core needs 10,077 um², and
+a 1.5:1 rectangle of that area is 82.0 um high. The height is rounded to whole
 row pairs of 0.54 um and the width to steps of 0.432 um, which lie on both the
-site and the M5 track grid, so the core is 126.576 um by 84.780 um (1.493:1,
-54.0%). With a margin of 1.08 um on each side the die is 128.736 um by
-86.940 um. Its 11,192 um² exceed the die area goal of 10,600 um², which is
-listed as pending (run 142).
+site and the M5 track grid, so the core is 122.688 um by 82.080 um (1.495:1,
+54.0%). With a margin of 1.08 um on each side the die is 124.848 um by
+84.240 um. Its 10,517 um² meet the die area goal of 10,600 um² (run 151).
 
 The long edge then holds the 256 pins with room to spare. The centre group's
 86 pins at two M5 tracks (0.096 um) and 1.5 um of strap clearance on each side
-take 11.26 um. Each of the ten lane slots gets a tenth of the rest, 11.75 um,
-of which its 17 pins at four tracks take 3.07 um, so 8.7 um of every slot is
-left for the M5 strap pairs. The pins fill 39 um of the 129 um edge.
+take 11.26 um. Each of the ten lane slots gets a tenth of the rest, 11.36 um,
+of which its 17 pins at four tracks take 3.07 um, so 8.3 um of every slot is
+left for the M5 strap pairs. The pins fill 39 um of the 125 um edge.
 
 **Top.** The column pitch is the tile's width plus an 8 um channel, snapped to
-the 0.054 um site, 136.728 um. The die is four tiles and three channels wide,
+the 0.054 um site, 132.840 um. The die is four tiles and three channels wide,
 with the core margin of 1.08 um and an edge ring of 3.24 um (six row pairs) for
-the core's rows outside the tiles on each side, so 547.614 um after rounding up
+the core's rows outside the tiles on each side, so 532.062 um after rounding up
 to the site. It is two tiles and the spine high, with the same margins and the
-tiles raised by one row of 0.27 um (section 8.2), so 206.550 um. These are the
-figures of the top's floorplan in run 144.
+tiles raised by five rows of 0.27 um (section 8.2), so 202.230 um. These are
+the figures of the top's floorplan in run 152. The die's 107,599 um² meet the
+die area goal of 107,800 um² (run 153).
 
 **Channels.** A channel holds the 2 um halo that keeps rows, taps and straps
 off each tile on either side, and between the halos rows for the top's cells
 and one M7 strap pair of the top's grid (1.18 um). 8 um leaves 4 um of rows
 between the halos and stays 2 um under the limit of 10 um. The pitch leaves
 channels of 7.992 um. ``place_macro`` puts the tiles of the second and fourth
-columns 0.024 um further east (run 148), so the channels measure 8.016, 7.968
+columns 0.024 um further east (run 152), so the channels measure 8.016, 7.968
 and 8.016 um from west to east, which ``make check-final`` reads as 7.97 to
-8.02 um after run 149.
+8.02 um after run 153.
 
 **Spine.** The spine is 44 row pairs high, 23.76 um, the whole number of row
 pairs nearest the planned 24 um. Along its middle, where the eight tiles'
@@ -1026,9 +1036,9 @@ the registered read-back. M2 and M4 alone give 1,155 tracks across 23.76 um,
 so about a quarter of them is needed there. The rest of the height serves the
 cells that stand beside the tiles' 256 pins: the 960 sample buffers two rows
 in from each edge, the S1 capture fences of 16 um by half the spine, the
-clock trunk and the cross-channel logic. The top's 1,111.1 um² of cells (run
-148) would fill 9% of the spine's 12,960 um². The global route of run 148
-used at most 17.2% of any layer (M2), with no overflow.
+clock trunk and the cross-channel logic. The top's 1,079.4 um² of cells (run
+152) would fill 9% of the spine's 12,590 um². The global route of run 152
+used at most 17.9% of any layer (M2), with no overflow.
 
 9.3 Timing margins
 ------------------
@@ -1043,7 +1053,7 @@ and the clock gate enable. The sample input path has 1000 - 400 - 30 ps, less
 derate, for the buffer in the spine, the wire to the tile pin and the capture
 flop's setup. The record output path has 500 ps less uncertainty for clock-to-
 output and the wire to the east edge. The routed tile meets setup at SS by
-17.0 ps (run 142), and the top by 27.7 ps on ``scan_out[7]`` (run 149).
+30.9 ps (run 151), and the top by 76.4 ps on ``scan_out[7]`` (run 153).
 
 Hold is repaired against 8 ps of uncertainty and the 5% derates, and the
 flow repairs it beyond zero by a margin, since its estimates differ from
@@ -1101,45 +1111,44 @@ the capture flop, and an event 1000 - 600 - 30 = 370 ps from the clock to its
 pin, both less derate.
 
 The plan routes the sample wires on M7, but the router chooses their layers.
-On the routed top of release 1.0.1 (run 118), 191 of the 960 sample nets run
-mainly on M3 or M5. They are all but one of the nets of lanes 0 and 9, the 24
-pins at each end of every column's pin group. Their delays at SS, from the
-top's port driven by a ``BUFx4_ASAP7_75t_L`` to the tile pin and without
-derate (``make sample-net-layers``), are given in the following table. The
-layers of the routed top of run 148 were not measured.
+On the routed top of run 152, 190 of the 960 sample nets run mainly on M3 or
+M5. They are all the nets of lane 0 and all but two of lane 9, the 24 pins
+at each end of every column's pin group. Their delays at SS, from the top's
+port driven by a ``BUFx4_ASAP7_75t_L`` to the tile pin and without derate
+(``make sample-net-layers``), are given in the following table.
 
 =========== ===== ========================= ============== =================
 Main layer  Nets  Port to spine buffer      Spine buffer   Port to tile pin
                   (worst / mean, ps)        (worst, ps)    (worst, ps)
 =========== ===== ========================= ============== =================
-M7          769   55.8 / 27.9               45.6           95.7
-M5          104   66.6 / 48.9               49.6           111.8
-M3          87    73.8 / 56.9               52.9           123.4
+M7          770   57.5 / 28.6               46.9           99.0
+M5          102   66.7 / 49.5               50.1           112.4
+M3          88    79.7 / 56.7               54.3           130.1
 =========== ===== ========================= ============== =================
 
 Derived from the layers used, the top's part of a sample's path to the tile pin
-is therefore up to 130 ps with the 5% late derate, against the 100 ps (40, 30
-and 30 ps) of the table above, and the slow spine buffer input slew on every
-layer takes the buffer past its 30 ps. A sample on lanes 0 and 9 can reach the
-tile pin at 530 ps, 30 ps after the tile's 500 ps budget. The tile's budget
-stays at 500 ps, because its sample paths meet it by 223.1 ps at SS (run 142),
-so that about 190 ps remain at the latest arrival. Flat timing sees the real
-wires and the tile's real paths.
+is therefore up to about 137 ps with the 5% late derate, against the 100 ps
+(40, 30 and 30 ps) of the table above, and the slow spine buffer input slew on
+every layer takes the buffer past its 30 ps. A sample on lanes 0 and 9 can
+reach the tile pin at 537 ps, 37 ps after the tile's 500 ps budget. The tile's
+budget stays at 500 ps, because its sample paths meet it by 207.0 ps at SS
+(run 151), so that about 170 ps remain at the latest arrival. Flat timing sees
+the real wires and the tile's real paths.
 
-Flat timing of the top with every tile (``make flat-timing`` after run 149)
-leaves these worst setup slacks through the tile pins at SS: 165.8 ps on the
-samples, 68.9 ps on the register requests, 271.9 ps on the reset, 238.3 ps
-on the read-back, 604.3 ps on the events and 51.3 ps on the scan pins
-(``u_tile7``, whose chain ends across the die from the scan ports). Its
-worst setup slack at SS is +18.23 ps. An earlier build (runs 79 and 82) read
+Flat timing of the top with every tile (``make flat-timing`` after run 153)
+leaves these worst setup slacks through the tile pins at SS: 172.6 ps on the
+samples, 82.6 ps on the register requests, 166.8 ps on the reset, 237.1 ps
+on the read-back, 569.3 ps on the events and 85.8 ps on the scan pins
+(``u_tile3``, whose chain ends across the die from the scan ports). Its
+worst setup slack at SS is +31.77 ps. An earlier build (runs 79 and 82) read
 -13.22 ps on the scan pins of ``u_tile7``, because in flat timing the mean
 arrival that the budgets count from includes the tiles' registers, which the
 top's own timing did not see. The top's setup repair has since met the
 budgets of the inputs that reach tile registers 70 ps early (commit
 469ee95). The skew terms are generous. The top's boundary registers arrive
-26.7 ps before the tiles' at SS and 36.9 ps before them at FF, and the mean
-arrivals of the eight tiles' boundary registers spread over 16.8 ps at SS
-(``make clock-skew`` after run 149).
+26.4 ps before the tiles' at SS and 30.7 ps before them at FF, and the mean
+arrivals of the eight tiles' boundary registers spread over 39.1 ps at SS
+(``make clock-skew`` after run 153).
 
 9.5 Power grid and IR shares
 ----------------------------
@@ -1151,29 +1160,28 @@ traffic of the workload run, from the times ``steady_from_ns`` to
 ``steady_to_ns`` that the run prints. In the tile this window runs from 120
 cycles after its clear to the freeze (289 to 1,669 ns of its 1,945 ns run), and
 in the top from the arm with every tile locked to the clear of tile 0 (1,068 to
-1,678 ns of 7,361 ns). Over the window the routed tile takes 9.021 mW at TT and
-drops 0.445% on its worse rail (runs 140 and 142), against 8.876 mW and 0.435%
-over the whole run (run 141). Over its window the die takes 76.2 mW at TT
-(run 149), which is about 109 mA at 0.70 V. The top's analysis carries each
-tile at the 9.021 mW of the tile's own sign-off run of the same build (run
-142).
+1,678 ns of 7,361 ns). Over the window the routed tile takes 8.934 mW at TT and
+drops 0.355% on its worse rail (run 151). Over its window the die takes
+75.3 mW at TT (run 153), which is about 108 mA at 0.70 V. The top's analysis
+carries each tile at the 8.934 mW of the tile's own sign-off run of the same
+build (run 151).
 
 **Straps.** The bump pitch of 50 um per rail is the requirements'. Each 16 um
 pad lands on four straps of its rail, 1.6 um wide with centres 2 um and 6 um
 each side of the pad's centre, on M9 and on M8, so each rail has a group of
 four straps every 50 um on both layers, interleaved with the other rail's at
-25 um. Each rail has 44 bumps (section 8.3), so a bump carries about 2.5 mA
-on average. M7 carries a VDD and VSS pair of 0.544 um straps in each gap
-between the sample buses' lane groups, 36 over the tiles and 3 in the
-channels, about every 11 um. These feed the tiles' M6 pins and the spine's
-M6 straps (0.288 um every 5.4 um) and M5 pairs. The spine has an M5 pair under
-each M7 pair and one more on each side of every tile's centre pin group, where
-the column's clock trunk buffer and the register tree's buffers stand at the
-capture fence's east edge; without those, the rails there were fed from 8.4 and
+25 um. VDD has 44 bumps and VSS 40 (section 8.3), so a bump carries about
+2.4 mA on VDD and 2.7 mA on VSS on average. M7 carries a VDD and VSS pair of
+0.544 um straps in each gap between the sample buses' lane groups, 36 over
+the tiles and 3 in the channels, about every 11 um. These feed the tiles' M6
+pins and the spine's M6 straps (0.288 um every 5.4 um) and M5 pairs. The
+spine has an M5 pair under each M7 pair and one more on each side of every
+tile's centre pin group, where the column's clock trunk buffer and the
+register tree's buffers stand at the capture fence's east edge; without those, the rails there were fed from 8.4 and
 8.6 um away and the top's VDD drop reached 1.727% of its 1.8% at those buffers
 (run 97, record *uninterrupted make signoff from clean clones*). In the tile,
 M6 pairs of 0.288 um repeat every 5.4 um (ten row pairs) above the 3 um pin
-band, 16 per rail (run 137), and M5 pairs of 0.12 um repeat every 2.7 um or
+band, 15 per rail (run 150), and M5 pairs of 0.12 um repeat every 2.7 um or
 closer in the gaps between pin groups. No cell of the tile is then more than
 2.7 um from an M6 strap. The rails on M1 and M2 follow the rows.
 
@@ -1182,29 +1190,31 @@ Static drop scales with current, so at the workload power the two levels
 share 3% / 1.25 = 2.4%, which is 16.8 mV of the 0.70 V at TT. The drops add at
 a tile's cells: the top's from the bumps to the tile's M6 pins, and the tile's
 from those pins to its cells. The tile takes 0.6% (4.2 mV), because its 13 mA
-enter over 16 M6 pins per rail and travel only a few microns in its grid. The
-top takes the other 1.8% (12.6 mV), because it carries the whole die's 109 mA
+enter over 15 M6 pins per rail and travel only a few microns in its grid. The
+top takes the other 1.8% (12.6 mV), because it carries the whole die's 108 mA
 from the bumps over M9, M8 and M7. At 1.25 times the power the shares are
 0.75% and 2.25%.
 
-**Margins.** The tile drops 0.38% on VDD and 0.44% on VSS (run 142), about two
-thirds of its share on VDD and three quarters on VSS. The top drops 0.76% on
-VDD and 0.87% on VSS (run 149), on VDD at the supply node of ``u_tile2`` and
-on VSS at that of ``u_tile5``. It keeps about 1.0% of its share on VDD and
+**Margins.** The tile drops 0.36% on VDD and 0.30% on VSS (run 151), about
+three fifths of its share on VDD and half of it on VSS. The top drops 0.76% on
+VDD and 0.87% on VSS (run 153), on VDD at the supply node of ``u_tile1`` and
+on VSS at that of ``u_tile4``. It keeps about 1.0% of its share on VDD and
 0.9% on VSS. At 1.25 times the power the two levels' worst drops add up to
-1.42% on VDD and 1.64% on VSS of the 3%, a bound, since the two worst points
+1.39% on VDD and 1.46% on VSS of the 3%, a bound, since the two worst points
 need not lie together. The worst point of the combined die map reaches that
-bound on both rails, in ``u_tile2`` on VDD and in ``u_tile5`` on VSS, because
+bound on both rails, in ``u_tile1`` on VDD and in ``u_tile4`` on VSS, because
 the top's worst drops lie at those tiles' supply nodes (``make ir-maps``
-after runs 142 and 149).
+after runs 151 and 153).
 
 10. RTL freeze
 ==============
 
-The RTL is frozen at commit 859460f, the last RTL change, which registered the
-histograms' near-full flag and moved the reset of the hit counts onto their
-registers. From then on an RTL change needs a reason from a report, a review
-finding or a failing test, and its commit names that reason. The review
-findings of the level tracker (design review, sections 3 and 4) were such
-reasons, and so was the setup miss of the reset's paths to the clock gate
-enables, which the units' own reset registers mended.
+The RTL is frozen at commit 859460f, which registered the histograms'
+near-full flag and moved the reset of the hit counts onto their registers.
+From then on an RTL change needs a reason from a report, a review finding or
+a failing test, and its commit names that reason. The review findings of the
+level tracker (design review, sections 3 and 4) were such reasons, and so was
+the setup miss of the reset's paths to the clock gate enables, which the
+units' own reset registers mended. The latest RTL change, the shared limit
+converter of commit 1cb4619, answers the die area goals that the converter of
+a5dd1c8 missed (section 9.1).
