@@ -14,9 +14,9 @@ side by side on four datapaths, each with two registered partial products,
 after a three-stage delay line of the applied values. It took 4,687 cells and
 524.1 um² at synthesis (547.8 um² with its limit register and clock gates),
 and the tile's die grew to 11,192 um² against the goal of 10,600 (runs 137
-to 149). Two thirds of that area was the arithmetic: synthesis maps each
-``+`` and each row of a ``*`` to a Kogge-Stone adder (``synth -extra-map
-lcu_kogge_stone.v``), and the converter had sixteen of them.
+to 149). About 445 um² of it was the arithmetic, because synthesis maps
+each ``+`` and each row of a ``*`` to a Kogge-Stone adder (``synth
+-extra-map lcu_kogge_stone.v``).
 
 Two facts of the interface make a smaller converter possible:
 
@@ -74,10 +74,11 @@ from the top's floorplan database before its sign-off.
 124.848 by 84.240 um at 54.0%, 10,517 um². Global route read -32.3 ps of
 setup before its repairs and +10.3 ps after them, detailed routing routed
 clean, and the ECO stage changed nothing (+30.9 ps). Hold repair took 843
-cells, 647 at the clock tree stage and 196 at global route, about as many
-as the build of 6a55552 (791) and more than that of a5dd1c8 (260), whose
-clock tree stage took 2 (``make hold-classes``: 245 of them delay input
-ports, 305 scan links and 293 functional paths). The sign-off passed:
+cells, 647 at the clock tree stage and 196 at global route. Of them 245
+delay input ports, 305 scan links and 293 functional paths (``make
+hold-classes``). That is about as many as in the build of 6a55552 (791) and
+more than in that of a5dd1c8 (260, of which 2 at the clock tree stage). The
+sign-off passed:
 
 .. code-block:: text
 
@@ -92,8 +93,8 @@ converted maximum by 512 samples; the bench converted only small limits.
 **Top (runs 152 and 153).** The top's floorplan, on run 150's views, gave a
 die of 532.062 by 202.230 um, 107,599 um² against the goal of 107,800. Its
 bump lattice holds 84 bumps, and the feed points were written again from the
-floorplan database (c430aef), which the check of make against the routed
-top's straps then passed. Global route read -13.2 ps before its repairs and
+floorplan database (c430aef), and make's check of them against the routed
+top's straps passed. Global route read -13.2 ps before its repairs and
 +34.5 ps after them with no overflow, and the ECO stage added 252 hold
 buffers and rerouted 611 nets with no violation (+80.6 ps of setup and
 +16.2 ps of hold in the flow). The sign-off passed:
