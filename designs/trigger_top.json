@@ -68,7 +68,8 @@
       "+test=regrst",
       "+test=readback",
       "+test=shadow",
-      "+test=track_step"
+      "+test=track_step",
+      "+test=track_sort"
     ]
   },
   "spec": "doc/specification.rst",

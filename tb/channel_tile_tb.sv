@@ -2648,6 +2648,7 @@ module channel_tile_tb;
     int id;
     int data;
     int gap;
+    int hysteresis;
     int top, base, low, mid, high;
 
     // Lock from reset. The set of the first locked cycle enables events with
@@ -2786,6 +2787,52 @@ module channel_tile_tb;
       fail($sformatf("margin restored by the apply of cycle %0d: locked in cycle %0d, expected %0d",
                      apply_cycle, locked, apply_cycle + 34));
     wait_drained();
+
+    // Hysteresis at the margin. Levels 960 and 3008 at shift 7 give low 1168
+    // and high 2800 at the reset fractions, so low - B and T - high are both
+    // 208. Against half a bin of 64, each margin holds up to a hysteresis of
+    // 143 and fails at 144.
+    void'(push_halves(1000, 3000, 60));
+    reg_write(ADDR_HYSTERESIS, 143 | (8 << 8) | (143 << 16));
+    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
+    reg_wait(id, data);
+    apply_cycle = request_cycle[id];
+    tick(40);
+    if (state_sequence(apply_cycle, cycle - 2) != "1" ||
+        first_status(apply_cycle, cycle - 2, STATUS_EVENTS_ENABLED, 0) >= 0)
+      fail($sformatf("hysteresis 143 at both margins, applied in cycle %0d: states %s, events off in cycle %0d",
+                     apply_cycle, state_sequence(apply_cycle, cycle - 2),
+                     first_status(apply_cycle, cycle - 2, STATUS_EVENTS_ENABLED, 0)));
+    wait_drained();
+    for (int side = 0; side < 2; side++) begin
+      hysteresis = (side == 0) ? 144 | (8 << 8) | (8 << 16) : 8 | (8 << 8) | (144 << 16);
+      void'(push_halves(1000, 3000, 100));
+      reg_write(ADDR_HYSTERESIS, hysteresis);
+      reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
+      reg_wait(id, data);
+      apply_cycle = request_cycle[id];
+      wait_status(apply_cycle, STATUS_STATE, STATE_HOLDING << 4, 40, hold);
+      if (first_status(apply_cycle, cycle, STATUS_EVENTS_ENABLED, 0) != apply_cycle + 2 ||
+          hold != apply_cycle + 3)
+        fail($sformatf("hysteresis %h applied in cycle %0d: events off in cycle %0d, holding in cycle %0d, expected %0d and %0d",
+                       hysteresis, apply_cycle,
+                       first_status(apply_cycle, cycle, STATUS_EVENTS_ENABLED, 0), hold,
+                       apply_cycle + 2, apply_cycle + 3));
+      expect_event(LANES * (apply_cycle + 5), TYPE_FALL);
+      expect_event(LANES * (apply_cycle + 5) + 5, TYPE_RISE);
+      expect_quiet(LANES * (apply_cycle + APPLY_DELAY), LANES * 40);
+      wait_drained();
+      void'(push_halves(1000, 3000, 100));
+      reg_write(ADDR_HYSTERESIS, 'h080808);
+      reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
+      reg_wait(id, data);
+      apply_cycle = request_cycle[id];
+      wait_status(apply_cycle, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
+      if (locked != apply_cycle + 2 + 32)
+        fail($sformatf("hysteresis restored by the apply of cycle %0d: locked in cycle %0d, expected %0d",
+                       apply_cycle, locked, apply_cycle + 34));
+      wait_drained();
+    end
 
     // A top that moves up one bin while its old bin still gets a hit in every
     // window keeps the lock. The new mode's centre lies exactly one bin from
@@ -3023,12 +3070,156 @@ module channel_tile_tb;
   // Run: track_start
   // ==========================================================================
 
+  // Traced cycle from a cycle on that shows neither level where the traced
+  // cycle before it showed both, or -1
+  function automatic int next_clear(int from, int to);
+    int previous;
+    previous = -1;
+    for (int when = from - 1; when >= from - 20 && previous < 0; when--)
+      if (status_seen.exists(when))
+        previous = when;
+    for (int when = from; when <= to; when++) begin
+      if (!status_seen.exists(when))
+        continue;
+      if (previous >= 0 && (status_seen[previous] & 3) == 3 && (status_seen[when] & 3) == 0)
+        return when;
+      previous = when;
+    end
+    return -1;
+  endfunction
+
+  function automatic int clears_between(int from, int to);
+    int count;
+    int found;
+    count = 0;
+    found = next_clear(from, to);
+    while (found >= 0) begin
+      count++;
+      found = next_clear(found + 1, to);
+    end
+    return count;
+  endfunction
+
+  // Keeps at least 16 cycles of halves queued, so that register accesses
+  // never leave the line idle
+  task automatic feed_halves(int base, int top, int last_cycle);
+    while (cycle < last_cycle) begin
+      if (stimulus.size() < LANES * 16)
+        void'(push_halves(base, top, 8));
+      tick();
+    end
+  endtask
+
+  task automatic feed_until_clear(int base, int top, int from, int limit, output int found);
+    found = -1;
+    while (found < 0 && cycle < from + limit) begin
+      if (stimulus.size() < LANES * 16)
+        void'(push_halves(base, top, 8));
+      tick();
+      found = next_clear(from, cycle - 2);
+    end
+    if (found < 0)
+      fail($sformatf("line %0d to %0d: no clear in cycles %0d to %0d", base, top, from,
+                     from + limit));
+  endtask
+
+  // The line switches between levels 448 and 2496 (mid 1472) and levels 960
+  // and 3008 (mid 1984). After a switch the filtered levels walk, so a
+  // sorting falls at a mid between the two, and the levels formed after it
+  // call for another. Every clear but the one requested is a sorting.
+  task automatic sortings_in_a_row();
+    int first;
+    int sorting [7];
+    int decay_cycle;
+    int clear_cycle;
+    int id;
+    int restore_id;
+    int data;
+    int sorted_mid;
+    int top, base, low, mid, high;
+
+    // No lock within a window of 4095 cycles
+    start_automatic(500, -1, -1);
+    first = push_halves(500, 2500, 20) / LANES;
+    reg_write(ADDR_LOCK_WINDOW, 'hFFF);
+    feed_until_clear(500, 2500, first, 100, sorting[0]);
+
+    // DECAY 0 stops the timer at a count above 7, and no tick comes
+    reg_write(ADDR_DECAY, 0);
+    feed_halves(500, 2500, sorting[0] + 60);
+
+    // Second sorting, then the third waits
+    feed_until_clear(1000, 3000, cycle, 300, sorting[1]);
+    reg_read(ADDR_THRESHOLD_MID, sorted_mid);
+    feed_halves(1000, 3000, sorting[1] + 40);
+    read_tracker(top, base, low, mid, high);
+    if (base != 960 || top != 3008 || mid != 1984 || absolute(mid - sorted_mid) <= 128)
+      fail($sformatf("bench: levels %0d and %0d, mid %0d after the sorting to mid %0d", base, top,
+                     mid, sorted_mid));
+    feed_halves(1000, 3000, cycle + 60);
+    if (clears_between(sorting[1] + 1, cycle - 2) != 0)
+      fail($sformatf("sortings in cycles %0d and %0d: a third in cycle %0d", sorting[0], sorting[1],
+                     next_clear(sorting[1] + 1, cycle - 2)));
+
+    // DECAY 7 under the count raises a tick in cycle m + 2, which ends the
+    // run at edge m + 5, so the waiting sorting starts its clear at edge m + 6
+    reg_issue(1, ADDR_DECAY, 7, id);
+    reg_issue(1, ADDR_DECAY, 0, restore_id);
+    reg_wait(restore_id, data);
+    decay_cycle = request_cycle[id];
+    feed_until_clear(1000, 3000, decay_cycle, 40, sorting[2]);
+    if (sorting[2] != decay_cycle + 7 || !status_seen.exists(decay_cycle + 6) ||
+        (status_seen[decay_cycle + 6] & 3) != 3)
+      fail($sformatf("tick raised in cycle %0d: levels cleared from cycle %0d, expected %0d",
+                     decay_cycle + 2, sorting[2], decay_cycle + 7));
+    feed_halves(1000, 3000, sorting[2] + 40);
+
+    // One more sorting after the tick, then the next waits
+    feed_until_clear(500, 2500, cycle, 300, sorting[3]);
+    reg_read(ADDR_THRESHOLD_MID, sorted_mid);
+    feed_halves(500, 2500, sorting[3] + 40);
+    read_tracker(top, base, low, mid, high);
+    if (base != 448 || top != 2496 || mid != 1472 || absolute(mid - sorted_mid) <= 128)
+      fail($sformatf("bench: levels %0d and %0d, mid %0d after the sorting to mid %0d", base, top,
+                     mid, sorted_mid));
+    feed_halves(500, 2500, cycle + 60);
+    if (clears_between(sorting[3] + 1, cycle - 2) != 0)
+      fail($sformatf("sortings in cycles %0d and %0d after a tick: a third in cycle %0d",
+                     sorting[2], sorting[3], next_clear(sorting[3] + 1, cycle - 2)));
+
+    // A clear ends the run too. It loads the mid in use, so the line sorts
+    // again only once it switches, and then twice.
+    reg_issue(1, ADDR_COMMAND, COMMAND_CLEAR, id);
+    reg_wait(id, data);
+    clear_cycle = request_cycle[id];
+    feed_until_clear(500, 2500, clear_cycle, 20, sorting[4]);
+    if (sorting[4] != clear_cycle + 2)
+      fail($sformatf("clear in cycle %0d: levels cleared from cycle %0d", clear_cycle, sorting[4]));
+    feed_halves(500, 2500, sorting[4] + 40);
+    feed_until_clear(1000, 3000, cycle, 300, sorting[5]);
+    feed_until_clear(1000, 3000, sorting[5] + 1, 100, sorting[6]);
+    feed_halves(1000, 3000, sorting[6] + 60);
+    wait_drained();
+    if (clears_between(first, cycle - 2) != 7)
+      fail($sformatf("line of two switching levels: %0d clears, expected 7",
+                     clears_between(first, cycle - 2)));
+    if (state_sequence(first, cycle - 2) != "0")
+      fail($sformatf("line of two switching levels: states %s", state_sequence(first, cycle - 2)));
+    if (events_between(first, cycle - LATENCY) != 0)
+      fail("line of two switching levels: events");
+    $display("levels cleared from cycles %0d and %0d, %0d and %0d after the tick, %0d after the clear of cycle %0d, then %0d and %0d",
+             sorting[0], sorting[1], sorting[2], sorting[3], sorting[4], clear_cycle, sorting[5],
+             sorting[6]);
+  endtask
+
   task automatic run_track_start();
     int settled;
     int start_cycle;
     int locked;
     int index;
     int top, base, low, mid, high;
+
+    sortings_in_a_row();
 
     // Levels 1548 and 2548 from reset, read at 1600 and 2496
     start_automatic(1548, 1600, 2496);

@@ -1272,6 +1272,67 @@ module trigger_top_tb;
   endtask
 
   // ==========================================================================
+  // Run: track_sort
+  // ==========================================================================
+
+  // Channel 0 rests at its base of 1088 (bin 8), and a burst of ten cycles at
+  // a top level forms the top. With the base, top 2112 gives mid 1600 and top
+  // 2880 gives mid 1984, each more than a bin from the other. The burst ends
+  // before the clear of its sorting, so only the base forms again and
+  // THRESHOLD_MID shows the starting mid that the sorting loaded. A sorting
+  // that must wait leaves both levels valid from the burst's counts, because
+  // DECAY 0 gives no tick and no halving.
+  localparam int SORT_BASE  = 1088;
+  localparam int SORT_BURST = 10;
+
+  task automatic sort_burst(int top, logic [31:0] status, int mid, string when);
+    int     codes [$];
+    longint start;
+
+    repeat (LANES * SORT_BURST)
+      codes.push_back(top);
+    start = cycle + 5;
+    put_codes(0, start, 0, codes);
+    wait_until_cycle(start + 60);
+
+    check_read(tile_address(0, TILE_STATUS), status, {"tile 0 STATUS ", when});
+    check_read(tile_address(0, TILE_THRESHOLD_MID), mid, {"tile 0 THRESHOLD_MID ", when});
+    check_read(tile_address(0, TILE_STATUS), status, {"tile 0 STATUS later ", when});
+  endtask
+
+  task automatic test_track_sort();
+    watchdog_cycles = 6000;
+    start_run();
+
+    // No tick, and a lock window longer than the run
+    tile_write(0, TILE_DECAY, 0);
+    tile_write(0, TILE_LOCK_WINDOW, 4095);
+    rest_code[0] = SORT_BASE;
+    tile_write(0, TILE_COMMAND, COMMAND_CLEAR);
+    wait_cycles(60);
+    check_read(tile_address(0, TILE_STATUS), 32'h02, "tile 0 STATUS after the clear");
+    check_read(tile_address(0, TILE_THRESHOLD_MID), 2048, "tile 0 THRESHOLD_MID after the clear");
+
+    // Two sortings, then the third waits
+    sort_burst(2112, 32'h02, 1600, "after the first sorting");
+    sort_burst(2880, 32'h02, 1984, "after the second sorting");
+    sort_burst(2112, 32'h03, 1600, "while the third sorting waits");
+
+    // The clear loads mid 1600 and allows two sortings again
+    tile_write(0, TILE_COMMAND, COMMAND_CLEAR);
+    wait_cycles(60);
+    check_read(tile_address(0, TILE_STATUS), 32'h02, "tile 0 STATUS after the second clear");
+    check_read(tile_address(0, TILE_THRESHOLD_MID), 1600,
+               "tile 0 THRESHOLD_MID after the second clear");
+    sort_burst(2880, 32'h02, 1984, "after the first sorting past the clear");
+    sort_burst(2112, 32'h02, 1600, "after the second sorting past the clear");
+    sort_burst(2880, 32'h03, 1984, "while the third sorting past the clear waits");
+    check_read(tile_address(0, TILE_TOP_LEVEL), 2880, "tile 0 TOP_LEVEL while a sorting waits");
+    check_read(tile_address(0, TILE_BASE_LEVEL), SORT_BASE,
+               "tile 0 BASE_LEVEL while a sorting waits");
+  endtask
+
+  // ==========================================================================
   // Run: readback
   // ==========================================================================
 
@@ -2438,6 +2499,7 @@ module trigger_top_tb;
       "rst":       test_rst();
       "regrst":    test_regrst();
       "track_step": test_track_step();
+      "track_sort": test_track_sort();
       "registers": test_registers();
       default:     fail($sformatf("unknown run %s", test_name));
     endcase
