@@ -99,7 +99,7 @@ top-level bench. Model tests are the pytest cases of the reference model.
      - A 5-bit index cannot address 40 bins.
      - minor
      - Index of $clog2(``BINS``) bits with the windowed mapping.
-     - trial synthesis at ``BINS`` 24, 32 and 40; histogram bench run at each ``BINS`` (``make bins``), all passing
+     - trial synthesis at ``BINS`` 24, 32 and 40; every tile bench run at each ``BINS`` (``make bins``, part of ``make test``), all passing
    * - DR10
      - At 3.2 samples per UI a limit rounded to 10 samples rejects about 40% of
        true 3-UI runs.
@@ -198,7 +198,8 @@ drive the case through the tile's RTL and are part of ``make test``.
        ``test_r3_1_swing_below_smallest_holds_events_off``,
        ``test_r3_1_smallest_swing_by_shift``,
        ``test_r3_1_small_prbs_locks_in_narrow_window``
-     - ``tile:track_lock``
+     - ``tile:track_lock``, with the hysteresis of each margin at its
+       boundary and one below it
    * - R3-2
      - Levels 1000 and 3008, then the base steps to 2050 with noise of 20
        codes: about 142 stray hits per interval keep the below histogram from
@@ -289,7 +290,8 @@ bench runs are those of section 3.
      - ``test_t2_idle_base_at_start_mid_sorts_again_before_lock``,
        ``test_t2_lines_of_four_levels_sort_at_most_twice_in_a_row`` (a test
        of the new limit)
-     - ``tile:track_lock``
+     - ``tile:track_lock``; the limit of two in a row and its end by a tick
+       or a clear, ``tile:track_start`` and ``top:track_sort``
    * - T3
      - After an idle line the tracker locks late or wrongly. A noisy idle base
        (960, noise of 50 codes rms) occupies bins 6 to 8, which span 256

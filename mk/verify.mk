@@ -10,7 +10,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 # Test command
 # ----------------------------------------------------------------------------
 
-test: model bench four-state
+test: model bench four-state bins
 
 model:
 	python3 -m pytest -q -p no:cacheprovider model/tests

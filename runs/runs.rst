@@ -39,7 +39,8 @@ runs 121 to 136 in the record *the tile's hold repair recovered*; runs 121
 to 128 ran the stage scripts on 4 or 8 threads in scratch folders, and
 runs 129 to 136 ran through ``make`` on 10 threads. Runs 150 to 156, on 8
 threads, are described in the record *the limit converter within the die
-area goals*.
+area goals*. Runs 157 and 158 (``make bench``) judged the benches of
+cf364d6 alone, with no layout.
 Run 40 wrote the tile's figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -471,6 +472,16 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   record 29 of 29
 156  trigger_top  release run: SIGNOFF PASS,     +76.4    0.0      +18.3   --       0   1,079.4 --
                   record 22 of 22
+157  channel_tile ``signoff run --only``         --       --       --      --       --  --      --
+                  lock, design, bench, mutants
+                  and coverage with the bench of
+                  cf364d6: mutants 30 of 30, 20
+                  of 20; lines 100%, branches
+                  99.25%
+158  trigger_top  the same with the bench of     --       --       --      --       --  --      --
+                  cf364d6 (eleven runs):
+                  mutants 29 of 30, 19 of 20;
+                  lines and branches 100%
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the

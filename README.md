@@ -35,6 +35,13 @@ it ran: the removal of the die area goals from `signoff/pending` (4839cb5)
 and the top's bump feed points for its new die (c430aef), written from the
 top's floorplan database before its sign-off.
 
+The benches gained cases for the margins' hysteresis and the limit of two
+sortings in a row after this build (cf364d6). They change no stage's input,
+so the layouts and their sign-off stand. `signoff run --only
+lock,design,bench,mutants,coverage` passed with them at both levels (runs
+157 and 158), and `make bins` passed every tile bench run at `BINS` 24, 32
+and 40. The whole sign-off was not run again with them.
+
 ### Changes since release 1.0.1
 
 | Commit | Change |
@@ -49,6 +56,7 @@ top's floorplan database before its sign-off.
 | 48149bb, b7f2091 | the top's bump lattice centred on the die |
 | a5dd1c8 | an M5 and M7 strap pair at each end of the top's spine |
 | a9ad7a7 | the tile's bench tests converted limits of 1,005 to 4,087 samples at each bound and one and 512 samples either side |
+| cf364d6 | the tile's bench tests each margin's hysteresis at its boundary and the limit of two sortings in a row, ended by a tick or a clear (`tile:track_lock`, `tile:track_start`); the top's bench tests the same limit at its ports (`top:track_sort`); `make test` runs every tile bench run at `BINS` 24, 32 and 40 |
 
 **Two RTL faults.** With `rst_n` sampled low at one edge alone, the
 record registers (S4) were cleared a cycle ahead of S3 and sent a record
@@ -114,7 +122,7 @@ the build of 1cb4619 (runs 150 to 156).
 | IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | at the workload's steady traffic: tile VDD 0.355% and VSS 0.301% against 0.6% (run 151), top VDD 0.756% and VSS 0.868% against 1.8% (run 153); at 1.25 times, the sum of the two levels VDD 1.389% (tile 0.444% + top 0.946%) and VSS 1.461% (0.376% + 1.085%), whole-die map worst VDD 1.389% in `u_tile1` and VSS 1.461% in `u_tile4` (`make ir-maps` after runs 151 and 153) | met |
 | Cells | tile 25,000, top 13,000 (estimates) | tile 46,619 synthesized, 47,698 routed (run 150); top 6,101 synthesized, 9,208 routed (run 152) | planned sizes corrected (specification, section 9.1) |
 | Full scan and clock gating | every flop on a chain | tile 3,513 flops in chains of 878 and 879; top's chains 8 and 9 of 869 and 87, and 8 chains of 3,513 through the tiles; `make scan-shift` shifted every chain of both final netlists without a miscompare (14,052 shifts at the top) and found the tile's planted fault at chain 2, position 419 | met |
-| Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20 (run 154); top 29 of 30 and 19 of 20 (run 153) | met |
+| Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20 (runs 154 and 157); top 29 of 30 and 19 of 20 (runs 153 and 158) | met |
 | Coverage | 90% lines and branches | tile 100% and 99.25%, top 100% and 100% | met |
 
 ## Closed and open
@@ -128,6 +136,13 @@ Closed in the build of 1cb4619:
 - The tile's bench tests converted limits of 1,005 to 4,087 samples, one
   and 512 samples either side of each bound. The mutant that run 151 left
   alive in the converter's maximum is caught (run 154).
+- The benches test the hysteresis of the low and high margins one below
+  and at their boundary (`tile:track_lock`, at `BINS` 24, 32 and 40) and
+  the limit of two sortings in a row with its end by a tick or a clear
+  (`tile:track_start`, `top:track_sort`). A one-line fault in each, the
+  sortings count incremented by 0 and the high hysteresis added to the
+  high margin, fails these runs, and the RTL passes them (runs 157 and
+  158).
 - A record from before a `clk` reset sampled low at one edge no longer
   leaves after it, and `TRIGGER_COUNT` reads 0 after such a reset
   (`top:rst`). S1 is reset one cycle longer, like the register bus.
@@ -177,6 +192,20 @@ weakness):
   in as a strict expected failure.
 - On an idle line one histogram goes quiet and events are held off, so rare
   pulses on an idle line are caught in manual mode only.
+- The sorting cases end a run of sortings by a tick and by `COMMAND.clear`
+  only. A sorting in holding, and a run ended by lock, a re-centring or a
+  loss of lock, have no bench case. The top's case reads channel 0's
+  `STATUS` and `THRESHOLD_MID` 60 to 300 cycles after each burst, so it
+  checks end states, not the edge of each sorting, which the tile's case
+  times.
+- The hysteresis boundary cases run at shift 7 only, so the margin's half
+  bin taken as 0 at shift 0 has no bench case.
+- The reference model acts on a decay tick at the edge that ends the cycle
+  in which the count reaches `DECAY`, where the specification and the RTL
+  act at edge c + 3. In a scratch run of the model on the tile's sorting
+  case, the sorting after `DECAY` written under the count came at edge
+  m + 3 against m + 6 in the bench. The bench follows the specification,
+  and the model is unchanged.
 - The S1 reset change has no case at the ports, since S3 drops those events
   with `CONTROL.arm` cleared either way.
 - The tile's global route stage reads -32.3 ps of setup after its hold
@@ -209,8 +238,9 @@ The test command is
     make test
 
 which runs the reference model's tests, `signoff run --only
-lock,design,bench,mutants,coverage` at both levels and the four-state reset
-simulation of both levels. `.ci/run` runs it side by side with the tile
+lock,design,bench,mutants,coverage` at both levels, the four-state reset
+simulation of both levels and every run of the tile's bench with `BINS` set
+to 24, 32 and 40 (`make bins`). `.ci/run` runs it side by side with the tile
 flow through global placement, the floorplan check of both placed levels
 (the top on the placed tile's views) and `signoff run --early` at both
 levels, and `make synth-repeat`.
@@ -228,6 +258,7 @@ levels, and `make synth-repeat`.
 | `make synth-repeat` | each level synthesised a second time into `build/<level>/repeat/` and compared byte for byte with its netlist |
 | `make check-floorplan`, `make check-final` | floorplan, pin, channel, scan, SLVT and input port buffer targets of the placed or final databases; the first also shows the port buffer check failing on the globally placed tile |
 | `make scan-shift` | the scan shift simulation through every chain of both final netlists, and the tile's planted scan fault, which must be reported at its chain, position and instance |
+| `make bins` | every run of the tile's bench, built with `BINS` set to 24, 32 and 40 |
 | `make four-state-final` | the four-state reset simulation on both final netlists |
 | `make flat-timing`, `make clock-skew` | flat timing of the top with every tile, and clock arrival at the port registers, from the whole sign-off runs |
 | `make top-hold-models` | the routed top's worst hold at SS and FF with the tile's late models alone and with its early models |
