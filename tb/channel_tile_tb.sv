@@ -2634,6 +2634,44 @@ module channel_tile_tb;
     return -1;
   endfunction
 
+  // An apply that breaks the margin on the locked line fails the condition
+  // in cycle m + 2, so its set disables events and holding follows at m + 3
+  task automatic apply_breaking_margin(string what, output int apply_cycle);
+    int id;
+    int data;
+    int hold;
+
+    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
+    reg_wait(id, data);
+    apply_cycle = request_cycle[id];
+    wait_status(apply_cycle, STATUS_STATE, STATE_HOLDING << 4, 40, hold);
+    if (first_status(apply_cycle, cycle, STATUS_EVENTS_ENABLED, 0) != apply_cycle + 2 ||
+        hold != apply_cycle + 3)
+      fail($sformatf("%s applied in cycle %0d: events off in cycle %0d, holding in cycle %0d, expected %0d and %0d",
+                     what, apply_cycle, first_status(apply_cycle, cycle, STATUS_EVENTS_ENABLED, 0),
+                     hold, apply_cycle + 2, apply_cycle + 3));
+  endtask
+
+  // An apply that restores the margin on the locked line holds from cycle
+  // m + 2 with both levels formed again, so lock follows a window later
+  task automatic relock_after_apply(int addr, int value, string what);
+    int id;
+    int data;
+    int apply_cycle;
+    int locked;
+
+    void'(push_halves(1000, 3000, 100));
+    reg_write(addr, value);
+    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
+    reg_wait(id, data);
+    apply_cycle = request_cycle[id];
+    wait_status(apply_cycle, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
+    if (locked != apply_cycle + 2 + 32)
+      fail($sformatf("%s restored by the apply of cycle %0d: locked in cycle %0d, expected %0d",
+                     what, apply_cycle, locked, apply_cycle + 34));
+    wait_drained();
+  endtask
+
   task automatic run_track_lock();
     int first;
     int flip;
@@ -2761,32 +2799,15 @@ module channel_tile_tb;
     end
     reg_write(ADDR_FRACTION, 0 | (128 << 8) | (230 << 16));
     tick(20);
-    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
-    reg_wait(id, data);
-    apply_cycle = request_cycle[id];
-    wait_status(apply_cycle, STATUS_STATE, STATE_HOLDING << 4, 40, hold);
-    if (first_status(apply_cycle, cycle, STATUS_EVENTS_ENABLED, 0) != apply_cycle + 2 ||
-        hold != apply_cycle + 3)
-      fail($sformatf("apply in cycle %0d breaking the margin: events off in cycle %0d, holding in cycle %0d",
-                     apply_cycle, first_status(apply_cycle, cycle, STATUS_EVENTS_ENABLED, 0), hold));
+    apply_breaking_margin("fraction 0xE68000", apply_cycle);
     expect_event(LANES * (apply_cycle + 5) + 3, TYPE_FALL);
     expect_event(LANES * (apply_cycle + 5) + 7, TYPE_RISE);
     expect_quiet(LANES * (apply_cycle + APPLY_DELAY), LANES * 40);
     wait_drained();
     if (runts_between(apply_cycle, cycle - LATENCY) != 0)
       fail("runts after an apply that breaks the margin");
-    // The margin restored by an apply in cycle m holds from cycle m + 2 with
-    // both levels formed again, so lock follows a window later
-    void'(push_halves(1000, 3000, 100));
-    reg_write(ADDR_FRACTION, 'hE6801A);
-    reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
-    reg_wait(id, data);
-    apply_cycle = request_cycle[id];
-    wait_status(apply_cycle, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
-    if (locked != apply_cycle + 2 + 32)
-      fail($sformatf("margin restored by the apply of cycle %0d: locked in cycle %0d, expected %0d",
-                     apply_cycle, locked, apply_cycle + 34));
-    wait_drained();
+    // Margin restored
+    relock_after_apply(ADDR_FRACTION, 'hE6801A, "margin");
 
     // Hysteresis at the margin. Levels 960 and 3008 at shift 7 give low 1168
     // and high 2800 at the reset fractions, so low - B and T - high are both
@@ -2808,30 +2829,12 @@ module channel_tile_tb;
       hysteresis = (side == 0) ? 144 | (8 << 8) | (8 << 16) : 8 | (8 << 8) | (144 << 16);
       void'(push_halves(1000, 3000, 100));
       reg_write(ADDR_HYSTERESIS, hysteresis);
-      reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
-      reg_wait(id, data);
-      apply_cycle = request_cycle[id];
-      wait_status(apply_cycle, STATUS_STATE, STATE_HOLDING << 4, 40, hold);
-      if (first_status(apply_cycle, cycle, STATUS_EVENTS_ENABLED, 0) != apply_cycle + 2 ||
-          hold != apply_cycle + 3)
-        fail($sformatf("hysteresis %h applied in cycle %0d: events off in cycle %0d, holding in cycle %0d, expected %0d and %0d",
-                       hysteresis, apply_cycle,
-                       first_status(apply_cycle, cycle, STATUS_EVENTS_ENABLED, 0), hold,
-                       apply_cycle + 2, apply_cycle + 3));
+      apply_breaking_margin($sformatf("hysteresis %h", hysteresis), apply_cycle);
       expect_event(LANES * (apply_cycle + 5), TYPE_FALL);
       expect_event(LANES * (apply_cycle + 5) + 5, TYPE_RISE);
       expect_quiet(LANES * (apply_cycle + APPLY_DELAY), LANES * 40);
       wait_drained();
-      void'(push_halves(1000, 3000, 100));
-      reg_write(ADDR_HYSTERESIS, 'h080808);
-      reg_issue(1, ADDR_COMMAND, COMMAND_APPLY, id);
-      reg_wait(id, data);
-      apply_cycle = request_cycle[id];
-      wait_status(apply_cycle, STATUS_STATE, STATE_LOCKED << 4, 100, locked);
-      if (locked != apply_cycle + 2 + 32)
-        fail($sformatf("hysteresis restored by the apply of cycle %0d: locked in cycle %0d, expected %0d",
-                       apply_cycle, locked, apply_cycle + 34));
-      wait_drained();
+      relock_after_apply(ADDR_HYSTERESIS, 'h080808, "hysteresis");
     end
 
     // A top that moves up one bin while its old bin still gets a hit in every
@@ -3123,6 +3126,27 @@ module channel_tile_tb;
                      from + limit));
   endtask
 
+  // A sorting on the line, after which the levels formed call for another
+  // that must wait
+  task automatic sorting_then_wait(int line_base, int line_top, int base_level, int top_level,
+                                   int mid_level, int previous, string after, output int found);
+    int sorted_mid;
+    int top, base, low, mid, high;
+
+    feed_until_clear(line_base, line_top, cycle, 300, found);
+    reg_read(ADDR_THRESHOLD_MID, sorted_mid);
+    feed_halves(line_base, line_top, found + 40);
+    read_tracker(top, base, low, mid, high);
+    if (base != base_level || top != top_level || mid != mid_level ||
+        absolute(mid - sorted_mid) <= 128)
+      fail($sformatf("bench: levels %0d and %0d, mid %0d after the sorting to mid %0d", base, top,
+                     mid, sorted_mid));
+    feed_halves(line_base, line_top, cycle + 60);
+    if (clears_between(found + 1, cycle - 2) != 0)
+      fail($sformatf("sortings in cycles %0d and %0d%s: a third in cycle %0d", previous, found,
+                     after, next_clear(found + 1, cycle - 2)));
+  endtask
+
   // The line switches between levels 448 and 2496 (mid 1472) and levels 960
   // and 3008 (mid 1984). After a switch the filtered levels walk, so a
   // sorting falls at a mid between the two, and the levels formed after it
@@ -3135,8 +3159,6 @@ module channel_tile_tb;
     int id;
     int restore_id;
     int data;
-    int sorted_mid;
-    int top, base, low, mid, high;
 
     // No lock within a window of 4095 cycles
     start_automatic(500, -1, -1);
@@ -3149,17 +3171,7 @@ module channel_tile_tb;
     feed_halves(500, 2500, sorting[0] + 60);
 
     // Second sorting, then the third waits
-    feed_until_clear(1000, 3000, cycle, 300, sorting[1]);
-    reg_read(ADDR_THRESHOLD_MID, sorted_mid);
-    feed_halves(1000, 3000, sorting[1] + 40);
-    read_tracker(top, base, low, mid, high);
-    if (base != 960 || top != 3008 || mid != 1984 || absolute(mid - sorted_mid) <= 128)
-      fail($sformatf("bench: levels %0d and %0d, mid %0d after the sorting to mid %0d", base, top,
-                     mid, sorted_mid));
-    feed_halves(1000, 3000, cycle + 60);
-    if (clears_between(sorting[1] + 1, cycle - 2) != 0)
-      fail($sformatf("sortings in cycles %0d and %0d: a third in cycle %0d", sorting[0], sorting[1],
-                     next_clear(sorting[1] + 1, cycle - 2)));
+    sorting_then_wait(1000, 3000, 960, 3008, 1984, sorting[0], "", sorting[1]);
 
     // DECAY 7 under the count raises a tick in cycle m + 2, which ends the
     // run at edge m + 5, so the waiting sorting starts its clear at edge m + 6
@@ -3175,17 +3187,7 @@ module channel_tile_tb;
     feed_halves(1000, 3000, sorting[2] + 40);
 
     // One more sorting after the tick, then the next waits
-    feed_until_clear(500, 2500, cycle, 300, sorting[3]);
-    reg_read(ADDR_THRESHOLD_MID, sorted_mid);
-    feed_halves(500, 2500, sorting[3] + 40);
-    read_tracker(top, base, low, mid, high);
-    if (base != 448 || top != 2496 || mid != 1472 || absolute(mid - sorted_mid) <= 128)
-      fail($sformatf("bench: levels %0d and %0d, mid %0d after the sorting to mid %0d", base, top,
-                     mid, sorted_mid));
-    feed_halves(500, 2500, cycle + 60);
-    if (clears_between(sorting[3] + 1, cycle - 2) != 0)
-      fail($sformatf("sortings in cycles %0d and %0d after a tick: a third in cycle %0d",
-                     sorting[2], sorting[3], next_clear(sorting[3] + 1, cycle - 2)));
+    sorting_then_wait(500, 2500, 448, 2496, 1472, sorting[2], " after a tick", sorting[3]);
 
     // A clear ends the run too. It loads the mid in use, so the line sorts
     // again only once it switches, and then twice.
