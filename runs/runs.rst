@@ -39,8 +39,10 @@ runs 121 to 136 in the record *the tile's hold repair recovered*; runs 121
 to 128 ran the stage scripts on 4 or 8 threads in scratch folders, and
 runs 129 to 136 ran through ``make`` on 10 threads. Runs 150 to 156, on 8
 threads, are described in the record *the limit converter within the die
-area goals*. Runs 157 and 158 (``make bench``) judged the benches of
-cf364d6 alone, with no layout.
+area goals*. Runs 157 to 163 are described in the record *bench cases for
+the margins' hysteresis and the sortings*; runs 157 and 158 (``make
+bench``) judged the benches of cf364d6 alone, with no layout, and runs 159
+to 163 rebuilt both levels from a clean clone of 0557323 on 8 threads.
 Run 40 wrote the tile's figures to ``runs/signoff.csv`` with ``signoff run --record``, which the check
 ``record`` compares later runs with. Runs 24 to 40 are of the
 frozen RTL (commit 859460f) and are described in the records *the tile from
@@ -482,6 +484,22 @@ Run  Level        Stage reached                  WNS      TNS      Hold    Overf
                   cf364d6 (eleven runs):
                   mutants 29 of 30, 19 of 20;
                   lines and branches 100%
+159  channel_tile floorplan to GDS and views,    +30.9    0.0      +9.2    0        0   5,639.0 47,698
+                  from a clean clone of 0557323;
+                  647 hold cells at the clock
+                  tree stage, as in run 150
+160  channel_tile whole sign-off run, recorded:  +30.9    0.0      +9.2    --       0   5,649.7 --
+                  SIGNOFF PASS; figures equal to
+                  run 151
+161  channel_tile ``--only`` bench, gatesim,     --       --       --      --       --  --      --
+                  mutants and coverage on
+                  49bb865: all passed
+162  trigger_top  floorplan to GDS on run 159's  +80.6    0.0      +16.2   0        0   1,079.4 9,208
+                  views; ECO 252 hold buffers,
+                  as in run 152
+163  trigger_top  whole sign-off run, recorded:  +76.4    0.0      +18.3   --       0   1,079.4 --
+                  SIGNOFF PASS; figures equal to
+                  run 153
 ==== ============ ============================== ======== ======== ======= ======== === ======= ======
 
 Runs 1 and 2 are of the first RTL (``BINS`` = 32). Runs 3 to 13 are of the
@@ -581,6 +599,10 @@ The runs that decided something have their own records:
 - ``converter_pass.rst``: the limit converter on two shared carry-save
   datapaths, make signoff from a clean clone of 1cb4619, the bench case for
   large limits, and the release runs (runs 150 to 156).
+- ``bench_cases_pass.rst``: bench cases for the margins' hysteresis and
+  the limit of two sortings in a row, every tile bench run at each
+  ``BINS``, and both levels rebuilt and signed off with them (runs 157 to
+  163).
 
 4. Floorplan check
 ==================

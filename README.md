@@ -27,8 +27,8 @@ another run.
 
 | Level | Sign-off of the build of 1cb4619 |
 |---|---|
-| `channel_tile` | SIGNOFF PASS (runs 151 and 154), release run passed (run 155) |
-| `trigger_top` | SIGNOFF PASS (run 153), release run passed (run 156) |
+| `channel_tile` | SIGNOFF PASS (runs 151 and 154, and run 160 with the new bench), release run passed (run 155) |
+| `trigger_top` | SIGNOFF PASS (run 153, and run 163 with the new bench), release run passed (run 156) |
 
 Two commits that change no stage's input were pulled into the clone while
 it ran: the removal of the die area goals from `signoff/pending` (4839cb5)
@@ -36,11 +36,15 @@ and the top's bump feed points for its new die (c430aef), written from the
 top's floorplan database before its sign-off.
 
 The benches gained cases for the margins' hysteresis and the limit of two
-sortings in a row after this build (cf364d6). They change no stage's input,
-so the layouts and their sign-off stand. `signoff run --only
-lock,design,bench,mutants,coverage` passed with them at both levels (runs
-157 and 158), and `make bins` passed every tile bench run at `BINS` 24, 32
-and 40. The whole sign-off was not run again with them.
+sortings in a row after this build (cf364d6 and 49bb865), which change no
+stage's input. `make signoff-top THREADS=8` in a fresh clone of 0557323
+rebuilt both levels with the same figures and ended in SIGNOFF PASS at
+both (runs 159 to 163, record *bench cases for the margins' hysteresis and
+the sortings*, `runs/bench_cases_pass.rst`), with the bench runs passing on
+the RTL and on both netlists. The tile's bench, gate-level runs, mutants
+and coverage were judged again on 49bb865 (run 161), and `make bins`
+passed every tile bench run at `BINS` 24, 32 and 40. The project's own
+checks, the release runs and `make handoff` were not run on this rebuild.
 
 ### Changes since release 1.0.1
 
@@ -56,7 +60,7 @@ and 40. The whole sign-off was not run again with them.
 | 48149bb, b7f2091 | the top's bump lattice centred on the die |
 | a5dd1c8 | an M5 and M7 strap pair at each end of the top's spine |
 | a9ad7a7 | the tile's bench tests converted limits of 1,005 to 4,087 samples at each bound and one and 512 samples either side |
-| cf364d6 | the tile's bench tests each margin's hysteresis at its boundary and the limit of two sortings in a row, ended by a tick or a clear (`tile:track_lock`, `tile:track_start`); the top's bench tests the same limit at its ports (`top:track_sort`); `make test` runs every tile bench run at `BINS` 24, 32 and 40 |
+| cf364d6, 49bb865 | the tile's bench tests each margin's hysteresis at its boundary and the limit of two sortings in a row, ended by a tick or a clear (`tile:track_lock`, `tile:track_start`); the top's bench tests the same limit at its ports (`top:track_sort`); `make test` runs every tile bench run at `BINS` 24, 32 and 40 |
 
 **Two RTL faults.** With `rst_n` sampled low at one edge alone, the
 record registers (S4) were cleared a cycle ahead of S3 and sent a record
@@ -122,7 +126,7 @@ the build of 1cb4619 (runs 150 to 156).
 | IR drop at 1.25 times the workload | 3% per rail, shared 0.75% tile and 2.25% top | at the workload's steady traffic: tile VDD 0.355% and VSS 0.301% against 0.6% (run 151), top VDD 0.756% and VSS 0.868% against 1.8% (run 153); at 1.25 times, the sum of the two levels VDD 1.389% (tile 0.444% + top 0.946%) and VSS 1.461% (0.376% + 1.085%), whole-die map worst VDD 1.389% in `u_tile1` and VSS 1.461% in `u_tile4` (`make ir-maps` after runs 151 and 153) | met |
 | Cells | tile 25,000, top 13,000 (estimates) | tile 46,619 synthesized, 47,698 routed (run 150); top 6,101 synthesized, 9,208 routed (run 152) | planned sizes corrected (specification, section 9.1) |
 | Full scan and clock gating | every flop on a chain | tile 3,513 flops in chains of 878 and 879; top's chains 8 and 9 of 869 and 87, and 8 chains of 3,513 through the tiles; `make scan-shift` shifted every chain of both final netlists without a miscompare (14,052 shifts at the top) and found the tile's planted fault at chain 2, position 419 | met |
-| Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20 (runs 154 and 157); top 29 of 30 and 19 of 20 (runs 153 and 158) | met |
+| Mutants | 85% of 30, 70% of 20 | tile 30 of 30 and 20 of 20 (runs 154, 160 and 161); top 29 of 30 and 19 of 20 (runs 153 and 163) | met |
 | Coverage | 90% lines and branches | tile 100% and 99.25%, top 100% and 100% | met |
 
 ## Closed and open
@@ -141,8 +145,8 @@ Closed in the build of 1cb4619:
   the limit of two sortings in a row with its end by a tick or a clear
   (`tile:track_start`, `top:track_sort`). A one-line fault in each, the
   sortings count incremented by 0 and the high hysteresis added to the
-  high margin, fails these runs, and the RTL passes them (runs 157 and
-  158).
+  high margin, fails these runs, and the RTL passes them (runs 157 to
+  163).
 - A record from before a `clk` reset sampled low at one edge no longer
   leaves after it, and `TRIGGER_COUNT` reads 0 after such a reset
   (`top:rst`). S1 is reset one cycle longer, like the register bus.
